@@ -1,0 +1,920 @@
+Protea-RTT specification
+========================
+
+Protea-RTT is the ray traversal array of a GPU ray-tracing core. It takes rays
+from the shader core, walks a four-wide bounding volume hierarchy (BVH) by
+fetching nodes from the cache, sends the leaves that a ray reaches to the
+triangle unit, keeps the closest hit and returns one result per ray. Eight
+hardened ``rt_tile`` blocks do the traversal. The ``rt_array`` top holds the
+spine logic between them: ray dispatch, node-request arbitration, the node
+response buffer and its distribution bus, the triangle-unit links, result
+return, the AXI4-Lite registers, power control and isolation.
+
+The array is built in ASAP7 at 960 MHz with about 239,000 placed cells and no
+macros. Each shader core has one array, and a GPU has 64.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Meaning
+   * - ``rt_tile``
+     - Hardened block with one LEF, GDS and Liberty, placed as ``u_tile0`` to ``u_tile7``
+   * - ``rt_array``
+     - Top level with the spine logic, isolation, power control and registers, and the tiles as macros
+   * - ``clk``
+     - Core clock on port ``clk``, 1041.667 ps (960 MHz), at both levels. It is an eighth of the 7,680 MT/s LPDDR5X rate
+   * - ``clk_axi``
+     - ``rt_array`` only. Generated clock of 2083.333 ps on the output of the clock-gate wrapper ``u_cg_axi``, edges {1 2 5} of ``clk``
+   * - ``func``
+     - Functional mode at both levels
+   * - ``rt_off``
+     - ``rt_array`` only. VDD_RT is off and isolation is on, by case analysis on the isolation register
+   * - ``shift``
+     - Scan shift at both levels, ``clk`` at 10 ns, ``scan_en`` and ``test_mode`` at 1
+   * - VDD, VDD_RT, VSS
+     - Always-on top supply, the tiles' switched supply, and the shared ground
+
+The gate enable of ``u_cg_axi`` is ``s_axi_clk_en`` registered once on
+``clk``. That register has no reset, because ``clk_axi`` must run while the
+array is in reset. ``clk`` and ``clk_axi`` are synchronous, so every path
+between them is timed and none is synchronised. The AXI4-Lite master sees
+``clk_axi`` as its clock: it drives ``s_axi_clk_en`` high in the ``clk``
+cycle before each rising edge of ``clk_axi``, which makes ``clk_axi`` the
+phase of ``clk`` that the master chose.
+
+Sizing parameters
+-----------------
+
+All sizes are set in the package ``rt_pkg`` and are never overridden at
+instantiation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Meaning
+   * - ``SLOTS``
+     - 8 (accepted 6 to 10)
+     - Ray slots per tile
+   * - ``TILES``
+     - 8
+     - Tiles in the array
+   * - ``STACK_DEPTH``
+     - 6
+     - Node-stack entries per slot
+   * - ``TRAIL_LEVELS``
+     - 16
+     - Levels of the restart trail, and the deepest inner node level plus one
+   * - ``LEAF_ENTRIES``
+     - 2
+     - Postponed-leaf entries per slot
+   * - ``NRSP_DEPTH``
+     - 8
+     - Entries of the node response buffer, and the node credits handed to the cache
+   * - ``TILE_SCAN_CHAINS``
+     - 40
+     - Scan chains of one tile
+   * - ``TOP_SCAN_CHAINS``
+     - 32
+     - Scan chains of the top's own flops
+
+Data formats
+------------
+
+Floating-point fields are IEEE 754 binary32. Bit 0 is the least significant
+bit of every field, and a vector of three values is packed x first, at the
+low end.
+
+Ray
+~~~
+
+.. list-table:: ``ray_in_data[271:0]``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 95:0
+     - origin x, y, z (x in 31:0)
+   * - 191:96
+     - inverse direction x, y, z (x in 127:96)
+   * - 223:192
+     - tmin
+   * - 255:224
+     - tmax
+   * - 271:256
+     - ray id
+
+The shader core computes the inverse direction. A component whose exponent
+field is 255 (infinity or NaN) marks an axis that the ray runs parallel to,
+and the box test treats that axis apart. How every other value is read is
+given under the box test. Ray ids
+are the shader core's; the array returns them unchanged and never compares
+them, so two rays in flight may share an id.
+
+Node
+~~~~
+
+A node is one 64-byte cache line (512 bits) with a four-wide compressed box
+per child.
+
+.. list-table:: Node line ``node_rsp_data[511:0]``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 95:0
+     - p: box origin x, y, z (binary32)
+   * - 119:96
+     - e: scale exponent x, y, z (8 bits each, x in 103:96)
+   * - 311:120
+     - Box planes of children 0 to 3, 48 bits each. Child c starts at 120 + 48c and holds q_lo x, y, z then q_hi x, y, z, 8 bits each
+   * - 503:312
+     - Child pointers of children 0 to 3, 48 bits each. Child c starts at 312 + 48c
+   * - 511:504
+     - Zero
+
+.. list-table:: Child pointer (48 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 39:0
+     - Inner child: line address of the child node. Leaf child: first primitive id in bits 31:0, bits 39:32 zero
+   * - 43:40
+     - Primitive count. 0 marks an inner child, 1 to 15 a leaf with that many primitives
+   * - 44
+     - Valid. An invalid child is never hit
+   * - 47:45
+     - Zero
+
+A child box spans, on axis a, from p_a + q_lo_a * 2^(e_a - 127) to
+p_a + q_hi_a * 2^(e_a - 127). The BVH builder rounds q_lo down and q_hi up,
+so the quantized box always contains the exact one.
+
+Node request and tag
+~~~~~~~~~~~~~~~~~~~~
+
+``node_req_data[47:0]`` is {tag[7:0], line address[39:0]}. The tag is
+{tile[2:0], slot[3:0], 1'b0}. A slot has at most one node request
+outstanding, so a tag is never in use twice. The line address counts 64-byte
+lines.
+
+Leaf request and hit return
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: ``leaf_req_data[63:0]``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - First primitive id
+   * - 35:32
+     - Primitive count, 1 to 15
+   * - 40:36
+     - Zero
+   * - 44:41
+     - Slot
+   * - 47:45
+     - Tile
+   * - 63:48
+     - Ray id
+
+The triangle unit holds each ray's geometry under its ray id, as the shader
+core hands it the same ray. It tests primitives first to first + count - 1
+against the ray with the ray's own tmin and tmax and answers each leaf
+request with exactly one hit return, in any order.
+
+.. list-table:: ``hit_ret_data[79:0]``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - Primitive id of the closest hit in the leaf
+   * - 63:32
+     - Hit distance t (binary32)
+   * - 64
+     - Hit. With 0, bits 63:0 are not read
+   * - 71:65
+     - Zero
+   * - 75:72
+     - Slot
+   * - 78:76
+     - Tile
+   * - 79
+     - Zero
+
+Within one leaf the triangle unit reports the least t, and of equal t the
+least primitive id.
+
+Result
+~~~~~~
+
+.. list-table:: ``result_data[63:0]``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 13:0
+     - Zero
+   * - 45:14
+     - Primitive id of the closest hit, zero unless the status is hit
+   * - 47:46
+     - Status: 0 miss, 1 hit, 2 error
+   * - 63:48
+     - Ray id
+
+The closest hit is the least t over all hit returns of the ray, and of equal
+t the least primitive id, so the result does not depend on the order of
+traversal or of the hit returns. The distance is not returned.
+
+Box test
+--------
+
+``rt_box_tester`` decides for each child of a node whether the ray's
+interval [tmin, tmax] meets the child's quantized box. It must never report
+a miss for a child whose exact box the ray meets, and it may report a hit
+for a child that the ray passes close by. The arithmetic below is the
+contract between the RTL and the reference model, which must agree on every
+hit mask bit for bit.
+
+Reading binary32 fields
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A binary32 field with sign s, exponent field x and fraction m reads as
+(-1)^s * (1 + m / 2^23) * 2^(x - 127) for x from 1 to 255, and as zero for
+x = 0. Denormals are read as zero (flushed), and an exponent field of 255 is
+read as an ordinary number, except on an inverse direction, where it marks a
+parallel axis. The guarantee of no false miss holds for the values as read.
+
+Reduced precision
+~~~~~~~~~~~~~~~~~
+
+Intermediate values are rounded to a significand of 17 bits (a 16-bit
+fraction). RD(v) is the largest such number not above v and RU(v) the least
+not below v. Zero is exact. No intermediate value leaves the range
+2^-300 to 2^300 in magnitude, so an exponent of 10 bits holds every value
+without overflow or underflow.
+
+Per axis
+~~~~~~~~
+
+For each axis a with origin o, inverse direction d (as read), node origin p
+and scale exponent e:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Value
+   * - Difference
+     - D_dn = RD(p - o), D_up = RU(p - o), with p - o exact
+   * - Inverse
+     - I_dn = RD(d), I_up = RU(d). On a parallel axis I_dn = I_up = 1
+   * - Base
+     - B_dn = RD(min P), B_up = RU(max P), where P is the set of the four exact products of {D_dn, D_up} and {I_dn, I_up}
+   * - Step size
+     - C_dn = I_dn * 2^(e - 127), C_up = I_up * 2^(e - 127), exact
+   * - Plane
+     - T_dn(q) = RD(B_dn + q * C_dn), T_up(q) = RU(B_up + q * C_up), with the sum exact before rounding
+
+T_dn(q) is at most, and T_up(q) at least, the exact distance to the plane
+p + q * 2^(e - 127). Only one of the four products is needed for each bound,
+chosen by the signs of D and d, and hardware may compute just that one.
+
+On an axis that is not parallel, the near and far distances of a child are
+near_a = T_dn(q_lo), far_a = T_up(q_hi) when the sign bit of d is 0, and
+near_a = T_dn(q_hi), far_a = T_up(q_lo) when it is 1.
+
+On a parallel axis the ray's coordinate never changes, so the child passes
+the axis when T_dn(q_lo) <= 0 <= T_up(q_hi) (the box spans the origin's
+coordinate) and the axis sets no near or far distance.
+
+Child hit
+~~~~~~~~~
+
+near = max(RD(tmin), near_a over axes that are not parallel) and
+far = min(RU(tcur), far_a over axes that are not parallel), where tcur is
+the slot's current limit: the ray's tmax until a hit is accepted, then the
+closest hit's t. Child c is hit when its valid bit is 1, it passes every
+parallel axis, and near <= far. Comparisons are numeric. The four hit bits
+form the child-hit mask. A ray parallel to all three axes meets a child
+exactly when the box contains its origin and tmin <= tcur.
+
+Traversal
+---------
+
+Each slot holds one ray and walks the BVH depth first, taking the children of
+a node in index order. Inner children that are hit are entered, the lowest
+index first. Leaf children that are hit are postponed: they wait in the
+slot's two-entry postponed-leaf buffer until the group turns to the leaf
+phase, and go onto the stack when the buffer is full. The root node sits at
+level 0, and its children at level 1.
+
+Slot state
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Bits
+     - Meaning
+   * - Ray
+     - 272
+     - The ray as received
+   * - Best hit
+     - 1 + 32 + 32
+     - Hit seen, its t and primitive id
+   * - Current node
+     - 40 + 4
+     - Line address and level of the node to fetch or being tested
+   * - Stack
+     - 6 x 48
+     - Entries {kind, pointer 40, count 4, level 4 or leaf, child index 2}
+   * - Trail
+     - 16 x 2
+     - For each level, the index of the child on the current path
+   * - Overflow
+     - 1
+     - An entry was dropped since the last restart
+
+Node step
+~~~~~~~~~
+
+When the mask of a node at level L arrives:
+
+#. Every hit leaf child goes to the leaf buffer, in index order, and once the
+   buffer is full onto the stack as a leaf entry.
+#. The hit inner children with an index at least trail[L] are the
+   candidates. The lowest, c, is entered: trail[L] becomes c, the trail below
+   L is cleared if c differs from the old trail[L], and the child becomes the
+   current node at level L + 1. The other candidates are pushed, highest
+   index first, so that they pop in index order.
+#. With no candidate the slot pops.
+
+Entering a child at level 16 ends the ray with the error status: the BVH is
+deeper than the trail can follow.
+
+A push onto a full stack drops the oldest entry and sets the overflow bit.
+
+Pop
+~~~
+
+A popped inner entry of level L and index c becomes the current node.
+trail[L - 1] becomes c and trail[L] and below are cleared. A popped leaf
+entry goes to the leaf buffer, and the slot pops again once it has room.
+
+When the stack is empty and the overflow bit is clear, the ray is done once
+its leaves are finished. When the stack is empty and the overflow bit is set,
+the slot restarts. Let L be the level of the node that has just finished.
+trail[L - 1] is advanced by one, and a level that passes 3 returns to 0 and
+carries into the level above. A carry out of level 0 means the whole tree is
+finished. Otherwise the overflow bit is cleared and the root becomes the
+current node again. On the way down the trail selects the same path, the
+siblings of the path that are still ahead are pushed again, and the leaf
+children of nodes on the path are issued again. The stack only ever holds
+children of nodes on the current path, so a dropped entry is always found
+again on the way down. A leaf found twice returns the same hit, which the
+closest-hit rule takes once.
+
+Leaf phase and the phase vote
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slots of a tile form one group, which is in the inner phase or the leaf
+phase. In the inner phase a slot with a current node fetches and tests it.
+In the leaf phase a slot with a postponed leaf sends a leaf request for it
+and frees the entry once it is sent. A slot has at most one leaf request
+outstanding.
+
+``rt_phase_sched`` votes every cycle. A slot votes inner when it has inner
+work (a current node, a non-empty stack or a restart) and room in its leaf
+buffer. It votes leaf when it has a postponed leaf and either its buffer is
+full or it has no inner work. The group goes to the leaf phase when the leaf
+votes outnumber the inner votes, and stays in or returns to the inner phase
+otherwise. The vote and the stack pop that it selects close in one cycle,
+from the slot states through the vote, pop select and stack read to the
+next-node register.
+
+Hits and the end of a ray
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A hit return with hit = 1 is taken when the slot has no hit yet, or when its
+t is less than the best t, or equal to it with a lower primitive id. A ray is
+done when it has no inner work, no postponed leaf and no leaf request
+outstanding. Its result then goes out and the slot is free for the next ray.
+A ray ended by the depth limit also waits for its outstanding leaf request,
+and returns the error status with a primitive id of zero.
+
+Tile interface
+--------------
+
+Every ``rt_tile`` input is registered at the pin and every output comes from
+a register, so a tile boundary costs one cycle in each direction and no path
+crosses it combinationally. The pins sit on the long edge that faces the
+spine.
+
+.. list-table:: ``rt_tile`` ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - Tile clock, gated at the top
+   * - ``rst_n``
+     - in
+     - 1
+     - Synchronous tile reset from the power controller, active low
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable, also the test bypass of every clock gate
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - ``TILE_SCAN_CHAINS`` each
+     - Scan chains, outputs tied low in the RTL until stitched
+   * - ``root_addr``
+     - in
+     - 40
+     - Line address of the BVH root, from the ROOT registers
+   * - ``ray_in_valid``, ``ray_in_data``
+     - in
+     - 1, 136
+     - A ray in two beats in consecutive cycles, bits 135:0 first
+   * - ``ray_credit``
+     - out
+     - 1
+     - One pulse per slot freed
+   * - ``node_req_valid``, ``node_req_data``
+     - out
+     - 1, 44
+     - {slot[3:0], line address[39:0]}
+   * - ``node_req_credit``
+     - in
+     - 1
+     - One pulse per entry freed in the spine's node-request queue for this tile
+   * - ``node_rsp_valid``, ``node_rsp_slot``, ``node_rsp_data``
+     - in
+     - 1, 4, 512
+     - A node for a slot, at most one every two cycles
+   * - ``leaf_req_valid``, ``leaf_req_data``
+     - out
+     - 1, 64
+     - Leaf request in the port layout, tile field zero
+   * - ``leaf_req_credit``
+     - in
+     - 1
+     - One pulse per entry freed in the spine's leaf-request queue for this tile
+   * - ``hit_ret_valid``, ``hit_ret_data``
+     - in
+     - 1, 80
+     - Hit return in the port layout
+   * - ``result_valid``, ``result_data``
+     - out
+     - 1, 64
+     - Result in the port layout
+   * - ``result_credit``
+     - in
+     - 1
+     - One pulse per entry freed in the spine's result queue for this tile
+   * - ``idle``
+     - out
+     - 1
+     - No slot holds a ray and no output is pending
+
+Credit rules
+~~~~~~~~~~~~
+
+A link that can be held back (node requests, leaf requests and results from a
+tile, rays into a tile) is credit based. The sender counts credits and sends
+only while it has one, and the receiver frees an entry and returns a credit
+pulse for it. Nothing is ever lost or sent twice, however long the port
+behind the receiver is held back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Link
+     - Sender
+     - Credits after reset
+     - Credit returned when
+   * - Ray
+     - ``rt_ray_dispatch``
+     - ``SLOTS`` per tile
+     - A slot is freed after its result is sent
+   * - Node request
+     - Tile
+     - ``LINK_DEPTH``
+     - The spine queue entry for the tile moves on
+   * - Leaf request
+     - Tile
+     - ``LINK_DEPTH``
+     - The spine queue entry for the tile moves on
+   * - Result
+     - Tile
+     - ``LINK_DEPTH``
+     - The spine queue entry for the tile moves on
+
+``LINK_DEPTH`` is 4, the length of the credit loop: the tile's output
+register, the spine queue write, the credit pulse register and the tile's
+credit input register. Node responses and hit returns need no credits,
+because the slot that asked for each is waiting for it and has room.
+
+Every merge stage along the spine that forwards requests or results between
+rows is credit based in the same way, with queues of ``LINK_DEPTH`` entries.
+A tile's reset returns its credit counters to their reset values, and the
+top's counters for that tile are reset with it, so both sides agree.
+
+Top level
+---------
+
+``rt_array`` ports are valid/ready unless noted. A transfer happens in a
+cycle where valid and ready are both high.
+
+.. list-table:: ``rt_array`` ports
+   :header-rows: 1
+
+   * - Edge
+     - Port
+     - Dir
+     - Width
+     - Meaning
+   * - North
+     - ``node_req_valid``, ``node_req_ready``, ``node_req_data``
+     - out, in, out
+     - 1, 1, 48
+     - Node request {tag, line address}
+   * - North
+     - ``node_rsp_valid``, ``node_rsp_tag``, ``node_rsp_data``
+     - in
+     - 1, 8, 512
+     - Node response, sent only against a credit
+   * - North
+     - ``node_rsp_credit``
+     - out
+     - 1
+     - One pulse per credit
+   * - West
+     - ``ray_in_valid``, ``ray_in_ready``, ``ray_in_data``
+     - in, out, in
+     - 1, 1, 272
+     - Ray input
+   * - West
+     - ``result_valid``, ``result_ready``, ``result_data``
+     - out, in, out
+     - 1, 1, 64
+     - Result
+   * - West
+     - ``clk``
+     - in
+     - 1
+     - Core clock
+   * - East
+     - ``leaf_req_valid``, ``leaf_req_ready``, ``leaf_req_data``
+     - out, in, out
+     - 1, 1, 64
+     - Leaf request to the triangle unit
+   * - East
+     - ``hit_ret_valid``, ``hit_ret_ready``, ``hit_ret_data``
+     - in, out, in
+     - 1, 1, 80
+     - Hit return from the triangle unit
+   * - South
+     - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*``, ``s_axi_r*``
+     - 
+     - 
+     - AXI4-Lite slave, 12-bit address, 32-bit data, no prot or strobe ports
+   * - South
+     - ``s_axi_aresetn``
+     - in
+     - 1
+     - AXI4-Lite reset, asynchronous, active low
+   * - South
+     - ``s_axi_clk_en``
+     - in
+     - 1
+     - Phase of ``clk_axi``, high in the ``clk`` cycle before each ``clk_axi`` edge
+   * - South
+     - ``irq``
+     - out
+     - 1
+     - Interrupt, level, high while an enabled status bit is set
+   * - South
+     - ``rst_n``
+     - in
+     - 1
+     - Array reset, asynchronous assertion is allowed, active low
+   * - South
+     - ``rt_pwr_req``, ``rt_pwr_good``
+     - out, in
+     - 1, 1
+     - Request for VDD_RT and the regulator's answer (asynchronous)
+   * - South
+     - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - Scan shift enable and test mode
+   * - South
+     - ``scan_in``, ``scan_out``
+     - in, out
+     - ``SCAN_CHAINS`` each
+     - Chains of tile i at bits 40i to 40i + 39, the top's own chains above them
+
+AXI4-Lite ports are timed against ``clk_axi``: the master samples and drives
+them on the rising edges of ``clk`` that follow a cycle with
+``s_axi_clk_en`` high.
+
+Spine units
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``rt_ray_dispatch``
+     - Takes a ray from ``ray_in``, picks a tile that has a slot credit (round robin from the tile after the last one served) and sends the ray to it in two beats on the ray bus. Counts rays per tile (dispatched minus results returned)
+   * - ``rt_node_req_arb``
+     - Merges node requests row by row on their way north, adds the tile to the tag, records each outstanding tag and drives ``node_req``
+   * - ``rt_node_rsp_buf``
+     - Holds ``NRSP_DEPTH`` responses of 520 bits (tag and line) and hands out the node credits
+   * - ``rt_node_rsp_dist``
+     - Drives the one 512-bit spine bus that reaches every tile
+   * - ``rt_leaf_arb``, ``rt_result_arb``
+     - Merge leaf requests and results row by row, add the tile number to leaf requests, and drive ``leaf_req`` and ``result``
+   * - ``rt_hit_route``
+     - Sends a hit return to the tile that its tile field names
+   * - ``rt_axi_regs``
+     - AXI4-Lite channel logic and the register file
+   * - ``rt_power_ctrl``
+     - Power sequence, tile reset, tile clock enables and isolation
+   * - ``rt_cg``, ``rt_sync2``, ``rt_iso_clamp``
+     - Wrappers of the clock-gate cell (test bypass on SE), the two-flop synchroniser and the AND clamp
+
+A tile row r holds ``u_tile{r}`` in the west column and ``u_tile{r+4}`` in
+the east column. Node requests, leaf requests and results are merged row by
+row: each row stage takes the two tiles of its row and the stage upstream, in
+round robin, into a registered, credit-based output, so that exactly one bus
+of each kind crosses any cut of the spine.
+
+Node responses
+~~~~~~~~~~~~~~
+
+The cache sends a response only against a credit, so ``node_rsp`` has no
+ready. After ``rst_n`` the array hands out its ``NRSP_DEPTH`` credits, one
+per cycle, once it has seen ``node_req_ready`` high. The cache must hold
+``node_req_ready`` low until its own credit counter is out of reset, so no
+credit is sent to a cache that cannot count it. Afterwards every entry that
+leaves the buffer returns one credit pulse. Two entries can be freed in one
+cycle (one sent and one dropped), and a counter keeps the pulses that are
+still owed, so no credit is lost.
+
+A response whose tag names no outstanding request (a tag with bit 0 set, a
+tile or slot out of range, or a slot with no request outstanding) is dropped,
+credited and counted in the status register. Responses may return in any
+order.
+
+Each cycle ``rt_node_rsp_dist`` sends the oldest buffered response whose tile
+did not receive a node in the previous cycle, so every tile gets at most one
+node every two cycles and the port can take a node every cycle.
+
+.. list-table:: Node response latency
+   :header-rows: 1
+
+   * - Cycle
+     - Place
+     - Step
+   * - 0
+     - North spine
+     - ``node_rsp_valid`` is on the port and the response is written into ``rt_node_rsp_buf``
+   * - 1
+     - North spine
+     - Selected and registered onto the spine bus
+   * - 2
+     - Spine, row pairs
+     - Row register, one for rows 0 and 1 and one for rows 2 and 3, fed from the bus as it runs south
+   * - 3
+     - Tile
+     - Tile input register
+   * - 4 to 10
+     - Tile
+     - Box test: per-node terms, plane evaluation (children 0 and 1, then 2 and 3), slab compare, mask register
+
+The child-hit mask of all four children is written by the end of cycle 10
+when no other response is ahead in the buffer.
+
+Registers
+~~~~~~~~~
+
+The registers sit in ``rt_axi_regs`` on ``clk_axi``. Addresses are byte
+addresses of 32-bit words. A write takes effect at the end of the cycle in
+which it is accepted, and a read in the same cycle returns the value from
+before the write. An access to an address not in the table gets SLVERR, reads
+zero and changes nothing. Writes to read-only registers are ignored with
+OKAY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x5254_0001
+     - Block identifier
+   * - 0x004
+     - CONFIG
+     - RO
+     - from ``rt_pkg``
+     - [3:0] TILES, [7:4] SLOTS, [11:8] STACK_DEPTH, [15:12] NRSP_DEPTH
+   * - 0x008
+     - CTRL
+     - RW
+     - 0x3
+     - [0] DISPATCH_EN: rays are taken from ``ray_in``. [1] PWR_ON: VDD_RT requested on
+   * - 0x00C
+     - STATUS
+     - RO, W1C
+     - 0x0
+     - [2:0] power state (RO), [3] tiles on (RO), [4] array idle (RO), [8] BAD_TAG, [9] PWR_TIMEOUT, [10] PWR_LOST (W1C)
+   * - 0x010
+     - IRQ_EN
+     - RW
+     - 0x0
+     - [8], [9], [10] enable the STATUS bit of the same position onto ``irq``
+   * - 0x014
+     - ROOT_LO
+     - RW
+     - 0x0
+     - Root line address [31:0]
+   * - 0x018
+     - ROOT_HI
+     - RW
+     - 0x0
+     - [7:0] root line address [39:32]
+   * - 0x01C
+     - PWR_LIMIT
+     - RW
+     - 0x0001_0000
+     - Time limit of each power wait, in ``clk`` cycles
+   * - 0x020
+     - BAD_TAGS
+     - RO
+     - 0x0
+     - Responses dropped for an unexpected tag, saturating
+   * - 0x024
+     - RAYS_DONE
+     - RO
+     - 0x0
+     - Results returned, wrapping
+   * - 0x028
+     - NODES_IN
+     - RO
+     - 0x0
+     - Node responses accepted, wrapping
+
+When hardware sets a W1C bit in the cycle that software clears it, the bit
+stays set. Software may change ROOT only while the array is idle: a ray takes
+the root at its first node request.
+
+The channel logic accepts a write when AWVALID and WVALID are both high and no
+write response is waiting, and a read when ARVALID is high and no read data is
+waiting. Each response follows in the next ``clk_axi`` cycle. A write and a
+read in the same cycle are both taken.
+
+Resets
+------
+
+Every flop has a synchronous reset or none. No flop has an asynchronous reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Source
+     - Resets
+     - Leaves running
+   * - ``rst_n``
+     - Pin, through ``rt_sync2`` and stretched to at least four ``clk`` cycles
+     - The whole array: dispatch, merge stages, response buffer, registers, power controller, and the tiles through the tile reset
+     - The AXI4-Lite channel logic and the ``u_cg_axi`` enable register
+   * - ``s_axi_aresetn``
+     - Pin, through its own ``rt_sync2``
+     - The AXI4-Lite channel logic alone
+     - Register values, power state and traversal
+   * - Tile reset
+     - ``rt_power_ctrl``
+     - The tiles and the top's credit counters for them
+     - The top
+
+While ``rst_n`` is asserted, and until the tiles are on and out of reset, no
+port accepts a transfer: ``ray_in_ready``, ``hit_ret_ready``, and the AXI
+ready signals are low, ``node_req_valid``, ``leaf_req_valid`` and
+``result_valid`` are low, and no node credit is handed out. An AXI access that
+was accepted before ``rst_n`` keeps its response, which the master can take
+during or after the reset. ``s_axi_aresetn`` drops any waiting response,
+because the master is reset with it.
+
+The node-response and triangle-unit partners share ``rst_n`` with the array.
+They drop their transfers in flight with it and send nothing until the array
+hands out credits or raises ready again.
+
+Every functional clock gate is forced open while its domain's reset is
+asserted, so that every flop sees the reset. The enable register of
+``u_cg_axi`` has no reset, because ``clk_axi`` must run during reset.
+
+Power
+-----
+
+The tiles share VDD_RT, which the board regulator switches at the array's
+request. The top stays on VDD. ``rt_power_ctrl`` is always on and follows
+CTRL.PWR_ON.
+
+.. list-table:: Power states
+   :header-rows: 1
+
+   * - Code
+     - State
+     - Action
+   * - 0
+     - OFF
+     - Isolation on, tile reset, tile clocks stopped, ``rt_pwr_req`` low
+   * - 1
+     - WAIT_ON
+     - ``rt_pwr_req`` high, waiting for the synchronised ``rt_pwr_good`` to rise
+   * - 2
+     - RESET
+     - Tile clocks running with the tile reset held for 16 cycles
+   * - 3
+     - ON
+     - Reset released, isolation off, dispatch allowed
+   * - 4
+     - DRAIN
+     - Dispatch stopped, waiting until every tile is idle, every per-tile ray count is zero and no node, leaf or hit transfer is outstanding
+   * - 5
+     - WAIT_OFF
+     - Isolation on, tile reset, clocks stopped, ``rt_pwr_req`` low, waiting for the synchronised ``rt_pwr_good`` to fall
+
+After ``rst_n`` the controller is in OFF, and because PWR_ON resets to 1 it
+starts the switch-on at once. Clearing PWR_ON in ON moves to DRAIN. Setting
+it again in DRAIN returns to ON, but once WAIT_OFF has dropped
+``rt_pwr_req`` the controller finishes the switch-off and waits for
+``rt_pwr_good`` to fall before it starts a new switch-on, so the tiles never
+run on a supply that is about to fall.
+
+Each wait (WAIT_ON, DRAIN, WAIT_OFF) is limited to PWR_LIMIT cycles. On the
+limit the controller sets PWR_TIMEOUT and moves on: from WAIT_ON to OFF with
+PWR_ON cleared, from DRAIN back to ON with PWR_ON set, and from WAIT_OFF to
+OFF. If the synchronised ``rt_pwr_good`` falls in RESET or ON, the tiles are
+isolated and reset at once, PWR_LOST is set, PWR_ON is cleared, the per-tile
+ray counts are cleared and the controller goes to OFF. The rays in the tiles
+are lost and software must send them again.
+
+Whenever the synchronised ``rt_pwr_good`` is low the tiles are isolated and
+in reset. With ``test_mode`` high, ``rt_pwr_req`` is held high and isolation
+is off, but the override above is then taken from the ``rt_pwr_good`` pin
+directly, because the synchroniser's flops carry scan data during shift.
+
+Isolation is an ``rt_iso_clamp`` AND gate in ``rt_array`` on every tile
+output, scan outputs included, built from ordinary cells and kept through
+synthesis. A clamped output reads 0.
+
+Tile clocks
+~~~~~~~~~~~
+
+Each tile clock is gated at the top by its own ``rt_cg``. The gate is open
+while the tile is on and either its reset is asserted or it is active. A tile
+is active from two cycles before the dispatcher sends it the first beat of a
+ray until it has been quiet for eight cycles, where quiet means that its
+``idle`` output is high, its ray count is zero, no node request, leaf request
+or result of the tile is in a spine queue or in flight, and no credit pulse is
+on its way to it. A stopped tile therefore never misses a credit or a
+transfer.
+
+Inside the tile every enabled register group (the ray registers, stack and
+trail of each slot) has its own ``rt_cg``.
+
+Test
+----
+
+Each level has full scan. Flops are swapped to scan flops and stitched in
+placement order by the project's own scripts, into balanced chains of at most
+256 flops. Each chain holds flops of one clock domain (``clk`` or ``clk_axi``)
+and one level. Every clock gate's SE pin is driven by ``scan_en``. The scan
+ports are in the RTL at both levels, with outputs tied low until they are
+stitched, and the top passes each tile chain to its own ``scan_in`` and
+``scan_out`` pair.
