@@ -232,7 +232,10 @@ Result
 
 The closest hit is the least t over all hit returns of the ray, and of equal
 t the least primitive id, so the result does not depend on the order of
-traversal or of the hit returns. The distance is not returned.
+traversal or of the hit returns. Distances compare as numbers read the way
+the box test reads binary32 fields, so -0, +0 and denormals are equal. The
+triangle unit returns a positive normal t for every hit. The distance is not
+returned.
 
 Box test
 --------
@@ -304,8 +307,8 @@ far = min(RU(tcur), far_a over axes that are not parallel), where tcur is
 the slot's current limit: the ray's tmax until a hit is accepted, then the
 closest hit's t. Child c is hit when its valid bit is 1, it passes every
 parallel axis, and near <= far. Comparisons are numeric. The four hit bits
-form the child-hit mask. A ray parallel to all three axes meets a child
-exactly when the box contains its origin and tmin <= tcur.
+form the child-hit mask. A ray parallel to all three axes meets a child when the quantized box,
+widened by the rounding, contains its origin and RD(tmin) <= RU(tcur).
 
 Traversal
 ---------
@@ -350,39 +353,49 @@ Node step
 
 When the mask of a node at level L arrives:
 
-#. Every hit leaf child goes to the leaf buffer, in index order, and once the
-   buffer is full onto the stack as a leaf entry.
+#. Every hit leaf child goes to the leaf buffer, in index order, until the
+   buffer is full.
 #. The hit inner children with an index at least trail[L] are the
-   candidates. The lowest, c, is entered: trail[L] becomes c, the trail below
-   L is cleared if c differs from the old trail[L], and the child becomes the
-   current node at level L + 1. The other candidates are pushed, highest
-   index first, so that they pop in index order.
-#. With no candidate the slot pops.
+   candidates.
+#. When no leaf was left over, the lowest candidate c is entered and the
+   others are pushed, highest index first, so that they pop in index order.
+#. When leaves were left over, every candidate is pushed, highest index
+   first, then the leaves left over, and the slot pops. The leaf entries are
+   then on top of the stack, and they are popped into the leaf buffer before
+   the slot goes deeper.
+#. With no candidate and no leaf left over the slot pops.
 
-Entering a child at level 16 ends the ray with the error status: the BVH is
-deeper than the trail can follow.
+Entering child c of a node at level L sets trail[L] to c and clears the trail
+below L if c differs from the old trail[L]. The child becomes the current
+node at level L + 1. Entering an inner child at level 16 ends the ray with
+the error status, because the BVH is deeper than the trail can follow.
 
 A push onto a full stack drops the oldest entry and sets the overflow bit.
+Because leaf entries are always on top and are popped before anything else
+is pushed, a dropped entry is always an inner one.
 
 Pop
 ~~~
 
-A popped inner entry of level L and index c becomes the current node.
-trail[L - 1] becomes c and trail[L] and below are cleared. A popped leaf
-entry goes to the leaf buffer, and the slot pops again once it has room.
+A popped inner entry of level L and index c is entered as above, as child c
+of the node at level L - 1. A popped leaf entry goes to the leaf buffer, and
+the slot pops again once it has room.
 
 When the stack is empty and the overflow bit is clear, the ray is done once
 its leaves are finished. When the stack is empty and the overflow bit is set,
-the slot restarts. Let L be the level of the node that has just finished.
-trail[L - 1] is advanced by one, and a level that passes 3 returns to 0 and
-carries into the level above. A carry out of level 0 means the whole tree is
-finished. Otherwise the overflow bit is cleared and the root becomes the
-current node again. On the way down the trail selects the same path, the
-siblings of the path that are still ahead are pushed again, and the leaf
-children of nodes on the path are issued again. The stack only ever holds
-children of nodes on the current path, so a dropped entry is always found
-again on the way down. A leaf found twice returns the same hit, which the
-closest-hit rule takes once.
+the slot restarts. Let L be the level of the last node tested. trail[L - 1]
+is advanced by one, and a level that passes 3 returns to 0 and carries into
+the level above. The trail below the level that was advanced is cleared. A
+carry out of level 0 means the whole tree is finished. Otherwise the overflow
+bit is cleared and the root becomes the current node again.
+
+On the way down the trail selects the same path, the inner siblings of the
+path that are still ahead are pushed again, and the leaf children of nodes on
+the path are issued again. The stack only ever holds children of nodes on the
+current path, and a carry passes a level only when the path child there is
+the last child (index 3), so every dropped entry is found again on the way
+down. A leaf found twice returns the same hit, which the closest-hit rule
+takes once.
 
 Leaf phase and the phase vote
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -918,3 +931,61 @@ and one level. Every clock gate's SE pin is driven by ``scan_en``. The scan
 ports are in the RTL at both levels, with outputs tied low until they are
 stitched, and the top passes each tile chain to its own ``scan_in`` and
 ``scan_out`` pair.
+
+Floorplan
+---------
+
+The die holds two columns of four tiles on either side of a north-south
+spine of top logic. The west column holds ``u_tile0`` to ``u_tile3`` and the
+east column ``u_tile4`` to ``u_tile7``, north to south. The east tiles are the
+west tile mirrored about its vertical axis, so every tile has its pins on the
+edge that faces the spine.
+
+Along the spine, north to south, are the node ports with the response buffer
+and the request arbiter, then the row registers and row merge stages between
+the tile rows, then power control, registers and test at the south end. The
+isolation clamps sit on the spine side of each tile's pins.
+
+.. list-table:: Pin placement
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layers
+   * - North, over the spine and the north band
+     - ``node_req_*``, ``node_rsp_*``
+     - M5, M7
+   * - West, opposite the channels
+     - ``ray_in_*``, ``result_*``, ``clk`` (middle channel)
+     - M4, M6
+   * - East, opposite the channels
+     - ``leaf_req_*``, ``hit_ret_*``
+     - M4, M6
+   * - South
+     - AXI4-Lite, ``irq``, ``rst_n``, power, scan and test
+     - M4, M5
+
+``clk`` enters in the middle channel so that the trunk starts at the centre of
+the spine, which halves the longest trunk against a south-edge entry.
+
+Tile signals use M1 to M5. The tile grid has M1 and M2 rails, M5 and M6
+straps and its power pins on M6. Top signals go up to M7. M7 straps over the
+tiles land on the tile M6 pins, and M8 and M9 carry VDD, VDD_RT and VSS. Bumps
+sit on a 50 um array, VDD and VSS over the spine and VDD_RT and VSS over the
+tiles, and sign-off takes them as the power sources on M9.
+
+The static IR-drop target of 3% at 1.25 times peak power is 2.4% at the peak
+workload. It is shared as 0.4% inside ``rt_tile`` below its pins and 2.0% in
+``rt_array`` from the bumps, because the drops of the two levels add.
+
+Vt plan
+-------
+
+Flops and clock buffers are LVT, logic off the critical paths is RVT, and SLVT
+is used only where a path needs it, well below the limit of 32% of the cells
+at each level. SLVT leaks about 40 times more than RVT at SS 100 C, so it is
+the first thing that the idle-power budget of 15% of full load pays for.
+
+Power figures, full load and idle alike, are taken at the typical corner (TT,
+0.7 V, 25 C), which sign-off's power check uses, and idle power at SS 100 C is
+reported beside them.
