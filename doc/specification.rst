@@ -360,15 +360,17 @@ When the mask of a node at level L arrives:
 #. When no leaf was left over, the lowest candidate c is entered and the
    others are pushed, highest index first, so that they pop in index order.
 #. When leaves were left over, every candidate is pushed, highest index
-   first, then the leaves left over, and the slot pops. The leaf entries are
+   first, then the leaves left over in index order, and the slot pops. The leaf entries are
    then on top of the stack, and they are popped into the leaf buffer before
    the slot goes deeper.
 #. With no candidate and no leaf left over the slot pops.
 
 Entering child c of a node at level L sets trail[L] to c and clears the trail
 below L if c differs from the old trail[L]. The child becomes the current
-node at level L + 1. Entering an inner child at level 16 ends the ray with
-the error status, because the BVH is deeper than the trail can follow.
+node at level L + 1. A node at level 15 with an inner candidate ends the ray
+with the error status, because the BVH is deeper than the trail can follow.
+No entry of level 16 is ever pushed, so the level field of a stack entry
+needs four bits.
 
 A push onto a full stack drops the oldest entry and sets the overflow bit.
 Because leaf entries are always on top and are popped before anything else

@@ -1,0 +1,5 @@
+# Protea-RTT model test setup
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
