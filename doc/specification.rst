@@ -241,11 +241,19 @@ Box test
 --------
 
 ``rt_box_tester`` decides for each child of a node whether the ray's
-interval [tmin, tmax] meets the child's quantized box. It must never report
+interval [tmin, tcur] meets the child's quantized box. It must never report
 a miss for a child whose exact box the ray meets, and it may report a hit
 for a child that the ray passes close by. The arithmetic below is the
 contract between the RTL and the reference model, which must agree on every
 hit mask bit for bit.
+
+The test runs in two number systems. Per node and axis, the ray-to-node terms
+are formed in floating point with 12-bit significands and directed rounding.
+They are then converted to integer codes on one fixed-point grid for the
+node, on which the twelve plane distances of a child pair are a multiply-add
+each and the slab test is integer compares. Every step rounds outward, and
+every code saturates only where the order against the relevant distances is
+kept, which is what makes the test conservative.
 
 Reading binary32 fields
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -253,62 +261,112 @@ Reading binary32 fields
 A binary32 field with sign s, exponent field x and fraction m reads as
 (-1)^s * (1 + m / 2^23) * 2^(x - 127) for x from 1 to 255, and as zero for
 x = 0. Denormals are read as zero (flushed), and an exponent field of 255 is
-read as an ordinary number, except on an inverse direction, where it marks a
-parallel axis. The guarantee of no false miss holds for the values as read.
+read as an ordinary number, except on an inverse direction d, where it marks
+a parallel axis. The guarantee of no false miss holds for the values as read.
 
-Reduced precision
-~~~~~~~~~~~~~~~~~
-
-Intermediate values are rounded to a significand of 17 bits (a 16-bit
-fraction). RD(v) is the largest such number not above v and RU(v) the least
-not below v. Zero is exact. No intermediate value leaves the range
-2^-300 to 2^300 in magnitude, so an exponent of 10 bits holds every value
-without overflow or underflow.
-
-Per axis
+Notation
 ~~~~~~~~
 
-For each axis a with origin o, inverse direction d (as read), node origin p
-and scale exponent e:
+RD(v) and RU(v) round v toward minus and plus infinity to a significand of
+12 bits (an 11-bit fraction), with no limit on the exponent. Zero is exact.
+floor and ceil are the integer roundings. For a non-zero v, k(v) is the
+integer with 2^(k(v) - 1) <= |v| < 2^k(v), and k(0) = -400. sat(v, n)
+clamps v to the range -2^n to 2^n.
+
+Per node and axis
+~~~~~~~~~~~~~~~~~
+
+For each axis a with origin o, inverse direction d, node origin p and scale
+exponent e:
 
 .. list-table::
    :header-rows: 1
 
-   * - Step
+   * - Term
      - Value
    * - Difference
      - D_dn = RD(p - o), D_up = RU(p - o), with p - o exact
    * - Inverse
-     - I_dn = RD(d), I_up = RU(d). On a parallel axis I_dn = I_up = 1
-   * - Base
-     - B_dn = RD(min P), B_up = RU(max P), where P is the set of the four exact products of {D_dn, D_up} and {I_dn, I_up}
-   * - Step size
-     - C_dn = I_dn * 2^(e - 127), C_up = I_up * 2^(e - 127), exact
-   * - Plane
-     - T_dn(q) = RD(B_dn + q * C_dn), T_up(q) = RU(B_up + q * C_up), with the sum exact before rounding
+     - I_dn = RD(d), I_up = RU(d)
+   * - Products
+     - P, the four exact products of {D_dn, D_up} and {I_dn, I_up}
+   * - Step
+     - C_dn = I_dn * 2^(e - 127), C_up = I_up * 2^(e - 127)
+   * - Range exponent
+     - k_a = max(kD + kI, kI + e - 119) + 1, with kD = max(k(D_dn), k(D_up)) and kI = max(k(I_dn), k(I_up))
 
-T_dn(q) is at most, and T_up(q) at least, the exact distance to the plane
-p + q * 2^(e - 127). Only one of the four products is needed for each bound,
-chosen by the signs of D and d, and hardware may compute just that one.
+An axis is parallel when the exponent field of d is 255. Over the node's
+whole grid (q from 0 to 255) the plane distance on axis a lies within
+2^k_a in magnitude, so any distance at which the ray is inside the node lies
+within 2^k_a for every axis that is not parallel.
 
-On an axis that is not parallel, the near and far distances of a child are
-near_a = T_dn(q_lo), far_a = T_up(q_hi) when the sign bit of d is 0, and
-near_a = T_dn(q_hi), far_a = T_up(q_lo) when it is 1.
+Grid of the node
+~~~~~~~~~~~~~~~~
 
-On a parallel axis the ray's coordinate never changes, so the child passes
-the axis when T_dn(q_lo) <= 0 <= T_up(q_hi) (the box spans the origin's
-coordinate) and the axis sets no near or far distance.
+The node's distances are coded on a grid of step u = 2^(E - 14), where
 
-Child hit
+E = clamp(min(k_a over axes that are not parallel, max(x_tmin, x_tcur) - 126), -300, 130)
+
+and x_tmin and x_tcur are the exponent fields of tmin and tcur. With
+R = 2^E, every distance at which the ray can meet the node inside
+[tmin, tcur] lies within R in magnitude. The codes are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Value
+   * - Interval
+     - X_min = sat(floor(tmin / u), 15), X_cur = sat(ceil(tcur / u), 15)
+   * - Base, per axis
+     - B_dn = sat(floor(min P / u), 24), B_up = sat(ceil(max P / u), 24)
+   * - Step, per axis
+     - S_dn = floor(C_dn / u), S_up = ceil(C_up / u)
+   * - Origin on the grid, per axis
+     - W_dn = sat2(floor(-2 * D_up * 2^(127 - e))), W_up = sat2(ceil(-2 * D_dn * 2^(127 - e))), where sat2 clamps to -2 to 512
+
+W codes the origin's position on the node's own grid in half steps. An axis
+that is not parallel is steep when one step of the grid takes more than 2R
+of distance: when the sign bit of d is 0 and S_dn >= 2^15, or when it is 1
+and S_up <= -2^15. Every other axis that is not parallel is sloped, and then
+both steps lie within 2^15 + 32 in magnitude.
+
+Per child
 ~~~~~~~~~
 
-near = max(RD(tmin), near_a over axes that are not parallel) and
-far = min(RU(tcur), far_a over axes that are not parallel), where tcur is
-the slot's current limit: the ray's tmax until a hit is accepted, then the
-closest hit's t. Child c is hit when its valid bit is 1, it passes every
-parallel axis, and near <= far. Comparisons are numeric. The four hit bits
-form the child-hit mask. A ray parallel to all three axes meets a child when the quantized box,
-widened by the rounding, contains its origin and RD(tmin) <= RU(tcur).
+On a sloped axis the plane codes of a child are
+
+T_dn(q) = sat(B_dn + q * S_dn, 15), T_up(q) = sat(B_up + q * S_up, 15),
+
+and the near and far codes are near_a = T_dn(q_lo), far_a = T_up(q_hi) when
+the sign bit of d is 0, and near_a = T_dn(q_hi), far_a = T_up(q_lo) when it
+is 1.
+
+A parallel or steep axis sets no near or far code. Along it the ray stays
+within half a step of its origin's grid position over every distance up to
+R, so the child passes the axis when W_up >= 2 * q_lo - m and
+W_dn <= 2 * q_hi + m, with the margin m = 0 on a parallel axis and m = 1 on
+a steep one.
+
+Child c is hit when its valid bit is 1, it passes every parallel and steep
+axis, and
+
+max(X_min, near_a over sloped axes) <= min(X_cur, far_a over sloped axes).
+
+tcur is the slot's current limit: the ray's tmax until a hit is accepted,
+then the closest hit's t. The four hit bits form the child-hit mask.
+
+Why no child is missed
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each lower code is at most, and each upper code at least, the exact value
+that it stands for, because every rounding goes outward and q is never
+negative. A saturated code stays on the same side of every distance within
+2R that it is compared with, so the order of every comparison that can
+decide a hit is kept. A base code beyond 2^24 saturates only where every
+plane of the axis lies beyond 2^15, on the same side. The grid sets the
+resolution of a test to about 2^-14 of the distance to the node, and the
+12-bit significands widen a box by about 2^-11 of that distance.
 
 Traversal
 ---------
