@@ -364,9 +364,15 @@ that it stands for, because every rounding goes outward and q is never
 negative. A saturated code stays on the same side of every distance within
 2R that it is compared with, so the order of every comparison that can
 decide a hit is kept. A base code beyond 2^24 saturates only where every
-plane of the axis lies beyond 2^15, on the same side. The grid sets the
-resolution of a test to about 2^-14 of the distance to the node, and the
-12-bit significands widen a box by about 2^-11 of that distance.
+plane of the axis lies beyond 2^15, on the same side.
+
+The price is looseness. Each axis's plane codes carry the rounding of that
+axis's own base, which can be much larger than the node's range, so a child
+missed by a small fraction of its distance is often reported hit. The model's
+tightness test reports about half of the children missed by 2^-8 of their
+distance as hits, a quarter of those missed by 2^-6, and almost none beyond
+2^-4. On the workload case this costs about 4% more node visits than an exact
+test.
 
 Traversal
 ---------
