@@ -42,9 +42,10 @@ The gate enable of ``u_cg_axi`` is ``s_axi_clk_en`` registered once on
 ``clk``. That register has no reset, because ``clk_axi`` must run while the
 array is in reset. ``clk`` and ``clk_axi`` are synchronous, so every path
 between them is timed and none is synchronised. The AXI4-Lite master sees
-``clk_axi`` as its clock: it drives ``s_axi_clk_en`` high in the ``clk``
-cycle before each rising edge of ``clk_axi``, which makes ``clk_axi`` the
-phase of ``clk`` that the master chose.
+``clk_axi`` as its clock. Because the enable is registered once before the
+gate, ``clk_axi`` rises on the second ``clk`` edge after a cycle in which
+``s_axi_clk_en`` is high, and the master chooses the phase by the cycles in
+which it drives ``s_axi_clk_en``.
 
 Sizing parameters
 -----------------
@@ -682,7 +683,7 @@ cycle where valid and ready are both high.
      - ``s_axi_clk_en``
      - in
      - 1
-     - Phase of ``clk_axi``, high in the ``clk`` cycle before each ``clk_axi`` edge
+     - Phase of ``clk_axi``, high two ``clk`` edges ahead of each ``clk_axi`` edge
    * - South
      - ``irq``
      - out
@@ -710,8 +711,7 @@ cycle where valid and ready are both high.
      - Chains of tile i at bits 40i to 40i + 39, the top's own chains above them
 
 AXI4-Lite ports are timed against ``clk_axi``: the master samples and drives
-them on the rising edges of ``clk`` that follow a cycle with
-``s_axi_clk_en`` high.
+them on the rising edges of ``clk_axi``.
 
 Spine units
 ~~~~~~~~~~~
@@ -744,7 +744,10 @@ A tile row r holds ``u_tile{r}`` in the west column and ``u_tile{r+4}`` in
 the east column. Node requests, leaf requests and results are merged row by
 row: each row stage takes the two tiles of its row and the stage upstream, in
 round robin, into a registered, credit-based output, so that exactly one bus
-of each kind crosses any cut of the spine.
+of each kind crosses any cut of the spine. Node requests merge from south to
+north and leave at the north edge. Leaf requests and results merge from north
+to south and leave near the south end, where they turn to the east and west
+edges. A ray counts against its tile until its result leaves the array.
 
 Node responses
 ~~~~~~~~~~~~~~
@@ -761,7 +764,13 @@ still owed, so no credit is lost.
 A response whose tag names no outstanding request (a tag with bit 0 set, a
 tile or slot out of range, or a slot with no request outstanding) is dropped,
 credited and counted in the status register. Responses may return in any
-order.
+order. Node credits are handed out only while the tiles are on (ON or DRAIN).
+
+When the tiles lose their supply, node and leaf requests already sent stay
+outstanding at the top. Their answers are dropped and credited without being
+counted as unexpected, and dispatch waits until every one is back, so that no
+tag is reused while an old answer is still on its way. A hit return for no
+outstanding leaf request is dropped without a count or flag.
 
 Each cycle ``rt_node_rsp_dist`` sends the oldest buffered response whose tile
 did not receive a node in the previous cycle, so every tile gets at most one
@@ -879,6 +888,9 @@ Resets
 ------
 
 Every flop has a synchronous reset or none. No flop has an asynchronous reset.
+``rst_n`` must be held low for at least four ``clk`` cycles, so that a credit
+sent just before the array sees the reset cannot reach a partner that has
+already left it.
 
 .. list-table::
    :header-rows: 1
@@ -905,7 +917,9 @@ port accepts a transfer: ``ray_in_ready``, ``hit_ret_ready``, and the AXI
 ready signals are low, ``node_req_valid``, ``leaf_req_valid`` and
 ``result_valid`` are low, and no node credit is handed out. An AXI access that
 was accepted before ``rst_n`` keeps its response, which the master can take
-during or after the reset. ``s_axi_aresetn`` drops any waiting response,
+during or after the reset. A write taken on the ``clk_axi`` edge on which
+``rst_n`` takes hold gets its response, but the register keeps its reset
+value. ``s_axi_aresetn`` drops any waiting response,
 because the master is reset with it.
 
 The node-response and triangle-unit partners share ``rst_n`` with the array.
@@ -948,8 +962,13 @@ CTRL.PWR_ON.
      - WAIT_OFF
      - Isolation on, tile reset, clocks stopped, ``rt_pwr_req`` low, waiting for the synchronised ``rt_pwr_good`` to fall
 
-After ``rst_n`` the controller is in OFF, and because PWR_ON resets to 1 it
-starts the switch-on at once. Clearing PWR_ON in ON moves to DRAIN. Setting
+After ``rst_n`` the controller is in OFF. A reset drops ``rt_pwr_req``, so
+the supply may be about to fall: OFF waits until the synchronised
+``rt_pwr_good`` is low, or for PWR_LIMIT cycles, before it moves to WAIT_ON,
+and because PWR_ON resets to 1 the switch-on then follows at once. Clearing
+PWR_ON in WAIT_ON or RESET finishes the switch-on and then drains. A software
+write to CTRL wins over a change of PWR_ON by the controller on the same
+edge. Clearing PWR_ON in ON moves to DRAIN. Setting
 it again in DRAIN returns to ON, but once WAIT_OFF has dropped
 ``rt_pwr_req`` the controller finishes the switch-off and waits for
 ``rt_pwr_good`` to fall before it starts a new switch-on, so the tiles never

@@ -1,0 +1,94 @@
+// Postponed-leaf buffer of one slot
+module rt_leaf_buffer
+  import rt_pkg::*;
+#(
+  parameter int LEAF_ENTRY_W = 36
+) (
+  input  logic                                     clk,
+  input  logic                                     scan_en,
+  input  logic                                     rst_n,
+  input  logic                                     clear,
+  input  logic [LEAF_ENTRIES-1:0]                  step_write,
+  input  logic [LEAF_ENTRIES-1:0][LEAF_ENTRY_W-1:0] step_data,
+  input  logic                                     pop_write,
+  input  logic [LEAF_ENTRY_W-1:0]                  pop_data,
+  input  logic                                     send,
+  output logic [LEAF_ENTRIES-1:0]                  valid,
+  output logic [LEAF_ENTRY_W-1:0]                  send_data
+);
+
+  logic [LEAF_ENTRIES-1:0][LEAF_ENTRY_W-1:0] entry;
+  logic [LEAF_ENTRIES-1:0]                   first_free;
+  logic [LEAF_ENTRIES-1:0]                   first_valid;
+  logic [LEAF_ENTRIES-1:0]                   all_below;
+  logic [LEAF_ENTRIES-1:0]                   any_below;
+  logic [LEAF_ENTRIES-1:0]                   pop_select;
+  logic [LEAF_ENTRIES-1:0]                   entry_write;
+  logic [LEAF_ENTRIES-1:0]                   entry_clk;
+
+  // Find the entry a popped leaf goes to and the entry sent next
+  always_comb begin
+    all_below[0] = 1'b1;
+    any_below[0] = 1'b0;
+    for (int i = 1; i < LEAF_ENTRIES; i++) begin
+      all_below[i] = all_below[i-1] & valid[i-1];
+      any_below[i] = any_below[i-1] | valid[i-1];
+    end
+  end
+
+  assign first_free = ~valid & all_below;
+  assign first_valid = valid & ~any_below;
+
+  assign pop_select = first_free & {LEAF_ENTRIES{pop_write}};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      valid <= '0;
+    end else begin
+      valid <= (valid & ~(first_valid & {LEAF_ENTRIES{send}})) | step_write | pop_select;
+    end
+  end
+
+  // Entries, one clock gate each
+  for (genvar i = 0; i < LEAF_ENTRIES; i++) begin : g_entry
+    logic [LEAF_ENTRY_W-1:0] value;
+
+    assign entry_write[i] = step_write[i] | pop_select[i];
+
+    rt_cg u_cg (
+      .clk(clk),
+      .enable(entry_write[i] | ~rst_n),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i]) begin
+      if (step_write[i]) begin
+        value <= step_data[i];
+      end else begin
+        value <= pop_data;
+      end
+    end
+
+    assign entry[i] = value;
+  end
+
+  // Send the lowest valid entry
+  always_comb begin
+    send_data = '0;
+    for (int i = 0; i < LEAF_ENTRIES; i++) begin
+      send_data = send_data | (entry[i] & {LEAF_ENTRY_W{first_valid[i]}});
+    end
+  end
+
+  // Check that no write lands on a full entry
+  always @(posedge clk) begin
+    if (rst_n && !clear) begin
+      a_write_free: assert ((step_write & valid) == '0);
+      a_pop_room: assert (!pop_write || !(&valid));
+      a_send_valid: assert (!send || (|valid));
+      a_one_source: assert (!(pop_write && (|step_write)));
+    end
+  end
+
+endmodule

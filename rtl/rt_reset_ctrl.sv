@@ -1,0 +1,68 @@
+// Reset synchronisers and stretch
+module rt_reset_ctrl (
+  input  logic clk,
+  input  logic clk_axi,
+  input  logic rst_n,
+  input  logic s_axi_aresetn,
+  output logic array_reset,
+  output logic channel_reset
+);
+
+  localparam logic [1:0] STRETCH_LAST = 2'd3;
+
+  logic array_sync_n;
+  logic channel_sync_n;
+  logic [1:0] stretch_q;
+  logic array_reset_q;
+
+  // Array reset on clk
+  rt_sync2 u_sync_array (
+    .clk(clk),
+    .async_in(rst_n),
+    .sync_out(array_sync_n)
+  );
+
+  // Hold the reset for four clk cycles after the pin is seen low, so that
+  // clk_axi, at half rate, samples it on two edges.
+  always_ff @(posedge clk) begin
+    if (!array_sync_n) begin
+      stretch_q <= 2'd0;
+    end else if (stretch_q != STRETCH_LAST) begin
+      stretch_q <= stretch_q + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    array_reset_q <= !array_sync_n || stretch_q != STRETCH_LAST;
+  end
+
+  // Channel reset on clk_axi, for the AXI4-Lite channel logic alone
+  rt_sync2 u_sync_channel (
+    .clk(clk_axi),
+    .async_in(s_axi_aresetn),
+    .sync_out(channel_sync_n)
+  );
+
+  assign array_reset = array_reset_q;
+  assign channel_reset = !channel_sync_n;
+
+`ifndef SYNTHESIS
+  // Check the array reset lasts at least four clk cycles
+  logic [2:0] length;
+
+  always @(posedge clk) begin
+    if (array_reset_q) begin
+      length <= (length == 3'd7) ? length : length + 3'd1;
+    end else begin
+      length <= 3'd0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (length != 3'd0 && !array_reset_q) begin
+      assert (length >= 3'd4);
+    end
+  end
+`endif
+
+endmodule

@@ -1,0 +1,51 @@
+// Ray results
+module rt_result
+  import rt_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic [SLOTS-1:0]       done,
+  input  logic [SLOTS-1:0][1:0]  status,
+  input  logic [SLOTS-1:0][31:0] best_prim,
+  input  logic [SLOTS-1:0][15:0] ray_id,
+  input  logic                   credit_ok,
+  output logic                   send,
+  output logic [RESULT_W-1:0]    send_data,
+  output logic [SLOTS-1:0]       grant
+);
+
+  logic [SLOTS-1:0] choice;
+  logic             any;
+  logic [1:0]       result_status;
+  logic [31:0]      prim;
+  logic [15:0]      id;
+
+  rt_tile_arbiter #(
+    .WIDTH(SLOTS)
+  ) u_arbiter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .request(done),
+    .advance(send),
+    .grant(choice),
+    .any(any)
+  );
+
+  assign send = any & credit_ok;
+  assign grant = choice & {SLOTS{send}};
+
+  always_comb begin
+    result_status = '0;
+    prim = '0;
+    id = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      result_status = result_status | (status[i] & {2{choice[i]}});
+      prim = prim | (best_prim[i] & {32{choice[i]}});
+      id = id | (ray_id[i] & {16{choice[i]}});
+    end
+  end
+
+  // The primitive id goes out only with a hit
+  assign send_data = {id, result_status, (result_status == STATUS_HIT) ? prim : 32'd0, 14'd0};
+
+endmodule
