@@ -774,9 +774,12 @@ outstanding leaf request is dropped without a count or flag.
 
 Each cycle ``rt_node_rsp_dist`` sends the oldest buffered response whose tile
 did not receive a node in the previous cycle, so every tile gets at most one
-node every two cycles and the port can take a node every cycle.
+node every two cycles and the port can take a node every cycle. A response
+that arrives while no buffered response can go, and whose tile did not
+receive a node in the previous cycle, bypasses the buffer and goes straight
+onto the spine bus register in its own cycle.
 
-.. list-table:: Node response latency
+.. list-table:: Node response latency without contention
    :header-rows: 1
 
    * - Cycle
@@ -784,22 +787,21 @@ node every two cycles and the port can take a node every cycle.
      - Step
    * - 0
      - North spine
-     - ``node_rsp_valid`` is on the port and the response is written into ``rt_node_rsp_buf``
+     - ``node_rsp_valid`` is on the port. The response is checked against the outstanding tags and registered onto the spine bus, or written into ``rt_node_rsp_buf`` when it must wait
    * - 1
-     - North spine
-     - Selected and registered onto the spine bus
-   * - 2
      - Spine, row pairs
      - Row register, one for rows 0 and 1 and one for rows 2 and 3, fed from the bus as it runs south
-   * - 3
+   * - 2
      - Tile
      - Tile input register
-   * - 4 to 10
+   * - 3 to 10
      - Tile
-     - Box test: per-node terms, plane evaluation (children 0 and 1, then 2 and 3), slab compare, mask register
+     - Box test in eight stages: ray-to-node terms, grid and codes, plane codes of children 0 and 1, then 2 and 3, slab compares, mask register
 
-The child-hit mask of all four children is written by the end of cycle 10
-when no other response is ahead in the buffer.
+The child-hit mask of all four children is written by the end of cycle 10.
+Each cycle that a response waits in the buffer adds one cycle. The cycle-0
+path has the 520 ps input budget of the node ports in front of it, so it
+holds only the tag check and the bus multiplexer.
 
 Registers
 ~~~~~~~~~

@@ -1,29 +1,33 @@
 // Box test grid exponent of a node
 module rt_box_grid (
-  input  logic [2:0][10:0] range,
-  input  logic [2:0]       parallel,
-  input  logic [7:0]       tmin_exponent,
-  input  logic [7:0]       tcur_exponent,
-  output logic [9:0]       grid
+  input  logic [3:0][9:0] candidate,
+  output logic [9:0]      grid
 );
 
-  logic signed [10:0] limit;
-  logic signed [10:0] lowest;
+  logic [3:0] least;
 
-  // Take the least range of the axes in play and of the interval
-  // The upper clamp at 130 never acts, since the interval term is at most
-  // 129.
-  always_comb begin
-    limit = tmin_exponent > tcur_exponent ? $signed({3'd0, tmin_exponent}) - 11'sd126 : $signed({3'd0, tcur_exponent}) - 11'sd126;
-    lowest = limit;
-    for (int a = 0; a < 3; a++) begin
-      if (!parallel[a] && $signed(range[a]) < lowest) begin
-        lowest = $signed(range[a]);
+  // Pick the least candidate, the lowest index among equals
+  for (genvar i = 0; i < 4; i++) begin : g_candidate
+    logic [3:0] below;
+
+    for (genvar j = 0; j < 4; j++) begin : g_other
+      if (j < i) begin : g_earlier
+        assign below[j] = $signed(candidate[i]) < $signed(candidate[j]);
+      end else if (j > i) begin : g_later
+        assign below[j] = $signed(candidate[i]) <= $signed(candidate[j]);
+      end else begin : g_self
+        assign below[j] = 1'b1;
       end
     end
+
+    assign least[i] = &below;
   end
 
-  // Clamp from below at -300
-  assign grid = lowest < -11'sd300 ? 10'(-11'sd300) : 10'(lowest);
+  always_comb begin
+    grid = '0;
+    for (int i = 0; i < 4; i++) begin
+      grid = grid | (candidate[i] & {10{least[i]}});
+    end
+  end
 
 endmodule

@@ -1,20 +1,18 @@
-// Box test products of the rounded terms
+// Box test product of the rounded terms
 module rt_box_multiply (
   input  logic [11:0] difference,
   input  logic        difference_inexact,
   input  logic [11:0] inverse,
   input  logic        inverse_inexact,
   output logic [23:0] low,
-  output logic [24:0] high
+  output logic [12:0] delta
 );
 
-  logic [12:0] difference_up;
-  logic [12:0] inverse_up;
-
-  // Multiply the truncated magnitudes and the rounded-up ones
-  assign difference_up = {1'b0, difference} + {12'd0, difference_inexact};
-  assign inverse_up = {1'b0, inverse} + {12'd0, inverse_inexact};
+  // Multiply the truncated magnitudes
   assign low = difference * inverse;
-  assign high = 25'(difference_up * inverse_up);
+
+  // Form what the rounded-up magnitudes add to that product
+  // (D + dD)(I + dI) = DI + dI D + dD I + dD dI, with dD and dI 0 or 1.
+  assign delta = ({13{inverse_inexact}} & {1'b0, difference}) + ({13{difference_inexact}} & {1'b0, inverse}) + {12'd0, difference_inexact & inverse_inexact};
 
 endmodule

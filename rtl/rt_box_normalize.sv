@@ -8,18 +8,32 @@ module rt_box_normalize (
   output logic        zero
 );
 
-  logic [25:0] normalized;
+  logic [31:0]      padded;
+  logic [31:0]      found [6];
+  logic [4:0]       count [6][32];
+  logic [25:0]      normalized;
 
-  // Count leading zeros
+  // Count leading zeros by merging halves, in a frame padded to 32 bits
+  assign padded = {magnitude, 6'b111111};
+
   always_comb begin
-    shift = 5'd0;
-    for (int i = 0; i < 26; i++) begin
-      if (magnitude[i]) begin
-        shift = 5'(25 - i);
+    for (int i = 0; i < 32; i++) begin
+      found[0][i] = padded[i];
+      count[0][i] = 5'd0;
+    end
+    for (int level = 1; level < 6; level++) begin
+      found[level] = '0;
+      for (int i = 0; i < (32 >> level); i++) begin
+        found[level][i] = found[level-1][2*i+1] | found[level-1][2*i];
+        count[level][i] = found[level-1][2*i+1] ? count[level-1][2*i+1] : count[level-1][2*i] | (5'd1 << (level - 1));
+      end
+      for (int i = 32 >> level; i < 32; i++) begin
+        count[level][i] = 5'd0;
       end
     end
   end
 
+  assign shift = count[5][0];
   assign zero = magnitude == 26'd0;
   assign normalized = magnitude << shift;
 

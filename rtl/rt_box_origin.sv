@@ -1,12 +1,11 @@
-// Box test origin limits of an axis without plane codes
+// Box test origin codes of an axis
 module rt_box_origin (
   input  logic [11:0]        difference,
   input  logic               difference_inexact,
   input  logic               difference_negative,
   input  logic signed [10:0] scale,
-  input  logic               margin,
-  output logic [9:0]         lower_limit,
-  output logic [9:0]         upper_limit
+  output logic [10:0]        origin_down,
+  output logic [10:0]        origin_up
 );
 
   logic [3:0]  shift;
@@ -16,8 +15,6 @@ module rt_box_origin (
   logic        saturated;
   logic [10:0] low_code;
   logic [10:0] high_code;
-  logic [10:0] down;
-  logic [10:0] up;
 
   // Place the origin on the grid in half steps, shifting right by -scale
   // At a scale of -2 or more both codes saturate at 512, and at -13 or less
@@ -32,17 +29,12 @@ module rt_box_origin (
 
   // Sign the codes, saturating at -2
   always_comb begin
-    down = low_code;
-    up = high_code;
+    origin_down = low_code;
+    origin_up = high_code;
     if (!difference_negative) begin
-      down = high_code > 11'd1 ? -11'sd2 : -high_code;
-      up = low_code > 11'd1 ? -11'sd2 : -low_code;
+      origin_down = high_code > 11'd1 ? -11'sd2 : -high_code;
+      origin_up = low_code > 11'd1 ? -11'sd2 : -low_code;
     end
   end
-
-  // Turn the codes into limits on q in whole steps
-  // A child passes when q_lo <= upper_limit and q_hi >= lower_limit.
-  assign upper_limit = 10'(($signed(up) + $signed({10'd0, margin})) >>> 1);
-  assign lower_limit = 10'(($signed(down) - $signed({10'd0, margin}) + 11'sd1) >>> 1);
 
 endmodule

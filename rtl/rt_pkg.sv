@@ -12,6 +12,13 @@ package rt_pkg;
   // Credit loop of a tile link, and so the depth of each receiving queue
   localparam int LINK_DEPTH = 4;
 
+  // Stack and postponed-leaf entries
+  localparam int STACK_ENTRY_W = 47;
+  localparam int LEAF_ENTRY_W = 36;
+
+  // Box-test latency from the tile input register to the mask register
+  localparam int BOX_STAGES = 8;
+
   // Scan chains
   localparam int TILE_SCAN_CHAINS = 40;
   localparam int TOP_SCAN_CHAINS = 32;

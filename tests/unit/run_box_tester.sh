@@ -3,7 +3,7 @@
 set -e
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build="${BOX_BENCH_DIR:-$root/build/box_bench}"
+build="${BOX_BENCH_DIR:-$root/build/unit/box_tester}"
 mkdir -p "$build"
 cd "$root"
 
