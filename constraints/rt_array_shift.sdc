@@ -1,0 +1,52 @@
+# rt_array scan shift mode
+
+# Hold scan and test on
+# scan_en and test_mode are high through the whole shift, so only the scan
+# path into every flop is timed, and every clock gate is open through its
+# test bypass.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# Shift clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 31 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Drivers and loads, as in the functional modes
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+set_load 10 [all_outputs]
+
+# Port budgets
+# The shift is slow, so the tester gets half of the 10 ns period on each
+# side, and hold is checked from zero.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set sync_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ni {rst_n s_axi_aresetn rt_pwr_good}} {
+    lappend sync_inputs $port
+  }
+}
+set_input_delay {*}$outside -max 5000 $sync_inputs
+set_input_delay {*}$outside -min 0 $sync_inputs
+set_output_delay {*}$outside -max 5000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
+
+# Asynchronous inputs
+# A zero input delay on clk only anchors the paths, which the bound below
+# then replaces.
+set async_inputs [get_ports {rst_n s_axi_aresetn rt_pwr_good}]
+set_input_delay {*}$outside 0 $async_inputs
+# rst_n, s_axi_aresetn and rt_pwr_good may change at any time and enter
+# through two-flop synchronisers, so the wire to the first stage is bounded
+# by one core period instead of a budget.
+set_max_delay 1041.7 -ignore_clock_latency -from $async_inputs
+# The first synchroniser stage resolves whatever arrives, so no hold check.
+set_false_path -hold -from $async_inputs

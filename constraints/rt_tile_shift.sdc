@@ -1,0 +1,33 @@
+# rt_tile scan shift mode
+
+# Hold scan shift on
+# scan_en is high through the whole shift, so only the scan path into every
+# flop is timed, and every clock gate is open through its test bypass.
+set_case_analysis 1 [get_ports scan_en]
+
+# Shift clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 31 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Drivers and loads, as in the functional mode
+set data_inputs [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+set_load 5 [all_outputs]
+
+# Port budgets
+# The shift is slow, so the tester and the top get half of the 10 ns period
+# on each side, and hold is checked from zero.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 5000 $data_inputs
+set_input_delay {*}$outside -min 0 $data_inputs
+set_output_delay {*}$outside -max 5000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

@@ -1,0 +1,91 @@
+# rt_array pins
+
+# Sort the signal ports into edges
+# A port that matches no edge stops the run.
+set edge_patterns {
+  north {node_req_* node_rsp_*}
+  west_ray {ray_in_*}
+  west_clock {clk}
+  west_result {result_*}
+  east_leaf {leaf_req_*}
+  east_hit {hit_ret_*}
+  south {s_axi_* irq rst_n rt_pwr_req rt_pwr_good scan_en test_mode scan_in* scan_out*}
+}
+set signal_ports {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] ni {POWER GROUND}} {
+    lappend signal_ports [$bterm getName]
+  }
+}
+array unset edge_ports
+set sorted {}
+foreach {edge patterns} $edge_patterns {
+  set edge_ports($edge) {}
+  foreach port $signal_ports {
+    foreach pattern $patterns {
+      if {[string match $pattern $port] && $port ni $sorted} {
+        lappend edge_ports($edge) $port
+        lappend sorted $port
+      }
+    }
+  }
+  set edge_ports($edge) [lsort -dictionary $edge_ports($edge)]
+}
+if {[llength $sorted] != [llength $signal_ports]} {
+  set missing {}
+  foreach port $signal_ports {
+    if {$port ni $sorted} {
+      lappend missing $port
+    }
+  }
+  error "pins: ports on no edge: [lrange $missing 0 9]"
+}
+
+# Span a list of ports along the spine, centred on it
+# Pins take at most half of the M5 and M7 tracks, and never less than the
+# spine's width.
+proc spine_span {ports} {
+  global spine_west spine_east spine_pins_per_um
+  set length [expr {max($spine_east - $spine_west, [llength $ports] / $spine_pins_per_um)}]
+  set centre [expr {($spine_west + $spine_east) / 2.0}]
+  return [list [expr {$centre - $length / 2.0}] [expr {$centre + $length / 2.0}]]
+}
+
+# Node ports on the north edge over the spine
+lassign [spine_span $edge_ports(north)] low high
+set_io_pin_constraint -pin_names $edge_ports(north) -region top:$low-$high
+
+# AXI4-Lite, reset, power and scan on the south edge
+lassign [spine_span $edge_ports(south)] low high
+set_io_pin_constraint -pin_names $edge_ports(south) -region bottom:$low-$high
+
+# Ray, result and clock pins on the west edge opposite the channels
+# The ray bus is split over the two northern channels, the clock enters in
+# the middle channel and the results leave through the southern one. Each
+# range keeps 0.5 um off the tile corners.
+proc channel_range {index} {
+  global die_height band tile_height channel
+  set top [expr {$die_height - $band - ($index + 1) * $tile_height - $index * $channel}]
+  return "[expr {$top - $channel + 0.5}]-[expr {$top - 0.5}]"
+}
+set ray_count [llength $edge_ports(west_ray)]
+set ray_half [expr {($ray_count + 1) / 2}]
+set_io_pin_constraint -pin_names [lrange $edge_ports(west_ray) 0 [expr {$ray_half - 1}]] \
+  -region left:[channel_range 0]
+set_io_pin_constraint -pin_names [lrange $edge_ports(west_ray) $ray_half end] \
+  -region left:[channel_range 1]
+set_io_pin_constraint -pin_names $edge_ports(west_result) -region left:[channel_range 2]
+
+# Triangle links on the east edge opposite the channels
+set_io_pin_constraint -pin_names $edge_ports(east_leaf) -region right:[channel_range 0]
+set_io_pin_constraint -pin_names $edge_ports(east_hit) -region right:[channel_range 1]
+
+# Put the clock in the middle of the middle channel
+lassign [split [channel_range 1] -] low high
+place_pin -pin_name clk -layer M4 -location [list 0 [expr {($low + $high) / 2.0}]] \
+  -pin_size {0.216 0.024} -force_to_die_boundary
+
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks
+foreach {edge patterns} $edge_patterns {
+  puts "pins: [format %-12s $edge] [format %4d [llength $edge_ports($edge)]] pins"
+}

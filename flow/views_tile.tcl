@@ -1,0 +1,53 @@
+# rt_tile abstract and timing views
+
+source [file join [file dirname [info script]] common.tcl]
+set_thread_count [expr {min($::num_cores, 4)}]
+
+# Load one corner only
+# With several corners loaded, every view would get the slow corner's
+# clock-to-output, which hides hold misses at the top.
+set corner $::env(CORNER)
+read_platform_libs [list $corner]
+set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "4_place"}]
+read_db [file join $::build_dir $stage.odb]
+set_platform_rc
+
+# Read the tile constraints without their driving cells
+# write_timing_model would count the clock port's driving cell into every
+# arc, so the copy read here leaves set_driving_cell out. scan_en stays free
+# so that the shift paths have arcs too.
+set sdc_in [open [file join $::project_dir constraints rt_tile.sdc] r]
+set sdc_text {}
+foreach line [split [read $sdc_in] "\n"] {
+  if {![string match "set_driving_cell*" [string trim $line]]} {
+    lappend sdc_text $line
+  }
+}
+close $sdc_in
+set view_sdc [file join $::build_dir views_$corner.sdc]
+set sdc_out [open $view_sdc w]
+puts $sdc_out [join $sdc_text "\n"]
+close $sdc_out
+read_sdc $view_sdc
+
+# Time the tile as placed, or as routed once parasitics exist
+set spef [file join $::build_dir rt_tile_$corner.spef]
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
+if {$stage ne "2_floorplan" && $stage ne "3_pdn" && $stage ne "3_scan" && $stage ne "4_place"} {
+  set_propagated_clock [all_clocks]
+}
+set_clock_latency -source 0 [all_clocks]
+
+# Write the timing model of this corner
+write_timing_model -library_name rt_tile_$corner -cell_name rt_tile $::tile_lib($corner)
+puts "views: wrote $::tile_lib($corner)"
+
+# Write the abstract with the slow corner
+if {$corner eq $::slow_corner} {
+  write_abstract_lef -bloat_occupied_layers $::tile_lef
+  puts "views: wrote $::tile_lef"
+}

@@ -1,0 +1,517 @@
+# Floorplan and scan check
+#
+# Run inside OpenROAD's Python from the project root:
+#   openroad -python scripts/check_floorplan.py --level rt_tile
+# Options override the specification's targets, so a wrong target must fail.
+
+import argparse
+import math
+import os
+import re
+import subprocess
+import sys
+
+try:
+    import odb
+except ImportError:
+    print("check_floorplan: odb is missing, run this with openroad -python")
+    sys.exit(2)
+
+TILE_GROUPS = [
+    ("node response", ["node_rsp_*"]),
+    ("node request", ["node_req_valid", "node_req_data*"]),
+    ("leaf request", ["leaf_req_valid", "leaf_req_data*"]),
+    ("hit return", ["hit_ret_*"]),
+    ("result", ["result_valid", "result_data*"]),
+    ("ray", ["ray_in_*"]),
+    ("credits", ["*_credit"]),
+    ("control", ["clk", "rst_n", "root_addr*", "idle"]),
+    ("scan", ["scan_en", "scan_in*", "scan_out*"]),
+]
+
+ARRAY_EDGES = [
+    ("north", ["node_req_*", "node_rsp_*"]),
+    ("west", ["ray_in_*", "result_*", "clk"]),
+    ("east", ["leaf_req_*", "hit_ret_*"]),
+    ("south", ["s_axi_*", "irq", "rst_n", "rt_pwr_req", "rt_pwr_good",
+               "scan_en", "test_mode", "scan_in*", "scan_out*"]),
+]
+
+
+def parse_arguments():
+    parser = argparse.ArgumentParser(description="Check the floorplan and scan targets")
+    parser.add_argument("--level", choices=["rt_tile", "rt_array"], required=True)
+    parser.add_argument("--build", help="build folder of the level (default build/LEVEL)")
+    parser.add_argument("--utilization", type=float, default=0.58,
+                        help="tile utilization that the outline is sized for")
+    parser.add_argument("--utilization-tolerance", type=float, default=0.01)
+    parser.add_argument("--placed-utilization", type=float, default=0.72,
+                        help="highest utilization after placement and repair")
+    parser.add_argument("--aspect", type=float, default=1.5,
+                        help="tile height over width")
+    parser.add_argument("--tap-distance", type=float, default=30.0)
+    parser.add_argument("--max-chain", type=int, default=256)
+    parser.add_argument("--max-channel", type=float, default=12.0)
+    parser.add_argument("--tile-halo", type=float, default=1.08)
+    parser.add_argument("--top-layer", help="highest signal layer (default M5 for the tile, M7 for the top)")
+    return parser.parse_args()
+
+
+class Checker:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def check(self, name, condition, detail):
+        if condition:
+            self.passed += 1
+            print(f"PASS {name}: {detail}")
+        else:
+            self.failed += 1
+            print(f"FAIL {name}: {detail}")
+
+
+def flow_settings(level):
+    script = "source flow/common.tcl\n" \
+             "puts [list $::min_routing_layer $::max_routing_layer $::tap_cell]\n"
+    environment = dict(os.environ, LEVEL=level)
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True,
+                            env=environment, check=True)
+    minimum, maximum, tap = result.stdout.split()
+    return {"min_routing_layer": minimum, "max_routing_layer": maximum, "tap_cell": tap}
+
+
+def read_report(path):
+    values = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) >= 2:
+                values[fields[0]] = fields[1:]
+    return values
+
+
+def load_block(path):
+    if not os.path.exists(path):
+        raise OSError(f"{path} is missing")
+    database = odb.dbDatabase.create()
+    database = odb.read_db(database, path)
+    return database.getChip().getBlock()
+
+
+def microns(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def area_of(block, master):
+    return microns(block, master.getWidth()) * microns(block, master.getHeight())
+
+
+def matches(name, patterns):
+    return any(fnmatch_bus(name, pattern) for pattern in patterns)
+
+
+def fnmatch_bus(name, pattern):
+    expression = "^" + re.escape(pattern).replace("\\*", ".*") + "$"
+    return re.match(expression, name) is not None
+
+
+def signal_bterms(block):
+    for bterm in block.getBTerms():
+        if bterm.getNet().getSigType() not in ("POWER", "GROUND"):
+            yield bterm
+
+
+def pin_box(bterm):
+    boxes = [box for pin in bterm.getBPins() for box in pin.getBoxes()]
+    return boxes[0] if len(boxes) == 1 else None
+
+
+def core_cell_area(block):
+    total = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if not master.isBlock():
+            total += area_of(block, master)
+    return total
+
+
+# Trace a pin back through buffers and inverters to its source
+def trace_source(iterm, through_gates=False):
+    inverted = False
+    gates = []
+    net = iterm.getNet()
+    for _ in range(64):
+        if net is None:
+            return None, inverted, gates
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                return bterm.getName(), inverted, gates
+        driver = None
+        for candidate in net.getITerms():
+            if candidate.isOutputSignal():
+                driver = candidate
+                break
+        if driver is None:
+            return None, inverted, gates
+        inst = driver.getInst()
+        master = inst.getMaster().getName()
+        if re.match(r"^(BUF|HB)", master):
+            net = inst.findITerm("A").getNet()
+        elif re.match(r"^(INV|CKINV)", master):
+            inverted = not inverted
+            net = inst.findITerm("A").getNet()
+        elif through_gates and master.startswith("ICG"):
+            gates.append(inst.getName())
+            net = inst.findITerm("CLK").getNet()
+        else:
+            return inst.getName(), inverted, gates
+    return None, inverted, gates
+
+
+def check_scan(checker, block, level, arguments):
+    flops = []
+    plain = []
+    for inst in block.getInsts():
+        name = inst.getMaster().getName()
+        if name.startswith("SDF"):
+            flops.append(inst)
+        elif re.match(r"^(DFF|DHL)", name):
+            plain.append(inst.getName())
+    checker.check("scan/flops", len(plain) == 0 and len(flops) > 0,
+                  f"{len(flops)} scan flops, {len(plain)} flops without scan"
+                  + (f" (first {plain[0]})" if plain else ""))
+
+    # Hold every SE pin of flops and clock gates to scan_en
+    wrong_enable = []
+    for inst in block.getInsts():
+        name = inst.getMaster().getName()
+        if name.startswith("SDF") or name.startswith("ICG"):
+            source, inverted, _ = trace_source(inst.findITerm("SE"))
+            if source != "scan_en" or inverted:
+                wrong_enable.append(inst.getName())
+    checker.check("scan/enable", len(wrong_enable) == 0,
+                  f"{len(wrong_enable)} scan flops or clock gates with SE off scan_en"
+                  + (f" (first {wrong_enable[0]})" if wrong_enable else ""))
+
+    # Sort the flops by clock domain
+    domains = {}
+    unclocked = []
+    for inst in flops:
+        source, _, gates = trace_source(inst.findITerm("CLK"), through_gates=True)
+        if source is None:
+            unclocked.append(inst.getName())
+            continue
+        domain = source
+        if any(re.match(r"^u_cg_axi\b", gate) for gate in gates):
+            domain = "clk_axi"
+        domains.setdefault(domain, []).append(inst)
+    checker.check("scan/clocks", len(unclocked) == 0,
+                  f"domains {', '.join(f'{d} {len(m)}' for d, m in sorted(domains.items()))}"
+                  + (f", {len(unclocked)} flops with no clock port (first {unclocked[0]})" if unclocked else ""))
+
+    # Size the chains that each domain needs against the scan ports
+    # Each tile chain has its own pair of top ports, so the top keeps the rest.
+    scan_ports = [b for b in block.getBTerms() if re.match(r"^scan_in\[\d+\]$", b.getName())]
+    tile_chains = 0
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock():
+            tile_chains += sum(1 for mterm in inst.getMaster().getMTerms()
+                               if re.match(r"^scan_in\[\d+\]$", mterm.getName()))
+    own_chains = len(scan_ports) - tile_chains
+    needed = sum(math.ceil(len(members) / arguments.max_chain) for members in domains.values())
+    checker.check("scan/chain_count", needed <= own_chains,
+                  f"{needed} chains of at most {arguments.max_chain} flops needed, {own_chains} available")
+
+    # Follow the chains that are already stitched
+    # Repair may buffer a QN net, so each SI is traced back through buffers.
+    names = {inst.getName() for inst in flops}
+    predecessor = {}
+    self_tied = 0
+    unconnected = 0
+    for inst in flops:
+        si = inst.findITerm("SI")
+        if si.getNet() is None:
+            unconnected += 1
+            continue
+        source, inverted, _ = trace_source(si)
+        if source == inst.getName():
+            self_tied += 1
+        else:
+            predecessor[inst.getName()] = source
+    checker.check("scan/si", unconnected == 0, f"{unconnected} scan inputs unconnected, "
+                  f"{self_tied} tied to their own output until stitched, {len(predecessor)} stitched")
+    if len(predecessor) == 0:
+        print("NOTE scan/chains: no chain is stitched yet, so chain lengths and domains are not judged")
+        return
+    domain_of = {inst.getName(): domain for domain, members in domains.items() for inst in members}
+    successor = {}
+    for name, source in predecessor.items():
+        if source in names:
+            successor[source] = name
+    heads = [name for name, source in predecessor.items() if source not in names]
+    lengths = []
+    mixed = 0
+    for head in heads:
+        length = 0
+        seen_domains = set()
+        current = head
+        while current is not None and length <= len(names):
+            length += 1
+            seen_domains.add(domain_of.get(current))
+            current = successor.get(current)
+        lengths.append(length)
+        if len(seen_domains) > 1:
+            mixed += 1
+    longest = max(lengths) if lengths else 0
+    checker.check("scan/chains", longest <= arguments.max_chain and mixed == 0 and sum(lengths) == len(predecessor),
+                  f"{len(lengths)} chains, longest {longest}, shortest {min(lengths) if lengths else 0}, "
+                  f"{mixed} crossing domains, {len(predecessor) - sum(lengths)} flops on no chain from a port")
+
+
+# Keep tiles on VDD_RT and every other cell on VDD, all on VSS
+def check_supplies(checker, block):
+    wrong = []
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            kind = iterm.getMTerm().getSigType()
+            if kind not in ("POWER", "GROUND"):
+                continue
+            expected = "VSS" if kind == "GROUND" else ("VDD_RT" if inst.getMaster().isBlock() else "VDD")
+            net = iterm.getNet()
+            if net is None or net.getName() != expected:
+                wrong.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    checker.check("supply/nets", len(wrong) == 0,
+                  f"{len(wrong)} supply pins off their net"
+                  + (f" (first {wrong[0]})" if wrong else ""))
+
+
+def check_layers(checker, block, settings, top_layer):
+    checker.check("layers/flow", settings["max_routing_layer"] == top_layer,
+                  f"flow routes signals up to {settings['max_routing_layer']}, target {top_layer}")
+    order = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+    high = []
+    for bterm in signal_bterms(block):
+        for pin in bterm.getBPins():
+            for box in pin.getBoxes():
+                if order.index(box.getTechLayer().getName()) > order.index(top_layer):
+                    high.append(bterm.getName())
+    checker.check("layers/pins", len(high) == 0,
+                  f"{len(high)} signal pins above {top_layer}" + (f" (first {high[0]})" if high else ""))
+
+
+def check_tile(checker, arguments, build, settings):
+    report = read_report(os.path.join(build, "floorplan.rpt"))
+    stage = os.path.join(build, "3_scan.odb")
+    block = load_block(stage)
+    die = block.getDieArea()
+    core = block.getCoreArea()
+    core_area = microns(block, core.dx()) * microns(block, core.dy())
+
+    # Outline sized at the target utilization, cells with scan flops and taps
+    utilization = core_cell_area(block) / core_area
+    checker.check("utilization/floorplan",
+                  abs(utilization - arguments.utilization) <= arguments.utilization_tolerance,
+                  f"{100 * utilization:.1f}% of the core before placement, target "
+                  f"{100 * arguments.utilization:.1f}% within {100 * arguments.utilization_tolerance:.1f} points")
+    aspect = microns(block, die.dy()) / microns(block, die.dx())
+    checker.check("outline/aspect", abs(aspect - arguments.aspect) <= 0.03,
+                  f"{microns(block, die.dx()):.3f} x {microns(block, die.dy()):.3f} um, "
+                  f"height over width {aspect:.3f}, target {arguments.aspect}")
+    tap_distance = float(report["tap_distance_um"][0])
+    checker.check("taps/setting", tap_distance <= arguments.tap_distance,
+                  f"taps every {tap_distance} um, at most {arguments.tap_distance}")
+
+    placed_path = os.path.join(build, "4_place.odb")
+    if os.path.exists(placed_path):
+        block = load_block(placed_path)
+        die = block.getDieArea()
+        core = block.getCoreArea()
+        placed = core_cell_area(block) / core_area
+        checker.check("utilization/placed", placed <= arguments.placed_utilization,
+                      f"{100 * placed:.1f}% of the core after placement, at most "
+                      f"{100 * arguments.placed_utilization:.1f}%")
+    else:
+        print("NOTE utilization/placed: no placed database yet")
+
+    # Keep every cell inside the core margin
+    outside = []
+    for inst in block.getInsts():
+        box = inst.getBBox()
+        if inst.isPlaced() and not (core.xMin() <= box.xMin() and box.xMax() <= core.xMax()
+                                    and core.yMin() <= box.yMin() and box.yMax() <= core.yMax()):
+            outside.append(inst.getName())
+    margin = min(core.xMin() - die.xMin(), core.yMin() - die.yMin(),
+                 die.xMax() - core.xMax(), die.yMax() - core.yMax())
+    checker.check("keepout/core", len(outside) == 0 and microns(block, margin) >= 1.08,
+                  f"core margin {microns(block, margin):.3f} um, {len(outside)} cells outside the core")
+
+    # Pins on the east edge on M2 and M4, grouped north to south
+    wrong_place = []
+    group_extent = []
+    bterms = list(signal_bterms(block))
+    for group, patterns in TILE_GROUPS:
+        members = [b for b in bterms if matches(b.getName(), patterns)]
+        bterms = [b for b in bterms if b not in members]
+        ys = []
+        for bterm in members:
+            box = pin_box(bterm)
+            if box is None or box.xMax() != die.xMax() or box.getTechLayer().getName() not in ("M2", "M4"):
+                wrong_place.append(bterm.getName())
+                continue
+            ys.append((box.yMin() + box.yMax()) / 2)
+        if ys:
+            group_extent.append((group, min(ys), max(ys)))
+    checker.check("pins/edge", len(wrong_place) == 0 and len(bterms) == 0,
+                  f"{len(wrong_place)} pins off the east edge or off M2 and M4, {len(bterms)} in no group"
+                  + (f" (first {wrong_place[0]})" if wrong_place else ""))
+    out_of_order = [f"{upper[0]} / {lower[0]}" for upper, lower in zip(group_extent, group_extent[1:])
+                    if upper[1] <= lower[2]]
+    checker.check("pins/order", len(out_of_order) == 0,
+                  f"{len(group_extent)} interfaces north to south"
+                  + (f", overlapping: {', '.join(out_of_order)}" if out_of_order else ""))
+    supply_layers = set()
+    for bterm in block.getBTerms():
+        if bterm.getNet().getSigType() in ("POWER", "GROUND"):
+            for pin in bterm.getBPins():
+                for box in pin.getBoxes():
+                    supply_layers.add(box.getTechLayer().getName())
+    checker.check("pins/supply", supply_layers == {"M6"},
+                  f"supply pins on {', '.join(sorted(supply_layers)) or 'no layer'}, target M6")
+
+    check_supplies(checker, block)
+    check_layers(checker, block, settings, arguments.top_layer or "M5")
+    check_scan(checker, block, "rt_tile", arguments)
+
+
+def check_array(checker, arguments, build, settings):
+    path = os.path.join(build, "4_place.odb")
+    if not os.path.exists(path):
+        path = os.path.join(build, "3_scan.odb")
+    block = load_block(path)
+    die = block.getDieArea()
+    to_um = lambda value: microns(block, value)
+
+    # Tiles by name: west column as drawn, east column mirrored, north to south
+    tiles = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == "rt_tile"),
+                   key=lambda inst: inst.getName())
+    names = [inst.getName() for inst in tiles]
+    checker.check("macros/count", names == [f"u_tile{index}" for index in range(8)],
+                  f"tiles {', '.join(names)}")
+    if len(tiles) != 8:
+        return
+    wrong = []
+    for index, inst in enumerate(tiles):
+        box = inst.getBBox()
+        west = index < 4
+        expected = "R0" if west else "MY"
+        on_edge = box.xMin() == die.xMin() if west else box.xMax() == die.xMax()
+        on_step = abs(to_um(box.yMin()) / 2.16 - round(to_um(box.yMin()) / 2.16)) < 1e-6
+        if inst.getOrient() != expected or not on_edge or not on_step or inst.getPlacementStatus() != "FIRM":
+            wrong.append(f"{inst.getName()} {inst.getOrient()} {inst.getPlacementStatus()}")
+        partner = tiles[index + 4] if west else tiles[index - 4]
+        if partner.getBBox().yMin() != box.yMin():
+            wrong.append(f"{inst.getName()} not level with {partner.getName()}")
+    rows = [tiles[index].getBBox() for index in range(4)]
+    for upper, lower in zip(rows, rows[1:]):
+        if upper.yMin() <= lower.yMin():
+            wrong.append("tiles not north to south")
+    checker.check("macros/orientation", len(wrong) == 0,
+                  "west column R0, east column MY, fixed, on the 2.16 um step"
+                  + (f"; wrong: {'; '.join(wrong)}" if wrong else ""))
+
+    gaps = [to_um(upper.yMin() - lower.yMax()) for upper, lower in zip(rows, rows[1:])]
+    bands = [to_um(die.yMax() - rows[0].yMax()), to_um(rows[3].yMin() - die.yMin())]
+    spine = to_um(tiles[4].getBBox().xMin() - tiles[0].getBBox().xMax())
+    checker.check("outline/channels", max(gaps + bands) <= arguments.max_channel,
+                  f"channels {', '.join(f'{g:.2f}' for g in gaps)} um, bands "
+                  f"{', '.join(f'{b:.2f}' for b in bands)} um, at most {arguments.max_channel}; "
+                  f"spine {spine:.2f} um, die {to_um(die.dx()):.2f} x {to_um(die.dy()):.2f} um")
+
+    # Keep cells out of the halo around each tile
+    halo = int(arguments.tile_halo * block.getDbUnitsPerMicron())
+    intruders = []
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock() or not inst.isPlaced():
+            continue
+        cell = inst.getBBox()
+        for tile in tiles:
+            box = tile.getBBox()
+            if (cell.xMax() > box.xMin() - halo and cell.xMin() < box.xMax() + halo
+                    and cell.yMax() > box.yMin() - halo and cell.yMin() < box.yMax() + halo):
+                intruders.append(inst.getName())
+                break
+    checker.check("keepout/tiles", len(intruders) == 0,
+                  f"{len(intruders)} cells within {arguments.tile_halo} um of a tile"
+                  + (f" (first {intruders[0]})" if intruders else ""))
+
+    # Keep logic out of the channels and bands beside the tiles
+    spine_west = tiles[0].getBBox().xMax()
+    spine_east = tiles[4].getBBox().xMin()
+    gaps = [(rows[0].yMax(), die.yMax()), (die.yMin(), rows[3].yMin())]
+    gaps += [(lower.yMax(), upper.yMin()) for upper, lower in zip(rows, rows[1:])]
+    soft = [blockage.getBBox() for blockage in block.getBlockages() if blockage.isSoft()]
+    uncovered = 0
+    for bottom, top in gaps:
+        for left, right in ((die.xMin(), spine_west), (spine_east, die.xMax())):
+            if not any(box.xMin() <= left and box.xMax() >= right and box.yMin() <= bottom and box.yMax() >= top
+                       for box in soft):
+                uncovered += 1
+    checker.check("keepout/channels", uncovered == 0,
+                  f"{2 * len(gaps) - uncovered} of {2 * len(gaps)} channel and band stretches beside the tiles "
+                  "under a soft placement blockage")
+
+    # Pins by edge and layer, west and east pins opposite the channels
+    channels = [(upper.yMin(), lower.yMax()) for upper, lower in zip(rows, rows[1:])]
+    wrong = []
+    bterms = list(signal_bterms(block))
+    for edge, patterns in ARRAY_EDGES:
+        members = [b for b in bterms if matches(b.getName(), patterns)]
+        bterms = [b for b in bterms if b not in members]
+        for bterm in members:
+            box = pin_box(bterm)
+            layer = box.getTechLayer().getName() if box else None
+            centre = ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2) if box else None
+            if box is None:
+                good = False
+            elif edge == "north":
+                good = box.yMax() == die.yMax() and layer in ("M5", "M7")
+            elif edge == "south":
+                good = box.yMin() == die.yMin() and layer in ("M5", "M7")
+            else:
+                side = box.xMin() == die.xMin() if edge == "west" else box.xMax() == die.xMax()
+                in_channel = any(bottom < centre[1] < top for top, bottom in channels)
+                good = side and layer in ("M4", "M6") and in_channel
+            if bterm.getName() == "clk" and good:
+                top, bottom = channels[1]
+                good = bottom < centre[1] < top
+            if not good:
+                wrong.append(bterm.getName())
+    checker.check("pins/edges", len(wrong) == 0 and len(bterms) == 0,
+                  f"{len(wrong)} pins off their edge, layer or channel, {len(bterms)} on no edge"
+                  + (f" (first {wrong[0]})" if wrong else ""))
+
+    check_supplies(checker, block)
+    check_layers(checker, block, settings, arguments.top_layer or "M7")
+    check_scan(checker, block, "rt_array", arguments)
+
+
+def main():
+    arguments = parse_arguments()
+    build = arguments.build or os.path.join("build", arguments.level)
+    print(f"check_floorplan: {arguments.level} in {build}")
+    checker = Checker()
+    try:
+        settings = flow_settings(arguments.level)
+        if arguments.level == "rt_tile":
+            check_tile(checker, arguments, build, settings)
+        else:
+            check_array(checker, arguments, build, settings)
+    except (OSError, KeyError, subprocess.CalledProcessError) as error:
+        checker.check("inputs", False, f"cannot run: {error}")
+    print(f"check_floorplan: {checker.passed} passed, {checker.failed} failed")
+    sys.stdout.flush()
+    os._exit(1 if checker.failed else 0)
+
+
+main()
