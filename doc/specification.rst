@@ -60,8 +60,8 @@ instantiation.
      - Value
      - Meaning
    * - ``SLOTS``
-     - 8 (accepted 6 to 10)
-     - Ray slots per tile
+     - 6 (accepted 6 to 10)
+     - Ray slots per tile, set from the first synthesis (see "Size")
    * - ``TILES``
      - 8
      - Tiles in the array
@@ -1018,6 +1018,32 @@ and one level. Every clock gate's SE pin is driven by ``scan_en``. The scan
 ports are in the RTL at both levels, with outputs tied low until they are
 stitched, and the top passes each tile chain to its own ``scan_in`` and
 ``scan_out`` pair.
+
+Size
+----
+
+The plan estimated 28,000 cells per tile at eight slots and about 15,000 to
+17,000 at the top, 239,000 in all. The first synthesis of the whole RTL
+(``flow/synth.tcl`` on the first complete netlists) gave 57,076 cells for
+``rt_tile`` at ``SLOTS`` = 8 and 31,658 for the top's own logic, so the array
+came to about 488,000. Of the tile, about 36,000 cells were the box tester of
+the first arithmetic contract, which has since been replaced. At the top,
+13,400 cells are the 33 link queues that the credit loops need, which the
+estimate left out. The slot-dependent part of the tile is about 1,900 cells a
+slot, so even six slots leave the array above 239,000, and ``SLOTS`` is set
+to 6, the value that comes nearest.
+
+.. list-table:: Cells by level, ``flow/synth.tcl``
+   :header-rows: 1
+
+   * - Netlist
+     - ``rt_tile``
+     - ``rt_array`` own logic
+     - Array
+   * - First synthesis, ``SLOTS`` = 8
+     - 57,076
+     - 31,658
+     - 488,266
 
 Floorplan
 ---------
