@@ -60,7 +60,7 @@ instantiation.
      - Value
      - Meaning
    * - ``SLOTS``
-     - 6 (accepted 6 to 10)
+     - 7 (accepted 6 to 10)
      - Ray slots per tile, set from the first synthesis (see "Size")
    * - ``TILES``
      - 8
@@ -1030,8 +1030,12 @@ came to about 488,000. Of the tile, about 36,000 cells were the box tester of
 the first arithmetic contract, which has since been replaced. At the top,
 13,400 cells are the 33 link queues that the credit loops need, which the
 estimate left out. The slot-dependent part of the tile is about 1,900 cells a
-slot, so even six slots leave the array above 239,000, and ``SLOTS`` is set
-to 6, the value that comes nearest.
+slot, so even six slots leave the array above 239,000. Six slots, however,
+leave too few rays in flight to keep the node port busy: the workload run of
+the testbench (``+test=workload``, cache latency 4 to 24 cycles) accepted
+87.6 node responses per 100 cycles at six slots, against the specification's
+90, and 97.5 at seven. ``SLOTS`` is therefore 7, the value nearest 239,000
+that meets the throughput target.
 
 .. list-table:: Cells by level, ``flow/synth.tcl``
    :header-rows: 1

@@ -3,7 +3,7 @@ package rt_pkg;
 
   // Array and tile sizes
   localparam int TILES = 8;
-  localparam int SLOTS = 6;
+  localparam int SLOTS = 7;
   localparam int STACK_DEPTH = 6;
   localparam int TRAIL_LEVELS = 16;
   localparam int LEAF_ENTRIES = 2;
