@@ -39,12 +39,16 @@ foreach layer {M4 M6} {
 }
 set bus_share 0.6
 
-# Size the spine from the wires that cross it between rows 0 and 1
-# The node bus (524), one merged bus each of node requests, leaf requests
-# and results, the ray bus, the hit bus, scan and control make about 1,050
-# wires. They take 60% of the vertical tracks of M3, M5 and M7, and the rest
-# is left to the spine's own logic and the power straps.
-set crossing_wires 1050
+# Size the spine from the wires that cross it between two tile rows
+# The specification counted about 1,050 (the node bus, one merged bus each
+# of node requests, leaf requests and results, the ray and hit buses, scan
+# and control). The placed top crosses 1,892 to 1,946 at the three row
+# boundaries, with the row registers' copies of the node bus, the tile scan
+# chains and the per-tile links (scripts/check_floorplan.py counts them), so
+# the larger figure sizes the spine. The wires may take 60% of the vertical
+# tracks of M3, M5 and M7, and the rest is left to the spine's own logic and
+# the power straps.
+set crossing_wires 1950
 set cut_width [expr {$crossing_wires / ($vertical_tracks * $bus_share)}]
 
 # Check the spine against its own cells, scan flops included
@@ -140,6 +144,28 @@ tapcell \
   -halo_width_x $tile_halo \
   -halo_width_y $tile_halo
 
+# Keep logic out of the channels and bands beside the tiles
+# They carry the ray, result and link buses to the spine. The blockages are
+# soft, so only global placement keeps out, and the port buffers and
+# repeaters still legalize there. Without them the ray dispatch registers
+# crowd the west channel mouths beyond what legalization can spread.
+set soft_blockages 0
+set columns [list [list 0 $spine_west] [list $spine_east $die_width]]
+set gaps [list [list [expr {$die_height - $band}] $die_height] [list 0 $band]]
+for {set row 0} {$row < 3} {incr row} {
+  set top [expr {$die_height - $band - ($row + 1) * $tile_height - $row * $channel}]
+  lappend gaps [list [expr {$top - $channel}] $top]
+}
+foreach gap $gaps {
+  foreach column $columns {
+    set blockage [odb::dbBlockage_create $block \
+      [expr {round([lindex $column 0] * $dbu)}] [expr {round([lindex $gap 0] * $dbu)}] \
+      [expr {round([lindex $column 1] * $dbu)}] [expr {round([lindex $gap 1] * $dbu)}]]
+    $blockage setSoft
+    incr soft_blockages
+  }
+}
+
 # Place the pins by edge
 source [file join [file dirname [info script]] pins_array.tcl]
 
@@ -161,6 +187,7 @@ puts $report "north_pins $edge_pins(north)"
 puts $report "south_pins $edge_pins(south)"
 puts $report "band_um $band"
 puts $report "tile_halo_um $tile_halo"
+puts $report "soft_blockages $soft_blockages"
 puts $report "die_um [format %.3f $die_width] [format %.3f $die_height]"
 puts $report "tap_distance_um $tap_distance"
 close $report

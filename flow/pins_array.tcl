@@ -61,23 +61,35 @@ set_io_pin_constraint -pin_names $edge_ports(south) -region bottom:$low-$high
 
 # Ray, result and clock pins on the west edge opposite the channels
 # The ray bus is split over the two northern channels, the clock enters in
-# the middle channel and the results leave through the southern one. Each
-# range keeps 0.5 um off the tile corners.
+# the middle channel and the results leave through the southern one. Bits k
+# and k + 136 of the ray feed one beat multiplexer in the dispatch, so they
+# share a channel, and no beat net has to cross a tile. Each range keeps
+# 0.5 um off the tile corners.
 proc channel_range {index} {
   global die_height band tile_height channel
   set top [expr {$die_height - $band - ($index + 1) * $tile_height - $index * $channel}]
   return "[expr {$top - $channel + 0.5}]-[expr {$top - 0.5}]"
 }
-set ray_count [llength $edge_ports(west_ray)]
-set ray_half [expr {($ray_count + 1) / 2}]
-set_io_pin_constraint -pin_names [lrange $edge_ports(west_ray) 0 [expr {$ray_half - 1}]] \
-  -region left:[channel_range 0]
-set_io_pin_constraint -pin_names [lrange $edge_ports(west_ray) $ray_half end] \
-  -region left:[channel_range 1]
+set ray_data [lsearch -all -inline $edge_ports(west_ray) {ray_in_data*}]
+set ray_beat [expr {[llength $ray_data] / 2}]
+set ray_north {}
+set ray_south {}
+foreach port $edge_ports(west_ray) {
+  if {[regexp {^ray_in_data\[(\d+)\]$} $port -> bit] && ($bit % $ray_beat) >= $ray_beat / 2} {
+    lappend ray_south $port
+  } else {
+    lappend ray_north $port
+  }
+}
+set_io_pin_constraint -pin_names $ray_north -region left:[channel_range 0]
+set_io_pin_constraint -pin_names $ray_south -region left:[channel_range 1]
 set_io_pin_constraint -pin_names $edge_ports(west_result) -region left:[channel_range 2]
 
 # Triangle links on the east edge opposite the channels
-set_io_pin_constraint -pin_names $edge_ports(east_leaf) -region right:[channel_range 0]
+# Leaf requests, like results, leave the row merge chain after its southern
+# stage, so they take the southern channel. Hit returns go to every tile and
+# enter in the middle channel.
+set_io_pin_constraint -pin_names $edge_ports(east_leaf) -region right:[channel_range 2]
 set_io_pin_constraint -pin_names $edge_ports(east_hit) -region right:[channel_range 1]
 
 # Put the clock in the middle of the middle channel

@@ -24,8 +24,8 @@ set_global_routing_layer_adjustment $::min_routing_layer-$::max_routing_layer 0.
 # Spread the cells
 # The target density sits a few points above the floorplan's utilization,
 # so cells stay spread for the repair buffers and the clock tree to come.
-# The top places by timing alone, because the routability estimate reads
-# the layers that the tiles block as congestion everywhere over them.
+# The top places by timing alone. Its routability estimate counts every
+# layer that a tile blocks as congested over the tile.
 if {$::level eq "rt_array"} {
   global_placement -timing_driven -density 0.60
 } else {
@@ -122,11 +122,18 @@ set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set utilization [expr {($cell_area + $tile_area) / $core_area}]
 puts "place: $cells cells and $taps taps, [format %.1f $cell_area] um2, utilization [format %.1f [expr {100 * $utilization}]]%"
+set free_utilization [expr {$cell_area / ($core_area - $tile_area)}]
+if {$tile_area > 0} {
+  puts "place: cells fill [format %.1f [expr {100 * $free_utilization}]]% of the core outside the tiles"
+}
 
 # Estimate congestion with a global route
+# Five rounds of rip-up are enough for an estimate. A congested top can
+# spend an hour in the default fifty.
 set congestion_report [file join $report_dir place_congestion.rpt]
 file delete -force $congestion_report
-global_route -congestion_report_file $congestion_report -allow_congestion -verbose
+global_route -congestion_iterations 5 -congestion_report_file $congestion_report \
+  -allow_congestion -verbose
 set overflow_cells 0
 if {[file exists $congestion_report]} {
   set handle [open $congestion_report r]
@@ -148,5 +155,8 @@ puts $summary "cells $cells"
 puts $summary "taps $taps"
 puts $summary "cell_area_um2 [format %.1f $cell_area]"
 puts $summary "utilization [format %.4f $utilization]"
+if {$tile_area > 0} {
+  puts $summary "utilization_outside_tiles [format %.4f $free_utilization]"
+}
 puts $summary "congested_gcells $overflow_cells"
 close $summary

@@ -9,6 +9,12 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 
+# Show the top's spine as placement density
+# Its cells are below one pixel at this scale and would not be drawn.
+if {$::level eq "rt_array"} {
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+}
+
 # Render the whole die about 1,200 pixels tall
 set block [ord::get_db_block]
 set die [$block getDieArea]

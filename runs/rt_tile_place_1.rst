@@ -156,6 +156,10 @@ as it should::
   FAIL utilization/floorplan: 57.6% of the core before placement, target 50.0% within 1.0 points
   check_floorplan: 15 passed, 1 failed
 
+A fourth netlist (36,800 cells, 5,630 um2) gave an 87.264 x 129.600 um tile,
+setup WNS -781 ps, TNS -226 ns, 46,180 placed cells at 65.6% and no
+overflow.
+
 What was not checked
 --------------------
 

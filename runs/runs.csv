@@ -2,3 +2,10 @@ run,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,cell
 rt_tile_place_1 run 1,rt_tile,4_place,-1.634,-1545.2,0.018,0,n/a,11876,92131,2026-12-20
 rt_tile_place_1 run 2,rt_tile,4_place,-0.849,-1230.2,0.018,0,n/a,10559,75201,2026-12-20
 rt_tile_place_1 run 3,rt_tile,4_place,-1.464,-570.5,0.018,0,n/a,8800,59656,2026-12-20
+rt_array_place_1 spine 30 um,rt_array,4_place,-0.439,-171.7,0.020,446272,n/a,8787,41143,2026-12-20
+rt_array_place_1 spine 51 um,rt_array,4_place,-0.385,-96.8,0.020,968,n/a,8353,39353,2026-12-20
+rt_array_place_1 pins by data flow,rt_array,4_place,-0.304,-94.0,0.023,0,n/a,8280,39065,2026-12-20
+rt_tile_place_1 run 4,rt_tile,4_place,-0.781,-226.2,0.018,0,n/a,7117,46180,2026-12-20
+rt_array_place_1 make place-array,rt_array,4_place,-0.308,-33.3,0.027,0,n/a,7947,36201,2026-12-20
+rt_tile_place_1 run 5,rt_tile,4_place,-0.723,-216.9,0.018,0,n/a,7708,50762,2026-12-20
+rt_array_place_1 make place-array 2,rt_array,4_place,-0.195,-12.9,0.026,0,n/a,8000,36478,2026-12-20

@@ -29,6 +29,8 @@ TILE_GROUPS = [
     ("scan", ["scan_en", "scan_in*", "scan_out*"]),
 ]
 
+PROJECT = os.path.dirname(os.path.dirname(os.path.abspath(sys.argv[0])))
+
 ARRAY_EDGES = [
     ("north", ["node_req_*", "node_rsp_*"]),
     ("west", ["ray_in_*", "result_*", "clk"]),
@@ -72,7 +74,8 @@ class Checker:
 
 
 def flow_settings(level):
-    script = "source flow/common.tcl\n" \
+    common = os.path.join(PROJECT, "flow", "common.tcl")
+    script = f"source {common}\n" \
              "puts [list $::min_routing_layer $::max_routing_layer $::tap_cell]\n"
     environment = dict(os.environ, LEVEL=level)
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True,
@@ -141,7 +144,7 @@ def trace_source(iterm, through_gates=False):
     inverted = False
     gates = []
     net = iterm.getNet()
-    for _ in range(64):
+    for _ in range(1000):
         if net is None:
             return None, inverted, gates
         for bterm in net.getBTerms():
@@ -445,6 +448,35 @@ def check_array(checker, arguments, build, settings):
                   f"{len(intruders)} cells within {arguments.tile_halo} um of a tile"
                   + (f" (first {intruders[0]})" if intruders else ""))
 
+    # Count the wires that cross each row boundary against the spine
+    # A net crosses when its placed pins lie on both sides of the line. The
+    # spine must carry the worst cut on 60% of its vertical tracks.
+    if path.endswith("4_place.odb"):
+        tech = block.getDataBase().getTech()
+        tracks = sum(block.getDbUnitsPerMicron() / tech.findLayer(name).getPitch() for name in ("M3", "M5", "M7"))
+        lines = [(upper.yMin() + lower.yMax()) // 2 for upper, lower in zip(rows, rows[1:])]
+        crossings = [0] * len(lines)
+        for net in block.getNets():
+            if net.getSigType() in ("POWER", "GROUND"):
+                continue
+            ys = [(term.getBBox().yMin() + term.getBBox().yMax()) // 2 for term in net.getBTerms()]
+            for iterm in net.getITerms():
+                if iterm.getInst().getMaster().isBlock():
+                    ys.append((iterm.getBBox().yMin() + iterm.getBBox().yMax()) // 2)
+                else:
+                    ys.append(iterm.getInst().getLocation()[1])
+            if len(ys) > 1:
+                for index, line in enumerate(lines):
+                    if min(ys) < line < max(ys):
+                        crossings[index] += 1
+        spine_width = to_um(tiles[4].getBBox().xMin() - tiles[0].getBBox().xMax())
+        needed = max(crossings) / (tracks * 0.6)
+        checker.check("outline/spine_cut", spine_width >= needed,
+                      f"{', '.join(str(count) for count in crossings)} wires cross the row boundaries, "
+                      f"{needed:.1f} um of spine at 60% of {tracks:.1f} vertical tracks per um, spine {spine_width:.2f} um")
+    else:
+        print("NOTE outline/spine_cut: no placed database, so the cut count is not judged")
+
     # Keep logic out of the channels and bands beside the tiles
     spine_west = tiles[0].getBBox().xMax()
     spine_east = tiles[4].getBBox().xMin()
@@ -498,7 +530,7 @@ def check_array(checker, arguments, build, settings):
 
 def main():
     arguments = parse_arguments()
-    build = arguments.build or os.path.join("build", arguments.level)
+    build = arguments.build or os.path.join(PROJECT, "build", arguments.level)
     print(f"check_floorplan: {arguments.level} in {build}")
     checker = Checker()
     try:
