@@ -78,10 +78,10 @@ instantiation.
      - 8
      - Entries of the node response buffer, and the node credits handed to the cache
    * - ``TILE_SCAN_CHAINS``
-     - 40
+     - 44
      - Scan chains of one tile
    * - ``TOP_SCAN_CHAINS``
-     - 32
+     - 64
      - Scan chains of the top's own flops
 
 Data formats
@@ -708,7 +708,7 @@ cycle where valid and ready are both high.
      - ``scan_in``, ``scan_out``
      - in, out
      - ``SCAN_CHAINS`` each
-     - Chains of tile i at bits 40i to 40i + 39, the top's own chains above them
+     - Chains of tile i at bits 44i to 44i + 43, the top's own chains above them
 
 AXI4-Lite ports are timed against ``clk_axi``: the master samples and drives
 them on the rising edges of ``clk_axi``.

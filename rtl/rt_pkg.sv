@@ -20,8 +20,8 @@ package rt_pkg;
   localparam int BOX_STAGES = 8;
 
   // Scan chains
-  localparam int TILE_SCAN_CHAINS = 40;
-  localparam int TOP_SCAN_CHAINS = 32;
+  localparam int TILE_SCAN_CHAINS = 44;
+  localparam int TOP_SCAN_CHAINS = 64;
   localparam int SCAN_CHAINS = TILES * TILE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // Port widths
