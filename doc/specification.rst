@@ -1083,7 +1083,36 @@ isolation clamps sit on the spine side of each tile's pins.
      - M4, M5
 
 ``clk`` enters in the middle channel so that the trunk starts at the centre of
-the spine, which halves the longest trunk against a south-edge entry.
+the spine, which halves the longest trunk against a south-edge entry. Bits k
+and k + 136 of the ray share a channel because they feed one beat
+multiplexer, and leaf requests and results leave by the southern channel,
+where their merge chains end.
+
+Sizes
+~~~~~
+
+The sizes are derived by ``flow/floorplan_tile.tcl`` and
+``flow/floorplan_array.tcl`` from the netlist, so they follow the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Rule
+   * - Tile outline
+     - Synthesized cell area, plus the growth of the scan swap (DFFHQNx1 at 0.2916 um2 to SDFHx1 at 0.3645 um2) and the taps, over 0.58, at 1.5:1 with the long edge north-south, snapped to 0.432 x 2.16 um
+   * - Spine
+     - Nets across a row boundary at 60% of the 64.2 vertical tracks per micron of M3, M5 and M7. The placed top has 1,892 to 1,946 such nets, not the 1,050 of the first estimate, because the row registers carry a second copy of the node bus between the rows they feed and the tile scan chains and links run along the spine. 1,950 nets give 51 um
+   * - Channels
+     - Half the ray bus (137 wires) at 60% of the 36.5 tracks per micron of M4 and M6, 6.48 um
+   * - North and south bands
+     - 2.16 um, because every north and south pin fits over the spine
+
+At the netlist of the first top placement (tile outline 87.3 x 129.6 um) the
+die is 233.28 x 568.08 um, larger than the 200 x 480 um of the first plan
+because the tile and the spine both are. Soft placement blockages keep the
+channel mouths beside the tiles free of spine cells, which the detailed placer
+otherwise could not legalize.
 
 Tile signals use M1 to M5. The tile grid has M1 and M2 rails, M5 and M6
 straps and its power pins on M6. Top signals go up to M7. M7 straps over the
