@@ -6,6 +6,7 @@
     "rtl/rt_array_axi_event.sv",
     "rtl/rt_array_counters.sv",
     "rtl/rt_axi_regs.sv",
+    "rtl/rt_box_align.sv",
     "rtl/rt_box_base.sv",
     "rtl/rt_box_child.sv",
     "rtl/rt_box_difference.sv",
@@ -15,6 +16,7 @@
     "rtl/rt_box_normalize.sv",
     "rtl/rt_box_origin.sv",
     "rtl/rt_box_plane.sv",
+    "rtl/rt_box_range.sv",
     "rtl/rt_box_step.sv",
     "rtl/rt_box_tester.sv",
     "rtl/rt_cg.sv",
@@ -24,6 +26,7 @@
     "rtl/rt_leaf_arb.sv",
     "rtl/rt_leaf_buffer.sv",
     "rtl/rt_leaf_issue.sv",
+    "rtl/rt_merge_chain.sv",
     "rtl/rt_node_req_arb.sv",
     "rtl/rt_node_rsp_buf.sv",
     "rtl/rt_node_rsp_dist.sv",
@@ -38,6 +41,7 @@
     "rtl/rt_slot_state.sv",
     "rtl/rt_spine_queue.sv",
     "rtl/rt_sync2.sv",
+    "rtl/rt_tag_table.sv",
     "rtl/rt_tile.sv",
     "rtl/rt_tile_arbiter.sv",
     "rtl/rt_tile_child_ring.sv",

@@ -2,6 +2,7 @@
   "top": "rt_tile",
   "files": [
     "rtl/rt_pkg.sv",
+    "rtl/rt_box_align.sv",
     "rtl/rt_box_base.sv",
     "rtl/rt_box_child.sv",
     "rtl/rt_box_difference.sv",
@@ -11,6 +12,7 @@
     "rtl/rt_box_normalize.sv",
     "rtl/rt_box_origin.sv",
     "rtl/rt_box_plane.sv",
+    "rtl/rt_box_range.sv",
     "rtl/rt_box_step.sv",
     "rtl/rt_box_tester.sv",
     "rtl/rt_cg.sv",
@@ -51,6 +53,7 @@
       "rtl/rt_hit_route.sv",
       "rtl/rt_iso_clamp.sv",
       "rtl/rt_leaf_arb.sv",
+      "rtl/rt_merge_chain.sv",
       "rtl/rt_node_req_arb.sv",
       "rtl/rt_node_rsp_buf.sv",
       "rtl/rt_node_rsp_dist.sv",
@@ -61,6 +64,7 @@
       "rtl/rt_row_merge.sv",
       "rtl/rt_spine_queue.sv",
       "rtl/rt_sync2.sv",
+      "rtl/rt_tag_table.sv",
       "tb/rt_tb_pkg.sv",
       "tb/rt_array_tb.sv",
       "tb/rt_axi_master.sv",

@@ -796,10 +796,12 @@ onto the spine bus register in its own cycle.
      - Tile input register
    * - 3 to 10
      - Tile
-     - Box test in eight stages: ray-to-node terms, grid and codes, plane codes of children 0 and 1, then 2 and 3, slab compares, mask register
+     - Box test in eight stages: ray-to-node terms, the node's grid and codes, the near planes of all four children, then their far planes, the slab compares and the mask register
 
 The child-hit mask of all four children is written by the end of cycle 10.
-Each cycle that a response waits in the buffer adds one cycle. The cycle-0
+Every per-node unit of the box tester is used twice per node, near planes in
+the first cycle and far planes in the second, so the twelve plane evaluators
+cover two children per cycle on average. Each cycle that a response waits in the buffer adds one cycle. The cycle-0
 path has the 520 ps input budget of the node ports in front of it, so it
 holds only the tag check and the bus multiplexer.
 

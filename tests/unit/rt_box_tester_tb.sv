@@ -4,7 +4,7 @@
 module rt_box_tester_tb;
 
   localparam int MAX_VECTORS = 262144;
-  localparam int LATENCY = 7;
+  localparam int LATENCY = rt_pkg::BOX_STAGES;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;

@@ -1,5 +1,7 @@
 #!/bin/sh
 # Build and run the box tester unit bench
+# With no arguments it runs the model's vectors with gaps of up to 0, 3 and
+# 6 idle cycles between nodes; otherwise it runs once with the arguments.
 set -e
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -13,8 +15,18 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
   rtl/rt_pkg.sv rtl/rt_box_*.sv tests/unit/rt_box_tester_tb.sv > "$build/build.log" 2>&1 \
   || { cat "$build/build.log"; echo "build failed"; exit 1; }
 
-echo "running with $*"
-"$build/rt_box_tester_tb" "$@" | tee "$build/run.log"
+# Run once, passing only on a verdict line with no failure
+run() {
+  echo "running with $*"
+  "$build/rt_box_tester_tb" "$@" | tee "$build/run.log"
+  grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/run.log" | tail -n 1 | grep -q ' 0 failed$'
+}
 
-# Pass only on a verdict line with no failure
-grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/run.log" | tail -n 1 | grep -q ' 0 failed$'
+if [ $# -gt 0 ]; then
+  run "$@"
+else
+  run +gap=0 +seed=1
+  run +gap=3 +seed=2
+  run +gap=6 +seed=3
+fi
+echo "box tester bench passed"
