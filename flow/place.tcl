@@ -37,6 +37,16 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $::buffer_cell
 repair_design -slew_margin 10 -cap_margin 10
 
+# Legalize before timing repair
+detailed_placement
+
+# Repair setup in the functional mode by sizing, Vt swap and buffering
+# Synthesis maps logic to RVT. Repair may move a cell to LVT or SLVT where a
+# path needs it, which is the Vt plan, and the SLVT share is counted below.
+read_sdc [file join $::project_dir constraints ${::level}_func.sdc]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 80
+
 # Legalize and tidy, then connect the new cells to the supplies
 detailed_placement
 improve_placement
@@ -118,6 +128,13 @@ foreach inst [$block getInsts] {
     incr cells
   }
 }
+set slvt 0
+foreach inst [$block getInsts] {
+  if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+    incr slvt
+  }
+}
+puts "place: [format %.1f [expr {100.0 * $slvt / max(1, $cells + $taps)}]]% of the cells are SLVT ($slvt)"
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set utilization [expr {($cell_area + $tile_area) / $core_area}]
