@@ -112,7 +112,16 @@ foreach lib $logic_libs {
 foreach pattern {*x1p*_ASAP7* *xp*_ASAP7*} {
   lappend abc_args -dont_use $pattern
 }
-abc {*}$abc_args -D $delay_target
+# The script maps with the delay-oriented &nf mapper after choice
+# computation. The stock script turned prefix adders back into slow chains:
+# a 25-bit add of the box tester mapped at about 1,050 ps with it and 460 ps
+# with this one.
+set abc_script "+strash;&get,-n;&st;&dch;&nf,-D,$delay_target;&put;buffer;upsize,-D,$delay_target;dnsize,-D,$delay_target"
+if {[info exists ::env(ABC_STOCK)]} {
+  abc {*}$abc_args -D $delay_target
+} else {
+  abc {*}$abc_args -D $delay_target -script $abc_script
+}
 opt_clean -purge
 
 # Flatten the clamps and synchronisers, then tie constants and buffer feed-throughs

@@ -9,3 +9,5 @@ rt_tile_place_1 run 4,rt_tile,4_place,-0.781,-226.2,0.018,0,n/a,7117,46180,2026-
 rt_array_place_1 make place-array,rt_array,4_place,-0.308,-33.3,0.027,0,n/a,7947,36201,2026-12-20
 rt_tile_place_1 run 5,rt_tile,4_place,-0.723,-216.9,0.018,0,n/a,7708,50762,2026-12-20
 rt_array_place_1 make place-array 2,rt_array,4_place,-0.195,-12.9,0.026,0,n/a,8000,36478,2026-12-20
+rt_tile_place_2 stock abc,rt_tile,4_place,-0.109,-19.9,0.018,0,n/a,,,2026-12-20
+rt_tile_place_2 nf abc,rt_tile,4_place,0.000,0.0,0.018,0,n/a,7988,42811,2026-12-20
