@@ -278,6 +278,10 @@ tile or slot out of range, or a slot with no request outstanding) is dropped,
 credited and counted in the status register. Responses may return in any
 order. Node credits are handed out only while the tiles are on (ON or DRAIN).
 
+The tag is checked in cycle 0 and a response found unexpected is removed in
+cycle 1, from the bus register or from its buffer entry, so BAD_TAGS and
+NODES_IN count it one cycle after the port.
+
 When the tiles lose their supply, node and leaf requests already sent stay
 outstanding at the top. Their answers are dropped and credited without being
 counted as unexpected, and dispatch waits until every one is back, so that no
@@ -396,8 +400,10 @@ When hardware sets a W1C bit in the cycle that software clears it, the bit
 stays set. Software may change ROOT only while the array is idle: a ray takes
 the root at its first node request.
 
-The channel logic accepts a write when AWVALID and WVALID are both high and no
-write response is waiting, and a read when ARVALID is high and no read data is
+AWREADY, WREADY and ARREADY come from registers. The write address and the
+write data are each held in a register of their own, so they may arrive in
+different cycles, and the write is performed once both are held and no write
+response is waiting. A read is taken when ARVALID is high and no read data is
 waiting. Each response follows in the next ``clk_axi`` cycle. A write and a
 read in the same cycle are both taken.
 
@@ -496,8 +502,9 @@ limit the controller sets PWR_TIMEOUT and moves on: from WAIT_ON to OFF with
 PWR_ON cleared, from DRAIN back to ON with PWR_ON set, and from WAIT_OFF to
 OFF. If the synchronised ``rt_pwr_good`` falls in RESET or ON, the tiles are
 isolated and reset at once, PWR_LOST is set, PWR_ON is cleared, the per-tile
-ray counts are cleared and the controller goes to OFF. The rays in the tiles
-are lost and software must send them again.
+ray counts are cleared and the controller goes to OFF. Every ray taken from
+``ray_in`` without a result, including one still held in the dispatcher, is
+lost and software must send it again.
 
 Whenever the synchronised ``rt_pwr_good`` is low the tiles are isolated and
 in reset. With ``test_mode`` high, ``rt_pwr_req`` is held high and isolation

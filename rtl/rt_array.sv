@@ -55,18 +55,26 @@ module rt_array
   output logic [SCAN_CHAINS-1:0]  scan_out
 );
 
+  localparam int ROWS = TILES / 2;
   localparam int NODE_REQ_W = SLOT_W + ADDR_W;
   localparam int TILE_OUT_W = TILE_SCAN_CHAINS + 1 + 1 + NODE_REQ_W + 1 + LEAF_W + 1 + RESULT_W + 1;
+
+  // Places along the spine that get their own copy of a reset: the north end,
+  // each tile row from north to south, and the south end
+  localparam int PLACES = ROWS + 2;
+  localparam int NORTH = 0;
+  localparam int MIDDLE = ROWS / 2;
+  localparam int SOUTH = ROWS + 1;
 
   // Clocks and resets
   logic axi_clk_en_q;
   logic clk_axi;
-  logic array_reset;
+  logic [PLACES-1:0] array_reset;
   logic channel_reset;
 
   // Tile pins
   logic [TILES-1:0] tile_clk;
-  logic tile_rst_n;
+  logic [TILES-1:0] tile_rst_n;
   logic [TILES-1:0][TILE_SCAN_CHAINS-1:0] tile_scan_out;
   logic [TILES-1:0] tile_ray_credit;
   logic [TILES-1:0] tile_node_req_valid;
@@ -92,7 +100,7 @@ module rt_array
 
   // Spine to tiles
   logic [ADDR_W-1:0] root;
-  logic [ADDR_W-1:0] root_q;
+  logic [ADDR_W-1:0] root_n_q;
   logic [TILES-1:0] ray_tile_valid;
   logic [1:0][RAY_BEAT_W-1:0] ray_pair_data;
   logic [TILES-1:0] node_req_credit;
@@ -110,11 +118,15 @@ module rt_array
   logic node_clear_valid;
   logic [6:0] node_clear_index;
   logic [NRSP_DEPTH-1:0] entry_valid;
+  logic [NRSP_DEPTH-1:0] entry_write;
   logic [NRSP_DEPTH-1:0][TILE_W-1:0] entry_tile;
   logic [NRSP_DEPTH-1:0][SLOT_W-1:0] entry_slot;
   logic [NRSP_DEPTH-1:0][NODE_W-1:0] entry_data;
   logic [NRSP_DEPTH-1:0][NRSP_DEPTH-1:0] entry_older;
   logic [NRSP_DEPTH-1:0] entry_free;
+  logic node_bypass;
+  logic node_open;
+  logic node_good;
   logic [127:0] leaf_outstanding;
   logic leaf_orphans;
   logic leaf_clear_valid;
@@ -139,15 +151,15 @@ module rt_array
   logic [TILES-1:0] count_zero;
   logic [TILES-1:0] credits_full;
   logic holding;
-  logic iso_pass;
-  logic tile_reset;
+  logic [TILES-1:0] iso_pass;
+  logic [PLACES-1:0] tile_reset;
+  logic supply_lost;
   logic [TILES-1:0] tile_clock_en;
   logic [TILES-1:0] send_ok;
   logic [2:0] power_state;
   logic tiles_on;
   logic array_idle;
   logic dispatch_allowed;
-  logic tiles_running;
 
   // Registers
   logic dispatch_en;
@@ -193,11 +205,11 @@ module rt_array
 
   rt_tile u_tile0 (
     .clk(tile_clk[0]),
-    .rst_n(tile_rst_n),
+    .rst_n(tile_rst_n[0]),
     .scan_en(scan_en),
     .scan_in(scan_in[39:0]),
     .scan_out(tile_scan_out[0]),
-    .root_addr(root_q),
+    .root_addr(~root_n_q),
     .ray_in_valid(ray_tile_valid[0]),
     .ray_in_data(ray_pair_data[0]),
     .ray_credit(tile_ray_credit[0]),
@@ -221,7 +233,7 @@ module rt_array
   rt_iso_clamp #(
     .WIDTH(TILE_OUT_W)
   ) u_iso_tile0 (
-    .pass(iso_pass),
+    .pass(iso_pass[0]),
     .from_tile(tile_out[0]),
     .to_top(tile_clamped[0])
   );
@@ -236,11 +248,11 @@ module rt_array
 
   rt_tile u_tile1 (
     .clk(tile_clk[1]),
-    .rst_n(tile_rst_n),
+    .rst_n(tile_rst_n[1]),
     .scan_en(scan_en),
     .scan_in(scan_in[79:40]),
     .scan_out(tile_scan_out[1]),
-    .root_addr(root_q),
+    .root_addr(~root_n_q),
     .ray_in_valid(ray_tile_valid[1]),
     .ray_in_data(ray_pair_data[0]),
     .ray_credit(tile_ray_credit[1]),
@@ -264,7 +276,7 @@ module rt_array
   rt_iso_clamp #(
     .WIDTH(TILE_OUT_W)
   ) u_iso_tile1 (
-    .pass(iso_pass),
+    .pass(iso_pass[1]),
     .from_tile(tile_out[1]),
     .to_top(tile_clamped[1])
   );
@@ -279,11 +291,11 @@ module rt_array
 
   rt_tile u_tile2 (
     .clk(tile_clk[2]),
-    .rst_n(tile_rst_n),
+    .rst_n(tile_rst_n[2]),
     .scan_en(scan_en),
     .scan_in(scan_in[119:80]),
     .scan_out(tile_scan_out[2]),
-    .root_addr(root_q),
+    .root_addr(~root_n_q),
     .ray_in_valid(ray_tile_valid[2]),
     .ray_in_data(ray_pair_data[1]),
     .ray_credit(tile_ray_credit[2]),
@@ -307,7 +319,7 @@ module rt_array
   rt_iso_clamp #(
     .WIDTH(TILE_OUT_W)
   ) u_iso_tile2 (
-    .pass(iso_pass),
+    .pass(iso_pass[2]),
     .from_tile(tile_out[2]),
     .to_top(tile_clamped[2])
   );
@@ -322,11 +334,11 @@ module rt_array
 
   rt_tile u_tile3 (
     .clk(tile_clk[3]),
-    .rst_n(tile_rst_n),
+    .rst_n(tile_rst_n[3]),
     .scan_en(scan_en),
     .scan_in(scan_in[159:120]),
     .scan_out(tile_scan_out[3]),
-    .root_addr(root_q),
+    .root_addr(~root_n_q),
     .ray_in_valid(ray_tile_valid[3]),
     .ray_in_data(ray_pair_data[1]),
     .ray_credit(tile_ray_credit[3]),
@@ -350,7 +362,7 @@ module rt_array
   rt_iso_clamp #(
     .WIDTH(TILE_OUT_W)
   ) u_iso_tile3 (
-    .pass(iso_pass),
+    .pass(iso_pass[3]),
     .from_tile(tile_out[3]),
     .to_top(tile_clamped[3])
   );
@@ -365,11 +377,11 @@ module rt_array
 
   rt_tile u_tile4 (
     .clk(tile_clk[4]),
-    .rst_n(tile_rst_n),
+    .rst_n(tile_rst_n[4]),
     .scan_en(scan_en),
     .scan_in(scan_in[199:160]),
     .scan_out(tile_scan_out[4]),
-    .root_addr(root_q),
+    .root_addr(~root_n_q),
     .ray_in_valid(ray_tile_valid[4]),
     .ray_in_data(ray_pair_data[0]),
     .ray_credit(tile_ray_credit[4]),
@@ -393,7 +405,7 @@ module rt_array
   rt_iso_clamp #(
     .WIDTH(TILE_OUT_W)
   ) u_iso_tile4 (
-    .pass(iso_pass),
+    .pass(iso_pass[4]),
     .from_tile(tile_out[4]),
     .to_top(tile_clamped[4])
   );
@@ -408,11 +420,11 @@ module rt_array
 
   rt_tile u_tile5 (
     .clk(tile_clk[5]),
-    .rst_n(tile_rst_n),
+    .rst_n(tile_rst_n[5]),
     .scan_en(scan_en),
     .scan_in(scan_in[239:200]),
     .scan_out(tile_scan_out[5]),
-    .root_addr(root_q),
+    .root_addr(~root_n_q),
     .ray_in_valid(ray_tile_valid[5]),
     .ray_in_data(ray_pair_data[0]),
     .ray_credit(tile_ray_credit[5]),
@@ -436,7 +448,7 @@ module rt_array
   rt_iso_clamp #(
     .WIDTH(TILE_OUT_W)
   ) u_iso_tile5 (
-    .pass(iso_pass),
+    .pass(iso_pass[5]),
     .from_tile(tile_out[5]),
     .to_top(tile_clamped[5])
   );
@@ -451,11 +463,11 @@ module rt_array
 
   rt_tile u_tile6 (
     .clk(tile_clk[6]),
-    .rst_n(tile_rst_n),
+    .rst_n(tile_rst_n[6]),
     .scan_en(scan_en),
     .scan_in(scan_in[279:240]),
     .scan_out(tile_scan_out[6]),
-    .root_addr(root_q),
+    .root_addr(~root_n_q),
     .ray_in_valid(ray_tile_valid[6]),
     .ray_in_data(ray_pair_data[1]),
     .ray_credit(tile_ray_credit[6]),
@@ -479,7 +491,7 @@ module rt_array
   rt_iso_clamp #(
     .WIDTH(TILE_OUT_W)
   ) u_iso_tile6 (
-    .pass(iso_pass),
+    .pass(iso_pass[6]),
     .from_tile(tile_out[6]),
     .to_top(tile_clamped[6])
   );
@@ -494,11 +506,11 @@ module rt_array
 
   rt_tile u_tile7 (
     .clk(tile_clk[7]),
-    .rst_n(tile_rst_n),
+    .rst_n(tile_rst_n[7]),
     .scan_en(scan_en),
     .scan_in(scan_in[319:280]),
     .scan_out(tile_scan_out[7]),
-    .root_addr(root_q),
+    .root_addr(~root_n_q),
     .ray_in_valid(ray_tile_valid[7]),
     .ray_in_data(ray_pair_data[1]),
     .ray_credit(tile_ray_credit[7]),
@@ -522,7 +534,7 @@ module rt_array
   rt_iso_clamp #(
     .WIDTH(TILE_OUT_W)
   ) u_iso_tile7 (
-    .pass(iso_pass),
+    .pass(iso_pass[7]),
     .from_tile(tile_out[7]),
     .to_top(tile_clamped[7])
   );
@@ -559,16 +571,21 @@ module rt_array
   // The top's own chains are stitched later
   assign scan_out[SCAN_CHAINS-1:TILES*TILE_SCAN_CHAINS] = '0;
 
-  // Retime the root address for the spine, which software changes only while the array is idle
+  // Retime the root address for the spine, which software changes only while
+  // the array is idle. The copy is held inverted: the kit's flop has only an
+  // inverted output, so the inverters on both sides of the register cancel.
   always_ff @(posedge clk) begin
-    root_q <= root;
+    root_n_q <= ~root;
   end
 
   // Ray input
   rt_ray_dispatch u_ray_dispatch (
     .clk(clk),
-    .array_reset(array_reset),
-    .tile_reset(tile_reset),
+    .array_reset(array_reset[MIDDLE]),
+    .tile_reset(tile_reset[MIDDLE]),
+    .row_array_reset(array_reset[ROWS:1]),
+    .row_tile_reset(tile_reset[ROWS:1]),
+    .supply_lost(supply_lost),
     .scan_en(scan_en),
     .ray_in_valid(ray_in_valid),
     .ray_in_ready(ray_in_ready),
@@ -591,8 +608,10 @@ module rt_array
   // Node requests and responses
   rt_node_req_arb u_node_req_arb (
     .clk(clk),
-    .array_reset(array_reset),
-    .tile_reset(tile_reset),
+    .row_array_reset(array_reset[ROWS:1]),
+    .row_tile_reset(tile_reset[ROWS:1]),
+    .array_reset(array_reset[NORTH]),
+    .tile_reset(tile_reset[NORTH]),
     .scan_en(scan_en),
     .tile_valid(iso_node_req_valid),
     .tile_data(iso_node_req_data),
@@ -610,9 +629,8 @@ module rt_array
 
   rt_node_rsp_buf u_node_rsp_buf (
     .clk(clk),
-    .array_reset(array_reset),
-    .tile_reset(tile_reset),
-    .tiles_running(tiles_running),
+    .array_reset(array_reset[NORTH]),
+    .tile_reset(tile_reset[NORTH]),
     .scan_en(scan_en),
     .node_req_ready(node_req_ready),
     .node_rsp_valid(node_rsp_valid),
@@ -623,7 +641,11 @@ module rt_array
     .orphans(node_orphans),
     .clear_valid(node_clear_valid),
     .clear_index(node_clear_index),
+    .bypass(node_bypass),
+    .port_open(node_open),
+    .port_good(node_good),
     .entry_valid(entry_valid),
+    .entry_write(entry_write),
     .entry_tile(entry_tile),
     .entry_slot(entry_slot),
     .entry_data(entry_data),
@@ -635,10 +657,18 @@ module rt_array
 
   rt_node_rsp_dist u_node_rsp_dist (
     .clk(clk),
-    .array_reset(array_reset),
-    .tile_reset(tile_reset),
+    .array_reset(array_reset[NORTH]),
+    .tile_reset(tile_reset[NORTH]),
+    .row_array_reset(array_reset[ROWS:1]),
     .scan_en(scan_en),
+    .node_rsp_valid(node_rsp_valid),
+    .node_rsp_tag(node_rsp_tag),
+    .node_rsp_data(node_rsp_data),
+    .port_open(node_open),
+    .port_good(node_good),
+    .bypass(node_bypass),
     .entry_valid(entry_valid),
+    .entry_write(entry_write),
     .entry_tile(entry_tile),
     .entry_slot(entry_slot),
     .entry_data(entry_data),
@@ -653,8 +683,10 @@ module rt_array
   // Triangle-unit links
   rt_leaf_arb u_leaf_arb (
     .clk(clk),
-    .array_reset(array_reset),
-    .tile_reset(tile_reset),
+    .row_array_reset(array_reset[ROWS:1]),
+    .row_tile_reset(tile_reset[ROWS:1]),
+    .array_reset(array_reset[SOUTH]),
+    .tile_reset(tile_reset[SOUTH]),
     .scan_en(scan_en),
     .tile_valid(iso_leaf_req_valid),
     .tile_data(iso_leaf_req_data),
@@ -672,9 +704,10 @@ module rt_array
 
   rt_hit_route u_hit_route (
     .clk(clk),
-    .array_reset(array_reset),
-    .tile_reset(tile_reset),
-    .tiles_running(tiles_running),
+    .array_reset(array_reset[MIDDLE]),
+    .tile_reset(tile_reset[MIDDLE]),
+    .row_array_reset(array_reset[ROWS:1]),
+    .row_tile_reset(tile_reset[ROWS:1]),
     .scan_en(scan_en),
     .hit_ret_valid(hit_ret_valid),
     .hit_ret_ready(hit_ret_ready),
@@ -691,8 +724,9 @@ module rt_array
   // Results
   rt_result_arb u_result_arb (
     .clk(clk),
-    .array_reset(array_reset),
-    .tile_reset(tile_reset),
+    .row_array_reset(array_reset[ROWS:1]),
+    .row_tile_reset(tile_reset[ROWS:1]),
+    .array_reset(array_reset[SOUTH]),
     .scan_en(scan_en),
     .tile_valid(iso_result_valid),
     .tile_data(iso_result_data),
@@ -709,7 +743,7 @@ module rt_array
 
   // Anything of the tiles still on the spine, for the power-off drain
   always_ff @(posedge clk) begin
-    if (array_reset) begin
+    if (array_reset[SOUTH]) begin
       spine_busy_q <= 1'b1;
     end else begin
       spine_busy_q <= node_req_busy
@@ -725,7 +759,7 @@ module rt_array
   // Power sequence, isolation and tile clocks
   rt_power_ctrl u_power_ctrl (
     .clk(clk),
-    .array_reset(array_reset),
+    .array_reset(array_reset[SOUTH]),
     .test_mode(test_mode),
     .rt_pwr_good(rt_pwr_good),
     .rt_pwr_req(rt_pwr_req),
@@ -746,19 +780,19 @@ module rt_array
     .iso_pass(iso_pass),
     .tile_rst_n(tile_rst_n),
     .tile_reset(tile_reset),
+    .supply_lost(supply_lost),
     .tile_clock_en(tile_clock_en),
     .send_ok(send_ok),
     .state(power_state),
     .tiles_on(tiles_on),
     .array_idle(array_idle),
-    .dispatch_allowed(dispatch_allowed),
-    .tiles_running(tiles_running)
+    .dispatch_allowed(dispatch_allowed)
   );
 
   // Registers and their counters
   rt_array_counters u_counters (
     .clk(clk),
-    .array_reset(array_reset),
+    .array_reset(array_reset[SOUTH]),
     .axi_phase(axi_clk_en_q),
     .bad_tag(bad_tag),
     .node_in(node_in),
@@ -771,7 +805,7 @@ module rt_array
 
   rt_axi_regs u_axi_regs (
     .clk_axi(clk_axi),
-    .array_reset(array_reset),
+    .array_reset(array_reset[SOUTH]),
     .channel_reset(channel_reset),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),

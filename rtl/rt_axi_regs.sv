@@ -61,7 +61,15 @@ module rt_axi_regs
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
   logic write_open_q;
+  logic address_held_q;
+  logic [11:0] address_q;
+  logic data_held_q;
+  logic [31:0] data_q;
+  logic take_address;
+  logic take_data;
   logic accept_write;
+  logic [11:0] write_address;
+  logic [31:0] write_data;
   logic bvalid_q;
   logic bvalid_next;
   logic [1:0] bresp_q;
@@ -101,25 +109,45 @@ module rt_axi_regs
           || address == ADDR_NODES_IN;
   endfunction
 
-  // Write channel: address and data together, one response outstanding
-  assign accept_write = s_axi_awvalid && s_axi_wvalid && write_open_q;
-  assign s_axi_awready = s_axi_wvalid && write_open_q;
-  assign s_axi_wready = s_axi_awvalid && write_open_q;
+  // Write channel, one response outstanding. The ready signals come from
+  // registers only, so no path runs from a valid to a ready. Address and data
+  // offered together are taken together. One that comes alone is held until
+  // the other arrives, and the write then takes effect.
+  assign s_axi_awready = write_open_q && !address_held_q;
+  assign s_axi_wready = write_open_q && !data_held_q;
+  assign take_address = s_axi_awvalid && s_axi_awready;
+  assign take_data = s_axi_wvalid && s_axi_wready;
+  assign accept_write = (take_address || address_held_q) && (take_data || data_held_q);
+  assign write_address = address_held_q ? address_q : s_axi_awaddr;
+  assign write_data = data_held_q ? data_q : s_axi_wdata;
   assign bvalid_next = accept_write || (bvalid_q && !s_axi_bready);
-  assign write_mapped = mapped(s_axi_awaddr);
+  assign write_mapped = mapped(write_address);
 
   // Channel logic: only s_axi_aresetn clears it, so a response survives rst_n
   always_ff @(posedge clk_axi) begin
     if (channel_reset) begin
       write_open_q <= 1'b0;
+      address_held_q <= 1'b0;
+      data_held_q <= 1'b0;
       bvalid_q <= 1'b0;
       bresp_q <= RESP_OKAY;
     end else begin
       write_open_q <= !bvalid_next && !array_reset;
+      address_held_q <= (take_address || address_held_q) && !accept_write;
+      data_held_q <= (take_data || data_held_q) && !accept_write;
       bvalid_q <= bvalid_next;
       if (accept_write) begin
         bresp_q <= write_mapped ? RESP_OKAY : RESP_SLVERR;
       end
+    end
+  end
+
+  always_ff @(posedge clk_axi) begin
+    if (take_address) begin
+      address_q <= s_axi_awaddr;
+    end
+    if (take_data) begin
+      data_q <= s_axi_wdata;
     end
   end
 
@@ -174,8 +202,8 @@ module rt_axi_regs
 
   // Register writes
   assign write_enable = accept_write && !array_reset;
-  assign write_ctrl = write_enable && s_axi_awaddr == ADDR_CTRL;
-  assign write_status = write_enable && s_axi_awaddr == ADDR_STATUS;
+  assign write_ctrl = write_enable && write_address == ADDR_CTRL;
+  assign write_status = write_enable && write_address == ADDR_STATUS;
 
   always_ff @(posedge clk_axi) begin
     if (array_reset) begin
@@ -185,23 +213,23 @@ module rt_axi_regs
       root_hi_q <= 8'd0;
       pwr_limit_q <= PWR_LIMIT_RESET;
     end else begin
-      ctrl_q[0] <= write_ctrl ? s_axi_wdata[0] : ctrl_q[0];
+      ctrl_q[0] <= write_ctrl ? write_data[0] : ctrl_q[0];
       if (write_ctrl) begin
-        ctrl_q[1] <= s_axi_wdata[1];
+        ctrl_q[1] <= write_data[1];
       end else if (pwr_on_pending) begin
         ctrl_q[1] <= pwr_on_value;
       end
-      if (write_enable && s_axi_awaddr == ADDR_IRQ_EN) begin
-        irq_en_q <= s_axi_wdata[10:8];
+      if (write_enable && write_address == ADDR_IRQ_EN) begin
+        irq_en_q <= write_data[10:8];
       end
-      if (write_enable && s_axi_awaddr == ADDR_ROOT_LO) begin
-        root_lo_q <= s_axi_wdata;
+      if (write_enable && write_address == ADDR_ROOT_LO) begin
+        root_lo_q <= write_data;
       end
-      if (write_enable && s_axi_awaddr == ADDR_ROOT_HI) begin
-        root_hi_q <= s_axi_wdata[7:0];
+      if (write_enable && write_address == ADDR_ROOT_HI) begin
+        root_hi_q <= write_data[7:0];
       end
-      if (write_enable && s_axi_awaddr == ADDR_PWR_LIMIT) begin
-        pwr_limit_q <= s_axi_wdata;
+      if (write_enable && write_address == ADDR_PWR_LIMIT) begin
+        pwr_limit_q <= write_data;
       end
     end
   end
@@ -211,7 +239,7 @@ module rt_axi_regs
     if (array_reset) begin
       status_q <= 3'd0;
     end else begin
-      status_q <= status_set | (status_q & ~({3{write_status}} & s_axi_wdata[10:8]));
+      status_q <= status_set | (status_q & ~({3{write_status}} & write_data[10:8]));
     end
   end
 

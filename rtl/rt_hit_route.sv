@@ -5,7 +5,8 @@ module rt_hit_route
   input  logic                        clk,
   input  logic                        array_reset,
   input  logic                        tile_reset,
-  input  logic                        tiles_running,
+  input  logic [TILES/2-1:0]          row_array_reset,
+  input  logic [TILES/2-1:0]          row_tile_reset,
   input  logic                        scan_en,
 
   input  logic                        hit_ret_valid,
@@ -40,7 +41,7 @@ module rt_hit_route
     if (array_reset) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= tiles_running && !tile_reset;
+      ready_q <= !tile_reset;
     end
   end
 
@@ -73,11 +74,13 @@ module rt_hit_route
   assign answered = port_valid_q && outstanding[index];
   assign deliver = answered && !tile_reset && !orphans;
 
-  // Row-pair registers: rows 0 and 1, then rows 2 and 3
+  // Row-pair registers: rows 0 and 1, then rows 2 and 3. They hold the hit
+  // inverted. The kit's flop has only an inverted output, so the inverters on
+  // both sides of the register cancel.
   for (genvar pair = 0; pair < 2; pair++) begin : g_pair
     logic pair_load;
     logic pair_clk;
-    logic [HIT_W-1:0] data_q;
+    logic [HIT_W-1:0] data_n_q;
 
     assign pair_load = deliver && (int'(tile) % ROWS) / 2 == pair;
 
@@ -89,20 +92,27 @@ module rt_hit_route
     );
 
     always_ff @(posedge pair_clk) begin
-      data_q <= port_data_q;
+      data_n_q <= ~port_data_q;
     end
 
-    assign pair_data[pair] = data_q;
+    assign pair_data[pair] = ~data_n_q;
   end
 
-  always_ff @(posedge clk) begin
-    if (array_reset || tile_reset) begin
-      tile_valid_q <= '0;
-    end else begin
-      for (int target = 0; target < TILES; target++) begin
-        tile_valid_q[target] <= deliver && tile == TILE_W'(target);
+  // Per-tile valid, registered with the row pair at the tile's row
+  for (genvar target = 0; target < TILES; target++) begin : g_valid
+    localparam int ROW = target % ROWS;
+
+    logic valid_q;
+
+    always_ff @(posedge clk) begin
+      if (row_array_reset[ROW] || row_tile_reset[ROW]) begin
+        valid_q <= 1'b0;
+      end else begin
+        valid_q <= deliver && tile == TILE_W'(target);
       end
     end
+
+    assign tile_valid_q[target] = valid_q;
   end
 
   assign clear_valid = answered;

@@ -1,9 +1,7 @@
 // Postponed-leaf buffer of one slot
 module rt_leaf_buffer
   import rt_pkg::*;
-#(
-  parameter int LEAF_ENTRY_W = 36
-) (
+(
   input  logic                                     clk,
   input  logic                                     scan_en,
   input  logic                                     rst_n,
@@ -14,6 +12,7 @@ module rt_leaf_buffer
   input  logic [LEAF_ENTRY_W-1:0]                  pop_data,
   input  logic                                     send,
   output logic [LEAF_ENTRIES-1:0]                  valid,
+  output logic [LEAF_ENTRIES-1:0]                  valid_next,
   output logic [LEAF_ENTRY_W-1:0]                  send_data
 );
 
@@ -41,11 +40,26 @@ module rt_leaf_buffer
 
   assign pop_select = first_free & {LEAF_ENTRIES{pop_write}};
 
+  // Apply the pop and the send last, because the phase vote selects them
+  // A step writes only a free entry and a send frees only a full one.
+  always_comb begin
+    valid_next = valid | step_write;
+    if (pop_write) begin
+      valid_next = valid_next | first_free;
+    end
+    if (send) begin
+      valid_next = valid_next & ~first_valid;
+    end
+    if (clear) begin
+      valid_next = '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (!rst_n) begin
       valid <= '0;
     end else begin
-      valid <= (valid & ~(first_valid & {LEAF_ENTRIES{send}})) | step_write | pop_select;
+      valid <= valid_next;
     end
   end
 

@@ -1,9 +1,7 @@
 // Leaf requests and closest-hit update
 module rt_leaf_issue
   import rt_pkg::*;
-#(
-  parameter int LEAF_ENTRY_W = 36
-) (
+(
   input  logic                                clk,
   input  logic                                scan_en,
   input  logic                                rst_n,
@@ -36,14 +34,29 @@ module rt_leaf_issue
   logic                     compare_clk;
   logic [SLOTS-1:0]         compare_select;
   logic                     hit_flag;
-  logic                     held_best_valid;
-  logic [31:0]              held_best_t;
-  logic [31:0]              held_best_prim;
   logic                     slot_best_valid;
   logic [31:0]              slot_best_t;
   logic [31:0]              slot_best_prim;
-  logic                     t_zero;
-  logic                     best_zero;
+  logic [31:0]              hit_magnitude;
+  logic [31:0]              best_magnitude;
+  logic [3:0]               t_byte_less;
+  logic [3:0]               t_byte_equal;
+  logic [3:0]               prim_byte_less;
+  logic [3:0]               prim_byte_equal;
+  logic                     held_best_valid;
+  logic                     held_best_negative;
+  logic                     held_t_zero;
+  logic                     held_best_zero;
+  logic [3:0]               held_t_less;
+  logic [3:0]               held_t_equal;
+  logic [3:0]               held_prim_less;
+  logic [3:0]               held_prim_equal;
+  logic                     magnitude_less;
+  logic                     magnitude_equal;
+  logic                     prim_less;
+  logic                     prim_equal;
+  logic                     both_zero;
+  logic                     same_sign;
   logic                     t_less;
   logic                     t_equal;
   logic                     closer;
@@ -77,9 +90,11 @@ module rt_leaf_issue
   // Port layout with the tile field left at zero
   assign send_data = {id, 3'd0, slot, 5'd0, leaf};
 
-  // Pick the slot's closest hit so far, and compare in the next cycle
+  // Pick the slot's closest hit so far and compare it byte by byte
   // A slot has one leaf request outstanding, so its next hit return comes
-  // long after this one has been taken.
+  // long after this one has been taken. The byte compares are registered
+  // and joined in the next cycle, which then has only the join and the
+  // update of the slot.
   always_comb begin
     slot_best_valid = 1'b0;
     slot_best_t = '0;
@@ -89,6 +104,18 @@ module rt_leaf_issue
       slot_best_valid = slot_best_valid | (best_valid[i] & hit_select[i]);
       slot_best_t = slot_best_t | (best_t[i] & {32{hit_select[i]}});
       slot_best_prim = slot_best_prim | (best_prim[i] & {32{hit_select[i]}});
+    end
+  end
+
+  assign hit_magnitude = {1'b0, hit_data[62:32]};
+  assign best_magnitude = {1'b0, slot_best_t[30:0]};
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      t_byte_less[i] = (hit_magnitude[8*i +: 8] < best_magnitude[8*i +: 8]);
+      t_byte_equal[i] = (hit_magnitude[8*i +: 8] == best_magnitude[8*i +: 8]);
+      prim_byte_less[i] = (hit_data[8*i +: 8] < slot_best_prim[8*i +: 8]);
+      prim_byte_equal[i] = (hit_data[8*i +: 8] == slot_best_prim[8*i +: 8]);
     end
   end
 
@@ -113,28 +140,47 @@ module rt_leaf_issue
     hit_t <= hit_data[63:32];
     hit_prim <= hit_data[31:0];
     held_best_valid <= slot_best_valid;
-    held_best_t <= slot_best_t;
-    held_best_prim <= slot_best_prim;
+    held_best_negative <= slot_best_t[31];
+    held_t_zero <= (hit_data[62:55] == 8'd0);
+    held_best_zero <= (slot_best_t[30:23] == 8'd0);
+    held_t_less <= t_byte_less;
+    held_t_equal <= t_byte_equal;
+    held_prim_less <= prim_byte_less;
+    held_prim_equal <= prim_byte_equal;
   end
 
-  // Compare binary32 distances by value, with zeros and denormals all equal to zero
-  assign t_zero = (hit_t[30:23] == 8'd0);
-  assign best_zero = (held_best_t[30:23] == 8'd0);
-
+  // Join the byte compares, the highest byte first
   always_comb begin
-    if (t_zero && best_zero) begin
-      t_less = 1'b0;
-    end else if (hit_t[31] != held_best_t[31]) begin
-      t_less = hit_t[31];
-    end else if (!hit_t[31]) begin
-      t_less = (hit_t[30:0] < held_best_t[30:0]);
-    end else begin
-      t_less = (hit_t[30:0] > held_best_t[30:0]);
+    magnitude_less = 1'b0;
+    magnitude_equal = 1'b1;
+    prim_less = 1'b0;
+    prim_equal = 1'b1;
+    for (int i = 3; i >= 0; i--) begin
+      magnitude_less = magnitude_less | (magnitude_equal & held_t_less[i]);
+      magnitude_equal = magnitude_equal & held_t_equal[i];
+      prim_less = prim_less | (prim_equal & held_prim_less[i]);
+      prim_equal = prim_equal & held_prim_equal[i];
     end
   end
 
-  assign t_equal = (hit_t == held_best_t) | (t_zero & best_zero);
-  assign closer = ~held_best_valid | t_less | (t_equal & (hit_prim < held_best_prim));
+  // Compare binary32 distances by value, with zeros and denormals all equal to zero
+  assign both_zero = held_t_zero & held_best_zero;
+  assign same_sign = (hit_t[31] == held_best_negative);
+
+  always_comb begin
+    if (both_zero) begin
+      t_less = 1'b0;
+    end else if (!same_sign) begin
+      t_less = hit_t[31];
+    end else if (!hit_t[31]) begin
+      t_less = magnitude_less;
+    end else begin
+      t_less = ~magnitude_less & ~magnitude_equal;
+    end
+  end
+
+  assign t_equal = both_zero | (same_sign & magnitude_equal);
+  assign closer = ~held_best_valid | t_less | (t_equal & prim_less);
 
   assign hit_arrive = compare_select & {SLOTS{compare_valid}};
   assign hit_take = compare_select & {SLOTS{compare_valid & hit_flag & closer}};

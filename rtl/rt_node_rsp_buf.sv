@@ -5,7 +5,6 @@ module rt_node_rsp_buf
   input  logic                                        clk,
   input  logic                                        array_reset,
   input  logic                                        tile_reset,
-  input  logic                                        tiles_running,
   input  logic                                        scan_en,
 
   input  logic                                        node_req_ready,
@@ -19,7 +18,12 @@ module rt_node_rsp_buf
   output logic                                        clear_valid,
   output logic [6:0]                                  clear_index,
 
+  input  logic                                        bypass,
+  output logic                                        port_open,
+  output logic                                        port_good,
+
   output logic [NRSP_DEPTH-1:0]                       entry_valid,
+  output logic [NRSP_DEPTH-1:0]                       entry_write,
   output logic [NRSP_DEPTH-1:0][TILE_W-1:0]           entry_tile,
   output logic [NRSP_DEPTH-1:0][SLOT_W-1:0]           entry_slot,
   output logic [NRSP_DEPTH-1:0][NODE_W-1:0]           entry_data,
@@ -33,49 +37,80 @@ module rt_node_rsp_buf
   localparam int OWED_W = $clog2(NRSP_DEPTH + 1);
 
   logic [6:0] tag_index;
+  logic [127:0] clearing;
+  logic [127:0] live;
   logic tag_ok;
-  logic write;
-  logic drop;
+  logic open;
+  logic capture;
+  logic [NRSP_DEPTH-1:0] free_entry;
   logic [NRSP_DEPTH-1:0] write_entry;
+  logic [NRSP_DEPTH-1:0] written_q;
+  logic [NRSP_DEPTH-1:0] kill;
   logic [NRSP_DEPTH-1:0] valid_q;
+  logic [NRSP_DEPTH-1:0] valid;
   logic [NRSP_DEPTH-1:0][NRSP_DEPTH-1:0] older_q;
   logic clear_valid_q;
   logic [6:0] clear_index_q;
+  logic port_valid_q;
+  logic port_live_q;
+  logic port_bypass_q;
+  logic port_free;
   logic started_q;
   logic [OWED_W-1:0] owed_q;
-  logic [1:0] freed;
   logic credit_q;
   logic issue_credit;
   logic bad_tag_q;
   logic node_in_q;
 
-  // Check the tag against the table, and against the clear still on its way
+  // Check the tag against the table, less the clear still on its way. The
+  // tag comes late in the cycle after the port's input delay, so the table is
+  // masked from registers first, and the lookup goes into one register alone.
+  // A response is taken onto the bus or into an entry before the check, and
+  // the registered outcome takes it back in the next cycle, before the bus
+  // reaches the row registers and before the entry can be selected.
   assign tag_index = node_rsp_tag[TAG_W-1:1];
-  assign tag_ok = !node_rsp_tag[0]
-               && outstanding[tag_index]
-               && !(clear_valid_q && clear_index_q == tag_index);
-
-  // Write a good response into the lowest free entry. Drop it while the tiles are
-  // in reset, and while answers to requests of reset tiles are still coming back.
-  assign write = node_rsp_valid && tag_ok && !tile_reset && !orphans;
-  assign drop = node_rsp_valid && !write;
 
   always_comb begin
-    write_entry = '0;
+    clearing = '0;
+    clearing[clear_index_q] = clear_valid_q;
+  end
+
+  assign live = outstanding & ~clearing;
+  assign tag_ok = !node_rsp_tag[0] && live[tag_index];
+
+  // Drop every response while the tiles are in reset, and while answers to
+  // requests of reset tiles are still coming back
+  assign open = !tile_reset && !orphans;
+  assign capture = node_rsp_valid && !bypass && open;
+  assign port_open = open;
+  assign port_good = clear_valid_q;
+
+  always_comb begin
+    free_entry = '0;
     for (int entry = NRSP_DEPTH - 1; entry >= 0; entry--) begin
       if (!valid_q[entry]) begin
-        write_entry = '0;
-        write_entry[entry] = write;
+        free_entry = '0;
+        free_entry[entry] = 1'b1;
       end
     end
   end
 
-  // Entry valid bits and tags
+  // Every response takes the tag and age of the lowest free entry, and the
+  // line when it does not go straight onto the bus. An entry left invalid is
+  // rewritten by the next response.
+  assign write_entry = free_entry & {NRSP_DEPTH{node_rsp_valid}};
+
+  // Entry valid bits, less an entry written in the last cycle with a bad tag
+  assign kill = written_q & {NRSP_DEPTH{!clear_valid_q}};
+  assign valid = valid_q & ~kill;
+
   always_ff @(posedge clk) begin
     if (array_reset) begin
       valid_q <= '0;
+      written_q <= '0;
     end else begin
-      valid_q <= (valid_q & ~entry_free) | write_entry;
+      valid_q <= (valid & ~entry_free) | (free_entry & {NRSP_DEPTH{capture}});
+      written_q <= free_entry & {NRSP_DEPTH{capture}};
     end
   end
 
@@ -93,7 +128,7 @@ module rt_node_rsp_buf
     // Hold the line on a gated clock
     rt_cg u_cg (
       .clk(clk),
-      .enable(write_entry[entry]),
+      .enable(write_entry[entry] && !bypass),
       .scan_en(scan_en),
       .gated_clk(entry_clk)
     );
@@ -104,7 +139,8 @@ module rt_node_rsp_buf
 
     assign entry_data[entry] = line_q;
 
-    // Age matrix: older_q[a][b] is set when entry a was written before entry b
+    // Age matrix: older_q[a][b] is set when entry a was written before entry b.
+    // A write sets the whole row and column of its entry.
     for (genvar other = 0; other < NRSP_DEPTH; other++) begin : g_age
       if (other == entry) begin : g_self
         assign older_q[entry][other] = 1'b0;
@@ -115,7 +151,7 @@ module rt_node_rsp_buf
           if (array_reset) begin
             older_bit_q <= 1'b0;
           end else if (write_entry[other]) begin
-            older_bit_q <= valid_q[entry] && !entry_free[entry];
+            older_bit_q <= valid[entry] && !entry_free[entry];
           end else if (write_entry[entry]) begin
             older_bit_q <= 1'b0;
           end
@@ -129,17 +165,24 @@ module rt_node_rsp_buf
     assign entry_slot[entry] = entry_tag_q[SLOT_W-1:0];
   end
 
-  // Clear the tag in the table one cycle later
+  // Keep the outcome of the response for the next cycle, and clear its tag in
+  // the table then
   always_ff @(posedge clk) begin
     if (array_reset) begin
       clear_valid_q <= 1'b0;
+      port_valid_q <= 1'b0;
+      port_live_q <= 1'b0;
+      port_bypass_q <= 1'b0;
     end else begin
       clear_valid_q <= node_rsp_valid && tag_ok;
+      port_valid_q <= node_rsp_valid;
+      port_live_q <= open;
+      port_bypass_q <= bypass;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (node_rsp_valid && tag_ok) begin
+    if (node_rsp_valid) begin
       clear_index_q <= tag_index;
     end
   end
@@ -153,15 +196,19 @@ module rt_node_rsp_buf
     end
   end
 
-  assign freed = 2'(|entry_free) + 2'(drop);
-  assign issue_credit = started_q && tiles_running && owed_q != '0;
+  // A response frees its credit at once unless it takes an entry: when it goes
+  // straight onto the bus, and when it is dropped. It is counted in the next
+  // cycle from the registered outcome, and may go out in that cycle, as early
+  // as if it had been counted at once.
+  assign port_free = port_valid_q && (port_bypass_q || !(clear_valid_q && port_live_q));
+  assign issue_credit = started_q && !tile_reset && (owed_q != '0 || port_free);
 
   always_ff @(posedge clk) begin
     if (array_reset) begin
       owed_q <= OWED_W'(NRSP_DEPTH);
       credit_q <= 1'b0;
     end else begin
-      owed_q <= owed_q + OWED_W'(freed) - OWED_W'(issue_credit);
+      owed_q <= owed_q + OWED_W'(|entry_free) + OWED_W'(port_free) - OWED_W'(issue_credit);
       credit_q <= issue_credit;
     end
   end
@@ -172,15 +219,16 @@ module rt_node_rsp_buf
       bad_tag_q <= 1'b0;
       node_in_q <= 1'b0;
     end else begin
-      bad_tag_q <= node_rsp_valid && !tag_ok;
-      node_in_q <= write;
+      bad_tag_q <= port_valid_q && !clear_valid_q;
+      node_in_q <= clear_valid_q && port_live_q;
     end
   end
 
   assign node_rsp_credit = credit_q;
   assign clear_valid = clear_valid_q;
   assign clear_index = clear_index_q;
-  assign entry_valid = valid_q;
+  assign entry_valid = valid;
+  assign entry_write = write_entry;
   assign entry_older = older_q;
   assign bad_tag = bad_tag_q;
   assign node_in = node_in_q;
@@ -211,12 +259,13 @@ module rt_node_rsp_buf
   always @(posedge clk) begin
     if (checks_armed && !array_reset) begin
       assert (!node_rsp_valid || credits_at_cache != '0);
-      assert (!write || !(&valid_q));
-      assert ((entry_free & ~valid_q) == '0);
+      assert (!(node_rsp_valid && !bypass) || !(&valid_q));
+      assert ((entry_free & ~valid) == '0);
       assert ($countones(entry_free) <= 1);
+      assert (!(bypass && (|entry_free)));
       assert (owed_q <= OWED_W'(NRSP_DEPTH));
-      assert ((OWED_W+2)'(credits_at_cache) + (OWED_W+2)'(credit_q) + (OWED_W+2)'(owed_q) + (OWED_W+2)'($countones(valid_q))
-              == (OWED_W+2)'(NRSP_DEPTH));
+      assert ((OWED_W+2)'(credits_at_cache) + (OWED_W+2)'(credit_q) + (OWED_W+2)'(owed_q) + (OWED_W+2)'(port_free)
+              + (OWED_W+2)'($countones(valid)) == (OWED_W+2)'(NRSP_DEPTH));
     end
   end
 `endif

@@ -25,17 +25,17 @@ module rt_power_ctrl
   input  logic              spine_busy,
   input  logic              holding,
 
-  output logic              iso_pass,
-  output logic              tile_rst_n,
-  output logic              tile_reset,
+  output logic [TILES-1:0]  iso_pass,
+  output logic [TILES-1:0]  tile_rst_n,
+  output logic [TILES/2+1:0] tile_reset,
+  output logic              supply_lost,
   output logic [TILES-1:0]  tile_clock_en,
   output logic [TILES-1:0]  send_ok,
 
   output logic [2:0]        state,
   output logic              tiles_on,
   output logic              array_idle,
-  output logic              dispatch_allowed,
-  output logic              tiles_running
+  output logic              dispatch_allowed
 );
 
   typedef enum logic [2:0] {
@@ -47,6 +47,9 @@ module rt_power_ctrl
     WAIT_OFF = 3'd5
   } power_state_t;
 
+  localparam int ROWS = TILES / 2;
+  localparam int PLACES = ROWS + 2;
+  localparam int SOUTH = ROWS + 1;
   localparam logic [31:0] RESET_CYCLES = 32'd16;
 
   logic good;
@@ -55,7 +58,7 @@ module rt_power_ctrl
   logic [31:0] timer_q;
   logic limit_reached;
   logic effective_pwr_on;
-  logic all_idle_q;
+  logic [TILES-1:0] idle_q;
   logic drain_done;
   logic set_pwr_on;
   logic clear_pwr_on;
@@ -64,11 +67,11 @@ module rt_power_ctrl
   logic pending_q;
   logic pending_value_q;
 
-  logic isolate_q;
-  logic tile_reset_q;
+  logic [PLACES-1:0] tile_reset_q;
+  logic running;
   logic pwr_req_q;
-  logic running_q;
   logic allowed_q;
+  logic lost_q;
   logic clock_allowed;
   logic tiles_powered;
 
@@ -91,17 +94,18 @@ module rt_power_ctrl
 
   assign limit_reached = timer_q >= pwr_limit;
 
-  // The idle outputs lag the tiles anyway, so retime them on their way down the spine.
-  // The ray counts are taken as they are, so a ray sent in the last cycle of ON is seen.
+  // The idle outputs lag the tiles anyway, so retime them beside the tiles on their
+  // way down the spine. The ray counts are taken as they are, so a ray sent in the
+  // last cycle of ON is seen.
   always_ff @(posedge clk) begin
     if (array_reset) begin
-      all_idle_q <= 1'b0;
+      idle_q <= '0;
     end else begin
-      all_idle_q <= &tile_idle;
+      idle_q <= tile_idle;
     end
   end
 
-  assign drain_done = all_idle_q && (&count_zero) && !spine_busy;
+  assign drain_done = (&idle_q) && (&count_zero) && !spine_busy;
 
   // Power sequence
   always_comb begin
@@ -189,29 +193,64 @@ module rt_power_ctrl
   end
 
   // Outputs of the sequence, registered from the next state. Isolation opens one
-  // cycle after the tile reset is released and closes with it.
-  assign tiles_powered = state_next == ON || state_next == DRAIN;
+  // cycle after the tile reset is released and closes with it. Whether the next
+  // state is ON or DRAIN is written out, since it never waits on the time limit
+  // and its copies of the tile reset sit far up the spine.
+  assign tiles_powered = good
+                      && ((state_q == RESET && timer_q >= RESET_CYCLES)
+                       || state_q == ON
+                       || (state_q == DRAIN && (effective_pwr_on || !drain_done)));
+  assign running = !tile_reset_q[SOUTH];
 
   always_ff @(posedge clk) begin
     if (array_reset) begin
-      isolate_q <= 1'b1;
-      tile_reset_q <= 1'b1;
       pwr_req_q <= 1'b0;
-      running_q <= 1'b0;
       allowed_q <= 1'b0;
+      lost_q <= 1'b0;
     end else begin
-      isolate_q <= !(tiles_powered && running_q);
-      tile_reset_q <= !tiles_powered;
       pwr_req_q <= state_next == WAIT_ON || state_next == RESET || tiles_powered;
-      running_q <= tiles_powered;
       allowed_q <= state_next == ON;
+      lost_q <= lost_event;
     end
   end
 
-  // In test mode the synchroniser carries scan data, so the pin itself decides
+  // One tile reset register for each place along the spine (the north end,
+  // each row and the south end) and one isolation register for each tile, so
+  // that each drives only local loads. Keep them apart through synthesis,
+  // which would merge them.
+  for (genvar place = 0; place < PLACES; place++) begin : g_reset
+    logic copy_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (array_reset) begin
+        copy_q <= 1'b1;
+      end else begin
+        copy_q <= !tiles_powered;
+      end
+    end
+
+    assign tile_reset_q[place] = copy_q;
+  end
+
+  for (genvar tile = 0; tile < TILES; tile++) begin : g_isolate
+    logic copy_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (array_reset) begin
+        copy_q <= 1'b1;
+      end else begin
+        copy_q <= !(tiles_powered && running);
+      end
+    end
+
+    // In test mode the synchroniser carries scan data, so the pin itself decides
+    assign iso_pass[tile] = test_mode ? rt_pwr_good : !copy_q;
+    assign tile_rst_n[tile] = !tile_reset_q[tile % ROWS + 1] && (!test_mode || rt_pwr_good);
+  end
+
   assign rt_pwr_req = pwr_req_q || test_mode;
-  assign iso_pass = test_mode ? rt_pwr_good : !isolate_q;
-  assign tile_rst_n = !tile_reset_q && (!test_mode || rt_pwr_good);
 
   // Changes of PWR_ON wait here until the register clock has taken them
   always_ff @(posedge clk) begin
@@ -237,10 +276,10 @@ module rt_power_ctrl
   );
 
   // Tile activity: set by any work, cleared after eight quiet cycles
-  assign quiet = tile_idle & count_zero & credits_full & ~link_busy & ~wake;
+  assign quiet = idle_q & count_zero & credits_full & ~link_busy & ~wake;
 
   for (genvar tile = 0; tile < TILES; tile++) begin : g_tile
-    assign active_next[tile] = tile_reset_q
+    assign active_next[tile] = tile_reset_q[SOUTH]
                             || !quiet[tile]
                             || (active_q[tile] && quiet_count_q[tile] != 3'd7);
 
@@ -250,7 +289,7 @@ module rt_power_ctrl
         quiet_count_q[tile] <= 3'd0;
       end else begin
         active_q[tile] <= active_next[tile];
-        if (tile_reset_q || !quiet[tile] || !active_q[tile]) begin
+        if (tile_reset_q[SOUTH] || !quiet[tile] || !active_q[tile]) begin
           quiet_count_q[tile] <= 3'd0;
         end else begin
           quiet_count_q[tile] <= quiet_count_q[tile] + 3'd1;
@@ -261,14 +300,14 @@ module rt_power_ctrl
 
   // Clock enables, from registered state only because the gates sit at the tiles.
   // A ray may go to a tile whose gate has been open for two cycles.
-  assign clock_allowed = state_q == RESET || running_q;
+  assign clock_allowed = state_q == RESET || running;
 
   always_ff @(posedge clk) begin
     if (array_reset) begin
       clock_en_q <= '0;
       clock_open_q <= '0;
     end else begin
-      clock_en_q <= {TILES{clock_allowed}} & ({TILES{tile_reset_q}} | active_next);
+      clock_en_q <= {TILES{clock_allowed}} & ({TILES{tile_reset_q[SOUTH]}} | active_next);
       clock_open_q <= clock_en_q;
     end
   end
@@ -279,11 +318,11 @@ module rt_power_ctrl
   assign pwr_on_pending = pending_q;
   assign pwr_on_value = pending_value_q;
   assign tile_reset = tile_reset_q;
+  assign supply_lost = lost_q;
   assign state = state_q;
-  assign tiles_on = running_q;
-  assign array_idle = !holding && (&count_zero) && (!running_q || (&tile_idle));
+  assign tiles_on = running;
+  assign array_idle = !holding && (&count_zero) && (!running || (&idle_q));
   assign dispatch_allowed = allowed_q;
-  assign tiles_running = running_q;
 
 `ifndef SYNTHESIS
   // Arm the checks once the reset has been seen
@@ -314,6 +353,7 @@ module rt_power_ctrl
   always @(posedge clk) begin
     if (checks_armed && !array_reset) begin
       assert (!(set_pwr_on && clear_pwr_on));
+      assert (tiles_powered == (state_next == ON || state_next == DRAIN));
       assert (state_q <= WAIT_OFF);
     end
   end

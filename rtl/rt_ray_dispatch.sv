@@ -5,6 +5,9 @@ module rt_ray_dispatch
   input  logic                          clk,
   input  logic                          array_reset,
   input  logic                          tile_reset,
+  input  logic [TILES/2-1:0]            row_array_reset,
+  input  logic [TILES/2-1:0]            row_tile_reset,
+  input  logic                          supply_lost,
   input  logic                          scan_en,
 
   input  logic                          ray_in_valid,
@@ -74,11 +77,13 @@ module rt_ray_dispatch
   assign ray_in_ready = take_q && (!hold_valid_q || beat_q == 2'd2);
   assign accept = ray_in_valid && ray_in_ready;
 
-  // Holding register, freed by the last beat
+  // Holding register, freed by the last beat. A tile reset keeps a ray that has
+  // not started, except when the supply was lost: software then sends every ray
+  // without a result again, the one held here included.
   assign committed = beat_q != 2'd0;
 
   always_ff @(posedge clk) begin
-    if (array_reset) begin
+    if (array_reset || supply_lost) begin
       hold_valid_q <= 1'b0;
     end else if (tile_reset) begin
       hold_valid_q <= hold_valid_q && !committed;
@@ -213,11 +218,13 @@ module rt_ray_dispatch
 `endif
   end
 
-  // Ray bus row-pair registers: rows 0 and 1, then rows 2 and 3
+  // Ray bus row-pair registers: rows 0 and 1, then rows 2 and 3. They hold the
+  // beat inverted. The kit's flop has only an inverted output, so the inverters
+  // on both sides of the register cancel.
   for (genvar pair = 0; pair < 2; pair++) begin : g_pair
     logic pair_load;
     logic pair_clk;
-    logic [RAY_BEAT_W-1:0] data_q;
+    logic [RAY_BEAT_W-1:0] data_n_q;
 
     assign pair_load = bus_valid && (int'(target_q) % ROWS) / 2 == pair;
 
@@ -229,20 +236,27 @@ module rt_ray_dispatch
     );
 
     always_ff @(posedge pair_clk) begin
-      data_q <= bus_data;
+      data_n_q <= ~bus_data;
     end
 
-    assign pair_data[pair] = data_q;
+    assign pair_data[pair] = ~data_n_q;
   end
 
-  always_ff @(posedge clk) begin
-    if (array_reset || tile_reset) begin
-      tile_valid_q <= '0;
-    end else begin
-      for (int tile = 0; tile < TILES; tile++) begin
-        tile_valid_q[tile] <= bus_valid && target_q == TILE_W'(tile);
+  // Per-tile valid, registered with the row pair at the tile's row
+  for (genvar tile = 0; tile < TILES; tile++) begin : g_valid
+    localparam int ROW = tile % ROWS;
+
+    logic valid_q;
+
+    always_ff @(posedge clk) begin
+      if (row_array_reset[ROW] || row_tile_reset[ROW]) begin
+        valid_q <= 1'b0;
+      end else begin
+        valid_q <= bus_valid && target_q == TILE_W'(tile);
       end
     end
+
+    assign tile_valid_q[tile] = valid_q;
   end
 
   assign tile_valid = tile_valid_q;

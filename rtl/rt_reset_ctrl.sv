@@ -1,19 +1,23 @@
 // Reset synchronisers and stretch
-module rt_reset_ctrl (
-  input  logic clk,
-  input  logic clk_axi,
-  input  logic rst_n,
-  input  logic s_axi_aresetn,
-  output logic array_reset,
-  output logic channel_reset
+module rt_reset_ctrl
+  import rt_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  clk_axi,
+  input  logic                  rst_n,
+  input  logic                  s_axi_aresetn,
+  output logic [TILES/2+1:0]    array_reset,
+  output logic                  channel_reset
 );
 
+  localparam int PLACES = TILES / 2 + 2;
   localparam logic [1:0] STRETCH_LAST = 2'd3;
 
   logic array_sync_n;
   logic channel_sync_n;
   logic [1:0] stretch_q;
-  logic array_reset_q;
+  logic array_reset_next;
+  logic [PLACES-1:0] array_reset_q;
 
   // Array reset on clk
   rt_sync2 u_sync_array (
@@ -32,8 +36,20 @@ module rt_reset_ctrl (
     end
   end
 
-  always_ff @(posedge clk) begin
-    array_reset_q <= !array_sync_n || stretch_q != STRETCH_LAST;
+  assign array_reset_next = !array_sync_n || stretch_q != STRETCH_LAST;
+
+  // One copy of the reset register for each place along the spine (the north
+  // end, each row and the south end), so that each drives only local loads.
+  // Keep them apart through synthesis, which would merge them.
+  for (genvar place = 0; place < PLACES; place++) begin : g_copy
+    logic copy_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      copy_q <= array_reset_next;
+    end
+
+    assign array_reset_q[place] = copy_q;
   end
 
   // Channel reset on clk_axi, for the AXI4-Lite channel logic alone
@@ -51,7 +67,7 @@ module rt_reset_ctrl (
   logic [2:0] length;
 
   always @(posedge clk) begin
-    if (array_reset_q) begin
+    if (array_reset_q[0]) begin
       length <= (length == 3'd7) ? length : length + 3'd1;
     end else begin
       length <= 3'd0;
@@ -59,7 +75,7 @@ module rt_reset_ctrl (
   end
 
   always @(posedge clk) begin
-    if (length != 3'd0 && !array_reset_q) begin
+    if (length != 3'd0 && !array_reset_q[0]) begin
       assert (length >= 3'd4);
     end
   end

@@ -14,18 +14,31 @@ module rt_result
   output logic [SLOTS-1:0]       grant
 );
 
+  logic [SLOTS-1:0] ready;
   logic [SLOTS-1:0] choice;
   logic             any;
   logic [1:0]       result_status;
   logic [31:0]      prim;
   logic [15:0]      id;
 
+  // Take the finished slots from a register, which the grant clears at once
+  // A slot stays done until its result is granted, so the register only
+  // delays each result by a cycle. It keeps the end-of-ray logic out of the
+  // arbiter and result multiplexer in front of the output register.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready <= '0;
+    end else begin
+      ready <= done & ~grant;
+    end
+  end
+
   rt_tile_arbiter #(
     .WIDTH(SLOTS)
   ) u_arbiter (
     .clk(clk),
     .rst_n(rst_n),
-    .request(done),
+    .request(ready),
     .advance(send),
     .grant(choice),
     .any(any)
@@ -47,5 +60,12 @@ module rt_result
 
   // The primitive id goes out only with a hit
   assign send_data = {id, result_status, (result_status == STATUS_HIT) ? prim : 32'd0, 14'd0};
+
+  // Check that a finished slot stays finished until its grant
+  always @(posedge clk) begin
+    if (rst_n) begin
+      a_ready_done: assert ((ready & ~done) == '0);
+    end
+  end
 
 endmodule

@@ -39,14 +39,12 @@ module rt_row_merge
   localparam int OUT_W = ID_W + DATA_W;
   localparam int CREDIT_W = $clog2(LINK_DEPTH + 1);
 
-  logic west_head_valid;
-  logic [DATA_W-1:0] west_head;
-  logic east_head_valid;
-  logic [DATA_W-1:0] east_head;
-  logic up_head_valid;
-  logic [OUT_W-1:0] up_head;
-
   logic [2:0] request;
+  logic [2:0][LINK_DEPTH-1:0] head_select;
+  logic [2:0][LINK_DEPTH-1:0][OUT_W-1:0] entries;
+  logic [LINK_DEPTH-1:0][DATA_W-1:0] west_entries;
+  logic [LINK_DEPTH-1:0][DATA_W-1:0] east_entries;
+
   logic [2:0] grant;
   logic [1:0] last_q;
   logic can_load;
@@ -55,9 +53,10 @@ module rt_row_merge
   logic [OUT_W-1:0] selected;
 
   logic out_valid_q;
-  logic [OUT_W-1:0] out_data_q;
+  logic [OUT_W-1:0] out_data_n_q;
   logic out_clk;
   logic [2:0] credit_q;
+  logic [1:0] tile_busy_q;
 
   // Queues of the two tiles
   rt_spine_queue #(
@@ -69,8 +68,9 @@ module rt_row_merge
     .push(west_valid),
     .push_data(west_data),
     .pop(pop[0]),
-    .head_valid(west_head_valid),
-    .head_data(west_head)
+    .head_valid(request[0]),
+    .head_select(head_select[0]),
+    .entries(west_entries)
   );
 
   rt_spine_queue #(
@@ -82,9 +82,16 @@ module rt_row_merge
     .push(east_valid),
     .push_data(east_data),
     .pop(pop[1]),
-    .head_valid(east_head_valid),
-    .head_data(east_head)
+    .head_valid(request[1]),
+    .head_select(head_select[1]),
+    .entries(east_entries)
   );
+
+  // Tag the tile entries with their tile number
+  for (genvar entry = 0; entry < LINK_DEPTH; entry++) begin : g_tag
+    assign entries[0][entry] = {WEST_ID, west_entries[entry]};
+    assign entries[1][entry] = {EAST_ID, east_entries[entry]};
+  end
 
   // Queue of the stage upstream
   if (UPSTREAM) begin : g_upstream
@@ -97,17 +104,17 @@ module rt_row_merge
       .push(up_valid),
       .push_data(up_data),
       .pop(pop[2]),
-      .head_valid(up_head_valid),
-      .head_data(up_head)
+      .head_valid(request[2]),
+      .head_select(head_select[2]),
+      .entries(entries[2])
     );
   end else begin : g_no_upstream
-    assign up_head_valid = 1'b0;
-    assign up_head = '0;
+    assign request[2] = 1'b0;
+    assign head_select[2] = '0;
+    assign entries[2] = '0;
   end
 
   // Round robin from the source after the last one served
-  assign request = {up_head_valid, east_head_valid, west_head_valid};
-
   assign grant[0] = request[0] && (last_q == 2'd2
                                  || (last_q == 2'd1 && !request[2])
                                  || (last_q == 2'd0 && !request[1] && !request[2]));
@@ -156,12 +163,18 @@ module rt_row_merge
 `endif
   end
 
-  // Select the granted head
   assign load = (|request) && can_load && !stage_reset;
   assign pop = grant & {3{load}};
-  assign selected = ({OUT_W{grant[0]}} & {WEST_ID, west_head})
-                  | ({OUT_W{grant[1]}} & {EAST_ID, east_head})
-                  | ({OUT_W{grant[2]}} & up_head);
+
+  // Read the granted head with one select over every entry of the stage
+  always_comb begin
+    selected = '0;
+    for (int source = 0; source < 3; source++) begin
+      for (int entry = 0; entry < LINK_DEPTH; entry++) begin
+        selected = selected | ({OUT_W{grant[source] && head_select[source][entry]}} & entries[source][entry]);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (stage_reset) begin
@@ -171,7 +184,8 @@ module rt_row_merge
     end
   end
 
-  // Output register, data on a gated clock
+  // Output register on a gated clock, held inverted. The kit's flop has only
+  // an inverted output, so the inverters on both sides of the register cancel.
   rt_cg u_out_cg (
     .clk(clk),
     .enable(load),
@@ -180,7 +194,7 @@ module rt_row_merge
   );
 
   always_ff @(posedge out_clk) begin
-    out_data_q <= selected;
+    out_data_n_q <= ~selected;
   end
 
   if (PORT) begin : g_port_valid
@@ -227,14 +241,24 @@ module rt_row_merge
   end
 
   assign out_valid = out_valid_q;
-  assign out_data = out_data_q;
+  assign out_data = ~out_data_n_q;
   assign west_credit = credit_q[0];
   assign east_credit = credit_q[1];
   assign up_credit = UPSTREAM ? credit_q[2] : 1'b0;
 
-  // Activity for the tile clock gates and the power sequence
-  assign west_busy = west_valid || west_head_valid || credit_q[0];
-  assign east_busy = east_valid || east_head_valid || credit_q[1];
-  assign busy = west_valid || east_valid || up_valid || (|request) || out_valid_q;
+  // Activity for the tile clock gates, registered beside the queues, and for
+  // the power sequence. A transfer on its way in is left out: the tile that
+  // sends it is not idle, or still counts the ray of a result.
+  always_ff @(posedge clk) begin
+    if (stage_reset) begin
+      tile_busy_q <= 2'b00;
+    end else begin
+      tile_busy_q <= request[1:0] | credit_q[1:0];
+    end
+  end
+
+  assign west_busy = tile_busy_q[0];
+  assign east_busy = tile_busy_q[1];
+  assign busy = up_valid || (|request) || out_valid_q;
 
 endmodule

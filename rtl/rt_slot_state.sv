@@ -1,10 +1,7 @@
 // Ray slot
 module rt_slot_state
   import rt_pkg::*;
-#(
-  parameter int ENTRY_W = 47,
-  parameter int LEAF_ENTRY_W = 36
-) (
+(
   input  logic                                     clk,
   input  logic                                     scan_en,
   input  logic                                     rst_n,
@@ -24,9 +21,10 @@ module rt_slot_state
   input  logic [LEAF_ENTRIES-1:0][LEAF_ENTRY_W-1:0] step_leaf_data,
   input  logic                                     push_a,
   input  logic                                     push_b,
-  input  logic [ENTRY_W-1:0]                       push_data_even,
-  input  logic [ENTRY_W-1:0]                       push_data_odd,
+  input  logic [STACK_ENTRY_W-1:0]                 push_data_even,
+  input  logic [STACK_ENTRY_W-1:0]                 push_data_odd,
   input  logic                                     push_pending,
+  input  logic                                     push_pending_next,
   input  logic                                     leaf_grant,
   input  logic                                     hit_arrive,
   input  logic                                     hit_take,
@@ -70,20 +68,28 @@ module rt_slot_state
   logic                        node_clk;
   logic [1:0]                  node_state;
   logic                        error;
-  logic [ENTRY_W-1:0]          top_entry;
+  logic [STACK_ENTRY_W-1:0]    top_entry;
   logic                        top_is_leaf;
   logic                        stack_empty;
   logic                        overflow;
+  logic                        stack_work_next;
+  logic [LEAF_ENTRIES-1:0]     leaf_valid_next;
+  logic                        busy_next;
+  logic                        inner_work_next;
+  logic                        leaf_room_next;
   logic                        restart_finished;
   logic                        inner_work;
   logic                        leaf_room;
   logic                        has_leaf;
   logic                        node_free;
+  logic                        pop_ready;
+  logic                        restart_ready;
+  logic                        enter_ready;
   logic                        pop;
-  logic                        pop_inner;
   logic                        pop_leaf;
   logic                        restart;
-  logic                        restart_root;
+  logic                        node_enter;
+  logic [1:0]                  node_state_next;
   logic                        step_child;
   logic                        step_stop;
   logic                        node_load;
@@ -147,25 +153,44 @@ module rt_slot_state
   assign best_t = tcur;
 
   // Slot actions
-  assign top_is_leaf = top_entry[ENTRY_W-1];
+  assign top_is_leaf = top_entry[STACK_ENTRY_W-1];
   assign leaf_room = ~&leaf_valid;
   assign has_leaf = |leaf_valid;
   assign inner_work = (node_state != NODE_NONE) | ~stack_empty | overflow | push_pending;
   assign node_free = busy & (node_state == NODE_NONE) & ~push_pending;
 
-  assign pop = phase_inner & node_free & ~stack_empty & (~top_is_leaf | leaf_room);
-  assign pop_inner = pop & ~top_is_leaf;
+  // Work out the pop and the restart ahead of the vote, which only gates them
+  assign pop_ready = node_free & ~stack_empty & (~top_is_leaf | leaf_room);
+  assign restart_ready = node_free & stack_empty & overflow;
+  assign enter_ready = (pop_ready & ~top_is_leaf) | (restart_ready & ~restart_finished);
+
+  assign pop = phase_inner & pop_ready;
   assign pop_leaf = pop & top_is_leaf;
-  assign restart = phase_inner & node_free & stack_empty & overflow;
-  assign restart_root = restart & ~restart_finished;
+  assign restart = phase_inner & restart_ready;
+  assign node_enter = phase_inner & enter_ready;
 
   assign step_child = step_valid & step_enter & ~step_error;
   assign step_stop = step_valid & ~(step_enter & ~step_error);
   assign clear = load_high | (step_valid & step_error);
 
-  // Votes and requests
-  assign vote_inner = busy & inner_work & leaf_room;
-  assign vote_leaf = busy & has_leaf & (~leaf_room | ~inner_work);
+  // Keep the votes in registers of their own, loaded with the votes of the next state
+  // The phase count then starts from a flop. The vote logic moves behind the
+  // pop, where the loop's path is short.
+  assign busy_next = load_high | (busy & ~result_grant);
+  assign inner_work_next = (node_state_next != NODE_NONE) | stack_work_next | push_pending_next;
+  assign leaf_room_next = ~&leaf_valid_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      vote_inner <= 1'b0;
+      vote_leaf <= 1'b0;
+    end else begin
+      vote_inner <= busy_next & inner_work_next & leaf_room_next;
+      vote_leaf <= busy_next & (|leaf_valid_next) & (~leaf_room_next | ~inner_work_next);
+    end
+  end
+
+  // Requests and the end of the ray
   assign need_fetch = busy & (node_state == NODE_NEED);
   assign leaf_ready = busy & has_leaf & ~leaf_outstanding;
   assign done = busy & (node_state == NODE_NONE) & stack_empty & ~overflow & ~push_pending & ~has_leaf & ~leaf_outstanding;
@@ -186,12 +211,10 @@ module rt_slot_state
       busy <= 1'b0;
       error <= 1'b0;
       best_valid <= 1'b0;
-      leaf_outstanding <= 1'b0;
     end else if (load_high) begin
       busy <= 1'b1;
       error <= 1'b0;
       best_valid <= 1'b0;
-      leaf_outstanding <= 1'b0;
     end else begin
       if (result_grant) begin
         busy <= 1'b0;
@@ -202,31 +225,50 @@ module rt_slot_state
       if (hit_take) begin
         best_valid <= 1'b1;
       end
-      if (leaf_grant) begin
-        leaf_outstanding <= 1'b1;
-      end else if (hit_arrive) begin
-        leaf_outstanding <= 1'b0;
-      end
+    end
+  end
+
+  // Apply the leaf grant last, because the phase vote gates it
+  // A grant never meets a load, which needs a free slot.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      leaf_outstanding <= 1'b0;
+    end else begin
+      leaf_outstanding <= leaf_grant | (leaf_outstanding & ~hit_arrive & ~load_high);
     end
   end
 
   // Current node state
+  // Each change belongs to one state, so none of them meet. The vote's
+  // changes are applied last, so that the phase meets only the final
+  // multiplexers.
+  always_comb begin
+    node_state_next = node_state;
+    if (load_high || step_child) begin
+      node_state_next = NODE_NEED;
+    end else if (node_arrive) begin
+      node_state_next = NODE_TEST;
+    end else if (step_stop) begin
+      node_state_next = NODE_NONE;
+    end
+    if (node_enter) begin
+      node_state_next = NODE_NEED;
+    end
+    if (fetch_grant) begin
+      node_state_next = NODE_WAIT;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       node_state <= NODE_NONE;
-    end else if (load_high || step_child || pop_inner || restart_root) begin
-      node_state <= NODE_NEED;
-    end else if (fetch_grant) begin
-      node_state <= NODE_WAIT;
-    end else if (node_arrive) begin
-      node_state <= NODE_TEST;
-    end else if (step_stop) begin
-      node_state <= NODE_NONE;
+    end else begin
+      node_state <= node_state_next;
     end
   end
 
   // Current node address and level
-  assign node_load = load_high | step_child | pop_inner | restart_root;
+  assign node_load = load_high | step_child | node_enter;
 
   rt_cg u_node_cg (
     .clk(clk),
@@ -243,7 +285,7 @@ module rt_slot_state
       node_address <= step_address;
       level <= level + 4'd1;
     end else if (busy && !stack_empty) begin
-      node_address <= top_entry[ENTRY_W-2:6];
+      node_address <= top_entry[STACK_ENTRY_W-2:6];
       level <= top_entry[5:2];
     end else begin
       node_address <= root_addr;
@@ -252,9 +294,7 @@ module rt_slot_state
   end
 
   // Node stack and restart trail
-  rt_node_stack #(
-    .ENTRY_W(ENTRY_W)
-  ) u_stack (
+  rt_node_stack u_stack (
     .clk(clk),
     .scan_en(scan_en),
     .rst_n(rst_n),
@@ -272,14 +312,13 @@ module rt_slot_state
     .top_odd(top_odd),
     .empty(stack_empty),
     .overflow(overflow),
+    .work_next(stack_work_next),
     .trail_at_level(trail_at_level),
     .restart_finished(restart_finished)
   );
 
   // Postponed leaves
-  rt_leaf_buffer #(
-    .LEAF_ENTRY_W(LEAF_ENTRY_W)
-  ) u_leaf_buffer (
+  rt_leaf_buffer u_leaf_buffer (
     .clk(clk),
     .scan_en(scan_en),
     .rst_n(rst_n),
@@ -290,6 +329,7 @@ module rt_slot_state
     .pop_data({top_entry[5:2], top_entry[37:6]}),
     .send(leaf_grant),
     .valid(leaf_valid),
+    .valid_next(leaf_valid_next),
     .send_data(leaf_data)
   );
 
@@ -305,6 +345,9 @@ module rt_slot_state
       a_load_free: assert (!(load_low || load_high) || !busy);
       a_push_while_testing: assert (!push_a || node_state != NODE_TEST || step_valid);
       a_restart_level: assert (!restart || level != 4'd0);
+      a_vote_inner: assert (vote_inner == (busy && inner_work && leaf_room));
+      a_vote_leaf: assert (vote_leaf == (busy && has_leaf && (!leaf_room || !inner_work)));
+      a_one_state_change: assert (3'(load_high) + 3'(step_valid) + 3'(node_arrive) + 3'(node_enter) + 3'(fetch_grant) <= 3'd1);
     end
   end
 

@@ -4,67 +4,65 @@ module rt_spine_queue
 #(
   parameter int WIDTH = 8
 ) (
-  input  logic             clk,
-  input  logic             reset,
-  input  logic             scan_en,
-  input  logic             push,
-  input  logic [WIDTH-1:0] push_data,
-  input  logic             pop,
-  output logic             head_valid,
-  output logic [WIDTH-1:0] head_data
+  input  logic                                clk,
+  input  logic                                reset,
+  input  logic                                scan_en,
+  input  logic                                push,
+  input  logic [WIDTH-1:0]                    push_data,
+  input  logic                                pop,
+  output logic                                head_valid,
+  output logic [LINK_DEPTH-1:0]               head_select,
+  output logic [LINK_DEPTH-1:0][WIDTH-1:0]    entries
 );
 
   localparam int DEPTH = LINK_DEPTH;
+  localparam int INDEX_W = $clog2(DEPTH);
 
-  logic [DEPTH-1:0] write_select_q;
-  logic [DEPTH-1:0] read_select_q;
-  logic [DEPTH-1:0] full_q;
-  logic [DEPTH-1:0][WIDTH-1:0] storage;
+  logic [INDEX_W-1:0] write_index_q;
+  logic write_lap_q;
+  logic [INDEX_W-1:0] read_index_q;
+  logic read_lap_q;
 
-  // One-hot pointers keep the head read to an AND-OR per bit
+  // Pointers with a lap bit, so that a full queue differs from an empty one
   always_ff @(posedge clk) begin
     if (reset) begin
-      write_select_q <= DEPTH'(1);
-      read_select_q <= DEPTH'(1);
-      full_q <= '0;
+      write_index_q <= '0;
+      write_lap_q <= 1'b0;
+      read_index_q <= '0;
+      read_lap_q <= 1'b0;
     end else begin
       if (push) begin
-        write_select_q <= {write_select_q[DEPTH-2:0], write_select_q[DEPTH-1]};
+        write_index_q <= (write_index_q == INDEX_W'(DEPTH - 1)) ? '0 : write_index_q + 1'b1;
+        write_lap_q <= write_lap_q ^ (write_index_q == INDEX_W'(DEPTH - 1));
       end
       if (pop) begin
-        read_select_q <= {read_select_q[DEPTH-2:0], read_select_q[DEPTH-1]};
+        read_index_q <= (read_index_q == INDEX_W'(DEPTH - 1)) ? '0 : read_index_q + 1'b1;
+        read_lap_q <= read_lap_q ^ (read_index_q == INDEX_W'(DEPTH - 1));
       end
-      full_q <= (full_q & ~(read_select_q & {DEPTH{pop}})) | (write_select_q & {DEPTH{push}});
     end
   end
+
+  assign head_valid = write_index_q != read_index_q || write_lap_q != read_lap_q;
 
   // Entries, each on its own gated clock
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic entry_clk;
-    logic [WIDTH-1:0] entry_data;
+    logic [WIDTH-1:0] data_q;
 
     rt_cg u_cg (
       .clk(clk),
-      .enable(push && write_select_q[entry]),
+      .enable(push && write_index_q == INDEX_W'(entry)),
       .scan_en(scan_en),
       .gated_clk(entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_data <= push_data;
+      data_q <= push_data;
     end
 
-    assign storage[entry] = entry_data;
+    assign entries[entry] = data_q;
+    assign head_select[entry] = read_index_q == INDEX_W'(entry);
   end
-
-  always_comb begin
-    head_data = '0;
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      head_data = head_data | ({WIDTH{read_select_q[entry]}} & storage[entry]);
-    end
-  end
-
-  assign head_valid = |(full_q & read_select_q);
 
 `ifndef SYNTHESIS
   // Arm the checks once the reset has been seen
@@ -81,9 +79,8 @@ module rt_spine_queue
   // Check the credit contract with the sender
   always @(posedge clk) begin
     if (checks_armed && !reset) begin
-      assert (!push || (full_q & write_select_q) == '0);
+      assert (!push || !(write_index_q == read_index_q && write_lap_q != read_lap_q));
       assert (!pop || head_valid);
-      assert ($countones(write_select_q) == 1 && $countones(read_select_q) == 1);
     end
   end
 `endif

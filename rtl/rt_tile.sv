@@ -28,9 +28,7 @@ module rt_tile
   output logic                          idle
 );
 
-  localparam int ENTRY_W = 47;
-  localparam int LEAF_ENTRY_W = 36;
-  localparam int CHILD_W = 44;
+  localparam int CHILD_W = ADDR_W + 4;
   localparam int CHILD_BASE = 312;
   localparam int CHILD_STRIDE = 48;
 
@@ -41,6 +39,7 @@ module rt_tile
   logic [RAY_BEAT_W-1:0]         ray_data_q;
   logic                          node_valid_q;
   logic [SLOT_W-1:0]             node_slot_q;
+  logic [SLOTS-1:0]              node_select;
   logic [NODE_W-1:0]             node_data_q;
   logic                          hit_valid_q;
   logic [HIT_W-1:0]              hit_data_q;
@@ -95,9 +94,10 @@ module rt_tile
   logic [LEAF_ENTRIES-1:0][LEAF_ENTRY_W-1:0] step_leaf_data;
   logic [SLOTS-1:0]                          push_a;
   logic [SLOTS-1:0]                          push_b;
-  logic [ENTRY_W-1:0]                        push_data_even;
-  logic [ENTRY_W-1:0]                        push_data_odd;
+  logic [STACK_ENTRY_W-1:0]                  push_data_even;
+  logic [STACK_ENTRY_W-1:0]                  push_data_odd;
   logic [SLOTS-1:0]                          push_pending;
+  logic [SLOTS-1:0]                          push_pending_next;
   logic                                      child_done;
 
   // Ray loading
@@ -110,15 +110,15 @@ module rt_tile
   logic [SLOTS-1:0]                          load_high;
 
   // Box tester
-  logic [SLOTS-1:0]                          node_select;
   logic [RAY_W-1:0]                          test_ray;
   logic                                      mask_valid;
   logic [SLOT_W-1:0]                         mask_slot;
   logic [3:0]                                mask;
   logic [4*CHILD_W+3:0]                      child_write;
-  logic [4*CHILD_W+3:0]                      child_read;
+  logic [4*CHILD_W-1:0]                      child_read;
   logic [3:0][CHILD_W-1:0]                   children;
   logic [3:0]                                child_leaf;
+  logic                                      child_store;
 
   assign scan_out = '0;
 
@@ -152,6 +152,7 @@ module rt_tile
     .ray_data_q(ray_data_q),
     .node_valid_q(node_valid_q),
     .node_slot_q(node_slot_q),
+    .node_select_q(node_select),
     .node_data_q(node_data_q),
     .hit_valid_q(hit_valid_q),
     .hit_data_q(hit_data_q),
@@ -205,19 +206,10 @@ module rt_tile
   );
 
   // Slots
-  always_comb begin
-    for (int i = 0; i < SLOTS; i++) begin
-      node_select[i] = (node_slot_q == SLOT_W'(i));
-    end
-  end
-
   assign node_arrive = node_select & {SLOTS{node_valid_q}};
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    rt_slot_state #(
-      .ENTRY_W(ENTRY_W),
-      .LEAF_ENTRY_W(LEAF_ENTRY_W)
-    ) u_slot (
+    rt_slot_state u_slot (
       .clk(clk),
       .scan_en(scan_en),
       .rst_n(core_rst_n),
@@ -240,6 +232,7 @@ module rt_tile
       .push_data_even(push_data_even),
       .push_data_odd(push_data_odd),
       .push_pending(push_pending[s]),
+      .push_pending_next(push_pending_next[s]),
       .leaf_grant(leaf_grant[s]),
       .hit_arrive(hit_arrive[s]),
       .hit_take(hit_take[s]),
@@ -310,26 +303,37 @@ module rt_tile
     assign child_write[c*CHILD_W +: CHILD_W] = node_data_q[CHILD_BASE + c*CHILD_STRIDE +: CHILD_W];
     assign child_write[4*CHILD_W + c] = |node_data_q[CHILD_BASE + c*CHILD_STRIDE + ADDR_W +: 4];
     assign children[c] = child_read[c*CHILD_W +: CHILD_W];
-    assign child_leaf[c] = child_read[4*CHILD_W + c];
+  end
+
+  // Store the child pointers in the node's second cycle
+  // The node register holds every node for two cycles, and a node's entry is
+  // read until the cycle after its mask. Writing one cycle late lets the ring
+  // cover the box tester's latency with half as many entries as its stages.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      child_store <= 1'b0;
+    end else begin
+      child_store <= node_valid_q;
+    end
   end
 
   rt_tile_child_ring #(
     .WIDTH(4 * CHILD_W + 4),
-    .DEPTH(4)
+    .FLAGS(4),
+    .DEPTH((BOX_STAGES + 1) / 2)
   ) u_child_ring (
     .clk(clk),
     .scan_en(scan_en),
     .rst_n(core_rst_n),
-    .write(node_valid_q),
+    .write(child_store),
     .write_data(child_write),
     .read(child_done),
-    .read_data(child_read)
+    .read_data(child_read),
+    .read_flags(child_leaf)
   );
 
   // Node step
   rt_tile_node_step #(
-    .ENTRY_W(ENTRY_W),
-    .LEAF_ENTRY_W(LEAF_ENTRY_W),
     .CHILD_W(CHILD_W)
   ) u_node_step (
     .clk(clk),
@@ -356,13 +360,12 @@ module rt_tile
     .push_data_even(push_data_even),
     .push_data_odd(push_data_odd),
     .push_pending(push_pending),
+    .push_pending_next(push_pending_next),
     .child_done(child_done)
   );
 
   // Leaf requests and hits
-  rt_leaf_issue #(
-    .LEAF_ENTRY_W(LEAF_ENTRY_W)
-  ) u_leaf_issue (
+  rt_leaf_issue u_leaf_issue (
     .clk(clk),
     .scan_en(scan_en),
     .rst_n(core_rst_n),

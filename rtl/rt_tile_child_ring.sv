@@ -1,6 +1,7 @@
 // Child pointer ring
 module rt_tile_child_ring #(
-  parameter int WIDTH = 176,
+  parameter int WIDTH = 180,
+  parameter int FLAGS = 4,
   parameter int DEPTH = 4
 ) (
   input  logic             clk,
@@ -9,15 +10,21 @@ module rt_tile_child_ring #(
   input  logic             write,
   input  logic [WIDTH-1:0] write_data,
   input  logic             read,
-  output logic [WIDTH-1:0] read_data
+  output logic [WIDTH-FLAGS-1:0] read_data,
+  output logic [FLAGS-1:0]       read_flags
 );
 
   logic [DEPTH-1:0][WIDTH-1:0] entry;
   logic [DEPTH-1:0]            entry_clk;
   logic [DEPTH-1:0]            write_pointer;
   logic [DEPTH-1:0]            read_pointer;
+  logic [DEPTH-1:0]            next_read_pointer;
+  logic [FLAGS-1:0]            next_flags;
+  logic [FLAGS-1:0]            head_flags;
 
   // Masks leave the box tester in the order the nodes went in, so a ring will do
+  assign next_read_pointer = read ? {read_pointer[DEPTH-2:0], read_pointer[DEPTH-1]} : read_pointer;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= DEPTH'(1);
@@ -26,9 +33,7 @@ module rt_tile_child_ring #(
       if (write) begin
         write_pointer <= {write_pointer[DEPTH-2:0], write_pointer[DEPTH-1]};
       end
-      if (read) begin
-        read_pointer <= {read_pointer[DEPTH-2:0], read_pointer[DEPTH-1]};
-      end
+      read_pointer <= next_read_pointer;
     end
   end
 
@@ -52,7 +57,32 @@ module rt_tile_child_ring #(
   always_comb begin
     read_data = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      read_data = read_data | (entry[i] & {WIDTH{read_pointer[i]}});
+      read_data = read_data | (entry[i][WIDTH-FLAGS-1:0] & {(WIDTH-FLAGS){read_pointer[i]}});
+    end
+  end
+
+  // Keep the flags of the entry read next in a register of their own
+  // The flags (the top bits of an entry) decide the node step in the cycle
+  // that its mask arrives, so they leave from a flop rather than the read
+  // multiplexer. An entry is written several cycles before its mask, so the
+  // register has caught up with it by then.
+  always_comb begin
+    next_flags = '0;
+    head_flags = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      next_flags = next_flags | (entry[i][WIDTH-1 -: FLAGS] & {FLAGS{next_read_pointer[i]}});
+      head_flags = head_flags | (entry[i][WIDTH-1 -: FLAGS] & {FLAGS{read_pointer[i]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_flags <= next_flags;
+  end
+
+  // Check the flag register against the entry as it is read
+  always @(posedge clk) begin
+    if (rst_n) begin
+      a_flags_current: assert (!read || read_flags == head_flags);
     end
   end
 

@@ -13,12 +13,15 @@ module rt_tile_credit
 
   logic [COUNT_W-1:0] count;
 
+  // Take the send last, since the phase vote gates it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= COUNT_W'(LINK_DEPTH);
-    end else if (send && !credit) begin
-      count <= count - 1'b1;
-    end else if (credit && !send) begin
+    end else if (send) begin
+      if (!credit) begin
+        count <= count - 1'b1;
+      end
+    end else if (credit) begin
       count <= count + 1'b1;
     end
   end

@@ -30,6 +30,7 @@ module rt_tile_io
   output logic [RAY_BEAT_W-1:0]      ray_data_q,
   output logic                       node_valid_q,
   output logic [SLOT_W-1:0]          node_slot_q,
+  output logic [SLOTS-1:0]           node_select_q,
   output logic [NODE_W-1:0]          node_data_q,
   output logic                       hit_valid_q,
   output logic [HIT_W-1:0]           hit_data_q,
@@ -55,6 +56,7 @@ module rt_tile_io
   logic node_out_clk;
   logic leaf_out_clk;
   logic result_out_clk;
+  logic [SLOTS-1:0] node_select;
 
   // Reset and the static root address
   always_ff @(posedge clk) begin
@@ -84,7 +86,8 @@ module rt_tile_io
   end
 
   // Input data, loaded only with its valid
-  // The node register must hold its node for the two cycles that the box tester reads it.
+  // The node register must hold each node for two cycles, because the box
+  // tester and the child ring read it again in the second.
   rt_cg u_ray_cg (
     .clk(clk),
     .enable(ray_in_valid | ~core_rst_n),
@@ -103,8 +106,16 @@ module rt_tile_io
     .gated_clk(node_clk)
   );
 
+  // Decode the slot ahead of its register, so that the ray select in front of the box tester starts from a flop
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      node_select[i] = (node_rsp_slot == SLOT_W'(i));
+    end
+  end
+
   always_ff @(posedge node_clk) begin
     node_slot_q <= node_rsp_slot;
+    node_select_q <= node_select;
     node_data_q <= node_rsp_data;
   end
 

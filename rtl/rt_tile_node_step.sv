@@ -2,8 +2,6 @@
 module rt_tile_node_step
   import rt_pkg::*;
 #(
-  parameter int ENTRY_W = 47,
-  parameter int LEAF_ENTRY_W = 36,
   parameter int CHILD_W = 44
 ) (
   input  logic                                     clk,
@@ -27,65 +25,81 @@ module rt_tile_node_step
   output logic [LEAF_ENTRIES-1:0][LEAF_ENTRY_W-1:0] step_leaf_data,
   output logic [SLOTS-1:0]                         push_a,
   output logic [SLOTS-1:0]                         push_b,
-  output logic [ENTRY_W-1:0]                       push_data_even,
-  output logic [ENTRY_W-1:0]                       push_data_odd,
+  output logic [STACK_ENTRY_W-1:0]                 push_data_even,
+  output logic [STACK_ENTRY_W-1:0]                 push_data_odd,
   output logic [SLOTS-1:0]                         push_pending,
+  output logic [SLOTS-1:0]                         push_pending_next,
   output logic                                     child_done
 );
 
-  logic [SLOTS-1:0]              mask_select;
-  logic [3:0]                    level;
-  logic [1:0]                    trail;
-  logic [LEAF_ENTRIES-1:0]       leaf_valid;
-  logic [3:0]                    is_leaf;
-  logic [3:0]                    leaf_hit;
-  logic [3:0]                    candidate;
-  logic [3:0]                    first;
-  logic [3:0]                    inner_pushed;
-  logic [2:0]                    inner_total;
-  logic                          leftover;
-  logic [3:0][2:0]               leaf_rank;
-  logic [2:0]                    leaf_total;
-  logic [1:0]                    free_total;
-  logic [3:0]                    spill;
-  logic [2:0]                    spill_total;
-  logic [3:0][2:0]               push_rank;
-  logic [3:0]                    pushed;
-  logic [3:0][ENTRY_W-1:0]       child_entry;
-  logic [3:0][ADDR_W-1:0]        child_address;
-  logic [3:0][LEAF_ENTRY_W-1:0]  child_leaf_entry;
-  logic [3:0][3:0]               order;
-  logic [LEAF_ENTRY_W-1:0]       first_leaf;
-  logic [LEAF_ENTRY_W-1:0]       second_leaf;
-  logic                          load;
-  logic                          decide_enter;
-  logic                          decide_error;
-  logic [LEAF_ENTRIES-1:0]       decide_leaf_write;
-  logic [3:0]                    first_leaf_select;
-  logic [3:0]                    second_leaf_select;
+  logic [SLOTS-1:0]                    mask_select;
+  logic [3:0]                          level;
+  logic [1:0]                          trail;
+  logic [LEAF_ENTRIES-1:0]             leaf_valid;
+  logic [3:0]                          ahead;
+  logic [3:0]                          leaf_hit;
+  logic [3:0]                          candidate;
+  logic [3:0]                          first;
+  logic [3:0]                          one_below;
+  logic [3:0]                          two_below;
+  logic                                any_leaf;
+  logic                                two_leaves;
+  logic                                none_free;
+  logic                                one_free;
+  logic                                two_free;
+  logic [3:0]                          spill;
+  logic                                leftover;
+  logic [3:0]                          inner_pushed;
+  logic [7:0]                          push_list;
+  logic [3:0][STACK_ENTRY_W-1:0]       child_entry;
+  logic [3:0][ADDR_W-1:0]              child_address;
+  logic [3:0][LEAF_ENTRY_W-1:0]        child_leaf_entry;
+  logic [LEAF_ENTRY_W-1:0]             first_leaf;
+  logic [LEAF_ENTRY_W-1:0]             second_leaf;
+  logic                                decide_enter;
+  logic                                decide_error;
+  logic [LEAF_ENTRIES-1:0]             decide_leaf_write;
+  logic [3:0]                          first_leaf_select;
+  logic [3:0]                          second_leaf_select;
 
-  logic                          step_pending;
-  logic [SLOTS-1:0]              step_select;
-  logic [3:0]                    step_first;
-  logic [3:0]                    step_first_leaf;
-  logic [3:0]                    step_second_leaf;
-  logic                          step_leaf_shift;
-  logic                          step_clk;
+  logic                                step_pending;
+  logic [SLOTS-1:0]                    step_select;
+  logic [3:0]                          step_first;
+  logic [3:0]                          step_first_leaf;
+  logic [3:0]                          step_second_leaf;
+  logic                                step_leaf_shift;
+  logic                                mask_clk;
 
-  logic [3:0][ENTRY_W-1:0]       held_child;
-  logic [3:0][3:0]               held_order;
-  logic                          pending_first;
-  logic                          pending_second;
-  logic                          held_clk;
-  logic                          pushing;
-  logic                          push_second;
-  logic                          push_two;
-  logic [3:0]                    pick_a;
-  logic [3:0]                    pick_b;
-  logic                          held_top_odd;
-  logic [ENTRY_W-1:0]            push_data_a;
-  logic [ENTRY_W-1:0]            push_data_b;
-  logic [SLOTS-1:0]              held_select;
+  logic [3:0][STACK_ENTRY_W-1:0]       held_child;
+  logic [SLOTS-1:0]                    held_select;
+  logic [7:0]                          held_list;
+  logic                                held_any;
+  logic                                held_two;
+  logic [7:0]                          list_first;
+  logic [7:0]                          list_second;
+  logic [7:0]                          list_rest;
+  logic                                list_seen_one;
+  logic                                list_seen_two;
+  logic                                pushing;
+  logic                                push_two;
+  logic [3:0]                          pick_a;
+  logic [3:0]                          pick_b;
+  logic                                held_top_odd;
+  logic [STACK_ENTRY_W-1:0]            push_data_a;
+  logic [STACK_ENTRY_W-1:0]            push_data_b;
+
+  // Flag two or more set bits
+  function automatic logic two_or_more(logic [7:0] bits);
+    logic seen;
+    logic result;
+    seen = 1'b0;
+    result = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      result = result | (seen & bits[i]);
+      seen = seen | bits[i];
+    end
+    return result;
+  endfunction
 
   // Select the state of the slot that the mask belongs to
   always_comb begin
@@ -101,13 +115,31 @@ module rt_tile_node_step
   end
 
   // Classify the hit children
-  always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      is_leaf[c] = child_leaf[c];
-      leaf_hit[c] = mask[c] & is_leaf[c];
-      candidate[c] = mask[c] & ~is_leaf[c] & (2'(c) >= trail);
-    end
-  end
+  assign ahead = {1'b1, ~&trail, ~trail[1], ~|trail};
+  assign leaf_hit = mask & child_leaf;
+  assign candidate = mask & ~child_leaf & ahead;
+
+  // Flag one or two hit leaves below each child
+  // The decision is written as flags rather than counts, because the mask
+  // arrives from a register and the step and the push list are registered
+  // in the same cycle.
+  assign one_below[0] = 1'b0;
+  assign one_below[1] = leaf_hit[0];
+  assign one_below[2] = |leaf_hit[1:0];
+  assign one_below[3] = |leaf_hit[2:0];
+  assign two_below[0] = 1'b0;
+  assign two_below[1] = 1'b0;
+  assign two_below[2] = &leaf_hit[1:0];
+  assign two_below[3] = (leaf_hit[0] & leaf_hit[1]) | (leaf_hit[0] & leaf_hit[2]) | (leaf_hit[1] & leaf_hit[2]);
+  assign any_leaf = |leaf_hit;
+  assign two_leaves = two_below[3] | (one_below[3] & leaf_hit[3]);
+
+  // Leaves past the free entries spill onto the stack
+  assign none_free = &leaf_valid;
+  assign one_free = ^leaf_valid;
+  assign two_free = ~|leaf_valid;
+  assign spill = leaf_hit & ({4{none_free}} | ({4{one_free}} & one_below) | ({4{two_free}} & two_below));
+  assign leftover = |spill;
 
   // Enter the lowest candidate unless leaves are left over
   // A level 15 node with any candidate ends the ray, because a pushed
@@ -117,79 +149,33 @@ module rt_tile_node_step
   assign first[2] = candidate[2] & ~|candidate[1:0];
   assign first[3] = candidate[3] & ~|candidate[2:0];
 
-  assign leftover = (spill_total != 3'd0);
   assign decide_enter = |candidate & ~leftover;
   assign decide_error = |candidate & (level == 4'd15);
   assign inner_pushed = leftover ? candidate : (candidate & ~first);
 
-  // Rank the hit leaves in index order
-  always_comb begin
-    leaf_rank[0] = 3'd0;
-    for (int c = 1; c < 4; c++) begin
-      leaf_rank[c] = leaf_rank[c-1] + 3'(leaf_hit[c-1]);
-    end
-    leaf_total = leaf_rank[3] + 3'(leaf_hit[3]);
-    free_total = 2'(~leaf_valid[0]) + 2'(~leaf_valid[1]);
-  end
-
-  // Leaves past the free entries spill onto the stack
-  always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      spill[c] = leaf_hit[c] & (leaf_rank[c] >= 3'(free_total));
-    end
-    if (leaf_total > 3'(free_total)) begin
-      spill_total = leaf_total - 3'(free_total);
-    end else begin
-      spill_total = 3'd0;
-    end
-  end
+  // List the pushes in order, the inner children highest index first and
+  // then the spilled leaves in index order, so that the leaves end on top
+  assign push_list = {spill, inner_pushed[0], inner_pushed[1], inner_pushed[2], inner_pushed[3]};
 
   // Leaves for the free entries, the lowest index first
-  always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      first_leaf_select[c] = leaf_hit[c] & (leaf_rank[c] == 3'd0);
-      second_leaf_select[c] = leaf_hit[c] & (leaf_rank[c] == 3'd1);
-    end
-  end
+  assign first_leaf_select = leaf_hit & ~one_below;
+  assign second_leaf_select = leaf_hit & one_below & ~two_below;
 
-  assign decide_leaf_write[0] = ~decide_error & ~leaf_valid[0] & (leaf_total != 3'd0);
-  assign decide_leaf_write[1] = ~decide_error & ~leaf_valid[1] & (leaf_valid[0] ? (leaf_total != 3'd0) : (leaf_total > 3'd1));
-
-  // Push the inner children highest index first, then the leaves left over in
-  // index order, so that the leaves are on top
-  always_comb begin
-    inner_total = 3'(inner_pushed[0]) + 3'(inner_pushed[1]) + 3'(inner_pushed[2]) + 3'(inner_pushed[3]);
-    for (int c = 0; c < 4; c++) begin
-      if (spill[c]) begin
-        push_rank[c] = inner_total + leaf_rank[c] - 3'(free_total);
-      end else begin
-        push_rank[c] = 3'd0;
-        for (int d = c + 1; d < 4; d++) begin
-          push_rank[c] = push_rank[c] + 3'(inner_pushed[d]);
-        end
-      end
-    end
-    pushed = spill | inner_pushed;
-  end
+  assign decide_leaf_write[0] = ~decide_error & ~leaf_valid[0] & any_leaf;
+  assign decide_leaf_write[1] = ~decide_error & ~leaf_valid[1] & (leaf_valid[0] ? any_leaf : two_leaves);
 
   // Fields and stack entries of the children
   for (genvar c = 0; c < 4; c++) begin : g_child
     assign child_address[c] = children[c][ADDR_W-1:0];
     assign child_leaf_entry[c] = {children[c][CHILD_W-1:ADDR_W], children[c][31:0]};
-    assign child_entry[c] = is_leaf[c] ? {1'b1, 8'd0, children[c][31:0], children[c][CHILD_W-1:ADDR_W], 2'd0}
-                                       : {1'b0, children[c][ADDR_W-1:0], level + 4'd1, 2'(c)};
-  end
-
-  for (genvar c = 0; c < 4; c++) begin : g_order
-    for (genvar p = 0; p < 4; p++) begin : g_place
-      assign order[c][p] = pushed[c] & (push_rank[c] == 3'(p));
-    end
+    assign child_entry[c] = child_leaf[c] ? {1'b1, 8'd0, children[c][31:0], children[c][CHILD_W-1:ADDR_W], 2'd0}
+                                          : {1'b0, children[c][ADDR_W-1:0], level + 4'd1, 2'(c)};
   end
 
   // Hold the decision for the slot to take in the next cycle
   // The step is applied one cycle after the mask to keep the mask decode
-  // apart from the trail and stack updates. The ring entry is still valid
-  // then because a node is written at most every other cycle.
+  // apart from the trail and stack updates. The child ring keeps the node's
+  // entry until the end of that cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step_pending <= 1'b0;
@@ -198,14 +184,18 @@ module rt_tile_node_step
     end
   end
 
-  rt_cg u_step_cg (
+  // Load the step and the children with every mask
+  // The children of a node are pushed in the two cycles after its mask, and
+  // the next mask comes two cycles after it at the earliest, so the second
+  // push still reads them before they are replaced.
+  rt_cg u_mask_cg (
     .clk(clk),
     .enable(mask_valid | ~rst_n),
     .scan_en(scan_en),
-    .gated_clk(step_clk)
+    .gated_clk(mask_clk)
   );
 
-  always_ff @(posedge step_clk) begin
+  always_ff @(posedge mask_clk) begin
     step_select <= mask_select;
     step_enter <= decide_enter;
     step_error <= decide_error;
@@ -214,6 +204,8 @@ module rt_tile_node_step
     step_first_leaf <= first_leaf_select;
     step_second_leaf <= second_leaf_select;
     step_leaf_shift <= leaf_valid[0];
+    held_child <= child_entry;
+    held_select <= mask_select;
   end
 
   assign step_valid = step_select & {SLOTS{step_pending}};
@@ -234,55 +226,67 @@ module rt_tile_node_step
   assign step_leaf_data[0] = first_leaf;
   assign step_leaf_data[1] = step_leaf_shift ? first_leaf : second_leaf;
 
-  // Hold the pushes, which go onto the stack two at a time in the next two cycles
-  assign load = mask_valid & ~decide_error & (|pushed);
-
-  rt_cg u_held_cg (
-    .clk(clk),
-    .enable(load | ~rst_n),
-    .scan_en(scan_en),
-    .gated_clk(held_clk)
-  );
-
-  // The children are held unsorted and picked in push order as they go out
-  always_ff @(posedge held_clk) begin
-    held_child <= child_entry;
-    held_order <= order;
-    held_select <= mask_select;
-  end
-
-  // Keep the slot's pending flag in a register of its own, because it feeds the vote
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pending_first <= 1'b0;
-      pending_second <= 1'b0;
-      push_pending <= '0;
-    end else if (load) begin
-      pending_first <= 1'b1;
-      pending_second <= order[0][2] | order[1][2] | order[2][2] | order[3][2];
-      push_pending <= mask_select;
-    end else begin
-      pending_first <= 1'b0;
-      pending_second <= pending_first & pending_second;
-      if (!(pending_first && pending_second)) begin
-        push_pending <= '0;
-      end
+  // Take the first two pushes left in the list
+  always_comb begin
+    list_seen_one = 1'b0;
+    list_seen_two = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      list_first[i] = held_list[i] & ~list_seen_one;
+      list_second[i] = held_list[i] & list_seen_one & ~list_seen_two;
+      list_seen_two = list_seen_two | (held_list[i] & list_seen_one);
+      list_seen_one = list_seen_one | held_list[i];
     end
   end
 
-  assign pushing = pending_first | pending_second;
-  assign push_second = ~pending_first;
+  assign list_rest = held_list & ~list_first & ~list_second;
+
+  // Strike the pushes off the list as they go
+  // Flags for one and for two pushes in the next cycle are registered with
+  // the list, because they go to the stacks of every slot.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_list <= '0;
+      held_any <= 1'b0;
+      held_two <= 1'b0;
+    end else if (mask_valid) begin
+      held_list <= push_list & {8{~decide_error}};
+      held_any <= |push_list & ~decide_error;
+      held_two <= two_or_more(push_list) & ~decide_error;
+    end else begin
+      held_list <= list_rest;
+      held_any <= |list_rest;
+      held_two <= two_or_more(list_rest);
+    end
+  end
+
+  // Flag a slot that still has pushes to come in the next cycle
+  // In the first push cycle the slot's node is still under test, which
+  // holds the slot by itself.
+  assign push_pending_next = held_select & {SLOTS{|list_rest}};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_pending <= '0;
+    end else begin
+      push_pending <= push_pending_next;
+    end
+  end
+
+  // Pick the children of this cycle's pushes
+  assign pushing = held_any;
+  assign push_two = held_two;
+
   for (genvar c = 0; c < 4; c++) begin : g_pick
-    assign pick_a[c] = push_second ? held_order[c][2] : held_order[c][0];
-    assign pick_b[c] = push_second ? held_order[c][3] : held_order[c][1];
+    assign pick_a[c] = list_first[3-c] | list_first[4+c];
+    assign pick_b[c] = list_second[3-c] | list_second[4+c];
   end
 
   always_comb begin
     push_data_a = '0;
     push_data_b = '0;
     for (int c = 0; c < 4; c++) begin
-      push_data_a = push_data_a | (held_child[c] & {ENTRY_W{pick_a[c]}});
-      push_data_b = push_data_b | (held_child[c] & {ENTRY_W{pick_b[c]}});
+      push_data_a = push_data_a | (held_child[c] & {STACK_ENTRY_W{pick_a[c]}});
+      push_data_b = push_data_b | (held_child[c] & {STACK_ENTRY_W{pick_b[c]}});
     end
   end
 
@@ -290,19 +294,19 @@ module rt_tile_node_step
   assign push_data_even = held_top_odd ? push_data_a : push_data_b;
   assign push_data_odd = held_top_odd ? push_data_b : push_data_a;
 
-  assign push_two = |pick_b;
-
   assign held_top_odd = |(slot_top_odd & held_select);
 
   assign push_a = held_select & {SLOTS{pushing}};
-  assign push_b = held_select & {SLOTS{pushing & push_two}};
+  assign push_b = held_select & {SLOTS{push_two}};
 
-  // Check the mask rate and that no push is lost
+  // Check the mask rate, that no push is lost and the push list
   always @(posedge clk) begin
     if (rst_n) begin
       a_mask_rate: assert (!(mask_valid && step_pending));
       a_slot_range: assert (!mask_valid || mask_slot < SLOT_W'(SLOTS));
       a_push_slot_busy: assert (!(mask_valid && pushing && |(held_select & mask_select)));
+      a_push_list: assert (!pushing || step_pending || !(|list_rest));
+      a_push_flags: assert (pushing == (|held_list) && push_two == (|list_second));
     end
   end
 

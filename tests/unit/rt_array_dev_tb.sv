@@ -142,6 +142,7 @@ module rt_array_dev_tb;
   logic [39:0] cache_line [256];
   int node_responses = 0;
   int node_requests = 0;
+  int cache_spread = 12;
   logic [7:0] inject_tag [$];
 
   always @(posedge clk) begin
@@ -162,7 +163,7 @@ module rt_array_dev_tb;
         if (node_req_data[40]) fail("node tag with bit 0 set");
         if (cache_pending[node_req_data[47:40]]) fail($sformatf("node tag %h reused", node_req_data[47:40]));
         cache_pending[node_req_data[47:40]] = 1;
-        cache_due[node_req_data[47:40]] = cycle + 2 + $urandom % 12;
+        cache_due[node_req_data[47:40]] = cycle + 2 + $urandom % cache_spread;
         cache_line[node_req_data[47:40]] = node_req_data[39:0];
       end
       node_rsp_valid <= 0;
@@ -187,6 +188,37 @@ module rt_array_dev_tb;
       end
       node_req_ready <= chance(ready_pct);
     end
+  end
+
+  // Node response latency from the port to the tile pin, in clk edges
+  longint response_cycle [256];
+  int latency_count [16];
+  int node_deliveries = 0;
+
+  always @(posedge clk) begin
+    automatic logic [7:0] tag;
+    automatic int latency;
+    if (rst_n && node_rsp_valid) begin
+      response_cycle[node_rsp_tag] = cycle;
+    end
+    for (int tile = 0; tile < TILES; tile++) begin
+      if (dut.node_tile_valid[tile]) begin
+        tag = {3'(tile), dut.node_pair_slot[(tile % (TILES / 2)) / 2], 1'b0};
+        latency = int'(cycle - response_cycle[tag]);
+        latency_count[latency < 15 ? latency : 15]++;
+        node_deliveries++;
+        if (latency < 2) fail($sformatf("node for tag %h at the tile %0d cycles after the port", tag, latency));
+      end
+    end
+  end
+
+  // Bad tags taken back from the bus register and from the buffer
+  int bad_on_bus = 0;
+  int bad_in_buffer = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.u_node_rsp_dist.bus_valid_q && !dut.u_node_rsp_dist.bus_live) bad_on_bus++;
+    if (rst_n && dut.u_node_rsp_buf.kill != 0) bad_in_buffer++;
   end
 
   // Triangle unit: one hit per leaf request, any order
@@ -360,10 +392,23 @@ module rt_array_dev_tb;
     $display("DEV array on at cycle %0d", cycle);
 
     case (test_name)
+      "latency": begin
+        cache_spread = 40;
+        rays_to_send = 60;
+        wait_results(40000);
+        check_all_rays(0, 60);
+        $display("DEV %0d nodes delivered, latency histogram (cycles: count) 2: %0d, 3: %0d, 4: %0d, 5 and more: %0d",
+                 node_deliveries, latency_count[2], latency_count[3], latency_count[4],
+                 node_deliveries - latency_count[2] - latency_count[3] - latency_count[4]);
+        if (node_deliveries != node_responses) fail($sformatf("%0d nodes delivered for %0d responses", node_deliveries, node_responses));
+        if (latency_count[2] * 10 < node_deliveries * 9) fail("fewer than 90% of sparse responses took the two-cycle path");
+      end
+
       "basic": begin
         rays_to_send = 300;
         wait_results(20000);
         check_all_rays(0, 300);
+        if (node_deliveries != node_responses) fail($sformatf("%0d nodes delivered for %0d responses", node_deliveries, node_responses));
         repeat (50) @(posedge clk);
         expect_read(12'h024, '1, 32'd300, 2'b00);
         expect_read(12'h028, '1, 32'(node_responses), 2'b00);
@@ -381,7 +426,7 @@ module rt_array_dev_tb;
 
       "regs": begin
         expect_read(12'h000, '1, 32'h5254_0001, 2'b00);
-        expect_read(12'h004, '1, 32'h0000_8688, 2'b00);
+        expect_read(12'h004, '1, {16'd0, 4'(NRSP_DEPTH), 4'(STACK_DEPTH), 4'(SLOTS), 4'(TILES)}, 2'b00);
         expect_read(12'h008, '1, 32'h3, 2'b00);
         expect_read(12'h01C, '1, 32'h0001_0000, 2'b00);
         expect_read(12'h030, '1, 32'h0, 2'b10);
@@ -397,7 +442,7 @@ module rt_array_dev_tb;
         expect_read(12'h018, '1, 32'h12, 2'b00);
         write_ok(12'h010, 32'hffff_ffff);
         expect_read(12'h010, '1, 32'h700, 2'b00);
-        // Read and write in one cycle: the read sees the old value
+        // Write and read offered together: both are taken and the read sees the old value
         @(axi_tick);
         s_axi_awvalid <= 1;
         s_axi_wvalid <= 1;
@@ -407,15 +452,58 @@ module rt_array_dev_tb;
         s_axi_araddr <= 12'h01C;
         s_axi_bready <= 1;
         s_axi_rready <= 1;
-        do @(axi_tick); while (!(sampled_awready && sampled_arready));
-        s_axi_awvalid <= 0;
-        s_axi_wvalid <= 0;
-        s_axi_arvalid <= 0;
-        do @(axi_tick); while (!sampled_rvalid);
-        if (sampled_rdata !== 32'h0001_0000) fail($sformatf("same-cycle read gave %h", sampled_rdata));
-        s_axi_bready <= 0;
-        s_axi_rready <= 0;
+        fork
+          begin
+            do @(axi_tick); while (!sampled_arready);
+            s_axi_arvalid <= 0;
+            do @(axi_tick); while (!sampled_rvalid);
+            if (sampled_rdata !== 32'h0001_0000) fail($sformatf("read beside a write gave %h", sampled_rdata));
+            s_axi_rready <= 0;
+          end
+          begin
+            do begin
+              @(axi_tick);
+              if (sampled_awready !== sampled_wready) fail("AWREADY and WREADY differ");
+            end while (!sampled_awready);
+            s_axi_awvalid <= 0;
+            s_axi_wvalid <= 0;
+            do @(axi_tick); while (!sampled_bvalid);
+            s_axi_bready <= 0;
+          end
+        join
         expect_read(12'h01C, '1, 32'h1234, 2'b00);
+        // Address first, data two cycles later: the write waits for its data
+        @(axi_tick);
+        s_axi_awvalid <= 1;
+        s_axi_awaddr <= 12'h014;
+        do @(axi_tick); while (!sampled_awready);
+        s_axi_awvalid <= 0;
+        repeat (2) @(axi_tick);
+        if (sampled_bvalid) fail("write response before the data");
+        s_axi_wvalid <= 1;
+        s_axi_wdata <= 32'h0bad_cafe;
+        s_axi_bready <= 1;
+        do @(axi_tick); while (!sampled_wready);
+        s_axi_wvalid <= 0;
+        do @(axi_tick); while (!sampled_bvalid);
+        if (sampled_bresp !== 2'b00) fail("write with late data not OKAY");
+        s_axi_bready <= 0;
+        expect_read(12'h014, '1, 32'h0bad_cafe, 2'b00);
+        // Data first, address later
+        @(axi_tick);
+        s_axi_wvalid <= 1;
+        s_axi_wdata <= 32'h0000_0077;
+        do @(axi_tick); while (!sampled_wready);
+        s_axi_wvalid <= 0;
+        @(axi_tick);
+        s_axi_awvalid <= 1;
+        s_axi_awaddr <= 12'h018;
+        s_axi_bready <= 1;
+        do @(axi_tick); while (!sampled_awready);
+        s_axi_awvalid <= 0;
+        do @(axi_tick); while (!sampled_bvalid);
+        s_axi_bready <= 0;
+        expect_read(12'h018, '1, 32'h77, 2'b00);
         // Test mode holds the supply request, and the regulator pin alone governs isolation
         write_ok(12'h008, 32'h1);
         wait_state(0, 400);
@@ -442,6 +530,32 @@ module rt_array_dev_tb;
         rays_to_send = 100;
         wait_results(10000);
         check_all_rays(0, 100);
+      end
+
+      "badtraffic": begin
+        ready_pct = 100;
+        rays_to_send = 300;
+        // Send bad tags alone, and in pairs for one tile, so that the second of a
+        // pair waits in the buffer behind the first
+        for (int count = 0; count < 20; count++) begin
+          repeat (25 + $urandom % 20) @(posedge clk);
+          if (count % 2 == 0) begin
+            inject_tag.push_back(8'h03);
+            inject_tag.push_back(8'h05);
+          end else begin
+            inject_tag.push_back({3'(count), 4'd7, 1'b0});
+            inject_tag.push_back({3'(count), 4'd7, 1'b0});
+          end
+        end
+        wait_results(30000);
+        check_all_rays(0, 300);
+        repeat (50) @(posedge clk);
+        expect_read(12'h020, '1, 32'd40, 2'b00);
+        expect_read(12'h028, '1, 32'(node_responses), 2'b00);
+        if (node_deliveries != node_responses) fail($sformatf("%0d nodes delivered for %0d responses", node_deliveries, node_responses));
+        $display("DEV %0d rays, %0d nodes, 40 bad tags: %0d taken off the bus, %0d taken out of the buffer",
+                 results, node_responses, bad_on_bus, bad_in_buffer);
+        if (bad_on_bus == 0 || bad_in_buffer == 0) fail("bad tags did not reach both the bus and the buffer");
       end
 
       "power": begin

@@ -6,7 +6,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=${BUILD_DIR:-$root/build/top_rtl/dev}
+build=${BUILD_DIR:-$root/build/unit/rt_array}
 tile_model=${TILE_MODEL:-$root/rtl/rt_tile.sv}
 threads=${THREADS:-4}
 seed=${SEED:-1}
@@ -38,7 +38,7 @@ verilator --binary --timing --assert -j "$threads" \
 
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(basic full regs badtag power cancel timeout lost reset axireset)
+  tests=(basic full latency regs badtag badtraffic power cancel timeout lost reset axireset)
 fi
 
 failed=0
