@@ -81,7 +81,8 @@ modules = set(re.findall(r"^  (rt_\w+)", open(os.environ["MODULES"]).read().spli
 rtl = os.environ["RTL"].split()
 tile = [f for f in rtl if f == "rtl/rt_pkg.sv" or os.path.basename(f)[:-3] in modules]
 rest = [f for f in rtl if f not in tile]
-bench = sorted(f"tb/{f}" for f in os.listdir("tb") if f.endswith(".sv"))
+extra = lambda f: (f.startswith("rt_array_") and f != "rt_array_tb.sv") or f.startswith("rt_box_")
+bench = sorted(f"tb/{f}" for f in os.listdir("tb") if f.endswith(".sv") and not extra(f))
 bench = ["tb/rt_tb_pkg.sv"] + [f for f in bench if f != "tb/rt_tb_pkg.sv"]
 runs = [line.strip() for line in open("tb/runs.txt") if line.strip()]
 for name, files in (("rt_tile", tile), ("rt_array", rtl)):

@@ -73,7 +73,6 @@
     "top": "rt_array_tb",
     "files": [
       "tb/rt_tb_pkg.sv",
-      "tb/rt_array_box_tb.sv",
       "tb/rt_array_tb.sv",
       "tb/rt_axi_master.sv",
       "tb/rt_cache_model.sv",

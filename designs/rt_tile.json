@@ -66,7 +66,6 @@
       "rtl/rt_sync2.sv",
       "rtl/rt_tag_table.sv",
       "tb/rt_tb_pkg.sv",
-      "tb/rt_array_box_tb.sv",
       "tb/rt_array_tb.sv",
       "tb/rt_axi_master.sv",
       "tb/rt_cache_model.sv",
