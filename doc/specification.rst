@@ -560,6 +560,15 @@ that meets the throughput target.
      - 57,076
      - 31,658
      - 488,266
+   * - Eight-stage box tester, ``&nf`` mapping, ``SLOTS`` = 7
+     - 42,923
+     - 30,317
+     - 373,701
+
+The second row is the netlist of the placements recorded in the run table.
+Of its tile, about 22,500 cells are the box tester, three times the 7,000 of
+the estimate: the twelve plane evaluators, the per-axis multipliers and the
+shifters that convert to the node's grid do not fit in less at this clock.
 
 Floorplan
 ---------

@@ -45,7 +45,7 @@ detailed_placement
 # path needs it, which is the Vt plan, and the SLVT share is counted below.
 read_sdc [file join $::project_dir constraints ${::level}_func.sdc]
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 80
+repair_timing -setup -setup_margin 0 -repair_tns 100
 
 # Legalize and tidy, then connect the new cells to the supplies
 detailed_placement

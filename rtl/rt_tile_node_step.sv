@@ -51,6 +51,8 @@ module rt_tile_node_step
   logic                                leftover;
   logic [3:0]                          inner_pushed;
   logic [7:0]                          push_list;
+  logic [3:0]                          pushed;
+  logic                                two_pushed;
   logic [3:0][STACK_ENTRY_W-1:0]       child_entry;
   logic [3:0][ADDR_W-1:0]              child_address;
   logic [3:0][LEAF_ENTRY_W-1:0]        child_leaf_entry;
@@ -157,6 +159,10 @@ module rt_tile_node_step
   // then the spilled leaves in index order, so that the leaves end on top
   assign push_list = {spill, inner_pushed[0], inner_pushed[1], inner_pushed[2], inner_pushed[3]};
 
+  // Flag two or more pushes from the children, which is shallower than the list
+  assign pushed = spill | inner_pushed;
+  assign two_pushed = (pushed[0] & |pushed[3:1]) | (pushed[1] & |pushed[3:2]) | (pushed[2] & pushed[3]);
+
   // Leaves for the free entries, the lowest index first
   assign first_leaf_select = leaf_hit & ~one_below;
   assign second_leaf_select = leaf_hit & one_below & ~two_below;
@@ -250,8 +256,8 @@ module rt_tile_node_step
       held_two <= 1'b0;
     end else if (mask_valid) begin
       held_list <= push_list & {8{~decide_error}};
-      held_any <= |push_list & ~decide_error;
-      held_two <= two_or_more(push_list) & ~decide_error;
+      held_any <= |pushed & ~decide_error;
+      held_two <= two_pushed & ~decide_error;
     end else begin
       held_list <= list_rest;
       held_any <= |list_rest;

@@ -11,3 +11,5 @@ rt_tile_place_1 run 5,rt_tile,4_place,-0.723,-216.9,0.018,0,n/a,7708,50762,2026-
 rt_array_place_1 make place-array 2,rt_array,4_place,-0.195,-12.9,0.026,0,n/a,8000,36478,2026-12-20
 rt_tile_place_2 stock abc,rt_tile,4_place,-0.109,-19.9,0.018,0,n/a,,,2026-12-20
 rt_tile_place_2 nf abc,rt_tile,4_place,0.000,0.0,0.018,0,n/a,7988,42811,2026-12-20
+rt_tile_place_3,rt_tile,4_place,-0.021,-0.3,0.018,0,n/a,7995,51714,6db6863 + node_step
+rt_array_place_2 run 1,rt_array,4_place,-0.054,-1.8,0.023,0,n/a,8037,36725,6db6863 + node_step
