@@ -130,8 +130,8 @@ early-array:
 # Every step runs even after a failure, so that one run shows them all, and
 # the suite fails at the end if any step failed.
 CI_STEPS := \
-  "lock, design and bench of rt_tile|$(SIGNOFF) signoff/rt_tile.toml --only lock,design,bench --out $(BUILD)/ci/rt_tile" \
-  "lock, design and bench of rt_array|$(SIGNOFF) signoff/rt_array.toml --only lock,design,bench --out $(BUILD)/ci/rt_array" \
+  "lock, design, bench and mutants of rt_tile|$(SIGNOFF) signoff/rt_tile.toml --only lock,design,bench,mutants --out $(BUILD)/ci/rt_tile" \
+  "lock, design, bench and mutants of rt_array|$(SIGNOFF) signoff/rt_array.toml --only lock,design,bench,mutants --out $(BUILD)/ci/rt_array" \
   "model unit tests|$(MAKE) --no-print-directory model-test" \
   "synthesis of rt_tile|$(MAKE) --no-print-directory synth-tile" \
   "synthesis of rt_array|$(MAKE) --no-print-directory synth-array" \

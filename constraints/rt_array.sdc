@@ -78,8 +78,15 @@ set_input_delay {*}$outside -min 0 [get_ports s_axi_clk_en]
 # Power request, test and scan, half the period
 set_input_delay {*}$outside -max 520 [get_ports {scan_en test_mode scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode scan_in*}]
-set_output_delay {*}$outside -max 520 [get_ports {rt_pwr_req scan_out*}]
-set_output_delay {*}$outside -min 0 [get_ports {rt_pwr_req scan_out*}]
+set_output_delay {*}$outside -max 520 [get_ports rt_pwr_req]
+set_output_delay {*}$outside -min 0 [get_ports rt_pwr_req]
+
+# Scan outputs, 300 ps outside in the functional modes
+# Only the tester reads them, in shift mode at 100 MHz. Otherwise they reach
+# no more than the chip's test multiplexer beside the south edge, while their
+# clamps sit beside the tiles up to 500 um away.
+set_output_delay {*}$outside -max 300 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Asynchronous inputs
 # A zero input delay on clk only anchors the paths, which the bound below

@@ -145,6 +145,7 @@ module rt_array
   logic hit_busy;
   logic result_busy;
   logic spine_busy_q;
+  logic [6:0] busy_term_q;
 
   // Dispatch and power
   logic [TILES-1:0] wake;
@@ -742,17 +743,22 @@ module rt_array
   );
 
   // Anything of the tiles still on the spine, for the power-off drain
+  // Register each term before the OR, because the terms gather flags from the
+  // whole length of the spine. The drain waits for the ray counts as well, so
+  // the extra cycle cannot let a transfer through.
   always_ff @(posedge clk) begin
     if (array_reset[SOUTH]) begin
+      busy_term_q <= '1;
       spine_busy_q <= 1'b1;
     end else begin
-      spine_busy_q <= node_req_busy
-                   || node_rsp_busy
-                   || (|node_outstanding)
-                   || leaf_busy
-                   || hit_busy
-                   || (|leaf_outstanding)
-                   || result_busy;
+      busy_term_q <= {node_req_busy,
+                      node_rsp_busy,
+                      |node_outstanding,
+                      leaf_busy,
+                      hit_busy,
+                      |leaf_outstanding,
+                      result_busy};
+      spine_busy_q <= |busy_term_q;
     end
   end
 

@@ -39,6 +39,8 @@ module rt_node_stack
   logic [STACK_DEPTH-1:0]                           entry_clk;
   logic [COUNT_W:0]                                 count_sum;
   logic                                             pop_inner;
+  logic                                             pop_same;
+  logic                                             pop_change;
   logic [STACK_DEPTH-1:0]                           entry_leaf;
 
   logic [TRAIL_LEVELS-1:0][1:0]                     trail;
@@ -171,6 +173,12 @@ module rt_node_stack
 
   assign enter_change = enter & (enter_index != trail_at_level);
 
+  // Keep the trail when a popped child is the path child of its level
+  // A restart that spilled leaves pushes and pops its own path child, and
+  // clearing the digits below it then would walk the same subtree again.
+  assign pop_same = top_entry[1:0] == trail[popped_level - 4'd1];
+  assign pop_change = pop_inner & ~pop_same;
+
   // Restart advances the deepest level above the finished node that can still move
   always_comb begin
     restart_deepest = '0;
@@ -233,7 +241,7 @@ module rt_node_stack
     end
   end
 
-  assign trail_write = clear | enter_change | pop_inner | restart;
+  assign trail_write = clear | enter_change | pop_change | restart;
 
   rt_cg u_trail_cg (
     .clk(clk),

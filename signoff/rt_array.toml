@@ -41,10 +41,16 @@ modes = ["func", "rt_off"]
 output_ns = [0.0, 0.83]
 
 [[timing.port]]
-name = ["rt_pwr_req", "scan_en", "test_mode", "scan_in*", "scan_out*"]
+name = ["rt_pwr_req", "scan_en", "test_mode", "scan_in*"]
 modes = ["func", "rt_off"]
 input_ns = [0.0, 0.52]
 output_ns = [0.0, 0.52]
+
+# Scan outputs reach only the chip's test multiplexer outside shift mode
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "rt_off"]
+output_ns = [0.0, 0.30]
 
 # Drivers and loads of every port
 [[timing.port]]
@@ -118,3 +124,10 @@ reason = "scan flops are swapped in and chains stitched during placement, and th
 
 [power]
 mode = "func"
+
+# Box test through the ports, one ray per vector of tests/cases/box_test, with trees made of each
+# vector's own node and a supply loss
+[[extra_bench]]
+top = "rt_array_box_tb"
+files = ["tb/rt_tb_pkg.sv", "tb/rt_array_box_tb.sv", "tb/rt_axi_master.sv", "tb/rt_port_checker.sv", "tb/rt_regulator_model.sv"]
+plusargs = ["+first=0 +count=2900 +power_loss=1", "+first=2900 +count=2900 +traffic=stalls +seed=2", "+first=5800 +trees=1 +traffic=slow +seed=7", "+first=0 +count=1500 +trees=1 +overflow=1 +seed=3"]

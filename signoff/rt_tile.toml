@@ -45,3 +45,33 @@ reason = "scan flops are swapped in and chains stitched during placement, and th
 
 [power]
 mode = "func"
+
+# Box test through the array's ports, one ray per vector of tests/cases/box_test, with the rest
+# of the array around the tiles
+[[extra_bench]]
+top = "rt_array_box_tb"
+files = ["rtl/rt_array.sv",
+         "rtl/rt_array_axi_event.sv",
+         "rtl/rt_array_counters.sv",
+         "rtl/rt_axi_regs.sv",
+         "rtl/rt_hit_route.sv",
+         "rtl/rt_iso_clamp.sv",
+         "rtl/rt_leaf_arb.sv",
+         "rtl/rt_merge_chain.sv",
+         "rtl/rt_node_req_arb.sv",
+         "rtl/rt_node_rsp_buf.sv",
+         "rtl/rt_node_rsp_dist.sv",
+         "rtl/rt_power_ctrl.sv",
+         "rtl/rt_ray_dispatch.sv",
+         "rtl/rt_reset_ctrl.sv",
+         "rtl/rt_result_arb.sv",
+         "rtl/rt_row_merge.sv",
+         "rtl/rt_spine_queue.sv",
+         "rtl/rt_sync2.sv",
+         "rtl/rt_tag_table.sv",
+         "tb/rt_tb_pkg.sv",
+         "tb/rt_array_box_tb.sv",
+         "tb/rt_axi_master.sv",
+         "tb/rt_port_checker.sv",
+         "tb/rt_regulator_model.sv"]
+plusargs = ["+first=0 +count=2900 +power_loss=1", "+first=2900 +count=2900 +traffic=stalls +seed=2", "+first=5800 +trees=1 +traffic=slow +seed=7", "+first=0 +count=1500 +trees=1 +overflow=1 +seed=3"]

@@ -7,6 +7,7 @@ cd "$root"
 build=${BENCH_BUILD:-build/bench}
 period_ns=${PERIOD_NS:-1.041667}
 jobs=${BENCH_JOBS:-4}
+top=${BENCH_TOP:-rt_array_tb}
 
 # Name the package and let Verilator find every other module by its file name
 rtl_dir=${BENCH_RTL:-rtl}
@@ -21,13 +22,13 @@ bench=(tb/models/asap7_cells.sv "${bench[@]}")
 
 # Build, unless asked to reuse the last build
 mkdir -p "$build"
-if [ -n "${BENCH_NO_BUILD:-}" ] && [ -x "$build/obj/rt_array_tb" ]; then
+if [ -n "${BENCH_NO_BUILD:-}" ] && [ -x "$build/obj/$top" ]; then
   echo "reusing the bench in $build"
 else
   echo "building the bench in $build"
   if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
       --x-initial unique --x-assign unique -j "$jobs" -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-      --top-module rt_array_tb --Mdir "$build/obj" -o rt_array_tb \
+      --top-module "$top" --Mdir "$build/obj" -o "$top" \
       "${rtl[@]}" "${bench[@]}" > "$build/build.log" 2>&1; then
     grep -m 5 "%Error" "$build/build.log"
     echo "build failed, see $build/build.log"
@@ -36,9 +37,13 @@ else
   fi
 fi
 
-# Run the entries given as arguments, else every line of tb/runs.txt
+# Run the entries given as arguments, else every line of tb/runs.txt. Another top,
+# such as rt_array_box_tb, has no list here and needs its runs as arguments.
 if [ $# -gt 0 ]; then
   entries=$(printf '%s\n' "$@")
+elif [ "$top" != rt_array_tb ]; then
+  echo "give the runs of $top as arguments, for example +first=0 +count=500"
+  exit 1
 else
   entries=$(cat tb/runs.txt)
 fi
@@ -52,7 +57,7 @@ while IFS= read -r entry || [ -n "$entry" ]; do
   log="$build/run.$name.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$build/obj/rt_array_tb" $entry +period_ns="$period_ns" > "$log" 2>&1
+  "$build/obj/$top" $entry +period_ns="$period_ns" > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v -E '^(FIGURE |SIGNOFF |- )' "$log" | grep -v '^[[:space:]]*$' | tail -n 1)
