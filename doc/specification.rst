@@ -560,10 +560,10 @@ that meets the throughput target.
      - 57,076
      - 31,658
      - 488,266
-   * - Eight-stage box tester, ``&nf`` mapping, ``SLOTS`` = 7
-     - 42,923
-     - 30,317
-     - 373,701
+   * - Eight-stage box tester, ``&nf`` mapping, ``SLOTS`` = 7 (commit 4611967)
+     - 43,055
+     - 30,406
+     - 374,846
 
 The second row is the netlist of the placements recorded in the run table.
 Of its tile, about 22,500 cells are the box tester, three times the 7,000 of
@@ -629,8 +629,8 @@ The sizes are derived by ``flow/floorplan_tile.tcl`` and
    * - North and south bands
      - 2.16 um, because every north and south pin fits over the spine
 
-At the netlist of the first top placement (tile outline 87.3 x 129.6 um) the
-die is 233.28 x 568.08 um, larger than the 200 x 480 um of the first plan
+At the netlist of commit 4611967 (tile outline 93.312 x 138.240 um) the die is
+237.600 x 576.720 um, larger than the 200 x 480 um of the first plan
 because the tile and the spine both are. Soft placement blockages keep the
 channel mouths beside the tiles free of spine cells, which the detailed placer
 otherwise could not legalize.

@@ -40,3 +40,16 @@ overflow.
 The difference between the two runs is within the run-to-run movement of ABC
 and repair (about 20 ps). The clock is ideal, hold is the placement estimate,
 and only the SS corner was timed.
+
+Release run on commit 4611967
+-----------------------------
+
+The same flow on commit 4611967, which adds the trail fix in
+``rt_node_stack.sv`` (43,055 synthesized cells)::
+
+  place: setup WNS -10.5 ps, TNS -50.6 ps, hold WNS 18.3 ps
+  place: 6.2% of the cells are SLVT (3312)
+  place: 51491 cells and 1767 taps, 7916.8 um2, utilization 63.8%
+  Total          1406321        434237           30.88%             0 /  0 /  0
+
+The planned utilization is 58.19% of the 93.312 x 138.240 um die.

@@ -13,3 +13,6 @@ rt_tile_place_2 stock abc,rt_tile,4_place,-0.109,-19.9,0.018,0,n/a,,,2026-12-20
 rt_tile_place_2 nf abc,rt_tile,4_place,0.000,0.0,0.018,0,n/a,7988,42811,2026-12-20
 rt_tile_place_3,rt_tile,4_place,-0.021,-0.3,0.018,0,n/a,7995,51714,6db6863 + node_step
 rt_array_place_2 run 1,rt_array,4_place,-0.054,-1.8,0.023,0,n/a,8037,36725,6db6863 + node_step
+rt_tile_place_4,rt_tile,4_place,-0.011,-0.05,0.018,0,n/a,7917,51491,4611967
+rt_array_place_2 run 2,rt_array,4_place,-0.093,-0.09,0.025,0,n/a,8038,36770,c74bca1 + scan_out budget
+rt_array_place_2 run 3,rt_array,4_place,-0.022,-4.2,0.023,0,n/a,8047,36929,4611967
