@@ -9,17 +9,20 @@ set_platform_rc
 set report_dir [file join $::build_dir reports]
 file mkdir $report_dir
 
+# Write the hand-off database, DEF and netlist
+# Write them before extraction. extract_parasitics rewrites every routed wire
+# in its own order and drops the router's patches, which leaves minimum-area
+# and corner-spacing errors in the database and the GDS.
+write_db [file join $::build_dir final.odb]
+write_def [file join $::build_dir final.def]
+write_verilog [file join $::build_dir final.v]
+write_verilog -include_pwr_gnd [file join $::build_dir final_pg.v]
+
 # Extract parasitics
 # The kit has one set of extraction rules, so one SPEF serves every corner.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file [file join $::platform_dir rcx_patterns.rules]
 write_spef [file join $::build_dir final.spef]
-
-# Write the hand-off database, DEF and netlist
-write_db [file join $::build_dir final.odb]
-write_def [file join $::build_dir final.def]
-write_verilog [file join $::build_dir final.v]
-write_verilog -include_pwr_gnd [file join $::build_dir final_pg.v]
 
 # Report timing in the functional mode on the extracted parasitics
 # Sign-off times every mode and corner on its own. This report is the

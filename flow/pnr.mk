@@ -4,6 +4,9 @@
 
 TILE_DIR := $(BUILD)/rt_tile
 ARRAY_DIR := $(BUILD)/rt_array
+# Pass limit of the top's detailed route: its markers stopped falling after
+# the eighth pass (runs/rt_array_route_1.rst).
+ARRAY_ROUTE_PASSES := 20
 TILE_VIEWS := $(TILE_DIR)/rt_tile.lef $(TILE_DIR)/rt_tile_SS.lib $(TILE_DIR)/rt_tile_TT.lib $(TILE_DIR)/rt_tile_FF.lib
 IMAGE := xvfb-run -a -s "-screen 0 1920x1080x24" openroad -no_init -no_splash -threads $(NUM_CORES) -gui
 CHECK_FLOORPLAN := openroad -python scripts/check_floorplan.py
@@ -110,7 +113,7 @@ grt-array: cts-array
 	@sed 's/^/rt_array grt: /' $(ARRAY_DIR)/reports/grt_summary.rpt
 
 route-array: grt-array
-	$(call stage,rt_array,6_route,$(ARRAY_DIR)/5_grt.odb flow/common.tcl flow/route.tcl,$(ARRAY_DIR)/6_route.odb,$(OPENROAD) flow/route.tcl)
+	$(call stage,rt_array,6_route,$(ARRAY_DIR)/5_grt.odb flow/common.tcl flow/route.tcl,$(ARRAY_DIR)/6_route.odb,ROUTE_END_ITER=$(ARRAY_ROUTE_PASSES) $(OPENROAD) flow/route.tcl)
 
 eco-array: route-array
 	$(call stage,rt_array,6_eco,$(ARRAY_DIR)/6_route.odb $(TILE_VIEWS) flow/common.tcl flow/eco.tcl constraints/rt_array.sdc constraints/rt_array_func.sdc,$(ARRAY_DIR)/6_eco.odb,$(OPENROAD) flow/eco.tcl)
