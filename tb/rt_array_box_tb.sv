@@ -449,6 +449,10 @@ module rt_array_box_tb;
   function automatic logic [31:0] hit_distance(int ray);
     longint span;
     longint value;
+    int unsigned up;
+    int unsigned up_shift;
+    int unsigned down;
+    int unsigned down_shift;
     if (trees) begin
       return vector_tcur(ray);
     end
@@ -459,7 +463,12 @@ module rt_array_box_tb;
     if (!best_valid[ray] || draw() % 4 == 0) begin
       return lowest_t(ray) + 32'(longint'(draw()) % span);
     end
-    value = longint'(last_t[ray]) + longint'(draw() % 4) * (longint'(1) << (draw() % 14)) - longint'(draw() % 2) * (longint'(1) << (draw() % 14));
+    // Draw the step terms in a fixed order
+    up = draw() % 4;
+    up_shift = draw() % 14;
+    down = draw() % 2;
+    down_shift = draw() % 14;
+    value = longint'(last_t[ray]) + longint'(up) * (longint'(1) << up_shift) - longint'(down) * (longint'(1) << down_shift);
     if (value < longint'(lowest_t(ray)) || value > longint'(highest_t(ray))) begin
       return last_t[ray];
     end
@@ -488,6 +497,7 @@ module rt_array_box_tb;
     bit spine [NODES];
     int spine_child;
     int hits;
+    bit enter;
 
     mask = expected_mask(ray);
     shape = SHAPE_CHAIN;
@@ -542,7 +552,9 @@ module rt_array_box_tb;
         end
       end
 
-      // Choose each child's kind
+      // Choose each child's kind. The draw for an inner child is taken ahead of its test, not inside it,
+      // because Verilator makes a call nested in a condition with some build options and skips it with
+      // others (line coverage), which would shift every later draw.
       inner_count = 0;
       for (int child = 0; child < 4; child++) begin
         index = node * 4 + child;
@@ -560,20 +572,24 @@ module rt_array_box_tb;
           if (child == spine_child && tree_size[tree] + inner_count < UNUSED_NODE) begin
             child_kind[tree][index] = KIND_INNER;
             inner_count++;
-          end else if (level >= depth_limit - 5 && level < TRAIL_LEVELS - 2 &&
-                       tree_size[tree] + inner_count + (level < depth_limit ? depth_limit - level : 0) < UNUSED_NODE &&
-                       random_pct(draw(), inner_pct)) begin
+          end else begin
+            enter = random_pct(draw(), inner_pct);
+            if (level >= depth_limit - 5 && level < TRAIL_LEVELS - 2 &&
+                tree_size[tree] + inner_count + (level < depth_limit ? depth_limit - level : 0) < UNUSED_NODE && enter) begin
+              child_kind[tree][index] = KIND_INNER;
+              inner_count++;
+            end else begin
+              child_kind[tree][index] = KIND_LEAF;
+            end
+          end
+        end else begin
+          enter = random_pct(draw(), inner_pct);
+          if (level < depth_limit && inner_count <= budget[node] && tree_size[tree] + inner_count < UNUSED_NODE && enter) begin
             child_kind[tree][index] = KIND_INNER;
             inner_count++;
           end else begin
             child_kind[tree][index] = KIND_LEAF;
           end
-        end else if (level < depth_limit && inner_count <= budget[node] && tree_size[tree] + inner_count < UNUSED_NODE &&
-                     random_pct(draw(), inner_pct)) begin
-          child_kind[tree][index] = KIND_INNER;
-          inner_count++;
-        end else begin
-          child_kind[tree][index] = KIND_LEAF;
         end
       end
 
@@ -912,6 +928,10 @@ module rt_array_box_tb;
         name_ray(tag);
         deferred_tag.delete(entry);
         deferred_since.delete(entry);
+      end else if (hold_results) begin
+        // Restart the wait while results are held back, because the old result cannot leave then
+        deferred_since[entry] = cycle;
+        entry++;
       end else if (cycle - deferred_since[entry] >= DEFER_LIMIT) begin
         restart_ray(tag);
         deferred_tag.delete(entry);
