@@ -64,18 +64,24 @@ module rt_reset_ctrl
 
 `ifndef SYNTHESIS
   // Check the array reset lasts at least four clk cycles
+  // The check is armed by the first cycle out of reset, because a pulse
+  // already running at power-up has no known start.
   logic [2:0] length;
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
 
   always @(posedge clk) begin
     if (array_reset_q[0]) begin
       length <= (length == 3'd7) ? length : length + 3'd1;
     end else begin
       length <= 3'd0;
+      checks_armed <= 1'b1;
     end
   end
 
   always @(posedge clk) begin
-    if (length != 3'd0 && !array_reset_q[0]) begin
+    if (checks_armed && length != 3'd0 && !array_reset_q[0]) begin
       assert (length >= 3'd4);
     end
   end
