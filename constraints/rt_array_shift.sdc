@@ -7,6 +7,12 @@
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# Hold the tiles powered
+# In test mode rt_pwr_good opens the isolation clamps directly, and the
+# tester keeps it high through the shift so that the tile chains reach
+# their scan outputs.
+set_case_analysis 1 [get_ports rt_pwr_good]
+
 # Shift clock
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 31 [get_clocks clk]

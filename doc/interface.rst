@@ -514,6 +514,9 @@ Whenever the synchronised ``rt_pwr_good`` is low the tiles are isolated and
 in reset. With ``test_mode`` high, ``rt_pwr_req`` is held high and isolation
 is off, but the override above is then taken from the ``rt_pwr_good`` pin
 directly, because the synchroniser's flops carry scan data during shift.
+The tester must hold ``rt_pwr_good`` high through the shift, so that the tile
+chains reach their scan outputs, and the shift mode's constraints hold it
+there.
 
 Isolation is an ``rt_iso_clamp`` AND gate in ``rt_array`` on every tile
 output, scan outputs included, built from ordinary cells and kept through

@@ -25,6 +25,95 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Bring every gated branch up to the free registers
+# The tree builder balances the branches below clock gates only coarsely: a
+# gate's registers came out up to 250 ps ahead of the free ones, and the
+# gate itself ahead of its enable's input budget. A chain of BUFx12 in front
+# of each early gate delays the gate and its registers together.
+set ::clock_tree_built 1
+read_sdc [file join $::project_dir constraints ${::level}_func.sdc]
+read_sdc [file join $::project_dir constraints $::level.sdc]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set register_latency [dict create]
+dict for {clock pins} [::clock_arrival::latencies rt_tile] {
+  dict for {pin corners} $pins {
+    dict set register_latency [get_full_name $pin] [expr {[lindex [dict values $corners] 0] * 1e12}]
+  }
+}
+proc branch_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        set sinks [concat $sinks [branch_sinks $output]]
+      }
+    } elseif {![string match ICG* [[$inst getMaster] getName]]} {
+      lappend sinks [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $sinks
+}
+set gated [dict create]
+set branches {}
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] || [lsearch -exact $tile_gates $gate] >= 0} {
+    continue
+  }
+  set latencies {}
+  foreach pin [branch_sinks [[$gate findITerm GCLK] getNet]] {
+    dict set gated $pin 1
+    if {[dict exists $register_latency $pin]} {
+      lappend latencies [dict get $register_latency $pin]
+    }
+  }
+  if {[llength $latencies] > 0} {
+    lappend branches [list $gate [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]]
+  }
+}
+set free_latencies {}
+dict for {pin latency} $register_latency {
+  if {![dict exists $gated $pin]} {
+    lappend free_latencies $latency
+  }
+}
+set free_mean [expr {[tcl::mathop::+ {*}$free_latencies] / [llength $free_latencies]}]
+set stage_delay 24.0
+set delayed_gates 0
+set gate_stages 0
+foreach branch $branches {
+  lassign $branch gate mean
+  set stages [expr {int(round(($free_mean - $mean) / $stage_delay))}]
+  if {$stages < 1} {
+    continue
+  }
+  set clock_pin [$gate findITerm CLK]
+  set driver_net [$clock_pin getNet]
+  lassign [$gate getLocation] gate_x gate_y
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set name "[$gate getName]_delay$stage"
+    set buffer [odb::dbInst_create $block $trunk_master $name]
+    [$buffer findITerm A] connect $driver_net
+    set driver_net [odb::dbNet_create $block ${name}_clk]
+    $driver_net setSigType CLOCK
+    [$buffer findITerm Y] connect $driver_net
+    $buffer setLocation $gate_x $gate_y
+    $buffer setPlacementStatus PLACED
+  }
+  $clock_pin disconnect
+  $clock_pin connect $driver_net
+  incr delayed_gates
+  incr gate_stages $stages
+}
+global_connect
+detailed_placement
+puts "cts: free registers at [format %.1f $free_mean] ps, $delayed_gates of [llength $branches] gated branches delayed by $gate_stages stages"
+
 # Balance the tiles' registers against the spine's
 # A tile's registers see the clock at its pin plus its own insertion delay,
 # which its Liberty view gives as min_clock_tree_path and
@@ -77,7 +166,7 @@ set stage_delay 24.0
 set delay_stages [expr {int(round(abs($tile_registers - $spine_registers) / $stage_delay))}]
 if {$tile_registers > $spine_registers} {
   set delayed_net $trunk_net
-  set kept clock_tiles
+  set kept clock_tiles_buffer
 } else {
   set delayed_net $branch_net
   set kept {}
@@ -90,7 +179,7 @@ foreach iterm [$delayed_net getITerms] {
 }
 set driver_net $delayed_net
 for {set stage 0} {$stage < $delay_stages} {incr stage} {
-  set buffer [odb::dbInst_create $block $trunk_master clock_delay_$stage]
+  set buffer [odb::dbInst_create $block $trunk_master clock_delay_buffer_$stage]
   [$buffer findITerm A] connect $driver_net
   set driver_net [odb::dbNet_create $block clock_delay_$stage]
   $driver_net setSigType CLOCK

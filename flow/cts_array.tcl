@@ -14,6 +14,42 @@ set_platform_rc
 set report_dir [file join $::build_dir reports]
 file mkdir $report_dir
 
+# Buffer the scan inputs at their pins
+# Stitching connects the top's chain heads straight to their scan_in pins on
+# the south edge, up to 450 um away, and hold repair at FF could not add
+# enough delay on such a wire without a driver of its own.
+set block [ord::get_db_block]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  regsub -all {[^A-Za-z0-9_]} [$bterm getName] _ suffix
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::buffer_cell] scan_input_buffer_$suffix]
+  set inner [odb::dbNet_create $block scan_input_$suffix]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [expr {max([$box yMin], [[$block getCoreArea] yMin])}]
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+global_connect
+detailed_placement
+puts "cts: $port_buffers scan inputs buffered at their pins"
+
 # Estimate clock wires on M5
 set_wire_rc -clock -layer M5
 set_routing_layers \
@@ -28,6 +64,8 @@ set_routing_layers \
 create_clock -name clk -period 1041.667 [get_ports clk]
 
 # Lay the top's clock trunk
+# Buffers and nets take different names, because a netlist cannot give a
+# cell and a wire the same one.
 # The clock enters at the middle of the west edge, in the middle channel,
 # and runs east along the channel to the spine centre, where the tree of the
 # spine registers, the tile clock gates and the AXI clock gate starts. Four
@@ -44,7 +82,7 @@ set trunk_master [[ord::get_db] findMaster $::clock_root_buffer_cell]
 set trunk_stages 4
 set driver_net $clock_net
 for {set stage 0} {$stage < $trunk_stages} {incr stage} {
-  set buffer [odb::dbInst_create $block $trunk_master clock_trunk_$stage]
+  set buffer [odb::dbInst_create $block $trunk_master clock_trunk_buffer_$stage]
   [$buffer findITerm A] connect $driver_net
   set driver_net [odb::dbNet_create $block clock_trunk_$stage]
   $driver_net setSigType CLOCK
@@ -98,6 +136,94 @@ foreach gate $tile_gates {
 }
 detailed_placement
 
+# Split the largest clock gates by location
+# A gate of 500 registers sits about 160 ps ahead of them in the tree, and
+# the node response entries' gates take their enables from the node_rsp_tag
+# pins, 520 ps after the registers' clock. Copies of such a gate, one for
+# each group of at most 64 registers, shorten the tree below each copy.
+# Smaller gates keep one enable load, since copies spread their enable wire.
+set split_above 300
+set split_size 64
+proc split_sinks {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$span_x >= $span_y ? 0 : 1}]
+  set keyed {}
+  foreach iterm $sinks {
+    lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
+  }
+  set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_sinks [lrange $sorted $half end] $limit]]
+}
+proc group_centre {group} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $group {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+}
+set split_gates 0
+set gate_copies 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] || [lsearch -exact $tile_gates $gate] >= 0} {
+    continue
+  }
+
+  # Keep the AXI gate whole, since clk_axi is defined on its output
+  if {[$gate getName] eq "u_cg_axi.u_icg"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] <= $split_above} {
+    continue
+  }
+  set groups [split_sinks $sinks $split_size]
+  set copy 0
+  foreach group [lrange $groups 1 end] {
+    incr copy
+    set name "[$gate getName]_split$copy"
+    set clone [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block ${name}_clk]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $clone setLocation {*}[group_centre $group]
+    $clone setPlacementStatus PLACED
+    incr gate_copies
+  }
+  $gate setLocation {*}[group_centre [lindex $groups 0]]
+  incr split_gates
+}
+global_connect
+detailed_placement
+puts "cts: $split_gates clock gates over $split_above registers split, $gate_copies copies added"
+
 # Build the spine's tree
 # Clusters of at most 20 sinks within 30 um keep the leaf nets short. Each
 # gated branch below a clock gate gets a tree of its own. The tree's own
@@ -121,7 +247,7 @@ detailed_placement
 # the southern four gates, so that the tile pins see the clock well ahead of
 # the spine registers. The tiles add their own insertion delay behind the
 # pin.
-set branch_root [odb::dbInst_create $block $trunk_master clock_tiles]
+set branch_root [odb::dbInst_create $block $trunk_master clock_tiles_buffer]
 [$branch_root findITerm A] connect $trunk_net
 set branch_net [odb::dbNet_create $block clock_tiles]
 $branch_net setSigType CLOCK
@@ -139,7 +265,7 @@ foreach side {north south} {
       set y_sum [expr {$y_sum + $y}]
     }
   }
-  set buffer [odb::dbInst_create $block $trunk_master clock_tiles_$side]
+  set buffer [odb::dbInst_create $block $trunk_master clock_tiles_buffer_$side]
   [$buffer findITerm A] connect $branch_net
   set net [odb::dbNet_create $block clock_tiles_$side]
   $net setSigType CLOCK

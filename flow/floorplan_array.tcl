@@ -77,6 +77,22 @@ foreach bterm [$block getBTerms] {
 }
 set channel [expr {2.16 * ceil(($ray_wires + 1) / 2 / ($horizontal_tracks * $bus_share) / 2.16)}]
 
+# Widen the channels until their mouths hold the pins at half the tracks
+# With pins on neighbouring tracks the router left about 100 shorts and
+# end-of-line markers at the west and east pins. Each mouth keeps 0.5 um off
+# the tile corners.
+set mouth_pins [expr {($ray_wires + 1) / 2}]
+foreach pattern {result_* leaf_req_* hit_ret_*} {
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      incr count
+    }
+  }
+  set mouth_pins [expr {max($mouth_pins, $count)}]
+}
+set channel [expr {max($channel, 2.16 * ceil(($mouth_pins / ($horizontal_tracks / 2.0) + 1.0) / 2.16))}]
+
 # Size the bands from the pins that do not fit over the spine
 # North and south pins sit on M5 and M7 at half their tracks. Those beyond
 # the spine's width turn into the band on M4 and M6, half on each side.
@@ -182,6 +198,7 @@ puts $report "top_cell_area_um2 [format %.1f $top_cell_area]"
 puts $report "cell_width_um [format %.2f $cell_width]"
 puts $report "spine_width_um [format %.3f $spine_width]"
 puts $report "ray_wires $ray_wires"
+puts $report "mouth_pins $mouth_pins"
 puts $report "channel_um $channel"
 puts $report "north_pins $edge_pins(north)"
 puts $report "south_pins $edge_pins(south)"

@@ -37,6 +37,12 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 0 -repair_tns 100
 
+# Repair hold at the slow corner too
+# Paths from the tiles' outputs into the spine missed hold at SS by up to
+# 160 ps after repair at FF alone, because the skew between the two trees
+# grows with the corner's delays.
+repair_timing -hold -hold_margin 4 -repair_tns 100
+
 # Legalize the repair cells and route the nets they touched
 global_route -start_incremental
 detailed_placement

@@ -97,7 +97,8 @@ lassign [split [channel_range 1] -] low high
 place_pin -pin_name clk -layer M4 -location [list 0 [expr {($low + $high) / 2.0}]] \
   -pin_size {0.216 0.024} -force_to_die_boundary
 
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks
+# Keep one free track between pins, which the edges are sized for
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
 foreach {edge patterns} $edge_patterns {
   puts "pins: [format %-12s $edge] [format %4d [llength $edge_ports($edge)]] pins"
 }

@@ -6,14 +6,16 @@ design = "designs/rt_array.json"
 # tool's time-out is stretched
 patience = 4
 
-# Folder of the tile's views, which make passes for a build folder of its own
+# Folders of the tile's views and of the top's layout, which make passes for
+# build folders of their own
 [vars]
 tile_build = "build/rt_tile"
+array_build = "build/rt_array"
 
 [files]
-synth = "build/rt_array/synth.v"
-odb = "build/rt_array/final.odb"
-gds = "build/rt_array/final.gds"
+synth = "$array_build/synth.v"
+odb = "$array_build/final.odb"
+gds = "$array_build/final.gds"
 
 # Modes
 [[mode]]
