@@ -516,7 +516,9 @@ is off, but the override above is then taken from the ``rt_pwr_good`` pin
 directly, because the synchroniser's flops carry scan data during shift.
 The tester must hold ``rt_pwr_good`` high through the shift, so that the tile
 chains reach their scan outputs, and the shift mode's constraints hold it
-there.
+there. Hold ``rst_n`` low for at least four ``clk`` cycles before you raise
+``scan_en``, so that the synchronised array reset holds the top before the
+tile chains shift.
 
 Isolation is an ``rt_iso_clamp`` AND gate in ``rt_array`` on every tile
 output, scan outputs included, built from ordinary cells and kept through

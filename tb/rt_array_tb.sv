@@ -1257,6 +1257,12 @@ module rt_array_tb;
     rst_n = 0;
     cache_rst_n = 0;
     test_mode = 1;
+    step(4);
+
+    // Start the shift only once the synchronised reset holds the array, three
+    // clk edges after rst_n falls. In the netlist the tile's ray_credit
+    // register is a scan flop, and shifting sooner hands chain data to slot
+    // credits that the dispatch still counts.
     scan_en = 1;
     step(4);
     for (int count = 0; count < 64; count++) begin
