@@ -14,6 +14,12 @@ set_platform_rc
 set report_dir [file join $::build_dir reports]
 file mkdir $report_dir
 
+# Give every tie load a tie cell of its own
+# Synthesis left one TIELO driving 39 pins across the spine, whose routed
+# net reached 1.9 ns of slew.
+repair_tie_fanout -separation 1 $::tie_lo_cell/$::tie_lo_port
+repair_tie_fanout -separation 1 $::tie_hi_cell/$::tie_hi_port
+
 # Buffer the scan inputs at their pins
 # Stitching connects the top's chain heads straight to their scan_in pins on
 # the south edge, up to 450 um away, and hold repair at FF could not add

@@ -34,7 +34,9 @@ read_sdc [file join $::project_dir constraints ${::level}_func.sdc]
 read_sdc [file join $::project_dir constraints $::level.sdc]
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-repair_design -slew_margin 5 -cap_margin 5
+# The routed top came out up to 4 ps over the 320 ps slew limit and 3 fF over
+# the capacitance limit after repair with 5% margins, so 15% is kept.
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0 -repair_tns 100
 
 # Repair hold at the slow corner too
