@@ -22,3 +22,7 @@ rt_tile_signoff_1,rt_tile,signoff,0.0021,0.0,-0.0115,0,12104,8498,56298,18d40a6 
 rt_array_route_1 tree and hold,rt_array,5_cts,-0.0566,-0.450,-0.0523,,n/a,,,18d40a6 RTL
 rt_array_route_1 global route,rt_array,5_grt,-0.0844,-0.717,,0,n/a,9473,48948,18d40a6 RTL
 rt_array_route_1 detailed route,rt_array,6_route unfinished,,,,0,about 100 router markers at pass 36,9473,48948,18d40a6 RTL
+rt_array_route_2 pass 1 detailed route,rt_array,6_route,,,,0,113 router markers at pass 20,9473,48948,18d40a6 RTL
+rt_array_route_2 pass 2 global route,rt_array,5_grt,-0.0974,-0.122,,0,n/a,9731,49709,8d639f9 RTL
+rt_array_route_2 pass 2 sign-off,rt_array,signoff,-0.0586,-6.602,-0.0755,0,36 router markers,9731,49709,8d639f9 RTL
+rt_tile_signoff_2,rt_tile,signoff,0.0021,0.0,-0.0115,0,0,8498,56298,8d639f9 RTL

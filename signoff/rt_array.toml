@@ -121,13 +121,6 @@ from = ["rt_pwr_good"]
 modes = ["func", "rt_off"]
 reason = "power good comes from the board regulator at any time and passes a two-flop synchroniser"
 
-# Asynchronous inputs in shift
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "s_axi_aresetn", "rt_pwr_good"]
-modes = ["shift"]
-reason = "during shift every synchroniser flop takes its scan input, and these inputs are held by the tester"
-
 # Scan and test
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -141,9 +134,9 @@ mode = "func"
 # tiles, on the 50 um bump array. flow/pdn_array.tcl places the bump pads and
 # writes these lines into build/rt_array/power_sources.toml; they are copied
 # here because sign-off reads its configuration only.
-sources.VDD = [["M9", 117.812, 13.360], ["M9", 125.812, 13.360], ["M9", 117.812, 113.360], ["M9", 125.812, 113.360], ["M9", 117.812, 213.360], ["M9", 125.812, 213.360], ["M9", 117.812, 313.360], ["M9", 125.812, 313.360], ["M9", 117.812, 413.360], ["M9", 125.812, 413.360], ["M9", 117.812, 513.360], ["M9", 125.812, 513.360]]
-sources.VDD_RT = [["M9", 17.000, 13.360], ["M9", 25.000, 13.360], ["M9", 17.000, 113.360], ["M9", 25.000, 113.360], ["M9", 17.000, 213.360], ["M9", 25.000, 213.360], ["M9", 17.000, 313.360], ["M9", 25.000, 313.360], ["M9", 17.000, 413.360], ["M9", 25.000, 413.360], ["M9", 17.000, 513.360], ["M9", 25.000, 513.360], ["M9", 65.000, 63.360], ["M9", 73.000, 63.360], ["M9", 65.000, 163.360], ["M9", 73.000, 163.360], ["M9", 65.000, 263.360], ["M9", 73.000, 263.360], ["M9", 65.000, 363.360], ["M9", 73.000, 363.360], ["M9", 65.000, 463.360], ["M9", 73.000, 463.360], ["M9", 65.000, 563.360], ["M9", 73.000, 563.360], ["M9", 161.288, 63.360], ["M9", 169.288, 63.360], ["M9", 161.288, 163.360], ["M9", 169.288, 163.360], ["M9", 161.288, 263.360], ["M9", 169.288, 263.360], ["M9", 161.288, 363.360], ["M9", 169.288, 363.360], ["M9", 161.288, 463.360], ["M9", 169.288, 463.360], ["M9", 161.288, 563.360], ["M9", 169.288, 563.360], ["M9", 217.288, 13.360], ["M9", 225.288, 13.360], ["M9", 217.288, 113.360], ["M9", 225.288, 113.360], ["M9", 217.288, 213.360], ["M9", 225.288, 213.360], ["M9", 217.288, 313.360], ["M9", 225.288, 313.360], ["M9", 217.288, 413.360], ["M9", 225.288, 413.360], ["M9", 217.288, 513.360], ["M9", 225.288, 513.360]]
-sources.VSS = [["M9", 13.000, 63.360], ["M9", 21.000, 63.360], ["M9", 13.000, 163.360], ["M9", 21.000, 163.360], ["M9", 13.000, 263.360], ["M9", 21.000, 263.360], ["M9", 13.000, 363.360], ["M9", 21.000, 363.360], ["M9", 13.000, 463.360], ["M9", 21.000, 463.360], ["M9", 13.000, 563.360], ["M9", 21.000, 563.360], ["M9", 61.000, 13.360], ["M9", 69.000, 13.360], ["M9", 61.000, 113.360], ["M9", 69.000, 113.360], ["M9", 61.000, 213.360], ["M9", 69.000, 213.360], ["M9", 61.000, 313.360], ["M9", 69.000, 313.360], ["M9", 61.000, 413.360], ["M9", 69.000, 413.360], ["M9", 61.000, 513.360], ["M9", 69.000, 513.360], ["M9", 113.812, 63.360], ["M9", 121.812, 63.360], ["M9", 113.812, 163.360], ["M9", 121.812, 163.360], ["M9", 113.812, 263.360], ["M9", 121.812, 263.360], ["M9", 113.812, 363.360], ["M9", 121.812, 363.360], ["M9", 113.812, 463.360], ["M9", 121.812, 463.360], ["M9", 113.812, 563.360], ["M9", 121.812, 563.360], ["M9", 165.288, 13.360], ["M9", 173.288, 13.360], ["M9", 165.288, 113.360], ["M9", 173.288, 113.360], ["M9", 165.288, 213.360], ["M9", 173.288, 213.360], ["M9", 165.288, 313.360], ["M9", 173.288, 313.360], ["M9", 165.288, 413.360], ["M9", 173.288, 413.360], ["M9", 165.288, 513.360], ["M9", 173.288, 513.360], ["M9", 213.288, 63.360], ["M9", 221.288, 63.360], ["M9", 213.288, 163.360], ["M9", 221.288, 163.360], ["M9", 213.288, 263.360], ["M9", 221.288, 263.360], ["M9", 213.288, 363.360], ["M9", 221.288, 363.360], ["M9", 213.288, 463.360], ["M9", 221.288, 463.360], ["M9", 213.288, 563.360], ["M9", 221.288, 563.360]]
+sources.VDD = [["M9", 117.812, 16.600], ["M9", 125.812, 16.600], ["M9", 117.812, 116.600], ["M9", 125.812, 116.600], ["M9", 117.812, 216.600], ["M9", 125.812, 216.600], ["M9", 117.812, 316.600], ["M9", 125.812, 316.600], ["M9", 117.812, 416.600], ["M9", 125.812, 416.600], ["M9", 117.812, 516.600], ["M9", 125.812, 516.600]]
+sources.VDD_RT = [["M9", 17.000, 16.600], ["M9", 25.000, 16.600], ["M9", 17.000, 116.600], ["M9", 25.000, 116.600], ["M9", 17.000, 216.600], ["M9", 25.000, 216.600], ["M9", 17.000, 316.600], ["M9", 25.000, 316.600], ["M9", 17.000, 416.600], ["M9", 25.000, 416.600], ["M9", 17.000, 516.600], ["M9", 25.000, 516.600], ["M9", 65.000, 66.600], ["M9", 73.000, 66.600], ["M9", 65.000, 166.600], ["M9", 73.000, 166.600], ["M9", 65.000, 266.600], ["M9", 73.000, 266.600], ["M9", 65.000, 366.600], ["M9", 73.000, 366.600], ["M9", 65.000, 466.600], ["M9", 73.000, 466.600], ["M9", 65.000, 566.600], ["M9", 73.000, 566.600], ["M9", 161.288, 66.600], ["M9", 169.288, 66.600], ["M9", 161.288, 166.600], ["M9", 169.288, 166.600], ["M9", 161.288, 266.600], ["M9", 169.288, 266.600], ["M9", 161.288, 366.600], ["M9", 169.288, 366.600], ["M9", 161.288, 466.600], ["M9", 169.288, 466.600], ["M9", 161.288, 566.600], ["M9", 169.288, 566.600], ["M9", 217.288, 16.600], ["M9", 225.288, 16.600], ["M9", 217.288, 116.600], ["M9", 225.288, 116.600], ["M9", 217.288, 216.600], ["M9", 225.288, 216.600], ["M9", 217.288, 316.600], ["M9", 225.288, 316.600], ["M9", 217.288, 416.600], ["M9", 225.288, 416.600], ["M9", 217.288, 516.600], ["M9", 225.288, 516.600]]
+sources.VSS = [["M9", 13.000, 66.600], ["M9", 21.000, 66.600], ["M9", 13.000, 166.600], ["M9", 21.000, 166.600], ["M9", 13.000, 266.600], ["M9", 21.000, 266.600], ["M9", 13.000, 366.600], ["M9", 21.000, 366.600], ["M9", 13.000, 466.600], ["M9", 21.000, 466.600], ["M9", 13.000, 566.600], ["M9", 21.000, 566.600], ["M9", 61.000, 16.600], ["M9", 69.000, 16.600], ["M9", 61.000, 116.600], ["M9", 69.000, 116.600], ["M9", 61.000, 216.600], ["M9", 69.000, 216.600], ["M9", 61.000, 316.600], ["M9", 69.000, 316.600], ["M9", 61.000, 416.600], ["M9", 69.000, 416.600], ["M9", 61.000, 516.600], ["M9", 69.000, 516.600], ["M9", 113.812, 66.600], ["M9", 121.812, 66.600], ["M9", 113.812, 166.600], ["M9", 121.812, 166.600], ["M9", 113.812, 266.600], ["M9", 121.812, 266.600], ["M9", 113.812, 366.600], ["M9", 121.812, 366.600], ["M9", 113.812, 466.600], ["M9", 121.812, 466.600], ["M9", 113.812, 566.600], ["M9", 121.812, 566.600], ["M9", 165.288, 16.600], ["M9", 173.288, 16.600], ["M9", 165.288, 116.600], ["M9", 173.288, 116.600], ["M9", 165.288, 216.600], ["M9", 173.288, 216.600], ["M9", 165.288, 316.600], ["M9", 173.288, 316.600], ["M9", 165.288, 416.600], ["M9", 173.288, 416.600], ["M9", 165.288, 516.600], ["M9", 173.288, 516.600], ["M9", 213.288, 66.600], ["M9", 221.288, 66.600], ["M9", 213.288, 166.600], ["M9", 221.288, 166.600], ["M9", 213.288, 266.600], ["M9", 221.288, 266.600], ["M9", 213.288, 366.600], ["M9", 221.288, 366.600], ["M9", 213.288, 466.600], ["M9", 221.288, 466.600], ["M9", 213.288, 566.600], ["M9", 221.288, 566.600]]
 
 # Code that no input reaches
 [[coverage.exclude]]

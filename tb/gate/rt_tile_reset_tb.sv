@@ -9,7 +9,7 @@ module rt_tile_reset_tb;
   parameter int RESET_CYCLES = 16;
   parameter int AFTER_CYCLES = 32;
 
-  localparam int CONTROLS = 6;
+  localparam int CONTROLS = 5;
 
   logic clk;
   logic rst_n;
@@ -64,15 +64,18 @@ module rt_tile_reset_tb;
     .idle(idle)
   );
 
-  assign control = {ray_credit, node_req_valid, leaf_req_valid, result_valid, idle, (^scan_out) ^ (^scan_out)};
+  // Control outputs
+  // scan_out is left out, as at the top. Once the chains are stitched it
+  // carries the last flop of a chain, a data flop without a reset in most
+  // chains, and it is read only in shift.
+  assign control = {ray_credit, node_req_valid, leaf_req_valid, result_valid, idle};
 
   initial begin
-    names[5] = "ray_credit";
-    names[4] = "node_req_valid";
-    names[3] = "leaf_req_valid";
-    names[2] = "result_valid";
-    names[1] = "idle";
-    names[0] = "scan_out";
+    names[4] = "ray_credit";
+    names[3] = "node_req_valid";
+    names[2] = "leaf_req_valid";
+    names[1] = "result_valid";
+    names[0] = "idle";
     errors = 0;
     for (int index = 0; index < CONTROLS; index++) begin
       first_known[index] = -1;

@@ -9,34 +9,36 @@ registers, power control and isolation. The target is ASAP7 at 960 MHz.
 
 ![rt_tile after detailed routing, signal wires on M2 to M5](doc/images/rt_tile_route.png)
 
-The design is **not signed off**. `rt_tile` has been taken to routed GDS and
-`signoff` has been run in full on it. `rt_array` has been clocked and
-globally routed on the routed tile's views, and its detailed route is the
-next step. Every item that fails is listed in `signoff/pending` with its
-figure and cause.
+![rt_array after detailed routing, the eight tiles beside the spine](doc/images/rt_array_route.png)
+
+The design is **not signed off**. Both levels have been taken to routed GDS,
+and `signoff` has been run in full on each. Every item that fails is listed
+in `signoff/pending` with its figure and cause. The top's whole run was
+still running its deck when the figures below were taken, so its DRC,
+routing, mutant, clock and RTL checks are listed as not yet reported.
 
 ## Targets and measured results
 
-Figures come from the runs named, on the RTL of commit 18d40a6 (the RTL
-freeze) and the flow of commit 3ee9974, whose stages the runs used. Timing is
-sign-off's: extracted parasitics, each corner on its own, 5% derates, 31 ps
-setup and 8 ps hold uncertainty.
+Figures come from the runs named, on the RTL of commit 8d639f9 and the flow of
+commit 973f127 with the top's tie-cell and repair-margin changes of the
+commit that carries this README. Timing is sign-off's: extracted parasitics,
+each corner on its own, 5% derates, 31 ps setup and 8 ps hold uncertainty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 960 MHz (1.0417 ns) at SS, 5% derates, 31 ps setup uncertainty | rt_tile: setup met at every corner and mode, worst +2.1 ps; rt_array: -84 ps at global route | runs/rt_tile_signoff_1.rst, runs/rt_array_route_1.rst |
-| Hold | no miss, 8 ps uncertainty | rt_tile: -4.3 ps func (22 endpoints), -11.5 ps shift (4) | runs/rt_tile_signoff_1.rst |
+| Clock | 960 MHz (1.0417 ns) at SS, 5% derates, 31 ps setup uncertainty | rt_tile: met at every corner and mode, worst +2.1 ps; rt_array: -58.6 ps at SS (413 endpoints), scan outputs -33.8 ps | runs/rt_tile_signoff_2.rst, runs/rt_array_route_2.rst |
+| Hold | no miss, 8 ps uncertainty | rt_tile: -4.3 ps func (22 endpoints), -11.5 ps shift (4); rt_array: -75.5 ps on one input, about -10 ps on 1,072 endpoints at FF | runs/rt_tile_signoff_2.rst, runs/rt_array_route_2.rst |
 | Node port throughput | at least 90 responses per 100 cycles | 97.5 | testbench `+test=workload` |
 | Node response to child-hit mask | at most 10 cycles | 10 | `tests/unit/run_array_dev.sh latency` |
-| Static IR drop | 3% at 1.25 x peak (0.4% in the tile) | rt_tile 0.27% | runs/rt_tile_signoff_1.rst |
+| Static IR drop | 3% at 1.25 x peak (0.4% in the tile) | rt_tile 0.27%; rt_array 1.31% on VDD, 1.28% on VDD_RT, 0.77% on VSS | runs/rt_tile_signoff_2.rst, runs/rt_array_route_2.rst |
 | Tile utilization | 58% | 58.2% as sized, 63.8% placed, 68.9% routed | `make layout-figures` |
-| SLVT share per level | at most 32% | rt_tile 7.9% routed; rt_array 0.0% placed | `make layout-figures`, runs/rt_array_place_2.rst |
-| Scan | chains of at most 256 flops, one domain, balanced | rt_tile 44 chains of 221 to 222; rt_array 63 of 234 to 235 and one clk_axi chain of 166; the tile's shift run passes on the routed netlist | `make scan-shift-tile`, `make check-floorplan-tile` |
-| Four-state reset and isolation | no control output unknown after reset; nothing unknown from the tiles while isolated | both pass on the synthesized netlists | `make reset-run`, `make isolation-run` |
-| Idle power | at most 15% of full load per level at TT | placed-stage estimate: rt_tile 0.2%, rt_array 15.7% (missed) | `make power-figures` on the placed databases |
-| Coverage | 90% of lines and branches | 100% lines, 100% and 99.8% branches before the extra bench's drain run was added; with it the coverage check stops with an error | `signoff ... --only coverage` |
+| SLVT share per level | at most 32% | rt_tile 7.9%, rt_array 2.0%, routed | `make layout-figures` |
+| Scan | chains of at most 256 flops, one domain, balanced | rt_tile 44 chains of 221 to 222; rt_array 63 of 234 to 235 and one clk_axi chain of 166; shift runs pass on both routed netlists (416 chains at the top) | `make scan-shift-array`, `make check-floorplan-array` |
+| Four-state reset and isolation | no control output unknown after reset; nothing unknown from the tiles while isolated | both pass on the routed netlists | `make reset-run`, `make isolation-run` with the final netlists |
+| Idle power | at most 15% of full load per level at TT | rt_tile 0.3%, rt_array 25.4% (missed), routed | `make power-figures` |
+| Coverage | 90% of lines and branches | rt_tile 100% and 100%, rt_array 100% and 99.8% | `signoff ... --only coverage` |
 | Mutants | 26 of 30 and 14 of 20 in control | rt_tile 27 and 16, rt_array 29 and 17 | `signoff ... --only mutants` |
-| Cells | about 239,000 | 374,846 synthesized; the routed tile has 56,298 with 3,226 hold cells | "Size" in the specification |
+| Cells | about 239,000 | 374,846 synthesized; routed rt_tile 56,298 (eight copies) and rt_array 49,709 | "Size" in the specification |
 
 ## What is closed and what is open
 
@@ -45,34 +47,33 @@ Closed:
   and the design-review table (`doc/design_review.rst`).
 - Reference model with 40 unit tests, and its case vectors in `tests/cases/`.
 - The full RTL at both levels. The rt_array testbench (twelve runs) and the
-  extra box bench (seven runs) pass on the RTL, and the mutant scores are 27
-  of 30 and 16 of 20 (rt_tile) and 29 of 30 and 17 of 20 (rt_array).
+  extra box bench (seven runs) pass on the RTL, and coverage passes at both
+  levels.
 - Constraints for every mode at both levels, the UPF
   (`constraints/rt_array.upf`), and the flow from synthesis to GDS driven by
   make: scan stitching in placement order, the clock trees, global and
   detailed route, extraction, GDS and the tile's LEF and Liberty views.
-- The project's own scripts: scan shift through every chain, the four-state
-  reset and isolation runs, idle against full-load power, layout figures,
-  flat timing and the clock report. Each was seen to fail on a bad input.
+- rt_tile: routing, DRC, LVS, equivalence, gate-level simulation, IR drop and
+  every check but hold, slew and clock slew pass in its whole run.
+- The project's own scripts, each seen to fail on a bad input: scan shift
+  through every chain, the four-state reset and isolation runs, idle against
+  full-load power, layout figures, flat timing and the clock report. All of
+  them have run on the routed netlists.
 
 Open, each listed in `signoff/pending` with its figure and cause:
 - rt_tile: hold misses of up to 4.3 ps in func and 11.5 ps in shift, slew
   over 320 ps on the scan enable tree's ends, 12 scan inputs without a port
-  buffer, clock slew 62.7 ps against 60 on 16 pins, 22,283 minimum-area and
-  corner-spacing markers from the router's checker and 12,104 deck markers
-  that the router's own last pass did not see, 12 wires missing from the GDS,
-  gate-level simulation stopped by an unarmed RTL check (`rt_reset_ctrl`),
-  and coverage stopped by one extra-bench run that fails only in the coverage
-  build. The routed ECO stage (`flow/eco.tcl`) that would repair hold, slew
-  and the port buffers reroutes every net and is left out of the chain.
-- rt_array: placed, stitched, clocked and globally routed on the routed
-  tile's views (setup -84 ps at SS on the `node_rsp_tag` pins, hold -52 ps
-  at FF on one chain head). Its detailed route had not converged when this
-  revision was committed (about 100 router markers after 36 passes), so the top has no
-  GDS, no whole sign-off run and none of the project scripts on routed
-  netlists yet. Its bench and mutant checks were run in this state.
-- Idle power of the top is over 15% of full load in the placed-stage
-  estimate, because about 1,000 of its registers are on the ungated clock.
+  buffer and clock slew 62.7 ps against 60 on 16 pins. The routed ECO stage
+  (`flow/eco.tcl`) that repairs them is being made to keep the wires of the
+  nets it does not touch, and is not in the chain yet.
+- rt_array: setup -58.6 ps and hold -75.5 ps after routing (the dispatch's
+  clock-gate enable from `ray_in_valid`, the node bus select, one AXI input),
+  slew on the tile clock gates' SE pins, 36 router markers and 2 shorts where
+  M6 pins at the west edge meet the M6 straps, and gate-level simulation
+  stopped by tile RTL checks that are not armed by a first reset. There is no
+  routed ECO stage at the top yet.
+- Idle power of the top is 25.4% of full load, most of it the clock tree's
+  delay chains ahead of the gated branches.
 - The cell count is about 375,000 against the planned 239,000 (see "Size" in
   the specification).
 - Known weaknesses: `flow/cts.tcl` still carries the top's first trunk
@@ -80,13 +81,20 @@ Open, each listed in `signoff/pending` with its figure and cause:
   changing it would invalidate the routed tile's checkpoints. The benches of
   the reset and isolation runs repeat the main bench's instance of
   `rt_array`. The tile's placement leaves its south-west corner nearly empty.
+  The drain run of the extra box bench can drop the supply with five node
+  answers outstanding instead of six (`+seed=5`), because deferred root
+  requests are not counted. A hierarchical timing view of the top counts
+  each tile from its Liberty view, and flat timing across both netlists is
+  the project's own script.
 
 ## RTL freeze
 
 The RTL is frozen at commit 18d40a6, the last RTL change (the top passed only
 40 of each tile's 44 scan inputs). From here on every RTL change names its
 reason (a report, a review finding or a failing test) in its commit message
-and in `runs/`.
+and in `runs/rtl_changes.rst`. One has been made since: commit 8d639f9 arms
+the reset-length check of `rt_reset_ctrl`, which stopped gate-level
+simulation, and left both netlists unchanged.
 
 ## Using the repository
 
