@@ -122,8 +122,11 @@ every 5.4 um. The pins were placed before the grid existed. The edge shorts
 of pass 1 between neighbouring pins are gone.
 
 ``signoff run signoff/rt_array.toml -j 7 --record`` on this layout, with the
-top's power sources taken again from the new grid, reported these groups
-before its deck had finished:
+top's power sources taken again from the new grid, took 84 minutes, most of
+them in the deck on 284 windows. It printed ``SIGNOFF FAIL``: 7 checks passed
+outright, 14 failed only because their pending rows from before routing were
+still listed, and the rest are the open items below, each now in
+``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -135,7 +138,7 @@ before its deck had finished:
    * - equiv, structure, placement, grid, antenna, macros, parasitics, corners, power, IR
      - pass, and each named its pending row for removal; IR drop 1.31% on VDD, 1.28% on VDD_RT, 0.77% on VSS
    * - crossings
-     - 7 of 8; the entry for the shift mode matched nothing, since that mode is not searched
+     - 7 of 8; the entry for the shift mode matched nothing, since that mode is not searched. Without the entry the check passes (``build/lead/array_rtl``)
    * - slack
      - setup -58.6 ps at SS (``ray_in_valid`` into the dispatch's clock gate, and ``bus_valid_q`` into the node bus registers), output setup -33.8 ps on scan outputs, hold -75.5 ps on ``s_axi_clk_en`` and 1,072 endpoints below zero at FF
    * - electrical
@@ -144,6 +147,16 @@ before its deck had finished:
      - 2 shorts, the edge pins above
    * - gatesim
      - every run stops in its first cycles on a tile RTL check that is armed by the tile's reset alone, which at the top comes from registers that start at random
+   * - routing, drc
+     - 36 markers and 16 shorts; 4 M5.S.2 and 5 M6.AUX.3 deck markers; all at the same west-edge pins
+   * - clocks
+     - clock-pin slew up to 174 ps at TT on 80 pins, on leaves whose registers lie far away; port-register skew 56.7 ps against 52.1 ps
+   * - rtl
+     - 20 registers of the second merge stages differ, downstream of 4 first-stage output registers that synthesis removed as constant; a ``[[retimed]]`` entry for them did not settle it in a separate run (``build/lead/array_rtl``)
+   * - mutants, goals
+     - pass
+   * - levels
+     - rt_tile has not passed a whole run
 
 The project's scripts on the routed netlists:
 
@@ -164,6 +177,10 @@ The project's scripts on the routed netlists:
      - SLVT 2.0% at the top, 7.9% in the tile
    * - ``make power-figures``
      - idle at TT: rt_tile 0.3%, rt_array 25.4% of full load (5.52 of 21.76 mW, 4.07 mW of it in the clock tree)
+   * - ``make flat-timing``
+     - func at SS: setup -139.9 ps, hold -182.9 ps, -118.5 ps across the tile boundary; shift hold -78.8 ps; the port budgets count from the mean of all 92,802 registers
+   * - ``make clock-report``
+     - clk at SS across both levels: mean 628.9 ps, 514.6 to 833.6 ps over 92,636 registers; inside the tile 63.6 ps of skew; clk_axi 4.7 ps
 
 Next pass: pins placed after the grid with the M6 slots under straps left
 free, a routed ECO stage at the top for hold and slew, smaller delay cells for

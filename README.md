@@ -12,22 +12,23 @@ registers, power control and isolation. The target is ASAP7 at 960 MHz.
 ![rt_array after detailed routing, the eight tiles beside the spine](doc/images/rt_array_route.png)
 
 The design is **not signed off**. Both levels have been taken to routed GDS,
-and `signoff` has been run in full on each. Every item that fails is listed
-in `signoff/pending` with its figure and cause. The top's whole run was
-still running its deck when the figures below were taken, so its DRC,
-routing, mutant, clock and RTL checks are listed as not yet reported.
+and `signoff` has been run in full on each (runs/rt_tile_signoff_2.rst,
+runs/rt_array_route_2.rst). Every item that fails is listed in
+`signoff/pending` with its figure and cause. Both whole runs printed
+`SIGNOFF FAIL` because pending rows that the runs made obsolete were still
+in the list; with the list as committed, every failure is a pending one.
 
 ## Targets and measured results
 
 Figures come from the runs named, on the RTL of commit 8d639f9 and the flow of
-commit 973f127 with the top's tie-cell and repair-margin changes of the
-commit that carries this README. Timing is sign-off's: extracted parasitics,
+commit 51ecc75. Timing is sign-off's: extracted parasitics,
 each corner on its own, 5% derates, 31 ps setup and 8 ps hold uncertainty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 960 MHz (1.0417 ns) at SS, 5% derates, 31 ps setup uncertainty | rt_tile: met at every corner and mode, worst +2.1 ps; rt_array: -58.6 ps at SS (413 endpoints), scan outputs -33.8 ps | runs/rt_tile_signoff_2.rst, runs/rt_array_route_2.rst |
-| Hold | no miss, 8 ps uncertainty | rt_tile: -4.3 ps func (22 endpoints), -11.5 ps shift (4); rt_array: -75.5 ps on one input, about -10 ps on 1,072 endpoints at FF | runs/rt_tile_signoff_2.rst, runs/rt_array_route_2.rst |
+| Clock | 960 MHz (1.0417 ns) at SS, 5% derates, 31 ps setup uncertainty | rt_tile: met at every corner and mode, worst +2.1 ps; rt_array: -58.6 ps at SS (413 endpoints), scan outputs -33.8 ps; flat across both netlists -139.9 ps | runs/rt_tile_signoff_2.rst, runs/rt_array_route_2.rst, `make flat-timing` |
+| Hold | no miss, 8 ps uncertainty | rt_tile: -4.3 ps func (22 endpoints), -11.5 ps shift (4); rt_array: -75.5 ps on one input, about -10 ps on 1,072 endpoints at FF; flat -182.9 ps, -118.5 ps across the tile boundary | runs/rt_tile_signoff_2.rst, runs/rt_array_route_2.rst, `make flat-timing` |
+| Clock trees | insertion and skew reported per level | rt_tile 299.8 ps mean at SS, 63.6 ps skew; rt_array across both levels 628.9 ps mean, 319 ps from first to last of 92,636 registers; clk_axi 4.7 ps | `make clock-report` |
 | Node port throughput | at least 90 responses per 100 cycles | 97.5 | testbench `+test=workload` |
 | Node response to child-hit mask | at most 10 cycles | 10 | `tests/unit/run_array_dev.sh latency` |
 | Static IR drop | 3% at 1.25 x peak (0.4% in the tile) | rt_tile 0.27%; rt_array 1.31% on VDD, 1.28% on VDD_RT, 0.77% on VSS | runs/rt_tile_signoff_2.rst, runs/rt_array_route_2.rst |
@@ -68,10 +69,14 @@ Open, each listed in `signoff/pending` with its figure and cause:
   nets it does not touch, and is not in the chain yet.
 - rt_array: setup -58.6 ps and hold -75.5 ps after routing (the dispatch's
   clock-gate enable from `ray_in_valid`, the node bus select, one AXI input),
-  slew on the tile clock gates' SE pins, 36 router markers and 2 shorts where
-  M6 pins at the west edge meet the M6 straps, and gate-level simulation
-  stopped by tile RTL checks that are not armed by a first reset. There is no
-  routed ECO stage at the top yet.
+  and worse in flat timing, where the skew across both levels reaches 319 ps;
+  slew on the tile clock gates' SE pins and on 80 clock pins; 36 router
+  markers and 16 shorts where M6 pins at the west edge meet the M6 straps;
+  20 registers of the second merge stages that the RTL check finds different
+  downstream of 4 registers that synthesis removed as constant (cause not
+  settled); gate-level simulation stopped by tile RTL checks that are not
+  armed by a first reset, whose fix changes both synthesized netlists. There
+  is no routed ECO stage at the top yet.
 - Idle power of the top is 25.4% of full load, most of it the clock tree's
   delay chains ahead of the gated branches.
 - The cell count is about 375,000 against the planned 239,000 (see "Size" in
