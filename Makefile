@@ -127,7 +127,7 @@ early-tile:
 
 early-array:
 	@echo "rt_array early: judging $(BUILD)/rt_array/synth.v with the tile views in $(BUILD)/rt_tile"
-	$(SIGNOFF) signoff/rt_array.toml -D tile_build=$(BUILD)/rt_tile --early $(BUILD)/rt_array/synth.v --out $(BUILD)/ci/rt_array.early
+	$(SIGNOFF) signoff/rt_array.toml -D tile_build=$(BUILD)/rt_tile -D array_build=$(BUILD)/rt_array --early $(BUILD)/rt_array/synth.v --out $(BUILD)/ci/rt_array.early
 
 # CI suite
 # Every step runs even after a failure, so that one run shows them all, and

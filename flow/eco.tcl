@@ -1,89 +1,361 @@
-# Routed ECO for hold, slew and scan input buffers, at the fast corner
+# Routed ECO for hold, slew and port buffers
 
 source [file join [file dirname [info script]] common.tcl]
 set_thread_count $::num_cores
 
-# Load the fast corner only
-# Hold misses and the worst slews are at FF, and at the top clk_axi's latency
-# would mix two loaded corners.
-read_platform_libs {FF}
-read_db [file join $::build_dir 6_route.odb]
+set input_db [file join $::build_dir 6_route.odb]
+set placed_db [file join $::build_dir 6_eco_placed.odb]
+set eco_spef [file join $::build_dir eco_in.spef]
+set drop_list [file join $::build_dir eco_dropped_pins.txt]
+set report_dir [file join $::build_dir reports]
+set route_log [file join $report_dir eco_route.log]
+set summary_file [file join $report_dir eco_summary.rpt]
+file mkdir $report_dir
+
+# Run each step in a session of its own
+# extract_parasitics rewrites every routed wire in its own order and drops
+# the router's patches, and the router then finds the whole tile in breach
+# and routes every net again. The edits read the SPEF of an extraction
+# session instead, and the route reads the edited database in a session of
+# its own, which leaves the timer's memory to the router.
+if {![info exists ::env(ECO_STEP)]} {
+  proc run_step {step} {
+    set ::env(ECO_STEP) $step
+    exec openroad -no_init -no_splash -threads $::num_cores -exit [info script] >@ stdout 2>@ stderr
+  }
+  set start [clock seconds]
+  run_step extract
+  run_step edit
+
+  # Route, unrouting a kept net that stops the router
+  # The router keeps the wires of every untouched net in its first passes,
+  # but it can stop on DRT-1231 at a pin of a kept net whose access points
+  # lie outside the worker that reaches the pin. The pin goes on the drop
+  # list, whose nets the route step unroutes, and the route runs again. The
+  # list stays in the build folder, so that a later run skips the failed try.
+  if {![file exists $drop_list]} {
+    close [open $drop_list w]
+  }
+  set attempts 0
+  while 1 {
+    incr attempts
+    file delete -force $route_log
+    if {![catch {run_step route} failure]} {
+      break
+    }
+    set found {}
+    if {[file exists $route_log]} {
+      set log [open $route_log]
+      set found [regexp -all -inline -line {\[ERROR DRT-1231\] Pin (\S+) does not have access point} [read $log]]
+      close $log
+    }
+    if {[llength $found] == 0 || $attempts == 4} {
+      error "eco: detailed route failed: $failure"
+    }
+    set list [open $drop_list a]
+    foreach {line pin} $found {
+      puts $list $pin
+      puts "eco: DRT-1231 at $pin, its net goes on the drop list"
+    }
+    close $list
+  }
+  set summary [open $summary_file a]
+  puts $summary "route_attempts $attempts"
+  puts $summary "minutes [expr {([clock seconds] - $start) / 60}]"
+  close $summary
+  exit
+}
+
+# Extract the routed tile
+if {$::env(ECO_STEP) eq "extract"} {
+  read_db $input_db
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file [file join $::platform_dir rcx_patterns.rules]
+  write_spef $eco_spef
+  exit
+}
+
+# Route the edited tile
+if {$::env(ECO_STEP) eq "route"} {
+  read_platform_libs {SS}
+  read_db $placed_db
+  set_platform_rc
+  set block [ord::get_db_block]
+
+  # Unroute the nets on the drop list
+  set list [open $drop_list]
+  set pins [split [string trim [read $list]] \n]
+  close $list
+  set dropped 0
+  foreach pin $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      puts "eco: $pin of the drop list is not in the design"
+      continue
+    }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr dropped
+    }
+  }
+  puts "eco: $dropped nets of the drop list unrouted"
+
+  # Route the nets without wires
+  set_routing_layers \
+    -signal $::min_routing_layer-$::max_routing_layer \
+    -clock $::min_clock_routing_layer-$::max_routing_layer
+  proc route_eco {} {
+    detailed_route \
+      -output_drc [file join $::report_dir eco_drc.rpt] \
+      -or_seed 42 \
+      -verbose 1
+  }
+  tee -file $route_log route_eco
+
+  # Repair antennas on the routed nets
+  set antenna_rounds 0
+  while {[check_antennas] && $antenna_rounds < 3} {
+    repair_antennas
+    tee -file $route_log route_eco
+    incr antenna_rounds
+  }
+  check_antennas -report_file [file join $report_dir eco_antennas.rpt]
+  set violations [drt::detailed_route_num_drvs]
+
+  # Fill the rows again
+  filler_placement $::fill_cells
+  global_connect
+  check_placement -verbose
+
+  write_db [file join $::build_dir 6_eco.odb]
+  set summary [open $summary_file a]
+  puts $summary "dropped_nets $dropped"
+  puts $summary "antenna_rounds $antenna_rounds"
+  puts $summary "router_violations $violations"
+  close $summary
+  if {$violations > 0} {
+    error "eco: $violations router violations left, see [file join $report_dir eco_drc.rpt]"
+  }
+  exit
+}
+
+# Edit the routed tile
+
+# Load every corner
+# Hold is repaired at FF and TT, SS keeps setup in view, and TT gives the
+# clock-pin slew that the specification bounds.
+set eco_corners {SS TT FF}
+read_platform_libs $eco_corners
+read_db $input_db
 set_platform_dont_use
 free_hold_cells
 set_platform_rc
-set report_dir [file join $::build_dir reports]
 set block [ord::get_db_block]
 set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+foreach corner $eco_corners {
+  read_spef -corner $corner $eco_spef
+}
 
-# Time the routed database on its extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file [file join $::platform_dir rcx_patterns.rules]
-set eco_spef [file join $::build_dir eco_in.spef]
-write_spef $eco_spef
-read_spef $eco_spef
+# Read the constraints with scan_en free
 set ::clock_tree_built 1
-read_sdc [file join $::project_dir constraints ${::level}_func.sdc]
 read_sdc [file join $::project_dir constraints $::level.sdc]
 set_propagated_clock [all_clocks]
 
-# Record every cell's place and master
+# Record every cell's place and master, and every net's pins
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
 foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+  set cell_before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    set net_before([$net getName]) [net_pins $net]
+  }
 }
 
+# Track the nets that the edits touch
 set_routing_layers \
   -signal $::min_routing_layer-$::max_routing_layer \
   -clock $::min_clock_routing_layer-$::max_routing_layer
 remove_fillers
 global_route -start_incremental
 
-# Buffer the scan inputs that reach scan flops directly
-# Stitching took the chain heads straight from scan inputs that had no port
-# buffer, so their wires ran from the pin into the core unbuffered.
+# Buffer the scan inputs that reach a chain head directly
+# A hold delay cell counts as the port buffer where hold repair put one.
+set core [$block getCoreArea]
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   if {![string match scan_in* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
     continue
   }
   set net [$bterm getNet]
-  if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
-    continue
-  }
   set loads [$net getITerms]
-  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+  if {[llength $loads] == 0} {
     continue
   }
-  set name [$bterm getName]
-  regsub -all {[^A-Za-z0-9_]} $name _ suffix
-  set buffer [odb::dbInst_create $block [$db findMaster $::buffer_cell] scan_input_buffer_$suffix]
-  set inner [odb::dbNet_create $block scan_input_$suffix]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $inner
+  if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
   }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $inner
+  regsub -all {[^A-Za-z0-9_]} [$bterm getName] _ suffix
   set box [$bterm getBBox]
-  $buffer setLocation [$box xMin] [$box yMin]
-  $buffer setPlacementStatus PLACED
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax]) / double($dbu)}]
+  insert_buffer -buffer_cell $::buffer_cell -net [get_nets [$net getName]] \
+    -location [list $x $y] -buffer_name scan_input_buffer_$suffix -net_name scan_input_$suffix
   incr port_buffers
 }
-global_connect
 puts "eco: $port_buffers scan inputs buffered at their pins"
 
-# Repair slew, then hold
+# Repair slew with a margin
+# scan_en is free here. Under either mode's case analysis the scan enable
+# tree is constant and repair_design leaves it alone.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin 2 -repair_tns 100
+
+# Repair setup, then hold, in the functional mode
+read_sdc [file join $::project_dir constraints ${::level}_func.sdc]
+set_propagated_clock [all_clocks]
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 4 -repair_tns 100
+
+# Repair hold in shift
+# With scan_en held at 1, OpenSTA passes no clock edge through a clock gate
+# whose test enable is constant, and every register behind a gate goes
+# untimed. scan_en is released for the repair, so that the chain heads
+# behind the gates are timed against the shift port budgets.
+read_sdc [file join $::project_dir constraints ${::level}_shift.sdc]
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin 3 -repair_tns 100
+
+# Return to the functional mode
+read_sdc [file join $::project_dir constraints ${::level}_func.sdc]
+read_sdc [file join $::project_dir constraints $::level.sdc]
+set_propagated_clock [all_clocks]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Relieve the clock leaves whose register pins are near the slew limit
+# The limit is 60 ps at TT. A leaf is relieved from 57 ps, so that the
+# wires of the ECO do not bring it back. It is upsized where the clock
+# buffer list has a larger size, and otherwise split: a copy of the leaf on
+# the same parent net takes the sinks furthest from it.
+# This comes after timing repair. A net whose pins change loses its
+# extracted parasitics in this session, and a split parent net would show
+# its whole branch early and call for hold cells it does not need.
+set clock_slew_limit 57.0
+set typical [sta::find_scene TT]
+array unset leaf_slew
+foreach pin [all_registers -clock_pins] {
+  set vertex [lindex [$pin vertices] 0]
+  set worst 0.0
+  foreach edge {rise fall} {
+    set slew [$vertex slew_scenes_string $edge $typical max 0 3]
+    if {![string is double -strict $slew]} {
+      error "eco: no TT slew on [get_full_name $pin]: $slew"
+    }
+    set worst [expr {max($worst, $slew)}]
+  }
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set leaf [[$driver getInst] getName]
+  if {![info exists leaf_slew($leaf)] || $worst > $leaf_slew($leaf)} {
+    set leaf_slew($leaf) $worst
+  }
+}
+set resized_leaves 0
+set split_leaves 0
+foreach leaf [lsort [array names leaf_slew]] {
+  if {$leaf_slew($leaf) <= $clock_slew_limit} {
+    continue
+  }
+  set inst [$block findInst $leaf]
+  set master [$inst getMaster]
+  set size [lsearch -exact $::clock_buffer_cells [$master getName]]
+  if {$size < 0} {
+    error "eco: clock leaf $leaf ([$master getName]) is not a clock buffer"
+  }
+  if {$size < [llength $::clock_buffer_cells] - 1} {
+    set larger [lindex $::clock_buffer_cells [expr {$size + 1}]]
+    replace_cell [get_cells $leaf] $larger
+    puts "eco: clock leaf $leaf upsized to $larger, $leaf_slew($leaf) ps at TT"
+    incr resized_leaves
+    continue
+  }
+
+  # Split the leaf
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  lassign [$inst getLocation] origin_x origin_y
+  set sinks {}
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      set distance [expr {abs($sink_x - $origin_x) + abs($sink_y - $origin_y)}]
+      lappend sinks [list $distance $iterm]
+    }
+  }
+  set far [lrange [lsort -real -index 0 $sinks] [expr {[llength $sinks] / 2}] end]
+  set copy [odb::dbInst_create $block $master clock_split_$split_leaves]
+  set copy_net [odb::dbNet_create $block clock_split_$split_leaves]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect $input_net
+  [$copy findITerm Y] connect $copy_net
+  set x 0
+  set y 0
+  foreach pair $far {
+    set iterm [lindex $pair 1]
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  puts "eco: clock leaf $leaf split, [llength $far] of [llength $sinks] sinks to clock_split_$split_leaves, $leaf_slew($leaf) ps at TT"
+  incr split_leaves
+}
+
+
+# Legalize the ECO cells only
+# Every other cell is locked, so that no routed cell moves under its wires.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![info exists cell_before($name)]} {
+    continue
+  }
+  if {$cell_before($name) eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_connect
 
-# Drop the wires of every net whose cells were added, moved or resized
+# Find the touched nets
+# A net is touched when one of its cells was added, moved or resized, or
+# when its pins changed.
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {[info exists before($name)] && $before($name) eq $now} {
+  if {[info exists cell_before($name)] && $cell_before($name) eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -93,23 +365,34 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![info exists net_before($name)] || $net_before($name) ne [net_pins $net])} {
+    dict set touched $name $net
+  }
+}
+
+# Drop the touched nets' wires and route them globally
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental -allow_congestion
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+puts "eco: [dict size $touched] nets touched, $unrouted nets without wires before detailed route"
 
-# Route the touched nets and fill the rows again
-global_route -end_incremental
-detailed_route \
-  -output_drc [file join $report_dir eco_drc.rpt] \
-  -or_seed 42 \
-  -droute_end_iter 20 \
-  -verbose 1
-filler_placement $::fill_cells
-global_connect
-check_placement -verbose
-
-write_db [file join $::build_dir 6_eco.odb]
+write_db $placed_db
+set summary [open $summary_file w]
+puts $summary "port_buffers $port_buffers"
+puts $summary "resized_clock_leaves $resized_leaves"
+puts $summary "split_clock_leaves $split_leaves"
+puts $summary "touched_nets [dict size $touched]"
+puts $summary "unrouted_nets $unrouted"
+close $summary

@@ -65,8 +65,10 @@ Open, each listed in `signoff/pending` with its figure and cause:
 - rt_tile: hold misses of up to 4.3 ps in func and 11.5 ps in shift, slew
   over 320 ps on the scan enable tree's ends, 12 scan inputs without a port
   buffer and clock slew 62.7 ps against 60 on 16 pins. The routed ECO stage
-  (`flow/eco.tcl`) that repairs them is being made to keep the wires of the
-  nets it does not touch, and is not in the chain yet.
+  (`flow/eco.tcl`) that repairs them now extracts in a session of its own,
+  so that the router keeps the wires of the nets it does not touch. Its
+  first whole run had not finished at this revision, and it is not in the
+  chain yet.
 - rt_array: setup -58.6 ps and hold -75.5 ps after routing (the dispatch's
   clock-gate enable from `ray_in_valid`, the node bus select, one AXI input),
   and worse in flat timing, where the skew across both levels reaches 319 ps;
