@@ -63,14 +63,15 @@ if {$::level eq "rt_array"} {
 }
 
 # Build the tree
-# Clusters of at most 20 sinks within 30 um keep the leaf nets short. Each
-# gated branch below a clock gate gets a tree of its own.
+# Clusters of at most 16 sinks within 30 um keep the leaf nets short; with
+# 20, leaves on BUFx8 reached 62.7 ps of slew at TT. Each gated branch below
+# a clock gate gets a tree of its own.
 repair_clock_inverters
 clock_tree_synthesis \
   -buf_list $::clock_buffer_cells \
   -root_buf $::clock_root_buffer_cell \
   -sink_clustering_enable \
-  -sink_clustering_size 20 \
+  -sink_clustering_size 16 \
   -sink_clustering_max_diameter 30 \
   -repair_clock_nets
 set_propagated_clock [all_clocks]

@@ -26,14 +26,21 @@ set_propagated_clock [all_clocks]
 set congestion_report [file join $report_dir grt_congestion.rpt]
 global_route -congestion_report_file $congestion_report -verbose
 
+# Repair slew and load with scan_en free
+# Under the functional mode's case analysis the scan enable tree is a
+# constant, and repair_design leaves its slew alone.
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 5
+
 # Repair on the global route parasitics
 # Hold is repaired in the functional mode and in shift, as after the tree,
-# and setup in the functional mode.
+# and setup in the functional mode. The functional margin is 8 ps, because
+# routed wires came out shorter than the estimate here and the tile's hold
+# reads a few ps worse in the flat run than on its own.
 read_sdc [file join $::project_dir constraints ${::level}_func.sdc]
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-repair_design -slew_margin 5 -cap_margin 5
-repair_timing -hold -hold_margin 4 -repair_tns 100
+repair_timing -hold -hold_margin 8 -repair_tns 100
 read_sdc [file join $::project_dir constraints ${::level}_shift.sdc]
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing

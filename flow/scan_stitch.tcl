@@ -129,6 +129,7 @@ foreach domain $domains {
 # An own scan_out is still driven by the RTL's constant, through its port
 # buffer. The other scan_out ports carry a tile's chain and stay as they are.
 set pairs {}
+set ::added_in_buffers 0
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} {
     continue
@@ -171,6 +172,20 @@ foreach bterm [$block getBTerms] {
   if {[llength $loads] > 0} {
     error "stitch: scan_in\[$index\] already has loads"
   }
+
+  # Buffer a scan input that synthesis left without a port buffer
+  # The chain head would otherwise be driven straight from the port, whose
+  # input delay then sets its hold slack in shift.
+  if {$in_net eq [$in_term getNet]} {
+    set in_buffer [odb::dbInst_create $block [$db findMaster $::buffer_cell] "scan_in_buffer_$index"]
+    [$in_buffer findITerm A] connect $in_net
+    set in_net [odb::dbNet_create $block "scan_in_${index}_buffered"]
+    [$in_buffer findITerm Y] connect $in_net
+    set box [$in_term getBBox]
+    $in_buffer setLocation [$box xMin] [$box yMin]
+    $in_buffer setPlacementStatus PLACED
+    incr ::added_in_buffers
+  }
   lappend pairs [dict create index $index in_term $in_term in_net $in_net out_term $bterm \
     out_buffer $port_buffer tie_output $driver]
 }
@@ -180,7 +195,7 @@ if {[llength $pairs] == 0} {
 set pairs [lsort -command {apply {{left right} {
   expr {[dict get $left index] - [dict get $right index]}
 }}} $pairs]
-puts "stitch: [llength $pairs] scan port pairs of the level's own, from scan_in\[[dict get [lindex $pairs 0] index]\]"
+puts "stitch: [llength $pairs] scan port pairs of the level's own, from scan_in\[[dict get [lindex $pairs 0] index]\], $::added_in_buffers scan inputs buffered"
 
 # Share the ports among the domains
 # Each domain takes the chains that its flop count needs, and the spare

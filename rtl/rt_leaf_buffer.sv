@@ -96,13 +96,27 @@ module rt_leaf_buffer
   end
 
   // Check that no write lands on a full entry
+`ifndef SYNTHESIS
+  // Arm the checks once a reset has been seen, since the registers start
+  // at random values before the first one
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n && !clear) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_armed && rst_n && !clear) begin
       a_write_free: assert ((step_write & valid) == '0);
       a_pop_room: assert (!pop_write || !(&valid));
       a_send_valid: assert (!send || (|valid));
       a_one_source: assert (!(pop_write && (|step_write)));
     end
   end
+`endif
 
 endmodule

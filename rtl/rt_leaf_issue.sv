@@ -186,12 +186,26 @@ module rt_leaf_issue
   assign hit_take = compare_select & {SLOTS{compare_valid & hit_flag & closer}};
 
   // Check the hit return fields
+`ifndef SYNTHESIS
+  // Arm the checks once a reset has been seen, since the registers start
+  // at random values before the first one
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_armed && rst_n) begin
       a_hit_slot_range: assert (!hit_valid || hit_data[75:72] < SLOT_W'(SLOTS));
       a_hit_spacing: assert (!(hit_valid && compare_valid && (hit_select & compare_select) != '0));
       a_leaf_credit: assert (!send || credit_ok);
     end
   end
+`endif
 
 endmodule

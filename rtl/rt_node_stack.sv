@@ -255,8 +255,21 @@ module rt_node_stack
   end
 
   // Check the stack discipline
+`ifndef SYNTHESIS
+  // Arm the checks once a reset has been seen, since the registers start
+  // at random values before the first one
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_armed && rst_n) begin
       a_pop_not_empty: assert (!pop || !empty);
       a_empty_count: assert (empty == (count == '0));
       a_one_action: assert (!(push_a && pop) && !(pop && restart) && !(enter && (pop || restart)));
@@ -268,5 +281,6 @@ module rt_node_stack
       a_drop_inner_b: assert (!(push_b && count >= COUNT_W'(STACK_DEPTH - 1)) || !(|(entry_leaf & second_place)));
     end
   end
+`endif
 
 endmodule

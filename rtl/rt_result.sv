@@ -62,10 +62,24 @@ module rt_result
   assign send_data = {id, result_status, (result_status == STATUS_HIT) ? prim : 32'd0, 14'd0};
 
   // Check that a finished slot stays finished until its grant
+`ifndef SYNTHESIS
+  // Arm the checks once a reset has been seen, since the registers start
+  // at random values before the first one
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_armed && rst_n) begin
       a_ready_done: assert ((ready & ~done) == '0);
     end
   end
+`endif
 
 endmodule

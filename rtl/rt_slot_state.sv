@@ -334,8 +334,21 @@ module rt_slot_state
   );
 
   // Check the slot protocol
+`ifndef SYNTHESIS
+  // Arm the checks once a reset has been seen, since the registers start
+  // at random values before the first one
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_armed && rst_n) begin
       a_one_node_request: assert (!fetch_grant || node_state == NODE_NEED);
       a_response_expected: assert (!node_arrive || (busy && node_state == NODE_WAIT));
       a_mask_expected: assert (!step_valid || (busy && node_state == NODE_TEST));
@@ -350,5 +363,6 @@ module rt_slot_state
       a_one_state_change: assert (3'(load_high) + 3'(step_valid) + 3'(node_arrive) + 3'(node_enter) + 3'(fetch_grant) <= 3'd1);
     end
   end
+`endif
 
 endmodule

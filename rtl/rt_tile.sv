@@ -403,12 +403,26 @@ module rt_tile
   );
 
   // Check the ray beats and the node responses
+`ifndef SYNTHESIS
+  // Arm the checks once a reset has been seen, since the registers start
+  // at random values before the first one
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (core_rst_n) begin
+    if (!core_rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_armed && core_rst_n) begin
       a_second_beat: assert (!second_beat || ray_valid_q);
       a_ray_slot_free: assert (!first_beat || !(&busy));
       a_node_slot_range: assert (!node_valid_q || node_slot_q < SLOT_W'(SLOTS));
     end
   end
+`endif
 
 endmodule

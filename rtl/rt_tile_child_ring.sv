@@ -80,10 +80,24 @@ module rt_tile_child_ring #(
   end
 
   // Check the flag register against the entry as it is read
+`ifndef SYNTHESIS
+  // Arm the checks once a reset has been seen, since the registers start
+  // at random values before the first one
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_armed && rst_n) begin
       a_flags_current: assert (!read || read_flags == head_flags);
     end
   end
+`endif
 
 endmodule

@@ -29,11 +29,25 @@ module rt_tile_credit
   assign available = (count != '0);
 
   // Check that the count stays between zero and its reset value
+`ifndef SYNTHESIS
+  // Arm the checks once a reset has been seen, since the registers start
+  // at random values before the first one
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_armed && rst_n) begin
       a_credit_low: assert (!send || count != '0);
       a_credit_high: assert (!credit || count != COUNT_W'(LINK_DEPTH));
     end
   end
+`endif
 
 endmodule

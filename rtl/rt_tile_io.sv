@@ -207,10 +207,24 @@ module rt_tile_io
   );
 
   // Check that the box tester never gets nodes in consecutive cycles
+`ifndef SYNTHESIS
+  // Arm the checks once a reset has been seen, since the registers start
+  // at random values before the first one
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (core_rst_n) begin
+    if (!core_rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_armed && core_rst_n) begin
       a_node_rate: assert (!(node_rsp_valid && node_valid_q));
     end
   end
+`endif
 
 endmodule

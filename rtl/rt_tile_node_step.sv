@@ -306,8 +306,21 @@ module rt_tile_node_step
   assign push_b = held_select & {SLOTS{push_two}};
 
   // Check the mask rate, that no push is lost and the push list
+`ifndef SYNTHESIS
+  // Arm the checks once a reset has been seen, since the registers start
+  // at random values before the first one
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_armed && rst_n) begin
       a_mask_rate: assert (!(mask_valid && step_pending));
       a_slot_range: assert (!mask_valid || mask_slot < SLOT_W'(SLOTS));
       a_push_slot_busy: assert (!(mask_valid && pushing && |(held_select & mask_select)));
@@ -315,5 +328,6 @@ module rt_tile_node_step
       a_push_flags: assert (pushing == (|held_list) && push_two == (|list_second));
     end
   end
+`endif
 
 endmodule
