@@ -22,50 +22,10 @@ set_routing_layers \
 # Read the constraints with scan_en free
 read_sdc [file join $::project_dir constraints $::level.sdc]
 
-# Lay the top's clock trunk
-# The clock enters at the middle of the west edge, in the middle channel,
-# and runs east along the channel to the spine centre, where the tree of the
-# spine registers, the tile clock gates and the AXI clock gate starts. Four
-# BUFx12 repeaters split the 119 um run into even segments on M5.
-if {$::level eq "rt_array"} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set clock_term [$block findBTerm clk]
-  set clock_net [$clock_term getNet]
-  set clock_sinks [$clock_net getITerms]
-  lassign [$clock_term getFirstPinLocation] found pin_x pin_y
-  set die [$block getDieArea]
-  set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
-  set trunk_master [[ord::get_db] findMaster $::clock_root_buffer_cell]
-  set trunk_stages 4
-  set driver_net $clock_net
-  for {set stage 0} {$stage < $trunk_stages} {incr stage} {
-    set buffer [odb::dbInst_create $block $trunk_master clock_trunk_$stage]
-    [$buffer findITerm A] connect $driver_net
-    set driver_net [odb::dbNet_create $block clock_trunk_$stage]
-    $driver_net setSigType CLOCK
-    [$buffer findITerm Y] connect $driver_net
-    set x [expr {$pin_x + ($centre_x - $pin_x) * ($stage + 1) / $trunk_stages - [$trunk_master getWidth]}]
-    $buffer setLocation $x [expr {$pin_y - [$trunk_master getHeight] / 2}]
-    $buffer setPlacementStatus PLACED
-    lappend trunk_buffers $buffer
-  }
-  foreach iterm $clock_sinks {
-    $iterm disconnect
-    $iterm connect $driver_net
-  }
-  global_connect
-  detailed_placement
-  foreach buffer $trunk_buffers {
-    $buffer setPlacementStatus FIRM
-  }
-  puts "cts: clock trunk of $trunk_stages buffers from the clk pin to the spine centre, [llength $clock_sinks] sinks moved to [$driver_net getName]"
-}
-
 # Build the tree
-# Clusters of at most 16 sinks within 30 um keep the leaf nets short; with
-# 20, leaves on BUFx8 reached 62.7 ps of slew at TT. Each gated branch below
-# a clock gate gets a tree of its own.
+# Clusters of at most 16 sinks within 30 um keep the leaf nets short. With
+# 20, leaves on BUFx8 reached 62.7 ps of clock slew at TT. Each gated branch
+# below a clock gate gets a tree of its own.
 repair_clock_inverters
 clock_tree_synthesis \
   -buf_list $::clock_buffer_cells \
