@@ -208,14 +208,24 @@ module rt_tile_io
 
   // Check that the box tester never gets nodes in consecutive cycles
 `ifndef SYNTHESIS
-  // Arm the checks once a reset has been seen, since the registers start
-  // at random values before the first one
+  // Arm the checks after four cycles of reset
+  // Every reset of the tile lasts at least four cycles, and the partners'
+  // credit state is reset with it. A shorter low pulse is a register
+  // that has not been reset yet, as at power-up.
   logic checks_armed;
+  logic [1:0] reset_cycles;
 
-  initial checks_armed = 1'b0;
+  initial begin
+    checks_armed = 1'b0;
+    reset_cycles = 2'd0;
+  end
 
   always @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (core_rst_n) begin
+      reset_cycles <= 2'd0;
+    end else if (reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end else begin
       checks_armed <= 1'b1;
     end
   end
