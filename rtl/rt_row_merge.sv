@@ -39,6 +39,11 @@ module rt_row_merge
   localparam int OUT_W = ID_W + DATA_W;
   localparam int CREDIT_W = $clog2(LINK_DEPTH + 1);
 
+  // Tile-number bits fixed by the stage's place in the chain
+  localparam logic [ID_W-1:0] SHARED_ID = UPSTREAM ? '0 : ~(WEST_ID ^ EAST_ID);
+  localparam logic [OUT_W-1:0] FIXED_MASK = {SHARED_ID, {DATA_W{1'b0}}};
+  localparam logic [OUT_W-1:0] FIXED_VALUE = {WEST_ID & SHARED_ID, {DATA_W{1'b0}}};
+
   logic [2:0] request;
   logic [2:0][LINK_DEPTH-1:0] head_select;
   logic [2:0][LINK_DEPTH-1:0][OUT_W-1:0] entries;
@@ -193,8 +198,17 @@ module rt_row_merge
     .gated_clk(out_clk)
   );
 
-  always_ff @(posedge out_clk) begin
-    out_data_n_q <= ~selected;
+  // Tie the tile-number bits that both tiles of a first stage share. A
+  // register would hold them only from its first load, and synthesis folds
+  // it to the constant, so the netlist and the RTL would differ before that.
+  for (genvar index = 0; index < OUT_W; index++) begin : g_out_bit
+    if (FIXED_MASK[index]) begin : g_fixed
+      assign out_data_n_q[index] = ~FIXED_VALUE[index];
+    end else begin : g_held
+      always_ff @(posedge out_clk) begin
+        out_data_n_q[index] <= ~selected[index];
+      end
+    end
   end
 
   if (PORT) begin : g_port_valid
