@@ -80,7 +80,10 @@ set channel [expr {2.16 * ceil(($ray_wires + 1) / 2 / ($horizontal_tracks * $bus
 # Widen the channels until their mouths hold the pins at half the tracks
 # With pins on neighbouring tracks the router left about 100 shorts and
 # end-of-line markers at the west and east pins. Each mouth keeps 0.5 um off
-# the tile corners.
+# the tile corners. The pins also leave free the tracks of every M6 strap
+# pair that crosses a mouth, on M4 too, since the pin placer blocks an
+# interval on every layer. A pair of the grid is 0.672 um high every 5.4 um,
+# or 0.848 um with the wide-metal spacing and half a pin on either side.
 set mouth_pins [expr {($ray_wires + 1) / 2}]
 foreach pattern {result_* leaf_req_* hit_ret_*} {
   set count 0
@@ -91,7 +94,17 @@ foreach pattern {result_* leaf_req_* hit_ret_*} {
   }
   set mouth_pins [expr {max($mouth_pins, $count)}]
 }
-set channel [expr {max($channel, 2.16 * ceil(($mouth_pins / ($horizontal_tracks / 2.0) + 1.0) / 2.16))}]
+set strap_pitch 5.4
+set strap_band 0.848
+while {1} {
+  set mouth [expr {$channel - 1.0}]
+  set mouth_straps [expr {floor($mouth / $strap_pitch) + 1}]
+  set mouth_slots [expr {int(($mouth - $mouth_straps * $strap_band) * $horizontal_tracks / 2.0)}]
+  if {$mouth_slots >= $mouth_pins} {
+    break
+  }
+  set channel [expr {$channel + 2.16}]
+}
 
 # Size the bands from the pins that do not fit over the spine
 # North and south pins sit on M5 and M7 at half their tracks. Those beyond
@@ -182,9 +195,6 @@ foreach gap $gaps {
   }
 }
 
-# Place the pins by edge
-source [file join [file dirname [info script]] pins_array.tcl]
-
 # Record the outline and how it was reached
 set report [open [file join $::build_dir floorplan.rpt] w]
 puts $report "level rt_array"
@@ -199,6 +209,7 @@ puts $report "cell_width_um [format %.2f $cell_width]"
 puts $report "spine_width_um [format %.3f $spine_width]"
 puts $report "ray_wires $ray_wires"
 puts $report "mouth_pins $mouth_pins"
+puts $report "mouth_slots $mouth_slots"
 puts $report "channel_um $channel"
 puts $report "north_pins $edge_pins(north)"
 puts $report "south_pins $edge_pins(south)"

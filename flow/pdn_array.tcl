@@ -34,6 +34,32 @@ set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
 
+# Keep the M5 and M6 straps 2.16 um off the west and east edges
+# Without the blockages the grid runs its M6 straps out to the die edge,
+# with supply pins there, and puts an M5 strap and its via stacks beside the
+# ray, result and link pins. The blockages cover the edge strips of the
+# channels and bands while the grid is built and are removed after it, so
+# the strips stay open to signal routing.
+set pin_strip [expr {round(2.16 * $dbu)}]
+set tile_rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "rt_tile" && [$inst getOrient] eq "R0"} {
+    lappend tile_rows [list [[$inst getBBox] yMin] [[$inst getBBox] yMax]]
+  }
+}
+set strip_blockages {}
+set gap_low [$die yMin]
+foreach row [concat [lsort -integer -index 0 $tile_rows] [list [list [$die yMax] [$die yMax]]]] {
+  lassign $row row_low row_high
+  foreach layer {M5 M6} {
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    lappend strip_blockages \
+      [odb::dbObstruction_create $block $tech_layer [$die xMin] $gap_low [expr {[$die xMin] + $pin_strip}] $row_low] \
+      [odb::dbObstruction_create $block $tech_layer [expr {[$die xMax] - $pin_strip}] $gap_low [$die xMax] $row_low]
+  }
+  set gap_low $row_high
+}
+
 # Spine and channel grid
 # Rails on M1 and M2 and straps on M5 and M6 feed the spine's cells and the
 # repeaters in the channels. M6 runs east-west through the channels to the
@@ -86,11 +112,17 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid tiles -layers {M7 M8}
 
 pdngen
+foreach blockage $strip_blockages {
+  odb::dbObstruction_destroy $blockage
+}
 
 # Check that every supply is one connected net
 foreach net {VDD VDD_RT VSS} {
   check_power_grid -net $net
 }
+
+# Place the pins by edge, clear of the straps
+source [file join [file dirname [info script]] pins_array.tcl]
 
 # Write the bump feed points for sign-off
 # Bumps sit on a 50 um array with one column over the spine centre. Rows

@@ -42,10 +42,10 @@ check-floorplan-tile: place-tile
 
 # rt_array
 floorplan-array: synth-array final-views-tile
-	$(call stage,rt_array,2_floorplan,$(ARRAY_DIR)/synth.v $(TILE_VIEWS) flow/common.tcl flow/floorplan_array.tcl flow/pins_array.tcl,$(ARRAY_DIR)/2_floorplan.odb,$(OPENROAD) flow/floorplan_array.tcl)
+	$(call stage,rt_array,2_floorplan,$(ARRAY_DIR)/synth.v $(TILE_VIEWS) flow/common.tcl flow/floorplan_array.tcl,$(ARRAY_DIR)/2_floorplan.odb,$(OPENROAD) flow/floorplan_array.tcl)
 
 pdn-array: floorplan-array
-	$(call stage,rt_array,3_pdn,$(ARRAY_DIR)/2_floorplan.odb flow/common.tcl flow/pdn_array.tcl,$(ARRAY_DIR)/3_pdn.odb $(ARRAY_DIR)/power_sources.toml,$(OPENROAD) flow/pdn_array.tcl)
+	$(call stage,rt_array,3_pdn,$(ARRAY_DIR)/2_floorplan.odb flow/common.tcl flow/pdn_array.tcl flow/pins_array.tcl,$(ARRAY_DIR)/3_pdn.odb $(ARRAY_DIR)/power_sources.toml,$(OPENROAD) flow/pdn_array.tcl)
 
 scan-array: pdn-array
 	$(call stage,rt_array,3_scan,$(ARRAY_DIR)/3_pdn.odb flow/common.tcl flow/scan_swap.tcl,$(ARRAY_DIR)/3_scan.odb,$(OPENROAD) flow/scan_swap.tcl)

@@ -134,9 +134,9 @@ mode = "func"
 # tiles, on the 50 um bump array. flow/pdn_array.tcl places the bump pads and
 # writes these lines into build/rt_array/power_sources.toml; they are copied
 # here because sign-off reads its configuration only.
-sources.VDD = [["M9", 117.812, 16.600], ["M9", 125.812, 16.600], ["M9", 117.812, 116.600], ["M9", 125.812, 116.600], ["M9", 117.812, 216.600], ["M9", 125.812, 216.600], ["M9", 117.812, 316.600], ["M9", 125.812, 316.600], ["M9", 117.812, 416.600], ["M9", 125.812, 416.600], ["M9", 117.812, 516.600], ["M9", 125.812, 516.600]]
-sources.VDD_RT = [["M9", 17.000, 16.600], ["M9", 25.000, 16.600], ["M9", 17.000, 116.600], ["M9", 25.000, 116.600], ["M9", 17.000, 216.600], ["M9", 25.000, 216.600], ["M9", 17.000, 316.600], ["M9", 25.000, 316.600], ["M9", 17.000, 416.600], ["M9", 25.000, 416.600], ["M9", 17.000, 516.600], ["M9", 25.000, 516.600], ["M9", 65.000, 66.600], ["M9", 73.000, 66.600], ["M9", 65.000, 166.600], ["M9", 73.000, 166.600], ["M9", 65.000, 266.600], ["M9", 73.000, 266.600], ["M9", 65.000, 366.600], ["M9", 73.000, 366.600], ["M9", 65.000, 466.600], ["M9", 73.000, 466.600], ["M9", 65.000, 566.600], ["M9", 73.000, 566.600], ["M9", 161.288, 66.600], ["M9", 169.288, 66.600], ["M9", 161.288, 166.600], ["M9", 169.288, 166.600], ["M9", 161.288, 266.600], ["M9", 169.288, 266.600], ["M9", 161.288, 366.600], ["M9", 169.288, 366.600], ["M9", 161.288, 466.600], ["M9", 169.288, 466.600], ["M9", 161.288, 566.600], ["M9", 169.288, 566.600], ["M9", 217.288, 16.600], ["M9", 225.288, 16.600], ["M9", 217.288, 116.600], ["M9", 225.288, 116.600], ["M9", 217.288, 216.600], ["M9", 225.288, 216.600], ["M9", 217.288, 316.600], ["M9", 225.288, 316.600], ["M9", 217.288, 416.600], ["M9", 225.288, 416.600], ["M9", 217.288, 516.600], ["M9", 225.288, 516.600]]
-sources.VSS = [["M9", 13.000, 66.600], ["M9", 21.000, 66.600], ["M9", 13.000, 166.600], ["M9", 21.000, 166.600], ["M9", 13.000, 266.600], ["M9", 21.000, 266.600], ["M9", 13.000, 366.600], ["M9", 21.000, 366.600], ["M9", 13.000, 466.600], ["M9", 21.000, 466.600], ["M9", 13.000, 566.600], ["M9", 21.000, 566.600], ["M9", 61.000, 16.600], ["M9", 69.000, 16.600], ["M9", 61.000, 116.600], ["M9", 69.000, 116.600], ["M9", 61.000, 216.600], ["M9", 69.000, 216.600], ["M9", 61.000, 316.600], ["M9", 69.000, 316.600], ["M9", 61.000, 416.600], ["M9", 69.000, 416.600], ["M9", 61.000, 516.600], ["M9", 69.000, 516.600], ["M9", 113.812, 66.600], ["M9", 121.812, 66.600], ["M9", 113.812, 166.600], ["M9", 121.812, 166.600], ["M9", 113.812, 266.600], ["M9", 121.812, 266.600], ["M9", 113.812, 366.600], ["M9", 121.812, 366.600], ["M9", 113.812, 466.600], ["M9", 121.812, 466.600], ["M9", 113.812, 566.600], ["M9", 121.812, 566.600], ["M9", 165.288, 16.600], ["M9", 173.288, 16.600], ["M9", 165.288, 116.600], ["M9", 173.288, 116.600], ["M9", 165.288, 216.600], ["M9", 173.288, 216.600], ["M9", 165.288, 316.600], ["M9", 173.288, 316.600], ["M9", 165.288, 416.600], ["M9", 173.288, 416.600], ["M9", 165.288, 516.600], ["M9", 173.288, 516.600], ["M9", 213.288, 66.600], ["M9", 221.288, 66.600], ["M9", 213.288, 166.600], ["M9", 221.288, 166.600], ["M9", 213.288, 266.600], ["M9", 221.288, 266.600], ["M9", 213.288, 366.600], ["M9", 221.288, 366.600], ["M9", 213.288, 466.600], ["M9", 221.288, 466.600], ["M9", 213.288, 566.600], ["M9", 221.288, 566.600]]
+sources.VDD = [["M9", 117.812, 19.840], ["M9", 125.812, 19.840], ["M9", 117.812, 119.840], ["M9", 125.812, 119.840], ["M9", 117.812, 219.840], ["M9", 125.812, 219.840], ["M9", 117.812, 319.840], ["M9", 125.812, 319.840], ["M9", 117.812, 419.840], ["M9", 125.812, 419.840], ["M9", 117.812, 519.840], ["M9", 125.812, 519.840]]
+sources.VDD_RT = [["M9", 17.000, 19.840], ["M9", 25.000, 19.840], ["M9", 17.000, 119.840], ["M9", 25.000, 119.840], ["M9", 17.000, 219.840], ["M9", 25.000, 219.840], ["M9", 17.000, 319.840], ["M9", 25.000, 319.840], ["M9", 17.000, 419.840], ["M9", 25.000, 419.840], ["M9", 17.000, 519.840], ["M9", 25.000, 519.840], ["M9", 65.000, 69.840], ["M9", 73.000, 69.840], ["M9", 65.000, 169.840], ["M9", 73.000, 169.840], ["M9", 65.000, 269.840], ["M9", 73.000, 269.840], ["M9", 65.000, 369.840], ["M9", 73.000, 369.840], ["M9", 65.000, 469.840], ["M9", 73.000, 469.840], ["M9", 65.000, 569.840], ["M9", 73.000, 569.840], ["M9", 161.288, 69.840], ["M9", 169.288, 69.840], ["M9", 161.288, 169.840], ["M9", 169.288, 169.840], ["M9", 161.288, 269.840], ["M9", 169.288, 269.840], ["M9", 161.288, 369.840], ["M9", 169.288, 369.840], ["M9", 161.288, 469.840], ["M9", 169.288, 469.840], ["M9", 161.288, 569.840], ["M9", 169.288, 569.840], ["M9", 217.288, 19.840], ["M9", 225.288, 19.840], ["M9", 217.288, 119.840], ["M9", 225.288, 119.840], ["M9", 217.288, 219.840], ["M9", 225.288, 219.840], ["M9", 217.288, 319.840], ["M9", 225.288, 319.840], ["M9", 217.288, 419.840], ["M9", 225.288, 419.840], ["M9", 217.288, 519.840], ["M9", 225.288, 519.840]]
+sources.VSS = [["M9", 13.000, 69.840], ["M9", 21.000, 69.840], ["M9", 13.000, 169.840], ["M9", 21.000, 169.840], ["M9", 13.000, 269.840], ["M9", 21.000, 269.840], ["M9", 13.000, 369.840], ["M9", 21.000, 369.840], ["M9", 13.000, 469.840], ["M9", 21.000, 469.840], ["M9", 13.000, 569.840], ["M9", 21.000, 569.840], ["M9", 61.000, 19.840], ["M9", 69.000, 19.840], ["M9", 61.000, 119.840], ["M9", 69.000, 119.840], ["M9", 61.000, 219.840], ["M9", 69.000, 219.840], ["M9", 61.000, 319.840], ["M9", 69.000, 319.840], ["M9", 61.000, 419.840], ["M9", 69.000, 419.840], ["M9", 61.000, 519.840], ["M9", 69.000, 519.840], ["M9", 113.812, 69.840], ["M9", 121.812, 69.840], ["M9", 113.812, 169.840], ["M9", 121.812, 169.840], ["M9", 113.812, 269.840], ["M9", 121.812, 269.840], ["M9", 113.812, 369.840], ["M9", 121.812, 369.840], ["M9", 113.812, 469.840], ["M9", 121.812, 469.840], ["M9", 113.812, 569.840], ["M9", 121.812, 569.840], ["M9", 165.288, 19.840], ["M9", 173.288, 19.840], ["M9", 165.288, 119.840], ["M9", 173.288, 119.840], ["M9", 165.288, 219.840], ["M9", 173.288, 219.840], ["M9", 165.288, 319.840], ["M9", 173.288, 319.840], ["M9", 165.288, 419.840], ["M9", 173.288, 419.840], ["M9", 165.288, 519.840], ["M9", 173.288, 519.840], ["M9", 213.288, 69.840], ["M9", 221.288, 69.840], ["M9", 213.288, 169.840], ["M9", 221.288, 169.840], ["M9", 213.288, 269.840], ["M9", 221.288, 269.840], ["M9", 213.288, 369.840], ["M9", 221.288, 369.840], ["M9", 213.288, 469.840], ["M9", 221.288, 469.840], ["M9", 213.288, 569.840], ["M9", 221.288, 569.840]]
 
 # Code that no input reaches
 [[coverage.exclude]]
