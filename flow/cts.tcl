@@ -23,17 +23,35 @@ set_routing_layers \
 read_sdc [file join $::project_dir constraints $::level.sdc]
 
 # Build the tree
-# Clusters of at most 16 sinks within 30 um keep the leaf nets short. With
-# 20, leaves on BUFx8 reached 62.7 ps of clock slew at TT. Each gated branch
-# below a clock gate gets a tree of its own.
+# Clusters of at most 20 sinks within 30 um keep the leaf nets short. Each
+# gated branch below a clock gate gets a tree of its own.
 repair_clock_inverters
 clock_tree_synthesis \
   -buf_list $::clock_buffer_cells \
   -root_buf $::clock_root_buffer_cell \
   -sink_clustering_enable \
-  -sink_clustering_size 16 \
+  -sink_clustering_size 20 \
   -sink_clustering_max_diameter 30 \
   -repair_clock_nets
+
+# Upsize the crowded leaves
+# BUFx8 leaves with 16 or more sinks reached 62.7 ps of clock-pin slew at
+# TT against the 60 ps limit. Smaller clusters instead put more hops of the
+# scan chains across leaves, and hold repair then crowded the east edge.
+set block [ord::get_db_block]
+set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set upsized 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]] || [[$inst getMaster] getName] ne "BUFx8_ASAP7_75t_L"} {
+    continue
+  }
+  set sinks [expr {[llength [[[$inst findITerm Y] getNet] getITerms]] - 1}]
+  if {$sinks >= 16} {
+    $inst swapMaster $leaf_master
+    incr upsized
+  }
+}
+puts "cts: $upsized leaf buffers of 16 or more sinks upsized to BUFx12"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
@@ -45,6 +63,15 @@ set ::clock_tree_built 1
 read_sdc [file join $::project_dir constraints $::level.sdc]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Repair setup in the functional mode, then hold
+# Setup comes first, because its rebuffering otherwise rebuilt the hold
+# delay cells of scan hops as chains of up to 44 BUFx2 (86 ps over setup).
+read_sdc [file join $::project_dir constraints ${::level}_func.sdc]
+read_sdc [file join $::project_dir constraints $::level.sdc]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 5 -repair_tns 100
 
 # Repair hold in the functional mode, then in shift
 # The scan flops check SI hold whatever scan_en is, so the functional mode
@@ -60,13 +87,10 @@ read_sdc [file join $::project_dir constraints ${::level}_shift.sdc]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 2 -repair_tns 100
-
-# Repair setup in the functional mode
 read_sdc [file join $::project_dir constraints ${::level}_func.sdc]
 read_sdc [file join $::project_dir constraints $::level.sdc]
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 5 -repair_tns 100
+
 detailed_placement
 check_placement -verbose
 global_connect

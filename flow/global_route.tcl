@@ -12,10 +12,14 @@ set report_dir [file join $::build_dir reports]
 file mkdir $report_dir
 
 # Set the routing layers and their capacity
+# M4 and M5 keep less in reserve than M2 and M3. The tile's only overflow
+# was horizontal, in the strip along the east edge where every pin enters,
+# while M4 carried 29% of its capacity and M5 17%.
 set_routing_layers \
   -signal $::min_routing_layer-$::max_routing_layer \
   -clock $::min_clock_routing_layer-$::max_routing_layer
-set_global_routing_layer_adjustment $::min_routing_layer-$::max_routing_layer 0.25
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-$::max_routing_layer 0.10
 
 # Read the constraints, so that the router knows the clock nets
 set ::clock_tree_built 1
@@ -33,14 +37,16 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 5
 
 # Repair on the global route parasitics
-# Hold is repaired in the functional mode and in shift, as after the tree,
-# and setup in the functional mode. The functional margin is 8 ps, because
-# routed wires came out shorter than the estimate here and the tile's hold
-# reads a few ps worse in the flat run than on its own.
+# Setup is repaired in the functional mode, then hold in the functional mode
+# and in shift, as after the tree. The functional hold margin is 6 ps,
+# because routed wires came out shorter than the estimate here and the
+# tile's hold reads a few ps worse in the flat run than on its own.
 read_sdc [file join $::project_dir constraints ${::level}_func.sdc]
+read_sdc [file join $::project_dir constraints $::level.sdc]
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 8 -repair_tns 100
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 6 -repair_tns 100
 read_sdc [file join $::project_dir constraints ${::level}_shift.sdc]
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
@@ -48,8 +54,6 @@ repair_timing -hold -hold_margin 2 -repair_tns 100
 read_sdc [file join $::project_dir constraints ${::level}_func.sdc]
 read_sdc [file join $::project_dir constraints $::level.sdc]
 set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 100
 
 # Legalize the repair cells and route the nets they touched
 global_route -start_incremental
