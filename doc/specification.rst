@@ -665,13 +665,15 @@ The sizes are derived by ``flow/floorplan_tile.tcl`` and
    * - Spine
      - Nets across a row boundary at 60% of the 64.2 vertical tracks per micron of M3, M5 and M7. The placed top has 1,892 to 1,946 such nets, not the 1,050 of the first estimate, because the row registers carry a second copy of the node bus between the rows they feed and the tile scan chains and links run along the spine. 1,950 nets give 51 um
    * - Channels
-     - Half the ray bus (137 wires) at 60% of the 36.5 tracks per micron of M4 and M6, 6.48 um
+     - Half the ray bus (137 wires) at 60% of the 36.5 tracks per micron of M4 and M6 gives 6.48 um. The channels are then widened in 2.16 um steps until each mouth, 0.5 um clear of the tile corners, holds its pins at every other track with the tracks of the M6 strap pairs (5.4 um pitch) left out, which gives 10.8 um
    * - North and south bands
      - 2.16 um, because every north and south pin fits over the spine
 
-At the netlist of commit 4611967 (tile outline 93.312 x 138.240 um) the die is
-237.600 x 576.720 um, larger than the 200 x 480 um of the first plan
-because the tile and the spine both are. Soft placement blockages keep the
+With the tile outline of 93.312 x 138.240 um the die is 237.600 x 589.680
+um, larger than the 200 x 480 um of the first plan because the tile and the
+spine both are. The top's pins are placed after the power grid, on tracks
+clear of the straps of their layer, and the M5 and M6 straps stop 2.16 um
+short of the west and east edges. Soft placement blockages keep the
 channel mouths beside the tiles free of spine cells, which the detailed placer
 otherwise could not legalize.
 
