@@ -248,6 +248,123 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
 
+# Split the leaves that reach far
+# The free registers lie thinly along the spine, and the builder left leaves
+# of 20 of them over up to 160 um, whose far registers saw 153 ps of clock
+# slew at TT against 60 ps. Every leaf whose registers span more than 40 um
+# is cut by location, and each further part gets a copy of the leaf buffer,
+# driven from the same net.
+set leaf_span [expr {40 * $dbu}]
+proc sink_span {sinks} {
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+}
+proc split_span {sinks span} {
+  if {[llength $sinks] < 2 || [sink_span $sinks] <= $span} {
+    return [list $sinks]
+  }
+  set halves [split_sinks $sinks [expr {([llength $sinks] + 1) / 2}]]
+  return [concat [split_span [lindex $halves 0] $span] [split_span [lindex $halves 1] $span]]
+}
+
+# Split a clock buffer's sinks by location
+# Each group after the first gets a copy of the buffer, driven from the
+# buffer's own input net and placed at the group's centre. Returns the
+# number of copies.
+proc split_buffer {buffer sinks span} {
+  set block [ord::get_db_block]
+  set input_net [[$buffer findITerm A] getNet]
+  set groups [split_span $sinks $span]
+  set copy 0
+  foreach group [lrange $groups 1 end] {
+    set name "[$buffer getName]_part[incr copy]"
+    set clone [odb::dbInst_create $block [$buffer getMaster] $name]
+    [$clone findITerm A] connect $input_net
+    set part_net [odb::dbNet_create $block ${name}_clk]
+    $part_net setSigType CLOCK
+    [$clone findITerm Y] connect $part_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $part_net
+    }
+    $clone setLocation {*}[group_centre $group]
+    $clone setPlacementStatus PLACED
+  }
+  $buffer setLocation {*}[group_centre [lindex $groups 0]]
+  return $copy
+}
+set split_leaves 0
+set leaf_copies 0
+set parent_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver NULL
+  set sinks {}
+  set registers_only 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+      if {[regexp {^(BUF|HB|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+        set registers_only 0
+      }
+    }
+  }
+  if {$driver eq "NULL" || !$registers_only || [llength $sinks] < 2
+      || ![string match BUF* [[[$driver getInst] getMaster] getName]]
+      || [sink_span $sinks] <= $leaf_span} {
+    continue
+  }
+  set leaf_buffer [$driver getInst]
+  lappend parent_nets [[$leaf_buffer findITerm A] getNet]
+  incr leaf_copies [split_buffer $leaf_buffer $sinks $leaf_span]
+  incr split_leaves
+}
+global_connect
+detailed_placement
+puts "cts: $split_leaves leaves over 40 um split, $leaf_copies leaf buffers added"
+
+# Split the parents of the split leaves
+# Each further part of a leaf hangs on the leaf's own parent net, and one
+# such net came to drive 36 leaf buffers over 177 um, with 400 ps of slew at
+# SS on their inputs. A parent net whose leaf buffers span more than 90 um
+# is cut by location too, and each further part gets a copy of the parent
+# buffer, driven from the parent's input net.
+set parent_span [expr {90 * $dbu}]
+set split_parents 0
+set parent_copies 0
+foreach net [lsort -unique $parent_nets] {
+  set driver NULL
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "NULL" || [llength $sinks] < 2
+      || ![string match BUF* [[[$driver getInst] getMaster] getName]]
+      || [sink_span $sinks] <= $parent_span} {
+    continue
+  }
+  incr parent_copies [split_buffer [$driver getInst] $sinks $parent_span]
+  incr split_parents
+}
+global_connect
+detailed_placement
+puts "cts: $split_parents parent nets over 90 um split, $parent_copies parent buffers added"
+
 # Branch the tile gates off the trunk's end
 # One repeater at the spine centre feeds one for the northern and one for
 # the southern four gates, so that the tile pins see the clock well ahead of
@@ -288,5 +405,17 @@ detailed_placement
 foreach buffer $branch_buffers {
   $buffer setPlacementStatus FIRM
 }
+
+# Repair slew and load with scan_en free
+# Placement buffered the scan enable tree before the tile gates moved beside
+# the tile clock pins and the split gates beside their registers, which left
+# their SE pins up to 674 ps of slew at SS. Under the functional mode's case
+# analysis the enable is a constant that repair_design leaves alone.
+read_sdc [file join $::project_dir constraints $::level.sdc]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_design -slew_margin 15 -cap_margin 15
+detailed_placement
+global_connect
 
 write_db [file join $::build_dir 5_cts_tree.odb]

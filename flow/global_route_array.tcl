@@ -29,21 +29,29 @@ set_propagated_clock [all_clocks]
 set congestion_report [file join $report_dir grt_congestion.rpt]
 global_route -congestion_report_file $congestion_report -verbose
 
+# Repair slew and load with scan_en free
+# Under the functional mode's case analysis the scan enable tree is a
+# constant, and repair_design leaves its slew alone. The tree step moved the
+# tile clock gates and split the largest ones after the enable tree was
+# buffered. The routed top came out up to 4 ps over the 320 ps slew limit
+# and 3 fF over the capacitance limit after repair with 5% margins, so 15%
+# is kept.
+estimate_parasitics -global_routing
+repair_design -slew_margin 15 -cap_margin 15
+
 # Repair setup on the global route parasitics
 read_sdc [file join $::project_dir constraints ${::level}_func.sdc]
 read_sdc [file join $::project_dir constraints $::level.sdc]
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-# The routed top came out up to 4 ps over the 320 ps slew limit and 3 fF over
-# the capacitance limit after repair with 5% margins, so 15% is kept.
-repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0 -repair_tns 100
 
 # Repair hold at the slow corner too
 # Paths from the tiles' outputs into the spine missed hold at SS by up to
 # 160 ps after repair at FF alone, because the skew between the two trees
-# grows with the corner's delays.
-repair_timing -hold -hold_margin 4 -repair_tns 100
+# grows with the corner's delays. Routed wires came out shorter than the
+# estimate here, so the margin is 8 ps as in the tile.
+repair_timing -hold -hold_margin 8 -repair_tns 100
 
 # Legalize the repair cells and route the nets they touched
 global_route -start_incremental

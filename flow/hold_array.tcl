@@ -13,14 +13,18 @@ set report_dir [file join $::build_dir reports]
 
 # Repair hold in the functional mode
 # The scan flops check hold on SI whatever scan_en is, so this mode holds
-# every scan hop too. The margin is 4 ps on top of the 8 ps hold
-# uncertainty, as in the tile.
+# every scan hop too. The margin is 14 ps on top of the 8 ps hold
+# uncertainty: with 4 ps, 1,072 endpoints of the routed top missed hold at
+# FF by up to 10 ps, because the routed wires came out shorter than this
+# stage's placement estimate. At that margin the repair needs more than its
+# default ceiling of 20% of the cells in buffers, most of them on scan hops
+# between gated branches.
 set ::clock_tree_built 1
 read_sdc [file join $::project_dir constraints ${::level}_func.sdc]
 read_sdc [file join $::project_dir constraints $::level.sdc]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 4 -repair_tns 100
+repair_timing -hold -hold_margin 14 -repair_tns 100 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 global_connect
