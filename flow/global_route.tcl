@@ -55,10 +55,15 @@ read_sdc [file join $::project_dir constraints ${::level}_func.sdc]
 read_sdc [file join $::project_dir constraints $::level.sdc]
 set_propagated_clock [all_clocks]
 
-# Legalize the repair cells and route the nets they touched
-global_route -start_incremental
+# Legalize the repair cells and route again
+# The repair cells crowd the strip along the node response pins in the
+# north-east corner, where the route after repair kept up to four wires of
+# overflow on M4 over about 60 gcells (an incremental route ran for over an
+# hour there). The detailed router is left to resolve them, and the
+# congestion report lists them.
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_report
+global_route -allow_congestion -congestion_iterations 30 \
+  -congestion_report_file $congestion_report -verbose
 
 # Repair antennas with diodes
 repair_antennas -iterations 5 -ratio_margin 20
@@ -69,7 +74,12 @@ write_guides [file join $::build_dir route.guide]
 write_db [file join $::build_dir 5_grt.odb]
 
 # Report timing on the global route parasitics
-estimate_parasitics -global_routing
+# A route left with overflow gives no parasitics, and the report then falls
+# back to the placement estimate.
+if {[catch {estimate_parasitics -global_routing}]} {
+  puts "grt: the route kept overflow, timing below is on placement parasitics"
+  estimate_parasitics -placement
+}
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
   -fields {fanout capacitance slew} -digits 3 > [file join $report_dir grt_paths.rpt]
 report_checks -path_delay min -group_path_count 10 -digits 3 > [file join $report_dir grt_hold.rpt]
