@@ -18,6 +18,27 @@ runs/rt_array_route_2.rst). Every item that fails is listed in
 `SIGNOFF FAIL` because pending rows that the runs made obsolete were still
 in the list; with the list as committed, every failure is a pending one.
 
+## State of this revision
+
+The figures below come from the previous pass (RTL of commit 8d639f9, flow
+of commit 51ecc75). Since then the RTL and the flow have changed for the
+misses that pass found (runs/rtl_changes.rst, runs/rt_tile_route_2.rst):
+
+- The tile units' checks are armed after four cycles of reset, which lets
+  the top's gate-level run pass on the synthesized netlists (12 of 12 runs),
+  and the first merge stages drive constant tile-number bits as constants,
+  which lets the RTL check of the top pass on its synthesized netlist.
+- The tile flow buffers every scan input at its pin, repairs the scan enable
+  tree's slew with `scan_en` free, upsizes crowded clock leaves and repairs
+  setup before hold. The tile has been rebuilt from synthesis on this flow
+  through global route (runs/rt_tile_route_2.rst).
+- The top places its pins after the power grid, clear of the strap tracks,
+  on channels of 10.8 um (die 237.6 x 589.68 um), and its clock tree
+  repairs the tile gates' SE nets, builds delay chains of delay cells and
+  splits long leaves. These scripts have run to global route on the tile's
+  clock-tree views only. The top has not been rebuilt on them, so its
+  figures below are those of the previous layout.
+
 ## Targets and measured results
 
 Figures come from the runs named, on the RTL of commit 8d639f9 and the flow of
