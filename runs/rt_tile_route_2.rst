@@ -71,3 +71,17 @@ report at the end of the stage read placement parasitics, because a route
 with overflow gives none, and it failed on the first try of this change
 after the database and guides were written. The stage's stamp was then
 written by hand for the corrected script, whose database part is unchanged.
+
+Detailed route
+--------------
+
+``flow/route.tcl`` runs on fourteen threads from the global-route database
+with the 124 overflowing edges. The router's own count of rule violations
+after its first passes::
+
+  25040 (initial pass), then about 10,000 at 90% of the first repair pass
+
+The initial pass of the previous tile ended at 21,460. At this revision the
+route was still running, so the tile has no routed database, GDS, views or
+sign-off run from this pass yet, and the figures in the README are those of
+the previous pass.

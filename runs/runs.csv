@@ -26,3 +26,5 @@ rt_array_route_2 pass 1 detailed route,rt_array,6_route,,,,0,113 router markers 
 rt_array_route_2 pass 2 global route,rt_array,5_grt,-0.0974,-0.122,,0,n/a,9731,49709,8d639f9 RTL
 rt_array_route_2 pass 2 sign-off,rt_array,signoff,-0.0586,-6.602,-0.0755,0,36 router markers,9731,49709,8d639f9 RTL
 rt_tile_signoff_2,rt_tile,signoff,0.0021,0.0,-0.0115,0,0,8498,56298,8d639f9 RTL
+rt_tile_route_2 tree,rt_tile,5_cts,0.0007,0.0,0.0032,,n/a,,,a4e9444 RTL
+rt_tile_route_2 global route,rt_tile,5_grt,,,,124,n/a,,,a4e9444 RTL
