@@ -27,7 +27,10 @@ misses that pass found (runs/rtl_changes.rst, runs/rt_tile_route_2.rst):
 - The tile units' checks are armed after four cycles of reset, which lets
   the top's gate-level run pass on the synthesized netlists (12 of 12 runs),
   and the first merge stages drive constant tile-number bits as constants,
-  which lets the RTL check of the top pass on its synthesized netlist.
+  which lets the RTL check of the top pass on its synthesized netlist. On
+  this RTL the top's coverage (100% of lines, 99.8% of branches) and
+  mutants (29 of 30, 17 of 20 in control) pass again, and so do both
+  levels' testbenches.
 - The tile flow buffers every scan input at its pin, repairs the scan enable
   tree's slew with `scan_en` free, upsizes crowded clock leaves and repairs
   setup before hold. The tile has been rebuilt from synthesis on this flow
@@ -76,53 +79,61 @@ Closed:
   make: scan stitching in placement order, the clock trees, global and
   detailed route, extraction, GDS and the tile's LEF and Liberty views.
 - rt_tile: routing, DRC, LVS, equivalence, gate-level simulation, IR drop and
-  every check but hold, slew and clock slew pass in its whole run.
+  every check but hold, slew and clock slew pass in its last whole run.
+- rt_array: on the current RTL, gate-level simulation of the synthesized
+  netlists and the RTL check of the resynthesized netlist pass.
 - The project's own scripts, each seen to fail on a bad input: scan shift
   through every chain, the four-state reset and isolation runs, idle against
   full-load power, layout figures, flat timing and the clock report. All of
   them have run on the routed netlists.
 
 Open, each listed in `signoff/pending` with its figure and cause:
-- rt_tile: hold misses of up to 4.3 ps in func and 11.5 ps in shift, slew
-  over 320 ps on the scan enable tree's ends, 12 scan inputs without a port
-  buffer and clock slew 62.7 ps against 60 on 16 pins. The routed ECO stage
-  (`flow/eco.tcl`) that repairs them now extracts in a session of its own,
-  so that the router keeps the wires of the nets it does not touch. Its
-  first whole run had not finished at this revision, and it is not in the
-  chain yet.
-- rt_array: setup -58.6 ps and hold -75.5 ps after routing (the dispatch's
-  clock-gate enable from `ray_in_valid`, the node bus select, one AXI input),
-  and worse in flat timing, where the skew across both levels reaches 319 ps;
-  slew on the tile clock gates' SE pins and on 80 clock pins; 36 router
-  markers and 16 shorts where M6 pins at the west edge meet the M6 straps;
-  20 registers of the second merge stages that the RTL check finds different
-  downstream of 4 registers that synthesis removed as constant (cause not
-  settled); gate-level simulation stopped by tile RTL checks that are not
-  armed by a first reset, whose fix changes both synthesized netlists. There
-  is no routed ECO stage at the top yet.
+- rt_tile: in its last whole run, hold misses of up to 4.3 ps in func and
+  11.5 ps in shift, slew over 320 ps on the scan enable tree's ends, 12 scan
+  inputs without a port buffer and clock slew 62.7 ps against 60 on 16
+  pins. The flow changes for each are in, and the tile's second pass had
+  reached detailed routing at this revision, with 124 overflowing edges
+  left by global route at the node response pins
+  (runs/rt_tile_route_2.rst). The routed ECO stage (`flow/eco.tcl`) is not
+  in the chain and has not completed a run.
+- rt_array: in its last routed layout, setup -58.6 ps and hold -75.5 ps
+  after routing and worse in flat timing, slew on the tile clock gates' SE
+  pins and on 80 clock pins, and 36 router markers, 16 shorts and DRC and
+  LVS markers where M6 pins at the west edge met the M6 straps. The pins,
+  the SE repair and the tree have changed since, and at global route on the
+  new floorplan the top still misses setup by 47.7 ps (the dispatch's clock
+  gate enable from `ray_in_valid`), hold by 60.3 ps at SS on
+  `axi_clk_en_q`, whose setup and hold slack sum to a negative value with
+  5% derates on its 650 ps clock paths, and by 43 ps at FF on scan hops, and
+  20 clock pins at TT exceed 60 ps. The top has not been routed on the new
+  floorplan. There is no routed ECO stage at the top yet.
 - Idle power of the top is 25.4% of full load, most of it the clock tree's
-  delay chains ahead of the gated branches.
+  delay chains ahead of the gated branches. The chains are now built of
+  delay cells, which lowers the ungated tree's instance power from about
+  4.4 to 3.3 mW by estimate, not enough for 15%: the ungated spine
+  registers and the clock gates' own clock pins remain.
 - The cell count is about 375,000 against the planned 239,000 (see "Size" in
   the specification).
-- Known weaknesses: `flow/cts.tcl` still carries the top's first trunk
-  block, which the top no longer uses (it runs `flow/cts_array.tcl`), because
-  changing it would invalidate the routed tile's checkpoints. The benches of
-  the reset and isolation runs repeat the main bench's instance of
-  `rt_array`. The tile's placement leaves its south-west corner nearly empty.
-  The drain run of the extra box bench can drop the supply with five node
-  answers outstanding instead of six (`+seed=5`), because deferred root
-  requests are not counted. A hierarchical timing view of the top counts
-  each tile from its Liberty view, and flat timing across both netlists is
-  the project's own script.
+- Known weaknesses: the benches of the reset and isolation runs repeat the
+  main bench's instance of `rt_array`. The tile's placement leaves its
+  south-west corner nearly empty while the north-east corner along the node
+  response pins is crowded after repair. The drain run of the extra box
+  bench can drop the supply with five node answers outstanding instead of
+  six (`+seed=5`), because deferred root requests are not counted. A
+  hierarchical timing view of the top counts each tile from its Liberty
+  view, and flat timing across both netlists is the project's own script.
 
 ## RTL freeze
 
 The RTL is frozen at commit 18d40a6, the last RTL change (the top passed only
 40 of each tile's 44 scan inputs). From here on every RTL change names its
 reason (a report, a review finding or a failing test) in its commit message
-and in `runs/rtl_changes.rst`. One has been made since: commit 8d639f9 arms
-the reset-length check of `rt_reset_ctrl`, which stopped gate-level
-simulation, and left both netlists unchanged.
+and in `runs/rtl_changes.rst`. Three have been made since: commit 8d639f9
+arms the reset-length check of `rt_reset_ctrl`; commits 7ab03fe and a4e9444
+arm the tile units' checks after four cycles of reset, which stopped the
+top's gate-level run; and commit 971ebb3 drives the first merge stages'
+constant tile-number bits as constants, which the RTL check found
+different.
 
 ## Using the repository
 
