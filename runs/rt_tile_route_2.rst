@@ -77,11 +77,22 @@ Detailed route
 
 ``flow/route.tcl`` runs on fourteen threads from the global-route database
 with the 124 overflowing edges. The router's own count of rule violations
-after its first passes::
+after each pass, against the previous tile's route from a global route
+without overflow (runs/rt_tile_route_1.rst)::
 
-  25040 (initial pass), then about 10,000 at 90% of the first repair pass
+  this pass:     25040, 6347, 6033, about 5,200 at 40% of the third pass
+  previous tile: 21460, 3984, 3272, 390, 129, 33, 22, 12, 12, 0
 
-The initial pass of the previous tile ended at 21,460. At this revision the
-route was still running, so the tile has no routed database, GDS, views or
-sign-off run from this pass yet, and the figures in the README are those of
-the previous pass.
+Each of the first three passes took 35 to 38 minutes. After the second
+repair pass the largest groups were end-of-line keep-out on M2 (1,353) and
+M4 (794), metal spacing on M3 (710) and shorts on M4 (384), the layers that
+the global route had left over capacity. The route was still running when
+this revision was committed, so the tile has no routed database, GDS,
+views or sign-off run from this pass, and the figures in the README are
+those of the previous pass.
+
+Not converging as the previous route did, this route confirms that the
+crowding along the node response pins must be relieved before detailed
+routing: a partial placement blockage over a strip along those pins, so
+that placement and repair leave tracks free there, and a global route
+without overflow, are the next run.
