@@ -86,6 +86,34 @@ set planned_utilization [expr {$cell_area / ($core_width * $core_height)}]
 # Place the pins on the spine edge
 source [file join [file dirname [info script]] pins_tile.tcl]
 
+# Keep cells out of a strip along the node response pins
+# The input registers of the node response and their hold cells crowded the
+# band beside those pins, and global route kept overflow there after
+# repair. A 4 um strip inside the end caps along the pins, 2 um beyond
+# them at either end, leaves its tracks to the pin wires.
+set core [$block getCoreArea]
+set response_low {}
+set response_high {}
+foreach bterm [$block getBTerms] {
+  if {![string match node_rsp_* [$bterm getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  if {$response_low eq "" || [$box yMin] < $response_low} {
+    set response_low [$box yMin]
+  }
+  if {$response_high eq "" || [$box yMax] > $response_high} {
+    set response_high [$box yMax]
+  }
+}
+set strip_width [expr {round(4.0 * $dbu)}]
+set strip_end [expr {round(2.0 * $dbu)}]
+set strip_east [expr {[$core xMax] - [[[ord::get_db] findMaster $::tap_cell] getWidth]}]
+odb::dbBlockage_create $block \
+  [expr {$strip_east - $strip_width}] [expr {max([$core yMin], $response_low - $strip_end)}] \
+  $strip_east [expr {min([$core yMax], $response_high + $strip_end)}]
+puts "floorplan: placement blockage of 4 um along the node response pins, y [format %.1f [expr {double($response_low) / $dbu}]] to [format %.1f [expr {double($response_high) / $dbu}]] um"
+
 # Record the outline and how it was reached
 set report [open [file join $::build_dir floorplan.rpt] w]
 puts $report "level rt_tile"

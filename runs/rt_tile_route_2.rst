@@ -96,3 +96,18 @@ crowding along the node response pins must be relieved before detailed
 routing: a partial placement blockage over a strip along those pins, so
 that placement and repair leave tracks free there, and a global route
 without overflow, are the next run.
+
+The placement blockage is in ``flow/floorplan_tile.tcl``: a 4 um strip
+inside the end caps along the node response pins (y 71.9 to 136.2 um), 2 um
+beyond them at either end. Its first try covered the end caps, which the
+placement check rejected. With the strip inside them the tile placed
+legally (build folder of its own, fourteen threads)::
+
+  rt_tile place: setup_wns_ps -23.0     (-29.8 without the strip)
+  rt_tile place: setup_tns_ps -63.9     (-436.0)
+  rt_tile place: utilization 0.6443     (0.6456)
+  rt_tile place: congested_gcells 0     (0)
+
+The strip has been judged at placement only. The tree, repair and global
+route on it have not run, so whether it removes the overflow after repair
+is not known yet.
