@@ -91,10 +91,11 @@ Open, each listed in `signoff/pending` with its figure and cause:
 - rt_tile: in its last whole run, hold misses of up to 4.3 ps in func and
   11.5 ps in shift, slew over 320 ps on the scan enable tree's ends, 12 scan
   inputs without a port buffer and clock slew 62.7 ps against 60 on 16
-  pins. The flow changes for each are in, and the tile's second pass had
-  reached detailed routing at this revision, with 124 overflowing edges
-  left by global route at the node response pins
-  (runs/rt_tile_route_2.rst). The routed ECO stage (`flow/eco.tcl`) is not
+  pins. The flow changes for each are in. The tile's second pass reached
+  detailed routing with 124 overflowing edges left by global route at the
+  node response pins, where it fell far slower than the previous tile's
+  route and was stopped. The floorplan now keeps cells out of a 4 um strip
+  along those pins, judged at placement only (runs/rt_tile_route_2.rst). The routed ECO stage (`flow/eco.tcl`) is not
   in the chain and has not completed a run.
 - rt_array: in its last routed layout, setup -58.6 ps and hold -75.5 ps
   after routing and worse in flat timing, slew on the tile clock gates' SE
