@@ -35,6 +35,7 @@ define stage
 	  if LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(5) > $$log 2>&1; then \
 	    echo $$hash > $$stamp; \
 	    echo "$(1) $(2): done in $$(( $$(date +%s) - start )) s"; \
+	    echo "$(1) $(2) $$(( $$(date +%s) - start ))" >> $(BUILD)/stage_times.txt; \
 	  else \
 	    tail -n 40 $$log; \
 	    echo "$(1) $(2): FAILED, see $$log"; \
@@ -165,34 +166,37 @@ ci:
 	echo "ci: PASSED"
 
 # Full rebuild and sign-off
-# Every level to GDS with its hand-off views, the sign-off command at both
-# levels, and the project's own scripts. A failing step does not stop the
-# rest, and the target fails at the end if any step failed.
-SIGNOFF_STEPS := \
-  "rt_tile to GDS and its views|$(MAKE) --no-print-directory handoff-tile" \
-  "rt_array to GDS|$(MAKE) --no-print-directory handoff-array" \
-  "sign-off of rt_tile|$(SIGNOFF) signoff/rt_tile.toml" \
-  "sign-off of rt_array|$(SIGNOFF) signoff/rt_array.toml" \
-  "floorplan and scan checks|$(MAKE) --no-print-directory check-floorplan-tile check-floorplan-array" \
-  "scan shift through every chain|$(MAKE) --no-print-directory scan-shift-tile scan-shift-array" \
-  "four-state reset run|$(MAKE) --no-print-directory reset-run RESET_TILE_NETLIST=$(TILE_DIR)/final.v RESET_ARRAY_NETLIST=$(ARRAY_DIR)/final.v" \
-  "four-state isolation run|$(MAKE) --no-print-directory isolation-run ISOLATION_NETLIST=$(ARRAY_DIR)/final.v" \
-  "layout figures|$(MAKE) --no-print-directory layout-figures" \
-  "idle and full-load power|$(MAKE) --no-print-directory power-figures" \
-  "flat timing and clock report|$(MAKE) --no-print-directory flat-timing clock-report"
+# One make run with several jobs builds both levels. The top's synthesis,
+# floorplan and placement run beside the tile's route, since they need only
+# the tile's early views, and the tile's sign-off runs beside the top's tree
+# and route. The thread counts of the stages that overlap add up to the
+# machine's 15 cores. A failing step does not stop the others, and the
+# target fails at the end if any step failed. Every stage's wall time goes to
+# $(BUILD)/stage_times.txt.
+SIGNOFF_JOBS := TILE_CORES=10 ARRAY_EARLY_CORES=5 ARRAY_CORES=10 SIGNOFF_TILE_CORES=5 SIGNOFF_ARRAY_CORES=10
+SIGNOFF_TARGETS := signoff-tile signoff-array check-floorplan-tile check-floorplan-array \
+  scan-shift-tile scan-shift-array own-runs layout-figures power-figures flat-timing clock-report
+SIGNOFF_TILE_CORES ?= $(NUM_CORES)
+SIGNOFF_ARRAY_CORES ?= $(NUM_CORES)
+
+.PHONY: signoff-tile signoff-array own-runs
+
+signoff-tile: handoff-tile
+	signoff run -j $(SIGNOFF_TILE_CORES) signoff/rt_tile.toml
+
+signoff-array: handoff-array
+	signoff run -j $(SIGNOFF_ARRAY_CORES) signoff/rt_array.toml
+
+own-runs: finish-tile finish-array
+	$(MAKE) --no-print-directory reset-run RESET_TILE_NETLIST=$(TILE_DIR)/final.v RESET_ARRAY_NETLIST=$(ARRAY_DIR)/final.v
+	$(MAKE) --no-print-directory isolation-run ISOLATION_NETLIST=$(ARRAY_DIR)/final.v
 
 signoff:
-	@failed=(); \
-	for step in $(SIGNOFF_STEPS); do \
-	  name=$${step%%|*}; \
-	  command=$${step#*|}; \
-	  echo "signoff: $$name"; \
-	  if ! eval "$$command"; then \
-	    failed+=("$$name"); \
-	  fi; \
-	done; \
-	if [ $${#failed[@]} -gt 0 ]; then \
-	  printf 'signoff: failed: %s\n' "$${failed[@]}"; \
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory -k -j 4 $(SIGNOFF_JOBS) $(SIGNOFF_TARGETS); then \
+	  echo "signoff: every step passed in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  echo "signoff: failed after $$(( $$(date +%s) - start )) s, see the steps above"; \
 	  exit 1; \
 	fi
 

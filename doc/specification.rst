@@ -649,6 +649,72 @@ and k + 136 of the ray share a channel because they feed one beat
 multiplexer, and leaf requests and results leave by the southern channel,
 where their merge chains end.
 
+Every ``rt_tile`` pin is on the east edge, which faces the spine in the west
+column and, mirrored, in the east column. The groups follow the data flow: a
+ray comes in, its node requests go out and the responses come back, and then
+leaf requests, hits and the result follow. The node response group holds
+about half of the pins and is alone on M4, and the other groups share M2 in
+that order. Each layer's pins are spread evenly from 2 um inside the north
+corner to 2 um inside the south corner, with a gap of four pitches between
+groups, so the node response registers spread along the whole edge instead
+of crowding one half of it.
+
+.. list-table:: Tile pins on the spine edge
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Layer
+     - Order on the layer, north to south
+     - Pins
+   * - Ray
+     - ``ray_in_*``
+     - M2
+     - 1
+     - 137
+   * - Node request
+     - ``node_req_valid``, ``node_req_data``
+     - M2
+     - 2
+     - 45
+   * - Node response
+     - ``node_rsp_*``
+     - M4
+     - 1, alone
+     - 517
+   * - Leaf request
+     - ``leaf_req_valid``, ``leaf_req_data``
+     - M2
+     - 3
+     - 65
+   * - Hit return
+     - ``hit_ret_*``
+     - M2
+     - 4
+     - 81
+   * - Result
+     - ``result_valid``, ``result_data``
+     - M2
+     - 5
+     - 65
+   * - Credits
+     - ``*_credit``
+     - M2
+     - 6
+     - 4
+   * - Control
+     - ``clk``, ``rst_n``, ``root_addr``, ``idle``
+     - M2
+     - 7
+     - 43
+   * - Scan
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - M2
+     - 8
+     - 89
+
+At this outline the M2 pins are 0.265 um apart and the M4 pins 0.285 um.
+
 Sizes
 ~~~~~
 
@@ -661,7 +727,7 @@ The sizes are derived by ``flow/floorplan_tile.tcl`` and
    * - Size
      - Rule
    * - Tile outline
-     - Synthesized cell area, plus the growth of the scan swap (DFFHQNx1 at 0.2916 um2 to SDFHx1 at 0.3645 um2) and the taps, over 0.58, at 1.5:1 with the long edge north-south, snapped to 0.432 x 2.16 um
+     - Synthesized cell area, plus the growth of the scan swap (DFFHQNx1 at 0.2916 um2 to SDFHx1 at 0.3645 um2) and the taps, times the growth to route of 1.184, over 0.58, at 1.5:1 with the long edge north-south. The die width is snapped down to 0.432 um and the height to the nearest 2.16 um, with a 1.08 um core margin
    * - Spine
      - Nets across a row boundary at 60% of the 64.2 vertical tracks per micron of M3, M5 and M7. The placed top has 1,892 to 1,946 such nets, not the 1,050 of the first estimate, because the row registers carry a second copy of the node bus between the rows they feed and the tile scan chains and links run along the spine. 1,950 nets give 51 um
    * - Channels
@@ -669,13 +735,50 @@ The sizes are derived by ``flow/floorplan_tile.tcl`` and
    * - North and south bands
      - 2.16 um, because every north and south pin fits over the spine
 
-With the tile outline of 93.312 x 138.240 um the die is 237.600 x 589.680
-um, larger than the 200 x 480 um of the first plan because the tile and the
-spine both are. The top's pins are placed after the power grid, on tracks
-clear of the straps of their layer, and the M5 and M6 straps stop 2.16 um
-short of the west and east edges. Soft placement blockages keep the
-channel mouths beside the tiles free of spine cells, which the detailed placer
-otherwise could not legalize.
+The tile's 58% utilization is a target for the routed tile: standard-cell
+area over core area, with taps and the repair, clock-tree and hold cells
+counted and fillers left out. The routed tile holds more cells than its
+netlist, so the outline is sized for the netlist grown by the ratio that the
+first routed tile showed (runs/rt_tile_route_1.rst). That tile held 68.9% of
+a core sized for 58.19% of its netlist, scan growth and taps, a growth of
+1.184. The die width is snapped down rather than to the nearest step, which
+keeps the die within its limit of 15,300 um2.
+
+.. list-table:: Tile outline from the current netlist
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells with scan growth and taps
+     - 7,222 um2 (9,733 flops)
+   * - Die
+     - 101.088 x 151.200 um, 15,285 um2
+   * - Core
+     - 98.928 x 149.040 um, 14,744 um2
+   * - Netlist utilization
+     - 49.0%
+   * - Routed estimate
+     - 58.0% (8,551 um2)
+
+``scripts/check_floorplan.py`` holds the routed estimate to 58% within one
+point before placement, and sign-off judges the die against its limit. ``make layout-figures``
+judges the routed tile itself against 58%, with the placed figure beside
+it. Note that the growth comes from one routed tile, so a tile whose repair
+or hold cells grow more can miss the target on an outline that passed.
+
+The top's die must stay within 163,400 um2, and its channels and bands
+within 12 um. With this tile the rules of ``flow/floorplan_array.tcl`` give a
+spine of 50.976 um, channels of 10.8 um, bands of 2.16 um and a die of
+253.152 x 641.520 um (162,402 um2). These figures are computed from the
+script's rules for the new tile and have not yet been produced by a run. The
+die is larger than the 200 x 480 um of the first plan because the tile and
+the spine both are.
+
+The top's pins are placed after the power grid, on tracks clear of the
+straps of their layer, and the M5 and M6 straps stop 2.16 um short of the
+west and east edges. Soft placement blockages keep the channel mouths beside
+the tiles free of spine cells, which the detailed placer otherwise could not
+legalize.
 
 Tile signals use M1 to M5. The tile grid has M1 and M2 rails, M5 and M6
 straps and its power pins on M6. Top signals go up to M7. M7 straps over the

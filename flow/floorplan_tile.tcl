@@ -31,8 +31,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core at the target utilization, long edge north-south
+# Size the core at the target utilization of the routed tile, long edge north-south
+# The target holds on the routed tile, whose repair, tree and hold cells
+# come on top of the netlist. The first routed tile held 68.9% of a core
+# sized for 58.19% of the netlist, scan growth and taps
+# (runs/rt_tile_route_1.rst), so the netlist's area grows by 1.184 to route.
 set utilization 0.58
+set route_growth 1.184
 set aspect 1.5
 set row_height 0.27
 
@@ -43,20 +48,21 @@ set tap_area [expr {double([$tap_master getWidth]) * [$tap_master getHeight] / $
 
 # Estimate the taps from a first outline, then size again with them
 set cell_area [expr {$logic_area + $scan_growth}]
-set core_width [expr {sqrt($cell_area / $utilization / $aspect)}]
+set core_width [expr {sqrt($route_growth * $cell_area / $utilization / $aspect)}]
 set rows [expr {int(ceil($aspect * $core_width / $row_height))}]
 set taps_per_row [expr {2 + int(ceil($core_width / (2.0 * $tap_distance)))}]
 set tap_total [expr {$rows * $taps_per_row * $tap_area}]
 set cell_area [expr {$cell_area + $tap_total}]
-set core_width [expr {sqrt($cell_area / $utilization / $aspect)}]
+set core_width [expr {sqrt($route_growth * $cell_area / $utilization / $aspect)}]
 
 # Snap the die to 0.432 um across and 2.16 um up
 # 0.432 um holds whole sites and M3 and M5 tracks, and 2.16 um whole rows
 # and M2 and M4 track patterns, so the pins of every copy land on the
 # top's tracks whatever its orientation. The 1.08 um margin keeps the rails
-# and cells clear of the pins on the east edge.
+# and cells clear of the pins on the east edge. The width snaps down, which
+# keeps the die within the specification's outline of 15,300 um2.
 set margin 1.08
-set die_width [expr {0.432 * round((2 * $margin + $core_width) / 0.432)}]
+set die_width [expr {0.432 * floor((2 * $margin + $core_width) / 0.432)}]
 set die_height [expr {2.16 * round((2 * $margin + $aspect * $core_width) / 2.16)}]
 set core_width [expr {$die_width - 2 * $margin}]
 set core_height [expr {$die_height - 2 * $margin}]
@@ -86,34 +92,6 @@ set planned_utilization [expr {$cell_area / ($core_width * $core_height)}]
 # Place the pins on the spine edge
 source [file join [file dirname [info script]] pins_tile.tcl]
 
-# Keep cells out of a strip along the node response pins
-# The input registers of the node response and their hold cells crowded the
-# band beside those pins, and global route kept overflow there after
-# repair. A 4 um strip inside the end caps along the pins, 2 um beyond
-# them at either end, leaves its tracks to the pin wires.
-set core [$block getCoreArea]
-set response_low {}
-set response_high {}
-foreach bterm [$block getBTerms] {
-  if {![string match node_rsp_* [$bterm getName]]} {
-    continue
-  }
-  set box [$bterm getBBox]
-  if {$response_low eq "" || [$box yMin] < $response_low} {
-    set response_low [$box yMin]
-  }
-  if {$response_high eq "" || [$box yMax] > $response_high} {
-    set response_high [$box yMax]
-  }
-}
-set strip_width [expr {round(4.0 * $dbu)}]
-set strip_end [expr {round(2.0 * $dbu)}]
-set strip_east [expr {[$core xMax] - [[[ord::get_db] findMaster $::tap_cell] getWidth]}]
-odb::dbBlockage_create $block \
-  [expr {$strip_east - $strip_width}] [expr {max([$core yMin], $response_low - $strip_end)}] \
-  $strip_east [expr {min([$core yMax], $response_high + $strip_end)}]
-puts "floorplan: placement blockage of 4 um along the node response pins, y [format %.1f [expr {double($response_low) / $dbu}]] to [format %.1f [expr {double($response_high) / $dbu}]] um"
-
 # Record the outline and how it was reached
 set report [open [file join $::build_dir floorplan.rpt] w]
 puts $report "level rt_tile"
@@ -122,6 +100,8 @@ puts $report "flops [format %d $flop_count]"
 puts $report "scan_growth_um2 [format %.1f $scan_growth]"
 puts $report "tap_area_um2 [format %.1f $tap_total]"
 puts $report "target_utilization $utilization"
+puts $report "route_growth $route_growth"
+puts $report "routed_estimate_um2 [format %.1f [expr {$route_growth * $cell_area}]]"
 puts $report "aspect_ratio $aspect"
 puts $report "core_margin_um $margin"
 puts $report "die_um [format %.3f $die_width] [format %.3f $die_height]"
@@ -130,6 +110,7 @@ puts $report "planned_utilization [format %.4f $planned_utilization]"
 puts $report "tap_distance_um $tap_distance"
 close $report
 puts "floorplan: cells [format %.0f $logic_area] um2, scan growth [format %.0f $scan_growth] um2 for $flop_count flops"
-puts "floorplan: die [format %.3f $die_width] x [format %.3f $die_height] um, planned utilization [format %.1f [expr {100 * $planned_utilization}]]%"
+puts "floorplan: die [format %.3f $die_width] x [format %.3f $die_height] um, [format %.0f [expr {$die_width * $die_height}]] um2"
+puts "floorplan: netlist utilization [format %.1f [expr {100 * $planned_utilization}]]%, routed estimate [format %.1f [expr {100 * $route_growth * $planned_utilization}]]%"
 
 write_db [file join $::build_dir 2_floorplan.odb]

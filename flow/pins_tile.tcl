@@ -1,19 +1,23 @@
 # rt_tile pins
 
-# Group the ports by interface, north to south
-# The order follows the buses of the spine, so that each tile interface
-# meets its bus with few crossings. A port in no group stops the run.
+# Group the ports by interface, in the order of the data flow
+# A ray comes in, its node requests go out and their responses come back,
+# then leaf requests, hits and the result. The node response is half of the
+# pins and runs on M4 along the whole edge; the other groups share M2 along
+# the whole edge, north to south in this order. A port in no group stops
+# the run.
 set pin_groups {
-  node_response {node_rsp_*}
+  ray {ray_in_*}
   node_request {node_req_valid node_req_data*}
+  node_response {node_rsp_*}
   leaf_request {leaf_req_valid leaf_req_data*}
   hit_return {hit_ret_*}
   result {result_valid result_data*}
-  ray {ray_in_*}
   credits {*_credit}
   control {clk rst_n root_addr* idle}
   scan {scan_en scan_in* scan_out*}
 }
+set wide_groups {node_response}
 
 # Sort a bus by bit index, scalars first
 proc bit_order {left right} {
@@ -62,16 +66,31 @@ if {[llength $missing] > 0} {
   error "pins: ports in no interface group: [lrange $missing 0 9]"
 }
 
-# Spread the pins evenly along the east edge, one gap of four pitches between groups
-# Pins alternate between M4 and M2, so each layer carries every second one.
+# Spread each layer's pins evenly along the east edge
+# The node response takes M4 alone and the other groups M2, each from the
+# north end to the south end, with a gap of four pitches between groups, so
+# that the response registers spread along the whole edge instead of
+# crowding half of it.
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set edge_x [expr {double([$die xMax]) / $dbu}]
 set edge_top [expr {double([$die yMax]) / $dbu - 2.0}]
 set edge_bottom [expr {double([$die yMin]) / $dbu + 2.0}]
 set group_gap 4
-set slots [expr {[llength $placed_ports] + $group_gap * ([llength $ordered_groups] / 2 - 1)}]
-set pin_pitch [expr {($edge_top - $edge_bottom) / ($slots - 1)}]
+foreach layer {M2 M4} {
+  set layer_pins($layer) 0
+  set layer_groups($layer) 0
+}
+foreach {group members} $ordered_groups {
+  set layer [expr {$group in $wide_groups ? "M4" : "M2"}]
+  incr layer_pins($layer) [llength $members]
+  incr layer_groups($layer)
+}
+foreach layer {M2 M4} {
+  set slots [expr {$layer_pins($layer) + $group_gap * ($layer_groups($layer) - 1)}]
+  set pin_pitch($layer) [expr {($edge_top - $edge_bottom) / ($slots - 1)}]
+  set slot($layer) 0
+}
 
 # Snap a position to the nearest track of a layer
 # M2 carries six tracks in each 0.27 um row, and the seventh lies on the rail.
@@ -98,13 +117,11 @@ proc track_y {layer y} {
 set pin_length 0.216
 set half_width(M2) 0.009
 set half_width(M4) 0.012
-set slot 0
-set index 0
 set used_tracks {}
 foreach {group members} $ordered_groups {
+  set layer [expr {$group in $wide_groups ? "M4" : "M2"}]
   foreach port $members {
-    set layer [expr {$index % 2 == 0 ? "M4" : "M2"}]
-    set y [track_y $layer [expr {$edge_top - $slot * $pin_pitch}]]
+    set y [track_y $layer [expr {$edge_top - $slot($layer) * $pin_pitch($layer)}]]
     if {"$layer $y" in $used_tracks} {
       error "pins: two pins on track $layer $y"
     }
@@ -117,10 +134,11 @@ foreach {group members} $ordered_groups {
       [expr {round($edge_x * $dbu)}] \
       [expr {round(($y + $half_width($layer)) * $dbu)}]
     $bpin setPlacementStatus FIRM
-    incr slot
-    incr index
+    incr slot($layer)
   }
-  puts "pins: [format %-14s $group] [format %4d [llength $members]] pins"
-  incr slot $group_gap
+  puts "pins: [format %-14s $group] [format %4d [llength $members]] pins on $layer"
+  incr slot($layer) $group_gap
 }
-puts "pins: [llength $placed_ports] pins at a pitch of [format %.3f $pin_pitch] um"
+foreach layer {M2 M4} {
+  puts "pins: $layer_pins($layer) pins on $layer at a pitch of [format %.3f $pin_pitch($layer)] um"
+}

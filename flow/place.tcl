@@ -29,7 +29,27 @@ set_global_routing_layer_adjustment $::min_routing_layer-$::max_routing_layer 0.
 if {$::level eq "rt_array"} {
   global_placement -timing_driven -density 0.60
 } else {
-  global_placement -timing_driven -routability_driven -density 0.66
+  # Measure the utilization of the free core
+  # At a fixed density of 0.66 on the 58% outline, the cells packed against
+  # the pin edge and left the west fifth of the tile empty.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set movable_area 0.0
+  set fixed_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$inst isFixed]} {
+      set fixed_area [expr {$fixed_area + $area}]
+    } else {
+      set movable_area [expr {$movable_area + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set density [expr {$movable_area / ($core_area - $fixed_area) + 0.08}]
+  puts "place: [format %.1f $movable_area] um2 of movable cells in [format %.1f [expr {$core_area - $fixed_area}]] um2, target density [format %.3f $density]"
+  global_placement -timing_driven -routability_driven -density $density
 }
 
 # Buffer the ports and repair slew, capacitance and fanout

@@ -1,13 +1,32 @@
 # Floorplan, power grid, scan swap and placement
 # Each stage reads the checkpoint of the stage before it in $(BUILD)/LEVEL
-# and writes its own. The stage macro and $(OPENROAD) come from the Makefile.
+# and writes its own. The stage macro comes from the Makefile.
 
 TILE_DIR := $(BUILD)/rt_tile
+
+# Threads of each level's stages
+# make signoff sets them so that the stages that overlap share the cores.
+TILE_CORES ?= $(NUM_CORES)
+ARRAY_EARLY_CORES ?= $(NUM_CORES)
+ARRAY_CORES ?= $(NUM_CORES)
+OPENROAD_TILE := NUM_CORES=$(TILE_CORES) openroad -no_init -no_splash -threads $(TILE_CORES) -exit
+OPENROAD_ARRAY_EARLY := NUM_CORES=$(ARRAY_EARLY_CORES) openroad -no_init -no_splash -threads $(ARRAY_EARLY_CORES) -exit
+OPENROAD_ARRAY := NUM_CORES=$(ARRAY_CORES) openroad -no_init -no_splash -threads $(ARRAY_CORES) -exit
 ARRAY_DIR := $(BUILD)/rt_array
 # Pass limit of the top's detailed route: its markers stopped falling after
 # the eighth pass (runs/rt_array_route_1.rst).
 ARRAY_ROUTE_PASSES := 20
 TILE_VIEWS := $(TILE_DIR)/rt_tile.lef $(TILE_DIR)/rt_tile_SS.lib $(TILE_DIR)/rt_tile_TT.lib $(TILE_DIR)/rt_tile_FF.lib
+
+# Early tile views for the top's floorplan, placement and stitching
+# They come from the tile's clock-tree database, so the top is placed while
+# the tile is routed. The top's stages read them through $(EARLY_DIR),
+# where rt_tile holds these views and rt_array links to the top's own
+# folder. The tree, routing and sign-off use the routed tile's views.
+EARLY_DIR := $(BUILD)/early
+TILE_EARLY_DIR := $(EARLY_DIR)/rt_tile
+TILE_EARLY_VIEWS := $(TILE_EARLY_DIR)/rt_tile.lef $(TILE_EARLY_DIR)/rt_tile_SS.lib $(TILE_EARLY_DIR)/rt_tile_TT.lib $(TILE_EARLY_DIR)/rt_tile_FF.lib
+EARLY_ARRAY := BUILD_DIR=$(EARLY_DIR)/rt_array
 IMAGE := xvfb-run -a -s "-screen 0 1920x1080x24" openroad -no_init -no_splash -threads $(NUM_CORES) -gui
 CHECK_FLOORPLAN := openroad -python scripts/check_floorplan.py
 
@@ -16,23 +35,23 @@ CHECK_FLOORPLAN := openroad -python scripts/check_floorplan.py
 
 # rt_tile
 floorplan-tile: synth-tile
-	$(call stage,rt_tile,2_floorplan,$(TILE_DIR)/synth.v flow/common.tcl flow/floorplan_tile.tcl flow/pins_tile.tcl,$(TILE_DIR)/2_floorplan.odb,$(OPENROAD) flow/floorplan_tile.tcl)
+	$(call stage,rt_tile,2_floorplan,$(TILE_DIR)/synth.v flow/common.tcl flow/floorplan_tile.tcl flow/pins_tile.tcl,$(TILE_DIR)/2_floorplan.odb,$(OPENROAD_TILE) flow/floorplan_tile.tcl)
 
 pdn-tile: floorplan-tile
-	$(call stage,rt_tile,3_pdn,$(TILE_DIR)/2_floorplan.odb flow/common.tcl flow/pdn_tile.tcl,$(TILE_DIR)/3_pdn.odb,$(OPENROAD) flow/pdn_tile.tcl)
+	$(call stage,rt_tile,3_pdn,$(TILE_DIR)/2_floorplan.odb flow/common.tcl flow/pdn_tile.tcl,$(TILE_DIR)/3_pdn.odb,$(OPENROAD_TILE) flow/pdn_tile.tcl)
 
 scan-tile: pdn-tile
-	$(call stage,rt_tile,3_scan,$(TILE_DIR)/3_pdn.odb flow/common.tcl flow/scan_swap.tcl,$(TILE_DIR)/3_scan.odb,$(OPENROAD) flow/scan_swap.tcl)
+	$(call stage,rt_tile,3_scan,$(TILE_DIR)/3_pdn.odb flow/common.tcl flow/scan_swap.tcl,$(TILE_DIR)/3_scan.odb,$(OPENROAD_TILE) flow/scan_swap.tcl)
 
 place-tile: scan-tile
-	$(call stage,rt_tile,4_place,$(TILE_DIR)/3_scan.odb flow/common.tcl flow/place.tcl constraints/rt_tile.sdc constraints/rt_tile_func.sdc,$(TILE_DIR)/4_place.odb,$(OPENROAD) flow/place.tcl)
+	$(call stage,rt_tile,4_place,$(TILE_DIR)/3_scan.odb flow/common.tcl flow/place.tcl constraints/rt_tile.sdc constraints/rt_tile_func.sdc,$(TILE_DIR)/4_place.odb,$(OPENROAD_TILE) flow/place.tcl)
 	@sed 's/^/rt_tile place: /' $(TILE_DIR)/reports/place_summary.rpt
 
 # Views of the placed tile for the top, one corner a session
 views-tile: place-tile
-	$(call stage,rt_tile,views_SS,$(TILE_DIR)/4_place.odb flow/common.tcl flow/views_tile.tcl constraints/rt_tile.sdc,$(TILE_DIR)/rt_tile_SS.lib $(TILE_DIR)/rt_tile.lef,CORNER=SS $(OPENROAD) flow/views_tile.tcl)
-	$(call stage,rt_tile,views_TT,$(TILE_DIR)/4_place.odb flow/common.tcl flow/views_tile.tcl constraints/rt_tile.sdc,$(TILE_DIR)/rt_tile_TT.lib,CORNER=TT $(OPENROAD) flow/views_tile.tcl)
-	$(call stage,rt_tile,views_FF,$(TILE_DIR)/4_place.odb flow/common.tcl flow/views_tile.tcl constraints/rt_tile.sdc,$(TILE_DIR)/rt_tile_FF.lib,CORNER=FF $(OPENROAD) flow/views_tile.tcl)
+	$(call stage,rt_tile,views_SS,$(TILE_DIR)/4_place.odb flow/common.tcl flow/views_tile.tcl constraints/rt_tile.sdc,$(TILE_DIR)/rt_tile_SS.lib $(TILE_DIR)/rt_tile.lef,CORNER=SS $(OPENROAD_TILE) flow/views_tile.tcl)
+	$(call stage,rt_tile,views_TT,$(TILE_DIR)/4_place.odb flow/common.tcl flow/views_tile.tcl constraints/rt_tile.sdc,$(TILE_DIR)/rt_tile_TT.lib,CORNER=TT $(OPENROAD_TILE) flow/views_tile.tcl)
+	$(call stage,rt_tile,views_FF,$(TILE_DIR)/4_place.odb flow/common.tcl flow/views_tile.tcl constraints/rt_tile.sdc,$(TILE_DIR)/rt_tile_FF.lib,CORNER=FF $(OPENROAD_TILE) flow/views_tile.tcl)
 
 image-tile: place-tile
 	$(call stage,rt_tile,place_image,$(TILE_DIR)/4_place.odb flow/place_image.tcl,$(TILE_DIR)/place.png,$(IMAGE) flow/place_image.tcl)
@@ -41,17 +60,17 @@ check-floorplan-tile: place-tile
 	$(CHECK_FLOORPLAN) --level rt_tile --build $(TILE_DIR)
 
 # rt_array
-floorplan-array: synth-array final-views-tile
-	$(call stage,rt_array,2_floorplan,$(ARRAY_DIR)/synth.v $(TILE_VIEWS) flow/common.tcl flow/floorplan_array.tcl,$(ARRAY_DIR)/2_floorplan.odb,$(OPENROAD) flow/floorplan_array.tcl)
+floorplan-array: synth-array early-views-tile
+	$(call stage,rt_array,2_floorplan,$(ARRAY_DIR)/synth.v $(TILE_EARLY_VIEWS) flow/common.tcl flow/floorplan_array.tcl,$(ARRAY_DIR)/2_floorplan.odb,$(EARLY_ARRAY) $(OPENROAD_ARRAY_EARLY) flow/floorplan_array.tcl)
 
 pdn-array: floorplan-array
-	$(call stage,rt_array,3_pdn,$(ARRAY_DIR)/2_floorplan.odb flow/common.tcl flow/pdn_array.tcl flow/pins_array.tcl,$(ARRAY_DIR)/3_pdn.odb $(ARRAY_DIR)/power_sources.toml,$(OPENROAD) flow/pdn_array.tcl)
+	$(call stage,rt_array,3_pdn,$(ARRAY_DIR)/2_floorplan.odb flow/common.tcl flow/pdn_array.tcl flow/pins_array.tcl,$(ARRAY_DIR)/3_pdn.odb $(ARRAY_DIR)/power_sources.toml,$(OPENROAD_ARRAY_EARLY) flow/pdn_array.tcl)
 
 scan-array: pdn-array
-	$(call stage,rt_array,3_scan,$(ARRAY_DIR)/3_pdn.odb flow/common.tcl flow/scan_swap.tcl,$(ARRAY_DIR)/3_scan.odb,$(OPENROAD) flow/scan_swap.tcl)
+	$(call stage,rt_array,3_scan,$(ARRAY_DIR)/3_pdn.odb flow/common.tcl flow/scan_swap.tcl,$(ARRAY_DIR)/3_scan.odb,$(OPENROAD_ARRAY_EARLY) flow/scan_swap.tcl)
 
 place-array: scan-array
-	$(call stage,rt_array,4_place,$(ARRAY_DIR)/3_scan.odb $(TILE_VIEWS) flow/common.tcl flow/place.tcl constraints/rt_array.sdc constraints/rt_array_func.sdc,$(ARRAY_DIR)/4_place.odb,$(OPENROAD) flow/place.tcl)
+	$(call stage,rt_array,4_place,$(ARRAY_DIR)/3_scan.odb $(TILE_EARLY_VIEWS) flow/common.tcl flow/place.tcl constraints/rt_array.sdc constraints/rt_array_func.sdc,$(ARRAY_DIR)/4_place.odb,$(EARLY_ARRAY) $(OPENROAD_ARRAY_EARLY) flow/place.tcl)
 	@sed 's/^/rt_array place: /' $(ARRAY_DIR)/reports/place_summary.rpt
 
 image-array: place-array
@@ -68,25 +87,25 @@ check-floorplan-array: place-array
 .PHONY: handoff-tile handoff-array handoff route-image-tile route-image-array
 
 cts-tile: stitch-tile
-	$(call stage,rt_tile,5_cts,$(TILE_DIR)/4_stitch.odb flow/common.tcl flow/cts.tcl constraints/rt_tile.sdc constraints/rt_tile_func.sdc,$(TILE_DIR)/5_cts.odb,CTS_INPUT=4_stitch $(OPENROAD) flow/cts.tcl)
+	$(call stage,rt_tile,5_cts,$(TILE_DIR)/4_stitch.odb flow/common.tcl flow/cts.tcl constraints/rt_tile.sdc constraints/rt_tile_func.sdc,$(TILE_DIR)/5_cts.odb,CTS_INPUT=4_stitch $(OPENROAD_TILE) flow/cts.tcl)
 	@sed 's/^/rt_tile cts: /' $(TILE_DIR)/reports/cts_summary.rpt
 
 grt-tile: cts-tile
-	$(call stage,rt_tile,5_grt,$(TILE_DIR)/5_cts.odb flow/common.tcl flow/global_route.tcl,$(TILE_DIR)/5_grt.odb,$(OPENROAD) flow/global_route.tcl)
+	$(call stage,rt_tile,5_grt,$(TILE_DIR)/5_cts.odb flow/common.tcl flow/global_route.tcl,$(TILE_DIR)/5_grt.odb,$(OPENROAD_TILE) flow/global_route.tcl)
 	@sed 's/^/rt_tile grt: /' $(TILE_DIR)/reports/grt_summary.rpt
 
 route-tile: grt-tile
-	$(call stage,rt_tile,6_route,$(TILE_DIR)/5_grt.odb flow/common.tcl flow/route.tcl,$(TILE_DIR)/6_route.odb,$(OPENROAD) flow/route.tcl)
+	$(call stage,rt_tile,6_route,$(TILE_DIR)/5_grt.odb flow/common.tcl flow/route.tcl,$(TILE_DIR)/6_route.odb,$(OPENROAD_TILE) flow/route.tcl)
 
 # Routed ECO, outside the chain
 # Its detailed route after the incremental global route routed every net of
 # the tile again (702,169 violations at 30% of the first pass), so the chain
 # leaves it out until that is understood.
 eco-tile: route-tile
-	$(call stage,rt_tile,6_eco,$(TILE_DIR)/6_route.odb flow/common.tcl flow/eco.tcl constraints/rt_tile.sdc constraints/rt_tile_func.sdc,$(TILE_DIR)/6_eco.odb,$(OPENROAD) flow/eco.tcl)
+	$(call stage,rt_tile,6_eco,$(TILE_DIR)/6_route.odb flow/common.tcl flow/eco.tcl constraints/rt_tile.sdc constraints/rt_tile_func.sdc,$(TILE_DIR)/6_eco.odb,$(OPENROAD_TILE) flow/eco.tcl)
 
 finish-tile: route-tile
-	$(call stage,rt_tile,6_finish,$(TILE_DIR)/6_route.odb flow/common.tcl flow/finish.tcl,$(TILE_DIR)/final.odb $(TILE_DIR)/final.v $(TILE_DIR)/final.spef $(TILE_DIR)/final.def,$(OPENROAD) flow/finish.tcl)
+	$(call stage,rt_tile,6_finish,$(TILE_DIR)/6_route.odb flow/common.tcl flow/finish.tcl,$(TILE_DIR)/final.odb $(TILE_DIR)/final.v $(TILE_DIR)/final.spef $(TILE_DIR)/final.def,$(OPENROAD_TILE) flow/finish.tcl)
 	@sed 's/^/rt_tile final: /' $(TILE_DIR)/reports/final_summary.rpt
 
 gds-tile: finish-tile
@@ -95,31 +114,44 @@ gds-tile: finish-tile
 route-image-tile: finish-tile
 	$(call stage,rt_tile,route_image,$(TILE_DIR)/final.odb flow/route_image.tcl,$(TILE_DIR)/route.png,$(IMAGE) flow/route_image.tcl)
 
+# Early views of the tile's clock-tree database, one corner a session
+early-views-tile: cts-tile
+	@mkdir -p $(TILE_EARLY_DIR)
+	@ln -sfn ../../rt_tile/5_cts.odb $(TILE_EARLY_DIR)/5_cts.odb
+	@ln -sfn ../rt_array $(EARLY_DIR)/rt_array
+	@mkdir -p $(ARRAY_DIR)
+	$(call stage,rt_tile,early_views_SS,$(TILE_DIR)/5_cts.odb flow/common.tcl flow/views_tile.tcl constraints/rt_tile.sdc,$(TILE_EARLY_DIR)/rt_tile_SS.lib $(TILE_EARLY_DIR)/rt_tile.lef,BUILD_DIR=$(TILE_EARLY_DIR) VIEW_STAGE=5_cts CORNER=SS $(OPENROAD_TILE) flow/views_tile.tcl)
+	$(call stage,rt_tile,early_views_TT,$(TILE_DIR)/5_cts.odb flow/common.tcl flow/views_tile.tcl constraints/rt_tile.sdc,$(TILE_EARLY_DIR)/rt_tile_TT.lib,BUILD_DIR=$(TILE_EARLY_DIR) VIEW_STAGE=5_cts CORNER=TT $(OPENROAD_TILE) flow/views_tile.tcl)
+	$(call stage,rt_tile,early_views_FF,$(TILE_DIR)/5_cts.odb flow/common.tcl flow/views_tile.tcl constraints/rt_tile.sdc,$(TILE_EARLY_DIR)/rt_tile_FF.lib,BUILD_DIR=$(TILE_EARLY_DIR) VIEW_STAGE=5_cts CORNER=FF $(OPENROAD_TILE) flow/views_tile.tcl)
+
 # Views of the routed tile for the top, one corner a session
+# The top was floorplanned on the early abstract, so the routed tile's
+# abstract must match it.
 final-views-tile: gds-tile
-	$(call stage,rt_tile,final_views_SS,$(TILE_DIR)/final.odb $(TILE_DIR)/final.spef flow/common.tcl flow/views_tile.tcl constraints/rt_tile.sdc,$(TILE_DIR)/rt_tile_SS.lib $(TILE_DIR)/rt_tile.lef,VIEW_STAGE=final CORNER=SS $(OPENROAD) flow/views_tile.tcl)
-	$(call stage,rt_tile,final_views_TT,$(TILE_DIR)/final.odb $(TILE_DIR)/final.spef flow/common.tcl flow/views_tile.tcl constraints/rt_tile.sdc,$(TILE_DIR)/rt_tile_TT.lib,VIEW_STAGE=final CORNER=TT $(OPENROAD) flow/views_tile.tcl)
-	$(call stage,rt_tile,final_views_FF,$(TILE_DIR)/final.odb $(TILE_DIR)/final.spef flow/common.tcl flow/views_tile.tcl constraints/rt_tile.sdc,$(TILE_DIR)/rt_tile_FF.lib,VIEW_STAGE=final CORNER=FF $(OPENROAD) flow/views_tile.tcl)
+	$(call stage,rt_tile,final_views_SS,$(TILE_DIR)/final.odb $(TILE_DIR)/final.spef flow/common.tcl flow/views_tile.tcl constraints/rt_tile.sdc,$(TILE_DIR)/rt_tile_SS.lib $(TILE_DIR)/rt_tile.lef,VIEW_STAGE=final CORNER=SS $(OPENROAD_TILE) flow/views_tile.tcl)
+	$(call stage,rt_tile,final_views_TT,$(TILE_DIR)/final.odb $(TILE_DIR)/final.spef flow/common.tcl flow/views_tile.tcl constraints/rt_tile.sdc,$(TILE_DIR)/rt_tile_TT.lib,VIEW_STAGE=final CORNER=TT $(OPENROAD_TILE) flow/views_tile.tcl)
+	$(call stage,rt_tile,final_views_FF,$(TILE_DIR)/final.odb $(TILE_DIR)/final.spef flow/common.tcl flow/views_tile.tcl constraints/rt_tile.sdc,$(TILE_DIR)/rt_tile_FF.lib,VIEW_STAGE=final CORNER=FF $(OPENROAD_TILE) flow/views_tile.tcl)
+	@cmp -s $(TILE_EARLY_DIR)/rt_tile.lef $(TILE_DIR)/rt_tile.lef || { echo "rt_tile views: the routed abstract differs from the early one that the top was floorplanned on"; diff $(TILE_EARLY_DIR)/rt_tile.lef $(TILE_DIR)/rt_tile.lef | head -n 20; exit 1; }
 
 # rt_array, on the routed tile's views
-cts-array: stitch-array
-	$(call stage,rt_array,5_cts_tree,$(ARRAY_DIR)/4_stitch.odb $(TILE_VIEWS) flow/common.tcl flow/cts_array.tcl constraints/rt_array.sdc,$(ARRAY_DIR)/5_cts_tree.odb,$(OPENROAD) flow/cts_array.tcl)
-	$(call stage,rt_array,5_cts_balanced,$(ARRAY_DIR)/5_cts_tree.odb $(TILE_VIEWS) flow/common.tcl flow/balance_array.tcl constraints/rt_array.sdc constraints/rt_array_func.sdc,$(ARRAY_DIR)/5_cts_balanced.odb,$(OPENROAD) flow/balance_array.tcl)
-	$(call stage,rt_array,5_cts,$(ARRAY_DIR)/5_cts_balanced.odb $(TILE_VIEWS) flow/common.tcl flow/hold_array.tcl constraints/rt_array.sdc constraints/rt_array_func.sdc,$(ARRAY_DIR)/5_cts.odb,$(OPENROAD) flow/hold_array.tcl)
+cts-array: stitch-array final-views-tile
+	$(call stage,rt_array,5_cts_tree,$(ARRAY_DIR)/4_stitch.odb $(TILE_VIEWS) flow/common.tcl flow/cts_array.tcl constraints/rt_array.sdc,$(ARRAY_DIR)/5_cts_tree.odb,$(OPENROAD_ARRAY) flow/cts_array.tcl)
+	$(call stage,rt_array,5_cts_balanced,$(ARRAY_DIR)/5_cts_tree.odb $(TILE_VIEWS) flow/common.tcl flow/balance_array.tcl constraints/rt_array.sdc constraints/rt_array_func.sdc,$(ARRAY_DIR)/5_cts_balanced.odb,$(OPENROAD_ARRAY) flow/balance_array.tcl)
+	$(call stage,rt_array,5_cts,$(ARRAY_DIR)/5_cts_balanced.odb $(TILE_VIEWS) flow/common.tcl flow/hold_array.tcl constraints/rt_array.sdc constraints/rt_array_func.sdc,$(ARRAY_DIR)/5_cts.odb,$(OPENROAD_ARRAY) flow/hold_array.tcl)
 	@sed 's/^/rt_array cts: /' $(ARRAY_DIR)/reports/cts_summary.rpt
 
 grt-array: cts-array
-	$(call stage,rt_array,5_grt,$(ARRAY_DIR)/5_cts.odb flow/common.tcl flow/global_route_array.tcl,$(ARRAY_DIR)/5_grt.odb,$(OPENROAD) flow/global_route_array.tcl)
+	$(call stage,rt_array,5_grt,$(ARRAY_DIR)/5_cts.odb flow/common.tcl flow/global_route_array.tcl,$(ARRAY_DIR)/5_grt.odb,$(OPENROAD_ARRAY) flow/global_route_array.tcl)
 	@sed 's/^/rt_array grt: /' $(ARRAY_DIR)/reports/grt_summary.rpt
 
 route-array: grt-array
-	$(call stage,rt_array,6_route,$(ARRAY_DIR)/5_grt.odb flow/common.tcl flow/route.tcl,$(ARRAY_DIR)/6_route.odb,ROUTE_END_ITER=$(ARRAY_ROUTE_PASSES) $(OPENROAD) flow/route.tcl)
+	$(call stage,rt_array,6_route,$(ARRAY_DIR)/5_grt.odb flow/common.tcl flow/route.tcl,$(ARRAY_DIR)/6_route.odb,ROUTE_END_ITER=$(ARRAY_ROUTE_PASSES) $(OPENROAD_ARRAY) flow/route.tcl)
 
 eco-array: route-array
-	$(call stage,rt_array,6_eco,$(ARRAY_DIR)/6_route.odb $(TILE_VIEWS) flow/common.tcl flow/eco.tcl constraints/rt_array.sdc constraints/rt_array_func.sdc,$(ARRAY_DIR)/6_eco.odb,$(OPENROAD) flow/eco.tcl)
+	$(call stage,rt_array,6_eco,$(ARRAY_DIR)/6_route.odb $(TILE_VIEWS) flow/common.tcl flow/eco.tcl constraints/rt_array.sdc constraints/rt_array_func.sdc,$(ARRAY_DIR)/6_eco.odb,$(OPENROAD_ARRAY) flow/eco.tcl)
 
 finish-array: route-array
-	$(call stage,rt_array,6_finish,$(ARRAY_DIR)/6_route.odb flow/common.tcl flow/finish.tcl,$(ARRAY_DIR)/final.odb $(ARRAY_DIR)/final.v $(ARRAY_DIR)/final.spef $(ARRAY_DIR)/final.def,$(OPENROAD) flow/finish.tcl)
+	$(call stage,rt_array,6_finish,$(ARRAY_DIR)/6_route.odb flow/common.tcl flow/finish.tcl,$(ARRAY_DIR)/final.odb $(ARRAY_DIR)/final.v $(ARRAY_DIR)/final.spef $(ARRAY_DIR)/final.def,$(OPENROAD_ARRAY) flow/finish.tcl)
 	@sed 's/^/rt_array final: /' $(ARRAY_DIR)/reports/final_summary.rpt
 
 gds-array: finish-array gds-tile

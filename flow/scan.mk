@@ -1,6 +1,6 @@
 # Scan stitching and shift simulation
-# The stage macro, $(OPENROAD) and the level folders come from the Makefile
-# and flow/pnr.mk.
+# The stage macro comes from the Makefile, and the openroad commands and
+# the level folders from flow/pnr.mk.
 
 SCAN_SHIFT := python3 scripts/scan_shift.py
 
@@ -8,11 +8,11 @@ SCAN_SHIFT := python3 scripts/scan_shift.py
 
 # Chains in placement order
 stitch-tile: place-tile
-	$(call stage,rt_tile,4_stitch,$(TILE_DIR)/4_place.odb flow/common.tcl flow/scan_stitch.tcl constraints/rt_tile.sdc,$(TILE_DIR)/4_stitch.odb $(TILE_DIR)/scan_chains.txt,$(OPENROAD) flow/scan_stitch.tcl)
+	$(call stage,rt_tile,4_stitch,$(TILE_DIR)/4_place.odb flow/common.tcl flow/scan_stitch.tcl constraints/rt_tile.sdc,$(TILE_DIR)/4_stitch.odb $(TILE_DIR)/scan_chains.txt,$(OPENROAD_TILE) flow/scan_stitch.tcl)
 	@tail -n 3 $(TILE_DIR)/reports/scan_chains.rpt | sed 's/^/rt_tile stitch: /'
 
 stitch-array: place-array
-	$(call stage,rt_array,4_stitch,$(ARRAY_DIR)/4_place.odb $(TILE_VIEWS) flow/common.tcl flow/scan_stitch.tcl constraints/rt_array.sdc,$(ARRAY_DIR)/4_stitch.odb $(ARRAY_DIR)/scan_chains.txt,$(OPENROAD) flow/scan_stitch.tcl)
+	$(call stage,rt_array,4_stitch,$(ARRAY_DIR)/4_place.odb $(TILE_EARLY_VIEWS) flow/common.tcl flow/scan_stitch.tcl constraints/rt_array.sdc,$(ARRAY_DIR)/4_stitch.odb $(ARRAY_DIR)/scan_chains.txt,$(EARLY_ARRAY) $(OPENROAD_ARRAY_EARLY) flow/scan_stitch.tcl)
 	@tail -n 4 $(ARRAY_DIR)/reports/scan_chains.rpt | sed 's/^/rt_array stitch: /'
 
 # Shift through every chain of the routed netlists, the top's with the tile

@@ -18,15 +18,15 @@ except ImportError:
     sys.exit(2)
 
 TILE_GROUPS = [
-    ("node response", ["node_rsp_*"]),
-    ("node request", ["node_req_valid", "node_req_data*"]),
-    ("leaf request", ["leaf_req_valid", "leaf_req_data*"]),
-    ("hit return", ["hit_ret_*"]),
-    ("result", ["result_valid", "result_data*"]),
-    ("ray", ["ray_in_*"]),
-    ("credits", ["*_credit"]),
-    ("control", ["clk", "rst_n", "root_addr*", "idle"]),
-    ("scan", ["scan_en", "scan_in*", "scan_out*"]),
+    ("ray", ["ray_in_*"], "M2"),
+    ("node request", ["node_req_valid", "node_req_data*"], "M2"),
+    ("node response", ["node_rsp_*"], "M4"),
+    ("leaf request", ["leaf_req_valid", "leaf_req_data*"], "M2"),
+    ("hit return", ["hit_ret_*"], "M2"),
+    ("result", ["result_valid", "result_data*"], "M2"),
+    ("credits", ["*_credit"], "M2"),
+    ("control", ["clk", "rst_n", "root_addr*", "idle"], "M2"),
+    ("scan", ["scan_en", "scan_in*", "scan_out*"], "M2"),
 ]
 
 PROJECT = os.path.dirname(os.path.dirname(os.path.abspath(sys.argv[0])))
@@ -40,12 +40,13 @@ ARRAY_EDGES = [
 ]
 
 
+
 def parse_arguments():
     parser = argparse.ArgumentParser(description="Check the floorplan and scan targets")
     parser.add_argument("--level", choices=["rt_tile", "rt_array"], required=True)
     parser.add_argument("--build", help="build folder of the level (default build/LEVEL)")
     parser.add_argument("--utilization", type=float, default=0.58,
-                        help="tile utilization that the outline is sized for")
+                        help="utilization of the routed tile that the outline is sized for")
     parser.add_argument("--utilization-tolerance", type=float, default=0.01)
     parser.add_argument("--placed-utilization", type=float, default=0.72,
                         help="highest utilization after placement and repair")
@@ -361,6 +362,13 @@ def check_layers(checker, block, settings, top_layer):
                   f"{len(high)} signal pins above {top_layer}" + (f" (first {high[0]})" if high else ""))
 
 
+def report_die(report, block):
+    die = block.getDieArea()
+    width, height = (float(value) for value in report["die_um"][:2])
+    return abs(width - microns(block, die.dx())) < 0.001 and abs(height - microns(block, die.dy())) < 0.001, \
+        f"{width:.3f} x {height:.3f} um"
+
+
 def check_tile(checker, arguments, build, settings):
     report = read_report(os.path.join(build, "floorplan.rpt"))
     stage = os.path.join(build, "3_scan.odb")
@@ -369,12 +377,22 @@ def check_tile(checker, arguments, build, settings):
     core = block.getCoreArea()
     core_area = microns(block, core.dx()) * microns(block, core.dy())
 
-    # Outline sized at the target utilization, cells with scan flops and taps
-    utilization = core_cell_area(block) / core_area
+    # Hold the routed estimate to the target
+    # Repair, tree and hold cells grow the netlist by route_growth, so the
+    # target applies to the netlist's utilization times that growth. The
+    # figure is recomputed and must agree with floorplan.rpt of this die.
+    netlist = core_cell_area(block) / core_area
+    growth = float(report["route_growth"][0])
+    estimate = growth * netlist
+    reported = float(report["routed_estimate_um2"][0]) / core_area
+    current, reported_die = report_die(report, block)
     checker.check("utilization/floorplan",
-                  abs(utilization - arguments.utilization) <= arguments.utilization_tolerance,
-                  f"{100 * utilization:.1f}% of the core before placement, target "
-                  f"{100 * arguments.utilization:.1f}% within {100 * arguments.utilization_tolerance:.1f} points")
+                  current and growth >= 1.0 and abs(estimate - reported) <= 0.002
+                  and abs(estimate - arguments.utilization) <= arguments.utilization_tolerance,
+                  f"netlist {100 * netlist:.1f}% of the core, grown by {growth} to route "
+                  f"{100 * estimate:.1f}% (floorplan.rpt {100 * reported:.1f}%), target "
+                  f"{100 * arguments.utilization:.1f}% within {100 * arguments.utilization_tolerance:.1f} points"
+                  + ("" if current else f"; floorplan.rpt is of a {reported_die} die"))
     aspect = microns(block, die.dy()) / microns(block, die.dx())
     checker.check("outline/aspect", abs(aspect - arguments.aspect) <= 0.03,
                   f"{microns(block, die.dx()):.3f} x {microns(block, die.dy()):.3f} um, "
@@ -383,15 +401,25 @@ def check_tile(checker, arguments, build, settings):
     checker.check("taps/setting", tap_distance <= arguments.tap_distance,
                   f"taps every {tap_distance} um, at most {arguments.tap_distance}")
 
+    # Judge placement only on a database of this outline
+    # A placed database left from an earlier floorplan would be measured
+    # against the wrong core.
     placed_path = os.path.join(build, "4_place.odb")
     if os.path.exists(placed_path):
-        block = load_block(placed_path)
-        die = block.getDieArea()
-        core = block.getCoreArea()
-        placed = core_cell_area(block) / core_area
-        checker.check("utilization/placed", placed <= arguments.placed_utilization,
-                      f"{100 * placed:.1f}% of the core after placement, at most "
-                      f"{100 * arguments.placed_utilization:.1f}%")
+        placed_block = load_block(placed_path)
+        placed_die = placed_block.getDieArea()
+        if (placed_die.dx(), placed_die.dy()) != (die.dx(), die.dy()):
+            checker.check("utilization/placed", False,
+                          f"{placed_path} is of a {microns(placed_block, placed_die.dx()):.3f} x "
+                          f"{microns(placed_block, placed_die.dy()):.3f} um die, not this floorplan's")
+        else:
+            block = placed_block
+            die = placed_die
+            core = block.getCoreArea()
+            placed = core_cell_area(block) / (microns(block, core.dx()) * microns(block, core.dy()))
+            checker.check("utilization/placed", placed <= arguments.placed_utilization,
+                          f"{100 * placed:.1f}% of the core after placement, at most "
+                          f"{100 * arguments.placed_utilization:.1f}%")
     else:
         print("NOTE utilization/placed: no placed database yet")
 
@@ -407,29 +435,42 @@ def check_tile(checker, arguments, build, settings):
     checker.check("keepout/core", len(outside) == 0 and microns(block, margin) >= 1.08,
                   f"core margin {microns(block, margin):.3f} um, {len(outside)} cells outside the core")
 
-    # Pins on the east edge on M2 and M4, grouped north to south
+    # Pins on the east edge, node response on M4 and the rest on M2
     wrong_place = []
     group_extent = []
     bterms = list(signal_bterms(block))
-    for group, patterns in TILE_GROUPS:
+    for group, patterns, layer in TILE_GROUPS:
         members = [b for b in bterms if matches(b.getName(), patterns)]
         bterms = [b for b in bterms if b not in members]
         ys = []
         for bterm in members:
             box = pin_box(bterm)
-            if box is None or box.xMax() != die.xMax() or box.getTechLayer().getName() not in ("M2", "M4"):
+            if box is None or box.xMax() != die.xMax() or box.getTechLayer().getName() != layer:
                 wrong_place.append(bterm.getName())
                 continue
             ys.append((box.yMin() + box.yMax()) / 2)
         if ys:
-            group_extent.append((group, min(ys), max(ys)))
+            group_extent.append((group, layer, min(ys), max(ys)))
     checker.check("pins/edge", len(wrong_place) == 0 and len(bterms) == 0,
-                  f"{len(wrong_place)} pins off the east edge or off M2 and M4, {len(bterms)} in no group"
+                  f"{len(wrong_place)} pins off the east edge or off their group's layer, {len(bterms)} in no group"
                   + (f" (first {wrong_place[0]})" if wrong_place else ""))
-    out_of_order = [f"{upper[0]} / {lower[0]}" for upper, lower in zip(group_extent, group_extent[1:])
-                    if upper[1] <= lower[2]]
-    checker.check("pins/order", len(out_of_order) == 0,
-                  f"{len(group_extent)} interfaces north to south"
+
+    # Groups of each layer in data-flow order, north to south, along the whole edge
+    out_of_order = []
+    spans = []
+    for layer in ("M2", "M4"):
+        extents = [extent for extent in group_extent if extent[1] == layer]
+        out_of_order += [f"{upper[0]} / {lower[0]}" for upper, lower in zip(extents, extents[1:])
+                         if upper[2] <= lower[3]]
+        if extents:
+            span = microns(block, max(e[3] for e in extents) - min(e[2] for e in extents))
+            spans.append((layer, span))
+    edge = microns(block, die.dy())
+    short = [layer for layer, span in spans if span < 0.9 * edge]
+    checker.check("pins/order", len(out_of_order) == 0 and len(short) == 0 and len(spans) == 2,
+                  f"{len(group_extent)} interfaces north to south, "
+                  + ", ".join(f"{layer} over {span:.1f} um" for layer, span in spans)
+                  + f" of the {edge:.1f} um edge"
                   + (f", overlapping: {', '.join(out_of_order)}" if out_of_order else ""))
     supply_layers = set()
     for bterm in block.getBTerms():
@@ -488,6 +529,16 @@ def check_array(checker, arguments, build, settings):
                   f"channels {', '.join(f'{g:.2f}' for g in gaps)} um, bands "
                   f"{', '.join(f'{b:.2f}' for b in bands)} um, at most {arguments.max_channel}; "
                   f"spine {spine:.2f} um, die {to_um(die.dx()):.2f} x {to_um(die.dy()):.2f} um")
+
+    # Channels and bands as planned, and the die against the outline
+    report = read_report(os.path.join(build, "floorplan.rpt"))
+    channel = float(report["channel_um"][0])
+    band = float(report["band_um"][0])
+    current, reported_die = report_die(report, block)
+    checker.check("outline/channel_plan", current and max(channel, band) <= arguments.max_channel,
+                  f"floorplan.rpt plans channels of {channel} um and bands of {band} um, "
+                  f"at most {arguments.max_channel}"
+                  + ("" if current else f"; it is of a {reported_die} die, not this one"))
 
     # Keep cells out of the halo around each tile
     halo = int(arguments.tile_halo * block.getDbUnitsPerMicron())
@@ -609,7 +660,7 @@ def main():
             check_tile(checker, arguments, build, settings)
         else:
             check_array(checker, arguments, build, settings)
-    except (OSError, KeyError, subprocess.CalledProcessError) as error:
+    except (OSError, KeyError, ValueError, subprocess.CalledProcessError) as error:
         checker.check("inputs", False, f"cannot run: {error}")
     print(f"check_floorplan: {checker.passed} passed, {checker.failed} failed")
     sys.stdout.flush()

@@ -19,10 +19,10 @@ def parse_arguments():
     parser.add_argument("--level", choices=["rt_tile", "rt_array"], required=True)
     parser.add_argument("--sized", help="database the outline was sized for, scan swapped and tapped (tile only)")
     parser.add_argument("--placed", help="database after placement")
-    parser.add_argument("--final", required=True, help="database that the SLVT limit is judged on")
+    parser.add_argument("--final", required=True,
+                        help="routed database that the SLVT share and the tile utilization are judged on")
     parser.add_argument("--slvt-limit", type=float, default=0.32, help="highest SLVT share of the cells")
-    parser.add_argument("--utilization", type=float, default=0.58, help="tile utilization of the floorplan")
-    parser.add_argument("--tolerance", type=float, default=0.01)
+    parser.add_argument("--utilization", type=float, default=0.58, help="highest utilization of the routed tile")
     parser.add_argument("--out", help="file for the table")
     return parser.parse_args()
 
@@ -80,6 +80,10 @@ def measure(path):
                 figures[vt] += 1
             if vt == "SLVT":
                 figures["slvt_area"] += area
+    die = block.getDieArea()
+    figures["die"] = (die.dx() / units, die.dy() / units)
+    figures["routed_nets"] = sum(1 for net in block.getNets()
+                                 if net.getSigType() not in ("POWER", "GROUND") and net.getWire() is not None)
     core = block.getCoreArea()
     figures["core_area"] = core.dx() * core.dy() / units / units
     if figures["cells"] == 0 or figures["core_area"] <= 0:
@@ -116,7 +120,7 @@ def main():
             handle.write(f"{arguments.level}\n" + "\n".join(rows) + "\n")
         log(f"table in {arguments.out}")
 
-    # Judge the SLVT share on the final database, and the tile outline on the sized one
+    # Judge the SLVT share on the final database
     failures = []
     final = results["final"]
     if final["other_vt"]:
@@ -126,15 +130,28 @@ def main():
     else:
         log(f"{arguments.level}: SLVT is {100 * final['slvt_share']:.1f}% of the cells, "
             f"limit {100 * arguments.slvt_limit:.0f}%")
+
+    # Judge the tile utilization on the routed tile, with the placed figure beside it
+    # Every database must be of the final outline, or the figures side by
+    # side would compare different cores.
     if arguments.level == "rt_tile":
-        if "sized" not in results:
-            failures.append("the tile needs --sized to judge its utilization")
-        else:
-            sized = results["sized"]["utilization"]
-            if abs(sized - arguments.utilization) > arguments.tolerance:
-                failures.append(f"the outline holds {100 * sized:.1f}% of cells, not {100 * arguments.utilization:.0f}%")
-            else:
-                log(f"rt_tile: the outline holds {100 * sized:.1f}% of cells, target {100 * arguments.utilization:.0f}%")
+        for name, figures in results.items():
+            if figures["die"] != final["die"]:
+                failures.append(f"the {name} database is of a {figures['die'][0]:.3f} x {figures['die'][1]:.3f} um die, "
+                                f"the final one of {final['die'][0]:.3f} x {final['die'][1]:.3f} um")
+        if "placed" not in results:
+            failures.append("the tile needs --placed to report the placed utilization beside the routed one")
+        routed = final["utilization"]
+        beside = ", ".join(f"{name} {100 * results[name]['utilization']:.1f}%"
+                           for name in ("sized", "placed") if name in results)
+        summary = f"the routed tile holds {100 * routed:.1f}% of its core" + (f" ({beside})" if beside else "")
+        if final["routed_nets"] == 0:
+            failures.append(f"{arguments.final} has no routed nets, so its {100 * routed:.1f}% "
+                            "cannot stand for the routed tile")
+        if routed > arguments.utilization:
+            failures.append(f"{summary}, above {100 * arguments.utilization:.0f}%")
+        elif final["routed_nets"]:
+            log(f"rt_tile: {summary}, at most {100 * arguments.utilization:.0f}%")
     for failure in failures:
         log(f"{arguments.level}: {failure}")
     if failures:
