@@ -261,6 +261,20 @@ AXI4-Lite ports are timed against ``clk_axi``: the master samples and drives
 them on the rising edges of ``clk_axi``.
 
 
+Ray input
+---------
+
+``ray_in_ready`` comes from a register. It rises in the cycle after
+``ray_in_valid`` is seen high, when DISPATCH_EN is set, the power state is ON
+and the dispatcher's holding register will be free in that cycle, and it stays
+low while no ray is offered. The source must therefore raise ``ray_in_valid``
+without waiting for ``ray_in_ready``, and must keep ``ray_in_valid`` high and
+``ray_in_data`` unchanged until the transfer. A ray offered after a cycle with
+``ray_in_valid`` low is taken one cycle later at the earliest. A ray that
+waits behind another is taken in the cycle in which the previous ray's last
+beat leaves the holding register.
+
+
 Node responses
 --------------
 

@@ -127,6 +127,7 @@ module rt_array
   logic node_bypass;
   logic node_open;
   logic node_good;
+  logic node_expected;
   logic [127:0] leaf_outstanding;
   logic leaf_orphans;
   logic leaf_clear_valid;
@@ -652,6 +653,7 @@ module rt_array
     .entry_data(entry_data),
     .entry_older(entry_older),
     .entry_free(entry_free),
+    .response_expected(node_expected),
     .bad_tag(bad_tag),
     .node_in(node_in)
   );
@@ -667,6 +669,7 @@ module rt_array
     .node_rsp_data(node_rsp_data),
     .port_open(node_open),
     .port_good(node_good),
+    .response_expected(node_expected),
     .bypass(node_bypass),
     .entry_valid(entry_valid),
     .entry_write(entry_write),

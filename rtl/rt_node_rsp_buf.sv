@@ -30,6 +30,7 @@ module rt_node_rsp_buf
   output logic [NRSP_DEPTH-1:0][NRSP_DEPTH-1:0]       entry_older,
   input  logic [NRSP_DEPTH-1:0]                       entry_free,
 
+  output logic                                        response_expected,
   output logic                                        bad_tag,
   output logic                                        node_in
 );
@@ -44,6 +45,7 @@ module rt_node_rsp_buf
   logic capture;
   logic [NRSP_DEPTH-1:0] free_entry;
   logic [NRSP_DEPTH-1:0] write_entry;
+  logic expected;
   logic [NRSP_DEPTH-1:0] written_q;
   logic [NRSP_DEPTH-1:0] kill;
   logic [NRSP_DEPTH-1:0] valid_q;
@@ -100,6 +102,11 @@ module rt_node_rsp_buf
   // rewritten by the next response.
   assign write_entry = free_entry & {NRSP_DEPTH{node_rsp_valid}};
 
+  // Open the line clocks only while a request is outstanding, since a response
+  // comes only against one. The enable is taken from registers alone: the port
+  // arrives too late for a gate whose clock runs ahead of its registers'.
+  assign expected = |outstanding;
+
   // Entry valid bits, less an entry written in the last cycle with a bad tag
   assign kill = written_q & {NRSP_DEPTH{!clear_valid_q}};
   assign valid = valid_q & ~kill;
@@ -125,10 +132,10 @@ module rt_node_rsp_buf
       end
     end
 
-    // Hold the line on a gated clock
+    // Load the line of the free entry on every cycle that a response can come
     rt_cg u_cg (
       .clk(clk),
-      .enable(write_entry[entry] && !bypass),
+      .enable(free_entry[entry] && expected),
       .scan_en(scan_en),
       .gated_clk(entry_clk)
     );
@@ -230,6 +237,7 @@ module rt_node_rsp_buf
   assign entry_valid = valid;
   assign entry_write = write_entry;
   assign entry_older = older_q;
+  assign response_expected = expected;
   assign bad_tag = bad_tag_q;
   assign node_in = node_in_q;
 

@@ -13,6 +13,7 @@ module rt_node_rsp_dist
   input  logic [NODE_W-1:0]                      node_rsp_data,
   input  logic                                   port_open,
   input  logic                                   port_good,
+  input  logic                                   response_expected,
   output logic                                   bypass,
 
   input  logic [NRSP_DEPTH-1:0]                  entry_valid,
@@ -133,9 +134,11 @@ module rt_node_rsp_dist
     assign same_tile_q[entry] = same_q;
   end
 
+  // Open the bus clock from registers alone, whenever an entry goes or a
+  // response can come, because the port is too late for the gate's enable
   rt_cg u_bus_cg (
     .clk(clk),
-    .enable(load),
+    .enable(from_buffer || response_expected),
     .scan_en(scan_en),
     .gated_clk(bus_clk)
   );

@@ -37,9 +37,10 @@ module rt_ray_dispatch
   // counted than slots while results wait in the spine queues.
   localparam int COUNT_W = $clog2(SLOTS + (LINK_DEPTH + 1) * (ROWS + 1) + 1);
 
-  logic take_q;
+  logic ready_q;
   logic go;
   logic accept;
+  logic hold_valid_next;
   logic hold_valid_q;
   logic [RAY_W-1:0] hold_data_q;
   logic hold_clk;
@@ -55,6 +56,7 @@ module rt_ray_dispatch
   logic [TILE_W-1:0] target_q;
   logic [TILE_W-1:0] last_q;
 
+  logic [1:0] beat_next;
   logic [1:0] beat_q;
   logic send;
   logic committed;
@@ -62,39 +64,46 @@ module rt_ray_dispatch
   logic [RAY_BEAT_W-1:0] bus_data;
   logic [TILES-1:0] tile_valid_q;
 
-  // Take rays only while dispatch is enabled and the tiles are on
-  always_ff @(posedge clk) begin
-    if (array_reset) begin
-      take_q <= 1'b0;
-    end else begin
-      take_q <= dispatch_en && dispatch_allowed;
-    end
-  end
-
   // Hold new rays back while requests of reset tiles are still outstanding, so
   // that no tag or slot is reused before its old answer is back
   assign go = dispatch_en && dispatch_allowed && !orphans;
-  assign ray_in_ready = take_q && (!hold_valid_q || beat_q == 2'd2);
-  assign accept = ray_in_valid && ray_in_ready;
+  assign accept = ray_in_valid && ready_q;
 
   // Holding register, freed by the last beat. A tile reset keeps a ray that has
   // not started, except when the supply was lost: software then sends every ray
   // without a result again, the one held here included.
   assign committed = beat_q != 2'd0;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (array_reset || supply_lost) begin
-      hold_valid_q <= 1'b0;
+      hold_valid_next = 1'b0;
     end else if (tile_reset) begin
-      hold_valid_q <= hold_valid_q && !committed;
+      hold_valid_next = hold_valid_q && !committed;
     end else begin
-      hold_valid_q <= accept || (hold_valid_q && beat_q != 2'd2);
+      hold_valid_next = accept || (hold_valid_q && beat_q != 2'd2);
     end
   end
 
+  always_ff @(posedge clk) begin
+    hold_valid_q <= hold_valid_next;
+  end
+
+  // Raise ready in the cycle after a ray is offered, when the holding register
+  // will be free. Ready is registered because it opens the holding register's
+  // clock gate, whose enable must not come from a port.
+  always_ff @(posedge clk) begin
+    if (array_reset) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= ray_in_valid && dispatch_en && dispatch_allowed && (!hold_valid_next || beat_next == 2'd2);
+    end
+  end
+
+  assign ray_in_ready = ready_q;
+
   rt_cg u_hold_cg (
     .clk(clk),
-    .enable(accept),
+    .enable(ready_q),
     .scan_en(scan_en),
     .gated_clk(hold_clk)
   );
@@ -102,6 +111,26 @@ module rt_ray_dispatch
   always_ff @(posedge hold_clk) begin
     hold_data_q <= ray_in_data;
   end
+
+`ifndef SYNTHESIS
+  // Arm the checks once the reset has been seen
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (array_reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // Check that ready never takes a ray into a full holding register
+  always @(posedge clk) begin
+    if (checks_armed && !array_reset) begin
+      assert (!ray_in_ready || !hold_valid_q || beat_q == 2'd2);
+    end
+  end
+`endif
 
   // Pick a tile with a slot credit, round robin from the tile after the last one served
   always_comb begin
@@ -149,16 +178,20 @@ module rt_ray_dispatch
   // Send two beats once the tile clock has run for two cycles
   assign send = target_valid_q && beat_q == 2'd0 && go && send_ok[target_q] && !tile_reset;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (array_reset || tile_reset) begin
-      beat_q <= 2'd0;
+      beat_next = 2'd0;
     end else if (send) begin
-      beat_q <= 2'd1;
+      beat_next = 2'd1;
     end else if (beat_q == 2'd1) begin
-      beat_q <= 2'd2;
+      beat_next = 2'd2;
     end else begin
-      beat_q <= 2'd0;
+      beat_next = 2'd0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_q <= beat_next;
   end
 
   assign bus_valid = committed;
@@ -191,17 +224,6 @@ module rt_ray_dispatch
     assign credits_full[tile] = credits_q[tile] == CREDIT_W'(SLOTS);
 
 `ifndef SYNTHESIS
-    // Arm the checks once the reset has been seen
-    logic checks_armed;
-
-    initial checks_armed = 1'b0;
-
-    always @(posedge clk) begin
-      if (array_reset) begin
-        checks_armed <= 1'b1;
-      end
-    end
-
     // Check the slot credits and ray counts stay within their bounds
     logic [CREDIT_W:0] credits_next;
     logic [COUNT_W:0] count_next;

@@ -51,3 +51,39 @@ the report or failing test that called for it.
      - The synthesized top changed from 30,364 to 30,527 cells and from
        14,938 to 14,937 registers. The RTL check of the new netlist passes
        every comparison item, and the testbench passes 15 of 15 runs.
+   * - ``rt_ray_dispatch``: ``ray_in_ready`` comes from a register that
+       rises in the cycle after ``ray_in_valid`` when the holding register
+       will be free, and that register is the enable of ``u_hold_cg``.
+       ``rt_node_rsp_buf``: the line clock of each entry opens for the lowest
+       free entry while any node request is outstanding.
+       ``rt_node_rsp_dist``: ``u_bus_cg`` opens while a buffered entry can go
+       or a request is outstanding, and the bus tile, slot and same-tile
+       registers keep their load enable on D. ``rt_array`` carries the
+       outstanding term from the buffer to the bus. ``doc/interface.rst``
+       describes the registered ready.
+     - The top's global route on the new floorplan missed setup by 47.7 ps
+       from ``ray_in_valid`` into the enable of ``u_ray_dispatch.u_hold_cg``.
+       That gate's clock arrives about 290 ps before its registers', so an
+       enable taken from a port through logic cannot meet the 470 ps input
+       budget. The entry gates of ``rt_node_rsp_buf`` (from ``node_rsp_valid``
+       and, through the bypass, ``node_rsp_tag``) and ``u_bus_cg`` (from
+       ``node_rsp_valid``) had the same structure behind the 520 ps budget
+       of the node ports. Every enable of the three now comes from
+       registers alone. The first ray after a gap is taken one cycle later,
+       and back-to-back rays keep their rate.
+     - The synthesized top changed from 30,527 to 30,633 cells and from
+       6,043.1 to 6,054.5 um2, with 14,937 registers and 170 ``ICGx2``
+       cells in both. In the new netlist the enable of ``u_hold_cg`` is the
+       ready register through one inverter, and the cones of the entry
+       gates and ``u_bus_cg`` hold registers only. The testbench's
+       ``test=power`` expected the ray to be taken in the cycle it is
+       offered, so its check that PWR_ON is cleared one and two cycles
+       after a ray is taken now times the write from the taken ray, and the
+       port checker checks the new ready rule and that a ray on offer is
+       held until it is taken. The testbench passes 12 of 12 runs and the
+       box testbench 7 of 7. Sign-off's bench, coverage (lines 100%,
+       branches 99.8%) and mutants (29 of 30 caught, 17 of 20 in control)
+       pass. The other gates whose enable comes from a port through logic
+       (``u_hit_route.u_port_cg`` and the last merge stage of each
+       arbiter) had 55 ps or more of setup slack at global route on the
+       previous floorplan, so they are left as they are.

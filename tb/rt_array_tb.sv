@@ -231,7 +231,9 @@ module rt_array_tb;
     .node_req_ready(node_req_ready),
     .node_req_data(node_req_data),
     .node_rsp_credit(node_rsp_credit),
+    .ray_in_valid(ray_in_valid),
     .ray_in_ready(ray_in_ready),
+    .ray_in_data(ray_in_data),
     .result_valid(result_valid),
     .result_ready(result_ready),
     .result_data(result_data),
@@ -1007,9 +1009,20 @@ module rt_array_tb;
     // Ask for power-off one and two cycles after a ray is taken
     for (int variant = 0; variant < 2; variant++) begin
       check_quiet("power before a late dispatch");
-      wait_phase(variant == 0);
+      wait_phase(variant == 1);
       queue_rays(first_spare + variant, 1);
-      u_axi.write_request(REG_CTRL, 32'h1, 0);
+
+      // Start the write at the edge that takes the ray. clk_axi accepts it at its next edge, one cycle
+      // later for a ray taken between clk_axi edges and two for one taken on an edge, and the ray is
+      // taken two edges after it is first offered, so the phase above picks the case.
+      start = cycle;
+      while (!(ray_in_valid && ray_in_ready) && cycle - start < 100) begin
+        step(1);
+      end
+      if (!(ray_in_valid && ray_in_ready)) begin
+        fail("power: a ray on offer to an idle array was not taken within 100 cycles");
+      end
+      u_axi.write_request(REG_CTRL, 32'h1, 1);
       write_cycle = u_axi.write_accept_cycle;
       ray_cycle = last_ray_accept_cycle;
       u_axi.write_response(response);

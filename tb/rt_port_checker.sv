@@ -10,7 +10,11 @@ module rt_port_checker (
   input  logic         node_req_ready,
   input  logic [47:0]  node_req_data,
   input  logic         node_rsp_credit,
+  // A bench that leaves the ray input unconnected shows a ray always on offer
+  // and unchanged, so the ray rules pass there without checking anything
+  input  logic         ray_in_valid = 1'b1,
   input  logic         ray_in_ready,
+  input  logic [271:0] ray_in_data = '0,
   input  logic         result_valid,
   input  logic         result_ready,
   input  logic [63:0]  result_data,
@@ -55,9 +59,12 @@ module rt_port_checker (
   bit node_held;
   bit leaf_held;
   bit result_held;
+  bit ray_offered;
+  bit ray_held;
   logic [47:0] node_held_data;
   logic [63:0] leaf_held_data;
   logic [63:0] result_held_data;
+  logic [271:0] ray_held_data;
 
   initial begin
     reset_low = 0;
@@ -72,9 +79,12 @@ module rt_port_checker (
     node_held = 0;
     leaf_held = 0;
     result_held = 0;
+    ray_offered = 0;
+    ray_held = 0;
     node_held_data = '0;
     leaf_held_data = '0;
     result_held_data = '0;
+    ray_held_data = '0;
   end
 
   always @(posedge clk) begin
@@ -157,6 +167,11 @@ module rt_port_checker (
         end
       end
 
+      // Ready for a ray only in the cycle after one was offered
+      if (ray_in_ready && !ray_offered) begin
+        fail("ray_in_ready high after a cycle with ray_in_valid low");
+      end
+
       // A request on offer stays until it is taken
       if (steady) begin
         if (node_held && (!node_req_valid || node_req_data != node_held_data)) begin
@@ -167,6 +182,9 @@ module rt_port_checker (
         end
         if (result_held && (!result_valid || result_data != result_held_data)) begin
           fail($sformatf("result %h withdrawn or changed before result_ready", result_held_data));
+        end
+        if (ray_held && (!ray_in_valid || ray_in_data != ray_held_data)) begin
+          fail($sformatf("bench: ray id %0d withdrawn or changed before ray_in_ready", ray_held_data[271:256]));
         end
       end
     end
@@ -194,9 +212,12 @@ module rt_port_checker (
     node_held = node_req_valid && !node_req_ready;
     leaf_held = leaf_req_valid && !leaf_req_ready;
     result_held = result_valid && !result_ready;
+    ray_offered = ray_in_valid;
+    ray_held = ray_in_valid && !ray_in_ready;
     node_held_data = node_req_data;
     leaf_held_data = leaf_req_data;
     result_held_data = result_data;
+    ray_held_data = ray_in_data;
   end
 
 endmodule

@@ -49,7 +49,7 @@ module rt_ray_source (
       offering = 0;
     end
 
-    // Offer the next ray, holding it until it is taken
+    // Offer the next ray without waiting for ready, and hold it until it is taken
     if (!offering) begin
       if (send_queue.size() > 0 && !random_pct(draw(), source_gap_pct)) begin
         ray_in_valid <= 1;
