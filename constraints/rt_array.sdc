@@ -75,24 +75,26 @@ set_output_delay {*}$outside_axi -min 0 $axi_outputs
 set_input_delay {*}$outside -max 830 [get_ports s_axi_clk_en]
 set_input_delay {*}$outside -min 0 [get_ports s_axi_clk_en]
 
-# Power request and test, half the period
-set_input_delay {*}$outside -max 520 [get_ports {scan_en test_mode}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
-
-# Scan inputs, 100 ps outside in the functional modes
-# They change only in shift. Otherwise the tester holds them, and their
-# paths run to SI pins up to 450 um from the south edge, which the scan
-# flops time whatever scan_en is.
-set_input_delay {*}$outside -max 100 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+# Power request, half the period
 set_output_delay {*}$outside -max 520 [get_ports rt_pwr_req]
 set_output_delay {*}$outside -min 0 [get_ports rt_pwr_req]
 
-# Scan outputs, 300 ps outside in the functional modes
-# Only the tester reads them, in shift mode at 100 MHz. Otherwise they reach
-# no more than the chip's test multiplexer beside the south edge, while their
-# clamps sit beside the tiles up to 500 um away.
-set_output_delay {*}$outside -max 300 [get_ports scan_out*]
+# Test inputs
+# The mode files hold scan_en, test_mode and every scan_in at 0, so none of
+# them is timed in these modes. The flow reads this file alone while it
+# buffers the scan enable tree, and half the period then times scan_en and
+# test_mode. scan_in has no delay here and is timed in shift.
+set_input_delay {*}$outside -max 520 [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
+
+# Scan outputs, 100 ps outside
+# Each scan_out carries its chain's last flop, whose value is functional data
+# outside shift, and the integrator samples it only while test_mode is high
+# (Protea-RTT interface, Ports). The budget still lets the chip's test
+# multiplexer and a register on clk beside the south edge meet timing in
+# these modes: AO22x1 (45 ps at SS) and the setup of SDFHx1 (37 ps) come to
+# 82 ps, rounded up.
+set_output_delay {*}$outside -max 100 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Asynchronous inputs

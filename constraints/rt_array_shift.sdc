@@ -29,21 +29,39 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
 set_load 10 [all_outputs]
 
-# Port budgets
-# The shift is slow, so the tester gets half of the 10 ns period on each
-# side, and hold is checked from zero.
+# Port budgets at the mean clock arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set sync_inputs {}
+
+# Scan inputs and outputs, half the shift period
+# The tester drives and samples the scan ports in this mode alone, at
+# 100 MHz, so each side gets 5 ns and hold counts from zero.
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set_input_delay {*}$outside -max 5000 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max 5000 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
+
+# Other ports, half the shift period
+# The logic around the array shifts too, so these ports move on clk as well.
+set other_inputs {}
 foreach port [all_inputs -no_clocks] {
-  if {[get_full_name $port] ni {rst_n s_axi_aresetn rt_pwr_good}} {
-    lappend sync_inputs $port
+  set name [get_full_name $port]
+  if {$name ni {rst_n s_axi_aresetn rt_pwr_good} && ![string match scan_in* $name]} {
+    lappend other_inputs $port
   }
 }
-set_input_delay {*}$outside -max 5000 $sync_inputs
-set_input_delay {*}$outside -min 0 $sync_inputs
-set_output_delay {*}$outside -max 5000 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+set other_outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_out* [get_full_name $port]]} {
+    lappend other_outputs $port
+  }
+}
+set_input_delay {*}$outside -max 5000 $other_inputs
+set_input_delay {*}$outside -min 0 $other_inputs
+set_output_delay {*}$outside -max 5000 $other_outputs
+set_output_delay {*}$outside -min 0 $other_outputs
 
 # Asynchronous inputs
 # A zero input delay on clk only anchors the paths, which the bound below

@@ -260,6 +260,16 @@ cycle where valid and ready are both high.
 AXI4-Lite ports are timed against ``clk_axi``: the master samples and drives
 them on the rising edges of ``clk_axi``.
 
+The scan ports carry test data only in scan shift, with ``scan_en`` and
+``test_mode`` high. There they are timed at 100 MHz, with 5 ns outside the
+array on each side. In functional operation the chip's test controller must
+hold ``scan_en``, ``test_mode`` and every ``scan_in`` low, and the functional
+constraints take these inputs as constants. ``scan_out`` still switches then,
+because each chain ends on a flop that also holds functional data. Sample it
+only while ``test_mode`` is high. In functional operation the array keeps it
+valid 100 ps before the next ``clk`` edge, which is enough for a test
+multiplexer and a register on ``clk`` beside the south edge.
+
 
 Ray input
 ---------

@@ -39,8 +39,8 @@ lib = { slow = "$tile_build/rt_tile_SS.lib", typical = "$tile_build/rt_tile_TT.l
 
 # Ports that the specification leaves without a budget
 # irq is read by the AXI4-Lite master, so it has the AXI4-Lite budget. The
-# power request and the test ports are static in the functional modes and
-# get the node ports' 520 ps.
+# power request gets the node ports' 520 ps, and so do scan_en and
+# test_mode, which case analysis holds at 0 in the functional modes.
 [[timing.port]]
 name = ["irq"]
 modes = ["func", "rt_off"]
@@ -52,18 +52,13 @@ modes = ["func", "rt_off"]
 input_ns = [0.0, 0.52]
 output_ns = [0.0, 0.52]
 
-# Scan inputs change only in shift, so the tester's hold outside shift leaves
-# them 100 ps
-[[timing.port]]
-name = ["scan_in*"]
-modes = ["func", "rt_off"]
-input_ns = [0.0, 0.10]
-
-# Scan outputs reach only the chip's test multiplexer outside shift mode
+# Scan outputs are sampled only while test_mode is high. Outside shift they
+# keep 100 ps for the chip's test multiplexer and a register beside the south
+# edge. Scan inputs are held at 0 there by case analysis and take no budget.
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func", "rt_off"]
-output_ns = [0.0, 0.30]
+output_ns = [0.0, 0.10]
 
 # Drivers and loads of every port
 [[timing.port]]
