@@ -131,39 +131,103 @@ early-array:
 	$(SIGNOFF) signoff/rt_array.toml -D tile_build=$(BUILD)/rt_tile -D array_build=$(BUILD)/rt_array --early $(BUILD)/rt_array/synth.v --out $(BUILD)/ci/rt_array.early
 
 # CI suite
-# Every step runs even after a failure, so that one run shows them all, and
-# the suite fails at the end if any step failed.
-CI_STEPS := \
-  "lock, design, bench, coverage and mutants of rt_tile|$(SIGNOFF) signoff/rt_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/rt_tile" \
-  "lock, design, bench, coverage and mutants of rt_array|$(SIGNOFF) signoff/rt_array.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/rt_array" \
-  "model unit tests|$(MAKE) --no-print-directory model-test" \
-  "synthesis of rt_tile|$(MAKE) --no-print-directory synth-tile" \
-  "synthesis of rt_array|$(MAKE) --no-print-directory synth-array" \
-  "rt_tile through global placement, with its floorplan and scan targets|$(MAKE) --no-print-directory check-floorplan-tile" \
-  "rt_tile views for the top|$(MAKE) --no-print-directory views-tile" \
-  "early sign-off of rt_tile|$(MAKE) --no-print-directory early-tile" \
-  "early sign-off of rt_array|$(MAKE) --no-print-directory early-array"
+# The steps run side by side. A step starts once the steps it names have
+# passed and it has its cores, and a step after a failed one fails without
+# running. An entry is name|cores|after|description|command, where cores is
+# a count or a range (the step takes as many free cores as the range allows)
+# and the command finds the cores it was given in $cores. Every step has its
+# own log in $(BUILD)/ci/log, printed when the step ends.
+#
+# One core is held for the flow's chain from the tile's synthesis through its
+# placement and views to the top's early sign-off, which is the longest path.
+# The checks of the two levels share the rest, three fifths to the top, whose
+# mutants run longest. The flow's later steps widen once the checks are done.
+CI_SHARES = $(shell checks=$$(( $(NUM_CORES) > 1 ? $(NUM_CORES) - 1 : 1 )); array=$$(( (3 * checks + 2) / 5 )); echo $$array $$(( checks > array ? checks - array : 1 )))
+CI_ARRAY_CORES = $(word 1,$(CI_SHARES))
+CI_TILE_CORES = $(word 2,$(CI_SHARES))
+CI_CHECKS := lock,design,bench,coverage,mutants
+CI_STEPS = \
+  'synth-tile|1||synthesis of rt_tile|$(MAKE) --no-print-directory synth-tile NUM_CORES=$$cores' \
+  'synth-array|1||synthesis of rt_array|$(MAKE) --no-print-directory synth-array NUM_CORES=$$cores' \
+  'model|1||model unit tests|$(MAKE) --no-print-directory model-test' \
+  'checks-array|$(CI_ARRAY_CORES)||lock, design, bench, coverage and mutants of rt_array|signoff run -j $$cores signoff/rt_array.toml --only $(CI_CHECKS) --out $(BUILD)/ci/rt_array' \
+  'checks-tile|$(CI_TILE_CORES)||lock, design, bench, coverage and mutants of rt_tile|signoff run -j $$cores signoff/rt_tile.toml --only $(CI_CHECKS) --out $(BUILD)/ci/rt_tile' \
+  'place-tile|1-4|synth-tile|rt_tile through global placement, with its floorplan and scan targets|$(MAKE) --no-print-directory check-floorplan-tile NUM_CORES=$$cores' \
+  'views-tile|1|place-tile|rt_tile views for the top|$(MAKE) --no-print-directory views-tile NUM_CORES=$$cores' \
+  'early-array|1-3|synth-array views-tile|early sign-off of rt_array|$(MAKE) --no-print-directory early-array NUM_CORES=$$cores' \
+  'early-tile|1-3|place-tile|early sign-off of rt_tile|$(MAKE) --no-print-directory early-tile NUM_CORES=$$cores'
 
 ci:
-	@mkdir -p $(BUILD)/ci
-	@failed=(); \
-	for step in $(CI_STEPS); do \
-	  name=$${step%%|*}; \
-	  command=$${step#*|}; \
-	  echo "ci: $$name"; \
-	  start=$$(date +%s); \
-	  if $$command; then \
-	    echo "ci: $$name passed in $$(( $$(date +%s) - start )) s"; \
-	  else \
-	    echo "ci: $$name FAILED"; \
-	    failed+=("$$name"); \
-	  fi; \
+	@[[ "$(NUM_CORES)" =~ ^[1-9][0-9]*$$ ]] || { echo "ci: NUM_CORES must be a positive count, not '$(NUM_CORES)'"; exit 1; }
+	@rm -rf $(BUILD)/ci/log
+	@mkdir -p $(BUILD)/ci/log
+	@total=$(NUM_CORES); free=$$total; log=$(BUILD)/ci/log; \
+	declare -A low high after about command result given wall cpu running; \
+	order=(); \
+	for entry in $(CI_STEPS); do \
+	  IFS='|' read -r step cores prior text line <<< "$$entry"; \
+	  for name in $$prior; do \
+	    [ -n "$${about[$$name]:-}" ] || { echo "ci: $$step waits for $$name, which is no earlier step"; exit 1; }; \
+	  done; \
+	  order+=("$$step"); \
+	  low[$$step]=$$(( $${cores%-*} < total ? $${cores%-*} : total )); \
+	  high[$$step]=$$(( $${cores#*-} < total ? $${cores#*-} : total )); \
+	  after[$$step]=$$prior; \
+	  about[$$step]=$$text; \
+	  command[$$step]=$$line; \
 	done; \
-	if [ $${#failed[@]} -gt 0 ]; then \
-	  printf 'ci: FAILED: %s\n' "$${failed[@]}"; \
-	  exit 1; \
-	fi; \
-	echo "ci: PASSED"
+	echo "ci: $${#order[@]} steps on $$total cores"; \
+	suite_start=$$(date +%s); \
+	waiting=("$${order[@]}"); \
+	while [ $${#waiting[@]} -gt 0 ] || [ $${#running[@]} -gt 0 ]; do \
+	  left=(); \
+	  for step in "$${waiting[@]}"; do \
+	    ready=1; \
+	    for prior in $${after[$$step]}; do \
+	      case "$${result[$$prior]:-}" in \
+	        passed) ;; \
+	        "") ready=0 ;; \
+	        *) ready=0; result[$$step]="not run"; echo "ci: $$step not run, since $$prior did not pass"; break ;; \
+	      esac; \
+	    done; \
+	    [ -z "$${result[$$step]:-}" ] || continue; \
+	    if [ $$ready = 1 ] && [ $$free -ge $${low[$$step]} ]; then \
+	      given[$$step]=$$(( free < high[$$step] ? free : high[$$step] )); \
+	      free=$$(( free - given[$$step] )); \
+	      echo "ci: $$step started on $${given[$$step]} of $$total cores: $${about[$$step]}"; \
+	      cores=$${given[$$step]} bash -c "$${command[$$step]}"'; status=$$?; times > '"$$log/$$step.times"'; exit $$status' > $$log/$$step.log 2>&1 & \
+	      running[$$!]=$$step; \
+	      wall[$$step]=$$(date +%s); \
+	    else \
+	      left+=("$$step"); \
+	    fi; \
+	  done; \
+	  waiting=("$${left[@]}"); \
+	  if [ $${#running[@]} -eq 0 ]; then \
+	    for step in "$${waiting[@]}"; do result[$$step]="not run"; echo "ci: $$step not run, since its steps wait on each other"; done; \
+	    break; \
+	  fi; \
+	  status=0; \
+	  wait -n -p finished "$${!running[@]}" || status=$$?; \
+	  step=$${running[$$finished]}; \
+	  unset "running[$$finished]"; \
+	  free=$$(( free + given[$$step] )); \
+	  wall[$$step]=$$(( $$(date +%s) - wall[$$step] )); \
+	  cpu[$$step]=$$(tail -n 1 $$log/$$step.times 2>/dev/null | awk '{ for (field = 1; field <= 2; field++) { split($$field, part, "m"); total += part[1] * 60 + part[2] } } END { printf "%d", total + 0.5 }' || true); \
+	  sed "s/^/$$step: /" $$log/$$step.log; \
+	  if [ $$status = 0 ]; then result[$$step]=passed; else result[$$step]=FAILED; fi; \
+	  echo "ci: $$step $${result[$$step]} in $${wall[$$step]} s on $${given[$$step]} cores, $${cpu[$$step]:-?} s of CPU, log in $$log/$$step.log"; \
+	done; \
+	echo "ci: every step ended after $$(( $$(date +%s) - suite_start )) s"; \
+	passed=0; failed=0; \
+	printf 'ci: %-13s %-8s %7s %7s %6s  %s\n' step result wall_s cpu_s cores description; \
+	for step in "$${order[@]}"; do \
+	  if [ "$${result[$$step]}" = passed ]; then passed=$$(( passed + 1 )); else failed=$$(( failed + 1 )); fi; \
+	  printf 'ci: %-13s %-8s %7s %7s %6s  %s\n' "$$step" "$${result[$$step]}" "$${wall[$$step]:--}" "$${cpu[$$step]:--}" "$${given[$$step]:--}" "$${about[$$step]}"; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "ci: PASSED"; else echo "ci: FAILED"; fi; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # Full rebuild and sign-off
 # One make run with several jobs builds both levels. The top's synthesis,

@@ -138,7 +138,7 @@ still listed, and the rest are the open items below, each now in
    * - equiv, structure, placement, grid, antenna, macros, parasitics, corners, power, IR
      - pass, and each named its pending row for removal; IR drop 1.31% on VDD, 1.28% on VDD_RT, 0.77% on VSS
    * - crossings
-     - 7 of 8; the entry for the shift mode matched nothing, since that mode is not searched. Without the entry the check passes (``build/lead/array_rtl``)
+     - 7 of 8; the entry for the shift mode matched nothing, since that mode is not searched. Without the entry the check passes (``build/rt_array_rtl``)
    * - slack
      - setup -58.6 ps at SS (``ray_in_valid`` into the dispatch's clock gate, and ``bus_valid_q`` into the node bus registers), output setup -33.8 ps on scan outputs, hold -75.5 ps on ``s_axi_clk_en`` and 1,072 endpoints below zero at FF
    * - electrical
@@ -152,7 +152,7 @@ still listed, and the rest are the open items below, each now in
    * - clocks
      - clock-pin slew up to 174 ps at TT on 80 pins, on leaves whose registers lie far away; port-register skew 56.7 ps against 52.1 ps
    * - rtl
-     - 20 registers of the second merge stages differ, downstream of 4 first-stage output registers that synthesis removed as constant; a ``[[retimed]]`` entry for them did not settle it in a separate run (``build/lead/array_rtl``)
+     - 20 registers of the second merge stages differ, downstream of 4 first-stage output registers that synthesis removed as constant; a ``[[retimed]]`` entry for them did not settle it in a separate run (``build/rt_array_rtl``)
    * - mutants, goals
      - pass
    * - levels

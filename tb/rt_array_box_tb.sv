@@ -298,7 +298,9 @@ module rt_array_box_tb;
     .node_req_ready(node_req_ready),
     .node_req_data(node_req_data),
     .node_rsp_credit(node_rsp_credit),
+    .ray_in_valid(ray_in_valid),
     .ray_in_ready(ray_in_ready),
+    .ray_in_data(ray_in_data),
     .result_valid(result_valid),
     .result_ready(result_ready),
     .result_data(result_data),
@@ -1247,14 +1249,21 @@ module rt_array_box_tb;
       end
     end
 
+    // Count the deferred root requests as held back too. The array sent them and holds their tags as
+    // outstanding, and only the cache model has yet to tell which ray each one starts.
     hold_answers = 1;
     start = cycle;
-    while (answer_tag.size() < 6 && cycle - start < 2000) begin
+    while (answer_tag.size() + deferred_tag.size() < 6 && cycle - start < 2000) begin
       step(1);
+    end
+    if (answer_tag.size() + deferred_tag.size() < 6) begin
+      fail($sformatf("only %0d node requests outstanding after 2000 cycles of held answers, expected 6",
+                     answer_tag.size() + deferred_tag.size()));
     end
     sending = 0;
     regulator_drop = 1;
-    note($sformatf("rt_pwr_good dropped with %0d node answers held back", answer_tag.size()));
+    note($sformatf("rt_pwr_good dropped with %0d node answers held back, %0d of them for deferred root requests",
+                   answer_tag.size() + deferred_tag.size(), deferred_tag.size()));
     start = cycle;
     do begin
       u_axi.read(REG_STATUS, status, response);

@@ -10,11 +10,9 @@ module rt_port_checker (
   input  logic         node_req_ready,
   input  logic [47:0]  node_req_data,
   input  logic         node_rsp_credit,
-  // A bench that leaves the ray input unconnected shows a ray always on offer
-  // and unchanged, so the ray rules pass there without checking anything
-  input  logic         ray_in_valid = 1'b1,
+  input  logic         ray_in_valid,
   input  logic         ray_in_ready,
-  input  logic [271:0] ray_in_data = '0,
+  input  logic [271:0] ray_in_data,
   input  logic         result_valid,
   input  logic         result_ready,
   input  logic [63:0]  result_data,
