@@ -539,6 +539,12 @@ back so that a chain starts near its ``scan_in`` pin and ends near its
 chain. A synchroniser's first stage is put just ahead of its own second stage,
 so no chain ends on one. SDFHx1 has only QN, so a chain inverts at every flop.
 
+At the top the chains are stitched again once the clock tree is built,
+branch by branch, and a lock-up latch (DLLx1, open while ``clk`` is low)
+sits at each hop from one branch to the next, so that scan hold is met by
+the order of the chain rather than by hold cells. The clock trees section
+gives the details. The tile's chains keep their placement order.
+
 .. list-table:: Scan chains
    :header-rows: 1
 
@@ -813,28 +819,131 @@ balance them. Clock wires are estimated at the resistance of M5, which carries
 them with M4, because the platform's default clock wire is almost three
 times as resistive and would oversize the tree.
 
-At the top, ``clk`` enters at the middle of the west edge in the middle
-channel. A trunk of four BUFx12 runs east along that channel to the centre of
-the spine, about 30 um between stages. From the trunk's end the tree builder
-drives the spine registers and the top's clock gates, among them ``u_cg_axi``
-for ``clk_axi``, in clusters as in the tile.
+At the top the clock is laid by script down to the clock gates, and the
+tree builder builds only the branches below them. ``clk`` enters at the
+middle of the west edge, in the middle channel. A BUFx16f stands at the pin,
+and BUFx16f repeaters at most 170 um apart carry the clock east along the
+channel into the spine. The tile clock pins sit 37.8 um above the south edge
+of their tiles, so the northern rows' clock pins lie closer to the channel
+than the southern rows'. The trunk therefore turns south along the spine to
+the point halfway between the middles of the two pairs of rows, and splits
+there. Each side runs to the middle of its pair of rows, where its last
+repeater drives the clock to both rows. Every tile gate is then the same
+wire length (about 430 um) and the same two repeaters after the pin's
+buffer from the port, and all eight tiles see the same edge.
 
-The eight tile gates ``u_cg_tile0`` to ``u_cg_tile7`` are placed on the spine
-beside their tiles' clock pins and are left out of the tree builder's work. A
-BUFx12 at the trunk's end feeds one BUFx12 for the northern and one for the
-southern four gates, so the tile pins see the clock well ahead of the spine
-registers. Each tile's Liberty view gives the insertion delay inside the tile
-(``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``), and
-``flow/balance_array.tcl`` measures the mean arrival at the tile pins plus
-that insertion against the mean arrival at the spine registers. It then
-delays the earlier side by a chain of BUFx12 (about 24 ps each at SS), at the
-root of the spine's tree or below the tile branch's first repeater, so that
-the registers on both sides of every tile port see the same edge.
+The last repeater of each side drives the tile gates of its two rows
+(``u_cg_tile0`` to ``u_cg_tile7``) directly, and one BUFx16f at each of the
+two row taps, which stand on the spine's centre line at the height of their
+tiles' clock pins. The tile gates stand on the spine beside their tiles'
+clock pins. They are ICGx5 rather than the wrapper's ICGx2, because each
+drives a tile clock pin of 12.6 fF. The buffer at a row tap drives the
+row's feeders, BUFx8 cells that each serve at most 12 gate pins within
+40 um, and every spine clock gate hangs on a feeder of the row nearest to
+it. A tile's registers and the spine registers of its row share the clock
+down to that last repeater. The tile side has two stages fewer above its
+gate, because the tile adds its own insertion below its pin.
 
-The top's tree is built, balanced and repaired for setup with the slow
-corner alone, and hold is repaired in a session of the fast corner, because
-``clk_axi`` is generated from ``clk`` and with two corners loaded its
-latency would mix them.
+Below every spine gate the tree builder builds a tree of its own, in
+clusters of at most 20 sinks within 30 um, with no delay of its own for
+balance. Gates of more than 200 registers are first split by location into
+copies of at most 64, since the builder would otherwise copy such a gate by
+itself and leave the copy's registers without a tree. Between each gate's
+``GCLK`` and its tree stands a chain of BUFx2 (LVT), which brings the
+branch's registers to the latency of the tile registers. The chain lies
+behind the gate, so a closed gate stops its chain as well as its registers.
+The free registers of each row (those behind no gate) hang under a root
+buffer on the row's feeders, with a chain of their own. These four chains,
+the feeders and the hand-laid tree are all the clock cells that run while
+the array idles with its gates closed.
+
+``flow/balance_array.tcl`` sizes the chains with SS and FF loaded and only
+``clk`` defined, so that the AXI registers are one more gated branch and no
+generated clock mixes the corners. The tile registers' latency is the
+latency at the tile clock pins plus the mean of the rising
+``min_clock_tree_path`` and ``max_clock_tree_path`` of the tile's view at
+each corner. For every branch the script takes the stage count that leaves
+the smaller error at the worse of SS and FF, then measures again and
+corrects once. A BUFx2 stage adds 17.7 ps at SS and 9.8 ps at FF. The
+chain is built from LVT buffers like the tile's own tree, so that it follows
+the tile from corner to corner. It still scales more than the tile's
+insertion (268 ps at SS against 173 ps at FF), which holds more wire, and
+the balance leaves the spine branches up to 22 ps early at FF where they
+are up to 19 ps late at SS.
+
+Because the chain stands behind the gate, a gate's clock arrives a whole
+chain ahead of its registers, and an enable from far away or from a port
+can then miss setup at the gate. Such a gate takes stages from behind it to
+ahead of it, as many as its enable needs to keep 20 ps of setup slack at
+SS. The stages ahead of a gate run while it is closed, so only these gates
+(13 of 262 in the current netlist) pay for them in idle power.
+
+The budget below is for the func mode on placement parasitics. Latency is
+counted from the ``clk`` port, and skew is the spread of the branch means
+at the top and of the registers in the tile.
+
+.. list-table:: Clock insertion and skew budget
+   :header-rows: 1
+
+   * - Level
+     - Corner
+     - Insertion
+     - Skew
+   * - ``rt_tile``, pin to registers
+     - SS
+     - 320 ps at most (mean 268 ps)
+     - 100 ps
+   * - ``rt_tile``, pin to registers
+     - FF
+     - 210 ps at most (mean 173 ps)
+     - 65 ps
+   * - ``rt_array``, port to tile pins
+     - SS
+     - 300 ps
+     - 10 ps
+   * - ``rt_array``, port to tile pins
+     - FF
+     - 220 ps
+     - 10 ps
+   * - ``rt_array``, port to spine registers
+     - SS
+     - tile registers' mean, within 20 ps
+     - 30 ps
+   * - ``rt_array``, port to spine registers
+     - FF
+     - tile registers' mean, within 25 ps
+     - 30 ps
+
+The ``s_axi_clk_en`` register ``axi_clk_en_q`` stands beside its pin and
+has a clock root of its own on the feeders of the southern row. Its budget
+(830 ps, and 0 ps for hold) counts from the mean clock arrival through a
+reference register, with no common clock path, so the 5% derates on both
+clock paths, each about as long as the mean latency, take about 14% of
+their sum from the window of its setup and hold slack.
+``flow/global_route_array.tcl`` moves the register's root by whole stages
+until setup and hold slack at SS are as even as a stage allows, in a
+session of the slow corner alone, because with both corners loaded the
+reference register's latency is taken at the wrong corner. At a mean
+latency of about 560 ps at SS the window is about -40 ps, and both checks
+miss by about 20 ps at SS. At FF both are met. The window opens only below
+about 420 ps at SS, which the tile's own insertion (268 ps) and the 430 um
+from the pin to the tile gates leave out of reach.
+
+After the trees are built, ``flow/scan_reorder_array.tcl`` stitches the
+top's own chains again. A domain's flops are taken branch by branch, the
+branches in strips of 40 um from north to south and each branch nearest
+flop first, and the sequence is cut into the chains that stitching made,
+with their ports, domains and lengths. Each hop from one branch to another
+passes a lock-up latch (DLLx1, open while its clock is low) clocked from
+the launching flop's leaf, so that the next flop takes the bit half a cycle
+after it left, whatever the skew between the two branches. Every other hop
+stays within one gate's leaves. ``scan_chains.txt`` lists the chains as
+stitched again, and the chains placed by location stay in
+``scan_chains_placed.txt``.
+
+The tree is built with the slow corner alone, the chains are sized at SS
+and FF, hold is repaired in a session of the fast corner, and setup on the
+global-route parasitics at SS.
 
 Hold
 ----

@@ -14,6 +14,88 @@ set_platform_rc
 set report_dir [file join $::build_dir reports]
 file mkdir $report_dir
 
+# Share the window of axi_clk_en_q between setup and hold
+# Its budget counts from the mean arrival through a reference register,
+# with no common clock path, so the derates on both clock paths narrow its
+# window of setup and hold slack. The chain below its own root is
+# lengthened or shortened by whole stages until setup and hold slack at SS
+# are as even as a stage allows.
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+read_sdc [file join $::project_dir constraints ${::level}_func.sdc]
+read_sdc [file join $::project_dir constraints $::level.sdc]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set phase_d [get_pins -of_objects [get_cells {axi_clk_en_q*}] -filter "direction == input && name == D"]
+proc phase_slack {kind} {
+  set path [lindex [find_timing_paths -from [get_ports s_axi_clk_en] -to $::phase_d -path_delay $kind] 0]
+  if {$path eq ""} {
+    error "grt: no path from s_axi_clk_en"
+  }
+  return [get_property $path slack]
+}
+set stage_delay 17.7
+set phase_stages 0
+for {set step 0} {$step < 4} {incr step} {
+  set setup [phase_slack max]
+  set hold [phase_slack min]
+  set shift [expr {int(round(($hold - $setup) / 2.0 / $stage_delay))}]
+  puts "grt: axi_clk_en_q setup [format %.1f $setup] ps, hold [format %.1f $hold] ps at SS"
+  if {$shift == 0} {
+    break
+  }
+
+  # Find the last stage of the chain and the register's clock pin
+  set last [$block findInst clock_phase_root]
+  while 1 {
+    set loads {}
+    foreach iterm [[[$last findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set next [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![string match clock_*delay_* [$next getName]]} {
+      break
+    }
+    set last $next
+  }
+  set register_pin [lindex $loads 0]
+
+  # Add stages next to the register, or take the last ones off
+  for {set count 0} {$count < abs($shift)} {incr count} {
+    if {$shift > 0} {
+      set name clock_phase_delay_[incr phase_stages]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+      set net [odb::dbNet_create $block ${name}_clk]
+      $net setSigType CLOCK
+      set driver_net [$register_pin getNet]
+      [$buffer findITerm A] connect $driver_net
+      [$buffer findITerm Y] connect $net
+      $register_pin disconnect
+      $register_pin connect $net
+      $buffer setLocation {*}[[$register_pin getInst] getLocation]
+      $buffer setPlacementStatus PLACED
+    } elseif {[string match clock_*delay_* [$last getName]]} {
+      set input_net [[$last findITerm A] getNet]
+      set output_net [[$last findITerm Y] getNet]
+      $register_pin disconnect
+      foreach iterm [$input_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set above [$iterm getInst]
+        }
+      }
+      odb::dbInst_destroy $last
+      odb::dbNet_destroy $output_net
+      $register_pin connect $input_net
+      set last $above
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Set the routing layers and their capacity
 set_routing_layers \
   -signal $::min_routing_layer-$::max_routing_layer \
@@ -51,7 +133,9 @@ repair_timing -setup -setup_margin 0 -repair_tns 100
 # 160 ps after repair at FF alone, because the skew between the two trees
 # grows with the corner's delays. Routed wires came out shorter than the
 # estimate here, so the margin is 8 ps as in the tile.
+set cells_before [llength [[ord::get_db_block] getInsts]]
 repair_timing -hold -hold_margin 8 -repair_tns 100
+puts "grt: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] hold cells added at SS"
 
 # Legalize the repair cells and route the nets they touched
 global_route -start_incremental
@@ -72,8 +156,10 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
   -fields {fanout capacitance slew} -digits 3 > [file join $report_dir grt_paths.rpt]
 set wns [sta::worst_slack_cmd max]
 set tns [sta::total_negative_slack_cmd max]
-puts "grt: setup WNS [sta::format_time $wns 1] ps, TNS [sta::format_time $tns 1] ps"
+set hold [sta::worst_slack_cmd min]
+puts "grt: setup WNS [sta::format_time $wns 1] ps, TNS [sta::format_time $tns 1] ps, hold WNS [sta::format_time $hold 1] ps at SS"
 set summary [open [file join $report_dir grt_summary.rpt] w]
 puts $summary "setup_wns_ps [sta::format_time $wns 1]"
 puts $summary "setup_tns_ps [sta::format_time $tns 1]"
+puts $summary "hold_wns_ss_ps [sta::format_time $hold 1]"
 close $summary

@@ -13,18 +13,33 @@ set report_dir [file join $::build_dir reports]
 
 # Repair hold in the functional mode
 # The scan flops check hold on SI whatever scan_en is, so this mode holds
-# every scan hop too. The margin is 14 ps on top of the 8 ps hold
-# uncertainty: with 4 ps, 1,072 endpoints of the routed top missed hold at
-# FF by up to 10 ps, because the routed wires came out shorter than this
-# stage's placement estimate. At that margin the repair needs more than its
-# default ceiling of 20% of the cells in buffers, most of them on scan hops
-# between gated branches.
+# every scan hop too, though a hop between branches passes a lock-up latch.
+# The margin is 14 ps on top of the 8 ps hold uncertainty: with 4 ps, 1,072
+# endpoints of the routed top missed hold at FF by up to 10 ps, because the
+# routed wires came out shorter than this stage's placement estimate.
 set ::clock_tree_built 1
 read_sdc [file join $::project_dir constraints ${::level}_func.sdc]
 read_sdc [file join $::project_dir constraints $::level.sdc]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set cells_before [llength [[ord::get_db_block] getInsts]]
 repair_timing -hold -hold_margin 14 -repair_tns 100 -max_buffer_percent 40
+puts "hold: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] hold cells added"
+
+# Repair hold in shift
+# The functional modes hold scan_in at 0, so the paths from the scan inputs
+# to the chain heads are timed in shift alone. With scan_en held at 1,
+# OpenSTA passes no clock edge through a clock gate whose test enable is
+# constant, so scan_en is released here, and the functional case on scan_in
+# is lifted.
+read_sdc [file join $::project_dir constraints ${::level}_shift.sdc]
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_in*]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set cells_before [llength [[ord::get_db_block] getInsts]]
+repair_timing -hold -hold_margin 14 -repair_tns 100 -max_buffer_percent 40
+puts "hold: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] hold cells added in shift"
 detailed_placement
 check_placement -verbose
 global_connect

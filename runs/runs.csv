@@ -28,3 +28,8 @@ rt_array_route_2 pass 2 sign-off,rt_array,signoff,-0.0586,-6.602,-0.0755,0,36 ro
 rt_tile_signoff_2,rt_tile,signoff,0.0021,0.0,-0.0115,0,0,8498,56298,8d639f9 RTL
 rt_tile_route_2 tree,rt_tile,5_cts,0.0007,0.0,0.0032,,n/a,,,a4e9444 RTL
 rt_tile_route_2 global route,rt_tile,5_grt,,,,124,n/a,,,a4e9444 RTL
+rt_tile_route_3 density 0.66,rt_tile,4_place,-0.0142,-0.0273,0.0383,0,n/a,7992,51564,a4e9444 RTL
+rt_tile_route_3 placement,rt_tile,4_place,-0.0060,-0.0077,0.0383,0,n/a,8025,52022,a4e9444 RTL
+rt_tile_route_3 tree,rt_tile,5_cts,0.0043,0.0,0.0038,,n/a,8601,58104,a4e9444 RTL
+rt_tile_route_3 global route,rt_tile,5_grt,-0.0022,-0.0075,0.0025,0,n/a,8701,59085,a4e9444 RTL
+rt_array_route_3 placement,rt_array,4_place,-0.0466,-0.3992,0.0223,0,n/a,8261,37542,3cab58f RTL

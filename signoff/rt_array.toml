@@ -76,6 +76,12 @@ output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# Lock-up latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "negative-level lock-up latches on scan hops between clock branches, open while clk is low; they pass the shift data half a cycle late and hold no functional state"
+
 # Output bits that the port formats fix at zero
 [[allow]]
 what = "constant_output"
