@@ -1,0 +1,80 @@
+rt_tile on the 58% outline
+==========================
+
+``make final-views-tile NUM_CORES=12`` on the tile netlist of commit a4e9444
+(43,071 synthesized cells), with the flow of commit 5c16fce: the outline
+sized for 58% of the routed tile, every pin along the spine edge and the
+placement density taken from the floorplan.
+
+Outline and pins
+----------------
+
+The core holds the netlist, its scan growth and the taps (7,222 um2) grown
+by 1.184 and divided by 0.58. The die is 101.088 x 151.200 um (15,285 um2)
+against 93.312 x 138.240 um before, and the netlist fills 49.0% of the core.
+The node response pins run alone on M4 at 0.285 um and the other 529 pins on
+M2 at 0.265 um, both along the whole east edge::
+
+  floorplan: die 101.088 x 151.200 um, 15285 um2
+  floorplan: netlist utilization 49.0%, routed estimate 58.0%
+
+The 4 um placement blockage of the previous pass was left out. With the pins
+spread along the edge, global route found no overflowing edge, so it is not
+brought back.
+
+Placement
+---------
+
+The first placement on this outline kept the old target density of 0.66.
+The cells packed against the pin edge at that density and left the west
+fifth of the tile empty, which the placement picture showed plainly, so the
+run was stopped after its tree had started. The density now follows the
+floorplan (movable cell area over the free core, plus 0.08)::
+
+  place: 7165.9 um2 of movable cells in 14687.8 um2, target density 0.568
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Previous outline (runs/rt_tile_route_2.rst)
+     - Density 0.66
+     - Density 0.568
+   * - Setup WNS, TNS after placement
+     - -29.8 ps, -436.0 ps
+     - -14.2 ps, -27.3 ps
+     - -6.0 ps, -7.7 ps
+   * - Placed utilization
+     - 64.6%
+     - 54.2%
+     - 54.4%
+
+Tree and global route
+---------------------
+
+::
+
+  rt_tile cts: setup_wns_ps 4.3
+  rt_tile cts: hold_wns_ps 3.8
+  rt_tile grt: setup_wns_ps -2.2
+  rt_tile grt: setup_tns_ps -7.5
+  rt_tile grt: hold_wns_ps 2.5
+  Total          1778921        533967           30.02%             0 /  0 /  0
+
+The tree step added 2,728 hold cells and global route 906. Global route has
+no overflow on any layer (M2 45%, M3 48%, M4 19%, M5 8%), against 124
+overflowing edges along the node response pins in the previous pass.
+
+Utilization
+-----------
+
+The cells fill 58.3% of the core after the tree and 59.0% after global
+route (8,700.9 um2), so the growth from the netlist to global route is
+1.205, not the 1.184 that the outline was sized with. Of the cells added
+after placement, 3,261 hold cells (332.8 um2, 2.3 points of the core) drive
+an SI pin: they repair hold on scan hops between registers whose clocks
+arrive apart. The die cannot grow to absorb them within its 15,300 um2, so
+the fix is in the chains: reordered after the tree so that each hop stays
+among registers of one clock gate, as the specification's clocking section
+plans for the top, the hops need few hold cells. That is not done in this
+pass.
