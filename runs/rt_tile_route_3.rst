@@ -78,3 +78,76 @@ the fix is in the chains: reordered after the tree so that each hop stays
 among registers of one clock gate, as the specification's clocking section
 plans for the top, the hops need few hold cells. That is not done in this
 pass.
+
+Chains stitched again after the tree
+------------------------------------
+
+The hold cells on scan hops come from the derate on the part of the clock
+path that launch and capture do not share, not from nominal skew. At FF the
+insertion is 145 to 192 ps, and a hop between two gates' branches loses
+common-path credit near the root. Measured on this tile's tree database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hop
+     - Hops
+     - Hold cells after the tree
+     - Hold cells after global route
+   * - Within one leaf
+     - 2,741
+     - 0
+     - 0
+   * - One gate, two leaves
+     - 973
+     - 13
+     - 23
+   * - Between two gates
+     - 5,396
+     - 2,022
+     - 2,828
+   * - Root tree to a gate
+     - 579
+     - 384
+     - 412
+
+A development run stitched the chains again after the tree, by gate, then
+leaf, then distance, with a lock-up latch (DLLx1) on each hop between leaves
+with under 10 ps of hold slack. It kept the 44 chains of 221 to 222 flops
+on their port pairs, and the shift simulation passed on all 44 chains of a
+netlist written from its tree database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - This pass, tree
+     - Restitched, tree
+     - This pass, global route
+     - Restitched, global route
+   * - Hold cells
+     - 2,728
+     - 380
+     - 3,634
+     - 513
+   * - Lock-up latches
+     - 0
+     - 96
+     - 0
+     - 96
+   * - Utilization
+     - 58.3%
+     - 56.9%
+     - 59.0%
+     - 57.0%
+   * - Setup WNS, hold WNS
+     - +4.3 ps, +3.8 ps
+     - +4.5 ps, +4.0 ps
+     - -2.2 ps, +2.5 ps
+     - -96.4 ps, -26.3 ps
+
+After global route the restitched tile misses setup on paths from
+``g_slot[1].u_slot.u_stack.first_place[4]`` through a hold cell and a net of
+277 ps slew, and hold on one hop whose capture clock moved from 163 to
+224 ps. The cause is not found, so the step is kept on the branch
+``tile-scan-reorder`` and is not in this pass's flow.
