@@ -20,27 +20,33 @@ in the list; with the list as committed, every failure is a pending one.
 
 ## State of this revision
 
-The figures below come from the previous pass (RTL of commit 8d639f9, flow
-of commit 51ecc75). Since then the RTL and the flow have changed for the
-misses that pass found (runs/rtl_changes.rst, runs/rt_tile_route_2.rst):
+The figures in the table below come from the previous pass (RTL of commit
+8d639f9, flow of commit 51ecc75) on the previous outline. This revision
+changes the outline, the pins, the top's clock and the top's clock-gate
+enables, and both levels are being rebuilt on it:
 
-- The tile units' checks are armed after four cycles of reset, which lets
-  the top's gate-level run pass on the synthesized netlists (12 of 12 runs),
-  and the first merge stages drive constant tile-number bits as constants,
-  which lets the RTL check of the top pass on its synthesized netlist. On
-  this RTL the top's coverage (100% of lines, 99.8% of branches) and
-  mutants (29 of 30, 17 of 20 in control) pass again, and so do both
-  levels' testbenches.
-- The tile flow buffers every scan input at its pin, repairs the scan enable
-  tree's slew with `scan_en` free, upsizes crowded clock leaves and repairs
-  setup before hold. The tile has been rebuilt from synthesis on this flow
-  through global route (runs/rt_tile_route_2.rst).
-- The top places its pins after the power grid, clear of the strap tracks,
-  on channels of 10.8 um (die 237.6 x 589.68 um), and its clock tree
-  repairs the tile gates' SE nets, builds delay chains of delay cells and
-  splits long leaves. These scripts have run to global route on the tile's
-  clock-tree views only. The top has not been rebuilt on them, so its
-  figures below are those of the previous layout.
+- The outline is sized for 58% of the routed tile: 101.088 x 151.2 um
+  (15,285 um2, within the specification's 15,300 um2), with the node
+  response pins alone on M4 and the other groups on M2, each along the
+  whole spine edge in data-flow order. The top follows at 253.152 x
+  641.52 um (162,402 um2 of 163,400) with 10.8 um channels. The tile placed
+  at -6.0 ps and routed globally without overflow at -2.2 ps setup and
+  +2.5 ps hold, but holds 59.0% of its core at global route, because 3,261
+  hold cells sit on scan hops between clock gates' branches
+  (runs/rt_tile_route_3.rst). Its detailed route was running when this
+  revision was committed.
+- The top's clock is redesigned (specification, "Clock trees"): a scripted
+  trunk to the gates, trees only below them, balance chains behind the
+  gates, and chains stitched again after the tree with lock-up latches.
+  Judged at the tree stage it cuts the hold cells from 13,473 at the buffer
+  cap to 2,834 and meets the clock-pin slew limit (runs/rt_array_route_3.rst).
+- ``ray_in_ready`` is now a register, and no clock gate of the dispatch or
+  the node response path takes its enable from a port (runs/rtl_changes.rst).
+- The top's test ports are timed in shift, and the functional modes hold
+  ``scan_in`` low by case analysis.
+- The top's floorplan, placement and stitching read the tile's early views,
+  so that they run beside the tile's route, and ``make signoff`` runs both
+  levels and their sign-off in one parallel make.
 
 ## Targets and measured results
 
@@ -88,53 +94,58 @@ Closed:
   them have run on the routed netlists.
 
 Open, each listed in `signoff/pending` with its figure and cause:
-- rt_tile: in its last whole run, hold misses of up to 4.3 ps in func and
-  11.5 ps in shift, slew over 320 ps on the scan enable tree's ends, 12 scan
-  inputs without a port buffer and clock slew 62.7 ps against 60 on 16
-  pins. The flow changes for each are in. The tile's second pass reached
-  detailed routing with 124 overflowing edges left by global route at the
-  node response pins, where it fell far slower than the previous tile's
-  route and was stopped. The floorplan now keeps cells out of a 4 um strip
-  along those pins, judged at placement only (runs/rt_tile_route_2.rst). The routed ECO stage (`flow/eco.tcl`) is not
-  in the chain and has not completed a run.
-- rt_array: in its last routed layout, setup -58.6 ps and hold -75.5 ps
-  after routing and worse in flat timing, slew on the tile clock gates' SE
-  pins and on 80 clock pins, and 36 router markers, 16 shorts and DRC and
-  LVS markers where M6 pins at the west edge met the M6 straps. The pins,
-  the SE repair and the tree have changed since, and at global route on the
-  new floorplan the top still misses setup by 47.7 ps (the dispatch's clock
-  gate enable from `ray_in_valid`), hold by 60.3 ps at SS on
-  `axi_clk_en_q`, whose setup and hold slack sum to a negative value with
-  5% derates on its 650 ps clock paths, and by 43 ps at FF on scan hops, and
-  20 clock pins at TT exceed 60 ps. The top has not been routed on the new
-  floorplan. There is no routed ECO stage at the top yet.
-- Idle power of the top is 25.4% of full load, most of it the clock tree's
-  delay chains ahead of the gated branches. The chains are now built of
-  delay cells, which lowers the ungated tree's instance power from about
-  4.4 to 3.3 mW by estimate, not enough for 15%: the ungated spine
-  registers and the clock gates' own clock pins remain.
+- rt_tile: in its last whole run (previous outline), hold misses of up to
+  4.3 ps in func and 11.5 ps in shift, slew over 320 ps on the scan enable
+  tree's ends, 12 scan inputs without a port buffer and clock slew 62.7 ps
+  against 60 on 16 pins. The flow changes for each are in. On the new
+  outline the tile has no whole run yet.
+- Tile utilization: 59.0% at global route against 58%, and the die cannot
+  grow past 15,300 um2. Stitching the chains again after the tree takes it
+  to 57.0% at global route but then misses setup by 96.4 ps, not yet
+  understood, so that step is kept on the branch `tile-scan-reorder`
+  (runs/rt_tile_route_3.rst).
+- rt_array: in its last routed layout (previous outline), setup -58.6 ps
+  and hold -75.5 ps after routing and worse in flat timing, slew on the
+  tile clock gates' SE pins and on 80 clock pins, and router, DRC and LVS
+  markers at the west-edge pins. On the new outline and clock the top has
+  run to global route on the tile's early views only. `axi_clk_en_q` still
+  has a negative window at SS (setup and hold slack sum to about -90 ps on
+  global-route parasitics), because its budget counts from a reference
+  register with which it shares little clock path, so the 5% derates on
+  both of its clock paths of about 560 ps get no common-path credit.
+- The routed ECO stage (`flow/eco.tcl`) is not in the make chain and has
+  not completed a run at either level.
+- Idle power of the top was 25.4% of full load on the previous layout. The
+  new tree puts every balance chain behind its gate, which cuts the
+  ungated tree from about 3.4 to 2.2 mW by estimate; no power run has been
+  made on it.
+- Flat timing does not yet compare the tile-boundary slacks of the
+  hierarchical and flat runs against a stated bound.
+- CI takes 40.5 min at six cores on a loaded machine against its 20-minute
+  aim; both levels' configurations run the same top benches, which is most
+  of its 10,700 CPU-seconds.
 - The cell count is about 375,000 against the planned 239,000 (see "Size" in
   the specification).
 - Known weaknesses: the benches of the reset and isolation runs repeat the
-  main bench's instance of `rt_array`. The tile's placement leaves its
-  south-west corner nearly empty while the north-east corner along the node
-  response pins is crowded after repair. The drain run of the extra box
-  bench can drop the supply with five node answers outstanding instead of
-  six (`+seed=5`), because deferred root requests are not counted. A
-  hierarchical timing view of the top counts each tile from its Liberty
-  view, and flat timing across both netlists is the project's own script.
+  main bench's instance of `rt_array`. A hierarchical timing view of the top
+  counts each tile from its Liberty view, and flat timing across both
+  netlists is the project's own script. The design's own bench alone
+  catches 73.3% of the top's mutants (65.0% in control), below the release
+  bars of 85% and 70%, which count it without the box bench.
 
 ## RTL freeze
 
 The RTL is frozen at commit 18d40a6, the last RTL change (the top passed only
 40 of each tile's 44 scan inputs). From here on every RTL change names its
 reason (a report, a review finding or a failing test) in its commit message
-and in `runs/rtl_changes.rst`. Three have been made since: commit 8d639f9
+and in `runs/rtl_changes.rst`. Four have been made since: commit 8d639f9
 arms the reset-length check of `rt_reset_ctrl`; commits 7ab03fe and a4e9444
 arm the tile units' checks after four cycles of reset, which stopped the
-top's gate-level run; and commit 971ebb3 drives the first merge stages'
+top's gate-level run; commit 971ebb3 drives the first merge stages'
 constant tile-number bits as constants, which the RTL check found
-different.
+different; and commit 3cab58f takes the enables of the dispatch's and the
+node response path's clock gates from registers, which the top's setup
+miss at the dispatch gate called for.
 
 ## Using the repository
 
@@ -146,7 +157,7 @@ Only a `SIGNOFF PASS` from `signoff` counts as signed off.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: lock, design, bench, coverage and mutant checks of both levels, model tests, synthesis of both levels, `rt_tile` through placement with its floorplan and scan checks, tile views and the early sign-off run of both levels |
-| `make signoff` | Both levels to GDS with the hand-off views, `signoff` on both, and every project script; hours |
+| `make signoff` | Both levels to GDS with the hand-off views, `signoff` on both, and every project script, in one parallel make; hours |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and UPF in `build/handoff/` |
 | `make final-views-tile`, `make finish-array` | One level through routing, one checkpoint per stage in `build/LEVEL/` |
 | `make scan-shift-tile`, `make scan-shift-array` | Shift a pattern through every chain of the routed netlists |
