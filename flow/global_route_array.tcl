@@ -118,6 +118,10 @@ global_route -congestion_report_file $congestion_report -verbose
 # buffered. The routed top came out up to 4 ps over the 320 ps slew limit
 # and 3 fF over the capacitance limit after repair with 5% margins, so 15%
 # is kept.
+# The tile views give their pins no transition limit, so the repair left
+# ray bus nets with 2.3 ns of slew at the tile pins, and sign-off holds
+# every pin to 320 ps.
+set_max_transition 320 [current_design]
 estimate_parasitics -global_routing
 repair_design -slew_margin 15 -cap_margin 15
 

@@ -26,20 +26,20 @@ set cells_before [llength [[ord::get_db_block] getInsts]]
 repair_timing -hold -hold_margin 14 -repair_tns 100 -max_buffer_percent 40
 puts "hold: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] hold cells added"
 
-# Repair hold in shift
+# Repair hold on the scan inputs
 # The functional modes hold scan_in at 0, so the paths from the scan inputs
-# to the chain heads are timed in shift alone. With scan_en held at 1,
-# OpenSTA passes no clock edge through a clock gate whose test enable is
-# constant, so scan_en is released here, and the functional case on scan_in
-# is lifted.
-read_sdc [file join $::project_dir constraints ${::level}_shift.sdc]
-unset_case_analysis [get_ports scan_en]
+# to the chain heads are timed in shift alone. The shift constraints cannot
+# be read over these, because OpenSTA keeps the input delays that reference
+# the mean arrival, so the scan inputs get the shift mode's hold budget
+# here, from zero, and the scan hops stay timed as in the functional mode.
 unset_case_analysis [get_ports scan_in*]
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set cells_before [llength [[ord::get_db_block] getInsts]]
 repair_timing -hold -hold_margin 14 -repair_tns 100 -max_buffer_percent 40
-puts "hold: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] hold cells added in shift"
+puts "hold: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] hold cells added on the scan inputs"
 detailed_placement
 check_placement -verbose
 global_connect

@@ -100,3 +100,48 @@ about 420 ps of mean insertion at SS. The BUFx2 balance chains slow from
 FF to SS by 1.81 times and the tile's insertion by 1.55, which leaves the
 branch means from -22.0 to +5.5 ps at FF and from -8.4 to +19.2 ps at SS
 against the tile registers.
+
+Global route on the early tile views
+------------------------------------
+
+The committed scripts, with two additions, were run from this pass's
+stitched top through global route on the tile's early views, at three
+threads, in a build of their own (the make chain builds the tree on the
+routed tile's views, which did not exist yet):
+
+- The hold stage also repairs the paths from the scan inputs to the chain
+  heads, which the functional modes no longer time, because they hold
+  ``scan_in`` at 0. The shift constraints cannot be read over the
+  functional ones in one session (OpenSTA keeps input delays that
+  reference the mean arrival), so the scan inputs get shift's hold budget
+  from zero there.
+- Global route sets a 320 ps transition limit on every pin before its slew
+  repair. The tile views give their pins no limit, and the first run left
+  ray bus nets with 2.3 ns of slew and 773 ps of wire delay at the tile
+  pins (setup -142.3 ps on ``u_ray_dispatch.g_pair[0].data_n_q[101]`` to
+  ``u_tile0``). With the limit, repair found 1,491 slew violations and
+  added 3,360 buffers.
+
+::
+
+  balance: balanced, SS tile registers at 551.5 ps, branch means 542.0 to 570.3 ps
+  balance: balanced, FF tile registers at 378.2 ps, branch means 357.8 to 386.1 ps
+  balance: 1889 delay cells below 259 branch roots
+  hold: 3020 hold cells added
+  hold: 123 hold cells added on the scan inputs
+  hold: hold WNS 12.6 ps at FF
+  grt: axi_clk_en_q setup -51.8 ps, hold -40.6 ps at SS
+  grt: 295 hold cells added at SS
+  grt: setup WNS -88.5 ps, TNS -1067.4 ps, hold WNS -97.7 ps at SS
+  Total          6164225       2385300           38.70%             0 /  0 /  0
+
+Global route has no overflow. Setup was repaired to +0.002 ps before the
+hold repair at SS and the incremental route after it. The worst setup paths
+run from ``node_rsp_data`` to the spine bus registers
+(``u_node_rsp_dist.bus_data_q``): the port's 520 ps count from the mean
+arrival of 630.7 ps, the bus register's clock arrives earlier, and the
+input's wire buffer drives nine loads spread over the north spine, so
+230 ps of wire lie between it and the first gate of the bus multiplexer.
+The hold miss at SS is ``axi_clk_en_q``, whose window stays about 92 ps
+negative. The stages took 134 s (tree), 294 s (balance), 288 s (hold) and
+3,915 s (global route).

@@ -33,3 +33,4 @@ rt_tile_route_3 placement,rt_tile,4_place,-0.0060,-0.0077,0.0383,0,n/a,8025,5202
 rt_tile_route_3 tree,rt_tile,5_cts,0.0043,0.0,0.0038,,n/a,8601,58104,a4e9444 RTL
 rt_tile_route_3 global route,rt_tile,5_grt,-0.0022,-0.0075,0.0025,0,n/a,8701,59085,a4e9444 RTL
 rt_array_route_3 placement,rt_array,4_place,-0.0466,-0.3992,0.0223,0,n/a,8261,37542,3cab58f RTL
+rt_array_route_3 global route on early tile views,rt_array,5_grt,-0.0885,-1.0674,-0.0977,0,n/a,,,3cab58f RTL
