@@ -151,3 +151,41 @@ After global route the restitched tile misses setup on paths from
 277 ps slew, and hold on one hop whose capture clock moved from 163 to
 224 ps. The cause is not found, so the step is kept on the branch
 ``tile-scan-reorder`` and is not in this pass's flow.
+
+Detailed route
+--------------
+
+The detailed route started from the global route without overflow, at 12
+threads on a machine shared with other runs (load average 12 to 25 on its
+15 cores):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it
+     - Wall time
+   * - 0
+     - 19,258
+     - 58 min
+   * - 1
+     - 3,508
+     - 63 min
+   * - 2
+     - 2,488
+     - 43 min
+   * - 3
+     - 192
+     - 31 min
+   * - 4
+     - 33
+     - 17 min
+   * - 5
+     - 26 at 80%
+     - over 25 min
+
+The previous pass, from 124 overflowing edges, stood at 25,040, 6,347 and
+6,033 after its first three passes and was stopped. This route falls much
+faster, but its last passes take 17 to 25 minutes each for a few dozen
+markers, so it had not ended when this record was committed. The tile has
+no routed database, views or sign-off run from this pass yet.
