@@ -16,6 +16,11 @@ ARRAY_DIR := $(BUILD)/rt_array
 # Pass limit of the top's detailed route: its markers stopped falling after
 # the eighth pass (runs/rt_array_route_1.rst).
 ARRAY_ROUTE_PASSES := 20
+# The tile's markers fell from 19,258 to 33 in five passes and then stood
+# at 26 and 27 for passes of 20 to 25 minutes each (runs/rt_tile_route_3.rst),
+# so the tile's route ends after its tenth pass and leaves what remains to
+# the report and the ECO.
+TILE_ROUTE_PASSES := 10
 TILE_VIEWS := $(TILE_DIR)/rt_tile.lef $(TILE_DIR)/rt_tile_SS.lib $(TILE_DIR)/rt_tile_TT.lib $(TILE_DIR)/rt_tile_FF.lib
 
 # Early tile views for the top's floorplan, placement and stitching
@@ -95,7 +100,7 @@ grt-tile: cts-tile
 	@sed 's/^/rt_tile grt: /' $(TILE_DIR)/reports/grt_summary.rpt
 
 route-tile: grt-tile
-	$(call stage,rt_tile,6_route,$(TILE_DIR)/5_grt.odb flow/common.tcl flow/route.tcl,$(TILE_DIR)/6_route.odb,$(OPENROAD_TILE) flow/route.tcl)
+	$(call stage,rt_tile,6_route,$(TILE_DIR)/5_grt.odb flow/common.tcl flow/route.tcl,$(TILE_DIR)/6_route.odb,ROUTE_END_ITER=$(TILE_ROUTE_PASSES) $(OPENROAD_TILE) flow/route.tcl)
 
 # Routed ECO, outside the chain
 # Its detailed route after the incremental global route routed every net of

@@ -181,11 +181,16 @@ threads on a machine shared with other runs (load average 12 to 25 on its
      - 33
      - 17 min
    * - 5
-     - 26 at 80%
-     - over 25 min
+     - 26
+     - 25 min
 
 The previous pass, from 124 overflowing edges, stood at 25,040, 6,347 and
 6,033 after its first three passes and was stopped. This route falls much
-faster, but its last passes take 17 to 25 minutes each for a few dozen
-markers, so it had not ended when this record was committed. The tile has
-no routed database, views or sign-off run from this pass yet.
+faster, but it stood at 27 and 26 markers through its fifth pass, and each
+late pass takes 17 to 25 minutes for a few dozen markers. The router stops
+only at zero markers or after its 64th pass and writes nothing before, so
+the run had not ended when this record was committed, and the tile has no
+routed database, views or sign-off run from this pass yet. The tile's
+route now ends after ten passes, as the top's does after twenty, so that a
+route whose last markers stand still ends with a database whose markers
+the report lists and an ECO can mend.
