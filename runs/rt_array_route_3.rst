@@ -40,6 +40,9 @@ flop sits up to 500 um from the south edge) and two copies of the tile reset
 46.6 ps. The stages took 16 s (floorplan), 268 s (grid), 1,282 s
 (placement at four threads) and 155 s (stitching).
 
+The placement picture of this top is ``doc/images/rt_array_place.png``
+(``make image-array``), with the placement density over the spine.
+
 Clock tree redesign, judged at the tree stage
 ---------------------------------------------
 

@@ -49,6 +49,11 @@ floorplan (movable cell area over the free core, plus 0.08)::
      - 54.2%
      - 54.4%
 
+The placement picture of the run at density 0.568 is
+``doc/images/rt_tile_place.png`` (``make image-tile``). The routed pictures
+in ``doc/images`` are still those of the previous outline, the last routed
+databases.
+
 Tree and global route
 ---------------------
 

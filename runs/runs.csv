@@ -34,3 +34,9 @@ rt_tile_route_3 tree,rt_tile,5_cts,0.0043,0.0,0.0038,,n/a,8601,58104,a4e9444 RTL
 rt_tile_route_3 global route,rt_tile,5_grt,-0.0022,-0.0075,0.0025,0,n/a,8701,59085,a4e9444 RTL
 rt_array_route_3 placement,rt_array,4_place,-0.0466,-0.3992,0.0223,0,n/a,8261,37542,3cab58f RTL
 rt_array_route_3 global route on early tile views,rt_array,5_grt,-0.0885,-1.0674,-0.0977,0,n/a,,,3cab58f RTL
+rt_tile_route_3 detailed route stopped at pass 6,rt_tile,6_route,,,,0,26 router markers after pass 5,,,a4e9444 RTL
+rt_tile_route_3 chains restitched after the tree (development),rt_tile,5_cts,0.0045,0.0,0.0040,,n/a,8385,,a4e9444 RTL
+rt_tile_route_3 chains restitched after the tree (development),rt_tile,5_grt,-0.0964,-1.9225,-0.0263,0,n/a,8408,,a4e9444 RTL
+rt_array_route_3 redesigned tree at the tree stage (development),rt_array,5_cts,,,0.0098,,n/a,,,working tree of 3cab58f
+rt_array_route_3 redesigned tree global route stopped in hold repair,rt_array,5_grt,-0.1292,,,,n/a,,,working tree of 3cab58f
+rt_array_route_3 global route without transition limit,rt_array,5_grt,-0.1423,-0.8052,-0.0977,0,n/a,,,3cab58f RTL

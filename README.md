@@ -7,9 +7,9 @@ node fetches to the cache, spreads node responses over one 512-bit spine bus,
 links the tiles to the triangle unit, returns results and holds the AXI4-Lite
 registers, power control and isolation. The target is ASAP7 at 960 MHz.
 
-![rt_tile after detailed routing, signal wires on M2 to M5](doc/images/rt_tile_route.png)
+![rt_tile after detailed routing on the previous outline (runs/rt_tile_signoff_2.rst, RTL of commit 8d639f9), signal wires on M2 to M5](doc/images/rt_tile_route.png)
 
-![rt_array after detailed routing, the eight tiles beside the spine](doc/images/rt_array_route.png)
+![rt_array after detailed routing on the previous outline (runs/rt_array_route_2.rst, RTL of commit 8d639f9), the eight tiles beside the spine](doc/images/rt_array_route.png)
 
 The design is **not signed off**. Both levels have been taken to routed GDS,
 and `signoff` has been run in full on each (runs/rt_tile_signoff_2.rst,
