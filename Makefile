@@ -107,6 +107,7 @@ designs:
 -include flow/scan.mk
 -include flow/checks.mk
 -include flow/figures.mk
+-include flow/handoff.mk
 
 # Model
 vectors:

@@ -477,9 +477,15 @@ The node-response and triangle-unit partners share ``rst_n`` with the array.
 They drop their transfers in flight with it and send nothing until the array
 hands out credits or raises ready again.
 
-Every functional clock gate is forced open while its domain's reset is
-asserted, so that every flop sees the reset. The enable register of
-``u_cg_axi`` has no reset, because ``clk_axi`` must run during reset.
+A clock gate whose registers have a reset value is forced open while its
+domain's reset is asserted, so that those registers see the reset. Gates that
+clock only data registers without a reset (the spine queues, the response
+buffer entries and the dispatch holding register, for example) keep their
+functional enable. The tile gates at the top are a special case. They stay closed during ``rst_n`` and in
+the OFF, WAIT_ON and WAIT_OFF states, and open in the RESET state of the power
+sequence, which is where the tiles take their reset. A tile therefore leaves
+reset only through the power-on sequence. The enable register of ``u_cg_axi``
+has no reset, because ``clk_axi`` must run during reset.
 
 Power
 -----

@@ -647,7 +647,7 @@ isolation clamps sit on the spine side of each tile's pins.
      - M4, M6
    * - South
      - AXI4-Lite, ``irq``, ``rst_n``, power, scan and test
-     - M4, M5
+     - M5, M7
 
 ``clk`` enters in the middle channel so that the trunk starts at the centre of
 the spine, which halves the longest trunk against a south-edge entry. Bits k
@@ -775,8 +775,8 @@ or hold cells grow more can miss the target on an outline that passed.
 The top's die must stay within 163,400 um2, and its channels and bands
 within 12 um. With this tile the rules of ``flow/floorplan_array.tcl`` give a
 spine of 50.976 um, channels of 10.8 um, bands of 2.16 um and a die of
-253.152 x 641.520 um (162,402 um2). These figures are computed from the
-script's rules for the new tile and have not yet been produced by a run. The
+253.152 x 641.520 um (162,402 um2), as the floorplan of routed run 3 of
+``rt_array`` produced them. The
 die is larger than the 200 x 480 um of the first plan because the tile and
 the spine both are.
 

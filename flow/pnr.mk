@@ -89,7 +89,7 @@ check-floorplan-array: place-array
 # database that flow/scan.mk writes.
 .PHONY: cts-tile grt-tile route-tile eco-tile finish-tile gds-tile final-views-tile
 .PHONY: cts-array grt-array route-array eco-array finish-array gds-array
-.PHONY: handoff-tile handoff-array handoff route-image-tile route-image-array
+.PHONY: route-image-tile route-image-array
 
 cts-tile: stitch-tile
 	$(call stage,rt_tile,5_cts,$(TILE_DIR)/4_stitch.odb flow/common.tcl flow/cts.tcl constraints/rt_tile.sdc constraints/rt_tile_func.sdc,$(TILE_DIR)/5_cts.odb,CTS_INPUT=4_stitch $(OPENROAD_TILE) flow/cts.tcl)
@@ -164,18 +164,3 @@ gds-array: finish-array gds-tile
 
 route-image-array: finish-array
 	$(call stage,rt_array,route_image,$(ARRAY_DIR)/final.odb flow/route_image.tcl,$(ARRAY_DIR)/route.png,$(IMAGE) flow/route_image.tcl)
-
-# Hand-off views of each level
-# GDS, LEF, Liberty, netlist, SPEF and SDC, gathered in build/handoff.
-HANDOFF := $(BUILD)/handoff
-handoff-tile: final-views-tile
-	@mkdir -p $(HANDOFF)/rt_tile
-	cp $(TILE_DIR)/final.gds $(TILE_DIR)/final.v $(TILE_DIR)/final.spef $(TILE_VIEWS) $(HANDOFF)/rt_tile/
-	cp constraints/rt_tile*.sdc $(HANDOFF)/rt_tile/
-
-handoff-array: gds-array
-	@mkdir -p $(HANDOFF)/rt_array
-	cp $(ARRAY_DIR)/final.gds $(ARRAY_DIR)/final.v $(ARRAY_DIR)/final.spef $(HANDOFF)/rt_array/
-	cp constraints/rt_array*.sdc constraints/rt_array.upf $(HANDOFF)/rt_array/
-
-handoff: handoff-tile handoff-array

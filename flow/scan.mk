@@ -18,10 +18,12 @@ stitch-array: place-array
 # Shift through every chain of the routed netlists, the top's with the tile
 # netlist in each tile
 scan-shift-tile: finish-tile
+	@mkdir -p $(TILE_DIR)/scan_shift
 	$(SCAN_SHIFT) --level rt_tile --netlist $(TILE_DIR)/final.v \
-	  --chains $(TILE_DIR)/scan_chains.txt --work $(TILE_DIR)/scan_shift
+	  --chains $(TILE_DIR)/scan_chains.txt --work $(TILE_DIR)/scan_shift 2>&1 | tee $(TILE_DIR)/scan_shift/scan_shift.log
 
 scan-shift-array: finish-array finish-tile
+	@mkdir -p $(ARRAY_DIR)/scan_shift
 	$(SCAN_SHIFT) --level rt_array --netlist $(ARRAY_DIR)/final.v \
 	  --chains $(ARRAY_DIR)/scan_chains.txt --tile-netlist $(TILE_DIR)/final.v \
-	  --tile-chains $(TILE_DIR)/scan_chains.txt --work $(ARRAY_DIR)/scan_shift
+	  --tile-chains $(TILE_DIR)/scan_chains.txt --work $(ARRAY_DIR)/scan_shift 2>&1 | tee $(ARRAY_DIR)/scan_shift/scan_shift.log

@@ -135,9 +135,9 @@ mode = "func"
 # tiles, on the 50 um bump array. flow/pdn_array.tcl places the bump pads and
 # writes these lines into build/rt_array/power_sources.toml; they are copied
 # here because sign-off reads its configuration only.
-sources.VDD = [["M9", 117.812, 19.840], ["M9", 125.812, 19.840], ["M9", 117.812, 119.840], ["M9", 125.812, 119.840], ["M9", 117.812, 219.840], ["M9", 125.812, 219.840], ["M9", 117.812, 319.840], ["M9", 125.812, 319.840], ["M9", 117.812, 419.840], ["M9", 125.812, 419.840], ["M9", 117.812, 519.840], ["M9", 125.812, 519.840]]
-sources.VDD_RT = [["M9", 17.000, 19.840], ["M9", 25.000, 19.840], ["M9", 17.000, 119.840], ["M9", 25.000, 119.840], ["M9", 17.000, 219.840], ["M9", 25.000, 219.840], ["M9", 17.000, 319.840], ["M9", 25.000, 319.840], ["M9", 17.000, 419.840], ["M9", 25.000, 419.840], ["M9", 17.000, 519.840], ["M9", 25.000, 519.840], ["M9", 65.000, 69.840], ["M9", 73.000, 69.840], ["M9", 65.000, 169.840], ["M9", 73.000, 169.840], ["M9", 65.000, 269.840], ["M9", 73.000, 269.840], ["M9", 65.000, 369.840], ["M9", 73.000, 369.840], ["M9", 65.000, 469.840], ["M9", 73.000, 469.840], ["M9", 65.000, 569.840], ["M9", 73.000, 569.840], ["M9", 161.288, 69.840], ["M9", 169.288, 69.840], ["M9", 161.288, 169.840], ["M9", 169.288, 169.840], ["M9", 161.288, 269.840], ["M9", 169.288, 269.840], ["M9", 161.288, 369.840], ["M9", 169.288, 369.840], ["M9", 161.288, 469.840], ["M9", 169.288, 469.840], ["M9", 161.288, 569.840], ["M9", 169.288, 569.840], ["M9", 217.288, 19.840], ["M9", 225.288, 19.840], ["M9", 217.288, 119.840], ["M9", 225.288, 119.840], ["M9", 217.288, 219.840], ["M9", 225.288, 219.840], ["M9", 217.288, 319.840], ["M9", 225.288, 319.840], ["M9", 217.288, 419.840], ["M9", 225.288, 419.840], ["M9", 217.288, 519.840], ["M9", 225.288, 519.840]]
-sources.VSS = [["M9", 13.000, 69.840], ["M9", 21.000, 69.840], ["M9", 13.000, 169.840], ["M9", 21.000, 169.840], ["M9", 13.000, 269.840], ["M9", 21.000, 269.840], ["M9", 13.000, 369.840], ["M9", 21.000, 369.840], ["M9", 13.000, 469.840], ["M9", 21.000, 469.840], ["M9", 13.000, 569.840], ["M9", 21.000, 569.840], ["M9", 61.000, 19.840], ["M9", 69.000, 19.840], ["M9", 61.000, 119.840], ["M9", 69.000, 119.840], ["M9", 61.000, 219.840], ["M9", 69.000, 219.840], ["M9", 61.000, 319.840], ["M9", 69.000, 319.840], ["M9", 61.000, 419.840], ["M9", 69.000, 419.840], ["M9", 61.000, 519.840], ["M9", 69.000, 519.840], ["M9", 113.812, 69.840], ["M9", 121.812, 69.840], ["M9", 113.812, 169.840], ["M9", 121.812, 169.840], ["M9", 113.812, 269.840], ["M9", 121.812, 269.840], ["M9", 113.812, 369.840], ["M9", 121.812, 369.840], ["M9", 113.812, 469.840], ["M9", 121.812, 469.840], ["M9", 113.812, 569.840], ["M9", 121.812, 569.840], ["M9", 165.288, 19.840], ["M9", 173.288, 19.840], ["M9", 165.288, 119.840], ["M9", 173.288, 119.840], ["M9", 165.288, 219.840], ["M9", 173.288, 219.840], ["M9", 165.288, 319.840], ["M9", 173.288, 319.840], ["M9", 165.288, 419.840], ["M9", 173.288, 419.840], ["M9", 165.288, 519.840], ["M9", 173.288, 519.840], ["M9", 213.288, 69.840], ["M9", 221.288, 69.840], ["M9", 213.288, 169.840], ["M9", 221.288, 169.840], ["M9", 213.288, 269.840], ["M9", 221.288, 269.840], ["M9", 213.288, 369.840], ["M9", 221.288, 369.840], ["M9", 213.288, 469.840], ["M9", 221.288, 469.840], ["M9", 213.288, 569.840], ["M9", 221.288, 569.840]]
+sources.VDD = [["M9", 125.588, 45.760], ["M9", 133.588, 45.760], ["M9", 125.588, 145.760], ["M9", 133.588, 145.760], ["M9", 125.588, 245.760], ["M9", 133.588, 245.760], ["M9", 125.588, 345.760], ["M9", 133.588, 345.760], ["M9", 125.588, 445.760], ["M9", 133.588, 445.760], ["M9", 125.588, 545.760], ["M9", 133.588, 545.760]]
+sources.VDD_RT = [["M9", 25.000, 45.760], ["M9", 33.000, 45.760], ["M9", 25.000, 145.760], ["M9", 33.000, 145.760], ["M9", 25.000, 245.760], ["M9", 33.000, 245.760], ["M9", 25.000, 345.760], ["M9", 33.000, 345.760], ["M9", 25.000, 445.760], ["M9", 33.000, 445.760], ["M9", 25.000, 545.760], ["M9", 33.000, 545.760], ["M9", 73.000, 95.760], ["M9", 81.000, 95.760], ["M9", 73.000, 195.760], ["M9", 81.000, 195.760], ["M9", 73.000, 295.760], ["M9", 81.000, 295.760], ["M9", 73.000, 395.760], ["M9", 81.000, 395.760], ["M9", 73.000, 495.760], ["M9", 81.000, 495.760], ["M9", 73.000, 595.760], ["M9", 81.000, 595.760], ["M9", 169.064, 95.760], ["M9", 177.064, 95.760], ["M9", 169.064, 195.760], ["M9", 177.064, 195.760], ["M9", 169.064, 295.760], ["M9", 177.064, 295.760], ["M9", 169.064, 395.760], ["M9", 177.064, 395.760], ["M9", 169.064, 495.760], ["M9", 177.064, 495.760], ["M9", 169.064, 595.760], ["M9", 177.064, 595.760], ["M9", 225.064, 45.760], ["M9", 233.064, 45.760], ["M9", 225.064, 145.760], ["M9", 233.064, 145.760], ["M9", 225.064, 245.760], ["M9", 233.064, 245.760], ["M9", 225.064, 345.760], ["M9", 233.064, 345.760], ["M9", 225.064, 445.760], ["M9", 233.064, 445.760], ["M9", 225.064, 545.760], ["M9", 233.064, 545.760]]
+sources.VSS = [["M9", 21.000, 95.760], ["M9", 29.000, 95.760], ["M9", 21.000, 195.760], ["M9", 29.000, 195.760], ["M9", 21.000, 295.760], ["M9", 29.000, 295.760], ["M9", 21.000, 395.760], ["M9", 29.000, 395.760], ["M9", 21.000, 495.760], ["M9", 29.000, 495.760], ["M9", 21.000, 595.760], ["M9", 29.000, 595.760], ["M9", 69.000, 45.760], ["M9", 77.000, 45.760], ["M9", 69.000, 145.760], ["M9", 77.000, 145.760], ["M9", 69.000, 245.760], ["M9", 77.000, 245.760], ["M9", 69.000, 345.760], ["M9", 77.000, 345.760], ["M9", 69.000, 445.760], ["M9", 77.000, 445.760], ["M9", 69.000, 545.760], ["M9", 77.000, 545.760], ["M9", 121.588, 95.760], ["M9", 129.588, 95.760], ["M9", 121.588, 195.760], ["M9", 129.588, 195.760], ["M9", 121.588, 295.760], ["M9", 129.588, 295.760], ["M9", 121.588, 395.760], ["M9", 129.588, 395.760], ["M9", 121.588, 495.760], ["M9", 129.588, 495.760], ["M9", 121.588, 595.760], ["M9", 129.588, 595.760], ["M9", 173.064, 45.760], ["M9", 181.064, 45.760], ["M9", 173.064, 145.760], ["M9", 181.064, 145.760], ["M9", 173.064, 245.760], ["M9", 181.064, 245.760], ["M9", 173.064, 345.760], ["M9", 181.064, 345.760], ["M9", 173.064, 445.760], ["M9", 181.064, 445.760], ["M9", 173.064, 545.760], ["M9", 181.064, 545.760], ["M9", 221.064, 95.760], ["M9", 229.064, 95.760], ["M9", 221.064, 195.760], ["M9", 229.064, 195.760], ["M9", 221.064, 295.760], ["M9", 229.064, 295.760], ["M9", 221.064, 395.760], ["M9", 229.064, 395.760], ["M9", 221.064, 495.760], ["M9", 229.064, 495.760], ["M9", 221.064, 595.760], ["M9", 229.064, 595.760]]
 
 # Code that no input reaches
 [[coverage.exclude]]
