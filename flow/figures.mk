@@ -46,7 +46,8 @@ layout-figures:
 
 flat-timing:
 	@mkdir -p $(FIGURES)/flat
-	$(FLAT_TIMING) timing $(FLAT_INPUTS) --clocks $(FIGURE_CLOCKS) --out $(FIGURES)/flat
+	$(FLAT_TIMING) timing $(FLAT_INPUTS) --tile-views $(FIGURE_TILE_VIEWS) --clocks $(FIGURE_CLOCKS) \
+	  --out $(FIGURES)/flat
 
 clock-report:
 	@mkdir -p $(FIGURES)/clocks

@@ -1,4 +1,4 @@
-# Flat timing across the tile boundary
+# Timing across the tile boundary
 
 suppress_msg 1212 198
 source [file join [file dirname [file normalize [info script]]] .. flow common.tcl]
@@ -11,9 +11,14 @@ set result_file $::env(RESULT)
 set report_dir [file dirname $result_file]
 set clocks $::env(CLOCKS)
 set tasks $::env(TASKS)
-set inputs [list $::env(TILE_NETLIST) $::env(TILE_SPEF)]
-if {$level eq "rt_array"} {
-  lappend inputs $::env(TOP_NETLIST) $::env(TOP_SPEF)
+set hierarchy $::env(HIERARCHY)
+if {$hierarchy eq "macro"} {
+  set inputs [list $::env(TOP_NETLIST) $::env(TOP_SPEF) $::env(TILE_LIBERTY)]
+} else {
+  set inputs [list $::env(TILE_NETLIST) $::env(TILE_SPEF)]
+  if {$level eq "rt_array"} {
+    lappend inputs $::env(TOP_NETLIST) $::env(TOP_SPEF)
+  }
 }
 foreach path [concat $inputs $::env(SDC_FILES)] {
   if {![file readable $path]} {
@@ -31,15 +36,19 @@ foreach lib $::lib_files($corner) {
   read_liberty $lib
 }
 
-# Link the top over the tile's own netlist
+# Link the top over the tile's own netlist, or over its timing view
 # The tile netlist defines module rt_tile, so each u_tileN becomes a
 # hierarchical instance of the tile's cells instead of a Liberty macro.
-read_verilog $::env(TILE_NETLIST)
+if {$hierarchy eq "macro"} {
+  read_liberty $::env(TILE_LIBERTY)
+} else {
+  read_verilog $::env(TILE_NETLIST)
+}
 if {$level eq "rt_array"} {
   read_verilog $::env(TOP_NETLIST)
 }
 link_design $level
-progress "linked $level at $corner, mode $mode"
+progress "linked $level at $corner, mode $mode, tiles as $hierarchy"
 
 # Read the parasitics, the tile's once for each copy
 set tiles {}
@@ -54,8 +63,10 @@ if {$level eq "rt_array"} {
     puts "timing: no instance of rt_tile in $::env(TOP_NETLIST)"
     exit 1
   }
-  foreach tile $tiles {
-    read_spef -path $tile $::env(TILE_SPEF)
+  if {$hierarchy eq "flat"} {
+    foreach tile $tiles {
+      read_spef -path $tile $::env(TILE_SPEF)
+    }
   }
 } else {
   read_spef $::env(TILE_SPEF)
@@ -75,13 +86,17 @@ if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
 
-# Read the top's parasitics again
+# Read the parasitics again, except in the flat top
 # set_load in the SDC changes the port nets, which are timed wrongly until
-# their parasitics are read afresh.
-if {$level eq "rt_array"} {
-  read_spef $::env(TOP_SPEF)
-} else {
+# their parasitics are read afresh. In the flat top a net across a tile pin
+# holds both halves, because a SPEF read with -path adds its half to the top
+# net's network, and a second top SPEF would put back the top half alone.
+# Every SDC here sets its loads before its first timing query, so the flat
+# top reads each file once.
+if {$level eq "rt_tile"} {
   read_spef $::env(TILE_SPEF)
+} elseif {$hierarchy eq "macro"} {
+  read_spef $::env(TOP_SPEF)
 }
 progress "constraints read from [join $::env(SDC_FILES) {, }]"
 
@@ -152,6 +167,137 @@ if {[lsearch $tasks crossing] >= 0 && [llength $tiles] > 0} {
       -format full_clock_expanded -digits 1 >> $prefix.crossing_$kind.rpt
     progress "worst $kind path across a tile boundary [format %.1f $worst] ps"
   }
+}
+
+# Report the worst slack through each group of tile pins
+# A group is one port of the tile, a bus or a single bit. In the flat run
+# the paths through a tile pin are exactly the paths through the leaf pins on
+# its far side: the loads inside the tile for an input, and the loads outside
+# it for an output, down into a second tile where the net runs on. In the
+# hierarchical run the macro pin itself is the endpoint of an input's setup
+# and hold arcs, and the end of an output's clock-to-output arc. Pins that
+# the top leaves open, such as the view's supply pins, count in neither run.
+if {[lsearch $tasks boundary] >= 0 && [llength $tiles] > 0} {
+  set boundary_file [file join $report_dir [expr {$hierarchy eq "macro" ? "hier_" : ""}]${mode}_${corner}.boundary.rpt]
+  set boundary_report [open $boundary_file w]
+  puts $boundary_report [format "%-8s %-20s %-6s %10s  %s" Tile Group Check Slack "Worst pin"]
+  set measured 0
+  set clock_pins 0
+  foreach tile $tiles {
+    array unset group_slack
+    array unset group_pin
+    set groups [dict create]
+    foreach pin [get_pins $tile/*] {
+      set direction [get_property $pin direction]
+      if {$direction ni {input output} || [$pin net] eq "NULL"} {
+        continue
+      }
+      set port [string range [get_full_name $pin] [string length $tile/] end]
+      regsub {\[[0-9]+\]$} $port {} group
+
+      # Collect the leaf pins whose paths all pass this tile pin
+      set ends {}
+      if {$hierarchy eq "macro"} {
+        lappend ends $pin
+      } elseif {$direction eq "input"} {
+        set net NULL
+        if {[$pin term] ne "NULL"} {
+          set net [[$pin term] net]
+        }
+        if {$net ne "NULL"} {
+          set pins [$net pin_iterator]
+          while {[$pins has_next]} {
+            set load [$pins next]
+            if {[$load is_leaf] && [$load is_load]} {
+              lappend ends $load
+            }
+          }
+          $pins finish
+        }
+      } else {
+        set net [$pin net]
+        if {$net ne "NULL"} {
+          set pins [$net pin_iterator]
+          while {[$pins has_next]} {
+            set load [$pins next]
+            if {[$load is_leaf]} {
+              if {[$load is_load]} {
+                lappend ends $load
+              }
+              continue
+            }
+            if {[$load instance] eq [$pin instance] || [$load term] eq "NULL"} {
+              continue
+            }
+
+            # Follow the net into the tile that it feeds
+            set inner [[$load term] net]
+            if {$inner eq "NULL"} {
+              continue
+            }
+            set inner_pins [$inner pin_iterator]
+            while {[$inner_pins has_next]} {
+              set inner_load [$inner_pins next]
+              if {[$inner_load is_leaf] && [$inner_load is_load]} {
+                lappend ends $inner_load
+              }
+            }
+            $inner_pins finish
+          }
+          $pins finish
+          set terms [$net term_iterator]
+          while {[$terms has_next]} {
+            lappend ends [[$terms next] pin]
+          }
+          $terms finish
+        }
+      }
+
+      # Leave out the clock pin, whose paths are the tree's
+      set on_clock 0
+      foreach end $ends {
+        if {[sta::is_clock $end]} {
+          set on_clock 1
+          break
+        }
+      }
+      if {$on_clock} {
+        incr clock_pins
+        continue
+      }
+      dict set groups $group 1
+
+      # Keep the worst setup and hold slack of the group
+      foreach end $ends {
+        foreach {check property} {setup slack_max hold slack_min} {
+          set value [get_property $end $property]
+          if {![string is double -strict $value] || abs($value) >= 1e29} {
+            continue
+          }
+          incr measured
+          if {![info exists group_slack($group,$check)] || $value < $group_slack($group,$check)} {
+            set group_slack($group,$check) $value
+            set group_pin($group,$check) [get_full_name $pin]
+          }
+        }
+      }
+    }
+    foreach group [lsort [dict keys $groups]] {
+      foreach check {setup hold} {
+        if {[info exists group_slack($group,$check)]} {
+          puts $result "boundary.$tile.$group.$check $group_slack($group,$check)"
+          puts $boundary_report [format "%-8s %-20s %-6s %10.1f  %s" $tile $group $check \
+            $group_slack($group,$check) $group_pin($group,$check)]
+        } else {
+          puts $result "boundary.$tile.$group.$check none"
+          puts $boundary_report [format "%-8s %-20s %-6s %10s" $tile $group $check none]
+        }
+      }
+    }
+    progress "$tile: [dict size $groups] pin groups"
+  }
+  close $boundary_report
+  progress "boundary slacks from $measured pin slacks, $clock_pins clock pins left out, in $boundary_file"
 }
 
 # Report insertion delay and skew of each clock at the register clock pins
