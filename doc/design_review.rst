@@ -1,13 +1,13 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading it against the
+The specification was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Each finding below was
 fixed in the specification before the RTL was written. The last column names
 the testbench run (a plusargs entry of the ``rt_array`` bench), assertion or
-flow run that covers the case. A second review of the plan added the cases
-S1 to S6, writing the reference model added M1, and the four-state reset
-run on the netlists added P1 and P2.
+flow run that covers the case. A second review of the specification added
+the cases S1 to S6, writing the reference model added M1, and the four-state
+reset run on the netlists added P1 and P2.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +27,7 @@ run on the netlists added P1 and P2.
      - A 30 um spine crossed by about 1,440 wires between rows 0 and 1 used 75% of its vertical tracks before local routing and straps.
      - high
      - Node requests, leaf requests and results merged row by row, row registers fed from the bus as it runs south, spine width from a cut count (about 45 um).
-     - Cut count under "Floorplan" in the specification; ``rt_array`` global route without overflow
+     - Cut count under "Floorplan" in the specification, and ``rt_array`` global route without overflow
    * - R3
      - At peak traffic ``rst_n`` cleared the response buffer without credit pulses, the cache kept a count of zero, and every ray waited for its root node. Old tags could be answered to new rays, and hits held across the reset reached tiles still in reset.
      - high
@@ -37,12 +37,12 @@ run on the netlists added P1 and P2.
      - With valid registered in the tile and ready registered in the top, a request was taken twice, and a registered "holding register empty" ready lost a request instead.
      - medium
      - Credit-based tile links with receiver queues as deep as the credit loop.
-     - ``+test=backpressure`` with every request answered exactly once; tile and spine credit assertions
+     - ``+test=backpressure`` with every request answered exactly once, and tile and spine credit assertions
    * - R5
      - The ``u_cg_axi`` enable register was reset to 0, so ``clk_axi`` passed at most one edge during reset and the AXI4-Lite registers missed half of all resets. The idle-gated tile clock hid a reset from the tile's flops.
      - medium
      - The phase register has no reset, every functional clock gate is open while its domain's reset is asserted, and ``rst_n`` is stretched to at least four cycles.
-     - ``+test=reset`` in both ``clk_axi`` phases; four-state reset run
+     - ``+test=reset`` in both ``clk_axi`` phases, and the four-state reset run
    * - R6
      - A regulator that never raised or dropped ``rt_pwr_good`` hung the power controller, and ``test_mode`` released isolation over a supply still ramping.
      - medium
@@ -57,7 +57,7 @@ run on the netlists added P1 and P2.
      - At SS 100 C a tile at the allowed 32% SLVT idles at about 0.49 mW against 1.5 to 2 mW at its share of peak, 20 to 25% idle.
      - medium
      - Power at the typical corner that sign-off uses, idle at SS 100 C reported beside it, and a Vt plan with SLVT only where a path needs it.
-     - Idle against full-load power from ``+test=idle`` and ``+test=workload``; SLVT share per level
+     - Idle against full-load power from ``+test=idle`` and ``+test=workload``, and the SLVT share per level
    * - R9
      - A 64-bit result with a distance left 14 bits for the primitive id, so ids of 16,384 and above were truncated.
      - medium
@@ -81,13 +81,13 @@ run on the netlists added P1 and P2.
    * - S3
      - A ray lying in a box face with a zero direction component was reported missed, because the clamped inverse gave an empty slab.
      - high
-     - Axes with an infinite inverse direction are parallel: the child passes when the box spans the origin's coordinate and the axis sets no limit.
-     - Box-test vectors (face cases); ``+test=tags`` with the parallel case
+     - Axes whose inverse-direction component has the exponent field 255 (infinity or NaN) are parallel. On such an axis the child passes when the box spans the origin's coordinate, and the axis sets no limit.
+     - Box-test vectors (face cases), and ``+test=tags`` with the parallel case
    * - S4
      - Scan data in the ``rt_pwr_good`` synchroniser clamped every tile scan output during shift.
      - high
      - In ``test_mode`` the isolation and tile-reset override comes from the ``rt_pwr_good`` pin directly.
-     - ``+test=power_faults`` (isolation off in test_mode); the scan shift run through every chain once the chains are stitched
+     - ``+test=power_faults`` (isolation off in test_mode), and the scan shift run through every chain once the chains are stitched
    * - S5
      - ``rst_n`` alone discarded an accepted AXI4-Lite access and hung its master.
      - medium
@@ -102,7 +102,7 @@ run on the netlists added P1 and P2.
      - A leaf spilled to the stack and dropped on overflow was lost when a restart's carry passed its node, which lost the closest hit on a five-level tree.
      - high
      - Spilled leaves are pushed above the node's inner candidates and popped before the slot goes deeper, so only inner entries are ever dropped.
-     - Model unit test of the five-level tree; ``+test=deep`` and ``+test=leafheavy``
+     - Model unit test of the five-level tree, ``+test=deep`` and ``+test=leafheavy``
    * - P1
      - A four-cycle ``s_axi_aresetn`` from power-up left the AXI ready and response signals and ``irq`` unknown for up to three cycles after it, because the channel logic takes the reset on ``clk_axi`` edges after its synchroniser.
      - low

@@ -1,12 +1,14 @@
 Protea-RTT interface
 ====================
 
-This document gives what is seen at the ports and registers of ``rt_array``:
-the formats of every transfer, the port list, the node-response credits, the
-register map, the effect of each reset and the power sequence. It is meant to
-be enough to verify the array from outside. How the array works inside, the
-box-test arithmetic and the traversal included, is in the Protea-RTT
-specification.
+``rt_array`` takes rays from the shader core on its west edge, fetches BVH
+nodes from the cache through the node ports on its north edge, sends leaf
+requests to the triangle unit on its east edge and returns one result per ray
+on the west edge. Software reaches its registers through the AXI4-Lite slave
+on the south edge. What is seen at these ports and registers is given here
+fully enough for you to verify the array from outside. How the array works
+inside, the box-test arithmetic and the traversal included, is given in the
+Protea-RTT specification.
 
 Data formats
 ------------
@@ -37,9 +39,9 @@ Ray
 The shader core computes the inverse direction. A component whose exponent
 field is 255 (infinity or NaN) marks an axis that the ray runs parallel to,
 and the box test treats that axis apart. How every other value is read is
-given under "Box test" in the Protea-RTT specification. Ray ids
-are the shader core's; the array returns them unchanged and never compares
-them, so two rays in flight may share an id.
+given under "Box test" in the Protea-RTT specification. Ray ids belong to
+the shader core. The array returns them unchanged and never compares them,
+so two rays in flight may share an id.
 
 Node
 ~~~~
@@ -257,8 +259,8 @@ cycle where valid and ready are both high.
      - ``SCAN_CHAINS`` each
      - Chains of tile i at bits 44i to 44i + 43, the top's own chains above them
 
-AXI4-Lite ports are timed against ``clk_axi``: the master samples and drives
-them on the rising edges of ``clk_axi``.
+AXI4-Lite ports are timed against ``clk_axi``, and the master samples and
+drives them on the rising edges of ``clk_axi``.
 
 The scan ports carry test data only in scan shift, with ``scan_en`` and
 ``test_mode`` high. There they are timed at 100 MHz, with 5 ns outside the
@@ -269,7 +271,6 @@ because each chain ends on a flop that also holds functional data. Sample it
 only while ``test_mode`` is high. In functional operation the array keeps it
 valid 100 ps before the next ``clk`` edge, which is enough for a test
 multiplexer and a register on ``clk`` beside the south edge.
-
 
 Ray input
 ---------
@@ -283,7 +284,6 @@ without waiting for ``ray_in_ready``, and must keep ``ray_in_valid`` high and
 ``ray_in_valid`` low is taken one cycle later at the earliest. A ray that
 waits behind another is taken in the cycle in which the previous ray's last
 beat leaves the holding register.
-
 
 Node responses
 --------------
@@ -341,10 +341,10 @@ onto the spine bus register in its own cycle.
 The child-hit mask of all four children is written by the end of cycle 10.
 Every per-node unit of the box tester is used twice per node, near planes in
 the first cycle and far planes in the second, so the twelve plane evaluators
-cover two children per cycle on average. Each cycle that a response waits in the buffer adds one cycle. The cycle-0
-path has the 520 ps input budget of the node ports in front of it, so it
-holds only the tag check and the bus multiplexer.
-
+cover two children per cycle on average. Each cycle that a response waits
+in the buffer adds one cycle. The cycle-0 path has the 520 ps input budget of
+the node ports in front of it, so it holds only the tag check and the bus
+multiplexer.
 
 Registers
 ---------
@@ -421,8 +421,8 @@ OKAY.
      - Node responses accepted, wrapping
 
 When hardware sets a W1C bit in the cycle that software clears it, the bit
-stays set. Software may change ROOT only while the array is idle: a ray takes
-the root at its first node request.
+stays set. Software may change ROOT only while the array is idle, because a
+ray takes the root at its first node request.
 
 AWREADY, WREADY and ARREADY come from registers. The write address and the
 write data are each held in a register of their own, so they may arrive in
@@ -464,14 +464,16 @@ response signals unknown for a few cycles after it.
      - The top
 
 While ``rst_n`` is asserted, and until the tiles are on and out of reset, no
-port accepts a transfer: ``ray_in_ready``, ``hit_ret_ready``, and the AXI
-ready signals are low, ``node_req_valid``, ``leaf_req_valid`` and
-``result_valid`` are low, and no node credit is handed out. An AXI access that
+traversal port accepts a transfer. ``ray_in_ready`` and ``hit_ret_ready`` are
+low, ``node_req_valid``, ``leaf_req_valid`` and ``result_valid`` are low, and
+no node credit is handed out. The AXI ready signals are low only while the
+array reset from ``rst_n`` is asserted, so software can reach the registers
+before the tiles are on. An AXI access that
 was accepted before ``rst_n`` keeps its response, which the master can take
 during or after the reset. A write taken on the ``clk_axi`` edge on which
 ``rst_n`` takes hold gets its response, but the register keeps its reset
-value. ``s_axi_aresetn`` drops any waiting response,
-because the master is reset with it.
+value. ``s_axi_aresetn`` drops any waiting response, because the master is
+reset with it.
 
 The node-response and triangle-unit partners share ``rst_n`` with the array.
 They drop their transfers in flight with it and send nothing until the array
@@ -481,11 +483,12 @@ A clock gate whose registers have a reset value is forced open while its
 domain's reset is asserted, so that those registers see the reset. Gates that
 clock only data registers without a reset (the spine queues, the response
 buffer entries and the dispatch holding register, for example) keep their
-functional enable. The tile gates at the top are a special case. They stay closed during ``rst_n`` and in
-the OFF, WAIT_ON and WAIT_OFF states, and open in the RESET state of the power
-sequence, which is where the tiles take their reset. A tile therefore leaves
-reset only through the power-on sequence. The enable register of ``u_cg_axi``
-has no reset, because ``clk_axi`` must run during reset.
+functional enable. The tile gates at the top are a special case. They stay
+closed during ``rst_n`` and in the OFF, WAIT_ON and WAIT_OFF states, and open
+in the RESET state of the power sequence, which is where the tiles take their
+reset. A tile therefore leaves reset only through the power-on sequence. The
+enable register of ``u_cg_axi`` has no reset, because ``clk_axi`` must run
+during reset.
 
 Power
 -----
@@ -520,25 +523,25 @@ CTRL.PWR_ON.
      - Isolation on, tile reset, clocks stopped, ``rt_pwr_req`` low, waiting for the synchronised ``rt_pwr_good`` to fall
 
 After ``rst_n`` the controller is in OFF. A reset drops ``rt_pwr_req``, so
-the supply may be about to fall: OFF waits until the synchronised
-``rt_pwr_good`` is low, or for PWR_LIMIT cycles, before it moves to WAIT_ON,
-and because PWR_ON resets to 1 the switch-on then follows at once. Clearing
-PWR_ON in WAIT_ON or RESET finishes the switch-on and then drains. A software
-write to CTRL wins over a change of PWR_ON by the controller on the same
-edge. Clearing PWR_ON in ON moves to DRAIN. Setting
-it again in DRAIN returns to ON, but once WAIT_OFF has dropped
-``rt_pwr_req`` the controller finishes the switch-off and waits for
-``rt_pwr_good`` to fall before it starts a new switch-on, so the tiles never
-run on a supply that is about to fall.
+the supply may be about to fall. OFF therefore waits until the synchronised
+``rt_pwr_good`` is low, or for PWR_LIMIT cycles, before it moves to WAIT_ON.
+Because PWR_ON resets to 1, the switch-on then follows at once. Clearing
+PWR_ON in ON moves to DRAIN, and clearing it in WAIT_ON or RESET finishes
+the switch-on and then drains. Setting PWR_ON again in DRAIN returns to ON,
+but once WAIT_OFF has dropped ``rt_pwr_req`` the controller finishes the
+switch-off and waits for ``rt_pwr_good`` to fall before it starts a new
+switch-on, so the tiles never run on a supply that is about to fall. A
+software write to CTRL wins over a change of PWR_ON by the controller on the
+same edge.
 
 Each wait (WAIT_ON, DRAIN, WAIT_OFF) is limited to PWR_LIMIT cycles. On the
-limit the controller sets PWR_TIMEOUT and moves on: from WAIT_ON to OFF with
+limit the controller sets PWR_TIMEOUT and moves from WAIT_ON to OFF with
 PWR_ON cleared, from DRAIN back to ON with PWR_ON set, and from WAIT_OFF to
-OFF. If the synchronised ``rt_pwr_good`` falls in RESET, ON or DRAIN, the tiles are
-isolated and reset at once, PWR_LOST is set, PWR_ON is cleared, the per-tile
-ray counts are cleared and the controller goes to OFF. Every ray taken from
-``ray_in`` without a result, including one still held in the dispatcher, is
-lost and software must send it again.
+OFF. If the synchronised ``rt_pwr_good`` falls in RESET, ON or DRAIN, the
+tiles are isolated and reset at once, PWR_LOST is set, PWR_ON is cleared,
+the per-tile ray counts are cleared and the controller goes to OFF. Every ray
+taken from ``ray_in`` without a result, including one still held in the
+dispatcher, is lost and software must send it again.
 
 Whenever the synchronised ``rt_pwr_good`` is low the tiles are isolated and
 in reset. With ``test_mode`` high, ``rt_pwr_req`` is held high and isolation
@@ -553,7 +556,6 @@ tile chains shift.
 Isolation is an ``rt_iso_clamp`` AND gate in ``rt_array`` on every tile
 output, scan outputs included, built from ordinary cells and kept through
 synthesis. A clamped output reads 0.
-
 
 Where requests meet
 -------------------
@@ -575,7 +577,7 @@ below, or the order is free and a testbench must accept every order.
    * - Responses ready for one tile in consecutive cycles
      - The tile gets one every two cycles, and responses for other tiles go in between
    * - Requests from several tiles in one cycle (node, leaf or result)
-     - Each row stage takes its sources in round robin. The order at the port between tiles is free; the order of one tile's own transfers is kept
+     - Each row stage takes its sources in round robin. The order at the port between tiles is free, and the order of one tile's own transfers is kept
    * - Hit returns for different slots
      - Taken in any order. A hit with the same t as the best so far is taken when its primitive id is lower, so the result does not depend on the order
    * - Two rays with one ray id
@@ -591,6 +593,6 @@ below, or the order is free and a testbench must accept every order.
    * - PWR_ON set again during DRAIN
      - The controller returns to ON and dispatch resumes
    * - PWR_ON set again after ``rt_pwr_req`` has dropped
-     - The switch-off finishes: the controller waits for ``rt_pwr_good`` to fall, then switches on
+     - The switch-off finishes, and the controller waits for ``rt_pwr_good`` to fall, then switches on
    * - ROOT written while rays are in flight
      - Not allowed. A ray takes the root at its first node request, so rays already started keep the old root

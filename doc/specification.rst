@@ -10,8 +10,8 @@ spine logic between them: ray dispatch, node-request arbitration, the node
 response buffer and its distribution bus, the triangle-unit links, result
 return, the AXI4-Lite registers, power control and isolation.
 
-The array is built in ASAP7 at 960 MHz with about 239,000 placed cells and no
-macros. Each shader core has one array, and a GPU has 64.
+The array is built in ASAP7 at 960 MHz with no macros. It was planned at
+about 239,000 cells, and the current netlist is larger (see "Size"). Each shader core has one array, and a GPU has 64.
 
 Levels, clocks and modes
 ------------------------
@@ -174,9 +174,10 @@ R = 2^E, every distance at which the ray can meet the node inside
 
 W codes the origin's position on the node's own grid in half steps. An axis
 that is not parallel is steep when one step of the grid takes more than 2R
-of distance: when the sign bit of d is 0 and S_dn >= 2^15, or when it is 1
-and S_up <= -2^15. Every other axis that is not parallel is sloped, and then
-both steps lie within 2^15 + 32 in magnitude.
+of distance, which is the case when the sign bit of d is 0 and
+S_dn >= 2^15, or when it is 1 and S_up <= -2^15. Every other axis that is
+not parallel is sloped, and then both steps lie within 2^15 + 32 in
+magnitude.
 
 Per child
 ~~~~~~~~~
@@ -200,8 +201,9 @@ axis, and
 
 max(X_min, near_a over sloped axes) <= min(X_cur, far_a over sloped axes).
 
-tcur is the slot's current limit: the ray's tmax until a hit is accepted,
-then the closest hit's t. The four hit bits form the child-hit mask.
+tcur is the slot's current limit. It is the ray's tmax until a hit is
+accepted, and the closest hit's t after that. The four hit bits form the
+child-hit mask.
 
 Why no child is missed
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -226,7 +228,7 @@ Traversal
 
 Each slot holds one ray and walks the BVH depth first, taking the children of
 a node in index order. Inner children that are hit are entered, the lowest
-index first. Leaf children that are hit are postponed: they wait in the
+index first. Leaf children that are hit are postponed. They wait in the
 slot's two-entry postponed-leaf buffer until the group turns to the leaf
 phase, and go onto the stack when the buffer is full. The root node sits at
 level 0, and its children at level 1.
@@ -271,9 +273,9 @@ When the mask of a node at level L arrives:
 #. When no leaf was left over, the lowest candidate c is entered and the
    others are pushed, highest index first, so that they pop in index order.
 #. When leaves were left over, every candidate is pushed, highest index
-   first, then the leaves left over in index order, and the slot pops. The leaf entries are
-   then on top of the stack, and they are popped into the leaf buffer before
-   the slot goes deeper.
+   first, then the leaves left over in index order, and the slot pops. The
+   leaf entries are then on top of the stack, and they are popped into the
+   leaf buffer before the slot goes deeper.
 #. With no candidate and no leaf left over the slot pops.
 
 Entering child c of a node at level L sets trail[L] to c and clears the trail
@@ -464,9 +466,9 @@ top's counters for that tile are reset with it, so both sides agree.
 Top level
 ---------
 
-The ports, formats, registers, resets and power sequence of ``rt_array`` are
-given in the Protea-RTT interface document. This section covers the spine
-logic behind them.
+The spine logic sits behind the ports, formats, registers, resets and power
+sequence of ``rt_array``, which are given in the Protea-RTT interface
+document.
 
 Spine units
 ~~~~~~~~~~~
@@ -497,13 +499,12 @@ Spine units
 
 A tile row r holds ``u_tile{r}`` in the west column and ``u_tile{r+4}`` in
 the east column. Node requests, leaf requests and results are merged row by
-row: each row stage takes the two tiles of its row and the stage upstream, in
-round robin, into a registered, credit-based output, so that exactly one bus
-of each kind crosses any cut of the spine. Node requests merge from south to
+row. Each row stage takes the two tiles of its row and the stage upstream, in
+round robin, into a registered, credit-based output, so that exactly one bus of
+each kind crosses any cut of the spine. Node requests merge from south to
 north and leave at the north edge. Leaf requests and results merge from north
 to south and leave near the south end, where they turn to the east and west
 edges. A ray counts against its tile until its result leaves the array.
-
 
 Tile clocks
 ~~~~~~~~~~~
@@ -574,8 +575,8 @@ every chain of a stitched netlist in Icarus, four-state, and checks each
 Size
 ----
 
-The plan estimated 28,000 cells per tile at eight slots and about 15,000 to
-17,000 at the top, 239,000 in all. The first synthesis of the whole RTL
+The first estimate was 28,000 cells per tile at eight slots and about 15,000
+to 17,000 at the top, 239,000 in all. The first synthesis of the whole RTL
 (``flow/synth.tcl`` on the first complete netlists) gave 57,076 cells for
 ``rt_tile`` at ``SLOTS`` = 8 and 31,658 for the top's own logic, so the array
 came to about 488,000. Of the tile, about 36,000 cells were the box tester of
@@ -583,11 +584,11 @@ the first arithmetic contract, which has since been replaced. At the top,
 13,400 cells are the 33 link queues that the credit loops need, which the
 estimate left out. The slot-dependent part of the tile is about 1,900 cells a
 slot, so even six slots leave the array above 239,000. Six slots, however,
-leave too few rays in flight to keep the node port busy: the workload run of
+leave too few rays in flight to keep the node port busy. The workload run of
 the testbench (``+test=workload``, cache latency 4 to 24 cycles) accepted
-87.6 node responses per 100 cycles at six slots, against the specification's
-90, and 97.5 at seven. ``SLOTS`` is therefore 7, the value nearest 239,000
-that meets the throughput target.
+87.6 node responses per 100 cycles at six slots and 97.5 at seven, against a
+target of 90. ``SLOTS`` is therefore 7, the value nearest 239,000 that meets
+the throughput target.
 
 .. list-table:: Cells by level, ``flow/synth.tcl``
    :header-rows: 1
@@ -607,14 +608,15 @@ that meets the throughput target.
 
 The second row is the netlist of the placements recorded in the run table.
 Of its tile, about 22,500 cells are the box tester, three times the 7,000 of
-the estimate: the twelve plane evaluators, the per-axis multipliers and the
-shifters that convert to the node's grid do not fit in less at this clock.
+the estimate, because the twelve plane evaluators, the per-axis multipliers
+and the shifters that convert to the node's grid do not fit in less at this
+clock.
 
 Scan, the clock trees and timing repair add to these counts. The routed tile
 holds 56,298 cells (3,226 of them hold delay cells), and the top after global
 route 48,948 (8,488 hold delay cells, most on scan hops between registers of
-different gated branches), as runs/rt_tile_route_1.rst and
-runs/rt_array_route_1.rst record.
+different gated branches), as the run records "rt_tile clock tree, global
+and detailed route" and "rt_array clock tree and route" show.
 
 Floorplan
 ---------
@@ -649,16 +651,16 @@ isolation clamps sit on the spine side of each tile's pins.
      - AXI4-Lite, ``irq``, ``rst_n``, power, scan and test
      - M5, M7
 
-``clk`` enters in the middle channel so that the trunk starts at the centre of
-the spine, which halves the longest trunk against a south-edge entry. Bits k
-and k + 136 of the ray share a channel because they feed one beat
+``clk`` enters in the middle channel so that the trunk starts at the centre
+of the spine, which halves the longest trunk against a south-edge entry.
+Bits k and k + 136 of the ray share a channel because they feed one beat
 multiplexer, and leaf requests and results leave by the southern channel,
 where their merge chains end.
 
 Every ``rt_tile`` pin is on the east edge, which faces the spine in the west
-column and, mirrored, in the east column. The groups follow the data flow: a
-ray comes in, its node requests go out and the responses come back, and then
-leaf requests, hits and the result follow. The node response group holds
+column and, mirrored, in the east column. The groups follow the data flow.
+A ray comes in, its node requests go out and the responses come back, and
+then leaf requests, hits and the result follow. The node response group holds
 about half of the pins and is alone on M4, and the other groups share M2 in
 that order. Each layer's pins are spread evenly from 2 um inside the north
 corner to 2 um inside the south corner, with a gap of four pitches between
@@ -741,14 +743,15 @@ The sizes are derived by ``flow/floorplan_tile.tcl`` and
    * - North and south bands
      - 2.16 um, because every north and south pin fits over the spine
 
-The tile's 58% utilization is a target for the routed tile: standard-cell
-area over core area, with taps and the repair, clock-tree and hold cells
-counted and fillers left out. The routed tile holds more cells than its
-netlist, so the outline is sized for the netlist grown by the ratio that the
-first routed tile showed (runs/rt_tile_route_1.rst). That tile held 68.9% of
-a core sized for 58.19% of its netlist, scan growth and taps, a growth of
-1.184. The die width is snapped down rather than to the nearest step, which
-keeps the die within its limit of 15,300 um2.
+The tile's 58% utilization is a target for the routed tile. It is
+standard-cell area over core area, with taps and the repair, clock-tree and
+hold cells counted and fillers left out. The routed tile holds more cells
+than its netlist, so the outline is sized for the netlist grown by the ratio
+that the first routed tile showed (run record "rt_tile clock tree, global and
+detailed route"). That tile held 68.9% of a core sized for 58.19% of its
+netlist, scan growth and taps, a growth of 1.184. The die width is snapped
+down rather than to the nearest step, which keeps the die within its limit
+of 15,300 um2.
 
 .. list-table:: Tile outline from the current netlist
    :header-rows: 1
@@ -767,18 +770,18 @@ keeps the die within its limit of 15,300 um2.
      - 58.0% (8,551 um2)
 
 ``scripts/check_floorplan.py`` holds the routed estimate to 58% within one
-point before placement, and sign-off judges the die against its limit. ``make layout-figures``
-judges the routed tile itself against 58%, with the placed figure beside
-it. Note that the growth comes from one routed tile, so a tile whose repair
-or hold cells grow more can miss the target on an outline that passed.
+point before placement, and sign-off judges the die against its limit.
+``make layout-figures`` judges the routed tile itself against 58%, with the
+placed figure beside it. Note that the growth comes from one routed tile,
+so a tile whose repair or hold cells grow more can miss the target on an
+outline that passed.
 
 The top's die must stay within 163,400 um2, and its channels and bands
 within 12 um. With this tile the rules of ``flow/floorplan_array.tcl`` give a
 spine of 50.976 um, channels of 10.8 um, bands of 2.16 um and a die of
 253.152 x 641.520 um (162,402 um2), as the floorplan of routed run 3 of
-``rt_array`` produced them. The
-die is larger than the 200 x 480 um of the first plan because the tile and
-the spine both are.
+``rt_array`` produced them. The die is larger than the 200 x 480 um of the
+first estimate because the tile and the spine both are.
 
 The top's pins are placed after the power grid, on tracks clear of the
 straps of their layer, and the M5 and M6 straps stop 2.16 um short of the

@@ -1,8 +1,4 @@
 # Floorplan and scan check
-#
-# Run inside OpenROAD's Python from the project root:
-#   openroad -python scripts/check_floorplan.py --level rt_tile
-# Options override the specification's targets, so a wrong target must fail.
 
 import argparse
 import math
@@ -11,6 +7,8 @@ import re
 import subprocess
 import sys
 
+# Run inside OpenROAD's Python from the project root
+# (openroad -python scripts/check_floorplan.py --level rt_tile)
 try:
     import odb
 except ImportError:
@@ -41,6 +39,7 @@ ARRAY_EDGES = [
 
 
 
+# Options override the specification's targets, so a wrong target must fail
 def parse_arguments():
     parser = argparse.ArgumentParser(description="Check the floorplan and scan targets")
     parser.add_argument("--level", choices=["rt_tile", "rt_array"], required=True)
@@ -210,7 +209,7 @@ def check_scan(checker, block, level, arguments, build):
                   f"{len(flops)} scan flops, {len(plain)} flops without scan"
                   + (f" (first {plain[0]})" if plain else ""))
 
-    # Hold every SE pin of flops and clock gates to scan_en
+    # Check every SE pin against scan_en
     wrong_enable = []
     for inst in block.getInsts():
         name = inst.getMaster().getName()
@@ -238,7 +237,7 @@ def check_scan(checker, block, level, arguments, build):
                   f"domains {', '.join(f'{d} {len(m)}' for d, m in sorted(domains.items()))}"
                   + (f", {len(unclocked)} flops with no clock port (first {unclocked[0]})" if unclocked else ""))
 
-    # Size the chains that each domain needs against the scan ports
+    # Count the chains that each domain needs
     # Each tile chain has its own pair of top ports, so the top keeps the rest.
     scan_ports = [b for b in block.getBTerms() if re.match(r"^scan_in\[\d+\]$", b.getName())]
     tile_chains = 0
@@ -309,7 +308,7 @@ def check_scan(checker, block, level, arguments, build):
     if not stitched:
         return
 
-    # Hold the stitched chains to their ports, balance and ends
+    # Check chain balance, ports and ends
     unbalanced = [domain for domain, counts in domain_lengths.items() if max(counts) - min(counts) > 1]
     checker.check("scan/balance", len(unbalanced) == 0,
                   "; ".join(f"{domain} {len(counts)} chains of {min(counts)} to {max(counts)}"
@@ -435,7 +434,7 @@ def check_tile(checker, arguments, build, settings):
     checker.check("keepout/core", len(outside) == 0 and microns(block, margin) >= 1.08,
                   f"core margin {microns(block, margin):.3f} um, {len(outside)} cells outside the core")
 
-    # Pins on the east edge, node response on M4 and the rest on M2
+    # Check the pin edge and layers
     wrong_place = []
     group_extent = []
     bterms = list(signal_bterms(block))
@@ -455,7 +454,7 @@ def check_tile(checker, arguments, build, settings):
                   f"{len(wrong_place)} pins off the east edge or off their group's layer, {len(bterms)} in no group"
                   + (f" (first {wrong_place[0]})" if wrong_place else ""))
 
-    # Groups of each layer in data-flow order, north to south, along the whole edge
+    # Check the group order along the edge
     out_of_order = []
     spans = []
     for layer in ("M2", "M4"):
@@ -472,6 +471,8 @@ def check_tile(checker, arguments, build, settings):
                   + ", ".join(f"{layer} over {span:.1f} um" for layer, span in spans)
                   + f" of the {edge:.1f} um edge"
                   + (f", overlapping: {', '.join(out_of_order)}" if out_of_order else ""))
+
+    # Check the supply pin layer
     supply_layers = set()
     for bterm in block.getBTerms():
         if bterm.getNet().getSigType() in ("POWER", "GROUND"):
@@ -494,7 +495,7 @@ def check_array(checker, arguments, build, settings):
     die = block.getDieArea()
     to_um = lambda value: microns(block, value)
 
-    # Tiles by name: west column as drawn, east column mirrored, north to south
+    # Check the tile names and orientation
     tiles = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == "rt_tile"),
                    key=lambda inst: inst.getName())
     names = [inst.getName() for inst in tiles]
@@ -522,6 +523,7 @@ def check_array(checker, arguments, build, settings):
                   "west column R0, east column MY, fixed, on the 2.16 um step"
                   + (f"; wrong: {'; '.join(wrong)}" if wrong else ""))
 
+    # Measure the channels, bands and spine
     gaps = [to_um(upper.yMin() - lower.yMax()) for upper, lower in zip(rows, rows[1:])]
     bands = [to_um(die.yMax() - rows[0].yMax()), to_um(rows[3].yMin() - die.yMin())]
     spine = to_um(tiles[4].getBBox().xMin() - tiles[0].getBBox().xMax())
@@ -530,7 +532,7 @@ def check_array(checker, arguments, build, settings):
                   f"{', '.join(f'{b:.2f}' for b in bands)} um, at most {arguments.max_channel}; "
                   f"spine {spine:.2f} um, die {to_um(die.dx()):.2f} x {to_um(die.dy()):.2f} um")
 
-    # Channels and bands as planned, and the die against the outline
+    # Check the planned channels and bands
     report = read_report(os.path.join(build, "floorplan.rpt"))
     channel = float(report["channel_um"][0])
     band = float(report["band_um"][0])
@@ -557,7 +559,7 @@ def check_array(checker, arguments, build, settings):
                   f"{len(intruders)} cells within {arguments.tile_halo} um of a tile"
                   + (f" (first {intruders[0]})" if intruders else ""))
 
-    # Count the wires that cross each row boundary against the spine
+    # Count the wires across each row boundary
     # A net crosses when its placed pins lie on both sides of the line. The
     # spine must carry the worst cut on 60% of its vertical tracks.
     if path.endswith("4_place.odb"):
@@ -602,7 +604,7 @@ def check_array(checker, arguments, build, settings):
                   f"{2 * len(gaps) - uncovered} of {2 * len(gaps)} channel and band stretches beside the tiles "
                   "under a soft placement blockage")
 
-    # Pins by edge and layer, west and east pins opposite the channels
+    # Check the pin edges and layers
     channels = [(upper.yMin(), lower.yMax()) for upper, lower in zip(rows, rows[1:])]
     wrong = []
     bterms = list(signal_bterms(block))
@@ -636,7 +638,7 @@ def check_array(checker, arguments, build, settings):
     check_layers(checker, block, settings, arguments.top_layer or "M7")
     check_scan(checker, block, "rt_array", arguments, build)
 
-    # Bump feed points in the sign-off configuration, as the grid placed them
+    # Compare the bump feed points with the sign-off configuration
     written = os.path.join(build, "power_sources.toml")
     configured = os.path.join(PROJECT, "signoff", "rt_array.toml")
     if not os.path.exists(written):

@@ -12,7 +12,7 @@ import tomllib
 PROJECT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SCRIPT = os.path.join(PROJECT, "scripts", "flat_timing.tcl")
 
-# Bounds of the specification (Clock trees) on the tile boundary
+# Tile boundary bounds from the specification's clock trees section
 SETUP_BOUND_PS = 20.0
 HOLD_BOUND_PS = 25.0
 

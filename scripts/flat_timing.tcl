@@ -3,7 +3,7 @@
 suppress_msg 1212 198
 source [file join [file dirname [file normalize [info script]]] .. flow common.tcl]
 
-# Inputs from scripts/flat_timing.py
+# Take the session settings
 set level $::env(LEVEL)
 set corner $::env(CORNER)
 set mode $::env(MODE)
@@ -26,6 +26,8 @@ foreach path [concat $inputs $::env(SDC_FILES)] {
     exit 1
   }
 }
+
+# Report progress with the elapsed time
 set start [clock seconds]
 proc progress {message} {
   puts "timing: [expr {[clock seconds] - $::start}] s, $message"

@@ -188,7 +188,7 @@ def to_verilog(text, names):
 
 # Verilog models
 
-# State is kept in UDPs, which Icarus evaluates far faster than always blocks.
+# Keep the state in UDPs, which Icarus evaluates far faster than always blocks.
 # Every row not listed gives X, so an unknown clock, enable or supply leaves
 # the state unknown unless the value would hold either way. The 10 ps on the
 # state output keeps a flop behind a gated clock, which arrives some delta
@@ -305,7 +305,7 @@ def model_of(cell, suffix, switched):
             lines += ["  wire supply = vdd_rt;", ""]
 
     if cell["gating"] is not None:
-        # Integrated clock gate: a latch open while the clock is low, ANDed with the clock
+        # Model the clock gate as a latch open while the clock is low, ANDed with the clock
         if cell["gating"] != "latch_posedge_precontrol":
             raise ModelError(f"{name}: clock gate style {cell['gating']} is not modelled")
         clock = next(pin for pin in inputs if pins[pin].get("clock_gate_clock_pin") == "true")
@@ -339,7 +339,7 @@ def model_of(cell, suffix, switched):
     else:
         variables = {}
 
-    # Outputs
+    # Assign the outputs
     names.update(variables)
     lines.append("")
     for pin in outputs:

@@ -148,7 +148,7 @@ def compile_bench(tag, top, sources, output, parameters=None, include=None, time
     with open(output + ".compile.log", "w") as log:
         log.write("\n".join(messages) + "\n")
 
-    # A port of the wrong width is only a warning in Icarus, but the bench would be wrong
+    # Fail on port width warnings too, since Icarus only warns where the bench would be wrong
     wrong = [line for line in messages if re.search(r"error:|sorry:|warning: Port .* expects|Unable to bind", line)]
     if result.returncode != 0 or wrong or not os.path.isfile(output):
         for line in wrong[:5]:

@@ -229,7 +229,7 @@ def manifest(arguments):
     if not rows:
         raise Failure(f"no records in {arguments.records}")
 
-    # Every recorded file is present, and every present file is recorded
+    # Match the records against the files
     recorded = {row[0] for row in rows}
     present = set()
     for root, _, files in os.walk(arguments.handoff):

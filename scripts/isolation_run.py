@@ -1,11 +1,6 @@
 #!/usr/bin/env python3
 # Four-state isolation run
 
-# The top is always the netlist. Each tile is a model on the bench's VDD_RT
-# whose outputs are unknown while the supply is off. Behind it sits the tile
-# RTL as Yosys elaborates it, because eight gate-level tiles take Icarus about
-# ten times longer, or with --tile netlist the tile netlist itself.
-
 import argparse
 import os
 import re
@@ -123,7 +118,7 @@ def main():
     out = os.path.abspath(arguments.out)
     os.makedirs(out, exist_ok=True)
 
-    # Inputs
+    # Check the inputs
     gate_sim.require_tools(TAG, ["iverilog", "vvp"] + (["yosys"] if arguments.tile == "rtl" else []))
     array_netlist = gate_sim.require_file(arguments.array_netlist, "array netlist")
     say(TAG, f"array netlist {array_netlist}")
@@ -135,7 +130,11 @@ def main():
     say(TAG, f"case {arguments.case}: {node_count} nodes, {ray_count} rays, {arguments.rays} + "
              f"{arguments.rays_again} sent")
 
-    # Tile core on the switched supply
+    # Build the tile core on the switched supply
+    # The top is always the netlist. Each tile is a model on the bench's VDD_RT
+    # whose outputs are unknown while the supply is off. Behind it sits the tile
+    # RTL as Yosys elaborates it, because eight gate-level tiles take Icarus about
+    # ten times longer, or with --tile netlist the tile netlist itself.
     core_path = os.path.join(out, "rt_tile_core.v")
     if arguments.tile == "rtl":
         core, switched = gate_sim.tile_core_from_rtl(TAG, core_path, arguments.timeout)
@@ -144,7 +143,7 @@ def main():
         say(TAG, f"tile netlist {tile_netlist}")
         core, switched = gate_sim.tile_core_from_netlist(tile_netlist, core_path)
 
-    # Cell models and the isolation control
+    # Model the cells and find the clamps
     models = os.path.join(out, "cells.v")
     count = gate_cells.write_models(models, [array_netlist], [switched], gate_sim.SWITCHED)
     say(TAG, f"{count} cell types modelled from the Liberty functions")
@@ -163,7 +162,7 @@ def main():
     passed, verdict, errors, elapsed = gate_sim.run_bench(TAG, compiled, plusargs,
                                                           os.path.join(out, "rt_isolation.log"), arguments.timeout)
 
-    # Verdict
+    # Report the verdict
     say(TAG, f"simulation {'PASS' if passed else 'FAIL'} in {elapsed:.0f} s, {verdict}, {len(errors)} error lines")
     say(TAG, f"total {time.time() - start:.0f} s")
     print(f"ISOLATION RUN {'PASS' if passed else 'FAIL'}", flush=True)

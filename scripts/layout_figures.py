@@ -97,6 +97,8 @@ def measure(path):
 
 def main():
     arguments = parse_arguments()
+
+    # Measure each stage's database
     stages = [("sized", arguments.sized), ("placed", arguments.placed), ("final", arguments.final)]
     stages = [(name, path) for name, path in stages if path]
     rows = [f"{'Stage':<7} {'Cells':>8} {'Taps':>6} {'LVT':>7} {'RVT':>7} {'SLVT':>7} {'SLVT share':>11} "

@@ -150,7 +150,7 @@ def reduce_vcd(vcd, table):
             elif words[0] == "$enddefinitions":
                 break
 
-        # Walk the value changes; a bit's first value opens its count
+        # Walk the value changes, counting each bit from its first value
         width = {ident: len(entries[0]) for ident, entries in names.items()}
         toggles = {ident: [0] * width[ident] for ident in names}
         high = {ident: [0] * width[ident] for ident in names}
@@ -245,6 +245,8 @@ def run_level(arguments, level, corner, tables):
 def main():
     arguments = parse_arguments()
     os.chdir(PROJECT)
+
+    # Check the inputs and build the bench
     arguments.sdc = {"rt_tile": power_mode_sdc(arguments.tile_config),
                      "rt_array": power_mode_sdc(arguments.array_config)}
     inputs = [arguments.tile_netlist, arguments.tile_spef, arguments.array_netlist, arguments.array_spef]

@@ -3,7 +3,7 @@
 suppress_msg 1212 198
 source [file join [file dirname [file normalize [info script]]] .. flow common.tcl]
 
-# Inputs from scripts/power_figures.py
+# Take the session settings
 set level $::env(LEVEL)
 set corner $::env(CORNER)
 set netlist $::env(NETLIST)

@@ -1,11 +1,6 @@
 #!/usr/bin/env python3
 # Four-state reset run
 
-# Icarus 13 cannot elaborate the RTL (variable indices into packed arrays in
-# rt_phase_sched, rt_row_merge, rt_tile_child_ring and rt_box_tester), so the
-# run uses the synthesized netlists with cell models written from the Liberty
-# functions.
-
 import argparse
 import os
 import sys
@@ -18,6 +13,10 @@ from gate_sim import RunError, say
 TAG = "reset-run"
 
 
+# Run on the synthesized netlists, with cell models written from the Liberty
+# functions, because Icarus 13 cannot elaborate the RTL (variable indices into
+# packed arrays in rt_phase_sched, rt_row_merge, rt_tile_child_ring and
+# rt_box_tester).
 def parse_arguments():
     parser = argparse.ArgumentParser(description="Four-state reset run of rt_tile and rt_array")
     build = os.path.join(gate_sim.PROJECT, "build")
@@ -41,7 +40,7 @@ def main():
     os.makedirs(out, exist_ok=True)
     results = []
 
-    # Inputs
+    # Check the inputs
     gate_sim.require_tools(TAG, ["iverilog", "vvp"])
     tile_netlist = gate_sim.require_file(arguments.tile_netlist, "tile netlist")
     array_netlist = gate_sim.require_file(arguments.array_netlist, "array netlist")
@@ -79,7 +78,7 @@ def main():
     results.append(("rt_array",) + gate_sim.run_bench(TAG, compiled, [], os.path.join(out, "rt_array_reset.log"),
                                                       arguments.timeout))
 
-    # Verdict
+    # Report the verdict
     for level, passed, verdict, errors, elapsed in results:
         say(TAG, f"{level}: {'PASS' if passed else 'FAIL'} in {elapsed:.0f} s, {verdict}, {len(errors)} error lines")
     passed = all(result[1] for result in results)

@@ -77,7 +77,7 @@ def write_netlist(odb, netlist):
     run(["openroad", "-no_init", "-no_splash", "-exit", script_path], "write_verilog")
 
 
-# Read a scan_chains.txt: a chain line, then one flop line per flop
+# Read a scan_chains.txt, a chain line followed by one line per flop
 def read_chains(path):
     if not os.path.exists(path):
         raise Failure(f"{path} is missing")
@@ -113,7 +113,7 @@ def bit_of(port):
     return match.group(1), int(match.group(2))
 
 
-# Ports, instances and masters of each module in a netlist
+# Read the ports, instances and masters of each module
 def read_netlist(path):
     if not os.path.exists(path):
         raise Failure(f"{path} is missing")

@@ -4,7 +4,7 @@ module rt_array_box_tb;
   import rt_pkg::*;
   import rt_tb_pkg::*;
 
-  // Registers
+  // Register map
   localparam logic [11:0] REG_CTRL = 12'h008;
   localparam logic [11:0] REG_STATUS = 12'h00C;
   localparam logic [11:0] REG_ROOT_LO = 12'h014;
@@ -477,11 +477,11 @@ module rt_array_box_tb;
     return 32'(value);
   endfunction
 
-  // Trees
+  // Tree drawing
 
   // Draw the tree of a ray. Only children that the vector's mask hits become inner nodes, so every node
   // of the tree is reached, and a leaf is asked for exactly when its child is hit. Unless overflow is
-  // asked for, no path holds more than two inner siblings still to come: with the four entries that one
+  // asked for, no path holds more than two inner siblings still to come. With the four entries that one
   // node can push, the six-entry stack then never overflows, and a restart is an error.
   // A deep tree follows one hit child of each node down a spine to a drawn depth, and branches only in
   // its last levels, so that stack overflows and restarts happen far from the root.
@@ -595,7 +595,7 @@ module rt_array_box_tb;
         end
       end
 
-      // Place the inner children; each one waits below the siblings that follow it
+      // Place the inner children, each one waiting below the siblings that follow it
       taken = 0;
       for (int child = 0; child < 4; child++) begin
         index = node * 4 + child;
@@ -615,7 +615,7 @@ module rt_array_box_tb;
     end
   endfunction
 
-  // Node line of a tree node: the vector's own node with the tree's child pointers
+  // Build the node line of a tree node from the vector's own node and the tree's child pointers
   function automatic logic [NODE_W-1:0] tree_node(int tree, int ray, int node);
     logic [NODE_W-1:0] line;
     logic valid;
@@ -696,7 +696,7 @@ module rt_array_box_tb;
 
   // Port actions, in the order of the clocked block below
 
-  // Queue the answer to a node request; the cache answers in random order
+  // Queue the answer to a node request, which the cache sends in random order
   task automatic queue_answer(int tag, int node);
     int ray;
     ray = tag_ray[tag];
@@ -768,7 +768,8 @@ module rt_array_box_tb;
     end
   endtask
 
-  // Result: the closest of the hits returned, or a miss, or the depth error, after every request of the tree
+  // Take a result, which must be the closest of the hits returned, a miss or the depth error, and come
+  // after every request of the tree
   task automatic take_result();
     int ray;
     int tag;
@@ -809,7 +810,7 @@ module rt_array_box_tb;
     end
   endtask
 
-  // Hit return taken: keep the closest hit, by distance and then by primitive
+  // Take a hit return and keep the closest hit, by distance and then by primitive
   task automatic take_hit_return();
     if (!(hit_ret_valid && hit_ret_ready)) begin
       return;
@@ -831,7 +832,7 @@ module rt_array_box_tb;
     hit_ret_valid <= 0;
   endtask
 
-  // Leaf request: a hit leaf child of a node of the ray's tree
+  // Take a leaf request, which must name a hit leaf child of a node of the ray's tree
   task automatic take_leaf_request();
     int ray;
     int tree;
@@ -944,7 +945,7 @@ module rt_array_box_tb;
     end
   endtask
 
-  // Node request: the root, for a new ray or a restart, or a node of the tree of the ray in the slot
+  // Take a node request for the root, of a new ray or a restart, or for a node of the tree of the ray in the slot
   task automatic take_node_request();
     int tag;
     int tile;
@@ -1035,9 +1036,9 @@ module rt_array_box_tb;
     answer_due.delete(pick);
   endtask
 
-  // Ray: a ray lost with the supply, else the next vector, once the tile that the round robin serves next
-  // has a free place. That tile holds no other ray waiting for its root, so its first root request names
-  // the ray.
+  // Offer a ray lost with the supply, else the next vector, once the tile that the round robin serves
+  // next has a free place. That tile holds no other ray waiting for its root, so its first root request
+  // names the ray.
   task automatic offer_ray();
     int ray;
 
@@ -1073,7 +1074,7 @@ module rt_array_box_tb;
     end
   endtask
 
-  // Ports
+  // Drive and check the ports
   always @(posedge clk) begin
     if (!cache_rst_n) begin
       // Drop every answer in flight with the reset
@@ -1279,7 +1280,7 @@ module rt_array_box_tb;
     // Let the requests and results already in the spine come out first
     step(40);
 
-    // Mark every ray in the array lost; one whose root was answered may still return a result from the spine
+    // Mark every ray in the array lost, although one whose root was answered may still return a result from the spine
     lost = 0;
     for (int ray = first_vector; ray < next_vector; ray++) begin
       if (ray_stage[ray] == STAGE_SENT || ray_stage[ray] == STAGE_NAMED || ray_stage[ray] == STAGE_ANSWERED) begin
@@ -1512,7 +1513,7 @@ module rt_array_box_tb;
       pool_free.push_back(tree);
     end
 
-    // Traffic: quick answers and every port ready, slow answers that fill every slot, or stalls on every port
+    // Set the traffic to quick answers with every port ready, slow answers that fill every slot, or stalls on every port
     if (traffic == "plain") begin
       node_latency_min = 1;
       node_latency_max = 6;

@@ -265,8 +265,9 @@ module rt_array_tb;
     end
   end
 
-  // Drive the clk_axi phase. The array registers s_axi_clk_en once before its clock gate, so a value
-  // set at one edge of clk makes the edge after next one of clk_axi; axi_edge says that of the coming edge.
+  // Drive the clk_axi phase
+  // The array registers s_axi_clk_en once before its clock gate, so a value set at one edge of clk makes
+  // the edge after next one of clk_axi. axi_edge is high when the coming edge of clk is one of clk_axi.
   initial begin
     s_axi_clk_en = 0;
     axi_edge = 0;
@@ -306,7 +307,7 @@ module rt_array_tb;
     window_no_credit = 0;
   end
 
-  // Tell apart the idle cycles: no credit at the cache, or no request waiting for an answer
+  // Count each idle cycle as short of a request or of a credit
   always @(posedge clk) begin
     if (window_start >= 0 && cycle >= window_start && cycle < window_end) begin
       if (node_rsp_valid) begin
@@ -364,7 +365,7 @@ module rt_array_tb;
     end
   endtask
 
-  // Hold the array and its partners in reset, then release it; the cache can leave reset later
+  // Reset the array and its partners, releasing the cache later when asked
   task automatic first_reset(input int cache_delay);
     rst_n = 0;
     cache_rst_n = 0;
@@ -544,7 +545,7 @@ module rt_array_tb;
       cache_rst_n = 1;
     end
 
-    // First-cycle accesses: a ray is on offer, the cache and triangle unit are ready, and AXI asks at once
+    // Touch every port in the first cycle, with a ray on offer, the cache and triangle unit ready and AXI asking at once
     fork
       begin
         u_axi.read_request(REG_ROOT_HI, 1);
@@ -575,7 +576,7 @@ module rt_array_tb;
       fail("bench: a ray was taken before ROOT was programmed again");
     end
 
-    // Registers are back at their reset values
+    // Check the reset values
     reg_expect(REG_PWR_LIMIT, PWR_LIMIT_RESET, '1, "PWR_LIMIT after rst_n");
     reg_expect(REG_CTRL, 32'h3, '1, "CTRL after rst_n");
     reg_expect(REG_IRQ_EN, 32'h0, '1, "IRQ_EN after rst_n");
@@ -583,7 +584,7 @@ module rt_array_tb;
     reg_expect(REG_STATUS, 32'h0, 32'h0000_0700, "STATUS after rst_n");
   endtask
 
-  // Tests
+  // Test sequences
 
   task automatic test_workload();
     int rays;
@@ -805,7 +806,7 @@ module rt_array_tb;
     wait_all_done(8000, "registers");
     check_quiet("registers");
 
-    // BAD_TAG: counted, W1C, and onto irq when enabled
+    // Check that BAD_TAG counts, clears by W1C and drives irq when enabled
     inject_tags.push_back(8'h03);
     step(40);
     reg_expect(REG_BAD_TAGS, 32'h1, '1, "BAD_TAGS after one bad tag");
@@ -965,7 +966,7 @@ module rt_array_tb;
     first_spare = ray_count - 4;
     queue_rays(0, 240);
 
-    // Switch VDD_RT off in mid-traffic; every ray in the array must finish first
+    // Switch VDD_RT off in mid-traffic and check that every ray in the array finishes first
     while (results_seen < 50) begin
       step(4);
     end
@@ -1036,7 +1037,7 @@ module rt_array_tb;
       wait_all_done(4000, "power late dispatch");
     end
 
-    // Clear PWR_ON while a slow regulator switches on: the switch-on finishes, then drains
+    // Clear PWR_ON while a slow regulator switches on and check that the switch-on finishes, then drains
     reg_write(REG_CTRL, 32'h1);
     wait_power_state(POWER_OFF, 4000, "power off before a cancelled switch-on");
     while (rt_pwr_good) begin
@@ -1139,7 +1140,7 @@ module rt_array_tb;
     wait_all_done(8000, "power_faults drain");
     note("power_faults: DRAIN time limit checked");
 
-    // The supply falls while the tiles run; answers still out are dropped without a flag
+    // Drop the supply while the tiles run, with answers still out dropped without a flag
     queue_rays(24, 80);
     while (results_seen < 40) begin
       step(4);

@@ -98,7 +98,7 @@ module rt_axi_master (
     s_axi_rready = 0;
   end
 
-  // Step both channels; a request may start at any edge when asked at once, else at a clk_axi edge
+  // Step both channels, starting a request at any edge when asked at once, else at a clk_axi edge
   always @(posedge clk) begin
     automatic bit start;
     automatic bit write_taken;
@@ -142,7 +142,7 @@ module rt_axi_master (
           s_axi_bready <= 0;
         end
       end
-      // Split write: the second channel rises split_gap clk_axi edges after the first is taken
+      // Raise the second channel of a split write split_gap clk_axi edges after the first is taken
       if (axi_edge && write_state == SPLIT_SECOND) begin
         if (split_data_first ? s_axi_awready : s_axi_wready) begin
           write_taken = 1;
@@ -307,7 +307,7 @@ module rt_axi_master (
     @(negedge clk);
   endtask
 
-  // Present a write and return once it is accepted; its response waits until write_response.
+  // Present a write and return once it is accepted, leaving its response for write_response
   // With at_once the request goes out at the next clk edge rather than the next clk_axi edge.
   task automatic write_request(input logic [11:0] address, input logic [31:0] data, input bit at_once);
     write_address = address;

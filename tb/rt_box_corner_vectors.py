@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 # Box-test corner vectors
+
 import os
 import random
 import sys
@@ -145,7 +146,7 @@ def tie_case(rng, a, lowest, offset, side=None, negative=False):
     return None
 
 
-# Classes
+# Corner classes
 
 def interval_case(rng, a):
     """tcur exactly on a code of few bits, with one child's near code on it or one past it."""

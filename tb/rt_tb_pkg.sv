@@ -95,8 +95,9 @@ package rt_tb_pkg;
     $display("[%0d] %s", cycle, message);
   endfunction
 
-  // Step a xorshift generator. The state is passed by value and returned, because Verilator
-  // returns zero from a function with an inout argument called in a clocked block.
+  // Step a xorshift generator
+  // Pass the state by value and return it, because Verilator returns zero from a function with an
+  // inout argument called in a clocked block.
   function automatic int unsigned next_random(int unsigned state);
     int unsigned value;
     value = state;

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Array bench: build with Verilator and run every entry of tb/runs.txt
+# Array bench runs
 set -u
 
+# Take the settings from the environment
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 build=${BENCH_BUILD:-build/bench}
