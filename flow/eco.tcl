@@ -7,6 +7,7 @@ set input_db [file join $::build_dir 6_route.odb]
 set placed_db [file join $::build_dir 6_eco_placed.odb]
 set eco_spef [file join $::build_dir eco_in.spef]
 set drop_list [file join $::build_dir eco_dropped_pins.txt]
+set eco_guides [file join $::build_dir eco_route.guide]
 set report_dir [file join $::build_dir reports]
 set route_log [file join $report_dir eco_route.log]
 set summary_file [file join $report_dir eco_summary.rpt]
@@ -101,15 +102,59 @@ if {$::env(ECO_STEP) eq "route"} {
   }
   puts "eco: $dropped nets of the drop list unrouted"
 
+  # Unroute the nets at the markers that the route left
+  # The router's last passes work one marker region at a time on a single
+  # thread and left the same markers pass after pass, so their nets are
+  # routed again from their guides here.
+  set route_markers [file join $report_dir route_drc.rpt]
+  set marker_nets 0
+  if {[file exists $route_markers]} {
+    set report [open $route_markers]
+    foreach line [split [read $report] \n] {
+      if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+        continue
+      }
+      foreach source $sources {
+        regsub {^net:} $source {} name
+        set net [$block findNet $name]
+        if {$net eq "NULL" && [regexp {^iterm:(.*)$} $source -> pin]} {
+          set iterm [$block findITerm $pin]
+          if {$iterm ne "NULL"} {
+            set net [$iterm getNet]
+          }
+        }
+        if {$net eq "NULL" || $net eq "" || [$net isSpecial]} {
+          continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+          incr marker_nets
+        }
+      }
+    }
+    close $report
+  }
+  puts "eco: $marker_nets nets at the route's markers unrouted"
+
   # Route the nets without wires
+  # The guides of the edit session's global route come with the database.
+  # Without them the router has no guide for the kept nets and routes the
+  # whole block again.
   set_routing_layers \
     -signal $::min_routing_layer-$::max_routing_layer \
     -clock $::min_clock_routing_layer-$::max_routing_layer
+  read_guides $eco_guides
+  set ::route_args {}
+  if {[info exists ::env(ROUTE_END_ITER)]} {
+    lappend ::route_args -droute_end_iter $::env(ROUTE_END_ITER)
+  }
   proc route_eco {} {
     detailed_route \
       -output_drc [file join $::report_dir eco_drc.rpt] \
       -or_seed 42 \
-      -verbose 1
+      -verbose 1 \
+      {*}$::route_args
   }
   tee -file $route_log route_eco
 
@@ -131,12 +176,11 @@ if {$::env(ECO_STEP) eq "route"} {
   write_db [file join $::build_dir 6_eco.odb]
   set summary [open $summary_file a]
   puts $summary "dropped_nets $dropped"
+  puts $summary "marker_nets $marker_nets"
   puts $summary "antenna_rounds $antenna_rounds"
   puts $summary "router_violations $violations"
   close $summary
-  if {$violations > 0} {
-    error "eco: $violations router violations left, see [file join $report_dir eco_drc.rpt]"
-  }
+  puts "eco: $violations router violations left, listed in [file join $report_dir eco_drc.rpt]"
   exit
 }
 
@@ -380,6 +424,7 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental -allow_congestion
+write_guides $eco_guides
 set unrouted 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {

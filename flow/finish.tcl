@@ -4,7 +4,8 @@ source [file join [file dirname [info script]] common.tcl]
 set_thread_count $::num_cores
 
 read_platform_libs {SS FF}
-read_db [file join $::build_dir 6_route.odb]
+set finish_input [expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "6_route"}]
+read_db [file join $::build_dir $finish_input.odb]
 set_platform_rc
 set report_dir [file join $::build_dir reports]
 file mkdir $report_dir

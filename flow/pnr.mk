@@ -16,10 +16,10 @@ ARRAY_DIR := $(BUILD)/rt_array
 # Pass limit of the top's detailed route: its markers stopped falling after
 # the eighth pass (runs/rt_array_route_1.rst).
 ARRAY_ROUTE_PASSES := 20
-# The tile's markers fell from 19,258 to 33 in five passes and then stood
-# at 26 and 27 for passes of 20 to 25 minutes each (runs/rt_tile_route_3.rst),
-# so the tile's route ends after its tenth pass and leaves what remains to
-# the report and the ECO.
+# The tile's markers fell from 19,258 to 33 in five passes, stood at 26
+# through two passes on guide tiles that ran on one thread, and reached 0
+# in the stubborn-tile passes, the eighth and the tenth (runs/rt_tile_route_4.rst).
+# The route ends after its tenth pass and leaves what remains to the ECO.
 TILE_ROUTE_PASSES := 10
 TILE_VIEWS := $(TILE_DIR)/rt_tile.lef $(TILE_DIR)/rt_tile_SS.lib $(TILE_DIR)/rt_tile_TT.lib $(TILE_DIR)/rt_tile_FF.lib
 
@@ -102,15 +102,15 @@ grt-tile: cts-tile
 route-tile: grt-tile
 	$(call stage,rt_tile,6_route,$(TILE_DIR)/5_grt.odb flow/common.tcl flow/route.tcl,$(TILE_DIR)/6_route.odb,ROUTE_END_ITER=$(TILE_ROUTE_PASSES) $(OPENROAD_TILE) flow/route.tcl)
 
-# Routed ECO, outside the chain
-# Its detailed route after the incremental global route routed every net of
-# the tile again (702,169 violations at 30% of the first pass), so the chain
-# leaves it out until that is understood.
+# Routed ECO
+# An earlier form of the stage routed every net of the tile again (702,169
+# violations at 30% of the first pass). Its route session read no guides
+# for the kept nets, so the edit session now writes them for it.
 eco-tile: route-tile
-	$(call stage,rt_tile,6_eco,$(TILE_DIR)/6_route.odb flow/common.tcl flow/eco.tcl constraints/rt_tile.sdc constraints/rt_tile_func.sdc,$(TILE_DIR)/6_eco.odb,$(OPENROAD_TILE) flow/eco.tcl)
+	$(call stage,rt_tile,6_eco,$(TILE_DIR)/6_route.odb flow/common.tcl flow/eco.tcl constraints/rt_tile.sdc constraints/rt_tile_func.sdc constraints/rt_tile_shift.sdc,$(TILE_DIR)/6_eco.odb,ROUTE_END_ITER=$(TILE_ROUTE_PASSES) $(OPENROAD_TILE) flow/eco.tcl)
 
-finish-tile: route-tile
-	$(call stage,rt_tile,6_finish,$(TILE_DIR)/6_route.odb flow/common.tcl flow/finish.tcl,$(TILE_DIR)/final.odb $(TILE_DIR)/final.v $(TILE_DIR)/final.spef $(TILE_DIR)/final.def,$(OPENROAD_TILE) flow/finish.tcl)
+finish-tile: eco-tile
+	$(call stage,rt_tile,6_finish,$(TILE_DIR)/6_eco.odb flow/common.tcl flow/finish.tcl,$(TILE_DIR)/final.odb $(TILE_DIR)/final.v $(TILE_DIR)/final.spef $(TILE_DIR)/final.def,FINISH_INPUT=6_eco $(OPENROAD_TILE) flow/finish.tcl)
 	@sed 's/^/rt_tile final: /' $(TILE_DIR)/reports/final_summary.rpt
 
 gds-tile: finish-tile
@@ -153,10 +153,10 @@ route-array: grt-array
 	$(call stage,rt_array,6_route,$(ARRAY_DIR)/5_grt.odb flow/common.tcl flow/route.tcl,$(ARRAY_DIR)/6_route.odb,ROUTE_END_ITER=$(ARRAY_ROUTE_PASSES) $(OPENROAD_ARRAY) flow/route.tcl)
 
 eco-array: route-array
-	$(call stage,rt_array,6_eco,$(ARRAY_DIR)/6_route.odb $(TILE_VIEWS) flow/common.tcl flow/eco.tcl constraints/rt_array.sdc constraints/rt_array_func.sdc,$(ARRAY_DIR)/6_eco.odb,$(OPENROAD_ARRAY) flow/eco.tcl)
+	$(call stage,rt_array,6_eco,$(ARRAY_DIR)/6_route.odb $(TILE_VIEWS) flow/common.tcl flow/eco.tcl constraints/rt_array.sdc constraints/rt_array_func.sdc constraints/rt_array_shift.sdc,$(ARRAY_DIR)/6_eco.odb,ROUTE_END_ITER=$(ARRAY_ROUTE_PASSES) $(OPENROAD_ARRAY) flow/eco.tcl)
 
-finish-array: route-array
-	$(call stage,rt_array,6_finish,$(ARRAY_DIR)/6_route.odb flow/common.tcl flow/finish.tcl,$(ARRAY_DIR)/final.odb $(ARRAY_DIR)/final.v $(ARRAY_DIR)/final.spef $(ARRAY_DIR)/final.def,$(OPENROAD_ARRAY) flow/finish.tcl)
+finish-array: eco-array
+	$(call stage,rt_array,6_finish,$(ARRAY_DIR)/6_eco.odb flow/common.tcl flow/finish.tcl,$(ARRAY_DIR)/final.odb $(ARRAY_DIR)/final.v $(ARRAY_DIR)/final.spef $(ARRAY_DIR)/final.def,FINISH_INPUT=6_eco $(OPENROAD_ARRAY) flow/finish.tcl)
 	@sed 's/^/rt_array final: /' $(ARRAY_DIR)/reports/final_summary.rpt
 
 gds-array: finish-array gds-tile
