@@ -53,7 +53,38 @@ write_timing_model -library_name rt_tile_$corner -cell_name rt_tile $::tile_lib(
 puts "views: wrote $::tile_lib($corner)"
 
 # Write the abstract with the slow corner
+# Every obstruction is widened to the whole outline. The routed tile's
+# wires reach 0.26 um from its edges where the tree's database reached
+# 1.06 um, and the top is placed on the early abstract, so both must block
+# the same area and the top must keep clear of the tile's margin.
 if {$corner eq $::slow_corner} {
   write_abstract_lef -bloat_occupied_layers $::tile_lef
-  puts "views: wrote $::tile_lef"
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set outline [format "RECT  %.3f %.3f %.3f %.3f ;" [expr {[$die xMin] / double($dbu)}] \
+    [expr {[$die yMin] / double($dbu)}] [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+  set lef_in [open $::tile_lef r]
+  set lines [split [read $lef_in] "\n"]
+  close $lef_in
+  set in_obstruction 0
+  set widened 0
+  set lef_lines {}
+  foreach line $lines {
+    if {[string trim $line] eq "OBS"} {
+      set in_obstruction 1
+    } elseif {$in_obstruction && [string trim $line] eq "END"} {
+      set in_obstruction 0
+    } elseif {$in_obstruction && [string match "RECT *" [string trim $line]]} {
+      set line "     $outline"
+      incr widened
+    }
+    lappend lef_lines $line
+  }
+  if {$widened == 0} {
+    error "views: no obstruction found in $::tile_lef"
+  }
+  set lef_out [open $::tile_lef w]
+  puts -nonewline $lef_out [join $lef_lines "\n"]
+  close $lef_out
+  puts "views: wrote $::tile_lef, $widened obstructions widened to the outline"
 }
