@@ -40,3 +40,8 @@ rt_tile_route_3 chains restitched after the tree (development),rt_tile,5_grt,-0.
 rt_array_route_3 redesigned tree at the tree stage (development),rt_array,5_cts,,,0.0098,,n/a,,,working tree of 3cab58f
 rt_array_route_3 redesigned tree global route stopped in hold repair,rt_array,5_grt,-0.1292,,,,n/a,,,working tree of 3cab58f
 rt_array_route_3 global route without transition limit,rt_array,5_grt,-0.1423,-0.8052,-0.0977,0,n/a,,,3cab58f RTL
+rt_tile_route_4 detailed route,rt_tile,6_route,,,,0,0 router markers after pass 10,,,a4e9444 RTL
+rt_tile_route_4 finish before the ECO (flow's look at SS and FF),rt_tile,6_finish,0.0106,0.0,-0.0021,0,0,,,a4e9444 RTL
+rt_tile_route_4 chains kept by clock group (development) tree,rt_tile,5_cts,0.0043,0.0,0.0040,,n/a,,,branch tile-stitch-by-gate
+rt_tile_route_4 chains kept by clock group (development) global route,rt_tile,5_grt,-0.0056,-0.0147,-0.0092,0,n/a,,,branch tile-stitch-by-gate
+rt_array_route_4 run 4 global route on early tile views (development),rt_array,5_grt,-1.6487,-134.7557,-0.0951,0,n/a,,,working tree of 9728d75
