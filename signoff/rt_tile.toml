@@ -6,10 +6,14 @@ design = "designs/rt_tile.json"
 # tool's time-out is stretched
 patience = 4
 
+# Folder of the tile's layout, which a run on a copy can point elsewhere
+[vars]
+tile_build = "build/rt_tile"
+
 [files]
-synth = "build/rt_tile/synth.v"
-odb = "build/rt_tile/final.odb"
-gds = "build/rt_tile/final.gds"
+synth = "$tile_build/synth.v"
+odb = "$tile_build/final.odb"
+gds = "$tile_build/final.gds"
 
 # Modes
 [[mode]]
