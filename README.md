@@ -7,131 +7,94 @@ node fetches to the cache, spreads node responses over one 512-bit spine bus,
 links the tiles to the triangle unit, returns results and holds the AXI4-Lite
 registers, power control and isolation. The target is ASAP7 at 960 MHz.
 
-![rt_tile after detailed routing on the previous outline (runs/rt_tile_signoff_2.rst, RTL of commit 8d639f9), signal wires on M2 to M5](doc/images/rt_tile_route.png)
+![rt_tile routed on the 58% outline (runs/rt_tile_route_4.rst, tile netlist of commit a4e9444), signal wires on M2 to M5, made by make route-image-tile and scaled to 500 pixels](doc/images/rt_tile_route.png)
 
-![rt_array after detailed routing on the previous outline (runs/rt_array_route_2.rst, RTL of commit 8d639f9), the eight tiles beside the spine](doc/images/rt_array_route.png)
-
-The design is **not signed off**. Both levels have been taken to routed GDS,
-and `signoff` has been run in full on each (runs/rt_tile_signoff_2.rst,
-runs/rt_array_route_2.rst). Every item that fails is listed in
-`signoff/pending` with its figure and cause. Both whole runs printed
-`SIGNOFF FAIL` because pending rows that the runs made obsolete were still
-in the list; with the list as committed, every failure is a pending one.
+The design is **not signed off**. Every known miss is listed in
+`signoff/pending` with its figure and cause, and the list below says what is
+closed and what is open.
 
 ## State of this revision
 
-The figures in the table below come from the previous pass (RTL of commit
-8d639f9, flow of commit 51ecc75) on the previous outline. This revision
-changes the outline, the pins, the top's clock and the top's clock-gate
-enables, and both levels are being rebuilt on it:
+Figures in this section come from the runs named, on the tile netlist of
+commit a4e9444 and the top netlist of commit 3cab58f.
 
-- The outline is sized for 58% of the routed tile: 101.088 x 151.2 um
-  (15,285 um2, within the specification's 15,300 um2), with the node
-  response pins alone on M4 and the other groups on M2, each along the
-  whole spine edge in data-flow order. The top follows at 253.152 x
-  641.52 um (162,402 um2 of 163,400) with 10.8 um channels. The tile placed
-  at -6.0 ps and routed globally without overflow at -2.2 ps setup and
-  +2.5 ps hold, but holds 59.0% of its core at global route, because 3,261
-  hold cells sit on scan hops between clock gates' branches
-  (runs/rt_tile_route_3.rst). Its detailed route was running when this
-  revision was committed.
-- The top's clock is redesigned (specification, "Clock trees"): a scripted
-  trunk to the gates, trees only below them, balance chains behind the
-  gates, and chains stitched again after the tree with lock-up latches.
-  Judged at the tree stage it cuts the hold cells from 13,473 at the buffer
-  cap to 2,834 and meets the clock-pin slew limit (runs/rt_array_route_3.rst).
-- ``ray_in_ready`` is now a register, and no clock gate of the dispatch or
-  the node response path takes its enable from a port (runs/rtl_changes.rst).
-- The top's test ports are timed in shift, and the functional modes hold
-  ``scan_in`` low by case analysis.
-- The top's floorplan, placement and stitching read the tile's early views,
-  so that they run beside the tile's route, and ``make signoff`` runs both
-  levels and their sign-off in one parallel make.
+- The tile on the 58% outline (101.088 x 151.2 um, 15,285 um2) routed with
+  no marker and no antenna violation after ten passes
+  (runs/rt_tile_route_4.rst). Before the routed ECO it met setup by 10.6 ps
+  and missed hold by 2.1 ps in the flow's own look at both corners, and it
+  holds 59.0% of its core against 58%.
+- Keeping each clock group together in the tile's chains halves the tile's
+  hold cells (1,717 against 3,634) and gives 57.7% at global route, with
+  setup -5.6 ps and hold -9.2 ps there, in a development build. That change
+  is on the branch `tile-stitch-by-gate` and needs the tile to be rebuilt
+  from its stitching stage (runs/rt_tile_route_4.rst, "Utilization").
+- The routed ECO is in the make chain at both levels: finish reads the
+  ECO's database. It buffers slew, repairs setup and hold in the functional
+  mode and hold in shift, relieves clock leaves over 57 ps at TT, and routes
+  again only the nets it touched and the nets at any marker the route left.
+- The top has run to global route on the tile's early views only. Keeping
+  hold cells off the `s_axi_clk_en` path narrows the negative window of
+  `axi_clk_en_q` from -92 ps to about -29 ps at SS on global-route
+  parasitics, and a second repair after legalization is in the flow.
+  Hold at SS on the response buffer's inputs from `node_rsp_data` stays
+  about -87 ps (runs/rt_array_route_4.rst).
+- `make handoff` gathers both levels' views, netlists, SPEF, SDC per mode,
+  the UPF and the run reports with a manifest, and `doc/integration.rst` is
+  the integrator's guide.
+- Flat timing now compares every tile port's slack with the top timed on
+  the tile's Liberty view and fails past 20 ps (setup) or 25 ps (hold).
 
 ## Targets and measured results
 
-Figures come from the runs named, on the RTL of commit 8d639f9 and the flow of
-commit 51ecc75. Timing is sign-off's: extracted parasitics,
-each corner on its own, 5% derates, 31 ps setup and 8 ps hold uncertainty.
+The last whole sign-off runs are those of the previous outline (RTL of
+commit 8d639f9, flow of commit 51ecc75), so most figures below are theirs.
+Timing is sign-off's: extracted parasitics, each corner on its own, 5%
+derates, 31 ps setup and 8 ps hold uncertainty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 960 MHz (1.0417 ns) at SS, 5% derates, 31 ps setup uncertainty | rt_tile: met at every corner and mode, worst +2.1 ps; rt_array: -58.6 ps at SS (413 endpoints), scan outputs -33.8 ps; flat across both netlists -139.9 ps | runs/rt_tile_signoff_2.rst, runs/rt_array_route_2.rst, `make flat-timing` |
-| Hold | no miss, 8 ps uncertainty | rt_tile: -4.3 ps func (22 endpoints), -11.5 ps shift (4); rt_array: -75.5 ps on one input, about -10 ps on 1,072 endpoints at FF; flat -182.9 ps, -118.5 ps across the tile boundary | runs/rt_tile_signoff_2.rst, runs/rt_array_route_2.rst, `make flat-timing` |
-| Clock trees | insertion and skew reported per level | rt_tile 299.8 ps mean at SS, 63.6 ps skew; rt_array across both levels 628.9 ps mean, 319 ps from first to last of 92,636 registers; clk_axi 4.7 ps | `make clock-report` |
-| Node port throughput | at least 90 responses per 100 cycles | 97.5 | testbench `+test=workload` |
+| Clock | 960 MHz (1.0417 ns) at SS | rt_tile on this outline: +10.6 ps before the ECO (flow's look). Previous outline: rt_tile +2.1 ps, rt_array -58.6 ps, flat -139.9 ps | runs/rt_tile_route_4.rst, runs/rt_tile_signoff_2.rst, runs/rt_array_route_2.rst |
+| Hold | no miss, 8 ps uncertainty | rt_tile on this outline: -2.1 ps before the ECO. Previous outline: rt_tile -4.3 ps func, -11.5 ps shift; rt_array -75.5 ps; flat -182.9 ps | as above |
+| Tile utilization | at most 58%, routed | 59.0% routed (54.4% placed); 57.7% at global route with chains kept by clock group (development) | runs/rt_tile_route_4.rst |
+| Clock trees | insertion and skew per level | rt_tile 299.8 ps mean at SS; rt_array across both levels 628.9 ps mean (previous outline) | `make clock-report` |
+| Node port throughput | at least 90 per 100 cycles | 97.7 | testbench `+test=workload` |
 | Node response to child-hit mask | at most 10 cycles | 10 | `tests/unit/run_array_dev.sh latency` |
-| Static IR drop | 3% at 1.25 x peak (0.4% in the tile) | rt_tile 0.27%; rt_array 1.31% on VDD, 1.28% on VDD_RT, 0.77% on VSS | runs/rt_tile_signoff_2.rst, runs/rt_array_route_2.rst |
-| Tile utilization | 58% | 58.2% as sized, 63.8% placed, 68.9% routed | `make layout-figures` |
-| SLVT share per level | at most 32% | rt_tile 7.9%, rt_array 2.0%, routed | `make layout-figures` |
-| Scan | chains of at most 256 flops, one domain, balanced | rt_tile 44 chains of 221 to 222; rt_array 63 of 234 to 235 and one clk_axi chain of 166; shift runs pass on both routed netlists (416 chains at the top) | `make scan-shift-array`, `make check-floorplan-array` |
-| Four-state reset and isolation | no control output unknown after reset; nothing unknown from the tiles while isolated | both pass on the routed netlists | `make reset-run`, `make isolation-run` with the final netlists |
-| Idle power | at most 15% of full load per level at TT | rt_tile 0.3%, rt_array 25.4% (missed), routed | `make power-figures` |
+| Static IR drop | 3% at 1.25 x peak (0.4% in the tile) | rt_tile 0.27%; rt_array 1.31% VDD, 1.28% VDD_RT, 0.77% VSS (previous outline) | runs/rt_tile_signoff_1.rst, runs/rt_array_route_2.rst |
+| SLVT share | at most 32% | rt_tile 8.4% routed on this outline; rt_array 2.0% (previous outline) | `make layout-figures` |
+| Idle power | at most 15% of full load at TT | rt_tile 0.3%, rt_array 25.4% (previous outline, missed) | `make power-figures` |
 | Coverage | 90% of lines and branches | rt_tile 100% and 100%, rt_array 100% and 99.8% | `signoff ... --only coverage` |
-| Mutants | 26 of 30 and 14 of 20 in control | rt_tile 27 and 16, rt_array 29 and 17 | `signoff ... --only mutants` |
-| Cells | about 239,000 | 374,846 synthesized; routed rt_tile 56,298 (eight copies) and rt_array 49,709 | "Size" in the specification |
+| Mutants | 26 of 30, 14 of 20 in control | rt_tile 27 and 16, rt_array 29 and 17 | `signoff ... --only mutants` |
+| Cells | about 239,000 | 374,846 synthesized | "Size" in the specification |
 
 ## What is closed and what is open
 
 Closed:
-- Specification (`doc/specification.rst`), interface (`doc/interface.rst`)
-  and the design-review table (`doc/design_review.rst`).
-- Reference model with 40 unit tests, and its case vectors in `tests/cases/`.
-- The full RTL at both levels. The rt_array testbench (twelve runs) and the
-  extra box bench (seven runs) pass on the RTL, and coverage passes at both
-  levels.
-- Constraints for every mode at both levels, the UPF
-  (`constraints/rt_array.upf`), and the flow from synthesis to GDS driven by
-  make: scan stitching in placement order, the clock trees, global and
-  detailed route, extraction, GDS and the tile's LEF and Liberty views.
-- rt_tile: routing, DRC, LVS, equivalence, gate-level simulation, IR drop and
-  every check but hold, slew and clock slew pass in its last whole run.
-- rt_array: on the current RTL, gate-level simulation of the synthesized
-  netlists and the RTL check of the resynthesized netlist pass.
-- The project's own scripts, each seen to fail on a bad input: scan shift
-  through every chain, the four-state reset and isolation runs, idle against
-  full-load power, layout figures, flat timing and the clock report. All of
-  them have run on the routed netlists.
+- Specification, interface, design review and integration guide
+  (`doc/`), the reference model with its unit tests and case vectors.
+- The full RTL at both levels, the rt_array testbench (twelve runs) and the
+  box bench (seven runs), coverage at both levels.
+- Constraints for every mode, the UPF, and the flow from synthesis to GDS,
+  views and hand-off driven by make, with a routed ECO stage in the chain.
+- The tile on the 58% outline: placed, routed with no marker, views written.
+- The project's own scripts, each seen to fail on a bad input: floorplan and
+  scan checks, scan shift, reset and isolation runs, power and layout
+  figures, flat timing with the tile-boundary comparison, clock report,
+  hand-off manifest.
 
-Open, each listed in `signoff/pending` with its figure and cause:
-- rt_tile: in its last whole run (previous outline), hold misses of up to
-  4.3 ps in func and 11.5 ps in shift, slew over 320 ps on the scan enable
-  tree's ends, 12 scan inputs without a port buffer and clock slew 62.7 ps
-  against 60 on 16 pins. The flow changes for each are in. On the new
-  outline the tile has no whole run yet.
-- Tile utilization: 59.0% at global route against 58%, and the die cannot
-  grow past 15,300 um2. Stitching the chains again after the tree takes it
-  to 57.0% at global route but then misses setup by 96.4 ps, not yet
-  understood, so that step is kept on the branch `tile-scan-reorder`
-  (runs/rt_tile_route_3.rst).
-- rt_array: in its last routed layout (previous outline), setup -58.6 ps
-  and hold -75.5 ps after routing and worse in flat timing, slew on the
-  tile clock gates' SE pins and on 80 clock pins, and router, DRC and LVS
-  markers at the west-edge pins. On the new outline and clock the top has
-  run to global route on the tile's early views only. `axi_clk_en_q` still
-  has a negative window at SS (setup and hold slack sum to about -90 ps on
-  global-route parasitics), because its budget counts from a reference
-  register with which it shares little clock path, so the 5% derates on
-  both of its clock paths of about 560 ps get no common-path credit.
-- The routed ECO stage (`flow/eco.tcl`) is not in the make chain and has
-  not completed a run at either level.
-- Idle power of the top was 25.4% of full load on the previous layout. The
-  new tree puts every balance chain behind its gate, which cuts the
-  ungated tree from about 3.4 to 2.2 mW by estimate; no power run has been
-  made on it.
-- Flat timing does not yet compare the tile-boundary slacks of the
-  hierarchical and flat runs against a stated bound.
-- CI takes 40.5 min at six cores on a loaded machine against its 20-minute
-  aim; both levels' configurations run the same top benches, which is most
-  of its 10,700 CPU-seconds.
-- The cell count is about 375,000 against the planned 239,000 (see "Size" in
-  the specification).
-- Known weaknesses: the benches of the reset and isolation runs repeat the
-  main bench's instance of `rt_array`. A hierarchical timing view of the top
-  counts each tile from its Liberty view, and flat timing across both
-  netlists is the project's own script. The design's own bench alone
-  catches 73.3% of the top's mutants (65.0% in control), below the release
-  bars of 85% and 70%, which count it without the box bench.
+Open, each in `signoff/pending`:
+- rt_tile: the ECO'd tile's views and a whole sign-off run on this outline.
+  Utilization 59.0% against 58% until the tile is rebuilt with chains kept
+  by clock group.
+- rt_array: tree, route and sign-off on the routed tile's views. At global
+  route on early views, hold at SS misses on the inputs from `node_rsp_data`
+  and on `axi_clk_en_q`, whose window is still negative.
+- Idle power of the top (25.4% on the previous layout), not yet measured on
+  the new tree.
+- `make signoff` has not run end to end, so its time is unmeasured. CI now
+  uses every core of its machine; its time at 15 cores is unmeasured.
+- The top's own bench alone catches 73.3% of mutants (65.0% in control),
+  below the release bars of 85% and 70%.
+- Cell count about 375,000 against the planned 239,000.
 
 ## RTL freeze
 
@@ -158,7 +121,7 @@ Only a `SIGNOFF PASS` from `signoff` counts as signed off.
 |---|---|
 | `make ci` | The test command: lock, design, bench, coverage and mutant checks of both levels, model tests, synthesis of both levels, `rt_tile` through placement with its floorplan and scan checks, tile views and the early sign-off run of both levels |
 | `make signoff` | Both levels to GDS with the hand-off views, `signoff` on both, and every project script, in one parallel make; hours |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and UPF in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC per mode, UPF and the run reports in `build/handoff/`, with a manifest of command and commit |
 | `make final-views-tile`, `make finish-array` | One level through routing, one checkpoint per stage in `build/LEVEL/` |
 | `make scan-shift-tile`, `make scan-shift-array` | Shift a pattern through every chain of the routed netlists |
 | `make reset-run`, `make isolation-run` | The four-state reset and isolation runs in Icarus |
