@@ -45,3 +45,4 @@ rt_tile_route_4 finish before the ECO (flow's look at SS and FF),rt_tile,6_finis
 rt_tile_route_4 chains kept by clock group (development) tree,rt_tile,5_cts,0.0043,0.0,0.0040,,n/a,,,branch tile-stitch-by-gate
 rt_tile_route_4 chains kept by clock group (development) global route,rt_tile,5_grt,-0.0056,-0.0147,-0.0092,0,n/a,,,branch tile-stitch-by-gate
 rt_array_route_4 run 4 global route on early tile views (development),rt_array,5_grt,-1.6487,-134.7557,-0.0951,0,n/a,,,working tree of 9728d75
+rt_tile_signoff_3 before the ECO (not recorded),rt_tile,signoff,0.0106,0.0,-0.0137,0,0,8644,,a4e9444 RTL
