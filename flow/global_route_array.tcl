@@ -19,7 +19,8 @@ file mkdir $report_dir
 # with no common clock path, so the derates on both clock paths narrow its
 # window of setup and hold slack. The chain below its own root is
 # lengthened or shortened by whole stages until setup and hold slack at SS
-# are as even as a stage allows.
+# are as even as a stage allows, once on the placement and again on the
+# final global route, since the routes move both clock paths.
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_sdc [file join $::project_dir constraints ${::level}_func.sdc]
@@ -28,6 +29,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set block [ord::get_db_block]
 set phase_d [get_pins -of_objects [get_cells {axi_clk_en_q*}] -filter "direction == input && name == D"]
+set phase_stages 0
 proc phase_slack {kind} {
   set path [lindex [find_timing_paths -from [get_ports s_axi_clk_en] -to $::phase_d -path_delay $kind] 0]
   if {$path eq ""} {
@@ -35,66 +37,78 @@ proc phase_slack {kind} {
   }
   return [get_property $path slack]
 }
-set stage_delay 17.7
-set phase_stages 0
-for {set step 0} {$step < 4} {incr step} {
-  set setup [phase_slack max]
-  set hold [phase_slack min]
-  set shift [expr {int(round(($hold - $setup) / 2.0 / $stage_delay))}]
-  puts "grt: axi_clk_en_q setup [format %.1f $setup] ps, hold [format %.1f $hold] ps at SS"
-  if {$shift == 0} {
-    break
-  }
-
-  # Find the last stage of the chain and the register's clock pin
-  set last [$block findInst clock_phase_root]
-  while 1 {
-    set loads {}
-    foreach iterm [[[$last findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
-    set next [[lindex $loads 0] getInst]
-    if {[llength $loads] != 1 || ![string match clock_*delay_* [$next getName]]} {
+proc share_phase_window {parasitics} {
+  set block [ord::get_db_block]
+  set stage_delay 17.7
+  for {set step 0} {$step < 4} {incr step} {
+    set setup [phase_slack max]
+    set hold [phase_slack min]
+    set shift [expr {int(round(($hold - $setup) / 2.0 / $stage_delay))}]
+    puts "grt: axi_clk_en_q setup [format %.1f $setup] ps, hold [format %.1f $hold] ps at SS"
+    if {$shift == 0} {
       break
     }
-    set last $next
-  }
-  set register_pin [lindex $loads 0]
 
-  # Add stages next to the register, or take the last ones off
-  for {set count 0} {$count < abs($shift)} {incr count} {
-    if {$shift > 0} {
-      set name clock_phase_delay_[incr phase_stages]
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
-      set net [odb::dbNet_create $block ${name}_clk]
-      $net setSigType CLOCK
-      set driver_net [$register_pin getNet]
-      [$buffer findITerm A] connect $driver_net
-      [$buffer findITerm Y] connect $net
-      $register_pin disconnect
-      $register_pin connect $net
-      $buffer setLocation {*}[[$register_pin getInst] getLocation]
-      $buffer setPlacementStatus PLACED
-    } elseif {[string match clock_*delay_* [$last getName]]} {
-      set input_net [[$last findITerm A] getNet]
-      set output_net [[$last findITerm Y] getNet]
-      $register_pin disconnect
-      foreach iterm [$input_net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set above [$iterm getInst]
+    # Find the last stage of the chain and the register's clock pin
+    set last [$block findInst clock_phase_root]
+    while 1 {
+      set loads {}
+      foreach iterm [[[$last findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
         }
       }
-      odb::dbInst_destroy $last
-      odb::dbNet_destroy $output_net
-      $register_pin connect $input_net
-      set last $above
+      set next [[lindex $loads 0] getInst]
+      if {[llength $loads] != 1 || ![string match clock_*delay_* [$next getName]]} {
+        break
+      }
+      set last $next
     }
+    set register_pin [lindex $loads 0]
+
+    # Add stages next to the register, or take the last ones off
+    if {$parasitics eq "global_routing"} {
+      global_route -start_incremental
+    }
+    for {set count 0} {$count < abs($shift)} {incr count} {
+      if {$shift > 0} {
+        set name clock_phase_delay_[incr ::phase_stages]
+        while {[$block findInst $name] ne "NULL"} {
+          set name clock_phase_delay_[incr ::phase_stages]
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+        set net [odb::dbNet_create $block ${name}_clk]
+        $net setSigType CLOCK
+        set driver_net [$register_pin getNet]
+        [$buffer findITerm A] connect $driver_net
+        [$buffer findITerm Y] connect $net
+        $register_pin disconnect
+        $register_pin connect $net
+        $buffer setLocation {*}[[$register_pin getInst] getLocation]
+        $buffer setPlacementStatus PLACED
+      } elseif {[string match clock_*delay_* [$last getName]]} {
+        set input_net [[$last findITerm A] getNet]
+        set output_net [[$last findITerm Y] getNet]
+        $register_pin disconnect
+        foreach iterm [$input_net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set above [$iterm getInst]
+          }
+        }
+        odb::dbInst_destroy $last
+        odb::dbNet_destroy $output_net
+        $register_pin connect $input_net
+        set last $above
+      }
+    }
+    detailed_placement
+    if {$parasitics eq "global_routing"} {
+      global_route -end_incremental
+    }
+    estimate_parasitics -$parasitics
   }
-  detailed_placement
-  estimate_parasitics -placement
 }
+share_phase_window placement
 
 # Set the routing layers and their capacity
 set_routing_layers \
@@ -145,6 +159,21 @@ puts "grt: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] hol
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
+
+# Repair again on the nets that the legalization routed anew
+# The top met setup after repair and then missed by 88.5 ps once the repair
+# cells were legalized and their nets routed again, with node response
+# nets of up to 128 fF whose far loads saw over 900 ps of slew.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 15 -cap_margin 15
+repair_timing -setup -setup_margin 0 -repair_tns 100
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+
+# Share the window of axi_clk_en_q on the final global route
+estimate_parasitics -global_routing
+share_phase_window global_routing
 
 # Repair antennas with diodes
 repair_antennas -iterations 5 -ratio_margin 20

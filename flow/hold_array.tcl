@@ -11,6 +11,25 @@ set_platform_rc
 set_wire_rc -clock -layer M5
 set report_dir [file join $::build_dir reports]
 
+# Keep hold cells off the s_axi_clk_en path
+# The global-route stage shares this path's window between setup and hold
+# by the register's clock chain. A delay cell on the data side only widens
+# the gap between the path's early and late delays, which the window pays.
+set phase_d [[ord::get_db_block] findITerm {axi_clk_en_q$_DFF_P_/D}]
+if {$phase_d eq "NULL"} {
+  error "hold: no axi_clk_en_q register"
+}
+set phase_net [$phase_d getNet]
+set phase_driver [[$phase_net getFirstOutput] getInst]
+set phase_port_net [[$phase_driver findITerm A] getNet]
+if {[llength [$phase_port_net getBTerms]] != 1} {
+  error "hold: axi_clk_en_q is not one buffer from s_axi_clk_en"
+}
+$phase_net setDoNotTouch 1
+$phase_port_net setDoNotTouch 1
+$phase_driver setDoNotTouch 1
+puts "hold: [$phase_driver getName] and its nets kept free of hold cells"
+
 # Repair hold in the functional mode
 # The scan flops check hold on SI whatever scan_en is, so this mode holds
 # every scan hop too, though a hop between branches passes a lock-up latch.
