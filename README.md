@@ -20,9 +20,11 @@ commit a4e9444 and the top netlist of commit 3cab58f.
 
 - The tile on the 58% outline (101.088 x 151.2 um, 15,285 um2) routed with
   no marker and no antenna violation after ten passes
-  (runs/rt_tile_route_4.rst). Before the routed ECO it met setup by 10.6 ps
-  and missed hold by 2.1 ps in the flow's own look at both corners, and it
-  holds 59.0% of its core against 58%.
+  (runs/rt_tile_route_4.rst). Sign-off on it before the routed ECO passes
+  24 groups, routing, DRC, LVS, IR and gate-level simulation among them;
+  setup is met (+10.6 ps), and hold (-0.5 ps func, -13.7 ps shift) and slew
+  on 5 pins are left to the ECO (runs/rt_tile_signoff_3.rst). It holds
+  59.0% of its core against 58%.
 - Keeping each clock group together in the tile's chains halves the tile's
   hold cells (1,717 against 3,634) and gives 57.7% at global route, with
   setup -5.6 ps and hold -9.2 ps there, in a development build. That change
@@ -82,7 +84,8 @@ Closed:
   hand-off manifest.
 
 Open, each in `signoff/pending`:
-- rt_tile: the ECO'd tile's views and a whole sign-off run on this outline.
+- rt_tile: the ECO'd tile (its route was still running), its views and a
+  recorded whole sign-off run on this outline.
   Utilization 59.0% against 58% until the tile is rebuilt with chains kept
   by clock group.
 - rt_array: tree, route and sign-off on the routed tile's views. At global
