@@ -118,5 +118,32 @@ tile must be rebuilt from stitching to take it, about six hours with its
 detailed route, and it was not merged for this reason. Its detailed route,
 and the hold of -9.2 ps at global route, are not yet judged.
 
-Not run in this record: the routed ECO, finish from the ECO's database, and
-the sign-off of the routed tile, which have records of their own.
+Views and the routed ECO
+------------------------
+
+Finish from the route's database, GDS and the SS and TT views passed, and
+the flow's own look at both corners read setup +10.6 ps and hold -2.1 ps::
+
+  rt_tile final: setup_wns_ps 10.6
+  rt_tile final: hold_wns_ps -2.1
+
+The FF view stage then failed the abstract comparison. The routed tile's
+obstructions reach 0.391 and 0.256 um from its west and south edges, where
+those of the tree's database stopped at 1.08 and 1.057 um, so the routed
+abstract differed from the early one that the top is placed on. The views
+script now widens every obstruction to the whole outline (commit 86a0a68),
+and the early views were written again with it.
+
+The routed ECO (``make eco-tile TILE_CORES=6``) added 7 slew buffers, 64
+hold buffers in the functional mode and 21 in shift, and touched 182 nets.
+Its first detailed route stopped on DRT-1231 (no access point) at two pins
+of untouched nets, ``u_box_tester.g_child[1].u_child.key[22]/D`` and
+``g_slot[5].u_slot.u_stack.entry[221]/SI``. The stage put both nets on its
+drop list and started the route again, and that route was still in its
+first pass, with 675 markers at 60%, when this record was written. A first
+pass of the ECO's route visits every region of the tile, so it takes about
+as long as the first pass of the full route.
+
+Not run in this record: finish from the ECO's database, its views and its
+sign-off. The sign-off of the tile before the ECO is in
+runs/rt_tile_signoff_3.rst.

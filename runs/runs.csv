@@ -46,3 +46,6 @@ rt_tile_route_4 chains kept by clock group (development) tree,rt_tile,5_cts,0.00
 rt_tile_route_4 chains kept by clock group (development) global route,rt_tile,5_grt,-0.0056,-0.0147,-0.0092,0,n/a,,,branch tile-stitch-by-gate
 rt_array_route_4 run 4 global route on early tile views (development),rt_array,5_grt,-1.6487,-134.7557,-0.0951,0,n/a,,,working tree of 9728d75
 rt_tile_signoff_3 before the ECO (not recorded),rt_tile,signoff,0.0106,0.0,-0.0137,0,0,8644,,a4e9444 RTL
+rt_tile_route_4 final views failed the abstract comparison (obstructions of the routed tile wider),rt_tile,final_views_FF,,,,,,,,a4e9444 RTL
+rt_tile_route_4 routed ECO first route stopped on DRT-1231 and second route unfinished,rt_tile,6_eco,,,,,675 markers at 60% of pass 1 when stopped,,,a4e9444 RTL
+rt_array_route_4 run 5 global route on early tile views (development) unfinished,rt_array,5_grt,,,-0.0875,,n/a,,,working tree of 9728d75

@@ -16,7 +16,10 @@ closed and what is open.
 ## State of this revision
 
 Figures in this section come from the runs named, on the tile netlist of
-commit a4e9444 and the top netlist of commit 3cab58f.
+commit a4e9444 and the top netlist of commit 3cab58f. The tile's route ran
+on the flow of commit dc9a316 and its sign-off on the configuration of
+commit 66536a7; the top's development runs on the working tree of commit
+9728d75.
 
 - The tile on the 58% outline (101.088 x 151.2 um, 15,285 um2) routed with
   no marker and no antenna violation after ten passes
