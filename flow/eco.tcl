@@ -193,7 +193,6 @@ set eco_corners {SS TT FF}
 read_platform_libs $eco_corners
 read_db $input_db
 set_platform_dont_use
-free_hold_cells
 set_platform_rc
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -269,6 +268,11 @@ repair_design -slew_margin 10 -cap_margin 10
 read_sdc [file join $::project_dir constraints ${::level}_func.sdc]
 set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin 0 -repair_tns 100
+# The hold delay cells are freed for hold repair alone. Freed earlier, the
+# slew repair took HB1xp67 as wire buffers on long scan output wires, whose
+# 200 ps and more of delay each cost the tile 69 ps of setup at SS
+# (runs/rt_tile_route_5.rst).
+free_hold_cells
 repair_timing -hold -hold_margin 4 -repair_tns 100
 
 # Repair hold in shift

@@ -49,3 +49,4 @@ rt_tile_signoff_3 before the ECO (not recorded),rt_tile,signoff,0.0106,0.0,-0.01
 rt_tile_route_4 final views failed the abstract comparison (obstructions of the routed tile wider),rt_tile,final_views_FF,,,,,,,,a4e9444 RTL
 rt_tile_route_4 routed ECO first route stopped on DRT-1231 and second route unfinished,rt_tile,6_eco,,,,,675 markers at 60% of pass 1 when stopped,,,a4e9444 RTL
 rt_array_route_4 run 5 global route on early tile views (development) unfinished,rt_array,5_grt,,,-0.0875,,n/a,,,working tree of 9728d75
+rt_tile_route_5 routed ECO then whole sign-off run (recorded),rt_tile,signoff,-0.0692,-0.0976,-0.0050,0,0,8654,,a4e9444 RTL flow 60ae976

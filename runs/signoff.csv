@@ -18,21 +18,21 @@ rt_array,setup_slack_ns,-0.058625
 rt_array,synth_cells,30398
 rt_array,timed_endpoints,100866
 rt_array,wire_length_um,1.25696e+06
-rt_tile,bench_cycles,8185
+rt_tile,bench_cycles,7497
 rt_tile,bench_idle_from_ns,301.1
 rt_tile,bench_idle_to_ns,2385.1
-rt_tile,bench_node_port_pct,97.5
-rt_tile,bench_window_from_ns,542.9
-rt_tile,bench_window_to_ns,2626.9
-rt_tile,cell_area_um2,8497.68
-rt_tile,core_area_um2,12404
-rt_tile,die_area_um2,12899.5
+rt_tile,bench_node_port_pct,97.7
+rt_tile,bench_window_from_ns,543.9
+rt_tile,bench_window_to_ns,2627.9
+rt_tile,cell_area_um2,8653.52
+rt_tile,core_area_um2,14744.2
+rt_tile,die_area_um2,15284.5
 rt_tile,excepted_endpoints,0
 rt_tile,exceptions,2
-rt_tile,hold_slack_ns,-0.011485
+rt_tile,hold_slack_ns,-0.004998
 rt_tile,period_ns,1.04167
-rt_tile,power_mw,12.3076
-rt_tile,setup_slack_ns,0.002097
-rt_tile,synth_cells,43055
+rt_tile,power_mw,13.559
+rt_tile,setup_slack_ns,-0.069191
+rt_tile,synth_cells,43071
 rt_tile,timed_endpoints,39546
-rt_tile,wire_length_um,307476
+rt_tile,wire_length_um,308728

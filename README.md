@@ -17,17 +17,20 @@ closed and what is open.
 
 Figures in this section come from the runs named, on the tile netlist of
 commit a4e9444 and the top netlist of commit 3cab58f. The tile's route ran
-on the flow of commit dc9a316 and its sign-off on the configuration of
-commit 66536a7; the top's development runs on the working tree of commit
-9728d75.
+on the flow of commit dc9a316, its routed ECO and recorded sign-off on the
+flow and configuration of commit 60ae976; the top's development runs on the
+working tree of commit 9728d75.
 
 - The tile on the 58% outline (101.088 x 151.2 um, 15,285 um2) routed with
   no marker and no antenna violation after ten passes
-  (runs/rt_tile_route_4.rst). Sign-off on it before the routed ECO passes
-  24 groups, routing, DRC, LVS, IR and gate-level simulation among them;
-  setup is met (+10.6 ps), and hold (-0.5 ps func, -13.7 ps shift) and slew
-  on 5 pins are left to the ECO (runs/rt_tile_signoff_3.rst). It holds
-  59.0% of its core against 58%.
+  (runs/rt_tile_route_4.rst). After the routed ECO (2 h 12 min of routing,
+  no marker) the recorded sign-off run passes 25 groups, routing, DRC, LVS,
+  electrical, IR and gate-level simulation among them; slack stays open on
+  three items: setup -69.2 ps at SS on two scan outputs in func and hold
+  -5.0 ps at FF on one register, both from slow hold delay cells that the
+  ECO's slew repair used as wire buffers (runs/rt_tile_route_5.rst). The
+  ECO now frees those cells for hold repair alone; the tile has not been
+  rebuilt with it. It holds 59.0% of its core against 58%.
 - Keeping each clock group together in the tile's chains halves the tile's
   hold cells (1,717 against 3,634) and gives 57.7% at global route, with
   setup -5.6 ps and hold -9.2 ps there, in a development build. That change
@@ -58,8 +61,8 @@ derates, 31 ps setup and 8 ps hold uncertainty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 960 MHz (1.0417 ns) at SS | rt_tile on this outline: +10.6 ps before the ECO (flow's look). Previous outline: rt_tile +2.1 ps, rt_array -58.6 ps, flat -139.9 ps | runs/rt_tile_route_4.rst, runs/rt_tile_signoff_2.rst, runs/rt_array_route_2.rst |
-| Hold | no miss, 8 ps uncertainty | rt_tile on this outline: -2.1 ps before the ECO. Previous outline: rt_tile -4.3 ps func, -11.5 ps shift; rt_array -75.5 ps; flat -182.9 ps | as above |
+| Clock | 960 MHz (1.0417 ns) at SS | rt_tile on this outline: -69.2 ps after the ECO (sign-off, two scan outputs in func). Previous outline: rt_tile +2.1 ps, rt_array -58.6 ps, flat -139.9 ps | runs/rt_tile_route_5.rst, runs/rt_tile_signoff_2.rst, runs/rt_array_route_2.rst |
+| Hold | no miss, 8 ps uncertainty | rt_tile on this outline: -5.0 ps at FF after the ECO (sign-off, one endpoint). Previous outline: rt_tile -4.3 ps func, -11.5 ps shift; rt_array -75.5 ps; flat -182.9 ps | as above |
 | Tile utilization | at most 58%, routed | 59.0% routed (54.4% placed); 57.7% at global route with chains kept by clock group (development) | runs/rt_tile_route_4.rst |
 | Clock trees | insertion and skew per level | rt_tile 299.8 ps mean at SS; rt_array across both levels 628.9 ps mean (previous outline) | `make clock-report` |
 | Node port throughput | at least 90 per 100 cycles | 97.7 | testbench `+test=workload` |
@@ -87,8 +90,8 @@ Closed:
   hand-off manifest.
 
 Open, each in `signoff/pending`:
-- rt_tile: the ECO'd tile (its route was still running), its views and a
-  recorded whole sign-off run on this outline.
+- rt_tile: slack (setup -69.2 ps on scan_out[7] and [9] in func, hold
+  -5.0 ps at FF), until the ECO is run again with its corrected cell list.
   Utilization 59.0% against 58% until the tile is rebuilt with chains kept
   by clock group.
 - rt_array: tree, route and sign-off on the routed tile's views. At global
