@@ -61,5 +61,10 @@ views written above (build/rt_array/reports/cts_summary.rpt)::
   tile_registers_FF_ps 355.8   branch_means_FF_ps 341.6 376.1
   delay_cells 1427             hold_wns_ps -39.5
 
-Its global route was started after this record was written; nothing later
-of the top is on record here.
+Its global route (``make grt-array ARRAY_CORES=5``) had not ended when this
+record was written. From build/rt_array/5_grt.log so far: the first global
+route has no overflow (1,483,447 um of wire, M3 and M5 at 57.6% of their
+resources); slew repair inserted 3,431 buffers on 1,493 nets; setup repair
+took 473 failing endpoints down to one, axi_clk_en_q at -46.3 ps; hold
+repair at SS then found 2,487 endpoints. The top's final global-route
+figures on the routed tile's views are not known.
