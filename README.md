@@ -94,7 +94,9 @@ Open, each in `signoff/pending`:
   -5.0 ps at FF), until the ECO is run again with its corrected cell list.
   Utilization 59.0% against 58% until the tile is rebuilt with chains kept
   by clock group.
-- rt_array: tree, route and sign-off on the routed tile's views. At global
+- rt_array: global route, route and sign-off on the routed tile's views
+  (its tree on them is done, hold -39.5 ps after the tree; its global route
+  had not ended, runs/rt_tile_route_5.rst). At global
   route on early views, hold at SS misses on the inputs from `node_rsp_data`
   and on `axi_clk_en_q`, whose window is still negative.
 - Idle power of the top (25.4% on the previous layout), not yet measured on
