@@ -61,6 +61,12 @@ views written above (build/rt_array/reports/cts_summary.rpt)::
   tile_registers_FF_ps 355.8   branch_means_FF_ps 341.6 376.1
   delay_cells 1427             hold_wns_ps -39.5
 
+Its placement picture is doc/images/rt_array_place.png, and the tile's
+routed picture after this ECO is doc/images/rt_tile_route.png, both made by
+flow/place_image.tcl and flow/route_image.tcl run by hand on these databases
+(``make route-image-tile`` would first run the ECO again, whose script has
+changed since).
+
 Its global route (``make grt-array ARRAY_CORES=5``) had not ended when this
 record was written. From build/rt_array/5_grt.log so far: the first global
 route has no overflow (1,483,447 um of wire, M3 and M5 at 57.6% of their

@@ -50,3 +50,5 @@ rt_tile_route_4 final views failed the abstract comparison (obstructions of the 
 rt_tile_route_4 routed ECO first route stopped on DRT-1231 and second route unfinished,rt_tile,6_eco,,,,,675 markers at 60% of pass 1 when stopped,,,a4e9444 RTL
 rt_array_route_4 run 5 global route on early tile views (development) unfinished,rt_array,5_grt,,,-0.0875,,n/a,,,working tree of 9728d75
 rt_tile_route_5 routed ECO then whole sign-off run (recorded),rt_tile,signoff,-0.0692,-0.0976,-0.0050,0,0,8654,,a4e9444 RTL flow 60ae976
+rt_tile_route_5 top tree on the routed tile's views,rt_array,5_cts,,,-0.0395,,n/a,,,3cab58f RTL flow 60ae976
+rt_tile_route_5 top global route on the routed tile's views unfinished (setup repair left axi_clk_en_q at -46.3 ps; 2487 hold endpoints before hold repair),rt_array,5_grt,-0.0463,-0.0463,,0,n/a,,,3cab58f RTL flow 60ae976

@@ -7,7 +7,12 @@ node fetches to the cache, spreads node responses over one 512-bit spine bus,
 links the tiles to the triangle unit, returns results and holds the AXI4-Lite
 registers, power control and isolation. The target is ASAP7 at 960 MHz.
 
-![rt_tile routed on the 58% outline (runs/rt_tile_route_4.rst, tile netlist of commit a4e9444), signal wires on M2 to M5, made by make route-image-tile and scaled to 500 pixels](doc/images/rt_tile_route.png)
+![rt_tile routed on the 58% outline after the routed ECO (runs/rt_tile_route_5.rst, tile netlist of commit a4e9444), signal wires on M2 to M5, made by flow/route_image.tcl on that final database and scaled to 500 pixels](doc/images/rt_tile_route.png)
+
+doc/images/rt_array_route.png is the last routed top, on the previous
+outline (runs/rt_array_route_2.rst); the top has no routed database on this
+outline. doc/images/rt_array_place.png is the top placed on the current
+early tile abstract (runs/rt_tile_route_5.rst, "The top on these views").
 
 The design is **not signed off**. Every known miss is listed in
 `signoff/pending` with its figure and cause, and the list below says what is
