@@ -532,19 +532,48 @@ ports are in the RTL at both levels, with outputs tied low until they are
 stitched, and the top passes each tile chain to its own ``scan_in`` and
 ``scan_out`` pair.
 
-``flow/scan_stitch.tcl`` stitches each level after placement. It cuts a
-domain's flops into bands either parallel to or across the edge that holds
-the scan ports, whichever gives less wire, walks each band in lanes out and
-back so that a chain starts near its ``scan_in`` pin and ends near its
-``scan_out`` pin, and then reverses short stretches where that shortens the
-chain. A synchroniser's first stage is put just ahead of its own second stage,
-so no chain ends on one. SDFHx1 has only QN, so a chain inverts at every flop.
+``flow/scan_stitch.tcl`` stitches each level after placement and before the
+clock tree. It tries three orders of each domain's flops and keeps the
+cheapest, counting each hop from the leaves of one clock gate to those of
+another as 40 um of wire. Such a hop needs hold cells once the tree is built,
+because the two gates' clocks arrive apart, so a chain may take up to 40 um
+of extra wire to stay within one gate. Two orders cut the flops into bands, parallel to or
+across the edge that holds the scan ports, and walk each band in lanes out
+and back so that a chain starts near its ``scan_in`` pin and ends near its
+``scan_out`` pin. The third visits the clock gates nearest first, takes each
+gate's flops nearest first, and cuts that sequence into chains, so that a
+chain leaves a gate's leaves only where the gate runs out. Short stretches of
+every chain are then reversed where that makes it cheaper. A synchroniser's
+first stage is put just ahead of its own second stage, so no chain ends on
+one. SDFHx1 has only QN, so a chain inverts at every flop.
+
+On the tile the third order wins (build of this section's commit, placed
+tile of runs/rt_tile_route_6.rst):
+
+.. list-table:: Tile chain orders
+   :header-rows: 1
+
+   * - Order
+     - Chain wire (um)
+     - Hops between two gates' leaves
+   * - Bands across the spine edge, hops weighted by wire alone (previous flow)
+     - 17,824
+     - 5,975
+   * - Bands parallel to the spine edge
+     - 41,460
+     - 2,570
+   * - Bands across the spine edge
+     - 31,221
+     - 2,629
+   * - Gate by gate
+     - 35,926
+     - 110
 
 At the top the chains are stitched again once the clock tree is built,
 branch by branch, and a lock-up latch (DLLx1, open while ``clk`` is low)
 sits at each hop from one branch to the next, so that scan hold is met by
 the order of the chain rather than by hold cells. The clock trees section
-gives the details. The tile's chains keep their placement order.
+gives the details. The tile's chains keep the order of their stitching.
 
 .. list-table:: Scan chains
    :header-rows: 1

@@ -107,8 +107,10 @@ if {[llength $plain] > 0} {
   error "stitch: [llength $plain] flops without scan, first [lindex $plain 0]"
 }
 array set domain_flops {}
+array set flop_gate {}
 foreach inst $flops {
   lassign [trace_back [$inst findITerm CLK] 1] source inverted clock_gates
+  set flop_gate([$inst getName]) [expr {[llength $clock_gates] ? [lindex $clock_gates 0] : $source}]
   if {$source eq "" || [$block findBTerm $source] eq "NULL" || $inverted} {
     error "stitch: [$inst getName] has no clock from a port (root '$source')"
   }
@@ -226,6 +228,15 @@ while {$used < [llength $pairs]} {
   incr used
 }
 
+# Cost of a hop between two flops, in microns
+# A hop between the leaves of two clock gates costs gate_penalty more than its
+# wire. Their clocks arrive apart after the tree, so such a hop needs hold
+# cells, and the reorder trades up to that much wire to avoid it.
+set gate_penalty 40.0
+proc hop {x0 y0 g0 x1 y1 g1} {
+  expr {abs($x1 - $x0) + abs($y1 - $y0) + ($g0 ne $g1 && $g0 ne "" && $g1 ne "" ? $::gate_penalty : 0.0)}
+}
+
 # Measure a path of points, with its ends
 proc path_length {xs ys} {
   set total 0.0
@@ -236,34 +247,52 @@ proc path_length {xs ys} {
   return $total
 }
 
+# Count the hops that leave one gate's leaves
+proc gate_crossings {names} {
+  set count 0
+  for {set index 2} {$index < [llength $names] - 1} {incr index} {
+    if {$::flop_gate([lindex $names $index]) ne $::flop_gate([lindex $names $index-1])} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # Shorten a path by reversing short stretches, keeping both ends
 # Each move reverses at most 'window' flops, which keeps the work linear.
 proc shorten_path {names xs ys {window 24} {passes 12}} {
   set count [llength $names]
+  set gs [lmap name $names {expr {[info exists ::flop_gate($name)] ? $::flop_gate($name) : ""}}]
   for {set pass 0} {$pass < $passes} {incr pass} {
     set improved 0
     for {set first 1} {$first < $count - 1} {incr first} {
       set before [expr {$first - 1}]
       set x0 [lindex $xs $before]
       set y0 [lindex $ys $before]
+      set g0 [lindex $gs $before]
       set x1 [lindex $xs $first]
       set y1 [lindex $ys $first]
-      set old_front [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      set g1 [lindex $gs $first]
+      set old_front [hop $x0 $y0 $g0 $x1 $y1 $g1]
       set last_limit [expr {min($count - 2, $first + $window)}]
       for {set last [expr {$first + 1}]} {$last <= $last_limit} {incr last} {
         set x2 [lindex $xs $last]
         set y2 [lindex $ys $last]
+        set g2 [lindex $gs $last]
         set x3 [lindex $xs $last+1]
         set y3 [lindex $ys $last+1]
-        set gain [expr {$old_front + abs($x3 - $x2) + abs($y3 - $y2) \
-          - abs($x2 - $x0) - abs($y2 - $y0) - abs($x3 - $x1) - abs($y3 - $y1)}]
+        set g3 [lindex $gs $last+1]
+        set gain [expr {$old_front + [hop $x2 $y2 $g2 $x3 $y3 $g3] \
+          - [hop $x0 $y0 $g0 $x2 $y2 $g2] - [hop $x1 $y1 $g1 $x3 $y3 $g3]}]
         if {$gain > 1e-6} {
           set names [lreplace $names $first $last {*}[lreverse [lrange $names $first $last]]]
           set xs [lreplace $xs $first $last {*}[lreverse [lrange $xs $first $last]]]
           set ys [lreplace $ys $first $last {*}[lreverse [lrange $ys $first $last]]]
+          set gs [lreplace $gs $first $last {*}[lreverse [lrange $gs $first $last]]]
           set x1 [lindex $xs $first]
           set y1 [lindex $ys $first]
-          set old_front [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+          set g1 [lindex $gs $first]
+          set old_front [hop $x0 $y0 $g0 $x1 $y1 $g1]
           set improved 1
         }
       }
@@ -275,6 +304,19 @@ proc shorten_path {names xs ys {window 24} {passes 12}} {
   return [list $names $xs $ys]
 }
 
+# Cut a list into parts of sizes that differ by one at most
+proc split_even {items parts} {
+  set count [llength $items]
+  set result {}
+  set start 0
+  for {set part 0} {$part < $parts} {incr part} {
+    set size [expr {$count / $parts + ($part < $count % $parts ? 1 : 0)}]
+    lappend result [lrange $items $start [expr {$start + $size - 1}]]
+    incr start $size
+  }
+  return $result
+}
+
 # Lay a band out in lanes, out and back, ending at the end it started
 # Points are {cut run name x y}. Lanes are cut by the first coordinate and
 # run along the second, the first lane away from run_start.
@@ -282,15 +324,12 @@ proc lane_order {members lanes run_start} {
   set members [lsort -real -index 0 $members]
   set runs [lsort -real [lmap point $members {lindex $point 1}]]
   set outward [expr {abs([lindex $runs 0] - $run_start) <= abs([lindex $runs end] - $run_start)}]
-  set count [llength $members]
   set ordered {}
-  set start 0
-  for {set lane 0} {$lane < $lanes} {incr lane} {
-    set size [expr {$count / $lanes + ($lane < $count % $lanes ? 1 : 0)}]
-    set group [lrange $members $start [expr {$start + $size - 1}]]
-    incr start $size
+  set lane 0
+  foreach group [split_even $members $lanes] {
     set direction [expr {($lane % 2 == 0) == $outward ? "-increasing" : "-decreasing"}]
     lappend ordered {*}[lsort -real $direction -index 1 $group]
+    incr lane
   }
   return $ordered
 }
@@ -319,6 +358,61 @@ lassign [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($d
 set chains {}
 set next_pair 0
 set total_wire 0.0
+
+# Index of the point nearest x y in a list of {name x y}
+proc nearest_point {points x y} {
+  set best_index 0
+  set best_distance Inf
+  set index 0
+  foreach point $points {
+    set distance [expr {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best_index $index
+    }
+    incr index
+  }
+  return $best_index
+}
+
+# Make a chain from the shortest of several orders of {name x y}
+# The chain runs from the pair's scan_in pin to its scan_out pin, and short
+# stretches of it are then reversed where that makes it cheaper.
+proc finish_chain {pair domain orders} {
+  lassign [centre [dict get $pair in_term]] in_x in_y
+  lassign [centre [dict get $pair out_term]] out_x out_y
+  set best {}
+  foreach ordered $orders {
+    set xs [concat [list $in_x] [lmap point $ordered {lindex $point 1}] [list $out_x]]
+    set ys [concat [list $in_y] [lmap point $ordered {lindex $point 2}] [list $out_y]]
+    set wire [path_length $xs $ys]
+    if {$best eq "" || $wire < [lindex $best 0]} {
+      set best [list $wire $ordered $xs $ys]
+    }
+  }
+  lassign $best wire ordered xs ys
+  set names [concat [list scan_in] [lmap point $ordered {lindex $point 0}] [list scan_out]]
+  lassign [shorten_path $names $xs $ys] names xs ys
+  return [dict create pair $pair domain $domain flops [lrange $names 1 end-1] \
+    wire [path_length $xs $ys] crossings [gate_crossings $names]]
+}
+
+# Keep the cheaper of two orders, counting each gate crossing as gate_penalty
+proc consider_order {domain wording order_chains} {
+  upvar best best
+  set wire 0.0
+  set crossings 0
+  foreach chain $order_chains {
+    set wire [expr {$wire + [dict get $chain wire]}]
+    incr crossings [dict get $chain crossings]
+  }
+  set cost [expr {$wire + $::gate_penalty * $crossings}]
+  puts "stitch: domain $domain, $wording, chain wire [format %.0f $wire] um, $crossings gate crossings"
+  if {$best eq "" || $cost < [lindex $best 0]} {
+    set best [list $cost $wording $order_chains $wire]
+  }
+}
+
 foreach domain $domains {
   set domain_pairs [lrange $pairs $next_pair [expr {$next_pair + $chain_count($domain) - 1}]]
   incr next_pair $chain_count($domain)
@@ -367,41 +461,77 @@ foreach domain $domains {
     set points [lsort -real -index 0 $points]
 
     set direction_chains {}
-    set direction_wire 0.0
-    set start 0
-    for {set band 0} {$band < $bands} {incr band} {
-      set size [expr {$count / $bands + ($band < $count % $bands ? 1 : 0)}]
-      set members [lrange $points $start [expr {$start + $size - 1}]]
-      incr start $size
-      lassign [lindex $band_pins $band] pair depth along in_x in_y out_x out_y
+    set band 0
+    foreach members [split_even $points $bands] {
+      set size [llength $members]
+      lassign [lindex $band_pins $band] pair depth along
+      incr band
       set run_start [expr {$direction eq "parallel" ? $along : 0.0}]
 
       # Keep the lane count with the shortest path between the pins
-      set band_best {}
+      set orders {}
       for {set lanes 2} {$lanes <= 12 && $lanes <= $size} {incr lanes 2} {
-        set ordered [lane_order $members $lanes $run_start]
-        set xs [concat [list $in_x] [lmap point $ordered {lindex $point 3}] [list $out_x]]
-        set ys [concat [list $in_y] [lmap point $ordered {lindex $point 4}] [list $out_y]]
-        set wire [path_length $xs $ys]
-        if {$band_best eq "" || $wire < [lindex $band_best 0]} {
-          set band_best [list $wire $ordered $xs $ys]
-        }
+        lappend orders [lmap point [lane_order $members $lanes $run_start] {lrange $point 2 4}]
       }
-      lassign $band_best wire ordered xs ys
-      set names [concat [list scan_in] [lmap point $ordered {lindex $point 2}] [list scan_out]]
-      lassign [shorten_path $names $xs $ys] names xs ys
-      set wire [path_length $xs $ys]
-      set direction_wire [expr {$direction_wire + $wire}]
-      lappend direction_chains [dict create pair $pair domain $domain flops [lrange $names 1 end-1] wire $wire]
+      lappend direction_chains [finish_chain $pair $domain $orders]
     }
     set wording [expr {$direction eq "parallel" ? "parallel to" : "across"}]
-    puts "stitch: domain $domain, bands $wording the $edge edge, chain wire [format %.0f $direction_wire] um"
-    if {$best eq "" || $direction_wire < [lindex $best 0]} {
-      set best [list $direction_wire $direction $direction_chains]
+    consider_order $domain "bands $wording the $edge edge" $direction_chains
+  }
+
+  # Order the flops gate by gate, then cut the sequence into chains
+  # Gates are visited nearest first and each gate's flops nearest first, so
+  # that a chain leaves a gate's leaves only where the gate runs out.
+  array unset gate_members
+  foreach frame $flop_frames {
+    lappend gate_members($::flop_gate([lindex $frame 2])) [lrange $frame 2 4]
+  }
+  set centres {}
+  foreach gate [array names gate_members] {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $gate_members($gate) {
+      set sum_x [expr {$sum_x + [lindex $member 1]}]
+      set sum_y [expr {$sum_y + [lindex $member 2]}]
+    }
+    set size [llength $gate_members($gate)]
+    lappend centres [list $gate [expr {$sum_x / $size}] [expr {$sum_y / $size}]]
+  }
+  lassign [lindex [lsort -real -index 2 $pin_frames] 0] pair depth along x y
+  set sequence {}
+  while {[llength $centres] > 0} {
+    set nearest [nearest_point $centres $x $y]
+    lassign [lindex $centres $nearest] gate
+    set centres [lreplace $centres $nearest $nearest]
+    set left $gate_members($gate)
+    while {[llength $left] > 0} {
+      set index [nearest_point $left $x $y]
+      lassign [lindex $left $index] name x y
+      lappend sequence [list $name $x $y]
+      set left [lreplace $left $index $index]
     }
   }
-  lassign $best wire direction direction_chains
-  puts "stitch: domain $domain, $count flops in $bands chains, bands $direction"
+  set pieces {}
+  foreach piece [split_even $sequence $bands] {
+    set size [llength $piece]
+    set sum 0.0
+    foreach member $piece {
+      set sum [expr {$sum + [lindex [edge_frame $edge [lindex $member 1] [lindex $member 2]] 1]}]
+    }
+    lappend pieces [list [expr {$sum / $size}] $piece]
+  }
+  set pieces [lsort -real -index 0 $pieces]
+  set band_pins [lsort -real -index 2 $pin_frames]
+  set gate_chains {}
+  for {set band 0} {$band < $bands} {incr band} {
+    set piece [lindex $pieces $band 1]
+    set pair [lindex $band_pins $band 0]
+    lappend gate_chains [finish_chain $pair $domain [list $piece [lreverse $piece]]]
+  }
+  consider_order $domain "gate by gate" $gate_chains
+
+  lassign $best cost direction direction_chains wire
+  puts "stitch: domain $domain, $count flops in $bands chains, $direction"
   set total_wire [expr {$total_wire + $wire}]
   lappend chains {*}[lsort -command {apply {{left right} {
     expr {[dict get $left pair index] - [dict get $right pair index]}
@@ -563,7 +693,8 @@ write_db [file join $::build_dir 4_stitch.odb]
 set list_file [open [file join $::build_dir scan_chains.txt] w]
 puts $list_file "# chain SCAN_IN SCAN_OUT DOMAIN FLOPS INVERSIONS, then its flops from scan_in to scan_out"
 set report [open [file join $report_dir scan_chains.rpt] w]
-puts $report [format "%-12s %-12s %-8s %7s %10s %8s" scan_in scan_out domain flops "wire um" inverts]
+puts $report [format "%-12s %-12s %-8s %7s %10s %8s %9s" scan_in scan_out domain flops "wire um" inverts crossings]
+set total_crossings 0
 array set lengths {}
 foreach chain $chains {
   set pair [dict get $chain pair]
@@ -575,8 +706,9 @@ foreach chain $chains {
   foreach name [dict get $chain flops] {
     puts $list_file "flop $name"
   }
-  puts $report [format "%-12s %-12s %-8s %7d %10.0f %8s" $in_name $out_name $domain $length \
-    [dict get $chain wire] [expr {$length % 2 ? "odd" : "even"}]]
+  puts $report [format "%-12s %-12s %-8s %7d %10.0f %8s %9d" $in_name $out_name $domain $length \
+    [dict get $chain wire] [expr {$length % 2 ? "odd" : "even"}] [dict get $chain crossings]]
+  incr total_crossings [dict get $chain crossings]
   lappend lengths($domain) $length
 }
 close $list_file
@@ -592,4 +724,6 @@ foreach domain $domains {
 }
 puts $report "clock gates: $gates, every SE on scan_en"
 puts $report "chain wire: [format %.0f $total_wire] um between flop centres and pins"
+puts $report "hops between two clock gates' leaves: $total_crossings"
+puts "stitch: hops between two clock gates' leaves: $total_crossings"
 close $report
