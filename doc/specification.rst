@@ -547,8 +547,8 @@ every chain are then reversed where that makes it cheaper. A synchroniser's
 first stage is put just ahead of its own second stage, so no chain ends on
 one. SDFHx1 has only QN, so a chain inverts at every flop.
 
-On the tile the third order wins (build of this section's commit, placed
-tile of runs/rt_tile_route_6.rst):
+On the placed tile of runs/rt_tile_route_6.rst ("rt_tile rebuilt with chains
+kept within clock gates' leaves") the third order wins:
 
 .. list-table:: Tile chain orders
    :header-rows: 1

@@ -156,17 +156,32 @@ if {$::env(ECO_STEP) eq "route"} {
       -verbose 1 \
       {*}$::route_args
   }
-  tee -file $route_log route_eco
 
-  # Repair antennas on the routed nets
+  # Skip the route when every net keeps its wires
+  # The router visits the whole tile in its first pass even then, which
+  # takes about half an hour (runs/rt_tile_route_5.rst).
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
+    }
+  }
   set antenna_rounds 0
-  while {[check_antennas] && $antenna_rounds < 3} {
-    repair_antennas
+  if {$unrouted == 0} {
+    puts "eco: every net keeps its wires, so the route is skipped"
+    set violations "skipped, as routed"
+  } else {
     tee -file $route_log route_eco
-    incr antenna_rounds
+
+    # Repair antennas on the routed nets
+    while {[check_antennas] && $antenna_rounds < 3} {
+      repair_antennas
+      tee -file $route_log route_eco
+      incr antenna_rounds
+    }
+    set violations [drt::detailed_route_num_drvs]
   }
   check_antennas -report_file [file join $report_dir eco_antennas.rpt]
-  set violations [drt::detailed_route_num_drvs]
 
   # Fill the rows again
   filler_placement $::fill_cells
@@ -180,7 +195,9 @@ if {$::env(ECO_STEP) eq "route"} {
   puts $summary "antenna_rounds $antenna_rounds"
   puts $summary "router_violations $violations"
   close $summary
-  puts "eco: $violations router violations left, listed in [file join $report_dir eco_drc.rpt]"
+  if {$unrouted > 0} {
+    puts "eco: $violations router violations left, listed in [file join $report_dir eco_drc.rpt]"
+  }
   exit
 }
 

@@ -65,6 +65,26 @@ detailed_placement
 global_route -allow_congestion -congestion_iterations 30 \
   -congestion_report_file $congestion_report -verbose
 
+# Repair again on the final route
+# The route after legalization gave two mask registers up to 134 ps of
+# setup miss behind one 23 fF net, and scan hops up to 22 ps of hold miss
+# at FF (runs/rt_tile_route_6.rst), so the nets that the repair touches are
+# routed again incrementally.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 5
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 6 -repair_tns 100
+read_sdc [file join $::project_dir constraints ${::level}_shift.sdc]
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 2 -repair_tns 100
+read_sdc [file join $::project_dir constraints ${::level}_func.sdc]
+read_sdc [file join $::project_dir constraints $::level.sdc]
+set_propagated_clock [all_clocks]
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+
 # Repair antennas with diodes
 repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose

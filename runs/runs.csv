@@ -52,3 +52,7 @@ rt_array_route_4 run 5 global route on early tile views (development) unfinished
 rt_tile_route_5 routed ECO then whole sign-off run (recorded),rt_tile,signoff,-0.0692,-0.0976,-0.0050,0,0,8654,,a4e9444 RTL flow 60ae976
 rt_tile_route_5 top tree on the routed tile's views,rt_array,5_cts,,,-0.0395,,n/a,,,3cab58f RTL flow 60ae976
 rt_tile_route_5 top global route on the routed tile's views unfinished (setup repair left axi_clk_en_q at -46.3 ps; 2487 hold endpoints before hold repair),rt_array,5_grt,-0.0463,-0.0463,,0,n/a,,,3cab58f RTL flow 60ae976
+rt_tile_route_6 placement (rebuilt on a new machine),rt_tile,4_place,-0.0060,-0.0077,0.0383,0,n/a,7969,52022,a4e9444 RTL flow 29d1438
+rt_tile_route_6 chains gate by gate tree,rt_tile,5_cts,0.0038,0.0,0.0040,,n/a,,,a4e9444 RTL flow 29d1438
+rt_tile_route_6 first global route (no repair after the last legalization),rt_tile,5_grt,-0.1339,-0.1919,-0.0223,0,n/a,,,a4e9444 RTL flow 29d1438
+rt_tile_route_6 global route with repair after the last legalization,rt_tile,5_grt,-0.0004,-0.0005,0.0060,0,n/a,8333,54089,a4e9444 RTL

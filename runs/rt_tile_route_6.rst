@@ -1,0 +1,82 @@
+rt_tile rebuilt with chains kept within clock gates' leaves
+===========================================================
+
+The build folder started empty on a new machine, so the tile was rebuilt
+from the committed files: ``make place-tile`` at 12 threads, then
+``make grt-tile`` and ``make final-views-tile`` at 12 threads, tile netlist
+of commit a4e9444. The top's synthesis, floorplan, placement and stitching
+ran beside it at three threads.
+
+Synthesis and placement repeat the earlier build exactly (52,022 cells,
+54.4% placed, setup -6.0 ps at SS), as the thread counts are pinned.
+
+Stitching
+---------
+
+Stitching in placement order left 5,975 of the tile's 9,733 scan hops
+between the leaves of two different clock gates. Each such hop needs hold
+cells once the tree is built, and the tree stage of the earlier build added
+2,728 of them (runs/rt_tile_route_4.rst, "rt_tile detailed route on the 58%
+outline"). The stitching now weights such a hop as 40 um of wire and also
+tries an order that visits the gates nearest first and cuts that sequence
+into chains. From build/rt_tile/4_stitch.log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Chain wire (um)
+     - Hops between gates
+   * - Bands across the spine edge, by wire alone (previous flow)
+     - 17,824
+     - 5,975
+   * - Bands across, 40 um a crossing, reversal window 24
+     - 31,221
+     - 2,629
+   * - Bands across, 40 um a crossing, reversal window 64
+     - 32,956
+     - 2,153
+   * - Bands across, 150 um a crossing, reversal window 64
+     - 34,745
+     - 2,136
+   * - Gate by gate, kept
+     - 35,926
+     - 110
+
+The three middle rows were development runs of the stitch stage alone on
+the same placed database, which showed that reversing stretches of a band
+cannot bring the crossings much below 2,100, since the leaves of the slots'
+stack entries and ray registers overlap across the whole west half.
+
+Tree and global route
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Earlier build (route 3 and 4)
+     - This build
+   * - Hold cells added by the tree stage
+     - 2,728
+     - 440
+   * - Tree stage, setup / hold at SS / FF (ps)
+     - +4.3 / +3.8
+     - +3.8 / +4.0
+   * - Global route, setup / hold (ps)
+     - -2.2 / +2.5
+     - -0.4 / +6.0
+   * - Utilization at global route
+     - 59.0%
+     - 56.9%
+
+The first global route of this build ended at -133.9 ps setup (two
+``mask`` registers behind a 23 fF net on an AND4x1, 264 ps of slew) and
+-22.3 ps hold at FF on stack-entry scan hops, both on the route made after
+the repair cells were legalized, which nothing repaired. The stage now
+repairs slew, setup and hold in both modes once more inside an incremental
+route after that legalization (7 setup endpoints, 11 hold cells), and ends
+at the figures above with no overflow.
+
+The wall times were 26 s for synthesis, 6.4 min for placement, 37 s for
+stitching, 4.5 min for the tree and 6.1 min for the global route.
