@@ -581,9 +581,10 @@ with a weaker cell than BUFx4.
 Scan
 ----
 
-Both levels have full scan, with chains stitched in placement order. Each
-chain holds flops of one level and one clock domain, and none is longer than
-256 flops. At the top the chains are stitched again after the clock tree,
+Both levels have full scan, with chains stitched after placement so that a
+chain stays within one clock gate's leaves wherever it can. Each chain holds
+flops of one level and one clock domain, and none is longer than 256
+flops. At the top the chains are stitched again after the clock tree,
 branch by branch, with a lock-up latch (DLLx1, open while ``clk`` is low) at
 each hop from one branch to the next. Every clock gate's test bypass is
 driven by ``scan_en``, so every gated clock runs in shift, ``clk_axi``

@@ -524,9 +524,9 @@ trail of each slot) has its own ``rt_cg``.
 Test
 ----
 
-Each level has full scan. Flops are swapped to scan flops and stitched in
-placement order by the project's own scripts, into balanced chains of at most
-256 flops. Each chain holds flops of one clock domain (``clk`` or ``clk_axi``)
+Each level has full scan. Flops are swapped to scan flops and stitched after
+placement by the project's own scripts, into balanced chains of at most 256
+flops. Each chain holds flops of one clock domain (``clk`` or ``clk_axi``)
 and one level. Every clock gate's SE pin is driven by ``scan_en``. The scan
 ports are in the RTL at both levels, with outputs tied low until they are
 stitched, and the top passes each tile chain to its own ``scan_in`` and
