@@ -80,3 +80,62 @@ at the figures above with no overflow.
 
 The wall times were 26 s for synthesis, 6.4 min for placement, 37 s for
 stitching, 4.5 min for the tree and 6.1 min for the global route.
+
+Detailed route
+--------------
+
+The route ran at 12 threads beside the top's development runs at three and
+stopped at its pass limit in 7,742 s (2 h 9 min, against 4 h 44 min at 13
+threads for the earlier build), with 21 markers and no antenna violation::
+
+  [INFO DRT-0199]   Number of violations = 21.
+  [INFO ANT-0002] Found 0 net violations.
+  [INFO DPL-0001] Placed 63248 filler instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+   * - Markers, this build
+     - 16,262
+     - 3,813
+     - 2,905
+     - 545
+     - 214
+     - 148
+     - 137
+     - 116
+     - 116
+     - 95
+     - 21
+   * - Markers, earlier build
+     - 19,258
+     - 3,508
+     - 2,488
+     - 192
+     - 33
+     - 26
+     - 26
+     - 1
+     - 1
+     - 0
+     -
+
+The first passes ran about three times as fast as the earlier build's,
+which had 1,500 more hold cells and a loaded machine in its first pass.
+The late passes stalled near 100 markers, more than the earlier build's 26,
+which the longer chain wire (35,926 um against 17,824 um) may explain but
+which was not traced. The routed tile has 323,095 um of wire (M2 76,222 um,
+M3 156,415 um, M4 69,569 um, M5 20,887 um) and 599,414 vias. The routed
+ECO unroutes the nets at the markers and routes them again.
