@@ -57,3 +57,4 @@ rt_tile_route_6 chains gate by gate tree,rt_tile,5_cts,0.0038,0.0,0.0040,,n/a,,,
 rt_tile_route_6 first global route (no repair after the last legalization),rt_tile,5_grt,-0.1339,-0.1919,-0.0223,0,n/a,,,a4e9444 RTL flow 29d1438
 rt_tile_route_6 global route with repair after the last legalization,rt_tile,5_grt,-0.0004,-0.0005,0.0060,0,n/a,8333,54089,a4e9444 RTL
 rt_tile_route_6 detailed route (pass limit reached),rt_tile,6_route,,,,0,21 router markers after pass 11,,,a4e9444 RTL flow b7caf71
+rt_array_route_5 global route on early tile views stopped in hold repair (development),rt_array,5_grt,-0.0753,,-0.1079,0,n/a,,,3cab58f RTL flow 29676b2
