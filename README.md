@@ -21,41 +21,38 @@ closed and what is open.
 ## State of this revision
 
 Figures in this section come from the runs named, on the tile netlist of
-commit a4e9444 and the top netlist of commit 3cab58f. The tile's route ran
-on the flow of commit dc9a316, its routed ECO and recorded sign-off on the
-flow and configuration of commit 60ae976; the top's development runs on the
-working tree of commit 9728d75.
+commit a4e9444 and the top netlist of commit 3cab58f.
 
-- The tile on the 58% outline (101.088 x 151.2 um, 15,285 um2) routed with
-  no marker and no antenna violation after ten passes
-  (runs/rt_tile_route_4.rst). After the routed ECO (2 h 12 min of routing,
-  no marker) the recorded sign-off run passes 25 groups, routing, DRC, LVS,
-  electrical, IR and gate-level simulation among them; slack stays open on
-  three items: setup -69.2 ps at SS on two scan outputs in func and hold
-  -5.0 ps at FF on one register, both from slow hold delay cells that the
-  ECO's slew repair used as wire buffers (runs/rt_tile_route_5.rst). The
-  ECO now frees those cells for hold repair alone; the tile has not been
-  rebuilt with it. It holds 59.0% of its core against 58%.
-- Keeping each clock group together in the tile's chains halves the tile's
-  hold cells (1,717 against 3,634) and gives 57.7% at global route, with
-  setup -5.6 ps and hold -9.2 ps there, in a development build. That change
-  is on the branch `tile-stitch-by-gate` and needs the tile to be rebuilt
-  from its stitching stage (runs/rt_tile_route_4.rst, "Utilization").
+- The tile was rebuilt from an empty build folder on the flow of commit
+  b7caf71 (runs/rt_tile_route_6.rst). Scan chains now stay within one clock
+  gate's leaves: the hops between gates fell from 5,975 to 110, the tree
+  stage adds 440 hold cells instead of 2,728, and the tile holds 56.9% of its
+  core at global route against 59.0% before, with setup -0.4 ps and hold
+  +6.0 ps there. A shift simulation of every chain on that netlist passes
+  (44 of 44 chains). The detailed route took 2 h 9 min at 12 threads
+  against 4 h 44 min and stopped at its pass limit with 21 markers, which
+  the routed ECO routes again.
+- The previous tile build (runs/rt_tile_route_5.rst) passed 25 sign-off
+  groups after its ECO, with slack open on two scan outputs (-69.2 ps) and
+  one register (-5.0 ps at FF); the ECO's slew repair had used hold delay
+  cells as wire buffers, which flow/eco.tcl no longer allows.
 - The routed ECO is in the make chain at both levels: finish reads the
   ECO's database. It buffers slew, repairs setup and hold in the functional
   mode and hold in shift, relieves clock leaves over 57 ps at TT, and routes
   again only the nets it touched and the nets at any marker the route left.
-- The top has run to global route on the tile's early views only. Keeping
-  hold cells off the `s_axi_clk_en` path narrows the negative window of
-  `axi_clk_en_q` from -92 ps to about -29 ps at SS on global-route
-  parasitics, and a second repair after legalization is in the flow.
-  Hold at SS on the response buffer's inputs from `node_rsp_data` stays
-  about -87 ps (runs/rt_array_route_4.rst).
+  It skips the router when every net keeps its wires.
+- The top has run to global route on the tile's early views only. Its hold
+  at SS fails from 2,867 endpoints because the north row's clock nets are
+  about 150 ps slower on global-route parasitics than on the estimate that
+  the tree is balanced on, and setup repair swaps a hold delay cell on the
+  node response inputs for a fast buffer (runs/rt_array_route_5.rst). The
+  window of `axi_clk_en_q` is still negative (-6.4 ps on placement
+  parasitics).
 - `make handoff` gathers both levels' views, netlists, SPEF, SDC per mode,
   the UPF and the run reports with a manifest, and `doc/integration.rst` is
   the integrator's guide.
-- Flat timing now compares every tile port's slack with the top timed on
-  the tile's Liberty view and fails past 20 ps (setup) or 25 ps (hold).
+- Flat timing compares every tile port's slack with the top timed on the
+  tile's Liberty view and fails past 20 ps (setup) or 25 ps (hold).
 
 ## Targets and measured results
 
@@ -68,7 +65,7 @@ derates, 31 ps setup and 8 ps hold uncertainty.
 |---|---|---|---|
 | Clock | 960 MHz (1.0417 ns) at SS | rt_tile on this outline: -69.2 ps after the ECO (sign-off, two scan outputs in func). Previous outline: rt_tile +2.1 ps, rt_array -58.6 ps, flat -139.9 ps | runs/rt_tile_route_5.rst, runs/rt_tile_signoff_2.rst, runs/rt_array_route_2.rst |
 | Hold | no miss, 8 ps uncertainty | rt_tile on this outline: -5.0 ps at FF after the ECO (sign-off, one endpoint). Previous outline: rt_tile -4.3 ps func, -11.5 ps shift; rt_array -75.5 ps; flat -182.9 ps | as above |
-| Tile utilization | at most 58%, routed | 59.0% routed (54.4% placed); 57.7% at global route with chains kept by clock group (development) | runs/rt_tile_route_4.rst |
+| Tile utilization | at most 58%, routed | 59.0% routed (54.4% placed) in the previous build; 56.9% at global route with chains kept within clock gates' leaves, not yet judged routed | runs/rt_tile_route_4.rst, runs/rt_tile_route_6.rst |
 | Clock trees | insertion and skew per level | rt_tile 299.8 ps mean at SS; rt_array across both levels 628.9 ps mean (previous outline) | `make clock-report` |
 | Node port throughput | at least 90 per 100 cycles | 97.7 | testbench `+test=workload` |
 | Node response to child-hit mask | at most 10 cycles | 10 | `tests/unit/run_array_dev.sh latency` |
@@ -95,15 +92,13 @@ Closed:
   hand-off manifest.
 
 Open, each in `signoff/pending`:
-- rt_tile: slack (setup -69.2 ps on scan_out[7] and [9] in func, hold
-  -5.0 ps at FF), until the ECO is run again with its corrected cell list.
-  Utilization 59.0% against 58% until the tile is rebuilt with chains kept
-  by clock group.
-- rt_array: global route, route and sign-off on the routed tile's views
-  (its tree on them is done, hold -39.5 ps after the tree; its global route
-  had not ended, runs/rt_tile_route_5.rst). At global
-  route on early views, hold at SS misses on the inputs from `node_rsp_data`
-  and on `axi_clk_en_q`, whose window is still negative.
+- rt_tile: slack and utilization of the rebuilt tile, until its routed ECO
+  and sign-off run end (runs/rt_tile_route_6.rst).
+- rt_array: global route, route and sign-off on the routed tile's views.
+  On early views, hold at SS fails after global route because the tree is
+  balanced on estimates that the routed clock nets exceed by about 150 ps
+  in the north row, and the window of `axi_clk_en_q` is still negative
+  (runs/rt_array_route_5.rst).
 - Idle power of the top (25.4% on the previous layout), not yet measured on
   the new tree.
 - `make signoff` has not run end to end, so its time is unmeasured. CI now
