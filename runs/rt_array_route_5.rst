@@ -57,9 +57,17 @@ two things changed::
   ``bus_data_q``, whose setup was short, and the delay cells are free to
   be swapped at that stage.
 
+A third session globally routed the tree stage's database and reported the
+spine nets. ``clock_row0_spine_clk`` drives 19 loads, the north row's
+feeders and gates, and its guides run about 205 um on M4, 170 um on M5 and
+50 um on M6 and M7. Its wire capacitance rises only from 58.9 fF to 66.5 fF
+between the two estimates, so the doubled delay comes from the resistance
+of one long M4 and M5 tree that serves every load in series, not from its
+length. ``clock_spine_north_1_clk`` is alike (205 um on M4, 175 um on M5).
+
 Both point at the next changes: balance the top's branches on
 global-route parasitics of the clock nets (or route the spine and feeder
-nets on M6 and M7, whose resistance is lower), and split each
+nets on M6 and M7, whose resistance is lower, with fewer loads each), and split each
 ``node_rsp_data`` net so that the response buffer's registers hang on a
 branch of their own, whose delay cells setup repair of the bus register
 cannot remove. Neither has been run.
