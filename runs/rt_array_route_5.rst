@@ -61,7 +61,7 @@ A third session globally routed the tree stage's database and reported the
 spine nets. ``clock_row0_spine_clk`` drives 19 loads, the north row's
 feeders and gates, and its guides run about 205 um on M4, 170 um on M5 and
 50 um on M6 and M7. Its wire capacitance rises only from 58.9 fF to 66.5 fF
-between the two estimates, so the doubled delay comes from the resistance
+between the two estimates, so the doubled delay probably comes from the resistance
 of one long M4 and M5 tree that serves every load in series, not from its
 length. ``clock_spine_north_1_clk`` is alike (205 um on M4, 175 um on M5).
 
