@@ -139,3 +139,63 @@ which the longer chain wire (35,926 um against 17,824 um) may explain but
 which was not traced. The routed tile has 323,095 um of wire (M2 76,222 um,
 M3 156,415 um, M4 69,569 um, M5 20,887 um) and 599,414 vias. The routed
 ECO unroutes the nets at the markers and routes them again.
+
+Routed ECO
+----------
+
+From build/rt_tile/6_eco.log and reports/eco_summary.rpt: the edit session
+on extracted parasitics found no setup miss (+6.9 ps) and added 9 hold
+cells in func and 18 in shift; slew needed no repair. It touched 54 nets,
+and the route step also unrouted the 7 nets at the route's markers. The
+first route attempt stopped on DRT-1231 at ``leaf_req_data[24]$_DFF_P_/SE``,
+whose net then went on the drop list, and the second attempt ran its ten
+passes (markers 929, 770, 763, 100, 67, 43, 15, 15, 2, 2). The stage took
+125 minutes, and two markers remain (reports/eco_drc.rpt)::
+
+  Short          net _00846_ and VDD on M3 at (55.527, 31.573)
+  Metal Spacing  VDD and clknet_0_g_slot[5].u_slot.u_stack.g_entry[3].u_cg.gated_clk on M4 at (60.920, 41.256)
+
+The first pass visits the whole tile again even though only 62 nets lack
+wires, and leaves 929 markers, which makes the ECO nearly as long as the
+route. That was not traced in this run.
+
+Finish and utilization
+----------------------
+
+The flow's own report after finish: setup +7.5 ps, hold +1.8 ps. The
+project's layout figures on the final database::
+
+  Stage      Cells   Taps     LVT     RVT    SLVT  SLVT share   Cell um2   Core um2  Utilization
+  placed     52022   1935   18105   29915    4002        7.7%     7968.8    14744.2        54.4%
+  final      54116   1935   19303   30010    4803        8.9%     8335.8    14744.2        56.9%
+  layout: rt_tile: the routed tile holds 56.9% of its core (sized 49.0%, placed 54.4%), at most 58%
+  PASS layout figures of rt_tile
+
+The routed tile meets the 58% utilization target, against 59.0% in the
+previous build. doc/images/rt_tile_route.png is this final database, drawn
+by flow/route_image.tcl and scaled to 500 pixels.
+
+Wall time of the tile's stages
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Threads
+     - Wall time
+   * - Synthesis to placement
+     - 12
+     - 7.4 min
+   * - Stitching, tree, global route
+     - 12
+     - 11.3 min
+   * - Detailed route
+     - 12
+     - 129 min
+   * - Routed ECO
+     - 12
+     - 126 min
+   * - Finish, GDS, three views
+     - 12
+     - 2.7 min

@@ -7,7 +7,7 @@ node fetches to the cache, spreads node responses over one 512-bit spine bus,
 links the tiles to the triangle unit, returns results and holds the AXI4-Lite
 registers, power control and isolation. The target is ASAP7 at 960 MHz.
 
-![rt_tile routed on the 58% outline after the routed ECO (runs/rt_tile_route_5.rst, tile netlist of commit a4e9444), signal wires on M2 to M5, made by flow/route_image.tcl on that final database and scaled to 500 pixels](doc/images/rt_tile_route.png)
+![rt_tile routed on the 58% outline after the routed ECO (runs/rt_tile_route_6.rst, tile netlist of commit a4e9444), signal wires on M2 to M5, made by flow/route_image.tcl on that final database and scaled to 500 pixels](doc/images/rt_tile_route.png)
 
 doc/images/rt_array_route.png is the last routed top, on the previous
 outline (runs/rt_array_route_2.rst); the top has no routed database on this
@@ -30,8 +30,11 @@ commit a4e9444 and the top netlist of commit 3cab58f.
   core at global route against 59.0% before, with setup -0.4 ps and hold
   +6.0 ps there. A shift simulation of every chain on that netlist passes
   (44 of 44 chains). The detailed route took 2 h 9 min at 12 threads
-  against 4 h 44 min and stopped at its pass limit with 21 markers, which
-  the routed ECO routes again.
+  against 4 h 44 min and stopped at its pass limit with 21 markers. The
+  routed ECO (27 hold cells, 2 h 6 min) left 2 markers, a short to VDD on
+  M3 and a spacing marker on M4, and the routed tile holds 56.9% of its
+  core, which meets the 58% target; finish reads setup +7.5 ps and hold
+  +1.8 ps.
 - The previous tile build (runs/rt_tile_route_5.rst) passed 25 sign-off
   groups after its ECO, with slack open on two scan outputs (-69.2 ps) and
   one register (-5.0 ps at FF); the ECO's slew repair had used hold delay
@@ -65,7 +68,7 @@ derates, 31 ps setup and 8 ps hold uncertainty.
 |---|---|---|---|
 | Clock | 960 MHz (1.0417 ns) at SS | rt_tile on this outline: -69.2 ps after the ECO (sign-off, two scan outputs in func). Previous outline: rt_tile +2.1 ps, rt_array -58.6 ps, flat -139.9 ps | runs/rt_tile_route_5.rst, runs/rt_tile_signoff_2.rst, runs/rt_array_route_2.rst |
 | Hold | no miss, 8 ps uncertainty | rt_tile on this outline: -5.0 ps at FF after the ECO (sign-off, one endpoint). Previous outline: rt_tile -4.3 ps func, -11.5 ps shift; rt_array -75.5 ps; flat -182.9 ps | as above |
-| Tile utilization | at most 58%, routed | 59.0% routed (54.4% placed) in the previous build; 56.9% at global route with chains kept within clock gates' leaves, not yet judged routed | runs/rt_tile_route_4.rst, runs/rt_tile_route_6.rst |
+| Tile utilization | at most 58%, routed | 56.9% routed (54.4% placed), met | runs/rt_tile_route_6.rst, `make layout-figures` |
 | Clock trees | insertion and skew per level | rt_tile 299.8 ps mean at SS; rt_array across both levels 628.9 ps mean (previous outline) | `make clock-report` |
 | Node port throughput | at least 90 per 100 cycles | 97.7 | testbench `+test=workload` |
 | Node response to child-hit mask | at most 10 cycles | 10 | `tests/unit/run_array_dev.sh latency` |
@@ -92,8 +95,8 @@ Closed:
   hand-off manifest.
 
 Open, each in `signoff/pending`:
-- rt_tile: slack and utilization of the rebuilt tile, until its routed ECO
-  and sign-off run end (runs/rt_tile_route_6.rst).
+- rt_tile: slack and sign-off of the rebuilt tile, whose routed ECO left
+  two router markers (runs/rt_tile_route_6.rst).
 - rt_array: global route, route and sign-off on the routed tile's views.
   On early views, hold at SS fails after global route because the tree is
   balanced on estimates that the routed clock nets exceed by about 150 ps
