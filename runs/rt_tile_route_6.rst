@@ -199,3 +199,45 @@ Wall time of the tile's stages
    * - Finish, GDS, three views
      - 12
      - 2.7 min
+
+Sign-off
+--------
+
+``signoff run -j 14 signoff/rt_tile.toml --record`` on this database took
+632 s and ended SIGNOFF FAIL with 24 groups passed, among them electrical,
+clocks, DRC, IR, gate-level simulation, equivalence, RTL check, bench,
+coverage and mutants. It wrote 18 figures to runs/signoff.csv (setup slack
++7.5 ps, hold slack +4.0 ps, power 13.574 mW, cell area 8,335.8 um2,
+323,234 um of wire). Three groups failed::
+
+  FAIL  slack    nothing fails under the pending row rt_tile:slack: remove the row
+  FAIL  lvs      fail shorts: 1 shorts: VDD to _00846_
+  FAIL  routing  fail rules/Short/M3: 1 ... VDD and _00846_ at 55.529 31.590 um
+
+Setup and hold are now met in every mode and corner, so the slack row is
+removed from signoff/pending. The one short is the M3 marker that the ECO's
+route left, and it is listed under rt_tile:routing and rt_tile:lvs. The M4
+spacing marker is not a deck violation. Routing that net again needs a
+whole ECO route of about two hours, which has not been run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Previous build (route 5)
+     - This build
+   * - Setup slack
+     - -69.2 ps
+     - +7.5 ps
+   * - Hold slack
+     - -5.0 ps
+     - +4.0 ps
+   * - Cell area
+     - 8,653.5 um2
+     - 8,335.8 um2
+   * - Utilization, routed
+     - 59.0%
+     - 56.9%
+   * - Failing groups
+     - slack
+     - routing, lvs (one short)

@@ -59,3 +59,4 @@ rt_tile_route_6 global route with repair after the last legalization,rt_tile,5_g
 rt_tile_route_6 detailed route (pass limit reached),rt_tile,6_route,,,,0,21 router markers after pass 11,,,a4e9444 RTL flow b7caf71
 rt_array_route_5 global route on early tile views stopped in hold repair (development),rt_array,5_grt,-0.0753,,-0.1079,0,n/a,,,3cab58f RTL flow 29676b2
 rt_tile_route_6 routed ECO and finish,rt_tile,6_finish,0.0075,0.0,0.0018,0,2 router markers,8336,54116,a4e9444 RTL flow b7caf71
+rt_tile_route_6 whole sign-off run (recorded),rt_tile,signoff,0.0075,0.0,0.0040,0,1 short,8336,54116,a4e9444 RTL flow b7caf71

@@ -24,15 +24,15 @@ rt_tile,bench_idle_to_ns,2385.1
 rt_tile,bench_node_port_pct,97.7
 rt_tile,bench_window_from_ns,543.9
 rt_tile,bench_window_to_ns,2627.9
-rt_tile,cell_area_um2,8653.52
+rt_tile,cell_area_um2,8335.78
 rt_tile,core_area_um2,14744.2
 rt_tile,die_area_um2,15284.5
 rt_tile,excepted_endpoints,0
 rt_tile,exceptions,2
-rt_tile,hold_slack_ns,-0.004998
+rt_tile,hold_slack_ns,0.003953
 rt_tile,period_ns,1.04167
-rt_tile,power_mw,13.559
-rt_tile,setup_slack_ns,-0.069191
+rt_tile,power_mw,13.5737
+rt_tile,setup_slack_ns,0.007474
 rt_tile,synth_cells,43071
 rt_tile,timed_endpoints,39546
-rt_tile,wire_length_um,308728
+rt_tile,wire_length_um,323234

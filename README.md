@@ -33,8 +33,10 @@ commit a4e9444 and the top netlist of commit 3cab58f.
   against 4 h 44 min and stopped at its pass limit with 21 markers. The
   routed ECO (27 hold cells, 2 h 6 min) left 2 markers, a short to VDD on
   M3 and a spacing marker on M4, and the routed tile holds 56.9% of its
-  core, which meets the 58% target; finish reads setup +7.5 ps and hold
-  +1.8 ps.
+  core, which meets the 58% target. Its sign-off run meets setup (+7.5 ps)
+  and hold (+4.0 ps) in every mode and corner and passes 24 groups; it
+  fails only routing and LVS, on one short between a signal net and VDD on
+  M3 that the ECO's route left.
 - The previous tile build (runs/rt_tile_route_5.rst) passed 25 sign-off
   groups after its ECO, with slack open on two scan outputs (-69.2 ps) and
   one register (-5.0 ps at FF); the ECO's slew repair had used hold delay
@@ -59,21 +61,23 @@ commit a4e9444 and the top netlist of commit 3cab58f.
 
 ## Targets and measured results
 
-The last whole sign-off runs are those of the previous outline (RTL of
-commit 8d639f9, flow of commit 51ecc75), so most figures below are theirs.
+The tile's figures come from its whole sign-off run on the flow of commit
+b7caf71 (runs/rt_tile_route_6.rst). The top's last whole sign-off run is
+that of the previous outline (RTL of commit 8d639f9, flow of commit
+51ecc75), so its figures are older.
 Timing is sign-off's: extracted parasitics, each corner on its own, 5%
 derates, 31 ps setup and 8 ps hold uncertainty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 960 MHz (1.0417 ns) at SS | rt_tile on this outline: -69.2 ps after the ECO (sign-off, two scan outputs in func). Previous outline: rt_tile +2.1 ps, rt_array -58.6 ps, flat -139.9 ps | runs/rt_tile_route_5.rst, runs/rt_tile_signoff_2.rst, runs/rt_array_route_2.rst |
-| Hold | no miss, 8 ps uncertainty | rt_tile on this outline: -5.0 ps at FF after the ECO (sign-off, one endpoint). Previous outline: rt_tile -4.3 ps func, -11.5 ps shift; rt_array -75.5 ps; flat -182.9 ps | as above |
+| Clock | 960 MHz (1.0417 ns) at SS | rt_tile +7.5 ps (sign-off, this build). Previous outline: rt_array -58.6 ps, flat -139.9 ps | runs/rt_tile_route_6.rst, runs/rt_array_route_2.rst |
+| Hold | no miss, 8 ps uncertainty | rt_tile +4.0 ps (sign-off, this build). Previous outline: rt_array -75.5 ps; flat -182.9 ps | as above |
 | Tile utilization | at most 58%, routed | 56.9% routed (54.4% placed), met | runs/rt_tile_route_6.rst, `make layout-figures` |
 | Clock trees | insertion and skew per level | rt_tile 299.8 ps mean at SS; rt_array across both levels 628.9 ps mean (previous outline) | `make clock-report` |
 | Node port throughput | at least 90 per 100 cycles | 97.7 | testbench `+test=workload` |
 | Node response to child-hit mask | at most 10 cycles | 10 | `tests/unit/run_array_dev.sh latency` |
 | Static IR drop | 3% at 1.25 x peak (0.4% in the tile) | rt_tile 0.27%; rt_array 1.31% VDD, 1.28% VDD_RT, 0.77% VSS (previous outline) | runs/rt_tile_signoff_1.rst, runs/rt_array_route_2.rst |
-| SLVT share | at most 32% | rt_tile 8.4% routed on this outline; rt_array 2.0% (previous outline) | `make layout-figures` |
+| SLVT share | at most 32% | rt_tile 8.9% routed (runs/rt_tile_route_6.rst); rt_array 2.0% (previous outline) | `make layout-figures` |
 | Idle power | at most 15% of full load at TT | rt_tile 0.3%, rt_array 25.4% (previous outline, missed) | `make power-figures` |
 | Coverage | 90% of lines and branches | rt_tile 100% and 100%, rt_array 100% and 99.8% | `signoff ... --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | rt_tile 27 and 16, rt_array 29 and 17 | `signoff ... --only mutants` |
@@ -95,8 +99,9 @@ Closed:
   hand-off manifest.
 
 Open, each in `signoff/pending`:
-- rt_tile: slack and sign-off of the rebuilt tile, whose routed ECO left
-  two router markers (runs/rt_tile_route_6.rst).
+- rt_tile: routing and LVS, one short between net `_00846_` and VDD on M3
+  that the routed ECO left; every other group of its sign-off run passes
+  (runs/rt_tile_route_6.rst).
 - rt_array: global route, route and sign-off on the routed tile's views.
   On early views, hold at SS fails after global route because the tree is
   balanced on estimates that the routed clock nets exceed by about 150 ps
