@@ -650,12 +650,10 @@ the row says otherwise.
 
    * - Item
      - Figure
-   * - ``rt_tile:slack``
-     - Hold misses by up to 4.3 ps at FF in func (22 of 19,552 endpoints) and by up to 11.5 ps in shift. Setup is met in every mode and corner
-   * - ``rt_tile:electrical``
-     - Slew over the 320 ps limit on 23 to 47 pins, worst 342 ps at FF, and 12 scan inputs reach a chain head without a port buffer
-   * - ``rt_tile:clocks``
-     - Clock-pin slew of 62.7 ps against 60 ps at TT on 16 of 9,733 register clock pins
+   * - ``rt_tile:routing``
+     - One short between a signal net and VDD on M3, left by the routed ECO's route. Every other group of the tile's sign-off run passes, with setup +7.5 ps and hold +4.0 ps
+   * - ``rt_tile:lvs``
+     - The same short, traced in the GDS
    * - ``rt_array:gatesim``
      - The last whole run stopped in its first cycles on tile RTL checks. The checks are now armed after four cycles of reset, and the resynthesized netlists pass 12 of 12 runs, but the routed top has not been rebuilt
    * - ``rt_array:slack``
@@ -678,10 +676,7 @@ the row says otherwise.
      - Idle at TT is 0.3% of full load for ``rt_tile`` and 25.4% for ``rt_array`` against 15%. Of the top's 5.52 mW idle, 4.07 mW is its clock tree
    * - ``flat_timing``
      - Across both routed netlists, func setup -139.9 ps and hold -182.9 ps at SS (on ``s_axi_clk_en``), -118.5 ps at the tile boundary, and shift hold -78.8 ps
-   * - ``tile_utilization``
-     - The routed tile held 68.9% of its core against 58%. On the current outline the tile holds 59.0% at global route and has not been routed
 
-The README also lists work that has no row of its own. The routed ECO stage
-is not in the make chain and has not completed a run at either level, flat
-timing does not yet compare the boundary slacks against a stated bound, and
-the array holds about 375,000 cells against the planned 239,000.
+The README also lists work that has no row of its own. The top has no
+routed database on the current outline, and the array holds about 375,000
+cells against the planned 239,000.
