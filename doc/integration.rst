@@ -25,9 +25,9 @@ Outline
 .. figure:: images/rt_array_place.png
    :width: 40%
 
-   ``rt_array`` placed on the current outline (the placement rerun on the
-   tile's current early abstract, recorded beside the tile's routed ECO run),
-   with the placement density over the spine
+   ``rt_array`` placed on the current outline on the early abstract of the
+   rebuilt tile (run record "rt_array global route on the rebuilt tile's
+   early views"), with the placement density over the spine
 
 The figures below are those of the current floorplan, which run 3 of
 ``rt_array`` produced. The origin is the south-west corner of the die, x runs

@@ -9,6 +9,16 @@ early views, top netlist of commit 3cab58f), then flow/cts_array.tcl,
 flow/balance_array.tcl, flow/hold_array.tcl and flow/global_route_array.tcl
 by hand on the same early views. The tile's routed views did not exist yet.
 
+Placement
+---------
+
+From build/rt_array/reports/place_summary.rpt: setup -57.7 ps (TNS
+-315.7 ps) and hold +22.1 ps at SS on placement parasitics, 37,684 cells
+and 6,383 taps, 21.0% of the core outside the tiles, and 530 congested
+gcells. The stitching kept 160 hops between clock gates' leaves for
+85,975 um of chain wire. doc/images/rt_array_place.png is this placement,
+drawn by flow/place_image.tcl and scaled to 500 pixels.
+
 Tree and hold stage
 -------------------
 

@@ -78,6 +78,11 @@ repairs slew, setup and hold in both modes once more inside an incremental
 route after that legalization (7 setup endpoints, 11 hold cells), and ends
 at the figures above with no overflow.
 
+``scripts/scan_shift.py --level rt_tile --odb build/rt_tile/5_grt.odb``
+shifted every chain of the globally routed netlist in Icarus: 44 of 44
+chains correct over 478 cycles, PASS. The shift run on the final netlist
+(``make scan-shift-tile``) has not been made.
+
 The wall times were 26 s for synthesis, 6.4 min for placement, 37 s for
 stitching, 4.5 min for the tree and 6.1 min for the global route.
 
@@ -214,6 +219,28 @@ coverage and mutants. It wrote 18 figures to runs/signoff.csv (setup slack
   FAIL  lvs      fail shorts: 1 shorts: VDD to _00846_
   FAIL  routing  fail rules/Short/M3: 1 ... VDD and _00846_ at 55.529 31.590 um
 
+Figures of the passing groups, from build/signoff/rt_tile/report.json:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Clock insertion at SS / TT / FF
+     - 283.2 / 208.3 / 166.3 ps mean, skew 103.2 ps
+   * - Port-register skew
+     - 50.3 ps at SS against 52.1 ps, 0 of 1,010 port registers over
+   * - Clock-pin slew at TT
+     - 52.7 ps against 60 ps
+   * - Static IR drop
+     - VDD 0.240%, VSS 0.257% against 0.4%
+   * - Coverage
+     - lines 100%, branches 100%
+   * - Mutants
+     - 27 of 30 caught, 17 of 20 in control
+   * - Bench
+     - 15 of 15 runs, node port 97.7 per 100 cycles
+
 Setup and hold are now met in every mode and corner, so the slack row is
 removed from signoff/pending. The one short is the M3 marker that the ECO's
 route left, and it is listed under rt_tile:routing and rt_tile:lvs. The M4
@@ -241,3 +268,13 @@ whole ECO route of about two hours, which has not been run.
    * - Failing groups
      - slack
      - routing, lvs (one short)
+
+A later attempt at the short (development, after the sign-off run)
+unrouted net ``_00846_`` on a copy of the ECO's database and ran the
+detailed router on it at 12 threads. It stopped in its first pass on the
+same pin-access error as the ECO's first attempt::
+
+  [ERROR DRT-1231] Pin leaf_req_data\[24\]$_DFF_P_/SE does not have access point
+
+That pin's net must be unrouted with the short's net, as the ECO's drop
+list does. The attempt was not repeated.

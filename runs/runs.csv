@@ -60,3 +60,6 @@ rt_tile_route_6 detailed route (pass limit reached),rt_tile,6_route,,,,0,21 rout
 rt_array_route_5 global route on early tile views stopped in hold repair (development),rt_array,5_grt,-0.0753,,-0.1079,0,n/a,,,3cab58f RTL flow 29676b2
 rt_tile_route_6 routed ECO and finish,rt_tile,6_finish,0.0075,0.0,0.0018,0,2 router markers,8336,54116,a4e9444 RTL flow b7caf71
 rt_tile_route_6 whole sign-off run (recorded),rt_tile,signoff,0.0075,0.0,0.0040,0,1 short,8336,54116,a4e9444 RTL flow b7caf71
+rt_array_route_5 placement on the rebuilt tile's early views,rt_array,4_place,-0.0577,-0.3157,0.0221,0,n/a,8301,37684,3cab58f RTL flow 29d1438
+rt_array_route_5 tree and hold stage (development),rt_array,5_cts,,,-0.0523,,n/a,,,3cab58f RTL flow 29d1438
+rt_tile_route_6 reroute of the short's net stopped on DRT-1231 (development),rt_tile,6_eco,,,,,n/a,,,a4e9444 RTL flow b7caf71

@@ -11,8 +11,9 @@ registers, power control and isolation. The target is ASAP7 at 960 MHz.
 
 doc/images/rt_array_route.png is the last routed top, on the previous
 outline (runs/rt_array_route_2.rst); the top has no routed database on this
-outline. doc/images/rt_array_place.png is the top placed on the current
-early tile abstract (runs/rt_tile_route_5.rst, "The top on these views").
+outline. doc/images/rt_array_place.png is the top placed on the early
+abstract of the rebuilt tile (runs/rt_array_route_5.rst), with the
+placement density over the spine.
 
 The design is **not signed off**. Every known miss is listed in
 `signoff/pending` with its figure and cause, and the list below says what is
@@ -28,8 +29,9 @@ commit a4e9444 and the top netlist of commit 3cab58f.
   gate's leaves: the hops between gates fell from 5,975 to 110, the tree
   stage adds 440 hold cells instead of 2,728, and the tile holds 56.9% of its
   core at global route against 59.0% before, with setup -0.4 ps and hold
-  +6.0 ps there. A shift simulation of every chain on that netlist passes
-  (44 of 44 chains). The detailed route took 2 h 9 min at 12 threads
+  +6.0 ps there. A shift simulation of every chain on the globally routed
+  netlist passes (44 of 44 chains); the shift run on the final netlist has
+  not been made. The detailed route took 2 h 9 min at 12 threads
   against 4 h 44 min and stopped at its pass limit with 21 markers. The
   routed ECO (27 hold cells, 2 h 6 min) left 2 markers, a short to VDD on
   M3 and a spacing marker on M4, and the routed tile holds 56.9% of its
@@ -73,14 +75,14 @@ derates, 31 ps setup and 8 ps hold uncertainty.
 | Clock | 960 MHz (1.0417 ns) at SS | rt_tile +7.5 ps (sign-off, this build). Previous outline: rt_array -58.6 ps, flat -139.9 ps | runs/rt_tile_route_6.rst, runs/rt_array_route_2.rst |
 | Hold | no miss, 8 ps uncertainty | rt_tile +4.0 ps (sign-off, this build). Previous outline: rt_array -75.5 ps; flat -182.9 ps | as above |
 | Tile utilization | at most 58%, routed | 56.9% routed (54.4% placed), met | runs/rt_tile_route_6.rst, `make layout-figures` |
-| Clock trees | insertion and skew per level | rt_tile 299.8 ps mean at SS; rt_array across both levels 628.9 ps mean (previous outline) | `make clock-report` |
-| Node port throughput | at least 90 per 100 cycles | 97.7 | testbench `+test=workload` |
-| Node response to child-hit mask | at most 10 cycles | 10 | `tests/unit/run_array_dev.sh latency` |
-| Static IR drop | 3% at 1.25 x peak (0.4% in the tile) | rt_tile 0.27%; rt_array 1.31% VDD, 1.28% VDD_RT, 0.77% VSS (previous outline) | runs/rt_tile_signoff_1.rst, runs/rt_array_route_2.rst |
-| SLVT share | at most 32% | rt_tile 8.9% routed (runs/rt_tile_route_6.rst); rt_array 2.0% (previous outline) | `make layout-figures` |
-| Idle power | at most 15% of full load at TT | rt_tile 0.3%, rt_array 25.4% (previous outline, missed) | `make power-figures` |
-| Coverage | 90% of lines and branches | rt_tile 100% and 100%, rt_array 100% and 99.8% | `signoff ... --only coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | rt_tile 27 and 16, rt_array 29 and 17 | `signoff ... --only mutants` |
+| Clock trees | insertion and skew per level | rt_tile 283.2 ps mean at SS, skew 103.2 ps, port registers 50.3 ps against 52.1 ps, clock-pin slew 52.7 ps at TT; rt_array across both levels 628.9 ps mean (previous outline) | runs/rt_tile_route_6.rst, runs/rt_array_route_2.rst |
+| Node port throughput | at least 90 per 100 cycles | 97.7 | testbench `+test=workload` in the tile's sign-off run, runs/rt_tile_route_6.rst |
+| Node response to child-hit mask | at most 10 cycles, without contention | 10: 2 cycles from the port to the tile input register for 57 of 60 nodes (3 for the 3 that waited in the response buffer), then the tile's eight box-test stages of the interface's response timing | `tests/unit/run_array_dev.sh latency` on the RTL of commit 3cab58f, run at commit 25d73aa |
+| Static IR drop | 3% at 1.25 x peak (0.4% in the tile) | rt_tile 0.26% (VSS); rt_array 1.31% VDD, 1.28% VDD_RT, 0.77% VSS (previous outline) | runs/rt_tile_route_6.rst, runs/rt_array_route_2.rst |
+| SLVT share | at most 32% | rt_tile 8.9% routed; rt_array 2.0% (previous outline) | runs/rt_tile_route_6.rst, runs/rt_array_route_2.rst |
+| Idle power | at most 15% of full load at TT | rt_tile 0.3%, rt_array 25.4% (previous outline, missed; not run on this build) | runs/rt_array_route_2.rst |
+| Coverage | 90% of lines and branches | rt_tile 100% and 100%, rt_array 100% and 99.8% | runs/rt_tile_route_6.rst, runs/checks_3.rst |
+| Mutants | 26 of 30, 14 of 20 in control | rt_tile 27 and 17, rt_array 29 and 17 | runs/rt_tile_route_6.rst, runs/rtl_changes.rst |
 | Cells | about 239,000 | 374,846 synthesized | "Size" in the specification |
 
 ## What is closed and what is open
