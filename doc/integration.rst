@@ -640,7 +640,9 @@ the current outline.
 Open misses
 -----------
 
-The design is not signed off at this revision. The list below is the one in
+``rt_tile`` is signed off: its whole sign-off run ends in ``SIGNOFF PASS``
+(runs/rt_tile_route_7.rst). ``rt_array``, and so the design, is not signed
+off at this revision. The list below is the one in
 the sign-off pending list (``signoff/pending``) at the commit that this guide
 ships with. Figures of the last whole runs are on the previous outline unless
 the row says otherwise.
@@ -650,10 +652,6 @@ the row says otherwise.
 
    * - Item
      - Figure
-   * - ``rt_tile:routing``
-     - One short between a signal net and VDD on M3, left by the routed ECO's route. Every other group of the tile's sign-off run passes, with setup +7.5 ps and hold +4.0 ps
-   * - ``rt_tile:lvs``
-     - The same short, traced in the GDS
    * - ``rt_array:gatesim``
      - The last whole run stopped in its first cycles on tile RTL checks. The checks are now armed after four cycles of reset, and the resynthesized netlists pass 12 of 12 runs, but the routed top has not been rebuilt
    * - ``rt_array:slack``
@@ -671,7 +669,7 @@ the row says otherwise.
    * - ``rt_array:rtl``
      - 20 of 14,925 registers differed from the RTL in the last whole run. The check now passes on the resynthesized netlist, and no whole run has been made on a rebuilt top
    * - ``rt_array:levels``
-     - ``rt_tile`` has not passed a whole run
+     - ``rt_tile`` now passes a whole sign-off run; the top has not had a whole run on its views
    * - ``idle_power``
      - Idle at TT is 0.3% of full load for ``rt_tile`` and 25.4% for ``rt_array`` against 15%. Of the top's 5.52 mW idle, 4.07 mW is its clock tree
    * - ``flat_timing``

@@ -87,8 +87,8 @@ check-floorplan-array: place-array
 # Clock tree, routing and hand-off views
 # Each level runs the same stage scripts. The tree reads the stitched
 # database that flow/scan.mk writes.
-.PHONY: cts-tile grt-tile route-tile eco-tile finish-tile gds-tile final-views-tile
-.PHONY: cts-array grt-array route-array eco-array finish-array gds-array
+.PHONY: cts-tile grt-tile route-tile eco-tile repair-tile finish-tile gds-tile final-views-tile
+.PHONY: cts-array grt-array route-array eco-array repair-array finish-array gds-array
 .PHONY: route-image-tile route-image-array
 
 cts-tile: stitch-tile
@@ -109,8 +109,13 @@ route-tile: grt-tile
 eco-tile: route-tile
 	$(call stage,rt_tile,6_eco,$(TILE_DIR)/6_route.odb flow/common.tcl flow/eco.tcl constraints/rt_tile.sdc constraints/rt_tile_func.sdc constraints/rt_tile_shift.sdc,$(TILE_DIR)/6_eco.odb,ROUTE_END_ITER=$(TILE_ROUTE_PASSES) $(OPENROAD_TILE) flow/eco.tcl)
 
-finish-tile: eco-tile
-	$(call stage,rt_tile,6_finish,$(TILE_DIR)/6_eco.odb flow/common.tcl flow/finish.tcl,$(TILE_DIR)/final.odb $(TILE_DIR)/final.v $(TILE_DIR)/final.spef $(TILE_DIR)/final.def,FINISH_INPUT=6_eco $(OPENROAD_TILE) flow/finish.tcl)
+# Route repair: the nets at the ECO route's markers are routed again
+repair-tile: eco-tile
+	$(call stage,rt_tile,6_repair,$(TILE_DIR)/6_eco.odb flow/common.tcl flow/route_repair.tcl,$(TILE_DIR)/6_repair.odb,ROUTE_END_ITER=$(TILE_ROUTE_PASSES) $(OPENROAD_TILE) flow/route_repair.tcl)
+	@sed 's/^/rt_tile repair: /' $(TILE_DIR)/reports/repair_summary.rpt
+
+finish-tile: repair-tile
+	$(call stage,rt_tile,6_finish,$(TILE_DIR)/6_repair.odb flow/common.tcl flow/finish.tcl,$(TILE_DIR)/final.odb $(TILE_DIR)/final.v $(TILE_DIR)/final.spef $(TILE_DIR)/final.def,FINISH_INPUT=6_repair $(OPENROAD_TILE) flow/finish.tcl)
 	@sed 's/^/rt_tile final: /' $(TILE_DIR)/reports/final_summary.rpt
 
 gds-tile: finish-tile
@@ -155,8 +160,13 @@ route-array: grt-array
 eco-array: route-array
 	$(call stage,rt_array,6_eco,$(ARRAY_DIR)/6_route.odb $(TILE_VIEWS) flow/common.tcl flow/eco.tcl constraints/rt_array.sdc constraints/rt_array_func.sdc constraints/rt_array_shift.sdc,$(ARRAY_DIR)/6_eco.odb,ROUTE_END_ITER=$(ARRAY_ROUTE_PASSES) $(OPENROAD_ARRAY) flow/eco.tcl)
 
-finish-array: eco-array
-	$(call stage,rt_array,6_finish,$(ARRAY_DIR)/6_eco.odb flow/common.tcl flow/finish.tcl,$(ARRAY_DIR)/final.odb $(ARRAY_DIR)/final.v $(ARRAY_DIR)/final.spef $(ARRAY_DIR)/final.def,FINISH_INPUT=6_eco $(OPENROAD_ARRAY) flow/finish.tcl)
+# Route repair: the nets at the ECO route's markers are routed again
+repair-array: eco-array
+	$(call stage,rt_array,6_repair,$(ARRAY_DIR)/6_eco.odb flow/common.tcl flow/route_repair.tcl,$(ARRAY_DIR)/6_repair.odb,ROUTE_END_ITER=$(ARRAY_ROUTE_PASSES) $(OPENROAD_ARRAY) flow/route_repair.tcl)
+	@sed 's/^/rt_array repair: /' $(ARRAY_DIR)/reports/repair_summary.rpt
+
+finish-array: repair-array
+	$(call stage,rt_array,6_finish,$(ARRAY_DIR)/6_repair.odb flow/common.tcl flow/finish.tcl,$(ARRAY_DIR)/final.odb $(ARRAY_DIR)/final.v $(ARRAY_DIR)/final.spef $(ARRAY_DIR)/final.def,FINISH_INPUT=6_repair $(OPENROAD_ARRAY) flow/finish.tcl)
 	@sed 's/^/rt_array final: /' $(ARRAY_DIR)/reports/final_summary.rpt
 
 gds-array: finish-array gds-tile

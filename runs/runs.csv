@@ -63,3 +63,7 @@ rt_tile_route_6 whole sign-off run (recorded),rt_tile,signoff,0.0075,0.0,0.0040,
 rt_array_route_5 placement on the rebuilt tile's early views,rt_array,4_place,-0.0577,-0.3157,0.0221,0,n/a,8301,37684,3cab58f RTL flow 29d1438
 rt_array_route_5 tree and hold stage (development),rt_array,5_cts,,,-0.0523,,n/a,,,3cab58f RTL flow 29d1438
 rt_tile_route_6 reroute of the short's net stopped on DRT-1231 (development),rt_tile,6_eco,,,,,n/a,,,a4e9444 RTL flow b7caf71
+rt_tile_route_7 route repair after the ECO,rt_tile,6_repair,,,,0,1 router marker (M4 spacing),8336,54116,a4e9444 RTL
+rt_tile_route_7 finish,rt_tile,6_finish,0.0074,0.0,0.0010,0,n/a,8336,54116,a4e9444 RTL
+rt_tile_route_7 sign-off run failed on stale pending rows (recorded),rt_tile,signoff,0.00737,0.0,0.00312,0,0,8336,54116,a4e9444 RTL
+rt_tile_route_7 whole sign-off run SIGNOFF PASS (recorded),rt_tile,signoff,0.00737,0.0,0.00312,0,0,8336,54116,a4e9444 RTL

@@ -29,10 +29,10 @@ rt_tile,core_area_um2,14744.2
 rt_tile,die_area_um2,15284.5
 rt_tile,excepted_endpoints,0
 rt_tile,exceptions,2
-rt_tile,hold_slack_ns,0.003953
+rt_tile,hold_slack_ns,0.00312
 rt_tile,period_ns,1.04167
-rt_tile,power_mw,13.5737
-rt_tile,setup_slack_ns,0.007474
+rt_tile,power_mw,13.5738
+rt_tile,setup_slack_ns,0.00737
 rt_tile,synth_cells,43071
 rt_tile,timed_endpoints,39546
-rt_tile,wire_length_um,323234
+rt_tile,wire_length_um,323245

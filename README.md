@@ -7,7 +7,7 @@ node fetches to the cache, spreads node responses over one 512-bit spine bus,
 links the tiles to the triangle unit, returns results and holds the AXI4-Lite
 registers, power control and isolation. The target is ASAP7 at 960 MHz.
 
-![rt_tile routed on the 58% outline after the routed ECO (runs/rt_tile_route_6.rst, tile netlist of commit a4e9444), signal wires on M2 to M5, made by flow/route_image.tcl on that final database and scaled to 500 pixels](doc/images/rt_tile_route.png)
+![rt_tile signed off: routed on the 58% outline after the routed ECO and the route repair (runs/rt_tile_route_7.rst, tile netlist of commit a4e9444), signal wires on M2 to M5, made by flow/route_image.tcl on that final database and scaled to 500 pixels](doc/images/rt_tile_route.png)
 
 doc/images/rt_array_route.png is the last routed top, on the previous
 outline (runs/rt_array_route_2.rst); the top has no routed database on this
@@ -15,30 +15,29 @@ outline. doc/images/rt_array_place.png is the top placed on the early
 abstract of the rebuilt tile (runs/rt_array_route_5.rst), with the
 placement density over the spine.
 
-The design is **not signed off**. Every known miss is listed in
-`signoff/pending` with its figure and cause, and the list below says what is
-closed and what is open.
+`rt_tile` is **signed off**: its whole `signoff` run ends in `SIGNOFF PASS`
+(runs/rt_tile_route_7.rst). `rt_array`, and so the design, is **not signed
+off**. Every known miss is listed in `signoff/pending` with its figure and
+cause, and the list below says what is closed and what is open.
 
 ## State of this revision
 
 Figures in this section come from the runs named, on the tile netlist of
 commit a4e9444 and the top netlist of commit 3cab58f.
 
-- The tile was rebuilt from an empty build folder on the flow of commit
-  b7caf71 (runs/rt_tile_route_6.rst). Scan chains now stay within one clock
-  gate's leaves: the hops between gates fell from 5,975 to 110, the tree
-  stage adds 440 hold cells instead of 2,728, and the tile holds 56.9% of its
-  core at global route against 59.0% before, with setup -0.4 ps and hold
-  +6.0 ps there. A shift simulation of every chain on the globally routed
-  netlist passes (44 of 44 chains); the shift run on the final netlist has
-  not been made. The detailed route took 2 h 9 min at 12 threads
-  against 4 h 44 min and stopped at its pass limit with 21 markers. The
-  routed ECO (27 hold cells, 2 h 6 min) left 2 markers, a short to VDD on
-  M3 and a spacing marker on M4, and the routed tile holds 56.9% of its
-  core, which meets the 58% target. Its sign-off run meets setup (+7.5 ps)
-  and hold (+4.0 ps) in every mode and corner and passes 24 groups; it
-  fails only routing and LVS, on one short between a signal net and VDD on
-  M3 that the ECO's route left.
+- The tile passes sign-off (runs/rt_tile_route_7.rst): `signoff run
+  signoff/rt_tile.toml --record` ends in `SIGNOFF PASS` with 27 groups
+  passed, setup +7.4 ps and hold +3.1 ps in every mode and corner. The
+  short to VDD that the routed ECO left is routed again by a new route
+  repair stage after the ECO (flow/route_repair.tcl, 129 min), which
+  unroutes the nets at the ECO's markers and on its drop list. The shift
+  simulation of every chain on the final netlist passes (44 of 44).
+- The tile itself was rebuilt from an empty build folder on the flow of
+  commit b7caf71 (runs/rt_tile_route_6.rst). Scan chains stay within one
+  clock gate's leaves (110 hops between gates instead of 5,975), the tree
+  stage adds 440 hold cells instead of 2,728, and the routed tile holds
+  56.9% of its core against the 58% target. The detailed route took
+  2 h 9 min and the routed ECO 2 h 6 min, both at 12 threads.
 - The previous tile build (runs/rt_tile_route_5.rst) passed 25 sign-off
   groups after its ECO, with slack open on two scan outputs (-69.2 ps) and
   one register (-5.0 ps at FF); the ECO's slew repair had used hold delay
@@ -48,13 +47,14 @@ commit a4e9444 and the top netlist of commit 3cab58f.
   mode and hold in shift, relieves clock leaves over 57 ps at TT, and routes
   again only the nets it touched and the nets at any marker the route left.
   It skips the router when every net keeps its wires.
-- The top has run to global route on the tile's early views only. Its hold
-  at SS fails from 2,867 endpoints because the north row's clock nets are
-  about 150 ps slower on global-route parasitics than on the estimate that
-  the tree is balanced on, and setup repair swaps a hold delay cell on the
-  node response inputs for a fast buffer (runs/rt_array_route_5.rst). The
-  window of `axi_clk_en_q` is still negative (-6.4 ps on placement
-  parasitics).
+- The top now balances its clock branches again on the global route's
+  parasitics, before setup and hold repair (runs/rt_array_route_6.rst).
+  On the routed tile's views the branch means spread from 517 to 688 ps
+  against the tile registers' 579 ps at SS on the global route, and from
+  568 to 608 ps after the balance; hold repair at SS then found 88
+  endpoints instead of 2,867. Setup misses by 46.8 ps at global route on
+  the node response inputs into the spine bus registers. Details and the
+  runs that followed are in that record.
 - `make handoff` gathers both levels' views, netlists, SPEF, SDC per mode,
   the UPF and the run reports with a manifest, and `doc/integration.rst` is
   the integrator's guide.
@@ -63,8 +63,8 @@ commit a4e9444 and the top netlist of commit 3cab58f.
 
 ## Targets and measured results
 
-The tile's figures come from its whole sign-off run on the flow of commit
-b7caf71 (runs/rt_tile_route_6.rst). The top's last whole sign-off run is
+The tile's figures come from its whole sign-off run, which ends in
+`SIGNOFF PASS` (runs/rt_tile_route_7.rst). The top's last whole sign-off run is
 that of the previous outline (RTL of commit 8d639f9, flow of commit
 51ecc75), so its figures are older.
 Timing is sign-off's: extracted parasitics, each corner on its own, 5%
@@ -72,16 +72,16 @@ derates, 31 ps setup and 8 ps hold uncertainty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 960 MHz (1.0417 ns) at SS | rt_tile +7.5 ps (sign-off, this build). Previous outline: rt_array -58.6 ps, flat -139.9 ps | runs/rt_tile_route_6.rst, runs/rt_array_route_2.rst |
-| Hold | no miss, 8 ps uncertainty | rt_tile +4.0 ps (sign-off, this build). Previous outline: rt_array -75.5 ps; flat -182.9 ps | as above |
-| Tile utilization | at most 58%, routed | 56.9% routed (54.4% placed), met | runs/rt_tile_route_6.rst, `make layout-figures` |
-| Clock trees | insertion and skew per level | rt_tile 283.2 ps mean at SS, skew 103.2 ps, port registers 50.3 ps against 52.1 ps, clock-pin slew 52.7 ps at TT; rt_array across both levels 628.9 ps mean (previous outline) | runs/rt_tile_route_6.rst, runs/rt_array_route_2.rst |
-| Node port throughput | at least 90 per 100 cycles | 97.7 | testbench `+test=workload` in the tile's sign-off run, runs/rt_tile_route_6.rst |
+| Clock | 960 MHz (1.0417 ns) at SS | rt_tile +7.4 ps (sign-off, met). Previous outline: rt_array -58.6 ps, flat -139.9 ps | runs/rt_tile_route_7.rst, runs/rt_array_route_2.rst |
+| Hold | no miss, 8 ps uncertainty | rt_tile +3.1 ps (sign-off, met). Previous outline: rt_array -75.5 ps; flat -182.9 ps | as above |
+| Tile utilization | at most 58%, routed | 56.9% routed (54.4% placed), met | runs/rt_tile_route_6.rst, `make layout-figures`; cell area unchanged by the repair (runs/rt_tile_route_7.rst) |
+| Clock trees | insertion and skew per level | rt_tile 283.0 ps mean at SS, skew 103.7 ps, port registers 50.7 ps against 52.1 ps, clock-pin slew 52.7 ps at TT; rt_array across both levels 628.9 ps mean (previous outline) | runs/rt_tile_route_7.rst, runs/rt_array_route_2.rst |
+| Node port throughput | at least 90 per 100 cycles | 97.7 | testbench `+test=workload` in the tile's sign-off run, runs/rt_tile_route_7.rst |
 | Node response to child-hit mask | at most 10 cycles, without contention | 10: 2 cycles from the port to the tile input register for 57 of 60 nodes (3 for the 3 that waited in the response buffer), then the tile's eight box-test stages of the interface's response timing | `tests/unit/run_array_dev.sh latency` on the RTL of commit 3cab58f, run at commit 25d73aa |
-| Static IR drop | 3% at 1.25 x peak (0.4% in the tile) | rt_tile 0.26% (VSS); rt_array 1.31% VDD, 1.28% VDD_RT, 0.77% VSS (previous outline) | runs/rt_tile_route_6.rst, runs/rt_array_route_2.rst |
+| Static IR drop | 3% at 1.25 x peak (0.4% in the tile) | rt_tile 0.26% (VSS); rt_array 1.31% VDD, 1.28% VDD_RT, 0.77% VSS (previous outline) | runs/rt_tile_route_7.rst, runs/rt_array_route_2.rst |
 | SLVT share | at most 32% | rt_tile 8.9% routed; rt_array 2.0% (previous outline) | runs/rt_tile_route_6.rst, runs/rt_array_route_2.rst |
 | Idle power | at most 15% of full load at TT | rt_tile 0.3%, rt_array 25.4% (previous outline, missed; not run on this build) | runs/rt_array_route_2.rst |
-| Coverage | 90% of lines and branches | rt_tile 100% and 100%, rt_array 100% and 99.8% | runs/rt_tile_route_6.rst, runs/checks_3.rst |
+| Coverage | 90% of lines and branches | rt_tile 100% and 100% (99.1% of branches by the tile's own bench alone), rt_array 100% and 99.8% | runs/rt_tile_route_7.rst, runs/checks_3.rst |
 | Mutants | 26 of 30, 14 of 20 in control | rt_tile 27 and 17, rt_array 29 and 17 | runs/rt_tile_route_6.rst, runs/rtl_changes.rst |
 | Cells | about 239,000 | 374,846 synthesized | "Size" in the specification |
 
@@ -94,16 +94,14 @@ Closed:
   box bench (seven runs), coverage at both levels.
 - Constraints for every mode, the UPF, and the flow from synthesis to GDS,
   views and hand-off driven by make, with a routed ECO stage in the chain.
-- The tile on the 58% outline: placed, routed with no marker, views written.
+- `rt_tile` signed off: `SIGNOFF PASS` on the 58% outline, views and GDS
+  written, shift run on the final netlist passed (runs/rt_tile_route_7.rst).
 - The project's own scripts, each seen to fail on a bad input: floorplan and
   scan checks, scan shift, reset and isolation runs, power and layout
   figures, flat timing with the tile-boundary comparison, clock report,
   hand-off manifest.
 
 Open, each in `signoff/pending`:
-- rt_tile: routing and LVS, one short between net `_00846_` and VDD on M3
-  that the routed ECO left; every other group of its sign-off run passes
-  (runs/rt_tile_route_6.rst).
 - rt_array: global route, route and sign-off on the routed tile's views.
   On early views, hold at SS fails after global route because the tree is
   balanced on estimates that the routed clock nets exceed by about 150 ps
