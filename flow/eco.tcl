@@ -1,6 +1,7 @@
 # Routed ECO for hold, slew and port buffers
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] route_steps.tcl]
 set_thread_count $::num_cores
 
 set input_db [file join $::build_dir 6_route.odb]
@@ -37,29 +38,7 @@ if {![info exists ::env(ECO_STEP)]} {
   if {![file exists $drop_list]} {
     close [open $drop_list w]
   }
-  set attempts 0
-  while 1 {
-    incr attempts
-    file delete -force $route_log
-    if {![catch {run_step route} failure]} {
-      break
-    }
-    set found {}
-    if {[file exists $route_log]} {
-      set log [open $route_log]
-      set found [regexp -all -inline -line {\[ERROR DRT-1231\] Pin (\S+) does not have access point} [read $log]]
-      close $log
-    }
-    if {[llength $found] == 0 || $attempts == 4} {
-      error "eco: detailed route failed: $failure"
-    }
-    set list [open $drop_list a]
-    foreach {line pin} $found {
-      puts $list $pin
-      puts "eco: DRT-1231 at $pin, its net goes on the drop list"
-    }
-    close $list
-  }
+  set attempts [route_until_access {run_step route} $route_log $drop_list eco]
   set summary [open $summary_file a]
   puts $summary "route_attempts $attempts"
   puts $summary "minutes [expr {([clock seconds] - $start) / 60}]"
@@ -109,31 +88,13 @@ if {$::env(ECO_STEP) eq "route"} {
   set route_markers [file join $report_dir route_drc.rpt]
   set marker_nets 0
   if {[file exists $route_markers]} {
-    set report [open $route_markers]
-    foreach line [split [read $report] \n] {
-      if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-        continue
-      }
-      foreach source $sources {
-        regsub {^net:} $source {} name
-        set net [$block findNet $name]
-        if {$net eq "NULL" && [regexp {^iterm:(.*)$} $source -> pin]} {
-          set iterm [$block findITerm $pin]
-          if {$iterm ne "NULL"} {
-            set net [$iterm getNet]
-          }
-        }
-        if {$net eq "NULL" || $net eq "" || [$net isSpecial]} {
-          continue
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-          incr marker_nets
-        }
+    foreach net [marker_nets $block $route_markers] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr marker_nets
       }
     }
-    close $report
   }
   puts "eco: $marker_nets nets at the route's markers unrouted"
 

@@ -13,23 +13,7 @@ set eco_guides [file join $::build_dir eco_route.guide]
 set route_log [file join $report_dir repair_route.log]
 set summary_file [file join $report_dir repair_summary.rpt]
 
-# Net names at a router report's markers
-proc marker_nets {report_file} {
-  set names {}
-  set report [open $report_file]
-  foreach line [split [read $report] \n] {
-    if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-      # Split on blanks: list parsing would drop the escapes in bus names
-      foreach source [regexp -all -inline {\S+} $sources] {
-        if {[regsub {^net:} $source {} name]} {
-          lappend names $name
-        }
-      }
-    }
-  }
-  close $report
-  return [lsort -unique $names]
-}
+source [file join [file dirname [info script]] route_steps.tcl]
 
 # Run the route in a session of its own
 # The router stops on DRT-1231 at a pin whose access points lie outside
@@ -40,9 +24,11 @@ if {![info exists ::env(REPAIR_STEP)]} {
     error "repair: the ECO's marker report $eco_markers is missing"
   }
   set summary [open $summary_file w]
-  set names [marker_nets $eco_markers]
-  puts $summary "eco_marker_nets [llength $names]"
-  if {[llength $names] == 0} {
+  set report [open $eco_markers]
+  set markers [regexp -all -line {^violation type:} [read $report]]
+  close $report
+  puts $summary "eco_markers $markers"
+  if {$markers == 0} {
     # Nothing to repair: the ECO's database passes on unchanged
     file copy -force $input_db $output_db
     puts $summary "router_violations skipped, no markers"
@@ -52,30 +38,10 @@ if {![info exists ::env(REPAIR_STEP)]} {
   close $summary
   close [open $repair_drop_list w]
   set start [clock seconds]
-  set attempts 0
-  while 1 {
-    incr attempts
-    file delete -force $route_log
-    set ::env(REPAIR_STEP) route
-    if {![catch {exec openroad -no_init -no_splash -threads $::num_cores -exit [info script] >@ stdout 2>@ stderr} failure]} {
-      break
-    }
-    set found {}
-    if {[file exists $route_log]} {
-      set log [open $route_log]
-      set found [regexp -all -inline -line {\[ERROR DRT-1231\] Pin (\S+) does not have access point} [read $log]]
-      close $log
-    }
-    if {[llength $found] == 0 || $attempts == 4} {
-      error "repair: detailed route failed: $failure"
-    }
-    set list [open $repair_drop_list a]
-    foreach {line pin} $found {
-      puts $list $pin
-      puts "repair: DRT-1231 at $pin, its net is unrouted too"
-    }
-    close $list
-  }
+  set ::env(REPAIR_STEP) route
+  set attempts [route_until_access \
+    {exec openroad -no_init -no_splash -threads $::num_cores -exit [info script] >@ stdout 2>@ stderr} \
+    $route_log $repair_drop_list repair]
   set summary [open $summary_file a]
   puts $summary "route_attempts $attempts"
   puts $summary "minutes [expr {([clock seconds] - $start) / 60}]"
@@ -89,16 +55,7 @@ set_platform_rc
 set block [ord::get_db_block]
 
 # Unroute the nets at the markers, and those of both drop lists
-set unrouted {}
-foreach name [marker_nets $eco_markers] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "repair: marker net $name is not in the design"
-  }
-  if {![$net isSpecial]} {
-    lappend unrouted $net
-  }
-}
+set unrouted [marker_nets $block $eco_markers]
 foreach list_file [list $drop_list $repair_drop_list] {
   if {![file exists $list_file]} {
     continue
