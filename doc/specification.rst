@@ -903,6 +903,18 @@ insertion (268 ps at SS against 173 ps at FF), which holds more wire, and
 the balance leaves the spine branches up to 22 ps early at FF where they
 are up to 19 ps late at SS.
 
+The global-route stage balances the chains a second time, after its slew
+repair and before setup and hold repair, on the route's parasitics at SS
+alone, in two rounds with an incremental route of the changed nets after
+each. On the placement estimate the northern spine nets, one long M4 and
+M5 tree each, came out about 150 ps faster than on the route, and the
+whole north row captured late. On the routed tile's views the branch means
+spread from 517 to 688 ps on the route before this balance and from 568 to
+608 ps after it, against the tile registers' 579 ps
+(runs/rt_array_route_6.rst). A branch that arrives late with no chain left
+cannot be balanced by the chain; the feeders and spine nets set its
+latency.
+
 Because the chain stands behind the gate, a gate's clock arrives a whole
 chain ahead of its registers, and an enable from far away or from a port
 can then miss setup at the gate. Such a gate takes stages from behind it to

@@ -139,12 +139,60 @@ set_max_transition 320 [current_design]
 estimate_parasitics -global_routing
 repair_design -slew_margin 15 -cap_margin 15
 
+# Balance the branches again on the global route
+# The tree stage balances on the placement estimate, on which the north
+# row's spine nets came out about 150 ps faster than on the global route
+# after repair, so that the whole row captured late (runs/rt_array_route_5.rst).
+# Each branch's chain of delay cells is set again here on the route's
+# parasitics at SS, from the same cell family as the tile's tree.
+set corners {SS}
+source [file join $::project_dir flow clock_balance.tcl]
+# The second round takes up the wire of the first round's new stages.
+find_chains
+foreach round {1 2} {
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  balance_branches "global route, round $round"
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion_report
+}
+# The delay cells are added through the database, and repair_timing then
+# stops on EST-0104 (inconsistent parasitics state) unless the estimate is
+# built again from the placement first.
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+lassign [report_balance "rebalanced on the global route"] targets means
+puts "grt: $delay_cells delay cells after the balance on the global route"
+
 # Repair setup on the global route parasitics
+# The hold stage's cells are kept where no setup miss runs through them:
+# setup repair had swapped one on a node_rsp_data net for a fast buffer,
+# because the same net feeds a spine bus register whose setup was short,
+# and the response buffer's registers then missed hold by 107.9 ps
+# (runs/rt_array_route_5.rst). Kept on that net as well, the cell left the
+# bus register 46.8 ps short of setup, so a cell with a setup miss behind
+# it is left to setup repair, and hold repair at SS then puts delay on the
+# registers that need it.
 read_sdc [file join $::project_dir constraints ${::level}_func.sdc]
 read_sdc [file join $::project_dir constraints $::level.sdc]
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+proc kept_hold_cells {} {
+  set kept {}
+  foreach cell [get_cells -quiet hold*] {
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    if {[get_property $output slack_max] >= 0} {
+      lappend kept $cell
+    }
+  }
+  return $kept
+}
+set hold_stage_cells [kept_hold_cells]
+puts "grt: [llength $hold_stage_cells] of [llength [get_cells -quiet hold*]] hold stage cells kept through setup repair"
+set_dont_touch $hold_stage_cells
 repair_timing -setup -setup_margin 0 -repair_tns 100
+unset_dont_touch $hold_stage_cells
 
 # Repair hold at the slow corner too
 # Paths from the tiles' outputs into the spine missed hold at SS by up to
@@ -167,7 +215,10 @@ global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
+set hold_stage_cells [kept_hold_cells]
+set_dont_touch $hold_stage_cells
 repair_timing -setup -setup_margin 0 -repair_tns 100
+unset_dont_touch $hold_stage_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 

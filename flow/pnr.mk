@@ -107,11 +107,11 @@ route-tile: grt-tile
 # violations at 30% of the first pass). Its route session read no guides
 # for the kept nets, so the edit session now writes them for it.
 eco-tile: route-tile
-	$(call stage,rt_tile,6_eco,$(TILE_DIR)/6_route.odb flow/common.tcl flow/eco.tcl constraints/rt_tile.sdc constraints/rt_tile_func.sdc constraints/rt_tile_shift.sdc,$(TILE_DIR)/6_eco.odb,ROUTE_END_ITER=$(TILE_ROUTE_PASSES) $(OPENROAD_TILE) flow/eco.tcl)
+	$(call stage,rt_tile,6_eco,$(TILE_DIR)/6_route.odb flow/common.tcl flow/eco.tcl flow/route_steps.tcl constraints/rt_tile.sdc constraints/rt_tile_func.sdc constraints/rt_tile_shift.sdc,$(TILE_DIR)/6_eco.odb,ROUTE_END_ITER=$(TILE_ROUTE_PASSES) $(OPENROAD_TILE) flow/eco.tcl)
 
 # Route repair: the nets at the ECO route's markers are routed again
 repair-tile: eco-tile
-	$(call stage,rt_tile,6_repair,$(TILE_DIR)/6_eco.odb flow/common.tcl flow/route_repair.tcl,$(TILE_DIR)/6_repair.odb,ROUTE_END_ITER=$(TILE_ROUTE_PASSES) $(OPENROAD_TILE) flow/route_repair.tcl)
+	$(call stage,rt_tile,6_repair,$(TILE_DIR)/6_eco.odb flow/common.tcl flow/route_repair.tcl flow/route_steps.tcl,$(TILE_DIR)/6_repair.odb,ROUTE_END_ITER=$(TILE_ROUTE_PASSES) $(OPENROAD_TILE) flow/route_repair.tcl)
 	@sed 's/^/rt_tile repair: /' $(TILE_DIR)/reports/repair_summary.rpt
 
 finish-tile: repair-tile
@@ -146,23 +146,23 @@ final-views-tile: gds-tile
 # rt_array, on the routed tile's views
 cts-array: stitch-array final-views-tile
 	$(call stage,rt_array,5_cts_tree,$(ARRAY_DIR)/4_stitch.odb $(TILE_VIEWS) flow/common.tcl flow/cts_array.tcl flow/scan_reorder_array.tcl constraints/rt_array.sdc,$(ARRAY_DIR)/5_cts_tree.odb $(ARRAY_DIR)/scan_chains_placed.txt,$(OPENROAD_ARRAY) flow/cts_array.tcl)
-	$(call stage,rt_array,5_cts_balanced,$(ARRAY_DIR)/5_cts_tree.odb $(TILE_VIEWS) flow/common.tcl flow/balance_array.tcl constraints/rt_array.sdc constraints/rt_array_func.sdc,$(ARRAY_DIR)/5_cts_balanced.odb,$(OPENROAD_ARRAY) flow/balance_array.tcl)
+	$(call stage,rt_array,5_cts_balanced,$(ARRAY_DIR)/5_cts_tree.odb $(TILE_VIEWS) flow/common.tcl flow/balance_array.tcl flow/clock_balance.tcl constraints/rt_array.sdc constraints/rt_array_func.sdc,$(ARRAY_DIR)/5_cts_balanced.odb,$(OPENROAD_ARRAY) flow/balance_array.tcl)
 	$(call stage,rt_array,5_cts,$(ARRAY_DIR)/5_cts_balanced.odb $(TILE_VIEWS) flow/common.tcl flow/hold_array.tcl constraints/rt_array.sdc constraints/rt_array_func.sdc,$(ARRAY_DIR)/5_cts.odb,$(OPENROAD_ARRAY) flow/hold_array.tcl)
 	@sed 's/^/rt_array cts: /' $(ARRAY_DIR)/reports/cts_summary.rpt
 
 grt-array: cts-array
-	$(call stage,rt_array,5_grt,$(ARRAY_DIR)/5_cts.odb $(TILE_VIEWS) flow/common.tcl flow/global_route_array.tcl constraints/rt_array.sdc constraints/rt_array_func.sdc,$(ARRAY_DIR)/5_grt.odb,$(OPENROAD_ARRAY) flow/global_route_array.tcl)
+	$(call stage,rt_array,5_grt,$(ARRAY_DIR)/5_cts.odb $(TILE_VIEWS) flow/common.tcl flow/global_route_array.tcl flow/clock_balance.tcl constraints/rt_array.sdc constraints/rt_array_func.sdc,$(ARRAY_DIR)/5_grt.odb,$(OPENROAD_ARRAY) flow/global_route_array.tcl)
 	@sed 's/^/rt_array grt: /' $(ARRAY_DIR)/reports/grt_summary.rpt
 
 route-array: grt-array
 	$(call stage,rt_array,6_route,$(ARRAY_DIR)/5_grt.odb flow/common.tcl flow/route.tcl,$(ARRAY_DIR)/6_route.odb,ROUTE_END_ITER=$(ARRAY_ROUTE_PASSES) $(OPENROAD_ARRAY) flow/route.tcl)
 
 eco-array: route-array
-	$(call stage,rt_array,6_eco,$(ARRAY_DIR)/6_route.odb $(TILE_VIEWS) flow/common.tcl flow/eco.tcl constraints/rt_array.sdc constraints/rt_array_func.sdc constraints/rt_array_shift.sdc,$(ARRAY_DIR)/6_eco.odb,ROUTE_END_ITER=$(ARRAY_ROUTE_PASSES) $(OPENROAD_ARRAY) flow/eco.tcl)
+	$(call stage,rt_array,6_eco,$(ARRAY_DIR)/6_route.odb $(TILE_VIEWS) flow/common.tcl flow/eco.tcl flow/route_steps.tcl constraints/rt_array.sdc constraints/rt_array_func.sdc constraints/rt_array_shift.sdc,$(ARRAY_DIR)/6_eco.odb,ROUTE_END_ITER=$(ARRAY_ROUTE_PASSES) $(OPENROAD_ARRAY) flow/eco.tcl)
 
 # Route repair: the nets at the ECO route's markers are routed again
 repair-array: eco-array
-	$(call stage,rt_array,6_repair,$(ARRAY_DIR)/6_eco.odb flow/common.tcl flow/route_repair.tcl,$(ARRAY_DIR)/6_repair.odb,ROUTE_END_ITER=$(ARRAY_ROUTE_PASSES) $(OPENROAD_ARRAY) flow/route_repair.tcl)
+	$(call stage,rt_array,6_repair,$(ARRAY_DIR)/6_eco.odb flow/common.tcl flow/route_repair.tcl flow/route_steps.tcl,$(ARRAY_DIR)/6_repair.odb,ROUTE_END_ITER=$(ARRAY_ROUTE_PASSES) $(OPENROAD_ARRAY) flow/route_repair.tcl)
 	@sed 's/^/rt_array repair: /' $(ARRAY_DIR)/reports/repair_summary.rpt
 
 finish-array: repair-array

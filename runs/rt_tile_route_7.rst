@@ -105,7 +105,35 @@ Figures from build/signoff/rt_tile/report.json:
        equivalence, DRC
      - pass (15 of 15 bench runs, node port 97.7 per 100 cycles)
 
-The run took about 13 minutes at 12 threads.
+The run took about 13 minutes at 12 threads (its slowest group, the RTL
+check, reported at 770 s).
+
+Wall time of the stages of this run
+-----------------------------------
+
+From build/stage_times.txt:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Threads
+     - Wall time
+   * - Route repair (6_repair)
+     - 12
+     - 7,778 s (two attempts, the first stopped on DRT-1231)
+   * - Finish, GDS
+     - 12
+     - 60 s, 7 s
+   * - Views at SS, TT, FF, one session each
+     - 12
+     - 35 s, 32 s, 30 s
+   * - Sign-off run
+     - 12
+     - about 13 min
+   * - Scan shift on the final netlist
+     - 1
+     - 102 s
 
 Scan shift on the final netlist
 -------------------------------
@@ -118,8 +146,13 @@ Scan shift on the final netlist
 Open
 ----
 
-- The ECO's reading of the route's marker report skips escaped names, as
-  above; the repair stage reroutes what it leaves.
+- The ECO of this build read the route's marker report as a Tcl list and
+  skipped escaped names, as above. Both stages now share one reading that
+  splits on blanks and stops on a name that is not in the design (commit
+  4abd0dc, checked on this build's two reports: 10 nets at the route's
+  markers instead of 7, and an error on a report that names a missing net).
+  The tile's stamped ECO and repair come from the earlier scripts, so a
+  rebuild runs both again.
 - The ECO and the repair each spend their first pass on the whole tile
   (about 10 minutes of 12 threads) and then work down several hundred
   markers that the router itself makes there; the cause is not traced, and

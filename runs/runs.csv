@@ -67,3 +67,10 @@ rt_tile_route_7 route repair after the ECO,rt_tile,6_repair,,,,0,1 router marker
 rt_tile_route_7 finish,rt_tile,6_finish,0.0074,0.0,0.0010,0,n/a,8336,54116,a4e9444 RTL
 rt_tile_route_7 sign-off run failed on stale pending rows (recorded),rt_tile,signoff,0.00737,0.0,0.00312,0,0,8336,54116,a4e9444 RTL
 rt_tile_route_7 whole sign-off run SIGNOFF PASS (recorded),rt_tile,signoff,0.00737,0.0,0.00312,0,0,8336,54116,a4e9444 RTL
+rt_array_route_6 tree and hold stage on the routed tile's views (development),rt_array,5_cts,,,-0.0438,,n/a,,,3cab58f RTL flow working tree of 2d7dc8f
+rt_array_route_6 run 1 global route stopped on EST-0104 after the balance (development),rt_array,5_grt,,,,0,n/a,,,3cab58f RTL flow working tree of 2d7dc8f
+rt_array_route_6 run 2 global route every hold cell kept (development),rt_array,5_grt,-0.0468,-1.1673,-0.0124,0,n/a,,,3cab58f RTL flow working tree of 2d7dc8f
+rt_array_route_6 run 3 global route stopped on GRT-0228 (development),rt_array,5_grt,,,,,n/a,,,3cab58f RTL flow working tree of 4abd0dc
+rt_array_route_6 detailed route of run 2 (development),rt_array,6_route,,,,0,4 router markers,,,3cab58f RTL flow working tree of 2d7dc8f
+rt_array_route_6 finish of the route without ECO (development; corners mixed for clk_axi),rt_array,6_finish,-0.1043,-11.7312,-0.1345,0,n/a,,,3cab58f RTL flow working tree of 2d7dc8f
+rt_array_route_6 routed ECO stopped reading the shift constraints (development),rt_array,6_eco,,,,,n/a,,,3cab58f RTL flow 4abd0dc

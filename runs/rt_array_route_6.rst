@@ -1,0 +1,147 @@
+rt_array balanced again on the global route
+===========================================
+
+Development runs of the top's tree, hold and global-route stages on the
+routed tile's views (those of runs/rt_tile_route_6.rst, written before the
+tile's route repair; the repair changed four of the tile's nets and none of
+its pins), from the stitched top of runs/rt_array_route_5.rst (top netlist
+of commit 3cab58f, placed on the tile's early abstract, which the routed
+abstract matches). Each run used a build folder of its own under
+/var/cache and ran ``flow/cts_array.tcl``, ``flow/balance_array.tcl``,
+``flow/hold_array.tcl`` and ``flow/global_route_array.tcl`` by hand at
+three or four threads beside the tile's repair, so that make's stamps of
+the main build were left alone.
+
+Cause taken up
+--------------
+
+runs/rt_array_route_5.rst found the north row's spine clock nets about
+150 ps slower on the global route after repair than on the placement
+estimate that the tree stage balances on, so that the whole row captured
+late and hold at SS failed on 2,867 endpoints. The branches are now
+balanced a second time in the global-route stage, after the slew repair and
+before setup and hold repair, on the route's parasitics at SS, with the
+same BUFx2 delay cells as the tree stage (``flow/clock_balance.tcl`` holds
+the procedures both stages share). Each branch's chain is set to the stage
+count that brings its registers' mean arrival nearest the tile registers',
+in two rounds, each followed by an incremental route of the changed nets.
+
+Tree and hold stage
+-------------------
+
+From the tree stage's logs (topdev2 build, three threads): 259 branch
+roots; on placement parasitics the branch means lie between 526.4 and
+551.8 ps at SS against 536.2 ps for the tile registers, and between 347.4
+and 374.9 ps at FF against 363.6 ps; 1,565 delay cells, 33 of them moved
+ahead of 9 gates for their enables. The hold stage at FF added 2,775 cells
+in the functional mode and 30 on the scan inputs and ends at -43.8 ps, on
+``axi_clk_en_q`` alone, whose window the global-route stage shares out.
+Stage times: tree 60 s, balance 118 s, hold 110 s.
+
+Global route, run 1 (EST-0104)
+------------------------------
+
+The first run balanced the branches and then stopped at setup repair::
+
+  balance: global route, SS tile registers at 579.0 ps, branch means 517.4 to 688.1 ps
+  balance: rebalanced on the global route, SS tile registers at 579.0 ps, branch means 561.2 to 613.4 ps
+  [ERROR EST-0104] inconsistent parasitics state
+
+The same stop was reproduced on the tile's tree database in four short
+sessions: it follows any cell added through the database inside an
+incremental route, whether or not setup repair then runs inside another
+incremental session, and it goes once the estimate is built again from the
+placement before the global-route estimate. The stage now does that.
+
+Global route, run 2: every hold cell kept through setup repair
+--------------------------------------------------------------
+
+Wall time 3,037 s at three threads. From the log and
+reports/grt_summary.rpt:
+
+- Global route: no overflow (M2 26.1%, M3 57.4%, M4 33.1%, M5 57.4%,
+  M6 12.0%, M7 48.8%).
+- Slew repair: 3,421 buffers on 1,473 nets.
+- Balance: branch means 517.4 to 688.1 ps against 579.0 ps for the tile
+  registers at SS before, 567.6 to 607.6 ps after two rounds; 1,653 delay
+  cells in all.
+- Setup repair with the 2,806 hold-stage cells held: 660 endpoints
+  repaired down to 139.
+- Hold repair at SS: 88 endpoints, 21 cells (against 2,867 endpoints in
+  runs/rt_array_route_5.rst).
+- Final: setup -46.8 ps (TNS -1,167.3 ps), hold -12.4 ps at SS on
+  ``axi_clk_en_q`` (window shared out: setup +2.5 ps, hold -12.4 ps).
+
+The worst setup paths run from ``node_rsp_data`` into the spine bus
+registers ``u_node_rsp_dist.bus_data_q`` and the response buffer's
+``entry_data``. On ``node_rsp_data[319]`` the hold stage's delay cell
+(``hold32626``, HB4xp67, 172 ps at SS) drives a wire buffer whose seven
+loads include the bus register, so holding that cell costs the bus
+register its setup. The second form of the stage below keeps only the hold
+cells behind which no setup miss runs.
+
+Global route, run 3: hold cells kept only where setup allows
+------------------------------------------------------------
+
+The stage now holds only the hold-stage cells whose output has no setup
+miss behind it (``slack_max`` of the cell's output pin at least 0), so that
+setup repair may swap the cell on a shared net, and hold repair at SS puts
+delay on the registers that need it. Run in a third build folder at four
+threads from the same tree database, with the tile's views after its route
+repair (the tile registers' target moved from 579.0 to 586.6 ps at SS):
+
+- Balance: branch means 519.5 to 692.3 ps before, 573.9 to 616.8 ps after,
+  1,699 delay cells.
+- 2,425 of 2,806 hold-stage cells kept through setup repair.
+- Hold repair at SS: 1,078 endpoints, 222 cells.
+- The second setup repair, inside the incremental route after the repair
+  cells were legalized, began at -30.0 ps on ``bus_data_q[399]`` and then
+  stopped in the global router::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (177, 747) usage=65535 limit=3300
+
+  The usage of 65,535 is the router's counter overflowing, not a demand of
+  the design; run 2 passed the same step. The run left no database.
+
+Detailed route of run 2
+-----------------------
+
+``flow/route.tcl`` at eight threads on run 2's database, pass limit 20:
+2,292 s (38 min). Markers by pass::
+
+  29137, 4942, 4267, 172, 39, 10, 5, 5, 4, 4, 4, 4, 4, 4, 4, 4, 4, 4
+
+The four that remain are one spot at the east edge of ``u_tile1``
+(x = 100.93 um, y = 442.85 um): net ``net37068`` shorted to the tile's
+obstruction on M4, M5 and M6 and to ``net27117`` on M4. No marker lies at
+the west-edge ray pins, where the previous outline's 36 markers stood
+before the pins were placed after the grid. No antenna violation; 694,577
+vias. Peak memory 18.7 GB.
+
+Finish on the routed database (``FINISH_INPUT=6_route``, 106 s) reports
+setup -104.3 ps (TNS -11.7 ns) and hold -134.5 ps at SS. That session
+loads every corner, and its worst hold path, ``root[8]`` (clocked by
+``clk_axi``) to ``root_n_q[8]``, takes the launch clock's delays at the
+fast corner while it is reported at SS (the trunk buffer 59.9 ps against
+91.6 ps on the capture side), the generated-clock latency mixing that
+sign-off avoids by loading one corner at a time. The sign-off run below is
+the figure to judge.
+
+Routed ECO at the top
+---------------------
+
+``flow/eco.tcl`` at eight threads on the routed database stopped after
+326 s, in its edit session. Slew repair (64 buffers) and setup repair (604
+endpoints) ran, hold repair in the functional mode added 140 cells
+(worst -127.9 ps on ``u_axi_regs.status_q[1]`` before, -26.8 ps on
+``axi_clk_en_q`` after), and then reading the shift mode's constraints in
+the same session failed::
+
+  Error: rt_array_shift.sdc, 61 s_axi_araddr[0] already has an input delay with a reference pin, which OpenSTA can't replace or unset
+
+The top's functional constraints give the AXI inputs budgets counted from
+a reference pin, which OpenSTA cannot replace, so the shift mode's own
+budgets cannot follow in one session. At the tile the two modes share no
+such port. The shift mode's hold repair has to run in a session of its
+own (as sign-off times each mode), which the stage does not yet do; the
+ECO is therefore not proven at the top.
