@@ -653,28 +653,27 @@ the row says otherwise.
    * - Item
      - Figure
    * - ``rt_array:gatesim``
-     - The last whole run stopped in its first cycles on tile RTL checks. The checks are now armed after four cycles of reset, and the resynthesized netlists pass 12 of 12 runs, but the routed top has not been rebuilt
+     - On the top's first route of the current outline (a development build without routed ECO), 23 of 24 items pass; the power-fault test stops once it enters test mode, on a tile RTL check of the hit slot
    * - ``rt_array:slack``
-     - Setup -58.6 ps at SS (413 of 36,452 endpoints, TNS 6.6 ns), scan outputs -33.8 ps, hold -75.5 ps on ``s_axi_clk_en`` and about -10 ps on 1,072 endpoints at FF. On the current outline at global route (run 3): setup -88.5 ps at SS from ``node_rsp_data`` into the spine bus registers, hold -97.7 ps at SS on ``axi_clk_en_q``, hold +12.6 ps at FF
+     - On that route: setup -77.2 ps at SS (536 endpoints), scan outputs -43.5 ps, hold -28.0 ps at SS on ``s_axi_clk_en``, -25.9 ps at FF on 141 leaf-arbiter hops. The routed ECO that would repair them does not yet run at the top
    * - ``rt_array:electrical``
-     - Slew up to 674 ps at SS on the SE pins of the tile clock gates, 329 pins in all, and 2 pins at up to 99 fF against 92 fF. On the current outline at global route, 6 pins remain over the limit
+     - Slew up to 434 ps at SS on 73 pins against 320 ps, among them the SE pins of the node response bus gate and its copies
    * - ``rt_array:lvs``
-     - 2 shorts at the west-edge ray pins (``ray_in_data[151]`` to ``[156]``) to VDD and VSS. The pins are now placed after the grid, but the top has not been routed on that floorplan
+     - 1 short between two signal nets at the east edge of ``u_tile1``, the router's last marker; none at the west-edge pins
    * - ``rt_array:routing``
-     - 36 markers and 16 shorts, all at the west-edge ray pins
+     - 4 router markers at that spot; the rules item did not finish in the development run
    * - ``rt_array:drc``
-     - 4 M5.S.2 and 5 M6.AUX.3 markers at the same pins, not run again since the pins moved
+     - Last result from the previous outline: 4 M5.S.2 and 5 M6.AUX.3 markers at the west-edge ray pins, which now sit off the strap tracks
    * - ``rt_array:clocks``
-     - Clock-pin slew up to 174 ps at TT on 80 of 14,938 pins, and port-register skew 56.7 ps against 52.1 ps on 31 of 5,536 port registers. On the current outline at global route, 20 clock pins remain over 60 ps (up to 151 ps)
-   * - ``rt_array:rtl``
-     - 20 of 14,925 registers differed from the RTL in the last whole run. The check now passes on the resynthesized netlist, and no whole run has been made on a rebuilt top
+     - Clock-pin slew 65.3 ps at TT on 1 of 15,193 pins against 60 ps
    * - ``rt_array:levels``
-     - ``rt_tile`` now passes a whole sign-off run; the top has not had a whole run on its views
+     - ``rt_tile`` passes a whole sign-off run; the top has not had a whole run in the make chain
    * - ``idle_power``
-     - Idle at TT is 0.3% of full load for ``rt_tile`` and 25.4% for ``rt_array`` against 15%. Of the top's 5.52 mW idle, 4.07 mW is its clock tree
+     - Idle at TT is 0.3% of full load for ``rt_tile`` and 15.7% for ``rt_array`` against 15% (3.687 of 23.466 mW, 2.232 mW of it the clock tree)
    * - ``flat_timing``
-     - Across both routed netlists, func setup -139.9 ps and hold -182.9 ps at SS (on ``s_axi_clk_en``), -118.5 ps at the tile boundary, and shift hold -78.8 ps
+     - Across both routed netlists: func setup -83.7 ps and hold -20.4 ps at SS, hold -25.9 ps at FF, shift hold -11.7 ps; the tile-boundary comparison fails, the flat slack 30 to 60 ps below the hierarchical on most port groups
 
-The README also lists work that has no row of its own. The top has no
-routed database on the current outline, and the array holds about 375,000
-cells against the planned 239,000.
+The README also lists work that has no row of its own. The top's only
+routed database on the current outline is the development build of
+runs/rt_array_route_6.rst, and the array holds about 375,000 cells against
+the planned 239,000.

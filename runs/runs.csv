@@ -74,3 +74,7 @@ rt_array_route_6 run 3 global route stopped on GRT-0228 (development),rt_array,5
 rt_array_route_6 detailed route of run 2 (development),rt_array,6_route,,,,0,4 router markers,,,3cab58f RTL flow working tree of 2d7dc8f
 rt_array_route_6 finish of the route without ECO (development; corners mixed for clk_axi),rt_array,6_finish,-0.1043,-11.7312,-0.1345,0,n/a,,,3cab58f RTL flow working tree of 2d7dc8f
 rt_array_route_6 routed ECO stopped reading the shift constraints (development),rt_array,6_eco,,,,,n/a,,,3cab58f RTL flow 4abd0dc
+rt_array_route_6 sign-off run on the development route without ECO (not recorded),rt_array,signoff,-0.0772,-9.302,-0.0280,0,1 short,,,3cab58f RTL flow 1a792fe
+rt_array_route_6 power figures on the development route,rt_array,power,,,,,n/a,,,3cab58f RTL flow 1a792fe
+rt_array_route_6 flat timing on the development route and the signed-off tile,rt_array,flat,-0.0837,-13.363,-0.0259,,n/a,,,3cab58f RTL flow 1a792fe
+ci from a fresh clone at three cores (62 min 12 s; PASSED 9 of 9),both,ci,,,,,n/a,,,4abd0dc

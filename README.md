@@ -9,11 +9,11 @@ registers, power control and isolation. The target is ASAP7 at 960 MHz.
 
 ![rt_tile signed off: routed on the 58% outline after the routed ECO and the route repair (runs/rt_tile_route_7.rst, tile netlist of commit a4e9444), signal wires on M2 to M5, made by flow/route_image.tcl on that final database and scaled to 500 pixels](doc/images/rt_tile_route.png)
 
-doc/images/rt_array_route.png is the last routed top, on the previous
-outline (runs/rt_array_route_2.rst); the top has no routed database on this
-outline. doc/images/rt_array_place.png is the top placed on the early
-abstract of the rebuilt tile (runs/rt_array_route_5.rst), with the
-placement density over the spine.
+doc/images/rt_array_route.png is the top's first detailed route on this
+outline, a development build without routed ECO (runs/rt_array_route_6.rst),
+drawn by flow/route_image.tcl with the tiles as their abstracts.
+doc/images/rt_array_place.png is the top placed on the early abstract of
+the rebuilt tile (runs/rt_array_route_5.rst).
 
 `rt_tile` is **signed off**: its whole `signoff` run ends in `SIGNOFF PASS`
 (runs/rt_tile_route_7.rst). `rt_array`, and so the design, is **not signed
@@ -52,9 +52,19 @@ commit a4e9444 and the top netlist of commit 3cab58f.
   On the routed tile's views the branch means spread from 517 to 688 ps
   against the tile registers' 579 ps at SS on the global route, and from
   568 to 608 ps after the balance; hold repair at SS then found 88
-  endpoints instead of 2,867. Setup misses by 46.8 ps at global route on
-  the node response inputs into the spine bus registers. Details and the
-  runs that followed are in that record.
+  endpoints instead of 2,867. In a development build the top was routed on
+  this outline for the first time (38 min at 8 threads, 4 markers at one
+  spot on a tile's east edge, none at the west-edge pins) and run through
+  `signoff` without a routed ECO: setup -77.2 ps and hold -28.0 ps at SS,
+  hold -25.9 ps at FF on 141 endpoints, one short, slew over the limit on
+  73 pins, and the power-fault gate-level test stopped in test mode on a
+  tile RTL check. The RTL check, equivalence, IR, coverage, bench and
+  structure pass. The routed ECO stops at the top, because the top's AXI
+  budgets count from a reference pin on `clk_axi` and the shift mode's
+  constraints cannot follow in the same session.
+- The top's idle power on that layout is 15.7% of full load at TT against
+  15% (25.4% on the previous layout), with the gates ahead of their delay
+  chains.
 - `make handoff` gathers both levels' views, netlists, SPEF, SDC per mode,
   the UPF and the run reports with a manifest, and `doc/integration.rst` is
   the integrator's guide.
@@ -72,15 +82,15 @@ derates, 31 ps setup and 8 ps hold uncertainty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 960 MHz (1.0417 ns) at SS | rt_tile +7.4 ps (sign-off, met). Previous outline: rt_array -58.6 ps, flat -139.9 ps | runs/rt_tile_route_7.rst, runs/rt_array_route_2.rst |
-| Hold | no miss, 8 ps uncertainty | rt_tile +3.1 ps (sign-off, met). Previous outline: rt_array -75.5 ps; flat -182.9 ps | as above |
+| Clock | 960 MHz (1.0417 ns) at SS | rt_tile +7.4 ps (sign-off, met); rt_array -77.2 ps (development route of this outline, no routed ECO). Previous outline: flat -139.9 ps | runs/rt_tile_route_7.rst, runs/rt_array_route_6.rst, runs/rt_array_route_2.rst |
+| Hold | no miss, 8 ps uncertainty | rt_tile +3.1 ps (sign-off, met); rt_array -28.0 ps at SS, -25.9 ps at FF (development route). Previous outline: flat -182.9 ps | as above |
 | Tile utilization | at most 58%, routed | 56.9% routed (54.4% placed), met | runs/rt_tile_route_6.rst, `make layout-figures`; cell area unchanged by the repair (runs/rt_tile_route_7.rst) |
 | Clock trees | insertion and skew per level | rt_tile 283.0 ps mean at SS, skew 103.7 ps, port registers 50.7 ps against 52.1 ps, clock-pin slew 52.7 ps at TT; rt_array across both levels 628.9 ps mean (previous outline) | runs/rt_tile_route_7.rst, runs/rt_array_route_2.rst |
 | Node port throughput | at least 90 per 100 cycles | 97.7 | testbench `+test=workload` in the tile's sign-off run, runs/rt_tile_route_7.rst |
 | Node response to child-hit mask | at most 10 cycles, without contention | 10: 2 cycles from the port to the tile input register for 57 of 60 nodes (3 for the 3 that waited in the response buffer), then the tile's eight box-test stages of the interface's response timing | `tests/unit/run_array_dev.sh latency` on the RTL of commit 3cab58f, run at commit 25d73aa |
 | Static IR drop | 3% at 1.25 x peak (0.4% in the tile) | rt_tile 0.26% (VSS); rt_array 1.31% VDD, 1.28% VDD_RT, 0.77% VSS (previous outline) | runs/rt_tile_route_7.rst, runs/rt_array_route_2.rst |
 | SLVT share | at most 32% | rt_tile 8.9% routed; rt_array 2.0% (previous outline) | runs/rt_tile_route_6.rst, runs/rt_array_route_2.rst |
-| Idle power | at most 15% of full load at TT | rt_tile 0.3%, rt_array 25.4% (previous outline, missed; not run on this build) | runs/rt_array_route_2.rst |
+| Idle power | at most 15% of full load at TT | rt_tile 0.3%; rt_array 15.7% (missed), on the top's development route of this outline before any routed ECO | runs/rt_array_route_6.rst |
 | Coverage | 90% of lines and branches | rt_tile 100% and 100% (99.1% of branches by the tile's own bench alone), rt_array 100% and 99.8% | runs/rt_tile_route_7.rst, runs/checks_3.rst |
 | Mutants | 26 of 30, 14 of 20 in control | rt_tile 27 and 17, rt_array 29 and 17 | runs/rt_tile_route_6.rst, runs/rtl_changes.rst |
 | Cells | about 239,000 | 374,846 synthesized | "Size" in the specification |
@@ -102,13 +112,12 @@ Closed:
   hand-off manifest.
 
 Open, each in `signoff/pending`:
-- rt_array: global route, route and sign-off on the routed tile's views.
-  On early views, hold at SS fails after global route because the tree is
-  balanced on estimates that the routed clock nets exceed by about 150 ps
-  in the north row, and the window of `axi_clk_en_q` is still negative
-  (runs/rt_array_route_5.rst).
-- Idle power of the top (25.4% on the previous layout), not yet measured on
-  the new tree.
+- rt_array: a routed ECO that runs the shift mode in a session of its own,
+  then the route repair, and a whole sign-off run in the make chain. The
+  development run's misses are in `signoff/pending` (runs/rt_array_route_6.rst).
+  A stricter hold-cell rule at global route stopped on a global-router
+  overflow (GRT-0228) in its second repair.
+- Idle power of the top: 15.7% against 15% on the development route.
 - `make signoff` has not run end to end, so its time is unmeasured. CI now
   uses every core of its machine; its time at 15 cores is unmeasured.
 - The top's own bench alone catches 73.3% of mutants (65.0% in control),
