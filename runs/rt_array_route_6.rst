@@ -145,3 +145,124 @@ budgets cannot follow in one session. At the tile the two modes share no
 such port. The shift mode's hold repair has to run in a session of its
 own (as sign-off times each mode), which the stage does not yet do; the
 ECO is therefore not proven at the top.
+
+Sign-off run on the route without ECO
+-------------------------------------
+
+``signoff run -j 7 signoff/rt_array.toml -D array_build=<development
+build> -D tile_build=build/rt_tile`` (not recorded), on the finish of the
+route above and the signed-off tile's views and GDS, beside the ECO
+attempt and the flat timing. Groups and figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Result
+   * - lock, size, placement, structure, design, grid, bench, crossings,
+       macros, parasitics, corners, coverage, power, IR, equivalence,
+       exceptions, constrained, SDC
+     - pass
+   * - rtl
+     - every comparison item passes; the group fails only on its stale
+       pending row, which is removed
+   * - slack
+     - setup -77.2 ps at SS (``u_power_ctrl.idle_q[7]`` to
+       ``u_node_req_arb.tile_reset``; 536 of 36,289 endpoints, 9.3 ns in
+       all), scan outputs -43.5 ps; hold -28.0 ps at SS on
+       ``s_axi_clk_en`` (16 endpoints), -22.9 ps at TT and -25.9 ps at FF
+       (141 endpoints, first-merge-stage hops of the leaf arbiter); shift
+       alike
+   * - electrical
+     - slew over 320 ps on 73 pins at SS, worst 433.5 ps at
+       ``u_node_rsp_dist.u_bus_cg.u_icg/SE``
+   * - clocks
+     - clock-pin slew 65.3 ps at TT on ``scan_lockup_110/CLK``, 1 of
+       15,193 pins; the port-register skew items pass
+   * - lvs
+     - 1 short, ``net27117`` to ``net37068`` (the router's marker); no
+       short at the west-edge pins
+   * - routing
+     - the same short on V4 at (100.956, 442.860) um; the rules item ended
+       with openroad killed by signal 9 (memory, with flat timing running
+       beside it), so it was run again alone: ``signoff run -j 4 ... --only
+       routing`` (680 s) fails only on the four router markers (shorts on
+       M4, M5 and M6 between ``net37068`` and the tile's obstruction or
+       ``net27117``) and the short on V4; every other item passes
+   * - gatesim
+     - 23 of 24; ``power_faults`` stops at seeds 1, 2, 3 and ones on the
+       tile's RTL check ``a_hit_slot_range`` once the test enters test mode,
+       after every power fault has passed. Probable cause, not confirmed:
+       in test mode the top's chains shift arbitrary values into the tiles'
+       hit inputs while the tile's check stays armed
+   * - drc
+     - pass on the 338 of 1,690 windows that the deck drew (3,980 s); it
+       fails only on its stale pending row, which is removed
+   * - levels
+     - pass (rt_tile's whole run passed); fails only on its stale pending
+       row, which is removed
+   * - record
+     - the figures differ from those recorded for the previous outline
+       (die 162,400 um2 against 138,570, cell area 10,369 um2, power
+       124.8 mW, wire 1,373,100 um), as they must until a recorded run on
+       this outline
+
+The run printed ``SIGNOFF FAIL rt_array (not signed off): 20 passed``.
+
+Scan shift
+----------
+
+``scripts/scan_shift.py --level rt_array`` on this route's netlist and the
+signed-off tile's, with the chains as the tree stage stitched them again
+(lock-up latches at the hops between branches)::
+
+  scan_shift: 416 of 416 chains shifted 491 cycles correctly, 0 failed, in 735 s
+  scan_shift: PASS
+
+Idle power
+----------
+
+``make power-figures`` with the top's netlist and SPEF of this route and
+the signed-off tile (build/figures_dev/power/power_figures.txt)::
+
+  Level     Corner  Full load mW   Idle mW  Idle/full  Idle leakage mW  Idle clock tree mW
+  rt_tile   TT            47.227     0.137       0.3%           0.1353              0.0107
+  rt_array  TT            23.466     3.687      15.7%           0.1209              2.2323
+  rt_array  SS            19.919     3.950      19.8%           1.0506              1.9513
+
+The top's idle share fell from 25.4% (previous layout, delay chains ahead
+of the gates) to 15.7%, still above 15%. The clock tree is 2.23 mW of the
+3.69 mW idle: trunk, spine, row taps, feeders and the four free-register
+branches, which run whether the gates are open or not.
+
+Flat timing
+-----------
+
+``make flat-timing`` with the same inputs (build/figures_dev/flat,
+wall time about 35 minutes at two jobs)::
+
+  Mode     Corner  Setup WNS   Setup TNS  Hold WNS  Hold TNS  Crossing setup  Crossing hold
+  func     SS          -83.7    -13363.0     -20.4    -122.9           -26.0           51.5
+  func     FF           64.0         0.0     -25.9    -699.0           323.7           13.7
+  rt_off   SS          -83.4    -13133.1     -20.4    -120.9             9.6           71.8
+  rt_off   FF           64.4         0.0     -25.9    -684.3           370.2           24.1
+  shift    SS          715.6         0.0     -10.8     -10.8            none           none
+  shift    FF          812.4         0.0     -11.7     -51.3            none           none
+
+The tile-boundary comparison lists 347 failures; 342 are port groups
+whose flat slack lies more than the bound (20 ps setup, 25 ps hold) below
+the hierarchical run's, up to 118.6 ps (``u_tile1`` ``hit_ret_data`` setup
+at SS) and 53.8 ps for hold (``u_tile4`` ``idle`` at SS). Most setup
+groups sit 30 to 60 ps below, so the tile's views read its boundary paths
+more optimistically than its netlist does in the flat run. The cause has
+not been traced; the views are written one corner a session, without the
+clock port's driving cell.
+
+CI from a fresh clone
+---------------------
+
+``.ci/run`` in a fresh clone of commit 4abd0dc with an empty build folder
+and an empty HOME, at three cores on the loaded machine: PASSED, 9 of 9
+steps, 62 min 12 s (checks of rt_array 3,705 s on one core, of rt_tile
+2,057 s). The 20-minute aim is for the whole machine; the last run at full
+width took 764 s.

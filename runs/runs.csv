@@ -78,3 +78,5 @@ rt_array_route_6 sign-off run on the development route without ECO (not recorded
 rt_array_route_6 power figures on the development route,rt_array,power,,,,,n/a,,,3cab58f RTL flow 1a792fe
 rt_array_route_6 flat timing on the development route and the signed-off tile,rt_array,flat,-0.0837,-13.363,-0.0259,,n/a,,,3cab58f RTL flow 1a792fe
 ci from a fresh clone at three cores (62 min 12 s; PASSED 9 of 9),both,ci,,,,,n/a,,,4abd0dc
+rt_array_route_6 routing group alone on the development route,rt_array,signoff,,,,0,4 markers 1 short,,,3cab58f RTL flow 1a792fe
+rt_array_route_6 scan shift on the development route (416 of 416 chains),rt_array,scan_shift,,,,,n/a,,,3cab58f RTL flow 1a792fe

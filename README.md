@@ -56,10 +56,12 @@ commit a4e9444 and the top netlist of commit 3cab58f.
   this outline for the first time (38 min at 8 threads, 4 markers at one
   spot on a tile's east edge, none at the west-edge pins) and run through
   `signoff` without a routed ECO: setup -77.2 ps and hold -28.0 ps at SS,
-  hold -25.9 ps at FF on 141 endpoints, one short, slew over the limit on
+  hold -25.9 ps at FF on 141 endpoints, one short at the router's four
+  markers (every other routing and LVS item passes), slew over the limit on
   73 pins, and the power-fault gate-level test stopped in test mode on a
-  tile RTL check. The RTL check, equivalence, IR, coverage, bench and
-  structure pass. The routed ECO stops at the top, because the top's AXI
+  tile RTL check. DRC (on the deck's 338 drawn windows), the RTL check,
+  equivalence, IR, coverage, bench, structure and levels pass; 20 groups
+  pass in all. The shift run passes on every one of the top's 416 chains. The routed ECO stops at the top, because the top's AXI
   budgets count from a reference pin on `clk_axi` and the shift mode's
   constraints cannot follow in the same session.
 - The top's idle power on that layout is 15.7% of full load at TT against
@@ -118,8 +120,12 @@ Open, each in `signoff/pending`:
   A stricter hold-cell rule at global route stopped on a global-router
   overflow (GRT-0228) in its second repair.
 - Idle power of the top: 15.7% against 15% on the development route.
-- `make signoff` has not run end to end, so its time is unmeasured. CI now
-  uses every core of its machine; its time at 15 cores is unmeasured.
+- `make signoff` has not run end to end, so its time is unmeasured; the
+  tile's route, ECO and repair alone take about 6 h 25 min at 12 threads
+  (runs/rt_tile_route_6.rst, runs/rt_tile_route_7.rst), more than the
+  six-hour goal. CI passed from a fresh clone of commit 4abd0dc at three
+  cores in 62 min (runs/rt_array_route_6.rst); at full width it is not
+  measured on this commit.
 - The top's own bench alone catches 73.3% of mutants (65.0% in control),
   below the release bars of 85% and 70%.
 - Cell count about 375,000 against the planned 239,000.
