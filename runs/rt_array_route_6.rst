@@ -178,7 +178,11 @@ attempt and the flat timing. Groups and figures:
        ``u_node_rsp_dist.u_bus_cg.u_icg/SE``
    * - clocks
      - clock-pin slew 65.3 ps at TT on ``scan_lockup_110/CLK``, 1 of
-       15,193 pins; the port-register skew items pass
+       15,193 pins; the port-register skew items pass (49.2 ps at SS on
+       clk against 52.1 ps, 6.5 ps on clk_axi); clk's registers arrive at
+       586.9 / 470.1 / 403.3 ps mean at SS / TT / FF, skew 146.7 ps
+   * - ir
+     - VDD 1.22%, VDD_RT 1.41%, VSS 1.72% against 2%
    * - lvs
      - 1 short, ``net27117`` to ``net37068`` (the router's marker); no
        short at the west-edge pins

@@ -46,7 +46,9 @@ commit a4e9444 and the top netlist of commit 3cab58f.
   ECO's database. It buffers slew, repairs setup and hold in the functional
   mode and hold in shift, relieves clock leaves over 57 ps at TT, and routes
   again only the nets it touched and the nets at any marker the route left.
-  It skips the router when every net keeps its wires.
+  It skips the router when every net keeps its wires. The route repair
+  stage follows it and routes again the nets at the ECO's own markers.
+  Both are proven on a whole run of the tile; at the top the ECO stops (below).
 - The top now balances its clock branches again on the global route's
   parasitics, before setup and hold repair (runs/rt_array_route_6.rst).
   On the routed tile's views the branch means spread from 517 to 688 ps
@@ -61,9 +63,10 @@ commit a4e9444 and the top netlist of commit 3cab58f.
   73 pins, and the power-fault gate-level test stopped in test mode on a
   tile RTL check. DRC (on the deck's 338 drawn windows), the RTL check,
   equivalence, IR, coverage, bench, structure and levels pass; 20 groups
-  pass in all. The shift run passes on every one of the top's 416 chains. The routed ECO stops at the top, because the top's AXI
-  budgets count from a reference pin on `clk_axi` and the shift mode's
-  constraints cannot follow in the same session.
+  pass in all. The shift run passes on every one of the top's 416 chains.
+  The routed ECO stops at the top, because the top's AXI budgets count
+  from a reference pin on `clk_axi` and the shift mode's constraints
+  cannot follow in the same session.
 - The top's idle power on that layout is 15.7% of full load at TT against
   15% (25.4% on the previous layout), with the gates ahead of their delay
   chains.
@@ -76,9 +79,11 @@ commit a4e9444 and the top netlist of commit 3cab58f.
 ## Targets and measured results
 
 The tile's figures come from its whole sign-off run, which ends in
-`SIGNOFF PASS` (runs/rt_tile_route_7.rst). The top's last whole sign-off run is
-that of the previous outline (RTL of commit 8d639f9, flow of commit
-51ecc75), so its figures are older.
+`SIGNOFF PASS` (runs/rt_tile_route_7.rst). The top's come from a whole
+sign-off run on its first route of this outline, a development build
+without routed ECO (runs/rt_array_route_6.rst, flow of commit 1a792fe),
+where it has them; the rest are from the previous outline
+(runs/rt_array_route_2.rst).
 Timing is sign-off's: extracted parasitics, each corner on its own, 5%
 derates, 31 ps setup and 8 ps hold uncertainty.
 
@@ -87,10 +92,10 @@ derates, 31 ps setup and 8 ps hold uncertainty.
 | Clock | 960 MHz (1.0417 ns) at SS | rt_tile +7.4 ps (sign-off, met); rt_array -77.2 ps (development route of this outline, no routed ECO). Previous outline: flat -139.9 ps | runs/rt_tile_route_7.rst, runs/rt_array_route_6.rst, runs/rt_array_route_2.rst |
 | Hold | no miss, 8 ps uncertainty | rt_tile +3.1 ps (sign-off, met); rt_array -28.0 ps at SS, -25.9 ps at FF (development route). Previous outline: flat -182.9 ps | as above |
 | Tile utilization | at most 58%, routed | 56.9% routed (54.4% placed), met | runs/rt_tile_route_6.rst, `make layout-figures`; cell area unchanged by the repair (runs/rt_tile_route_7.rst) |
-| Clock trees | insertion and skew per level | rt_tile 283.0 ps mean at SS, skew 103.7 ps, port registers 50.7 ps against 52.1 ps, clock-pin slew 52.7 ps at TT; rt_array across both levels 628.9 ps mean (previous outline) | runs/rt_tile_route_7.rst, runs/rt_array_route_2.rst |
+| Clock trees | insertion and skew per level | rt_tile 283.0 ps mean at SS, skew 103.7 ps, port registers 50.7 ps against 52.1 ps, clock-pin slew 52.7 ps at TT; rt_array (development route) 586.9 ps mean at SS for clk's registers across both levels (628.9 ps on the previous outline), skew 146.7 ps, port registers 49.2 ps against 52.1 ps, clock-pin slew 65.3 ps at TT on 1 pin (missed) | runs/rt_tile_route_7.rst, runs/rt_array_route_6.rst |
 | Node port throughput | at least 90 per 100 cycles | 97.7 | testbench `+test=workload` in the tile's sign-off run, runs/rt_tile_route_7.rst |
 | Node response to child-hit mask | at most 10 cycles, without contention | 10: 2 cycles from the port to the tile input register for 57 of 60 nodes (3 for the 3 that waited in the response buffer), then the tile's eight box-test stages of the interface's response timing | `tests/unit/run_array_dev.sh latency` on the RTL of commit 3cab58f, run at commit 25d73aa |
-| Static IR drop | 3% at 1.25 x peak (0.4% in the tile) | rt_tile 0.26% (VSS); rt_array 1.31% VDD, 1.28% VDD_RT, 0.77% VSS (previous outline) | runs/rt_tile_route_7.rst, runs/rt_array_route_2.rst |
+| Static IR drop | 3% at 1.25 x peak (0.4% in the tile) | rt_tile 0.26% (VSS); rt_array 1.22% VDD, 1.41% VDD_RT, 1.72% VSS (development route) | runs/rt_tile_route_7.rst, runs/rt_array_route_6.rst |
 | SLVT share | at most 32% | rt_tile 8.9% routed; rt_array 2.0% (previous outline) | runs/rt_tile_route_6.rst, runs/rt_array_route_2.rst |
 | Idle power | at most 15% of full load at TT | rt_tile 0.3%; rt_array 15.7% (missed), on the top's development route of this outline before any routed ECO | runs/rt_array_route_6.rst |
 | Coverage | 90% of lines and branches | rt_tile 100% and 100% (99.1% of branches by the tile's own bench alone), rt_array 100% and 99.8% | runs/rt_tile_route_7.rst, runs/checks_3.rst |
