@@ -29,7 +29,7 @@ in two rounds, each followed by an incremental route of the changed nets.
 Tree and hold stage
 -------------------
 
-From the tree stage's logs (topdev2 build, three threads): 259 branch
+From the tree stage's logs (second development build, three threads): 259 branch
 roots; on placement parasitics the branch means lie between 526.4 and
 551.8 ps at SS against 536.2 ps for the tile registers, and between 347.4
 and 374.9 ps at FF against 363.6 ps; 1,565 delay cells, 33 of them moved
