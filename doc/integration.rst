@@ -662,6 +662,8 @@ the row says otherwise.
      - 1 short between two signal nets at the east edge of ``u_tile1``, the router's last marker; none at the west-edge pins
    * - ``rt_array:routing``
      - The 4 router markers at that spot, shorts on M4 to M6 and V4; every other routing item passes
+   * - ``rt_array:record``
+     - The figures recorded for the top are those of the previous outline; no recorded whole run of the top on the current outline exists
    * - ``idle_power``
      - Idle at TT is 0.3% of full load for ``rt_tile`` and 15.7% for ``rt_array`` against 15% (3.687 of 23.466 mW, 2.232 mW of it the clock tree)
    * - ``flat_timing``

@@ -47,11 +47,14 @@ The first run balanced the branches and then stopped at setup repair::
   balance: rebalanced on the global route, SS tile registers at 579.0 ps, branch means 561.2 to 613.4 ps
   [ERROR EST-0104] inconsistent parasitics state
 
-The same stop was reproduced on the tile's tree database in four short
-sessions: it follows any cell added through the database inside an
-incremental route, whether or not setup repair then runs inside another
-incremental session, and it goes once the estimate is built again from the
-placement before the global-route estimate. The stage now does that.
+The same stop was reproduced on the tile's tree database in six short
+sessions at four threads (a delay cell added on one clock leaf through the
+database, then setup repair), recorded in runs/runs.csv: it follows any cell added through the database inside an
+incremental route, whether setup repair then runs after it, inside another
+incremental session or inside the same one, and whether or not the hold
+cells are kept; it does not occur without the edit, and it goes once the
+estimate is built again from the placement before the global-route
+estimate. The stage now does that.
 
 Global route, run 2: every hold cell kept through setup repair
 --------------------------------------------------------------
@@ -117,6 +120,9 @@ obstruction on M4, M5 and M6 and to ``net27117`` on M4. No marker lies at
 the west-edge ray pins, where the previous outline's 36 markers stood
 before the pins were placed after the grid. No antenna violation; 694,577
 vias. Peak memory 18.7 GB.
+
+doc/images/rt_array_route.png is this route's final database, drawn by
+flow/route_image.tcl (tiles as their abstracts) and scaled to 500 pixels.
 
 Finish on the routed database (``FINISH_INPUT=6_route``, 106 s) reports
 setup -104.3 ps (TNS -11.7 ns) and hold -134.5 ps at SS. That session

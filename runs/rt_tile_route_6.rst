@@ -177,8 +177,9 @@ project's layout figures on the final database::
   PASS layout figures of rt_tile
 
 The routed tile meets the 58% utilization target, against 59.0% in the
-previous build. doc/images/rt_tile_route.png is this final database, drawn
-by flow/route_image.tcl and scaled to 500 pixels.
+previous build. doc/images/rt_tile_route.png was drawn from this final
+database by flow/route_image.tcl and scaled to 500 pixels; it has since been
+drawn again from the repaired database of runs/rt_tile_route_7.rst.
 
 Wall time of the tile's stages
 ------------------------------

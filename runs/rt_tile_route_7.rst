@@ -63,6 +63,11 @@ Finish and views
 +7.4 ps, hold +1.0 ps on its extraction), GDS (7 s) and the three views,
 one corner a session (35, 32 and 30 s). The abstract is unchanged.
 
+``make route-image-tile`` then drew the final database (3 s), and
+doc/images/rt_tile_route.png is that picture scaled to 500 pixels.
+``make handoff-tile`` gathered the tile's ten hand-off files into
+build/handoff/rt_tile with their manifest entries.
+
 Sign-off
 --------
 

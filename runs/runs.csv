@@ -80,3 +80,11 @@ rt_array_route_6 flat timing on the development route and the signed-off tile,rt
 ci from a fresh clone at three cores (62 min 12 s; PASSED 9 of 9),both,ci,,,,,n/a,,,4abd0dc
 rt_array_route_6 routing group alone on the development route,rt_array,signoff,,,,0,4 markers 1 short,,,3cab58f RTL flow 1a792fe
 rt_array_route_6 scan shift on the development route (416 of 416 chains),rt_array,scan_shift,,,,,n/a,,,3cab58f RTL flow 1a792fe
+rt_tile_route_7 scan shift on the final netlist (44 of 44 chains),rt_tile,scan_shift,,,,,n/a,,,a4e9444 RTL flow 2d7dc8f
+rt_tile_route_7 route picture and hand-off files of the tile,rt_tile,handoff,,,,,n/a,,,a4e9444 RTL flow 2d7dc8f
+rt_array_route_6 EST-0104 reproduced on the tile's tree database: edit then setup repair (fails),rt_tile,test,,,,,n/a,,,working tree of 2d7dc8f
+rt_array_route_6 EST-0104 reproduced: edit then setup repair inside an incremental route (fails),rt_tile,test,,,,,n/a,,,working tree of 2d7dc8f
+rt_array_route_6 EST-0104 isolated: hold cells kept without the edit (passes),rt_tile,test,,,,,n/a,,,working tree of 2d7dc8f
+rt_array_route_6 EST-0104 cured: placement estimate rebuilt after the edit (passes),rt_tile,test,,,,,n/a,,,working tree of 2d7dc8f
+rt_array_route_6 EST-0104 reproduced: edit then setup repair without hold cells kept (fails),rt_tile,test,,,,,n/a,,,working tree of 2d7dc8f
+rt_array_route_6 EST-0104 reproduced: setup repair in the edit's own incremental route (fails),rt_tile,test,,,,,n/a,,,working tree of 2d7dc8f
