@@ -101,6 +101,9 @@ module rt_leaf_buffer
   // Every reset of the tile lasts at least four cycles, and the partners'
   // credit state is reset with it. A shorter low pulse is a register
   // that has not been reset yet, as at power-up.
+  // A scan shift loads every register with chain data and drives the
+  // tile's inputs from the chains around it, so the checks are off while
+  // scan_en is high and are armed again only by a reset after the shift.
   logic checks_armed;
   logic [1:0] reset_cycles;
 
@@ -110,7 +113,10 @@ module rt_leaf_buffer
   end
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (scan_en) begin
+      checks_armed <= 1'b0;
+      reset_cycles <= 2'd0;
+    end else if (rst_n) begin
       reset_cycles <= 2'd0;
     end else if (reset_cycles != 2'd3) begin
       reset_cycles <= reset_cycles + 2'd1;

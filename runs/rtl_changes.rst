@@ -87,3 +87,30 @@ the report or failing test that called for it.
        (``u_hit_route.u_port_cg`` and the last merge stage of each
        arbiter) had 55 ps or more of setup slack at global route on the
        previous floorplan, so they are left as they are.
+   * - Tile units (the ten of the four-cycle arming above): each unit's
+       checks are disarmed while ``scan_en`` is high and are armed again
+       only by four cycles of reset after the shift. ``rt_result`` and
+       ``rt_tile_credit``, which have no ``scan_en`` input, read their
+       parent's (``rt_tile``, ``rt_tile_io``) by an upward reference inside
+       the checks' simulation-only block
+     - Sign-off's gate-level run of the routed top (development route 2,
+       ``test=power_faults``) stopped in every seed on ``rt_leaf_issue``
+       ``a_hit_slot_range`` during the bench's scan shift in test mode.
+       The tile there is its RTL, and in the top's netlist the tile's reset
+       and its input registers are scan flops, so the shift drives the
+       tile's reset high at random and hands the tile chain data that no
+       functional partner would send. The checks describe functional
+       operation, which a shift suspends until the next reset.
+     - None: ``flow/synth.tcl`` writes netlists of both levels that are
+       byte for byte those of the current builds (``cmp``). A first
+       version gave the two units a ``scan_en`` input: the tile's netlist
+       stayed the same, but the top's changed (30,633 to 30,604 cells),
+       because reading the tile's ports for its black box shifts Yosys's
+       internal numbering; inputs declared outside synthesis only were
+       refused by sign-off's design check. On the final version sign-off's
+       design, bench, coverage and mutant groups pass at both levels
+       (mutants: rt_tile 27 of 30 and 17 of 20, rt_array 29 of 30 and 17 of
+       20; coverage of rt_array 100% of lines and 99.8% of branches), and
+       its gate-level run of
+       the top's development route passes every test (24 of 25 items, the
+       25th being the pending row that this change settles).
