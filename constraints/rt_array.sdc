@@ -28,33 +28,71 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
 set_load 10 [all_outputs]
 
 # Budgets at the mean clock arrival
+# With one corner loaded, as in sign-off and in the views, each budget on clk
+# counts from the mean arrival of its registers as a number. With several
+# corners loaded, as in the flow's repair sessions, one number cannot serve
+# them all, and the register nearest the mean stands in as a reference pin.
+# That register's own clock path then takes the early and late derates
+# wherever it does not share the port register's path, and the register
+# nearest the mean can lie on the other spine, 470 ps of tree away: on the
+# first routed top this cost s_axi_clk_en into axi_clk_en_q about 42 ps of
+# its window and left it at -13.8 ps at SS (setup +14.2 ps, hold -28.0 ps).
+# In the flow's sessions the reference register is the one nearest the
+# mean over all loaded corners, which can lie some way off one corner's
+# mean (43 ps late at SS on that top), so the flow's port timing there is
+# an estimate, and the one-corner runs decide.
+# clk_axi keeps the reference pin in every session. It is generated behind
+# u_cg_axi, and OpenSTA gives a port on a generated clock that clock's
+# source latency (clk to the gate, about 400 ps at SS), so a number would
+# count that part twice: the AXI outputs then missed hold by 275 ps.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
-set outside_axi [at_mean_arrival clk_axi]
+set one_corner [expr {[llength [sta::scenes]] == 1}]
+array unset budget_origin
+set budget_origin(clk_axi) [at_mean_arrival clk_axi]
+if {$one_corner} {
+  set budget_origin(clk) [mean_clock_arrival clk]
+} else {
+  set budget_origin(clk) [at_mean_arrival clk]
+}
+proc port_budget {direction clock budget ports} {
+  if {$::one_corner && $clock eq "clk"} {
+    set mean $::budget_origin($clock)
+    if {$direction eq "input"} {
+      set_input_delay -clock $clock -max [expr {$budget + $mean}] $ports
+      set_input_delay -clock $clock -min $mean $ports
+    } else {
+      set_output_delay -clock $clock -max [expr {$budget - $mean}] $ports
+      set_output_delay -clock $clock -min [expr {-$mean}] $ports
+    }
+  } else {
+    set outside $::budget_origin($clock)
+    if {$direction eq "input"} {
+      set_input_delay {*}$outside -max $budget $ports
+      set_input_delay {*}$outside -min 0 $ports
+    } else {
+      set_output_delay {*}$outside -max $budget $ports
+      set_output_delay {*}$outside -min 0 $ports
+    }
+  }
+}
 
 # Node request and node response, 520 ps
 set node_inputs [get_ports node_* -filter "direction == input"]
 set node_outputs [get_ports node_* -filter "direction == output"]
-set_input_delay {*}$outside -max 520 $node_inputs
-set_input_delay {*}$outside -min 0 $node_inputs
-set_output_delay {*}$outside -max 520 $node_outputs
-set_output_delay {*}$outside -min 0 $node_outputs
+port_budget input clk 520 $node_inputs
+port_budget output clk 520 $node_outputs
 
 # Ray input and result, 470 ps
 set ray_inputs [get_ports {ray_in_* result_*} -filter "direction == input"]
 set ray_outputs [get_ports {ray_in_* result_*} -filter "direction == output"]
-set_input_delay {*}$outside -max 470 $ray_inputs
-set_input_delay {*}$outside -min 0 $ray_inputs
-set_output_delay {*}$outside -max 470 $ray_outputs
-set_output_delay {*}$outside -min 0 $ray_outputs
+port_budget input clk 470 $ray_inputs
+port_budget output clk 470 $ray_outputs
 
 # Triangle links, 370 ps
 set link_inputs [get_ports {leaf_req_* hit_ret_*} -filter "direction == input"]
 set link_outputs [get_ports {leaf_req_* hit_ret_*} -filter "direction == output"]
-set_input_delay {*}$outside -max 370 $link_inputs
-set_input_delay {*}$outside -min 0 $link_inputs
-set_output_delay {*}$outside -max 370 $link_outputs
-set_output_delay {*}$outside -min 0 $link_outputs
+port_budget input clk 370 $link_inputs
+port_budget output clk 370 $link_outputs
 
 # AXI4-Lite channels and irq, 830 ps against clk_axi
 set axi_inputs {}
@@ -64,28 +102,24 @@ foreach port [get_ports s_axi_* -filter "direction == input"] {
   }
 }
 set axi_outputs [get_ports {s_axi_* irq} -filter "direction == output"]
-set_input_delay {*}$outside_axi -max 830 $axi_inputs
-set_input_delay {*}$outside_axi -min 0 $axi_inputs
-set_output_delay {*}$outside_axi -max 830 $axi_outputs
-set_output_delay {*}$outside_axi -min 0 $axi_outputs
+port_budget input clk_axi 830 $axi_inputs
+port_budget output clk_axi 830 $axi_outputs
 
 # AXI4-Lite clock phase, 830 ps against clk
 # The master drives s_axi_clk_en in the clk cycle ahead of each clk_axi edge,
 # and it is registered on clk, so its budget counts from clk.
-set_input_delay {*}$outside -max 830 [get_ports s_axi_clk_en]
-set_input_delay {*}$outside -min 0 [get_ports s_axi_clk_en]
+# Its one load, axi_clk_en_q, is clocked at the mean arrival.
+port_budget input clk 830 [get_ports s_axi_clk_en]
 
 # Power request, half the period
-set_output_delay {*}$outside -max 520 [get_ports rt_pwr_req]
-set_output_delay {*}$outside -min 0 [get_ports rt_pwr_req]
+port_budget output clk 520 [get_ports rt_pwr_req]
 
 # Test inputs
 # The mode files hold scan_en, test_mode and every scan_in at 0, so none of
 # them is timed in these modes. The flow reads this file alone while it
 # buffers the scan enable tree, and half the period then times scan_en and
 # test_mode. scan_in has no delay here and is timed in shift.
-set_input_delay {*}$outside -max 520 [get_ports {scan_en test_mode}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
+port_budget input clk 520 [get_ports {scan_en test_mode}]
 
 # Scan outputs, 100 ps outside
 # Each scan_out carries its chain's last flop, whose value is functional data
@@ -94,8 +128,7 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
 # multiplexer and a register on clk beside the south edge meet timing in
 # these modes: AO22x1 (45 ps at SS) and the setup of SDFHx1 (37 ps) come to
 # 82 ps, rounded up.
-set_output_delay {*}$outside -max 100 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+port_budget output clk 100 [get_ports scan_out*]
 
 # Asynchronous inputs
 # A zero input delay on clk only anchors the paths, which the bound below

@@ -30,18 +30,36 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
 set_load 10 [all_outputs]
 
 # Port budgets at the mean clock arrival
+# As in the functional modes (rt_array.sdc): with one corner loaded the
+# budgets count from the mean arrival as a number, and with several from
+# the register nearest the mean.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+if {[llength [sta::scenes]] == 1} {
+  set mean_arrival [mean_clock_arrival clk]
+  proc port_budget {direction budget ports} {
+    if {$direction eq "input"} {
+      set_input_delay -clock clk -max [expr {$budget + $::mean_arrival}] $ports
+      set_input_delay -clock clk -min $::mean_arrival $ports
+    } else {
+      set_output_delay -clock clk -max [expr {$budget - $::mean_arrival}] $ports
+      set_output_delay -clock clk -min [expr {-$::mean_arrival}] $ports
+    }
+  }
+} else {
+  set outside [at_mean_arrival clk]
+  proc port_budget {direction budget ports} {
+    set_${direction}_delay {*}$::outside -max $budget $ports
+    set_${direction}_delay {*}$::outside -min 0 $ports
+  }
+}
 
 # Scan inputs and outputs, half the shift period
 # The tester drives and samples the scan ports in this mode alone, at
 # 100 MHz, so each side gets 5 ns and hold counts from zero.
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
-set_input_delay {*}$outside -max 5000 $scan_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 5000 $scan_outputs
-set_output_delay {*}$outside -min 0 $scan_outputs
+port_budget input 5000 $scan_inputs
+port_budget output 5000 $scan_outputs
 
 # Other ports, half the shift period
 # The logic around the array shifts too, so these ports move on clk as well.
@@ -58,10 +76,8 @@ foreach port [all_outputs] {
     lappend other_outputs $port
   }
 }
-set_input_delay {*}$outside -max 5000 $other_inputs
-set_input_delay {*}$outside -min 0 $other_inputs
-set_output_delay {*}$outside -max 5000 $other_outputs
-set_output_delay {*}$outside -min 0 $other_outputs
+port_budget input 5000 $other_inputs
+port_budget output 5000 $other_outputs
 
 # Asynchronous inputs
 # A zero input delay on clk only anchors the paths, which the bound below

@@ -496,6 +496,16 @@ counted from the mean clock arrival at the array's registers. The minimum is
 and 8 ps of hold uncertainty, with 5% early and late derates on cells and
 nets. The functional mode and the mode with VDD_RT off use the same budgets.
 
+At each corner the budgets on ``clk`` count from that corner's mean arrival
+as a number (``mean_clock_arrival``), with no clock path of its own, so the
+derates apply to the array's side of each path alone. The AXI budgets on
+``clk_axi`` count from the ``clk_axi`` register nearest its mean, because
+the timer gives a port on that generated clock the clock's latency up to
+its gate already. The flow's repair sessions that load several corners at
+once use that nearest register for ``clk`` too, which can lie some tens of
+picoseconds off one corner's mean, so their port slack is an estimate; the
+routed ECO and sign-off load one corner at a time.
+
 .. list-table:: Functional budgets
    :header-rows: 1
 

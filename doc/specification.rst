@@ -1026,3 +1026,17 @@ different leaves of the tree, so hold repair is run with a margin of 4 ps over
 the 8 ps hold uncertainty in the functional mode and 2 ps in shift, with the
 HB delay cells allowed. A 10 ps margin cost 6,077 delay cells in the tile
 against 2,755 at 4 ps, for no gain that sign-off or flat timing asks for.
+
+The routed ECO (``flow/eco.tcl``) repairs the routed database on its
+extracted parasitics one corner and one mode a session, as sign-off times
+them: setup, slew and hold at SS in the functional mode, hold at FF in the
+functional mode and at FF and SS in shift, and hold at TT, where it also
+relieves the clock leaves near the clock-pin slew limit. With several
+corners in one session the timer gives the generated ``clk_axi`` the slow
+corner's latency up to its gate at the fast corner too, and the top's
+port budgets would count from a register nearest the mean of all loaded
+corners rather than from each corner's own mean. A session of FF or TT
+cannot see setup at SS, so its hold repair keeps 250 ps (FF) or 120 ps
+(TT) of setup slack at its own corner. That keeps its delay cells off the
+paths near their setup limit, but it is no bound on setup at SS, which the
+sign-off run checks.

@@ -5,7 +5,9 @@ source [file join [file dirname [info script]] route_steps.tcl]
 set_thread_count $::num_cores
 
 set input_db [file join $::build_dir 6_route.odb]
+set work_db [file join $::build_dir 6_eco_work.odb]
 set placed_db [file join $::build_dir 6_eco_placed.odb]
+set before_file [file join $::build_dir eco_before.tcl]
 set eco_spef [file join $::build_dir eco_in.spef]
 set drop_list [file join $::build_dir eco_dropped_pins.txt]
 set eco_guides [file join $::build_dir eco_route.guide]
@@ -20,14 +22,38 @@ file mkdir $report_dir
 # and routes every net again. The edits read the SPEF of an extraction
 # session instead, and the route reads the edited database in a session of
 # its own, which leaves the timer's memory to the router.
+# The edits run one corner and one mode a session, as sign-off times them.
+# With several corners loaded, the top's clk_axi, which is generated behind
+# a clock gate, takes the slow corner's latency up to that gate at the fast
+# corner too, so hold repair at the top began from 971 false misses on the
+# AXI registers (-127.9 ps at u_axi_regs.status_q), and the top's port
+# budgets count from the register nearest the mean over all loaded corners,
+# 43 ps off the slow corner's mean on the first routed top, instead of from
+# each corner's own mean. The shift constraints cannot follow the
+# functional ones in one session either: the port budgets' input delays
+# carry a reference pin, which OpenSTA can neither replace nor unset, and
+# the top's shift mode times the AXI inputs against clk where its
+# functional modes time them against clk_axi.
+# Setup is repaired at SS, hold at SS, FF and TT in the functional mode and
+# at FF and SS in shift, and the TT session, the last, relieves the clock
+# leaves. A session of one fast corner cannot see setup at SS, so its hold
+# repair keeps a setup margin at its own corner. That keeps its delay cells
+# off the paths near their setup limit, but it is no bound on setup at SS,
+# which the sign-off run checks.
 if {![info exists ::env(ECO_STEP)]} {
-  proc run_step {step} {
+  proc run_step {step {corner ""}} {
     set ::env(ECO_STEP) $step
+    set ::env(ECO_CORNER) $corner
     exec openroad -no_init -no_splash -threads $::num_cores -exit [info script] >@ stdout 2>@ stderr
   }
   set start [clock seconds]
   run_step extract
-  run_step edit
+  run_step edit SS
+  run_step hold FF
+  run_step shift FF
+  run_step shift SS
+  run_step hold TT
+  run_step place
 
   # Route, unrouting a kept net that stops the router
   # The router keeps the wires of every untouched net in its first passes,
@@ -44,6 +70,18 @@ if {![info exists ::env(ECO_STEP)]} {
   puts $summary "minutes [expr {([clock seconds] - $start) / 60}]"
   close $summary
   exit
+}
+
+# A net's pins, as the records keep them
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
 }
 
 # Extract the routed tile
@@ -162,39 +200,63 @@ if {$::env(ECO_STEP) eq "route"} {
   exit
 }
 
-# Edit the routed tile
-
-# Load every corner
-# Hold is repaired at FF and TT, SS keeps setup in view, and TT gives the
-# clock-pin slew that the specification bounds.
-set eco_corners {SS TT FF}
-read_platform_libs $eco_corners
-read_db $input_db
-set_platform_dont_use
-set_platform_rc
-set block [ord::get_db_block]
-set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
-foreach corner $eco_corners {
-  read_spef -corner $corner $eco_spef
+# Open a corner's session on a database
+# The edits' own cells and changed nets have no parasitics in the SPEF and
+# run on the timer's wire-load estimate, as they would within one session.
+proc open_session {db_file corner} {
+  read_platform_libs [list $corner]
+  read_db $db_file
+  set_platform_dont_use
+  set_platform_rc
+  read_spef $::eco_spef
+  set ::clock_tree_built 1
+  return [ord::get_db_block]
 }
 
+# Read a mode's constraints in sign-off's order
+proc read_mode {mode} {
+  if {$mode eq "shift"} {
+    read_sdc [file join $::project_dir constraints ${::level}_shift.sdc]
+  } else {
+    read_sdc [file join $::project_dir constraints ${::level}_func.sdc]
+    read_sdc [file join $::project_dir constraints $::level.sdc]
+  }
+  set_propagated_clock [all_clocks]
+}
+
+# Setup margin of hold repair at each corner
+array set hold_setup_margin {SS 0 TT 120 FF 250}
+
+# Repair hold in one mode at one corner
+# With scan_en held at 1, OpenSTA passes no clock edge through a clock gate
+# whose test enable is constant, and every register behind a gate goes
+# untimed. In shift, scan_en is released for the repair, so that the chain
+# heads behind the gates are timed against the shift port budgets.
+proc repair_hold_session {mode corner margin} {
+  set block [open_session $::work_db $corner]
+  free_hold_cells
+  read_mode $mode
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set_propagated_clock [all_clocks]
+  }
+  repair_timing -hold -hold_margin $margin -setup_margin $::hold_setup_margin($corner) -repair_tns 100
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  return $block
+}
+
+# Edit the routed tile at SS in the functional mode
+if {$::env(ECO_STEP) eq "edit"} {
+set block [open_session $input_db SS]
+set dbu [$block getDbUnitsPerMicron]
+
 # Read the constraints with scan_en free
-set ::clock_tree_built 1
 read_sdc [file join $::project_dir constraints $::level.sdc]
 set_propagated_clock [all_clocks]
 
 # Record every cell's place and master, and every net's pins
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
+# The place session reads them back to find the nets that the edits touched.
 foreach inst [$block getInsts] {
   set cell_before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
 }
@@ -203,13 +265,6 @@ foreach net [$block getNets] {
     set net_before([$net getName]) [net_pins $net]
   }
 }
-
-# Track the nets that the edits touch
-set_routing_layers \
-  -signal $::min_routing_layer-$::max_routing_layer \
-  -clock $::min_clock_routing_layer-$::max_routing_layer
-remove_fillers
-global_route -start_incremental
 
 # Buffer the scan inputs that reach a chain head directly
 # A hold delay cell counts as the port buffer where hold repair put one.
@@ -243,8 +298,7 @@ puts "eco: $port_buffers scan inputs buffered at their pins"
 repair_design -slew_margin 10 -cap_margin 10
 
 # Repair setup, then hold, in the functional mode
-read_sdc [file join $::project_dir constraints ${::level}_func.sdc]
-set_propagated_clock [all_clocks]
+read_mode func
 repair_timing -setup -setup_margin 0 -repair_tns 100
 # The hold delay cells are freed for hold repair alone. Freed earlier, the
 # slew repair took HB1xp67 as wire buffers on long scan output wires, whose
@@ -252,23 +306,26 @@ repair_timing -setup -setup_margin 0 -repair_tns 100
 # (runs/rt_tile_route_5.rst).
 free_hold_cells
 repair_timing -hold -hold_margin 4 -repair_tns 100
-
-# Repair hold in shift
-# With scan_en held at 1, OpenSTA passes no clock edge through a clock gate
-# whose test enable is constant, and every register behind a gate goes
-# untimed. scan_en is released for the repair, so that the chain heads
-# behind the gates are timed against the shift port budgets.
-read_sdc [file join $::project_dir constraints ${::level}_shift.sdc]
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
-repair_timing -hold -hold_margin 3 -repair_tns 100
-
-# Return to the functional mode
-read_sdc [file join $::project_dir constraints ${::level}_func.sdc]
-read_sdc [file join $::project_dir constraints $::level.sdc]
-set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+write_db $work_db
+set records [open $before_file w]
+puts $records [list array set cell_before [array get cell_before]]
+puts $records [list array set net_before [array get net_before]]
+close $records
+set summary [open $summary_file w]
+puts $summary "port_buffers $port_buffers"
+close $summary
+exit
+}
+
+# Repair hold at a fast or typical corner in the functional mode
+if {$::env(ECO_STEP) eq "hold"} {
+set corner $::env(ECO_CORNER)
+set block [repair_hold_session func $corner 4]
+set summary [open $summary_file a]
+if {$corner eq $::typical_corner} {
 
 # Relieve the clock leaves whose register pins are near the slew limit
 # The limit is 60 ps at TT. A leaf is relieved from 57 ps, so that the
@@ -279,7 +336,7 @@ report_worst_slack -min -digits 1
 # extracted parasitics in this session, and a split parent net would show
 # its whole branch early and call for hold cells it does not need.
 set clock_slew_limit 57.0
-set typical [sta::find_scene TT]
+set typical [sta::find_scene $corner]
 array unset leaf_slew
 foreach pin [all_registers -clock_pins] {
   set vertex [lindex [$pin vertices] 0]
@@ -354,6 +411,40 @@ foreach leaf [lsort [array names leaf_slew]] {
   incr split_leaves
 }
 
+puts $summary "resized_clock_leaves $resized_leaves"
+puts $summary "split_clock_leaves $split_leaves"
+}
+close $summary
+write_db $work_db
+exit
+}
+
+# Repair hold in shift at one corner
+if {$::env(ECO_STEP) eq "shift"} {
+repair_hold_session shift $::env(ECO_CORNER) 3
+write_db $work_db
+exit
+}
+
+# Legalize the edits and route them globally
+if {$::env(ECO_STEP) ne "place"} {
+  error "eco: unknown step $::env(ECO_STEP)"
+}
+read_platform_libs {SS}
+read_db $work_db
+set_platform_rc
+set block [ord::get_db_block]
+source $before_file
+
+# Track the nets that the edits touch
+# Global routing starts on the edited netlist, so the edits' nets get
+# guides of their own, and the cells that legalization moves are routed
+# again at the end.
+set_routing_layers \
+  -signal $::min_routing_layer-$::max_routing_layer \
+  -clock $::min_clock_routing_layer-$::max_routing_layer
+remove_fillers
+global_route -start_incremental
 
 # Legalize the ECO cells only
 # Every other cell is locked, so that no routed cell moves under its wires.
@@ -416,10 +507,7 @@ foreach net [$block getNets] {
 puts "eco: [dict size $touched] nets touched, $unrouted nets without wires before detailed route"
 
 write_db $placed_db
-set summary [open $summary_file w]
-puts $summary "port_buffers $port_buffers"
-puts $summary "resized_clock_leaves $resized_leaves"
-puts $summary "split_clock_leaves $split_leaves"
+set summary [open $summary_file a]
 puts $summary "touched_nets [dict size $touched]"
 puts $summary "unrouted_nets $unrouted"
 close $summary

@@ -166,27 +166,21 @@ lassign [report_balance "rebalanced on the global route"] targets means
 puts "grt: $delay_cells delay cells after the balance on the global route"
 
 # Repair setup on the global route parasitics
-# The hold stage's cells are kept where no setup miss runs through them:
-# setup repair had swapped one on a node_rsp_data net for a fast buffer,
-# because the same net feeds a spine bus register whose setup was short,
-# and the response buffer's registers then missed hold by 107.9 ps
-# (runs/rt_array_route_5.rst). Kept on that net as well, the cell left the
-# bus register 46.8 ps short of setup, so a cell with a setup miss behind
-# it is left to setup repair, and hold repair at SS then puts delay on the
-# registers that need it.
+# Every cell of the hold stage is kept through setup repair: setup repair
+# had swapped one on a node_rsp_data net for a fast buffer, because the
+# same net feeds a spine bus register whose setup was short, and the
+# response buffer's registers then missed hold by 107.9 ps
+# (runs/rt_array_route_5.rst). Kept, the cell left the bus register 46.8 ps
+# short of setup at global route, which the routed ECO repairs at SS on the
+# extracted wires. Keeping only the cells with no setup miss behind them
+# stopped the global router on GRT-0228 in the second repair below
+# (runs/rt_array_route_6.rst).
 read_sdc [file join $::project_dir constraints ${::level}_func.sdc]
 read_sdc [file join $::project_dir constraints $::level.sdc]
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 proc kept_hold_cells {} {
-  set kept {}
-  foreach cell [get_cells -quiet hold*] {
-    set output [get_pins -of_objects $cell -filter "direction == output"]
-    if {[get_property $output slack_max] >= 0} {
-      lappend kept $cell
-    }
-  }
-  return $kept
+  return [get_cells -quiet hold*]
 }
 set hold_stage_cells [kept_hold_cells]
 puts "grt: [llength $hold_stage_cells] of [llength [get_cells -quiet hold*]] hold stage cells kept through setup repair"
