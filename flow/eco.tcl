@@ -182,6 +182,9 @@ if {$::env(ECO_STEP) eq "route"} {
   }
   check_antennas -report_file [file join $report_dir eco_antennas.rpt]
 
+  # Stop on a net that the route left without wires
+  stop_on_unrouted_nets $block eco
+
   # Fill the rows again
   filler_placement $::fill_cells
   global_connect
@@ -467,8 +470,9 @@ check_placement -verbose
 global_connect
 
 # Find the touched nets
-# A net is touched when one of its cells was added, moved or resized, or
-# when its pins changed.
+# A net is touched when one of its cells was added, moved or resized, when
+# its pins changed, or when it has no wires, as a net that an earlier ECO
+# left unrouted would have.
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -484,16 +488,31 @@ foreach inst [$block getInsts] {
 }
 foreach net [$block getNets] {
   set name [$net getName]
-  if {![$net isSpecial] && (![info exists net_before($name)] || $net_before($name) ne [net_pins $net])} {
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {![info exists net_before($name)] || $net_before($name) ne [net_pins $net]} {
+    dict set touched $name $net
+  } elseif {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     dict set touched $name $net
   }
 }
 
 # Drop the touched nets' wires and route them globally
+# The global router routes again only the nets that changed after
+# global_route -start_incremental, and the edits came in earlier sessions,
+# so each touched net is marked by taking one pin off it and putting it
+# back. Unmarked, 87 of the 678 touched nets of the top's fifth development
+# build got no guide, and the detailed router left them without wires.
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+  }
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
   }
 }
 global_route -end_incremental -allow_congestion

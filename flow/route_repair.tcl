@@ -103,6 +103,7 @@ proc route_repair {} {
 tee -file $route_log route_repair
 set violations [drt::detailed_route_num_drvs]
 check_antennas -report_file [file join $report_dir repair_antennas.rpt]
+stop_on_unrouted_nets $block repair
 
 filler_placement $::fill_cells
 global_connect

@@ -63,3 +63,17 @@ proc route_until_access {run log_file list_file label} {
     close $list
   }
 }
+
+# Stop on a net that a route left without wires
+# The detailed router skips a net that has no guide without a word.
+proc stop_on_unrouted_nets {block stage} {
+  set left {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend left [$net getName]
+    }
+  }
+  if {[llength $left] > 0} {
+    error "$stage: [llength $left] nets left without wires after the route: [lrange $left 0 9]"
+  }
+}
