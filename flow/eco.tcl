@@ -393,8 +393,14 @@ foreach leaf [lsort [array names leaf_slew]] {
     }
   }
   set far [lrange [lsort -real -index 0 $sinks] [expr {[llength $sinks] / 2}] end]
-  set copy [odb::dbInst_create $block $master clock_split_$split_leaves]
-  set copy_net [odb::dbNet_create $block clock_split_$split_leaves]
+  # The copy and its net take distinct names, since a netlist cannot give a
+  # cell and a wire the same one, and an index that no earlier ECO used.
+  set index 0
+  while {[$block findInst clock_split_$index] ne "NULL" || [$block findNet clock_split_net_$index] ne "NULL"} {
+    incr index
+  }
+  set copy [odb::dbInst_create $block $master clock_split_$index]
+  set copy_net [odb::dbNet_create $block clock_split_net_$index]
   $copy_net setSigType CLOCK
   [$copy findITerm A] connect $input_net
   [$copy findITerm Y] connect $copy_net
@@ -410,7 +416,7 @@ foreach leaf [lsort [array names leaf_slew]] {
   }
   $copy setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
   $copy setPlacementStatus PLACED
-  puts "eco: clock leaf $leaf split, [llength $far] of [llength $sinks] sinks to clock_split_$split_leaves, $leaf_slew($leaf) ps at TT"
+  puts "eco: clock leaf $leaf split, [llength $far] of [llength $sinks] sinks to clock_split_$index, $leaf_slew($leaf) ps at TT"
   incr split_leaves
 }
 
@@ -439,15 +445,10 @@ set_platform_rc
 set block [ord::get_db_block]
 source $before_file
 
-# Track the nets that the edits touch
-# Global routing starts on the edited netlist, so the edits' nets get
-# guides of their own, and the cells that legalization moves are routed
-# again at the end.
 set_routing_layers \
   -signal $::min_routing_layer-$::max_routing_layer \
   -clock $::min_clock_routing_layer-$::max_routing_layer
 remove_fillers
-global_route -start_incremental
 
 # Legalize the ECO cells only
 # Every other cell is locked, so that no routed cell moves under its wires.
@@ -498,24 +499,22 @@ foreach net [$block getNets] {
   }
 }
 
-# Drop the touched nets' wires and route them globally
-# The global router routes again only the nets that changed after
-# global_route -start_incremental, and the edits came in earlier sessions,
-# so each touched net is marked by taking one pin off it and putting it
-# back. Unmarked, 87 of the 678 touched nets of the top's fifth development
-# build got no guide, and the detailed router left them without wires.
+# Drop the touched nets' wires and route every net globally
+# The detailed router needs a guide for every net, and keeps the wires of
+# the untouched ones. The edits came in earlier sessions, so an
+# incremental global route started here would not see them: one started
+# before legalization gave no guide to 87 of the 678 touched nets of the
+# top's fifth development build and 88 of 166 in its sixth (the nets whose
+# cells legalization did not move), and marking the nets by taking a pin
+# off and putting it back did not change that. A whole global route guides
+# every net.
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  }
 }
-global_route -end_incremental -allow_congestion
+global_route -allow_congestion
 write_guides $eco_guides
 set unrouted 0
 foreach net [$block getNets] {
