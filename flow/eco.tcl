@@ -206,14 +206,78 @@ if {$::env(ECO_STEP) eq "route"} {
 # Open a corner's session on a database
 # The edits' own cells and changed nets have no parasitics in the SPEF and
 # run on the timer's wire-load estimate, as they would within one session.
+# The placement estimate comes first and the SPEF then replaces it on every
+# net that it names. Without the estimate the repairs timed the nets that
+# they changed or added with no wire at all (EST-0027): the top's first ECO
+# ended its setup repair at +0.004 ps and came out of its route at -6.3 ps,
+# with scan outputs at -31.1 ps behind port buffers placed far from their
+# tile pins.
 proc open_session {db_file corner} {
   read_platform_libs [list $corner]
   read_db $db_file
   set_platform_dont_use
   set_platform_rc
+  estimate_parasitics -placement
   read_spef $::eco_spef
   set ::clock_tree_built 1
   return [ord::get_db_block]
+}
+
+# Buffer the load pins whose slew on the extracted wires nears the limit
+# repair_design judges a net by its own wire estimate, and left a load of
+# the top 136 um down a BUFx5's net at 420 ps of slew at SS, against the
+# 320 ps of the cell library, through two ECOs. Every cell input pin over
+# the limit less 20 ps at the session's corner gets a BUFx4 halfway from
+# its driver, which drives the net's pins over that bound. A tile's pins
+# carry no slew limit in its views, and are left alone here.
+proc mend_slew {corner} {
+  set bound 300
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set report [open [file join $::report_dir eco_slew_$corner.rpt] w]
+  set mended 0
+  foreach net [get_nets *] {
+    set pins {}
+    set x 0
+    set y 0
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set slew [get_property $pin slew_max]
+      if {![string is double -strict $slew] || $slew <= $bound} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq "" || [[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok load_x load_y
+      incr x $load_x
+      incr y $load_y
+      lappend pins $pin
+      puts $report "[get_full_name $pin] $slew"
+    }
+    if {[llength $pins] == 0} {
+      continue
+    }
+    set driver [[sta::sta_to_db_net $net] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] ok driver_x driver_y
+    set count [llength $pins]
+    set mid_x [expr {($driver_x + $x / $count) / 2.0 / $dbu}]
+    set mid_y [expr {($driver_y + $y / $count) / 2.0 / $dbu}]
+    set index 0
+    while {[$block findInst slew_mend_$index] ne "NULL" || [$block findNet slew_mend_net_$index] ne "NULL"} {
+      incr index
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net -load_pins $pins \
+      -location [list $mid_x $mid_y] -buffer_name slew_mend_$index -net_name slew_mend_net_$index
+    puts "eco: $count loads of [get_full_name $net] over $bound ps, buffered at $mid_x $mid_y um"
+    incr mended
+  }
+  close $report
+  puts "eco: $mended nets buffered for slew at $corner"
+  return $mended
 }
 
 # Read a mode's constraints in sign-off's order
@@ -242,6 +306,8 @@ proc repair_hold_session {mode corner margin} {
   if {$mode eq "shift"} {
     unset_case_analysis [get_ports scan_en]
     set_propagated_clock [all_clocks]
+  } else {
+    mend_slew $corner
   }
   repair_timing -hold -hold_margin $margin -setup_margin $::hold_setup_margin($corner) -repair_tns 100
   report_worst_slack -max -digits 1
@@ -298,11 +364,14 @@ puts "eco: $port_buffers scan inputs buffered at their pins"
 # Repair slew with a margin
 # scan_en is free here. Under either mode's case analysis the scan enable
 # tree is constant and repair_design leaves it alone.
+mend_slew SS
 repair_design -slew_margin 10 -cap_margin 10
 
 # Repair setup, then hold, in the functional mode
 read_mode func
-repair_timing -setup -setup_margin 0 -repair_tns 100
+# The 5 ps of margin are for the wires of the ECO's own route, which came
+# out 3.4 ps longer than the estimate on the top's second ECO.
+repair_timing -setup -setup_margin 5 -repair_tns 100
 # The hold delay cells are freed for hold repair alone. Freed earlier, the
 # slew repair took HB1xp67 as wire buffers on long scan output wires, whose
 # 200 ps and more of delay each cost the tile 69 ps of setup at SS
