@@ -441,11 +441,10 @@ specification's, except where the table names the sign-off limit.
      - 630.7 ps
      - Not reported
 
-Note that the setup and hold window of ``s_axi_clk_en`` into
-``axi_clk_en_q`` is negative at SS. The 5% derates on both clock paths, each
-about 560 ps long, take more than the window, and it opens only below about
-420 ps of mean insertion at SS. Run 3 of ``rt_array`` left hold at -97.7 ps
-on this register at global route.
+The setup and hold window of ``s_axi_clk_en`` into ``axi_clk_en_q`` was
+negative at SS while its budget counted from a reference register on the
+other spine (-13.8 ps on the top's first route); counted from the mean
+arrival as a number it is about +70 ps there (runs/rt_array_route_7.rst).
 
 Resets
 ------

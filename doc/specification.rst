@@ -960,18 +960,21 @@ at the top and of the registers in the tile.
 
 The ``s_axi_clk_en`` register ``axi_clk_en_q`` stands beside its pin and
 has a clock root of its own on the feeders of the southern row. Its budget
-(830 ps, and 0 ps for hold) counts from the mean clock arrival through a
-reference register, with no common clock path, so the 5% derates on both
-clock paths, each about as long as the mean latency, take about 14% of
-their sum from the window of its setup and hold slack.
-``flow/global_route_array.tcl`` moves the register's root by whole stages
-until setup and hold slack at SS are as even as a stage allows, in a
-session of the slow corner alone, because with both corners loaded the
-reference register's latency is taken at the wrong corner. At a mean
-latency of about 560 ps at SS the window is about -40 ps, and both checks
-miss by about 20 ps at SS. At FF both are met. The window opens only below
-about 420 ps at SS, which the tile's own insertion (268 ps) and the 430 um
-from the pin to the tile gates leave out of reach.
+(830 ps, and 0 ps for hold) counts from the mean clock arrival, which at one
+corner is a number, so only the register's own clock path takes the 5%
+derates. Counted from the reference register nearest the mean, which shares
+only the trunk with it, the derates on both clock paths took about 42 ps of
+the window, and the window was -13.8 ps at SS on the top's first route
+(setup +14.2 ps, hold -28.0 ps); with the mean as a number it is about
++70 ps there (hold +14.2 ps, setup +56.4 ps, runs/rt_array_route_7.rst).
+The budgets on ``clk_axi`` keep the reference register, because the timer
+gives a port on that generated clock the clock's latency up to its gate
+already. Sessions that load several corners cannot use one number and
+fall back to the reference register,
+which can lie some tens of picoseconds off one corner's mean; their port
+slack is an estimate. ``flow/global_route_array.tcl`` still moves the
+register's root by whole stages until setup and hold slack at SS are as
+even as a stage allows, in a session of the slow corner alone.
 
 After the trees are built, ``flow/scan_reorder_array.tcl`` stitches the
 top's own chains again. A domain's flops are taken branch by branch, the

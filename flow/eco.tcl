@@ -370,8 +370,10 @@ repair_design -slew_margin 10 -cap_margin 10
 # Repair setup, then hold, in the functional mode
 read_mode func
 # The 5 ps of margin are for the wires of the ECO's own route, which came
-# out 3.4 ps longer than the estimate on the top's second ECO.
-repair_timing -setup -setup_margin 5 -repair_tns 100
+# out 3.4 ps longer than the estimate on the top's second ECO. Buffers stay:
+# on the top's third ECO the repair removed 20, and the routed nets behind
+# two of them reached 812 ps of slew at the isolation clamps of u_tile4.
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 # The hold delay cells are freed for hold repair alone. Freed earlier, the
 # slew repair took HB1xp67 as wire buffers on long scan output wires, whose
 # 200 ps and more of delay each cost the tile 69 ps of setup at SS

@@ -184,3 +184,27 @@ which judges a net by its own wire estimate, so each session's functional
 part now buffers halfway every cell input pin over 300 ps on the extracted
 wires (``mend_slew``), and the setup repair at SS keeps 5 ps of margin for
 the ECO route's own wires.
+
+Seventh development build: a third ECO
+--------------------------------------
+
+The ECO with ``mend_slew`` and the 5 ps setup margin, on the sixth build's
+ECO database. The SS session buffered 7 nets whose inputs were over 300 ps
+on the extracted wires and ended setup at +5.0 ps in the session; the
+route of the touched nets ended with no violation and no net without wires
+in about 13 minutes. Finish and GDS ran. Its sign-off run (``--record``)
+was stopped before every group had ended; of the groups that ended, lock,
+placement, size, structure, crossings, design, grid, macros, bench,
+parasitics and corners passed, and two failed:
+
+- electrical: 10 pins over 320 ps at SS, the worst 812 ps at
+  ``u_iso_tile4.g_clamp[177].u_and/B``. The setup repair of this ECO had
+  removed 20 buffers, two of them ahead of those isolation clamps.
+- slack: setup -1.5 ps at SS on 1 endpoint (``node_clear_valid`` to
+  ``bus_data_q[357]``), and the output ``ray_in_ready`` with six more
+  outputs at -18.7 ps.
+
+The setup repair now keeps every buffer (``-skip_buffer_removal``). An
+eighth build, a fourth ECO on this database with that change, was started
+and stopped with the machine before it ended; no figure of it exists, and
+the development builds were lost with the machine.

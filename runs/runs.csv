@@ -88,3 +88,13 @@ rt_array_route_6 EST-0104 isolated: hold cells kept without the edit (passes),rt
 rt_array_route_6 EST-0104 cured: placement estimate rebuilt after the edit (passes),rt_tile,test,,,,,n/a,,,working tree of 2d7dc8f
 rt_array_route_6 EST-0104 reproduced: edit then setup repair without hold cells kept (fails),rt_tile,test,,,,,n/a,,,working tree of 2d7dc8f
 rt_array_route_6 EST-0104 reproduced: setup repair in the edit's own incremental route (fails),rt_tile,test,,,,,n/a,,,working tree of 2d7dc8f
+rt_array_route_7 fourth build ECO with functional and shift sessions of three corners (stopped in its third route),rt_array,6_eco,0.000003,,-0.0268,,route stopped,,,3cab58f RTL flow working tree of 89dfb3e
+rt_array_route_7 fifth build ECO one corner a session,rt_array,6_eco,0.000004,,0.0040,,0 router violations and 86 nets unrouted,,,3cab58f RTL flow working tree of 52b65a7
+rt_array_route_7 fifth build sign-off run (development),rt_array,signoff,-0.0313,,-0.0041,,86 opens,,,3cab58f RTL flow of 52b65a7
+rt_array_route_7 sixth build second ECO (route stopped on 88 nets without wires),rt_array,6_eco,0.000055,,0.0040,,88 nets unrouted,,,3cab58f RTL flow working tree of 9185029
+rt_array_route_7 sixth build place and route again with a whole global route,rt_array,6_eco,,,,,0 router violations,,,3cab58f RTL flow of 2869c57
+rt_array_route_7 sixth build sign-off run killed for memory (development),rt_array,signoff,-0.0563,,,,rules check killed,,,3cab58f RTL flow of 2869c57
+rt_tile sign-off run again on the RTL of 107512f (recorded),rt_tile,signoff,0.00737,0.0,0.00312,0,0,8335.8,,107512f RTL flow of 2869c57 on the signed-off tile database
+rt_array_route_7 seventh build third ECO with slew mending and 5 ps setup margin,rt_array,6_eco,0.0050,,,,0 router violations,,,3cab58f RTL flow of fd95964
+rt_array_route_7 seventh build sign-off run stopped before its end (development),rt_array,signoff,-0.0015,,,,n/a,,,3cab58f RTL flow of fd95964
+rt_array_route_7 eighth build fourth ECO keeping buffers (stopped with the machine; no figure),rt_array,6_eco,,,,,n/a,,,3cab58f RTL flow working tree of fd95964
