@@ -240,17 +240,32 @@ ci:
 # $(BUILD)/stage_times.txt.
 SIGNOFF_JOBS := TILE_CORES=10 ARRAY_EARLY_CORES=5 ARRAY_CORES=10 SIGNOFF_TILE_CORES=5 SIGNOFF_ARRAY_CORES=10
 SIGNOFF_TARGETS := signoff-tile signoff-array check-floorplan-tile check-floorplan-array \
-  scan-shift-tile scan-shift-array own-runs layout-figures power-figures flat-timing clock-report
+  scan-shift-tile scan-shift-array own-runs final-figures
 SIGNOFF_TILE_CORES ?= $(NUM_CORES)
 SIGNOFF_ARRAY_CORES ?= $(NUM_CORES)
 
-.PHONY: signoff-tile signoff-array own-runs
+.PHONY: signoff-tile signoff-array signoff-array-run final-figures own-runs
+FIGURE_CORES ?= 5
 
 signoff-tile: handoff-tile
 	signoff run -j $(SIGNOFF_TILE_CORES) signoff/rt_tile.toml
 
-signoff-array: handoff-array
-	signoff run -j $(SIGNOFF_ARRAY_CORES) signoff/rt_array.toml
+# The top's run takes about 20 GB, so the figures follow it rather than
+# run beside it; they run whatever its verdict, which the status file keeps.
+signoff-array-run: handoff-array
+	@status=0; signoff run -j $(SIGNOFF_ARRAY_CORES) signoff/rt_array.toml || status=$$?; \
+	echo $$status > $(BUILD)/signoff_array.status
+
+signoff-array: signoff-array-run
+	@exit $$(cat $(BUILD)/signoff_array.status)
+
+# The project's figures on the final databases, one after another
+final-figures: signoff-array-run final-views-tile
+	@status=0; \
+	for figure in layout-figures power-figures flat-timing clock-report; do \
+	  $(MAKE) --no-print-directory $$figure NUM_CORES=$(FIGURE_CORES) || status=1; \
+	done; \
+	exit $$status
 
 own-runs: finish-tile finish-array
 	$(MAKE) --no-print-directory reset-run RESET_TILE_NETLIST=$(TILE_DIR)/final.v RESET_ARRAY_NETLIST=$(ARRAY_DIR)/final.v
