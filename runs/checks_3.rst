@@ -28,7 +28,12 @@ its own output folder.
        catches 73.3% and 65.0%, below the release bars of 85% and 70%
    * - Drain run of the box bench, ``+seed=1`` to ``+seed=12``, before the fix
      - 12 of 12 passed, but seed 5 dropped the supply with five answers
-       outstanding after a silent 2,000-cycle time-out
+       outstanding after a silent 2,000-cycle time-out. A later probe, the
+       current bench with only its count reverted and the array's own tag
+       count printed, found seeds 2, 5, 10 and 11 at that time-out, each
+       with 11 requests outstanding in the tag table, of which the bench
+       counted only the held answers; the drain condition of the RTL
+       counts every tag
    * - The same after the fix (deferred root requests counted, time-out fails)
      - 12 of 12, each dropping with six outstanding
    * - ``make ci`` through ``.ci/run`` with an empty HOME, NUM_CORES=6, steps
