@@ -125,7 +125,7 @@ TILE_EARLY = $(if $(wildcard $(TILE_PLACED)),$(TILE_PLACED),$(BUILD)/rt_tile/syn
 
 early-tile:
 	@echo "rt_tile early: judging $(TILE_EARLY)"
-	$(SIGNOFF) signoff/rt_tile.toml --early $(TILE_EARLY) --out $(BUILD)/ci/rt_tile.early
+	$(SIGNOFF) signoff/rt_tile.toml -D tile_build=$(BUILD)/rt_tile --early $(TILE_EARLY) --out $(BUILD)/ci/rt_tile.early
 
 early-array:
 	@echo "rt_array early: judging $(BUILD)/rt_array/synth.v with the tile views in $(BUILD)/rt_tile"
@@ -139,24 +139,28 @@ early-array:
 # and the command finds the cores it was given in $cores. Every step has its
 # own log in $(BUILD)/ci/log, printed when the step ends.
 #
-# One core is held for the flow's chain from the tile's synthesis through its
-# placement and views to the top's early sign-off, which is the longest path.
-# The checks of the two levels share the rest, three fifths to the top, whose
-# mutants run longest. The flow's later steps widen once the checks are done.
-CI_SHARES = $(shell checks=$$(( $(NUM_CORES) > 1 ? $(NUM_CORES) - 1 : 1 )); array=$$(( (3 * checks + 2) / 5 )); echo $$array $$(( checks > array ? checks - array : 1 )))
-CI_ARRAY_CORES = $(word 1,$(CI_SHARES))
-CI_TILE_CORES = $(word 2,$(CI_SHARES))
-CI_CHECKS := lock,design,bench,coverage,mutants
+# Each level's checks are three sign-off runs, each with its own folder,
+# since a run empties its folder first. The mutants take longest and start
+# at once, the top's on three cores of five or six of fifteen and the tile's
+# on one or three. The bench, coverage and model steps wait for the tile's
+# synthesis, so that its placement takes its threads before they fill the
+# free cores.
+CI_MUTANTS_ARRAY_CORES = $(shell echo $$(( ($(NUM_CORES) + 4) / 3 )))
+CI_MUTANTS_TILE_CORES = $(shell echo $$(( ($(NUM_CORES) + 2) / 5 > 1 ? ($(NUM_CORES) + 2) / 5 : 1 )))
 CI_STEPS = \
+  'mutants-array|$(CI_MUTANTS_ARRAY_CORES)||mutants of rt_array|signoff run -j $$cores signoff/rt_array.toml --only mutants --out $(BUILD)/ci/rt_array.mutants' \
   'synth-tile|1||synthesis of rt_tile|$(MAKE) --no-print-directory synth-tile NUM_CORES=$$cores' \
   'synth-array|1||synthesis of rt_array|$(MAKE) --no-print-directory synth-array NUM_CORES=$$cores' \
-  'model|1||model unit tests|$(MAKE) --no-print-directory model-test' \
-  'checks-array|$(CI_ARRAY_CORES)||lock, design, bench, coverage and mutants of rt_array|signoff run -j $$cores signoff/rt_array.toml --only $(CI_CHECKS) --out $(BUILD)/ci/rt_array' \
-  'checks-tile|$(CI_TILE_CORES)||lock, design, bench, coverage and mutants of rt_tile|signoff run -j $$cores signoff/rt_tile.toml --only $(CI_CHECKS) --out $(BUILD)/ci/rt_tile' \
+  'mutants-tile|$(CI_MUTANTS_TILE_CORES)||mutants of rt_tile|signoff run -j $$cores signoff/rt_tile.toml --only mutants --out $(BUILD)/ci/rt_tile.mutants' \
   'place-tile|1-4|synth-tile|rt_tile through global placement, with its floorplan and scan targets|$(MAKE) --no-print-directory check-floorplan-tile NUM_CORES=$$cores' \
   'views-tile|1|place-tile|rt_tile views for the top|$(MAKE) --no-print-directory views-tile NUM_CORES=$$cores' \
   'early-array|1-3|synth-array views-tile|early sign-off of rt_array|$(MAKE) --no-print-directory early-array NUM_CORES=$$cores' \
-  'early-tile|1-3|place-tile|early sign-off of rt_tile|$(MAKE) --no-print-directory early-tile NUM_CORES=$$cores'
+  'early-tile|1-3|place-tile|early sign-off of rt_tile|$(MAKE) --no-print-directory early-tile NUM_CORES=$$cores' \
+  'coverage-array|1-4|synth-tile|coverage of rt_array|signoff run -j $$cores signoff/rt_array.toml --only coverage --out $(BUILD)/ci/rt_array.coverage' \
+  'checks-array|1-4|synth-tile|lock, design and bench of rt_array|signoff run -j $$cores signoff/rt_array.toml --only lock,design,bench --out $(BUILD)/ci/rt_array' \
+  'coverage-tile|1-4|synth-tile|coverage of rt_tile|signoff run -j $$cores signoff/rt_tile.toml --only coverage --out $(BUILD)/ci/rt_tile.coverage' \
+  'checks-tile|1-4|synth-tile|lock, design and bench of rt_tile|signoff run -j $$cores signoff/rt_tile.toml --only lock,design,bench --out $(BUILD)/ci/rt_tile' \
+  'model|1|synth-tile|model unit tests|$(MAKE) --no-print-directory model-test'
 
 ci:
 	@[[ "$(NUM_CORES)" =~ ^[1-9][0-9]*$$ ]] || { echo "ci: NUM_CORES must be a positive count, not '$(NUM_CORES)'"; exit 1; }
@@ -221,10 +225,10 @@ ci:
 	done; \
 	echo "ci: every step ended after $$(( $$(date +%s) - suite_start )) s"; \
 	passed=0; failed=0; \
-	printf 'ci: %-13s %-8s %7s %7s %6s  %s\n' step result wall_s cpu_s cores description; \
+	printf 'ci: %-14s %-8s %7s %7s %6s  %s\n' step result wall_s cpu_s cores description; \
 	for step in "$${order[@]}"; do \
 	  if [ "$${result[$$step]}" = passed ]; then passed=$$(( passed + 1 )); else failed=$$(( failed + 1 )); fi; \
-	  printf 'ci: %-13s %-8s %7s %7s %6s  %s\n' "$$step" "$${result[$$step]}" "$${wall[$$step]:--}" "$${cpu[$$step]:--}" "$${given[$$step]:--}" "$${about[$$step]}"; \
+	  printf 'ci: %-14s %-8s %7s %7s %6s  %s\n' "$$step" "$${result[$$step]}" "$${wall[$$step]:--}" "$${cpu[$$step]:--}" "$${given[$$step]:--}" "$${about[$$step]}"; \
 	done; \
 	if [ $$failed -eq 0 ]; then echo "ci: PASSED"; else echo "ci: FAILED"; fi; \
 	echo "ci: $$passed passed, $$failed failed"; \

@@ -98,3 +98,5 @@ rt_tile sign-off run again on the RTL of 107512f (recorded),rt_tile,signoff,0.00
 rt_array_route_7 seventh build third ECO with slew mending and 5 ps setup margin,rt_array,6_eco,0.0050,,,,0 router violations,,,3cab58f RTL flow of fd95964
 rt_array_route_7 seventh build sign-off run stopped before its end (development),rt_array,signoff,-0.0015,,,,n/a,,,3cab58f RTL flow of fd95964
 rt_array_route_7 eighth build fourth ECO keeping buffers (stopped with the machine; no figure),rt_array,6_eco,,,,,n/a,,,3cab58f RTL flow working tree of fd95964
+ci_1 run 1 before the split at five cores (27 min 29 s; 8 of 9 passed and the model step not run for want of pytest),both,ci,,,,,n/a,,,b6ee310
+ci_1 run 2 checks split by check at five cores (21 min 8 s; PASSED 13 of 13),both,ci,,,,,n/a,,,b6ee310 with the CI change
