@@ -649,36 +649,28 @@ the current outline.
 Open misses
 -----------
 
-``rt_tile`` is signed off: its whole sign-off run ends in ``SIGNOFF PASS``
-(runs/rt_tile_route_7.rst). ``rt_array``, and so the design, is not signed
-off at this revision. The list below is the one in
-the sign-off pending list (``signoff/pending``) at the commit that this guide
-ships with. Figures of the last whole runs are on the previous outline unless
-the row says otherwise.
+``rt_tile`` was signed off on its previous build: its whole sign-off run
+ended in ``SIGNOFF PASS`` (runs/rt_tile_route_7.rst). ``rt_array``, and so
+the design, is not signed off at this revision. The list below is the one
+in the sign-off pending list (``signoff/pending``) at the commit that this
+guide ships with. The top's figures come from its development builds on
+the current outline (runs/rt_array_route_7.rst), which did not survive;
+no whole sign-off run of the top on this outline has ended.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-   * - ``rt_array:gatesim``
-     - On the top's first route of the current outline (a development build without routed ECO), 23 of 24 items pass; the power-fault test stops once it enters test mode, on a tile RTL check of the hit slot
    * - ``rt_array:slack``
-     - On that route: setup -77.2 ps at SS (536 endpoints), scan outputs -43.5 ps, hold -28.0 ps at SS on ``s_axi_clk_en``, -25.9 ps at FF on 141 leaf-arbiter hops. The routed ECO that would repair them does not yet run at the top
+     - After the third routed ECO: setup -1.5 ps at SS on one endpoint, and -18.7 ps on ``ray_in_ready`` and six more outputs
    * - ``rt_array:electrical``
-     - Slew up to 434 ps at SS on 73 pins against 320 ps, among them the SE pins of the node response bus gate and its copies
-   * - ``rt_array:lvs``
-     - 1 short between two signal nets at the east edge of ``u_tile1``, the router's last marker; none at the west-edge pins
-   * - ``rt_array:routing``
-     - The 4 router markers at that spot, shorts on M4 to M6 and V4; every other routing item passes
+     - Slew over 320 ps at SS on 10 pins, the worst 812 ps at an isolation clamp of ``u_tile4``, behind buffers that the ECO's setup repair removed; the repair now keeps them
    * - ``rt_array:record``
-     - The figures recorded for the top are those of the previous outline; no recorded whole run of the top on the current outline exists
+     - The figures recorded for the top are those of the previous outline
    * - ``idle_power``
-     - Idle at TT is 0.3% of full load for ``rt_tile`` and 15.7% for ``rt_array`` against 15% (3.687 of 23.466 mW, 2.232 mW of it the clock tree)
+     - Idle at TT is 0.3% of full load for ``rt_tile`` and 15.7% for ``rt_array`` against 15% (3.688 of 23.463 mW, 2.230 mW of it the clock tree)
    * - ``flat_timing``
-     - Across both routed netlists: func setup -83.7 ps and hold -20.4 ps at SS, hold -25.9 ps at FF, shift hold -11.7 ps; the tile-boundary comparison fails, the flat slack 30 to 60 ps below the hierarchical on most port groups
+     - Func setup -40.4 ps at SS on the sixth development build, hold and shift met; the tile-boundary comparison fails, the flat slack up to 91.1 ps below the hierarchical. The tile's views take their check arcs at zero input transition and their clock-to-output from the latest path (runs/rt_tile_views_1.rst)
 
-The README also lists work that has no row of its own. The top's only
-routed database on the current outline is the development build of
-runs/rt_array_route_6.rst, and the array holds about 375,000 cells against
-the planned 239,000.
+The array holds about 375,000 cells against the planned 239,000.
