@@ -54,6 +54,13 @@ foreach inst [$block getInsts] {
 puts "cts: $upsized leaf buffers of 16 or more sinks upsized to BUFx12"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Keep room beside the tree's buffers and gates
+# The tree's upper buffers and the stacks' gates piled up near the middle of
+# the tile (93% of one 5 um square), and every marker that the route's last
+# passes could not clear stood there, each pass taking 9 minutes for one
+# worker. Three sites on each side spread them.
+set_placement_padding -masters [concat $::clock_buffer_cells ICGx2_ASAP7_75t_L] -left 3 -right 3
 detailed_placement
 
 # Read the constraints again with the tree built

@@ -11,6 +11,9 @@ set_platform_rc
 set report_dir [file join $::build_dir reports]
 file mkdir $report_dir
 
+# Keep the room beside the tree's cells that the tree stage left
+set_placement_padding -masters [concat $::clock_buffer_cells ICGx2_ASAP7_75t_L] -left 3 -right 3
+
 # Set the routing layers and their capacity
 # M4 and M5 keep less in reserve than M2 and M3. The tile's only overflow
 # was horizontal, in the strip along the east edge where every pin enters,

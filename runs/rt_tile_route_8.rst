@@ -47,8 +47,8 @@ Where the route spends its time
 
 From build/rt_tile/6_route.log, the passes after the fourth each took 8 to
 10 minutes with about 1.5 threads busy (pass 9: CPU 15 min 8 s in 9 min
-48 s), and the tenth about 20 minutes, while fewer than 150 markers were
-left::
+48 s), and the last, on guide tiles, 11.5 minutes on one thread, while
+fewer than 150 markers were left::
 
   [INFO DRT-0199]   Number of violations = 116.
   [INFO DRT-0267] cpu time = 00:15:08, elapsed time = 00:09:48, memory = 17150.94 (MB), peak = 20653.58 (MB)
@@ -65,63 +65,69 @@ slots' stack entries and 16 to 19 BUFx12 that start their subtrees, with
 the whole tile waits on them, and the routed ECO and the route repair pay
 the same passes again.
 
-Try: room beside the tree's cells
----------------------------------
+Room beside the tree's cells
+----------------------------
 
-The tree stage and the global-route stage were given a placement padding
-of three sites on each side of every clock buffer and clock gate. The
-square then held 89% at the tree stage and at global route, against 93%
-at global route without it, because the padding moves only the padded
-cells' neighbours by a few sites. The route, at 14 threads, kept the same pace and
-about the same markers, so the padding was taken out again:
+The tree stage and the global-route stage now give every clock buffer and
+clock gate a placement padding of three sites on each side. The square
+then held 89% at the tree stage and at global route, against 93% at
+global route without it, because the padding moves only the padded cells'
+neighbours by a few sites. The route, at 14 threads, took about as long
+(7,258 s against 7,331 s) but ended with 2 markers instead of 21, and from
+the sixth pass on it left half or fewer of the reproduced build's markers:
 
-.. list-table::
+.. list-table:: Markers after each pass, and the pass's minutes (from build/rt_tile/6_route.log)
    :header-rows: 1
 
-   * - After pass
-     - 1
-     - 2
-     - 3
-     - 4
-     - 5
-     - 6
-   * - Markers, reproduced build (10 threads)
-     - 20,992
-     - 4,191
-     - 3,192
-     - 551
-     - 214
-     - 148
-   * - Markers, with the padding (14 threads)
-     - 20,721
-     - 4,158
-     - 3,271
-     - 634
-     - 262
-     - 133
-   * - Minutes for the pass, reproduced build
-     - 
-     - 5.3
-     - 14.7
-     - 13.0
-     - 9.0
-     - 8.7
-   * - Minutes for the pass, with the padding
-     - 8.7
-     - 11.7
-     - 10.3
-     - 14.0
-     - 11.4
-     - 7.7
+   * - Pass
+     - Reproduced build, 10 threads
+     - With the padding, 14 threads
+   * - 1
+     - 20,992 (11.5)
+     - 20,721 (8.7)
+   * - 2
+     - 4,191 (15.7)
+     - 4,158 (11.7)
+   * - 3
+     - 3,192 (14.6)
+     - 3,271 (10.4)
+   * - 4
+     - 551 (12.9)
+     - 634 (13.8)
+   * - 5
+     - 214 (9.3)
+     - 262 (11.5)
+   * - 6
+     - 148 (8.6)
+     - 133 (7.4)
+   * - 7
+     - 137 (8.1)
+     - 63 (7.6)
+   * - 8
+     - 116 (9.0)
+     - 26 (20.5, guide tiles on one thread)
+   * - 9
+     - 116 (9.8)
+     - 14 (11.0, guide tiles)
+   * - 10
+     - 95 (8.8)
+     - 14 (10.9, guide tiles)
+   * - 11
+     - 21 (11.5, guide tiles)
+     - 2 (5.8, guide tiles)
+
+The two markers left are M3 and M4 spacing to the rails, at (55.43,
+31.30) um, still in the hot square, and at (66.32, 44.52) um. The passes
+on guide tiles run on one thread, so the route's wall time hardly moved;
+the gain is in what the routed ECO and the route repair inherit.
 
 Open
 ----
 
 - The routed ECO of the reproduced build was stopped in its first session
-  to give its cores to the try, and the route with the padding was stopped
-  in its seventh pass (over 18 minutes) when the session's time ran out.
-  The tile has no routed ECO, repair, views or sign-off run on this
-  machine.
+  to give its cores to this route. The routed ECO on the padded route
+  started when the route ended and had not ended when this record was
+  written; the tile has no repair, views or sign-off run on this machine.
 - The hot square is set by where the placer puts the slot stacks' registers
   and gates, not by the tree alone. Spreading those registers themselves,
   for example with a lower density target or a soft blockage over the

@@ -101,4 +101,4 @@ rt_array_route_7 eighth build fourth ECO keeping buffers (stopped with the machi
 ci_1 run 1 before the split at five cores (27 min 29 s; 8 of 9 passed and the model step not run for want of pytest),both,ci,,,,,n/a,,,b6ee310
 ci_1 run 2 checks split by check at five cores (21 min 8 s; PASSED 13 of 13),both,ci,,,,,n/a,,,b6ee310 with the CI change
 rt_tile_route_8 rebuild from an empty folder on a new machine (reproduces rt_tile_route_6 up to the route),rt_tile,6_route,,,,0,21 router markers,,,107512f RTL flow of 8f4a9f2
-rt_tile_route_8 route with padding beside the tree's cells (stopped; no faster),rt_tile,6_route,,,,0,n/a,,,107512f RTL flow working tree of 708120f
+rt_tile_route_8 route with padding beside the tree's cells (7258 s at 14 threads),rt_tile,6_route,,,,0,2 router markers,,,107512f RTL flow working tree of 10f3592

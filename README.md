@@ -31,15 +31,16 @@ again.
   build exactly, up to the detailed route (7,331 s at 10 threads, 21
   markers). The top's synthesis, floorplan, placement and stitching ran
   beside it on the tile's early views; the top's tree waits for the
-  routed tile's views. The routed ECO was stopped, so no level has a
-  final database on this machine.
-- The tile's route spends its last passes, 8 to 20 minutes each, on a
-  handful of markers in one 5 um square near the middle of the tile, the
-  densest of the tile (93% covered), where the slot stacks' clock gates
-  and their subtrees' BUFx12 stand. Padding the tree's cells did not
-  speed the passes and was taken out (runs/rt_tile_route_8.rst). The
-  tile's route, routed ECO and route repair take about two hours each, so
-  `make signoff` cannot yet end within six hours.
+  routed tile's views. No level has a final database on this machine.
+- The tile's route spent its last passes, 8 to 12 minutes each, on
+  markers in one 5 um square near the middle of the tile, the densest of
+  the tile (93% covered), where the slot stacks' clock gates and their
+  subtrees' BUFx12 stand. The tree and global-route stages now keep three
+  sites free beside every clock buffer and gate: the route then ended with
+  2 markers instead of 21 in the same time (runs/rt_tile_route_8.rst). Its
+  routed ECO had not ended when this revision was written. The tile's
+  route, routed ECO and route repair took about two hours each on the
+  previous build, so `make signoff` cannot yet end within six hours.
 - `make signoff` now runs the project's figures once both levels are
   finished and the top's sign-off run has ended, one after another; on the
   empty folder they had started at once and failed, and earlier flat timing
