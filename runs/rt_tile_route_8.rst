@@ -126,8 +126,11 @@ Open
 
 - The routed ECO of the reproduced build was stopped in its first session
   to give its cores to this route. The routed ECO on the padded route
-  started when the route ended and had not ended when this record was
-  written; the tile has no repair, views or sign-off run on this machine.
+  found no setup miss at SS and no slew to mend, and added 93 hold
+  buffers (2 at SS and 71 at FF in the functional mode, 12 at FF and 8 at
+  SS in shift), touching 186 nets; its route session had not ended when
+  this record was written. The tile has no repair, views or sign-off run
+  on this machine.
 - The hot square is set by where the placer puts the slot stacks' registers
   and gates, not by the tree alone. Spreading those registers themselves,
   for example with a lower density target or a soft blockage over the
