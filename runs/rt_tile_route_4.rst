@@ -65,7 +65,7 @@ moved nothing, while the stubborn-tile passes ran on every thread and
 cleared the markers. The previous attempt on this database was stopped at
 26 markers during its sixth pass (runs/rt_tile_route_3.rst), one pass short
 of the first stubborn-tile pass. The first pass took 25.6 min here against
-58 min there, where helpers' simulations loaded the machine.
+58 min there, where other simulations loaded the machine.
 
 The routed tile has 308,458 um of signal wire (M2 76,113, M3 149,487, M4
 64,796, M5 18,059 um) and 597,904 vias.
