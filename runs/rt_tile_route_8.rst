@@ -128,8 +128,13 @@ Open
   to give its cores to this route. The routed ECO on the padded route
   found no setup miss at SS and no slew to mend, and added 93 hold
   buffers (2 at SS and 71 at FF in the functional mode, 12 at FF and 8 at
-  SS in shift), touching 186 nets; its route session had not ended when
-  this record was written. The tile has no repair, views or sign-off run
+  SS in shift), touching 186 nets. Its route session stopped twice on
+  DRT-1231, each time at the SE pin of a scan flop of slot 0
+  (``g_slot[0].u_slot.u_stack.entry[37]``, then
+  ``g_slot[0].u_slot.hit_prim[24]``), whose nets went on the drop list,
+  and its third attempt had not ended when this record was written. Each
+  attempt spends about 15 minutes on pin access and its first pass before
+  it stops. The tile has no repair, views or sign-off run
   on this machine.
 - The hot square is set by where the placer puts the slot stacks' registers
   and gates, not by the tree alone. Spreading those registers themselves,
