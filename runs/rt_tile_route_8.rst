@@ -116,6 +116,10 @@ the sixth pass on it left half or fewer of the reproduced build's markers:
      - 21 (11.5, guide tiles)
      - 2 (5.8, guide tiles)
 
+doc/images/rt_tile_route.png is this route, drawn by flow/route_image.tcl
+from build/rt_tile/6_route.odb and scaled to 500 pixels. The route
+picture of the signed-off build went with that build.
+
 The two markers left are M3 and M4 spacing to the rails, at (55.43,
 31.30) um, still in the hot square, and at (66.32, 44.52) um. The passes
 on guide tiles run on one thread, so the route's wall time hardly moved;
@@ -132,7 +136,7 @@ Open
   DRT-1231, each time at the SE pin of a scan flop of slot 0
   (``g_slot[0].u_slot.u_stack.entry[37]``, then
   ``g_slot[0].u_slot.hit_prim[24]``), whose nets went on the drop list,
-  and its third attempt had not ended when this record was written. Each
+  and its third attempt was stopped at the end of the session. Each
   attempt spends about 15 minutes on pin access and its first pass before
   it stops. The tile has no repair, views or sign-off run
   on this machine.

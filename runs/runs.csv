@@ -102,3 +102,8 @@ ci_1 run 1 before the split at five cores (27 min 29 s; 8 of 9 passed and the mo
 ci_1 run 2 checks split by check at five cores (21 min 8 s; PASSED 13 of 13),both,ci,,,,,n/a,,,b6ee310 with the CI change
 rt_tile_route_8 rebuild from an empty folder on a new machine (reproduces rt_tile_route_6 up to the route),rt_tile,6_route,,,,0,21 router markers,,,107512f RTL flow of 8f4a9f2
 rt_tile_route_8 route with padding beside the tree's cells (7258 s at 14 threads),rt_tile,6_route,,,,0,2 router markers,,,107512f RTL flow working tree of 10f3592
+rt_tile_views_1 views against the netlist on the tree database (derates, uncertainty, input and clock transition, earliest clock to output),rt_tile,views,,,,,n/a,,,107512f RTL flow of 8f4a9f2
+rt_tile_route_8 routed ECO of the reproduced route (stopped in its first session for the padded route),rt_tile,6_eco,,,,,n/a,,,107512f RTL flow of 8f4a9f2
+rt_tile_route_8 routed ECO of the padded route: 93 hold buffers; route stopped twice on DRT-1231 and the third attempt was stopped at the end of the session,rt_tile,6_eco,,,,,n/a,,,107512f RTL flow of 11cb4de
+rt_tile_route_8 make signoff from an empty folder: figure targets failed at once on missing final files (fixed),both,signoff,,,,,n/a,,,8f4a9f2
+checks_3 drain run probe with the old count and the array's tag count printed (seeds 2 5 10 11 at the time-out with 11 outstanding),rt_array,bench,,,,,n/a,,,b6ee310

@@ -7,7 +7,7 @@ node fetches to the cache, spreads node responses over one 512-bit spine bus,
 links the tiles to the triangle unit, returns results and holds the AXI4-Lite
 registers, power control and isolation. The target is ASAP7 at 960 MHz.
 
-![rt_tile signed off: routed on the 58% outline after the routed ECO and the route repair (runs/rt_tile_route_7.rst, tile netlist of commit a4e9444), signal wires on M2 to M5, made by flow/route_image.tcl on that final database and scaled to 500 pixels](doc/images/rt_tile_route.png)
+![rt_tile detailed route with room beside the tree's cells, before its routed ECO (runs/rt_tile_route_8.rst, tile netlist of commit 107512f, flow of commit 11cb4de), signal wires on M2 to M5, made by flow/route_image.tcl on that route's database and scaled to 500 pixels](doc/images/rt_tile_route.png)
 
 doc/images/rt_array_route.png is the top's seventh development build on
 this outline after its third routed ECO (runs/rt_array_route_7.rst), drawn
@@ -38,7 +38,9 @@ again.
   subtrees' BUFx12 stand. The tree and global-route stages now keep three
   sites free beside every clock buffer and gate: the route then ended with
   2 markers instead of 21 in the same time (runs/rt_tile_route_8.rst). Its
-  routed ECO had not ended when this revision was written. The tile's
+  routed ECO added 93 hold cells and found no setup miss, but its route
+  stopped twice on DRT-1231 at scan-enable pins of slot 0's flops, and it
+  was stopped in its third attempt. The tile's
   route, routed ECO and route repair took about two hours each on the
   previous build, so `make signoff` cannot yet end within six hours.
 - `make signoff` now runs the project's figures once both levels are
