@@ -150,7 +150,8 @@ stopped on during the bench's scan shift.
 You need the tools of the chip machine image: Yosys with read_slang,
 OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, the ASAP7
 platform under `$FLOW_HOME`, and the project's sign-off command `signoff`.
-Only a `SIGNOFF PASS` from `signoff` counts as signed off.
+The layout pictures also need `xvfb-run` (Debian's xvfb package), which
+the machine image does not carry. Only a `SIGNOFF PASS` from `signoff` counts as signed off.
 
 | Command | What it does |
 |---|---|
