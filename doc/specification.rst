@@ -996,23 +996,19 @@ global-route parasitics at SS.
 one corner a session, and compares the worst setup and hold slack through
 each tile port (a bus or a single bit) in every mode at SS and FF. The flat
 slack may fall below the hierarchical slack by at most 20 ps for setup and
-25 ps for hold, and a port that is timed in one run only fails. The bounds
-follow from how the view models the tile. Its setup and hold arcs take the
-capture register's insertion at its nominal delay, and the top's derates do
-not reach into them, so at a tile input the flat run loses 5% of the
-insertion, 16 ps at the SS limit of 320 ps. Its clock-to-output arcs are the
-tile's late arrivals, so for hold at a tile output the top's early derate
-brings them back to about the nominal delay, where the flat run takes 95% of
-it. With about 100 ps for the output register and pin buffer, that is 5% of
-420 ps, or 21 ps. The view also takes an ideal edge at every pin and lumps
-the pin's wire into its load. In the array the ICGx5 gives the tile clock
-pin about 35 ps at SS, and a BUFx4, the driver that the tile's input budget
-assumes, gives a data pin 20 to 30 ps. In the kit's tables these slow the
-tile's clock root by about 8 ps and its first input buffer by 5 to 9 ps.
-The two shifts largely cancel, and each bound rounds the larger term up by
-4 ps for what remains. A port past its bound means a slower edge at a tile
-pin than the tile's budget assumes, or a view that no longer matches the
-routed tile, so write the views again before you judge the top.
+for hold, and a port that is timed in one run only fails. The bounds follow
+from how the view models the tile. Its check arcs are tables over the
+transitions at the clock pin and at the data pin, and its clock-to-output
+arcs tables over the clock pin's transition and the load. Each output has
+two clock-to-output arcs, the latest arrival for setup and the earliest for
+hold, so the top's derates act on them as they act on the tile's own cells
+in the flat run. The check arcs take the capture register's insertion at
+its nominal delay, and the top's derates do not reach into them, so at a
+tile input the flat run loses 5% of the insertion for setup and for hold,
+16 ps at the SS limit of 320 ps. The view also lumps the pin's wire into
+its load. Each bound rounds the 16 ps up by 4 ps for that. A port past its
+bound means a view that no longer matches the routed tile, so write the
+views again before you judge the top.
 
 Hold
 ----

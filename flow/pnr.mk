@@ -54,9 +54,9 @@ place-tile: scan-tile
 
 # Views of the placed tile for the top, one corner a session
 views-tile: place-tile
-	$(call stage,rt_tile,views_SS,$(TILE_DIR)/4_place.odb flow/common.tcl flow/views_tile.tcl constraints/rt_tile.sdc,$(TILE_DIR)/rt_tile_SS.lib $(TILE_DIR)/rt_tile.lef,CORNER=SS $(OPENROAD_TILE) flow/views_tile.tcl)
-	$(call stage,rt_tile,views_TT,$(TILE_DIR)/4_place.odb flow/common.tcl flow/views_tile.tcl constraints/rt_tile.sdc,$(TILE_DIR)/rt_tile_TT.lib,CORNER=TT $(OPENROAD_TILE) flow/views_tile.tcl)
-	$(call stage,rt_tile,views_FF,$(TILE_DIR)/4_place.odb flow/common.tcl flow/views_tile.tcl constraints/rt_tile.sdc,$(TILE_DIR)/rt_tile_FF.lib,CORNER=FF $(OPENROAD_TILE) flow/views_tile.tcl)
+	$(call stage,rt_tile,views_SS,$(TILE_DIR)/4_place.odb flow/common.tcl flow/views_tile.tcl scripts/tile_views.py constraints/rt_tile.sdc,$(TILE_DIR)/rt_tile_SS.lib $(TILE_DIR)/rt_tile.lef,CORNER=SS $(OPENROAD_TILE) flow/views_tile.tcl)
+	$(call stage,rt_tile,views_TT,$(TILE_DIR)/4_place.odb flow/common.tcl flow/views_tile.tcl scripts/tile_views.py constraints/rt_tile.sdc,$(TILE_DIR)/rt_tile_TT.lib,CORNER=TT $(OPENROAD_TILE) flow/views_tile.tcl)
+	$(call stage,rt_tile,views_FF,$(TILE_DIR)/4_place.odb flow/common.tcl flow/views_tile.tcl scripts/tile_views.py constraints/rt_tile.sdc,$(TILE_DIR)/rt_tile_FF.lib,CORNER=FF $(OPENROAD_TILE) flow/views_tile.tcl)
 
 image-tile: place-tile
 	$(call stage,rt_tile,place_image,$(TILE_DIR)/4_place.odb flow/place_image.tcl,$(TILE_DIR)/place.png,$(IMAGE) flow/place_image.tcl)
@@ -130,17 +130,17 @@ early-views-tile: cts-tile
 	@ln -sfn ../../rt_tile/5_cts.odb $(TILE_EARLY_DIR)/5_cts.odb
 	@ln -sfn ../rt_array $(EARLY_DIR)/rt_array
 	@mkdir -p $(ARRAY_DIR)
-	$(call stage,rt_tile,early_views_SS,$(TILE_DIR)/5_cts.odb flow/common.tcl flow/views_tile.tcl constraints/rt_tile.sdc,$(TILE_EARLY_DIR)/rt_tile_SS.lib $(TILE_EARLY_DIR)/rt_tile.lef,BUILD_DIR=$(TILE_EARLY_DIR) VIEW_STAGE=5_cts CORNER=SS $(OPENROAD_TILE) flow/views_tile.tcl)
-	$(call stage,rt_tile,early_views_TT,$(TILE_DIR)/5_cts.odb flow/common.tcl flow/views_tile.tcl constraints/rt_tile.sdc,$(TILE_EARLY_DIR)/rt_tile_TT.lib,BUILD_DIR=$(TILE_EARLY_DIR) VIEW_STAGE=5_cts CORNER=TT $(OPENROAD_TILE) flow/views_tile.tcl)
-	$(call stage,rt_tile,early_views_FF,$(TILE_DIR)/5_cts.odb flow/common.tcl flow/views_tile.tcl constraints/rt_tile.sdc,$(TILE_EARLY_DIR)/rt_tile_FF.lib,BUILD_DIR=$(TILE_EARLY_DIR) VIEW_STAGE=5_cts CORNER=FF $(OPENROAD_TILE) flow/views_tile.tcl)
+	$(call stage,rt_tile,early_views_SS,$(TILE_DIR)/5_cts.odb flow/common.tcl flow/views_tile.tcl scripts/tile_views.py constraints/rt_tile.sdc,$(TILE_EARLY_DIR)/rt_tile_SS.lib $(TILE_EARLY_DIR)/rt_tile.lef,BUILD_DIR=$(TILE_EARLY_DIR) VIEW_STAGE=5_cts CORNER=SS $(OPENROAD_TILE) flow/views_tile.tcl)
+	$(call stage,rt_tile,early_views_TT,$(TILE_DIR)/5_cts.odb flow/common.tcl flow/views_tile.tcl scripts/tile_views.py constraints/rt_tile.sdc,$(TILE_EARLY_DIR)/rt_tile_TT.lib,BUILD_DIR=$(TILE_EARLY_DIR) VIEW_STAGE=5_cts CORNER=TT $(OPENROAD_TILE) flow/views_tile.tcl)
+	$(call stage,rt_tile,early_views_FF,$(TILE_DIR)/5_cts.odb flow/common.tcl flow/views_tile.tcl scripts/tile_views.py constraints/rt_tile.sdc,$(TILE_EARLY_DIR)/rt_tile_FF.lib,BUILD_DIR=$(TILE_EARLY_DIR) VIEW_STAGE=5_cts CORNER=FF $(OPENROAD_TILE) flow/views_tile.tcl)
 
 # Views of the routed tile for the top, one corner a session
 # The top was floorplanned on the early abstract, so the routed tile's
 # abstract must match it.
 final-views-tile: gds-tile
-	$(call stage,rt_tile,final_views_SS,$(TILE_DIR)/final.odb $(TILE_DIR)/final.spef flow/common.tcl flow/views_tile.tcl constraints/rt_tile.sdc,$(TILE_DIR)/rt_tile_SS.lib $(TILE_DIR)/rt_tile.lef,VIEW_STAGE=final CORNER=SS $(OPENROAD_TILE) flow/views_tile.tcl)
-	$(call stage,rt_tile,final_views_TT,$(TILE_DIR)/final.odb $(TILE_DIR)/final.spef flow/common.tcl flow/views_tile.tcl constraints/rt_tile.sdc,$(TILE_DIR)/rt_tile_TT.lib,VIEW_STAGE=final CORNER=TT $(OPENROAD_TILE) flow/views_tile.tcl)
-	$(call stage,rt_tile,final_views_FF,$(TILE_DIR)/final.odb $(TILE_DIR)/final.spef flow/common.tcl flow/views_tile.tcl constraints/rt_tile.sdc,$(TILE_DIR)/rt_tile_FF.lib,VIEW_STAGE=final CORNER=FF $(OPENROAD_TILE) flow/views_tile.tcl)
+	$(call stage,rt_tile,final_views_SS,$(TILE_DIR)/final.odb $(TILE_DIR)/final.spef flow/common.tcl flow/views_tile.tcl scripts/tile_views.py constraints/rt_tile.sdc,$(TILE_DIR)/rt_tile_SS.lib $(TILE_DIR)/rt_tile.lef,VIEW_STAGE=final CORNER=SS $(OPENROAD_TILE) flow/views_tile.tcl)
+	$(call stage,rt_tile,final_views_TT,$(TILE_DIR)/final.odb $(TILE_DIR)/final.spef flow/common.tcl flow/views_tile.tcl scripts/tile_views.py constraints/rt_tile.sdc,$(TILE_DIR)/rt_tile_TT.lib,VIEW_STAGE=final CORNER=TT $(OPENROAD_TILE) flow/views_tile.tcl)
+	$(call stage,rt_tile,final_views_FF,$(TILE_DIR)/final.odb $(TILE_DIR)/final.spef flow/common.tcl flow/views_tile.tcl scripts/tile_views.py constraints/rt_tile.sdc,$(TILE_DIR)/rt_tile_FF.lib,VIEW_STAGE=final CORNER=FF $(OPENROAD_TILE) flow/views_tile.tcl)
 	@cmp -s $(TILE_EARLY_DIR)/rt_tile.lef $(TILE_DIR)/rt_tile.lef || { echo "rt_tile views: the routed abstract differs from the early one that the top was floorplanned on"; diff $(TILE_EARLY_DIR)/rt_tile.lef $(TILE_DIR)/rt_tile.lef | head -n 20; exit 1; }
 
 # rt_array, on the routed tile's views

@@ -14,7 +14,7 @@ SCRIPT = os.path.join(PROJECT, "scripts", "flat_timing.tcl")
 
 # Tile boundary bounds from the specification's clock trees section
 SETUP_BOUND_PS = 20.0
-HOLD_BOUND_PS = 25.0
+HOLD_BOUND_PS = 20.0
 
 
 def parse_arguments():

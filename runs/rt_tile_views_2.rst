@@ -1,0 +1,73 @@
+rt_tile timing views over transition and load
+=============================================
+
+The views measured in runs/rt_tile_views_1.rst took every check arc at
+zero input transition and every clock-to-output arc from the latest path.
+``flow/views_tile.tcl`` now writes, in each corner's session, one
+``write_timing_model`` for each pair of clock transition (5, 30, 60 and
+120 ps) and data transition (5, 40, 80, 160 and 320 ps), and finds the
+earliest arrival at each output for each clock transition and load.
+``scripts/tile_views.py`` merges them into the corner's view:
+
+- setup and hold arcs become tables over the clock pin's and the data
+  pin's transition;
+- clock-to-output arcs become tables over the clock pin's transition and
+  the load, and each output gets a second arc with the earliest arrival;
+- the clock tree path arcs become tables over the clock pin's transition.
+
+OpenSTA keeps only the first of two unconditioned arcs between the same
+pins, so the latest arc carries the condition ``!clk`` and the earliest
+``clk``. The clock is never constant, so the timer keeps both and takes
+the larger for late arrivals and the smaller for early ones.
+
+Trial on the tree database
+--------------------------
+
+The script ran on the clock-tree database of the current rebuild
+(``5_cts.odb``, placement parasitics). The SS view, and the scalar view
+that the early-views stage wrote from the same database, were read by
+``sta`` in
+a test netlist of one tile with 30 ps at ``clk``, 80 ps at
+``ray_in_valid``, 5.76 fF on ``result_valid`` and propagated clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Scalar view
+     - Table view
+     - Table entry
+   * - setup, ``ray_in_valid``
+     - -6.95 ps
+     - 25.51 ps
+     - 25.51 ps (30 ps, 80 ps)
+   * - hold, ``ray_in_valid``
+     - 191.61 ps
+     - 172.23 ps
+     - 172.23 ps (30 ps, 80 ps, fall)
+   * - ``result_valid``, max path
+     - 480.67 ps (fall)
+     - 487.45 ps (fall)
+     - 487.45 ps
+   * - ``result_valid``, min path
+     - 480.52 ps (rise)
+     - 445.53 ps (rise)
+     - 445.53 ps, the earliest arrival
+
+With both clock-to-output arcs unconditioned, the min path took the
+latest arc (487.31 ps), which is why the conditions are there. The FF
+view of the same database took 4 min 19 s with two threads, against about
+30 s for one model.
+
+The merge stops with an error, and writes nothing, on a missing part
+(``c60_d80.lib`` removed), on a missing earliest arrival (the rise of
+``result_valid`` at 60 ps removed) and on an arc type that it does not
+know (one ``setup_rising`` renamed). Those three inputs were tried.
+
+What was not run
+----------------
+
+The views of the routed tile have not been written in this form yet, and
+the top has not been timed on them. Whether sign-off reads the paired arcs
+as the timer does is seen only at the top's sign-off run. The earliest
+arc takes the latest arc's output transitions.
