@@ -236,13 +236,15 @@ ci:
 
 # Full rebuild and sign-off
 # One make run with several jobs builds both levels. The top's synthesis,
-# floorplan and placement run beside the tile's route, since they need only
-# the tile's early views, and the tile's sign-off runs beside the top's tree
-# and route. The thread counts of the stages that overlap add up to the
-# machine's 15 cores. A failing step does not stop the others, and the
+# floorplan and placement run beside the tile's placement, tree and global
+# route, since they need only the tile's early views. The tile's detailed
+# route and ECO then follow with 14 threads, and the tile's sign-off runs
+# beside the top's tree and route. The thread counts of the stages that
+# overlap add up to the machine's 15 cores. A failing step does not stop the others, and the
 # target fails at the end if any step failed. Every stage's wall time goes to
 # $(BUILD)/stage_times.txt.
-SIGNOFF_JOBS := TILE_CORES=10 ARRAY_EARLY_CORES=5 ARRAY_CORES=10 SIGNOFF_TILE_CORES=5 SIGNOFF_ARRAY_CORES=10
+SIGNOFF_JOBS := TILE_CORES=11 ARRAY_EARLY_CORES=4 TILE_ROUTE_CORES=14 TILE_ROUTE_AFTER=stitch-array \
+  ARRAY_CORES=10 SIGNOFF_TILE_CORES=5 SIGNOFF_ARRAY_CORES=10
 SIGNOFF_TARGETS := signoff-tile signoff-array check-floorplan-tile check-floorplan-array \
   scan-shift-tile scan-shift-array own-runs final-figures
 SIGNOFF_TILE_CORES ?= $(NUM_CORES)

@@ -30,9 +30,9 @@ final-views-array: finish-array final-views-tile
 HANDOFF_TILE = \
   'rt_tile.gds|$(TILE_DIR)/final.gds|gds-tile|flow/gds.sh: klayout -zz -r $$FLOW_HOME/util/def2stream.py on final.def with the ASAP7 cell GDS' \
   'rt_tile.lef|$(TILE_DIR)/rt_tile.lef|final-views-tile|openroad flow/views_tile.tcl (VIEW_STAGE=final CORNER=SS): write_abstract_lef -bloat_occupied_layers' \
-  'rt_tile_SS.lib|$(TILE_DIR)/rt_tile_SS.lib|final-views-tile|openroad flow/views_tile.tcl (VIEW_STAGE=final CORNER=SS): write_timing_model on final.odb and final.spef' \
-  'rt_tile_TT.lib|$(TILE_DIR)/rt_tile_TT.lib|final-views-tile|openroad flow/views_tile.tcl (VIEW_STAGE=final CORNER=TT): write_timing_model on final.odb and final.spef' \
-  'rt_tile_FF.lib|$(TILE_DIR)/rt_tile_FF.lib|final-views-tile|openroad flow/views_tile.tcl (VIEW_STAGE=final CORNER=FF): write_timing_model on final.odb and final.spef' \
+  'rt_tile_SS.lib|$(TILE_DIR)/rt_tile_SS.lib|final-views-tile|openroad flow/views_tile.tcl (VIEW_STAGE=final CORNER=SS): write_timing_model on final.odb and final.spef for each clock and data transition, merged by scripts/tile_views.py' \
+  'rt_tile_TT.lib|$(TILE_DIR)/rt_tile_TT.lib|final-views-tile|openroad flow/views_tile.tcl (VIEW_STAGE=final CORNER=TT): write_timing_model on final.odb and final.spef for each clock and data transition, merged by scripts/tile_views.py' \
+  'rt_tile_FF.lib|$(TILE_DIR)/rt_tile_FF.lib|final-views-tile|openroad flow/views_tile.tcl (VIEW_STAGE=final CORNER=FF): write_timing_model on final.odb and final.spef for each clock and data transition, merged by scripts/tile_views.py' \
   'rt_tile.v|$(TILE_DIR)/final.v|finish-tile|openroad flow/finish.tcl: write_verilog of final.odb' \
   'rt_tile_pg.v|$(TILE_DIR)/final_pg.v|finish-tile|openroad flow/finish.tcl: write_verilog -include_pwr_gnd of final.odb' \
   'rt_tile.spef|$(TILE_DIR)/final.spef|finish-tile|openroad flow/finish.tcl: extract_parasitics with rcx_patterns.rules and write_spef|serves SS, TT and FF, because the kit has one set of extraction rules' \

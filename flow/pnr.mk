@@ -9,7 +9,9 @@ TILE_DIR := $(BUILD)/rt_tile
 TILE_CORES ?= $(NUM_CORES)
 ARRAY_EARLY_CORES ?= $(NUM_CORES)
 ARRAY_CORES ?= $(NUM_CORES)
+TILE_ROUTE_CORES ?= $(TILE_CORES)
 OPENROAD_TILE := NUM_CORES=$(TILE_CORES) openroad -no_init -no_splash -threads $(TILE_CORES) -exit
+OPENROAD_TILE_ROUTE := NUM_CORES=$(TILE_ROUTE_CORES) openroad -no_init -no_splash -threads $(TILE_ROUTE_CORES) -exit
 OPENROAD_ARRAY_EARLY := NUM_CORES=$(ARRAY_EARLY_CORES) openroad -no_init -no_splash -threads $(ARRAY_EARLY_CORES) -exit
 OPENROAD_ARRAY := NUM_CORES=$(ARRAY_CORES) openroad -no_init -no_splash -threads $(ARRAY_CORES) -exit
 ARRAY_DIR := $(BUILD)/rt_array
@@ -99,19 +101,21 @@ grt-tile: cts-tile
 	$(call stage,rt_tile,5_grt,$(TILE_DIR)/5_cts.odb flow/common.tcl flow/global_route.tcl,$(TILE_DIR)/5_grt.odb,$(OPENROAD_TILE) flow/global_route.tcl)
 	@sed 's/^/rt_tile grt: /' $(TILE_DIR)/reports/grt_summary.rpt
 
-route-tile: grt-tile
-	$(call stage,rt_tile,6_route,$(TILE_DIR)/5_grt.odb flow/common.tcl flow/route.tcl,$(TILE_DIR)/6_route.odb,ROUTE_END_ITER=$(TILE_ROUTE_PASSES) $(OPENROAD_TILE) flow/route.tcl)
+# make signoff starts the tile's route once the top's early stages are
+# done, so that the route and its ECO have the whole machine.
+route-tile: grt-tile | $(TILE_ROUTE_AFTER)
+	$(call stage,rt_tile,6_route,$(TILE_DIR)/5_grt.odb flow/common.tcl flow/route.tcl,$(TILE_DIR)/6_route.odb,ROUTE_END_ITER=$(TILE_ROUTE_PASSES) $(OPENROAD_TILE_ROUTE) flow/route.tcl)
 
 # Routed ECO
 # An earlier form of the stage routed every net of the tile again (702,169
 # violations at 30% of the first pass). Its route session read no guides
 # for the kept nets, so the edit session now writes them for it.
 eco-tile: route-tile
-	$(call stage,rt_tile,6_eco,$(TILE_DIR)/6_route.odb flow/common.tcl flow/eco.tcl flow/route_steps.tcl constraints/rt_tile.sdc constraints/rt_tile_func.sdc constraints/rt_tile_shift.sdc,$(TILE_DIR)/6_eco.odb,ROUTE_END_ITER=$(TILE_ROUTE_PASSES) $(OPENROAD_TILE) flow/eco.tcl)
+	$(call stage,rt_tile,6_eco,$(TILE_DIR)/6_route.odb flow/common.tcl flow/eco.tcl flow/route_steps.tcl constraints/rt_tile.sdc constraints/rt_tile_func.sdc constraints/rt_tile_shift.sdc,$(TILE_DIR)/6_eco.odb,ROUTE_END_ITER=$(TILE_ROUTE_PASSES) $(OPENROAD_TILE_ROUTE) flow/eco.tcl)
 
 # Route repair: the nets at the ECO route's markers are routed again
 repair-tile: eco-tile
-	$(call stage,rt_tile,6_repair,$(TILE_DIR)/6_eco.odb flow/common.tcl flow/route_repair.tcl flow/route_steps.tcl,$(TILE_DIR)/6_repair.odb,ROUTE_END_ITER=$(TILE_ROUTE_PASSES) $(OPENROAD_TILE) flow/route_repair.tcl)
+	$(call stage,rt_tile,6_repair,$(TILE_DIR)/6_eco.odb flow/common.tcl flow/route_repair.tcl flow/route_steps.tcl,$(TILE_DIR)/6_repair.odb,ROUTE_END_ITER=$(TILE_ROUTE_PASSES) $(OPENROAD_TILE_ROUTE) flow/route_repair.tcl)
 	@sed 's/^/rt_tile repair: /' $(TILE_DIR)/reports/repair_summary.rpt
 
 finish-tile: repair-tile
@@ -125,22 +129,38 @@ route-image-tile: finish-tile
 	$(call stage,rt_tile,route_image,$(TILE_DIR)/final.odb flow/route_image.tcl,$(TILE_DIR)/route.png,$(IMAGE) flow/route_image.tcl)
 
 # Early views of the tile's clock-tree database, one corner a session
-early-views-tile: cts-tile
+.PHONY: early-views-tile-prepare early-views-tile-SS early-views-tile-TT early-views-tile-FF
+early-views-tile-prepare: cts-tile
 	@mkdir -p $(TILE_EARLY_DIR)
 	@ln -sfn ../../rt_tile/5_cts.odb $(TILE_EARLY_DIR)/5_cts.odb
 	@ln -sfn ../rt_array $(EARLY_DIR)/rt_array
 	@mkdir -p $(ARRAY_DIR)
+
+early-views-tile-SS: early-views-tile-prepare
 	$(call stage,rt_tile,early_views_SS,$(TILE_DIR)/5_cts.odb flow/common.tcl flow/views_tile.tcl scripts/tile_views.py constraints/rt_tile.sdc,$(TILE_EARLY_DIR)/rt_tile_SS.lib $(TILE_EARLY_DIR)/rt_tile.lef,BUILD_DIR=$(TILE_EARLY_DIR) VIEW_STAGE=5_cts CORNER=SS $(OPENROAD_TILE) flow/views_tile.tcl)
+
+early-views-tile-TT: early-views-tile-prepare
 	$(call stage,rt_tile,early_views_TT,$(TILE_DIR)/5_cts.odb flow/common.tcl flow/views_tile.tcl scripts/tile_views.py constraints/rt_tile.sdc,$(TILE_EARLY_DIR)/rt_tile_TT.lib,BUILD_DIR=$(TILE_EARLY_DIR) VIEW_STAGE=5_cts CORNER=TT $(OPENROAD_TILE) flow/views_tile.tcl)
+
+early-views-tile-FF: early-views-tile-prepare
 	$(call stage,rt_tile,early_views_FF,$(TILE_DIR)/5_cts.odb flow/common.tcl flow/views_tile.tcl scripts/tile_views.py constraints/rt_tile.sdc,$(TILE_EARLY_DIR)/rt_tile_FF.lib,BUILD_DIR=$(TILE_EARLY_DIR) VIEW_STAGE=5_cts CORNER=FF $(OPENROAD_TILE) flow/views_tile.tcl)
+
+early-views-tile: early-views-tile-SS early-views-tile-TT early-views-tile-FF
 
 # Views of the routed tile for the top, one corner a session
 # The top was floorplanned on the early abstract, so the routed tile's
 # abstract must match it.
-final-views-tile: gds-tile
+.PHONY: final-views-tile-SS final-views-tile-TT final-views-tile-FF
+final-views-tile-SS: gds-tile
 	$(call stage,rt_tile,final_views_SS,$(TILE_DIR)/final.odb $(TILE_DIR)/final.spef flow/common.tcl flow/views_tile.tcl scripts/tile_views.py constraints/rt_tile.sdc,$(TILE_DIR)/rt_tile_SS.lib $(TILE_DIR)/rt_tile.lef,VIEW_STAGE=final CORNER=SS $(OPENROAD_TILE) flow/views_tile.tcl)
+
+final-views-tile-TT: gds-tile
 	$(call stage,rt_tile,final_views_TT,$(TILE_DIR)/final.odb $(TILE_DIR)/final.spef flow/common.tcl flow/views_tile.tcl scripts/tile_views.py constraints/rt_tile.sdc,$(TILE_DIR)/rt_tile_TT.lib,VIEW_STAGE=final CORNER=TT $(OPENROAD_TILE) flow/views_tile.tcl)
+
+final-views-tile-FF: gds-tile
 	$(call stage,rt_tile,final_views_FF,$(TILE_DIR)/final.odb $(TILE_DIR)/final.spef flow/common.tcl flow/views_tile.tcl scripts/tile_views.py constraints/rt_tile.sdc,$(TILE_DIR)/rt_tile_FF.lib,VIEW_STAGE=final CORNER=FF $(OPENROAD_TILE) flow/views_tile.tcl)
+
+final-views-tile: final-views-tile-SS final-views-tile-TT final-views-tile-FF
 	@cmp -s $(TILE_EARLY_DIR)/rt_tile.lef $(TILE_DIR)/rt_tile.lef || { echo "rt_tile views: the routed abstract differs from the early one that the top was floorplanned on"; diff $(TILE_EARLY_DIR)/rt_tile.lef $(TILE_DIR)/rt_tile.lef | head -n 20; exit 1; }
 
 # rt_array, on the routed tile's views
