@@ -54,7 +54,8 @@ set_clock_latency -source 0 [all_clocks]
 # written for each pair of clock and data transitions, and the earliest
 # arrival at each output for each clock transition and load; the merge
 # makes tables of the checks and gives each output an earliest arc beside
-# its latest (scripts/tile_views.py).
+# its latest (scripts/tile_views.py). The clock tree path arcs are taken
+# at 30 ps on clk, near what the top's tree gives the tile's clock pin.
 set clock_slews {5 30 60 120}
 set data_slews {5 40 80 160 320}
 set parts [file join $::build_dir views_${corner}_parts]
@@ -98,7 +99,8 @@ foreach clock_slew $clock_slews {
 close $csv
 exec python3 [file join $::project_dir scripts tile_views.py] --parts $parts \
   --earliest [file join $parts earliest.csv] --clock-slews [join $clock_slews ,] \
-  --data-slews [join $data_slews ,] --library rt_tile_$corner --out $::tile_lib($corner) >@ stdout 2>@ stderr
+  --data-slews [join $data_slews ,] --tree-clock-slew 30 --library rt_tile_$corner \
+  --out $::tile_lib($corner) >@ stdout 2>@ stderr
 puts "views: wrote $::tile_lib($corner)"
 
 # Write the abstract with the slow corner

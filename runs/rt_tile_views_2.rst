@@ -13,7 +13,10 @@ earliest arrival at each output for each clock transition and load.
   pin's transition;
 - clock-to-output arcs become tables over the clock pin's transition and
   the load, and each output gets a second arc with the earliest arrival;
-- the clock tree path arcs become tables over the clock pin's transition.
+- the clock tree path arcs stay single values, taken at 30 ps on ``clk``,
+  because the top's clock balance (``flow/clock_balance.tcl``) reads them
+  so. A first form that made tables of them would have stopped the top's
+  balance stage, which found no single value.
 
 OpenSTA keeps only the first of two unconditioned arcs between the same
 pins, so the latest arc carries the condition ``!clk`` and the earliest

@@ -1,26 +1,5 @@
 #!/usr/bin/env python3
-"""rt_tile timing view over input transition, clock transition and load
-
-write_timing_model gives one value for each check arc, taken at the input
-transitions set when it runs, and its clock-to-output arcs follow the latest
-path only. The view session writes one model for each pair of clock and data
-transitions, and the earliest arrival at each output for each clock
-transition and load. This script merges them into one Liberty view:
-
-- setup, hold, recovery and removal arcs become tables over the clock pin's
-  transition (index_1) and the data pin's transition (index_2);
-- the clock tree path arcs become tables over the clock pin's transition;
-- each output keeps its latest clock-to-output arc, now over clock transition
-  and load, and gains a second arc with the earliest arrival, so that the
-  top's setup checks take the latest and its hold checks the earliest.
-  OpenSTA keeps only the first of two unconditioned arcs between the same
-  pins, so the latest arc carries the condition !clk and the earliest clk.
-  The clock is never constant, so both arcs stay enabled, and the timer takes
-  the larger for late and the smaller for early arrivals.
-
-Any part missing, any unparsed line and any table that does not line up stops
-the script with an error.
-"""
+"""rt_tile timing views over transition and load"""
 
 import argparse
 import csv
@@ -155,6 +134,8 @@ def main():
     parser.add_argument("--earliest", required=True, help="CSV of earliest output arrivals")
     parser.add_argument("--clock-slews", required=True, help="clock transitions, ps, comma separated")
     parser.add_argument("--data-slews", required=True, help="data transitions, ps, comma separated")
+    parser.add_argument("--tree-clock-slew", required=True,
+                        help="clock transition, ps, at which the clock tree path arcs are taken")
     parser.add_argument("--library", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -170,6 +151,8 @@ def main():
             parts[(c, d)] = pins(cell_of(parse(path))[1])
     keys_c = args.clock_slews.split(",")
     keys_d = args.data_slews.split(",")
+    if args.tree_clock_slew not in keys_c:
+        sys.exit(f"tile_views: the tree arcs' clock transition {args.tree_clock_slew} is not among the parts")
 
     base_root = parse(Path(args.parts) / f"c{keys_c[0]}_d{keys_d[0]}.lib")
     library, cell = cell_of(base_root)
@@ -201,10 +184,6 @@ def main():
         "    variable_2 : total_output_net_capacitance;",
         f'    index_1("{fmt(clock_slews)}");',
         f'    index_2("{fmt(loads)}");',
-        "  }",
-        "  lu_table_template(tree_clock) {",
-        "    variable_1 : input_net_transition;",
-        f'    index_1("{fmt(clock_slews)}");',
         "  }",
     ]
     library.items[header:header] = templates
@@ -250,12 +229,13 @@ def main():
                 replace_tables(timing, CHECK_TABLES, make)
                 counts["check"] += 1
             elif kind in TREE_TYPES:
+                # Tree arcs stay scalar, since the top's clock balance reads single values
                 def make(table_name, indent, number=number, name=name):
-                    row = []
-                    for c in keys_c:
-                        found = timings(parts[(c, keys_d[0])], name)[number].groups(table_name)
-                        row.append(table_values(found[0])[0])
-                    return table(indent, table_name, "tree_clock", [clock_slews], [row])
+                    found = timings(parts[(args.tree_clock_slew, keys_d[0])], name)[number].groups(table_name)
+                    if len(found) != 1 or "scalar" not in found[0].head:
+                        sys.exit(f"tile_views: {name} {kind} {table_name} is not one scalar")
+                    value = table_values(found[0])[0]
+                    return [f"{indent}{table_name}(scalar) {{", f'{indent}  values("{value:.5f}");', f"{indent}}}"]
                 replace_tables(timing, ("cell_rise", "cell_fall"), make)
                 counts["tree"] += 1
             elif kind in ("rising_edge", "falling_edge"):
@@ -297,6 +277,11 @@ def main():
                 early["rise_transition"] = latest["rise_transition"]
                 early["fall_transition"] = latest["fall_transition"]
 
+                # Pair the latest arc with an earliest one
+                # OpenSTA keeps only the first of two unconditioned arcs between
+                # the same pins, so the latest arc is conditioned on !clk and the
+                # earliest on clk. The clock is never constant, so both stay
+                # enabled, and late arrivals take the larger, early the smaller.
                 indent = timing.head[:len(timing.head) - len(timing.head.lstrip())]
                 copy = Group(timing.head, pin)
                 for item in timing.items:
