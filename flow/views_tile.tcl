@@ -48,59 +48,65 @@ if {$stage eq "final"} {
 }
 set_clock_latency -source 0 [all_clocks]
 
-# Write the timing model of this corner over transitions and loads
-# write_timing_model takes each check at the transitions set when it runs,
-# and its clock-to-output arcs follow the latest path only. A model is
-# written for each pair of clock and data transitions, and the earliest
-# arrival at each output for each clock transition and load; the merge
-# makes tables of the checks and gives each output an earliest arc beside
-# its latest (scripts/tile_views.py). The clock tree path arcs are taken
-# at 30 ps on clk, near what the top's tree gives the tile's clock pin.
-set clock_slews {5 30 60 120}
-set data_slews {5 40 80 160 320}
-set parts [file join $::build_dir views_${corner}_parts]
-file delete -force $parts
-file mkdir $parts
-set data_inputs [get_ports [lsearch -all -inline -not -exact [lmap port [all_inputs] {get_full_name $port}] clk]]
-foreach clock_slew $clock_slews {
-  set_input_transition $clock_slew [get_ports clk]
-  foreach data_slew $data_slews {
-    set_input_transition $data_slew $data_inputs
-    write_timing_model -library_name rt_tile_$corner -cell_name rt_tile [file join $parts c${clock_slew}_d${data_slew}.lib]
+# Write one model for the placement views
+# They serve only the top's early checks, so one model a corner is enough.
+if {$stage eq "4_place"} {
+  write_timing_model -library_name rt_tile_$corner -cell_name rt_tile $::tile_lib($corner)
+} else {
+  # Write the timing model of this corner over transitions and loads
+  # write_timing_model takes each check at the transitions set when it runs,
+  # and its clock-to-output arcs follow the latest path only. A model is
+  # written for each pair of clock and data transitions, and the earliest
+  # arrival at each output for each clock transition and load; the merge
+  # makes tables of the checks and gives each output an earliest arc beside
+  # its latest (scripts/tile_views.py). The clock tree path arcs are taken
+  # at 30 ps on clk, near what the top's tree gives the tile's clock pin.
+  set clock_slews {5 30 60 120}
+  set data_slews {5 40 80 160 320}
+  set parts [file join $::build_dir views_${corner}_parts]
+  file delete -force $parts
+  file mkdir $parts
+  set data_inputs [get_ports [lsearch -all -inline -not -exact [lmap port [all_inputs] {get_full_name $port}] clk]]
+  foreach clock_slew $clock_slews {
+    set_input_transition $clock_slew [get_ports clk]
+    foreach data_slew $data_slews {
+      set_input_transition $data_slew $data_inputs
+      write_timing_model -library_name rt_tile_$corner -cell_name rt_tile [file join $parts c${clock_slew}_d${data_slew}.lib]
+    }
   }
-}
 
-# Earliest arrival at each output, at the model's loads
-set lib_in [open [file join $parts c[lindex $clock_slews 0]_d[lindex $data_slews 0].lib]]
-if {![regexp {lu_table_template\(template_1\)[^\}]*index_1\("([^"]*)"\)} [read $lib_in] -> load_text]} {
-  error "views: no load template in the model"
-}
-close $lib_in
-set outputs [all_outputs]
-set csv [open [file join $parts earliest.csv] w]
-puts $csv "output,edge,clock_slew,load,arrival"
-foreach clock_slew $clock_slews {
-  set_input_transition $clock_slew [get_ports clk]
-  foreach load [lmap value [split $load_text ,] {string trim $value}] {
-    set_load $load $outputs
-    foreach edge {rise fall} {
-      set found 0
-      foreach path_end [find_timing_paths -path_delay min -${edge}_to $outputs -group_path_count 100000 -endpoint_path_count 1] {
-        set point [lindex [get_property $path_end points] end]
-        puts $csv "[get_full_name [get_property $path_end endpoint]],$edge,$clock_slew,$load,[get_property $point arrival]"
-        incr found
-      }
-      if {$found != [llength $outputs]} {
-        error "views: $found earliest $edge arrivals for [llength $outputs] outputs"
+  # Earliest arrival at each output, at the model's loads
+  set lib_in [open [file join $parts c[lindex $clock_slews 0]_d[lindex $data_slews 0].lib]]
+  if {![regexp {lu_table_template\(template_1\)[^\}]*index_1\("([^"]*)"\)} [read $lib_in] -> load_text]} {
+    error "views: no load template in the model"
+  }
+  close $lib_in
+  set outputs [all_outputs]
+  set csv [open [file join $parts earliest.csv] w]
+  puts $csv "output,edge,clock_slew,load,arrival"
+  foreach clock_slew $clock_slews {
+    set_input_transition $clock_slew [get_ports clk]
+    foreach load [lmap value [split $load_text ,] {string trim $value}] {
+      set_load $load $outputs
+      foreach edge {rise fall} {
+        set found 0
+        foreach path_end [find_timing_paths -path_delay min -${edge}_to $outputs -group_path_count 100000 -endpoint_path_count 1] {
+          set point [lindex [get_property $path_end points] end]
+          puts $csv "[get_full_name [get_property $path_end endpoint]],$edge,$clock_slew,$load,[get_property $point arrival]"
+          incr found
+        }
+        if {$found != [llength $outputs]} {
+          error "views: $found earliest $edge arrivals for [llength $outputs] outputs"
+        }
       }
     }
   }
+  close $csv
+  exec python3 [file join $::project_dir scripts tile_views.py] --parts $parts \
+    --earliest [file join $parts earliest.csv] --clock-slews [join $clock_slews ,] \
+    --data-slews [join $data_slews ,] --tree-clock-slew 30 --library rt_tile_$corner \
+    --out $::tile_lib($corner) >@ stdout 2>@ stderr
 }
-close $csv
-exec python3 [file join $::project_dir scripts tile_views.py] --parts $parts \
-  --earliest [file join $parts earliest.csv] --clock-slews [join $clock_slews ,] \
-  --data-slews [join $data_slews ,] --tree-clock-slew 30 --library rt_tile_$corner \
-  --out $::tile_lib($corner) >@ stdout 2>@ stderr
 puts "views: wrote $::tile_lib($corner)"
 
 # Write the abstract with the slow corner
