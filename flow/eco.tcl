@@ -119,6 +119,28 @@ if {$::env(ECO_STEP) eq "route"} {
   }
   puts "eco: $dropped nets of the drop list unrouted"
 
+  # Unroute the scan-enable nets
+  # The tile's ECO route stopped four times on DRT-1231, each time at the SE
+  # pin of a scan flop on a kept scan-enable net, and the pin's net routed
+  # once its wires were gone. The 369 nets are short and off every
+  # functional path.
+  set enable_nets {}
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm SE]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      dict set enable_nets [[$iterm getNet] getName] [$iterm getNet]
+    }
+  }
+  set enable_dropped 0
+  dict for {name net} $enable_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr enable_dropped
+    }
+  }
+  puts "eco: $enable_dropped of [dict size $enable_nets] scan-enable nets unrouted"
+
   # Unroute the nets at the markers that the route left
   # The router's last passes work one marker region at a time on a single
   # thread and left the same markers pass after pass, so their nets are
@@ -193,6 +215,7 @@ if {$::env(ECO_STEP) eq "route"} {
   write_db [file join $::build_dir 6_eco.odb]
   set summary [open $summary_file a]
   puts $summary "dropped_nets $dropped"
+  puts $summary "scan_enable_nets $enable_dropped"
   puts $summary "marker_nets $marker_nets"
   puts $summary "antenna_rounds $antenna_rounds"
   puts $summary "router_violations $violations"
