@@ -13,86 +13,68 @@ doc/images/rt_array_route.png is the top's seventh development build on
 this outline after its third routed ECO (runs/rt_array_route_7.rst), drawn
 by flow/route_image.tcl with the tiles as their abstracts.
 
-`rt_tile` was **signed off** on its previous build: its whole `signoff` run
-ended in `SIGNOFF PASS` (runs/rt_tile_route_7.rst), and again on the RTL of
-commit 107512f. `rt_array`, and so the design, is **not signed off**. Every
-known miss is listed in `signoff/pending` with its figure and cause.
+`rt_tile` is **signed off** on this revision's build: its whole `signoff`
+run in `make signoff` ended in `SIGNOFF PASS` (runs/rt_tile_signoff_4.rst,
+tile netlist of commit 107512f, flow of commit 845cc22). `rt_array`, and so
+the design, is **not signed off**. Every known miss is listed in
+`signoff/pending` with its figure and cause.
 
 ## State of this revision
 
-Figures in this section come from the runs named. The machine that held
-the build folder was replaced before this revision, and every database
-of both levels went with it, the signed-off tile and the top's development
-builds among them. Nothing in this revision has been taken to sign-off
-again.
+Figures in this section come from the runs named.
 
-- `make signoff` ran again from an empty build folder on commit 8f4a9f2
-  (runs/rt_tile_route_8.rst). The tile's stages reproduced the earlier
-  build exactly, up to the detailed route (7,331 s at 10 threads, 21
-  markers). The top's synthesis, floorplan, placement and stitching ran
-  beside it on the tile's early views; the top's tree waits for the
-  routed tile's views. No level has a final database on this machine.
-- The tile's route spent its last passes, 8 to 12 minutes each, on
-  markers in one 5 um square near the middle of the tile, the densest of
-  the tile (93% covered), where the slot stacks' clock gates and their
-  subtrees' BUFx12 stand. The tree and global-route stages now keep three
-  sites free beside every clock buffer and gate: the route then ended with
-  2 markers instead of 21 in the same time (runs/rt_tile_route_8.rst). Its
-  routed ECO added 93 hold cells and found no setup miss, but its route
-  stopped twice on DRT-1231 at scan-enable pins of slot 0's flops, and it
-  was stopped in its third attempt. The tile's
-  route, routed ECO and route repair took about two hours each on the
-  previous build, so `make signoff` cannot yet end within six hours.
-- `make signoff` now runs the project's figures once both levels are
-  finished and the top's sign-off run has ended, one after another; on the
-  empty folder they had started at once and failed, and earlier flat timing
-  and power figures beside the top's run (about 20 GB) had the kernel kill
-  it.
-- The tile's timing views were measured against its netlist
-  (runs/rt_tile_views_1.rst): their setup and hold arcs are taken at zero
-  input transition and move by about a third of it, and their
-  clock-to-output comes from the latest path, 16 to 31 ps after the
-  earliest. That accounts for most of the tile-boundary gap in flat timing.
-  The views are unchanged.
-- The top's routed ECO runs one corner and one mode a session, as sign-off
-  times them. On the top's development builds (runs/rt_array_route_7.rst)
-  three ECOs took setup from -77.2 ps to -1.5 ps at SS (one endpoint) and
-  cleared hold at SS and FF; seven outputs stayed at -18.7 ps and ten pins
-  over the slew limit, behind buffers that the setup repair removed, which
-  it now keeps. Those builds did not survive, and the ECO with that last
-  change has not run to its end.
+- `make signoff NUM_CORES=15` rebuilt the tile to sign-off on this
+  machine: the padded detailed route of runs/rt_tile_route_8.rst (2
+  markers, 7,258 s at 14 threads), its routed ECO (93 hold cells, no
+  setup miss, 0 router violations in one route attempt of 61 minutes,
+  runs/rt_tile_route_9.rst), finish, GDS, views and a sign-off run that
+  ended in `SIGNOFF PASS` (runs/rt_tile_signoff_4.rst). The ECO's route
+  had stopped four times on DRT-1231 at SE pins of kept scan-enable nets;
+  it now unroutes every scan-enable net before it routes.
+- The tile's timing views are now tables over the clock and data pins'
+  transitions and the load, and each output carries its earliest
+  clock-to-output arc beside the latest (runs/rt_tile_views_2.rst). The
+  views of runs/rt_tile_views_1.rst took every check at zero transition
+  and the latest path only. The flat-timing hold bound is 20 ps, as the
+  specification derives it from the new views.
+- The top's tree, routes, ECO and sign-off run on these views in the same
+  make run; see below for what had ended when this revision landed.
+- `make signoff` now runs the tile's route, ECO and repair at 14 threads
+  once the top's early stages are done, and writes each corner's views in
+  a target of its own, side by side.
 - CI splits each level's checks into three sign-off runs and starts both
   mutant runs at once: 1,268 s instead of 1,649 s at five cores, with the
   same verdict on every mutant (runs/ci_1.rst). The full-width time on this
   revision is not measured.
 - `make handoff` gathers both levels' views, netlists, SPEF, SDC per mode,
   the UPF and the run reports with a manifest, and `doc/integration.rst` is
-  the integrator's guide. No hand-off folder exists on this machine.
+  the integrator's guide.
 
 ## Targets and measured results
 
-The tile's figures come from its whole sign-off run, which ended in
-`SIGNOFF PASS` (runs/rt_tile_route_7.rst, tile netlist of commit a4e9444).
-The top's come from its development builds on this outline
-(runs/rt_array_route_6.rst before any routed ECO, runs/rt_array_route_7.rst
-after them, top netlist of commit 3cab58f), and the rest from the previous
-outline (runs/rt_array_route_2.rst). None of these databases exists now.
+The tile's figures come from its whole sign-off run in `make signoff`,
+which ended in `SIGNOFF PASS` (runs/rt_tile_signoff_4.rst, tile netlist of
+commit 107512f, flow of commit 845cc22). The top's come from its
+development builds on this outline (runs/rt_array_route_6.rst before any
+routed ECO, runs/rt_array_route_7.rst after them, top netlist of commit
+3cab58f), and the rest from the previous outline
+(runs/rt_array_route_2.rst). Those top databases do not exist now.
 Timing is sign-off's: extracted parasitics, each corner on its own, 5%
 derates, 31 ps setup and 8 ps hold uncertainty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 960 MHz (1.0417 ns) at SS | rt_tile +7.4 ps (sign-off, met); rt_array -1.5 ps on 1 endpoint and -18.7 ps on 7 outputs (seventh development build, third ECO, sign-off run stopped before its end); flat -40.4 ps (sixth build) | runs/rt_tile_route_7.rst, runs/rt_array_route_7.rst |
-| Hold | no miss, 8 ps uncertainty | rt_tile +3.1 ps (sign-off, met); rt_array met at SS and FF in flat timing of the sixth build (+11.8 ps, +3.1 ps); -3.9 ps at FF in the fifth build's sign-off run | as above |
-| Tile utilization | at most 58%, routed | 56.9% routed (54.4% placed), met | runs/rt_tile_route_6.rst, `make layout-figures`; cell area unchanged by the repair (runs/rt_tile_route_7.rst) |
-| Clock trees | insertion and skew per level | rt_tile 283.0 ps mean at SS, skew 103.7 ps, port registers 50.7 ps against 52.1 ps, clock-pin slew 52.7 ps at TT; rt_array (first development route) 586.9 ps mean at SS for clk's registers across both levels, skew 146.7 ps, port registers 49.2 ps against 52.1 ps | runs/rt_tile_route_7.rst, runs/rt_array_route_6.rst |
-| Node port throughput | at least 90 per 100 cycles | 97.7 | testbench `+test=workload` in the tile's sign-off run, runs/rt_tile_route_7.rst |
+| Clock | 960 MHz (1.0417 ns) at SS | rt_tile +14.5 ps (sign-off, met); rt_array -1.5 ps on 1 endpoint and -18.7 ps on 7 outputs (seventh development build, third ECO, sign-off run stopped before its end); flat -40.4 ps (sixth build) | runs/rt_tile_signoff_4.rst, runs/rt_array_route_7.rst |
+| Hold | no miss, 8 ps uncertainty | rt_tile +3.3 ps at FF (sign-off, met); rt_array met at SS and FF in flat timing of the sixth build (+11.8 ps, +3.1 ps); -3.9 ps at FF in the fifth build's sign-off run | as above |
+| Tile utilization | at most 58%, routed | 56.96% routed in sign-off's figure (8,341.7 um2 of cells in 14,744.2 um2 of core), met; the project's utilization script has not run on this build | runs/rt_tile_signoff_4.rst |
+| Clock trees | insertion and skew per level | rt_tile 286.0 ps mean at SS, skew 95.4 ps, port registers 46.7 ps against 52.1 ps, clock-pin slew 39.4 ps; rt_array (first development route) 586.9 ps mean at SS for clk's registers across both levels, skew 146.7 ps, port registers 49.2 ps against 52.1 ps | runs/rt_tile_signoff_4.rst, runs/rt_array_route_6.rst |
+| Node port throughput | at least 90 per 100 cycles | 97.7 | testbench `+test=workload` in the tile's sign-off run, runs/rt_tile_signoff_4.rst |
 | Node response to child-hit mask | at most 10 cycles, without contention | 10: 2 cycles from the port to the tile input register for 57 of 60 nodes (3 for the 3 that waited in the response buffer), then the tile's eight box-test stages of the interface's response timing | `tests/unit/run_array_dev.sh latency` on the RTL of commit 3cab58f, run at commit 25d73aa |
-| Static IR drop | 3% at 1.25 x peak (0.4% in the tile) | rt_tile 0.26% (VSS); rt_array 1.22% VDD, 1.41% VDD_RT, 1.72% VSS (first development route) | runs/rt_tile_route_7.rst, runs/rt_array_route_6.rst |
+| Static IR drop | 3% at 1.25 x peak (0.4% in the tile) | rt_tile 0.23%; rt_array 1.22% VDD, 1.41% VDD_RT, 1.72% VSS (first development route) | runs/rt_tile_signoff_4.rst, runs/rt_array_route_6.rst |
 | SLVT share | at most 32% | rt_tile 8.9% routed; rt_array 2.0% (previous outline) | runs/rt_tile_route_6.rst, runs/rt_array_route_2.rst |
 | Idle power | at most 15% of full load at TT | rt_tile 0.3%; rt_array 15.7% (missed), sixth development build | runs/rt_array_route_7.rst |
 | Coverage | 90% of lines and branches | rt_tile 100% and 100% (99.1% of branches by the tile's own bench alone), rt_array 100% and 99.8% | runs/rt_tile_route_7.rst, runs/checks_3.rst |
-| Mutants | 26 of 30, 14 of 20 in control | rt_tile 27 and 17, rt_array 29 and 17 | runs/rt_tile_route_6.rst, runs/rtl_changes.rst |
+| Mutants | 26 of 30, 14 of 20 in control | rt_tile 27 and 17, rt_array 29 and 17 | runs/rt_tile_signoff_4.rst, runs/rtl_changes.rst |
 | Cells | about 239,000 | 374,846 synthesized | "Size" in the specification |
 
 ## What is closed and what is open
@@ -107,6 +89,7 @@ Closed:
 - Constraints for every mode, the UPF, and the flow from synthesis to GDS,
   views and hand-off driven by make, with a routed ECO and a route repair
   stage in the chain.
+- rt_tile: signed off on this machine's build (runs/rt_tile_signoff_4.rst).
 - The project's own scripts, each seen to fail on a bad input: floorplan and
   scan checks, scan shift, reset and isolation runs, power and layout
   figures, flat timing with the tile-boundary comparison, clock report,
@@ -117,14 +100,15 @@ script judges it:
 - rt_array: no whole sign-off run on this outline has ended. The last
   development build missed setup by 1.5 ps, seven outputs by 18.7 ps and
   the slew limit on ten pins; its other groups had not all ended.
-- rt_tile: to be rebuilt to sign-off on this machine; its route, routed
-  ECO and route repair take about six hours together.
-- Flat timing: the tile-boundary comparison fails, for the causes measured
-  in runs/rt_tile_views_1.rst; views that bound them are not yet written.
+- Flat timing: the tile-boundary comparison failed on the development
+  builds, for the causes measured in runs/rt_tile_views_1.rst. The views
+  that now model them (runs/rt_tile_views_2.rst) have not been judged by
+  a flat run.
 - Idle power of the top: 15.7% against 15%.
-- `make signoff` has not run end to end, and its tile stages alone take
-  more than the six-hour goal. Release 1.0 is not cut, since no level
-  passes sign-off on a database that exists.
+- `make signoff` has not run end to end in one invocation. The tile's
+  route (about two hours) and ECO (one hour) come before the top's tree,
+  so the six-hour goal is not yet shown. Release 1.0 is not cut, since the
+  top does not pass sign-off.
 - The top's own bench alone catches 73.3% of mutants (65.0% in control),
   below the release bars of 85% and 70%.
 - Cell count about 375,000 against the planned 239,000.
