@@ -51,6 +51,17 @@ by side. The route itself was kept from the padded route of
 runs/rt_tile_route_8.rst (7,258 s at 14 threads).
 
 The tile's scan shift ran on its ``final.v`` netlist in the same make run:
-44 of 44 chains shifted 478 cycles correctly. The project's utilization,
-power and flat timing figures follow the top's sign-off run and were not
+44 of 44 chains shifted 478 cycles correctly. The project's layout figures ran on the tile
+alone (``scripts/layout_figures.py --level rt_tile``, the tile's half of
+``make layout-figures``):
+
+::
+
+  Stage      Cells   Taps     LVT     RVT    SLVT  SLVT share   Cell um2   Core um2  Utilization
+  sized      43071   1935    9843   33228       0        0.0%     7165.9    14744.2        49.0%
+  placed     52022   1935   18105   29915    4002        7.7%     7968.8    14744.2        54.4%
+  final      54175   1935   19293   30109    4773        8.8%     8341.7    14744.2        57.0%
+  PASS layout figures of rt_tile
+
+Power and flat timing figures follow the top's sign-off run and were not
 run when this record was written.
