@@ -89,7 +89,7 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=registers",
+      "+test=registers +box_vectors=tb/rt_box_corner_vectors.hex +box_count=234 +box_repeat=8",
       "+test=reset",
       "+test=axi_reset",
       "+test=credits",

@@ -29,6 +29,12 @@ module rt_array_tb;
   localparam int POWER_DRAIN = 4;
   localparam int POWER_WAIT_OFF = 5;
 
+  // Box vectors, each sent as a ray through a tree of one node whose hit children are leaves
+  localparam string BOX_FILE = "tests/cases/box_test/vectors.hex";
+  localparam int BOX_W = 772;
+  localparam int MAX_BOX = 16384;
+  localparam logic [ADDR_W-1:0] BOX_ROOT = 40'hB4_96C3_A55A;
+
   // STATUS bits
   localparam int BAD_TAG_BIT = 8;
   localparam int PWR_TIMEOUT_BIT = 9;
@@ -39,6 +45,10 @@ module rt_array_tb;
   real period_ns;
   int unsigned seed;
   int ray_limit;
+  string box_file;
+  int box_first;
+  int box_count;
+  int box_repeat;
   longint watchdog_cycles;
 
   // Clock, resets and the clk_axi phase
@@ -93,6 +103,12 @@ module rt_array_tb;
   logic test_mode;
   logic [SCAN_CHAINS-1:0] scan_in;
   logic [SCAN_CHAINS-1:0] scan_out;
+
+  // Box vectors and the first primitive of each child's leaf
+  logic [BOX_W-1:0] box_vector [MAX_BOX];
+  int box_vector_count;
+  logic [31:0] box_leaf_first [MAX_RAYS][4];
+  int unsigned box_random;
 
   // Throughput window
   longint window_start;
@@ -295,6 +311,28 @@ module rt_array_tb;
     if (error_count >= MAX_ERRORS) begin
       $display("BENCH FAIL %0d errors in test %s", error_count, test_name);
       $finish;
+    end
+  end
+
+  // Record the leaves that each box ray asks for
+  always @(posedge clk) begin
+    automatic int ray;
+    automatic bit known;
+    if (box_pass && checks_on && leaf_req_valid && leaf_req_ready) begin
+      ray = int'(leaf_req_data[63:48]);
+      known = 0;
+      for (int child = 0; child < 4 && ray < ray_count; child++) begin
+        if (leaf_req_data[31:0] == box_leaf_first[ray][child]) begin
+          known = 1;
+          if (box_leaves[ray][child]) begin
+            fail($sformatf("box ray %0d asked twice for the leaf of child %0d", ray, child));
+          end
+          box_leaves[ray][child] = 1'b1;
+        end
+      end
+      if (!known) begin
+        fail($sformatf("box ray %0d asked for leaf %h, which its node does not hold", ray, leaf_req_data[31:0]));
+      end
     end
   end
 
@@ -1071,6 +1109,7 @@ module rt_array_tb;
   task automatic test_power_faults();
     logic [31:0] status;
     logic [31:0] data;
+    logic [31:0] nodes_before;
     longint start;
     int lost;
     bit request_low;
@@ -1145,8 +1184,9 @@ module rt_array_tb;
     while (results_seen < 40) begin
       step(4);
     end
+    cache_hold = 1;
     regulator_drop = 1;
-    note("power_faults: rt_pwr_good dropped while on");
+    note("power_faults: rt_pwr_good dropped while on, node answers held back");
     wait_power_state(POWER_OFF, 200, "supply lost");
     lost = lose_rays_in_flight();
     lost_results_allowed = 1;
@@ -1158,6 +1198,30 @@ module rt_array_tb;
     reg_write(REG_STATUS, 32'h0000_0400);
     reg_write(REG_CTRL, 32'h3);
     wait_tiles_on("power_faults after PWR_LOST");
+    reg_read(REG_NODES_IN, nodes_before);
+
+    // Release the old answers only once the tiles are back on. They must be dropped and credited
+    // without a flag or a count, and no ray may be taken until the last of them is back.
+    start = cycle;
+    while (cache_pending != 0 && cycle - start < 2000) begin
+      @(negedge clk);
+      if (cycle - start == 100) begin
+        note($sformatf("power_faults: %0d node answers from before the loss released", cache_pending));
+        cache_hold = 0;
+      end
+      if (ray_in_valid && ray_in_ready) begin
+        fail("power_faults: a ray taken while answers from before the supply loss were still due");
+        break;
+      end
+    end
+
+    // Hold new answers back while the counts are read
+    cache_hold = 1;
+    step(20);
+    reg_expect(REG_NODES_IN, nodes_before, '1, "NODES_IN after the answers from before the loss");
+    reg_expect(REG_STATUS, 32'h0000_000B, 32'h0000_070F, "ON without BAD_TAG after the old answers");
+    reg_expect(REG_BAD_TAGS, 32'(bad_responses), '1, "BAD_TAGS after the old answers");
+    cache_hold = 0;
     start = cycle;
     while ((triangle_pending != 0 || cache_pending != 0) && cycle - start < 2000) begin
       step(4);
@@ -1457,6 +1521,201 @@ module rt_array_tb;
     run_case("parallel", 12000, 0);
   endtask
 
+  // Box vectors through the ports
+
+  function automatic int unsigned box_draw();
+    box_random = next_random(box_random);
+    return box_random;
+  endfunction
+
+  // Read the vector file once and count its lines
+  task automatic load_box_vectors();
+    int file;
+    string line;
+    file = $fopen(box_file, "r");
+    if (file == 0) begin
+      fail($sformatf("no vector file %s", box_file));
+      return;
+    end
+    box_vector_count = 0;
+    while (!$feof(file)) begin
+      line = "";
+      void'($fgets(line, file));
+      if (line.len() > 100 && line.substr(0, 1) != "//") begin
+        box_vector_count++;
+      end
+    end
+    $fclose(file);
+    $readmemh(box_file, box_vector, 0, box_vector_count - 1);
+    note($sformatf("box vectors: %0d in %s", box_vector_count, box_file));
+  endtask
+
+  // Lowest and highest positive normal distance within the ray's interval
+  function automatic logic [31:0] box_lowest_t(logic [31:0] tmin);
+    return (tmin[31] || tmin < 32'h0080_0000) ? 32'h0080_0000 : tmin;
+  endfunction
+
+  function automatic logic [31:0] box_highest_t(logic [31:0] tmax);
+    return tmax > 32'h7F7F_FFFF ? 32'h7F7F_FFFF : tmax;
+  endfunction
+
+  // Draw a hit distance near the last one, so that low bits of t decide the closest hit
+  function automatic logic [31:0] box_hit_t(logic [31:0] low, logic [31:0] high, logic [31:0] near, bit first_hit);
+    longint value;
+    if (first_hit || box_draw() % 4 == 0) begin
+      return low + 32'(longint'(box_draw()) % (longint'(high) - longint'(low) + 1));
+    end
+    if (box_draw() % 3 == 0) begin
+      return near;
+    end
+    value = longint'(near) + longint'(box_draw() % 4) * (longint'(1) << (box_draw() % 14))
+                           - longint'(box_draw() % 2) * (longint'(1) << (box_draw() % 14));
+    if (value < longint'(low) || value > longint'(high)) begin
+      return near;
+    end
+    return 32'(value);
+  endfunction
+
+  // Build the case: one ray for each vector and repeat, its node with every child turned into a
+  // leaf, and hits for some of the leaves. The expected result is the closest hit among the
+  // children that the vector's mask hits.
+  function automatic void build_box_case(int first, int offset, int count, int repeat_count);
+    logic [BOX_W-1:0] entry;
+    logic [NODE_W-1:0] node;
+    logic [31:0] tmin;
+    logic [31:0] tmax;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] t;
+    logic [31:0] near;
+    logic [31:0] primitive_id;
+    logic [31:0] best_t;
+    logic [31:0] best_primitive;
+    logic [3:0] leaf_count;
+    bit found;
+    bit any_hit;
+    int lines;
+
+    start_case("box_test", BOX_ROOT);
+    ray_count = count;
+    lines = 0;
+
+    for (int ray = 0; ray < count; ray++) begin
+      entry = box_vector[first + (offset + ray) / repeat_count];
+      node = entry[511:0];
+      tmin = entry[735:704];
+      tmax = entry[767:736];
+      low = box_lowest_t(tmin);
+      high = box_highest_t(tmax);
+      ray_word[ray] = {16'(ray), entry[767:512]};
+      ray_state[ray] = RAY_IDLE;
+      copies_open[ray] = 0;
+      copies_in_flight[ray] = 0;
+      box_mask[ray] = entry[771:768];
+      box_leaves[ray] = '0;
+      box_root_seen[ray] = 0;
+
+      // Turn each child into a leaf of its own primitives, keeping its valid bit
+      found = 0;
+      any_hit = 0;
+      best_t = '0;
+      best_primitive = '0;
+      near = low;
+      hit_index[ray] = {32'(lines), 16'd0};
+      for (int child = 0; child < 4; child++) begin
+        leaf_count = 4'(1 + box_draw() % 15);
+        box_leaf_first[ray][child] = {12'(box_draw()), 12'(ray), 2'(child), 6'd0};
+        node[312 + 48 * child +: 48] = {3'd0, node[312 + 48 * child + 44], leaf_count, 8'd0, box_leaf_first[ray][child]};
+        leaf_pointer[{leaf_count, box_leaf_first[ray][child]}] = 1;
+
+        // Hits inside the ray's interval only, for the triangle model to answer with
+        if (!tmax[31] && low <= high) begin
+          for (int hit = 0; hit < 2; hit++) begin
+            if (box_draw() % 3 != 0) begin
+              primitive_id = box_leaf_first[ray][child] + 32'(box_draw() % leaf_count);
+              t = box_hit_t(low, high, near, !any_hit);
+              near = t;
+              any_hit = 1;
+              hit_word[lines] = {16'(ray), primitive_id, t};
+              lines++;
+              if (box_mask[ray][child] && (!found || t < best_t || (t == best_t && primitive_id < best_primitive))) begin
+                found = 1;
+                best_t = t;
+                best_primitive = primitive_id;
+              end
+            end
+          end
+        end
+      end
+      hit_index[ray][15:0] = 16'(lines - int'(hit_index[ray][47:16]));
+      box_node[ray] = node;
+      expected_result[ray] = {16'(ray), found ? 2'b01 : 2'b00, found ? best_primitive : 32'd0, 14'd0};
+    end
+    hit_count = lines;
+  endfunction
+
+  // Send the vectors first to first + total - 1, each repeat times in a row, one case of at most
+  // MAX_RAYS rays at a time. The array is reset first, so that the dispatcher's round robin starts
+  // at tile 0 and ray k goes to tile k mod TILES. A ray is sent only once the ray TILES before it
+  // has asked for its root, so each tile owes at most one root request at a time.
+  task automatic run_boxes(input int first, input int total, input int repeat_count);
+    int count;
+    int done_rays;
+    int wrong;
+    longint start;
+
+    if (box_vector_count == 0) begin
+      load_box_vectors();
+    end
+    if (first + total > box_vector_count) begin
+      total = box_vector_count - first;
+    end
+    total = total * repeat_count;
+    done_rays = 0;
+    box_random = seed ^ 32'h2b0c_5e71;
+    watchdog_cycles = cycle + 5000 + longint'(total) * 12;
+    while (done_rays < total) begin
+      count = total - done_rays > MAX_RAYS ? MAX_RAYS : total - done_rays;
+      build_box_case(first, done_rays, count, repeat_count);
+      first_reset(0);
+      wait_tiles_on("box vectors");
+      program_root();
+      box_pass = 1;
+      note($sformatf("box vectors %0d to %0d, %0d rays, %0d hits", first + done_rays / repeat_count,
+                     first + (done_rays + count - 1) / repeat_count, count, hit_count));
+
+      for (int ray = 0; ray < count; ray++) begin
+        start = cycle;
+        while (ray >= TILES && !box_root_seen[ray - TILES] && ray_state[ray - TILES] != RAY_DONE) begin
+          step(1);
+          if (cycle - start > 2000) begin
+            fail($sformatf("box ray %0d never asked for its root", ray - TILES));
+            break;
+          end
+        end
+        box_tile_rays[ray % TILES].push_back(ray);
+        queue_rays(ray, 1);
+      end
+      wait_all_done(20000, "box vectors");
+      check_quiet("box vectors");
+
+      // Compare the leaves asked for with each vector's mask
+      wrong = 0;
+      for (int ray = 0; ray < count; ray++) begin
+        if (box_leaves[ray] != box_mask[ray]) begin
+          if (wrong < 4) begin
+            fail($sformatf("box vector %0d in tile %0d: leaves %b asked for, mask %b expected",
+                           first + (done_rays + ray) / repeat_count, ray % TILES, box_leaves[ray], box_mask[ray]));
+          end
+          wrong++;
+        end
+      end
+      box_pass = 0;
+      note($sformatf("box vectors: %0d of %0d masks differ", wrong, count));
+      done_rays += count;
+    end
+  endtask
+
   // Print the verdict and stop
   task automatic finish_run();
     $display("FIGURE cycles %0d", cycle);
@@ -1476,6 +1735,15 @@ module rt_array_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("rays=%d", ray_limit));
+    box_first = 0;
+    box_count = 0;
+    box_vector_count = 0;
+    void'($value$plusargs("box_first=%d", box_first));
+    void'($value$plusargs("box_count=%d", box_count));
+    box_file = BOX_FILE;
+    box_repeat = 1;
+    void'($value$plusargs("box_vectors=%s", box_file));
+    void'($value$plusargs("box_repeat=%d", box_repeat));
     default_settings();
     checks_on = 0;
     lost_results_allowed = 0;
@@ -1506,6 +1774,9 @@ module rt_array_tb;
       "tags": test_tags();
       default: fail($sformatf("no test named %s", test_name));
     endcase
+    if (box_count > 0) begin
+      run_boxes(box_first, box_count, box_repeat);
+    end
     finish_run();
   end
 

@@ -28,6 +28,7 @@ module rt_cache_model (
   bit pending [256];
   logic [ADDR_W-1:0] pending_line [256];
   longint pending_due [256];
+  int pending_ray [256];
   int stall_left;
   int burst_state;
   int burst_timer;
@@ -51,6 +52,7 @@ module rt_cache_model (
       pending[tag] = 0;
       pending_line[tag] = '0;
       pending_due[tag] = 0;
+      pending_ray[tag] = -1;
     end
     node_req_ready = 0;
     node_rsp_valid = 0;
@@ -113,6 +115,17 @@ module rt_cache_model (
         end
         pending[tag] = 1;
         pending_line[tag] = line;
+        pending_ray[tag] = -1;
+
+        // Answer a box ray's root with its own node, taking the rays of each tile in dispatch order
+        if (box_pass && line == root_line) begin
+          if (box_tile_rays[tag[7:5]].size() == 0) begin
+            fail($sformatf("root request from tile %0d slot %0d, which no box ray was sent to", tag[7:5], tag[4:1]));
+          end else begin
+            pending_ray[tag] = box_tile_rays[tag[7:5]].pop_front();
+            box_root_seen[pending_ray[tag]] = 1;
+          end
+        end
         pending_due[tag] = cycle + random_range(draw(), cache_latency_min, cache_latency_max);
       end
 
@@ -152,7 +165,7 @@ module rt_cache_model (
         node_rsp_data <= junk;
         credits--;
         bad_responses++;
-      end else if (credits > 0 && burst_state != BURST_GATHER) begin
+      end else if (credits > 0 && burst_state != BURST_GATHER && !cache_hold) begin
         candidates.delete();
         for (int index = 0; index < 256; index++) begin
           if (pending[index] && pending_due[index] <= cycle && (burst_state != BURST_RELEASE || index[7] == burst_column)) begin
@@ -164,7 +177,9 @@ module rt_cache_model (
           line = pending_line[pick];
           node_rsp_valid <= 1;
           node_rsp_tag <= 8'(pick);
-          if (line - node_base < ADDR_W'(node_count)) begin
+          if (pending_ray[pick] >= 0) begin
+            node_rsp_data <= box_node[pending_ray[pick]];
+          end else if (line - node_base < ADDR_W'(node_count)) begin
             node_rsp_data <= node_line[line - node_base];
           end else begin
             node_rsp_data <= '0;

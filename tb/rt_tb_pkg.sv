@@ -78,11 +78,21 @@ package rt_tb_pkg;
   int sink_stall_max;
   bit sink_hold;
   int source_gap_pct;
+  bit cache_hold;
   int regulator_on_delay;
   int regulator_off_delay;
   bit regulator_ignore_on;
   bit regulator_ignore_off;
   bit regulator_drop;
+
+  // Box vectors sent as one-node trees: the node of each ray, the rays whose root request each tile
+  // still owes, and the leaves that each ray asked for
+  bit box_pass;
+  logic [NODE_W-1:0] box_node [MAX_RAYS];
+  logic [3:0] box_mask [MAX_RAYS];
+  logic [3:0] box_leaves [MAX_RAYS];
+  bit box_root_seen [MAX_RAYS];
+  int box_tile_rays [TILES][$];
 
   // Report a failed check
   function automatic void fail(string message);
@@ -139,11 +149,29 @@ package rt_tb_pkg;
     sink_stall_max = 0;
     sink_hold = 0;
     source_gap_pct = 0;
+    cache_hold = 0;
+    box_pass = 0;
     regulator_on_delay = 20;
     regulator_off_delay = 20;
     regulator_ignore_on = 0;
     regulator_ignore_off = 0;
     regulator_drop = 0;
+  endfunction
+
+  // Start an empty case whose only inner line is the root
+  function automatic void start_case(string name, logic [ADDR_W-1:0] root);
+    case_name = name;
+    node_base = root;
+    root_line = root;
+    node_count = 1;
+    node_line[0] = '0;
+    inner_line.delete();
+    leaf_pointer.delete();
+    inner_line[root] = 1;
+    send_queue.delete();
+    for (int tile = 0; tile < TILES; tile++) begin
+      box_tile_rays[tile].delete();
+    end
   endfunction
 
   // Clear the counts that the array clears with rst_n

@@ -90,6 +90,11 @@ Closed:
   views and hand-off driven by make, with a routed ECO and a route repair
   stage in the chain.
 - rt_tile: signed off on this machine's build (runs/rt_tile_signoff_4.rst).
+- The top's own testbench alone catches 93.3% of mutants and 75.0% in
+  control logic, above the release bars of 85% and 70%, with a box-vector
+  pass through all eight tiles and held node answers across a supply loss
+  (runs/rt_array_mutants_1.rst). Gate-level runs of the new checks come
+  with the top's next sign-off run.
 - The project's own scripts, each seen to fail on a bad input: floorplan and
   scan checks, scan shift, reset and isolation runs, power and layout
   figures, flat timing with the tile-boundary comparison, clock report,
@@ -109,8 +114,6 @@ script judges it:
   route (about two hours) and ECO (one hour) come before the top's tree,
   so the six-hour goal is not yet shown. Release 1.0 is not cut, since the
   top does not pass sign-off.
-- The top's own bench alone catches 73.3% of mutants (65.0% in control),
-  below the release bars of 85% and 70%.
 - Cell count about 375,000 against the planned 239,000.
 
 ## RTL freeze
