@@ -308,7 +308,7 @@ NODES_IN count it one cycle after the port.
 
 When the tiles lose their supply, node and leaf requests already sent stay
 outstanding at the top. Their answers are dropped and credited without being
-counted as unexpected, and dispatch waits until every one is back, so that no
+counted as unexpected or in NODES_IN, and dispatch waits until every one is back, so that no
 tag is reused while an old answer is still on its way. A hit return for no
 outstanding leaf request is dropped without a count or flag.
 
