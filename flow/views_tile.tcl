@@ -76,6 +76,11 @@ if {$stage eq "4_place"} {
   }
 
   # Earliest arrival at each output, at the model's loads
+  # write_timing_model leaves the derates out of its arcs and the top
+  # applies its own, so the search runs without them too. With them, the
+  # earliest arcs of the routed tile came out 48 to 66 ps before the latest
+  # at SS, about 21 ps of it the tile's own early derate.
+  unset_timing_derate
   set lib_in [open [file join $parts c[lindex $clock_slews 0]_d[lindex $data_slews 0].lib]]
   if {![regexp {lu_table_template\(template_1\)[^\}]*index_1\("([^"]*)"\)} [read $lib_in] -> load_text]} {
     error "views: no load template in the model"

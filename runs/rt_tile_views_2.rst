@@ -74,3 +74,20 @@ The views of the routed tile have not been written in this form yet, and
 the top has not been timed on them. Whether sign-off reads the paired arcs
 as the timer does is seen only at the top's sign-off run. The earliest
 arc takes the latest arc's output transitions.
+
+Routed tile
+-----------
+
+The views of the routed tile were written by this form in ``make
+signoff`` (flow of commit 845cc22), and the top's tree, global route and
+what followed in that run were built on them. Their earliest arcs came out
+47.6 to 65.8 ps before the latest at SS (median 55.2 ps; 30 ps on ``clk``,
+5.76 fF, rising edge). The search for the earliest arrivals ran with the
+tile's 5% derates, while ``write_timing_model`` leaves them out of every
+arc, so the earliest arcs held the tile's early derate and the top adds its
+own. Written again without the derates (``unset_timing_derate`` before the
+search, in a scratch folder from the same ``final.odb`` and
+``final.spef``), the earliest arcs lie 27.6 to 42.8 ps before the latest
+(median 34.3 ps). The views that the top was built on in that run are
+therefore pessimistic for hold at the tile outputs, by about 21 ps at SS,
+and the next run of the views stage writes them without the derates.
