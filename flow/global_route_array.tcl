@@ -23,6 +23,7 @@ file mkdir $report_dir
 # final global route, since the routes move both clock paths.
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc [file join $::project_dir constraints ${::level}_func.sdc]
 read_sdc [file join $::project_dir constraints $::level.sdc]
 set_propagated_clock [all_clocks]

@@ -36,7 +36,13 @@ puts "hold: [$phase_driver getName] and its nets kept free of hold cells"
 # The margin is 14 ps on top of the 8 ps hold uncertainty: with 4 ps, 1,072
 # endpoints of the routed top missed hold at FF by up to 10 ps, because the
 # routed wires came out shorter than this stage's placement estimate.
+# The wires are estimated before the constraints are read: with one corner
+# loaded the port budgets count from the mean clock arrival as a number,
+# taken when the constraints are read. Read before any estimate, the mean
+# came out 180 ps at FF instead of 375 ps, and hold repair put about 2,500
+# false delay cells behind the clk inputs.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc [file join $::project_dir constraints ${::level}_func.sdc]
 read_sdc [file join $::project_dir constraints $::level.sdc]
 set_propagated_clock [all_clocks]
