@@ -1,0 +1,86 @@
+rt_array tree and global route on the signed-off tile
+=====================================================
+
+``make signoff NUM_CORES=15`` (flow of commit 845cc22) built the top's tree
+on the signed-off tile's views (runs/rt_tile_signoff_4.rst) at 10 threads.
+The tree, balance and hold stages ran in 51, 91 and 100 s. The global-route
+stage failed after about 60 minutes:
+
+::
+
+  [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+  rt_array 5_grt: FAILED, see build/rt_array/5_grt.log
+
+What the stage had found on its way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Hold stage (FF)
+     - 8,062 endpoints, worst -227.1 ps (``ray_in_data[120]`` into ``u_ray_dispatch.hold_data_q[120]``), 5,508 hold cells and 57 on the scan inputs
+   * - First route
+     - no overflow (M3 58.7%, M5 56.7%)
+   * - Slew repair
+     - 1,878 violations, 3,536 buffers in 1,702 nets
+   * - Setup repair, all 5,458 hold cells held
+     - 5,041 endpoints, ended at -419.7 ps (``entry_data[1245]``)
+   * - Second setup repair
+     - 5,026 endpoints, ended at -425.6 ps
+   * - ``axi_clk_en_q`` window at SS
+     - setup +155.4 ps, hold -58.4 ps, with no delay stage left to take off
+
+The development builds of runs/rt_array_route_6.rst had needed about
+3,000 hold cells and ended setup repair at -46.8 ps.
+
+Cause
+-----
+
+The hold stage loads FF alone. With one corner loaded, the top's port
+budgets count from the mean clock arrival of its registers as a number
+(``mean_clock_arrival``), and that number is taken when the constraints
+are read. The stage read them before any wire estimate, so the clock tree
+had no wire delay and the mean came out at 180 ps, while the registers
+arrive at about 375 ps at FF once the wires are estimated. Every input on
+``clk`` then arrived about 195 ps early for hold. A probe on the balanced
+tree database with the FF view:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constraints read
+     - Mean arrival, FF
+     - Hold endpoints missed
+     - Worst
+   * - before the wire estimate (as the stage did)
+     - 180.1 ps
+     - 5,606
+     - -227.1 ps
+   * - after it
+     - 374.8 ps
+     - 405
+     - -32.4 ps
+
+The delay cells sat on the ``clk`` inputs, ``node_rsp_data`` among them,
+and were held through setup repair, so the response buffer's registers
+could not meet setup and repair buffered around them until global routing
+no longer fit. The same probe with a single-model view of the tile (as
+written before runs/rt_tile_views_2.rst) gave the same 5,606 endpoints,
+so the views did not cause it. The first window share of ``axi_clk_en_q``
+in the global-route stage read the constraints before its estimate too
+(setup +357.2 ps, hold -289.1 ps).
+
+Fix
+---
+
+Both stages now estimate the wires before they read the constraints
+(commit dce5693). The make run was started again from the tree.
+
+Not run
+-------
+
+The top's detailed route, ECO, finish, views and sign-off did not run in
+this make run. The views of the tile that this tree was built on held the
+tile's early derate in their earliest arcs (runs/rt_tile_views_2.rst); the
+views were written again without it before the second start.
