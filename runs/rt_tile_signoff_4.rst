@@ -65,3 +65,13 @@ alone (``scripts/layout_figures.py --level rt_tile``, the tile's half of
 
 Power and flat timing figures follow the top's sign-off run and were not
 run when this record was written.
+
+The same make target, started again at commit dce5693 after the top's
+global route had failed (runs/rt_array_route_8.rst), ran the tile's
+sign-off once more on the unchanged databases, with the views written
+again (earliest arrivals without derates). It ended the same way, with the
+same figures:
+
+::
+
+  SIGNOFF PASS rt_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
