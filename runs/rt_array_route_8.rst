@@ -77,10 +77,40 @@ Fix
 Both stages now estimate the wires before they read the constraints
 (commit dce5693). The make run was started again from the tree.
 
-Not run
--------
+Second start
+------------
 
-The top's detailed route, ECO, finish, views and sign-off did not run in
-this make run. The views of the tile that this tree was built on held the
-tile's early derate in their earliest arcs (runs/rt_tile_views_2.rst); the
-views were written again without it before the second start.
+``make signoff NUM_CORES=15`` again at commit dce5693. The tile's views
+were written again without derates in their earliest search, which changed
+the early views too, so the top's floorplan, placement and stitching ran
+again before the tree (``build/stage_times.txt``: tree 50 s, balance 96 s,
+hold 67 s, global route 3,066 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - First start
+     - Second start
+   * - Hold stage (FF), cells added
+     - 5,508 and 57 on the scan inputs
+     - 2,123 and 19 on the scan inputs, hold -19.1 ps left (``axi_clk_en_q``, which the stage leaves to the global route)
+   * - Slew repair at global route
+     - 3,536 buffers in 1,702 nets
+     - 3,416 buffers in 1,489 nets
+   * - Setup repair at global route
+     - 5,041 endpoints, ended at -419.7 ps
+     - 218 endpoints, ended at +0.056 ps
+   * - Hold repair at SS
+     - none
+     - none needed
+   * - ``axi_clk_en_q`` window at SS, final
+     - setup +155.4 ps, hold -58.4 ps
+     - setup +34.2 ps, hold +40.2 ps
+   * - Final
+     - GRT-0116
+     - no overflow (M3 56.9%, M5 57.8%, M7 49.7%); setup +0.4 ps, TNS 0, hold +12.2 ps at SS on the global-route parasitics
+
+This is the first global route of the top on this outline that meets
+setup and hold at SS before the detailed route. The detailed route
+started at once in the same make run.
