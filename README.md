@@ -7,7 +7,7 @@ node fetches to the cache, spreads node responses over one 512-bit spine bus,
 links the tiles to the triangle unit, returns results and holds the AXI4-Lite
 registers, power control and isolation. The target is ASAP7 at 960 MHz.
 
-![rt_tile detailed route with room beside the tree's cells, before its routed ECO (runs/rt_tile_route_8.rst, tile netlist of commit 107512f, flow of commit 11cb4de), signal wires on M2 to M5, made by flow/route_image.tcl on that route's database and scaled to 500 pixels](doc/images/rt_tile_route.png)
+![rt_tile signed off: routed after its routed ECO (runs/rt_tile_signoff_4.rst, tile netlist of commit 107512f, flow of commit 845cc22), signal wires on M2 to M5, made by flow/route_image.tcl on that final database and scaled to 500 pixels](doc/images/rt_tile_route.png)
 
 doc/images/rt_array_route.png is the top's seventh development build on
 this outline after its third routed ECO (runs/rt_array_route_7.rst), drawn
@@ -37,8 +37,17 @@ Figures in this section come from the runs named.
   views of runs/rt_tile_views_1.rst took every check at zero transition
   and the latest path only. The flat-timing hold bound is 20 ps, as the
   specification derives it from the new views.
-- The top's tree, routes, ECO and sign-off run on these views in the same
-  make run; see below for what had ended when this revision landed.
+- The top's first tree and global route on the signed-off tile failed on
+  congestion (GRT-0116) behind 5,508 hold cells and setup at -425.6 ps
+  (runs/rt_array_route_8.rst). With one corner loaded, the port budgets
+  count from the mean clock arrival as a number, and the hold and
+  global-route stages read the constraints before any wire estimate, so
+  the mean came out 180 ps at FF instead of 375 ps. With the estimate
+  first, the hold stage added 2,123 cells, and the global route met setup
+  (+0.4 ps) and hold (+12.2 ps) at SS without overflow, the first on this
+  outline to do so. The top's detailed route was running when this
+  revision landed; its ECO, finish and sign-off run follow in the same
+  make run.
 - `make signoff` now runs the tile's route, ECO and repair at 14 threads
   once the top's early stages are done, and writes each corner's views in
   a target of its own, side by side.
@@ -110,6 +119,10 @@ script judges it:
   that now model them (runs/rt_tile_views_2.rst) have not been judged by
   a flat run.
 - Idle power of the top: 15.7% against 15%.
+- The top's own Liberty views for the hand-off are still one model a
+  corner, taken at zero input transition with the latest clock-to-output
+  only, and they hold 705 combinational arcs (from `rt_pwr_good` and
+  `test_mode`) that the tile's table merge does not yet handle.
 - `make signoff` has not run end to end in one invocation. The tile's
   route (about two hours) and ECO (one hour) come before the top's tree,
   so the six-hour goal is not yet shown. Release 1.0 is not cut, since the
