@@ -114,3 +114,36 @@ hold 67 s, global route 3,066 s).
 This is the first global route of the top on this outline that meets
 setup and hold at SS before the detailed route. The detailed route
 started at once in the same make run.
+
+Detailed route and routed ECO
+-----------------------------
+
+The detailed route (``ROUTE_END_ITER`` 20, 10 threads) took 1,788 s and
+left 7 router markers, falling from 28,333 after the first pass to 11
+through several passes and 7 at the last. The routed ECO followed in the
+same make run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Found
+     - Repair
+   * - SS, functional
+     - 31 nets over the slew limit, 195 setup endpoints
+     - 29 buffers in 42 nets; setup repaired to +5.1 ps (139 cells resized, 3 buffers)
+   * - FF, functional
+     - 124 hold endpoints
+     - 95 hold buffers, hold +4.2 ps
+   * - shift sessions
+     - 2 hold endpoints
+     - 1 hold buffer, hold +4.6 ps
+   * - TT, functional
+     - one clock leaf at 65.5 ps of clock-pin slew
+     - leaf split, 4 of 8 sinks to the copy
+
+631 nets touched, 563 scan-enable nets and 2 nets at the route's markers
+unrouted. Its route stopped once on DRT-1231, at a D pin this time
+(``entry_data[3341]``), whose net went on the drop list, and the second
+attempt was running when this record was written. The ECO's route, the
+route repair, finish, views and the top's sign-off run had not ended.

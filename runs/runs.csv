@@ -112,3 +112,4 @@ rt_tile_signoff_4 make signoff: tile sign-off run on the rebuilt tile (SIGNOFF P
 rt_array_mutants_1 main testbench alone against the release mutant bars: 22/30 and 13/20 before, 28/30 and 15/20 after the box-vector pass and held node answers,rt_array,mutants,,,,,n/a,,,3cab58f RTL bench of the working tree on 4426a34
 rt_array_route_8 make signoff: top tree and global route on the signed-off tile; constraints read before the wire estimate (mean 180 ps at FF for 375); 5508 hold cells; setup -425.6 ps after repair; GRT-0116 congestion,rt_array,5_grt,-0.4256,,,congested,n/a,,,3cab58f RTL flow of 845cc22
 rt_array_route_8 second start: constraints read after the wire estimate; 2123 hold cells; no overflow,rt_array,5_grt,0.0004,0.0,0.0122,0,n/a,,,3cab58f RTL flow of dce5693
+rt_array_route_8 second start: detailed route (1788 s at 10 threads),rt_array,6_route,,,,,7 router markers,,,3cab58f RTL flow of dce5693
