@@ -45,9 +45,12 @@ Figures in this section come from the runs named.
   the mean came out 180 ps at FF instead of 375 ps. With the estimate
   first, the hold stage added 2,123 cells, and the global route met setup
   (+0.4 ps) and hold (+12.2 ps) at SS without overflow, the first on this
-  outline to do so. The top's detailed route was running when this
-  revision landed; its ECO, finish and sign-off run follow in the same
-  make run.
+  outline to do so. The detailed route then ended with 7 markers in
+  1,788 s, and the routed ECO's edits took setup to +5.1 ps at SS and hold
+  to +4.2 ps at FF on their own sessions' timing. The ECO's route was
+  running when this revision landed; the route repair, finish, views and
+  the top's sign-off run follow in the same make run and have no figure
+  here.
 - `make signoff` now runs the tile's route, ECO and repair at 14 threads
   once the top's early stages are done, and writes each corner's views in
   a target of its own, side by side.
