@@ -23,8 +23,9 @@ the design, is **not signed off**. Every known miss is listed in
 
 Figures in this section come from the runs named.
 
-- `make signoff NUM_CORES=15` rebuilt the tile to sign-off on this
-  machine: the padded detailed route of runs/rt_tile_route_8.rst (2
+- The make chain rebuilt the tile to sign-off on this machine, its ECO
+  by `make eco-tile` at 12 threads and the rest by `make signoff
+  NUM_CORES=15`: the padded detailed route of runs/rt_tile_route_8.rst (2
   markers, 7,258 s at 14 threads), its routed ECO (93 hold cells, no
   setup miss, 0 router violations in one route attempt of 61 minutes,
   runs/rt_tile_route_9.rst), finish, GDS, views and a sign-off run that
