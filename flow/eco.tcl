@@ -119,6 +119,22 @@ if {$::env(ECO_STEP) eq "route"} {
   }
   puts "eco: $dropped nets of the drop list unrouted"
 
+  # Unroute every net after three stops on DRT-1231
+  # The top's ECO route stopped at three different pins of kept nets in a
+  # row (D and SI pins of registers beside new hold cells), and each attempt
+  # costs a first pass. With every wire gone the router routes the whole
+  # block from the edit session's guides, about as long as its first route.
+  if {[llength $pins] >= 3} {
+    set all_dropped 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr all_dropped
+      }
+    }
+    puts "eco: [llength $pins] pins on the drop list, so every net is unrouted ($all_dropped)"
+  }
+
   # Unroute the scan-enable nets
   # The tile's ECO route stopped four times on DRT-1231, each time at the SE
   # pin of a scan flop on a kept scan-enable net, and the pin's net routed
