@@ -147,3 +147,16 @@ unrouted. Its route stopped once on DRT-1231, at a D pin this time
 (``entry_data[3341]``), whose net went on the drop list, and the second
 attempt was running when this record was written. The ECO's route, the
 route repair, finish, views and the top's sign-off run had not ended.
+
+The fourth route attempt ended with no violation after 52 minutes of the
+stage's route in all (``eco_summary.rpt``: 4 attempts, 3 dropped nets, 0
+router violations), and the ECO stage took 3,131 s. The script now
+unroutes every net once its drop list holds three pins (commit d4f9e57),
+which this run did not use. The route repair had no marker, and finish
+(94 s), GDS (21 s) and the three views (58 to 69 s each) followed. The
+finish report, which loads SS and FF together and so times the ports
+against a reference register, read setup -107.4 ps (``node_rsp_data[178]``
+into ``u_node_rsp_dist.bus_data_q[178]``) and hold -133.0 ps; sign-off,
+one corner at a time, decides. The reset run on both final netlists and
+the isolation run on the top's ended in RESET RUN PASS and ISOLATION RUN
+PASS. The top's sign-off run started at about 21:50 in the same make run.
