@@ -160,3 +160,41 @@ into ``u_node_rsp_dist.bus_data_q[178]``) and hold -133.0 ps; sign-off,
 one corner at a time, decides. The reset run on both final netlists and
 the isolation run on the top's ended in RESET RUN PASS and ISOLATION RUN
 PASS. The top's sign-off run started at about 21:50 in the same make run.
+
+Sign-off run
+------------
+
+``signoff run -j 10 signoff/rt_array.toml`` in the same make run, the
+first whole sign-off run of the top on this outline, took about 55
+minutes (DRC 3,090 s):
+
+::
+
+  SIGNOFF FAIL rt_array (not signed off): 26 passed; failed: clocks; open: slack, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Result
+   * - slack
+     - setup -63.3 ps at SS on 10 endpoints (``node_rsp_data[178]`` to ``u_node_rsp_dist.bus_data_q[178]``), outputs -43.6 ps on 7 (``u_tile4/scan_out[9]`` to ``scan_out[185]``), hold -5.6 ps at FF on 9 (``node_rsp_data[144]`` to ``entry_data[3216]``)
+   * - electrical
+     - 19 pins over 320 ps at SS, worst 462.6 ps at ``entry_data[2924]/D``; one pin at 330.5 ps at TT
+   * - clocks
+     - port-register skew 56.6 ps against 52.1 ps on ``axi_clk_en_q`` alone (552.1 ps against the mean 608.7 ps at SS), which the global-route stage moves to share its window
+   * - record
+     - runs/signoff.csv still holds the previous outline's figures
+   * - lvs, drc, routing, equiv, gatesim, bench, coverage, mutants, ir, power, levels, goals and the rest
+     - pass
+
+Figures: die 162,402 um2, cell area 10,306 um2 (82.0% of the core with
+the eight tiles), power 124.39 mW, static IR drop 1.60%, clock skew
+144.4 ps, clock-pin slew 53.2 ps. The ECO's own sessions had read setup
++5.1 ps at SS and hold +4.2 ps at FF; the misses sit on ``node_rsp_data``
+nets that its route rerouted, whose wires it had timed on the estimate.
+
+``make power-figures`` then failed on its own target: idle 16.3% of full
+load at TT (3.737 of 22.918 mW, 2.313 mW of it the top's clock tree),
+against 15%. ``make layout-figures`` passed at both levels. Flat timing
+and the clock report had not ended when this record was written.

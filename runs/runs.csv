@@ -113,3 +113,4 @@ rt_array_mutants_1 main testbench alone against the release mutant bars: 22/30 a
 rt_array_route_8 make signoff: top tree and global route on the signed-off tile; constraints read before the wire estimate (mean 180 ps at FF for 375); 5508 hold cells; setup -425.6 ps after repair; GRT-0116 congestion,rt_array,5_grt,-0.4256,,,congested,n/a,,,3cab58f RTL flow of 845cc22
 rt_array_route_8 second start: constraints read after the wire estimate; 2123 hold cells; no overflow,rt_array,5_grt,0.0004,0.0,0.0122,0,n/a,,,3cab58f RTL flow of dce5693
 rt_array_route_8 second start: detailed route (1788 s at 10 threads),rt_array,6_route,,,,,7 router markers,,,3cab58f RTL flow of dce5693
+rt_array_route_8 second start: sign-off run (SIGNOFF FAIL; clocks failed; slack electrical record open; not recorded),rt_array,signoff,-0.0633,,-0.0056,,0,10305.8,48261,3cab58f RTL flow of dce5693

@@ -48,10 +48,15 @@ Figures in this section come from the runs named.
   (+0.4 ps) and hold (+12.2 ps) at SS without overflow, the first on this
   outline to do so. The detailed route then ended with 7 markers in
   1,788 s, and the routed ECO's edits took setup to +5.1 ps at SS and hold
-  to +4.2 ps at FF on their own sessions' timing. The ECO's route was
-  running when this revision landed; the route repair, finish, views and
-  the top's sign-off run follow in the same make run and have no figure
-  here.
+  to +4.2 ps at FF on their own sessions' timing. The ECO's route
+  ended clean in its fourth attempt, and the top's first whole sign-off
+  run on this outline ended in `SIGNOFF FAIL`: setup -63.3 ps at SS on 10
+  endpoints and hold -5.6 ps at FF on 9, all on `node_rsp_data` paths
+  that the ECO rerouted, 19 pins over the slew limit, and port-register
+  skew 56.6 ps against 52.1 ps on `axi_clk_en_q` alone; LVS, DRC, routing,
+  equivalence, gate-level runs, IR and the rest passed. The reset and
+  isolation runs on the final netlists passed, and the top's idle power
+  was 16.3% (runs/rt_array_route_8.rst).
 - `make signoff` now runs the tile's route, ECO and repair at 14 threads
   once the top's early stages are done, and writes each corner's views in
   a target of its own, side by side.
@@ -115,14 +120,15 @@ Closed:
 
 Open, each with a row in `signoff/pending` where sign-off or a project
 script judges it:
-- rt_array: no whole sign-off run on this outline has ended. The last
-  development build missed setup by 1.5 ps, seven outputs by 18.7 ps and
-  the slew limit on ten pins; its other groups had not all ended.
+- rt_array: its first whole sign-off run on this outline (commit
+  dce5693) failed on clocks (port skew of `axi_clk_en_q`) and left slack,
+  electrical and record open; a second routed ECO on the sign-off
+  parasitics is the next step (runs/rt_array_route_8.rst).
 - Flat timing: the tile-boundary comparison failed on the development
   builds, for the causes measured in runs/rt_tile_views_1.rst. The views
   that now model them (runs/rt_tile_views_2.rst) have not been judged by
   a flat run.
-- Idle power of the top: 15.7% against 15%.
+- Idle power of the top: 16.3% against 15% on the final databases.
 - The top's own Liberty views for the hand-off are still one model a
   corner, taken at zero input transition with the latest clock-to-output
   only, and they hold 705 combinational arcs (from `rt_pwr_good` and
