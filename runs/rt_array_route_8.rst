@@ -198,3 +198,11 @@ nets that its route rerouted, whose wires it had timed on the estimate.
 load at TT (3.737 of 22.918 mW, 2.313 mW of it the top's clock tree),
 against 15%. ``make layout-figures`` passed at both levels. Flat timing
 and the clock report had not ended when this record was written.
+
+``make flat-timing`` on the final databases then ran: func setup -60.8 ps
+at SS and hold -10.5 ps at FF (rt_off alike). The tile-boundary comparison
+failed on 146 of 2,208 port groups (12 of them hold), by at most 29.1 ps
+for setup (``rst_n``) and 34.5 ps for hold against the 20 ps bound; on the
+development builds with the single-model views it had missed by up to
+91.1 ps. The clock report passed (every clock propagated to its registers
+at SS and FF).
