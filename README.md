@@ -124,10 +124,10 @@ script judges it:
   dce5693) failed on clocks (port skew of `axi_clk_en_q`) and left slack,
   electrical and record open; a second routed ECO on the sign-off
   parasitics is the next step (runs/rt_array_route_8.rst).
-- Flat timing: the tile-boundary comparison failed on the development
-  builds, for the causes measured in runs/rt_tile_views_1.rst. The views
-  that now model them (runs/rt_tile_views_2.rst) have not been judged by
-  a flat run.
+- Flat timing on the final databases: func setup -60.8 ps at SS, hold
+  -10.5 ps at FF. The tile-boundary comparison fails on 146 of 2,208 port
+  groups by at most 29.1 ps (setup) and 34.5 ps (hold) against the 20 ps
+  bound, down from 91.1 ps with the old views (runs/rt_array_route_8.rst).
 - Idle power of the top: 16.3% against 15% on the final databases.
 - The top's own Liberty views for the hand-off are still one model a
   corner, taken at zero input transition with the latest clock-to-output
