@@ -206,3 +206,11 @@ for setup (``rst_n``) and 34.5 ps for hold against the 20 ps bound; on the
 development builds with the single-model views it had missed by up to
 91.1 ps. The clock report passed (every clock propagated to its registers
 at SS and FF).
+
+The scan shift through all 416 chains of the top's final netlists passed
+(491 cycles, 818 s). doc/images/rt_array_route.png was drawn from this
+run's ``final.odb`` by ``flow/route_image.tcl``. An attempt to draw it
+through ``make route-image-array`` started the tile's ECO stage again,
+whose script had changed since (commit d4f9e57), and was stopped after
+ten minutes; the tile's final files were left untouched, and its ECO stamp
+is gone, so the next make run routes the tile's ECO again.

@@ -114,3 +114,8 @@ rt_array_route_8 make signoff: top tree and global route on the signed-off tile;
 rt_array_route_8 second start: constraints read after the wire estimate; 2123 hold cells; no overflow,rt_array,5_grt,0.0004,0.0,0.0122,0,n/a,,,3cab58f RTL flow of dce5693
 rt_array_route_8 second start: detailed route (1788 s at 10 threads),rt_array,6_route,,,,,7 router markers,,,3cab58f RTL flow of dce5693
 rt_array_route_8 second start: sign-off run (SIGNOFF FAIL; clocks failed; slack electrical record open; not recorded),rt_array,signoff,-0.0633,,-0.0056,,0,10305.8,48261,3cab58f RTL flow of dce5693
+rt_tile_views_2 table views with earliest clock-to-output arcs tried on the tree database (sta test netlist; merge fails on three bad inputs),rt_tile,views,,,,,n/a,,,107512f RTL flow of b8fee7d
+rt_tile_views_2 routed tile's table views: earliest search held the tile's early derate (47.6 to 65.8 ps before the latest; 27.6 to 42.8 ps without),rt_tile,views,,,,,n/a,,,107512f RTL flow of 845cc22 and f6ba3f6
+rt_array_route_8 second start: routed ECO (3131 s; route clean in its fourth attempt after three DRT-1231 stops),rt_array,6_eco,,,,,0 router violations,,,3cab58f RTL flow of dce5693
+rt_array_route_8 second start: power figures on the final databases (idle 16.3% of full load at TT; target failed),rt_array,power,,,,,n/a,,,3cab58f RTL flow of dce5693
+rt_array_route_8 second start: flat timing on the final databases (func setup -60.8 ps; hold -10.5 ps at FF; boundary gap up to 29.1 and 34.5 ps; failed),rt_array,flat,-0.0608,,-0.0105,,n/a,,,3cab58f RTL flow of dce5693
