@@ -86,10 +86,10 @@ derates, 31 ps setup and 8 ps hold uncertainty.
 | Clock | 960 MHz (1.0417 ns) at SS | rt_tile +14.5 ps (sign-off, met); rt_array -63.3 ps on 10 endpoints and -43.6 ps on 7 outputs (first whole sign-off run on this outline, commit dce5693, runs/rt_array_route_8.rst); flat -40.4 ps (sixth development build) | runs/rt_tile_signoff_4.rst, runs/rt_array_route_7.rst |
 | Hold | no miss, 8 ps uncertainty | rt_tile +3.3 ps at FF (sign-off, met); rt_array -5.6 ps at FF on 9 endpoints (first whole sign-off run, runs/rt_array_route_8.rst); met at SS and FF in flat timing of the sixth development build | as above |
 | Tile utilization | at most 58%, routed | 57.0% routed (54.4% placed, 49.0% sized), 8,341.7 um2 of cells in 14,744.2 um2 of core, met | `make layout-figures` for the tile on this build, runs/rt_tile_signoff_4.rst |
-| Clock trees | insertion and skew per level | rt_tile 286.0 ps mean at SS, skew 95.4 ps, port registers 46.7 ps against 52.1 ps, clock-pin slew 39.4 ps; rt_array (first development route) 586.9 ps mean at SS for clk's registers across both levels, skew 146.7 ps, port registers 49.2 ps against 52.1 ps | runs/rt_tile_signoff_4.rst, runs/rt_array_route_6.rst |
+| Clock trees | insertion and skew per level | rt_tile 286.0 ps mean at SS, skew 95.4 ps, port registers 46.7 ps against 52.1 ps, clock-pin slew 39.4 ps; rt_array 611.5 ps mean at SS, skew 144.4 ps, port registers 56.6 ps against 52.1 ps (missed on `axi_clk_en_q`), clock-pin slew 53.2 ps (first whole sign-off run on this outline) | runs/rt_tile_signoff_4.rst, runs/rt_array_route_8.rst |
 | Node port throughput | at least 90 per 100 cycles | 97.7 | testbench `+test=workload` in the tile's sign-off run, runs/rt_tile_signoff_4.rst |
 | Node response to child-hit mask | at most 10 cycles, without contention | 10: 2 cycles from the port to the tile input register for 57 of 60 nodes (3 for the 3 that waited in the response buffer), then the tile's eight box-test stages of the interface's response timing | `tests/unit/run_array_dev.sh latency` on the RTL of commit 3cab58f, run at commit 25d73aa |
-| Static IR drop | 3% at 1.25 x peak (0.4% in the tile) | rt_tile 0.23%; rt_array 1.22% VDD, 1.41% VDD_RT, 1.72% VSS (first development route) | runs/rt_tile_signoff_4.rst, runs/rt_array_route_6.rst |
+| Static IR drop | 3% at 1.25 x peak (0.4% in the tile) | rt_tile 0.23%; rt_array 1.60% (first whole sign-off run on this outline) | runs/rt_tile_signoff_4.rst, runs/rt_array_route_8.rst |
 | SLVT share | at most 32% | rt_tile 8.8% routed; rt_array 2.0% (previous outline) | `make layout-figures` for the tile on this build, runs/rt_array_route_2.rst |
 | Idle power | at most 15% of full load at TT | rt_tile 0.3%; rt_array 16.3% (missed) | `make power-figures` on the final databases, runs/rt_array_route_8.rst |
 | Coverage | 90% of lines and branches | rt_tile 100% and 100% (99.1% of branches by the tile's own bench alone), rt_array 100% and 99.8% | runs/rt_tile_route_7.rst, runs/checks_3.rst |
