@@ -4,12 +4,21 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] route_steps.tcl]
 set_thread_count $::num_cores
 
-set input_db [file join $::build_dir 6_route.odb]
+# The first round edits the detailed route, a second the first round's result
+set routed_db [file join $::build_dir 6_route.odb]
+set eco_db [file join $::build_dir 6_eco.odb]
+if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) > 1} {
+  set input_db $eco_db
+} else {
+  set input_db $routed_db
+}
+set check_file [file join $::build_dir eco_check.txt]
 set work_db [file join $::build_dir 6_eco_work.odb]
 set placed_db [file join $::build_dir 6_eco_placed.odb]
 set before_file [file join $::build_dir eco_before.tcl]
 set eco_spef [file join $::build_dir eco_in.spef]
-set drop_list [file join $::build_dir eco_dropped_pins.txt]
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set drop_list [file join $::build_dir eco_dropped_pins_round$eco_round.txt]
 set eco_guides [file join $::build_dir eco_route.guide]
 set report_dir [file join $::build_dir reports]
 set route_log [file join $report_dir eco_route.log]
@@ -35,11 +44,23 @@ file mkdir $report_dir
 # the top's shift mode times the AXI inputs against clk where its
 # functional modes time them against clk_axi.
 # Setup is repaired at SS, hold at SS, FF and TT in the functional mode and
-# at FF and SS in shift, and the TT session, the last, relieves the clock
-# leaves. A session of one fast corner cannot see setup at SS, so its hold
-# repair keeps a setup margin at its own corner. That keeps its delay cells
-# off the paths near their setup limit, but it is no bound on setup at SS,
-# which the sign-off run checks.
+# at FF and SS in shift, and the TT session relieves the clock leaves. A
+# session of one fast corner cannot see setup at SS, so its hold repair
+# keeps a setup margin at its own corner. That keeps its delay cells off
+# the paths near their setup limit, but it is no bound on setup at SS: the
+# top's first whole sign-off run found node_rsp_data paths 63.3 ps short of
+# setup and 462.6 ps of slew at SS, where the ECO's SS session, the first,
+# had read +5.1 ps (runs/rt_array_route_8.rst). An SS session after the
+# hold sessions therefore repairs slew and setup again with every hold cell
+# kept, and a last FF session takes up the hold misses that this leaves.
+#
+# After the route, the routed result is extracted again and timed at SS
+# (setup, slew) and FF (hold) in the functional mode. The edits time the
+# nets that they touch on the placement estimate, and the top's first whole
+# sign-off run found its misses on nets that the ECO had rerouted
+# (runs/rt_array_route_8.rst). Where the check finds a miss, a second round
+# edits the first round's routed result on its own extraction. ECO_ROUNDS
+# sets the number of rounds (default 2).
 if {![info exists ::env(ECO_STEP)]} {
   proc run_step {step {corner ""}} {
     set ::env(ECO_STEP) $step
@@ -47,28 +68,57 @@ if {![info exists ::env(ECO_STEP)]} {
     exec openroad -no_init -no_splash -threads $::num_cores -exit [info script] >@ stdout 2>@ stderr
   }
   set start [clock seconds]
-  run_step extract
-  run_step edit SS
-  run_step hold FF
-  run_step shift FF
-  run_step shift SS
-  run_step hold TT
-  run_step place
-
-  # Route, unrouting a kept net that stops the router
-  # The router keeps the wires of every untouched net in its first passes,
-  # but it can stop on DRT-1231 at a pin of a kept net whose access points
-  # lie outside the worker that reaches the pin. The pin goes on the drop
-  # list, whose nets the route step unroutes, and the route runs again. The
-  # list stays in the build folder, so that a later run skips the failed try.
-  if {![file exists $drop_list]} {
-    close [open $drop_list w]
+  set rounds 2
+  if {[info exists ::env(ECO_ROUNDS)]} {
+    set rounds $::env(ECO_ROUNDS)
   }
-  set attempts [route_until_access {run_step route} $route_log $drop_list eco]
-  set summary [open $summary_file a]
-  puts $summary "route_attempts $attempts"
-  puts $summary "minutes [expr {([clock seconds] - $start) / 60}]"
-  close $summary
+  file delete -force $eco_db $check_file
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set ::env(ECO_ROUND) $round
+    puts "eco: round $round"
+    run_step extract
+    run_step edit SS
+    run_step hold FF
+    run_step shift FF
+    run_step shift SS
+    run_step hold TT
+    run_step setup SS
+    run_step hold FF
+    run_step place
+
+    # Route, unrouting a kept net that stops the router
+    # The router keeps the wires of every untouched net in its first passes,
+    # but it can stop on DRT-1231 at a pin of a kept net whose access points
+    # lie outside the worker that reaches the pin. The pin goes on the drop
+    # list, whose nets the route step unroutes, and the route runs again. The
+    # list stays in the build folder, so that a later run skips the failed try.
+    set drop_list [file join $::build_dir eco_dropped_pins_round$round.txt]
+    if {![file exists $drop_list]} {
+      close [open $drop_list w]
+    }
+    set attempts [route_until_access {run_step route} $route_log $drop_list eco]
+    set summary [open $summary_file a]
+    puts $summary "round $round"
+    puts $summary "route_attempts $attempts"
+    puts $summary "minutes [expr {([clock seconds] - $start) / 60}]"
+    close $summary
+    file copy -force $summary_file [file join $report_dir eco_summary_round$round.rpt]
+
+    # Time the routed result on its own extraction
+    set ::env(ECO_ROUND) [expr {$round + 1}]
+    run_step extract
+    run_step check SS
+    run_step check FF
+    set checks [open $check_file]
+    set misses [regexp -all -line {^\S+ \S+ miss$} [read $checks]]
+    close $checks
+    file copy -force $check_file [file join $report_dir eco_check_round$round.txt]
+    file delete -force $check_file
+    puts "eco: round $round routed, $misses of the checks missed"
+    if {$misses == 0} {
+      break
+    }
+  }
   exit
 }
 
@@ -228,7 +278,7 @@ if {$::env(ECO_STEP) eq "route"} {
   global_connect
   check_placement -verbose
 
-  write_db [file join $::build_dir 6_eco.odb]
+  write_db $eco_db
   set summary [open $summary_file a]
   puts $summary "dropped_nets $dropped"
   puts $summary "scan_enable_nets $enable_dropped"
@@ -243,23 +293,33 @@ if {$::env(ECO_STEP) eq "route"} {
 }
 
 # Open a corner's session on a database
-# The edits' own cells and changed nets have no parasitics in the SPEF and
-# run on the timer's wire-load estimate, as they would within one session.
-# The placement estimate comes first and the SPEF then replaces it on every
-# net that it names. Without the estimate the repairs timed the nets that
-# they changed or added with no wire at all (EST-0027): the top's first ECO
-# ended its setup repair at +0.004 ps and came out of its route at -6.3 ps,
-# with scan outputs at -31.1 ps behind port buffers placed far from their
-# tile pins.
+# A net that an earlier session changed or added has no extracted network,
+# and read_spef drops the placement estimate of every net that its SPEF
+# leaves out: a probe on the tile read such a net with no wire capacitance
+# after estimate_parasitics and read_spef. Each session therefore writes the
+# placement estimate of every net and reads a merge of both, in which a net
+# keeps its extracted network only where its pins are those it had when it
+# was extracted (flow/spef_merge.py).
+set merged_spef [file join $::build_dir eco_merged.spef]
 proc open_session {db_file corner} {
   read_platform_libs [list $corner]
   read_db $db_file
   set_platform_dont_use
   set_platform_rc
-  estimate_parasitics -placement
-  read_spef $::eco_spef
+  set estimate [file join $::build_dir eco_estimate.spef]
+  estimate_parasitics -placement -spef_file $estimate
+  puts [exec python3 [file join $::project_dir flow spef_merge.py] \
+    --routed $::eco_spef --estimate $estimate --out $::merged_spef]
+  read_spef $::merged_spef
   set ::clock_tree_built 1
   return [ord::get_db_block]
+}
+
+# Read the parasitics again after the constraints
+# A load that the constraints set after the SPEF was read is timed wrongly
+# until the SPEF is read again.
+proc reread_parasitics {} {
+  read_spef $::merged_spef
 }
 
 # Buffer the load pins whose slew on the extracted wires nears the limit
@@ -269,11 +329,11 @@ proc open_session {db_file corner} {
 # the limit less 20 ps at the session's corner gets a BUFx4 halfway from
 # its driver, which drives the net's pins over that bound. A tile's pins
 # carry no slew limit in its views, and are left alone here.
-proc mend_slew {corner} {
+proc mend_slew {corner {pass ""}} {
   set bound 300
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set report [open [file join $::report_dir eco_slew_$corner.rpt] w]
+  set report [open [file join $::report_dir eco_slew_$corner$pass.rpt] w]
   set mended 0
   foreach net [get_nets *] {
     set pins {}
@@ -345,7 +405,9 @@ proc repair_hold_session {mode corner margin} {
   if {$mode eq "shift"} {
     unset_case_analysis [get_ports scan_en]
     set_propagated_clock [all_clocks]
-  } else {
+  }
+  reread_parasitics
+  if {$mode ne "shift"} {
     mend_slew $corner
   }
   repair_timing -hold -hold_margin $margin -setup_margin $::hold_setup_margin($corner) -repair_tns 100
@@ -533,6 +595,64 @@ foreach leaf [lsort [array names leaf_slew]] {
 puts $summary "resized_clock_leaves $resized_leaves"
 puts $summary "split_clock_leaves $split_leaves"
 }
+close $summary
+write_db $work_db
+exit
+}
+
+# Time the routed result: setup and slew at SS, hold at FF
+# A slew miss is a cell input over the limit of 320 ps at SS.
+if {$::env(ECO_STEP) eq "check"} {
+set corner $::env(ECO_CORNER)
+open_session $eco_db $corner
+read_mode func
+reread_parasitics
+set checks [open $check_file a]
+if {$corner eq $::slow_corner} {
+  set setup [sta::worst_slack_cmd max]
+  set over 0
+  foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > 320} {
+      incr over
+    }
+  }
+  set setup_ps [sta::format_time $setup 1]
+  puts $checks "setup_$corner $setup_ps [expr {$setup_ps < 0 ? "miss" : "met"}]"
+  puts $checks "slew_$corner $over [expr {$over > 0 ? "miss" : "met"}]"
+  puts "eco: routed result, setup [sta::format_time $setup 1] ps and $over pins over 320 ps of slew at $corner"
+} else {
+  set hold [sta::worst_slack_cmd min]
+  set hold_ps [sta::format_time $hold 1]
+  puts $checks "hold_$corner $hold_ps [expr {$hold_ps < 0 ? "miss" : "met"}]"
+  puts "eco: routed result, hold [sta::format_time $hold 1] ps at $corner"
+}
+close $checks
+report_checks -path_delay [expr {$corner eq $::slow_corner ? "max" : "min"}] -group_path_count 5 -digits 1 \
+  > [file join $report_dir eco_check_$corner.rpt]
+exit
+}
+
+# Repair slew and setup at SS after the hold sessions
+# The hold sessions' cells are kept, as in the global-route stage, so that
+# setup repair works round them instead of swapping them for fast buffers.
+if {$::env(ECO_STEP) eq "setup"} {
+set block [open_session $::work_db SS]
+read_mode func
+reread_parasitics
+set before [sta::worst_slack_cmd max]
+puts "eco: setup WNS [sta::format_time $before 1] ps at SS after the hold sessions"
+set mended [mend_slew SS _after_hold]
+set hold_cells [get_cells -quiet hold*]
+set_dont_touch $hold_cells
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
+unset_dont_touch $hold_cells
+report_worst_slack -max -digits 1
+set summary [open $summary_file a]
+puts $summary "setup_wns_ss_after_hold_ps [sta::format_time $before 1]"
+puts $summary "slew_nets_ss_after_hold $mended"
+puts $summary "setup_wns_ss_final_ps [sta::format_time [sta::worst_slack_cmd max] 1]"
 close $summary
 write_db $work_db
 exit

@@ -38,14 +38,40 @@ proc phase_slack {kind} {
   }
   return [get_property $path slack]
 }
+# The register's clock against the mean arrival of clk, in ps at SS
+# Sign-off holds every register on a port path within 5% of the period
+# (52.1 ps) of the mean at every corner. Sharing the window alone left
+# axi_clk_en_q 56.6 ps ahead of the mean at SS, and also past the bound at
+# TT and FF (runs/rt_array_route_8.rst), so the shift is clipped to 40 ps
+# of the mean, which keeps 12 ps for the detailed route and the other
+# corners.
+set phase_clock_pin [get_pins -of_objects [get_cells {axi_clk_en_q*}] -filter "name == CLK"]
+set phase_skew_bound 40.0
+proc phase_offset {} {
+  lassign [::clock_arrival::measure clk] name pins means
+  if {[dict size $means] != 1} {
+    error "grt: expected one corner's mean arrival of clk, found [dict size $means]"
+  }
+  set mean [lindex [dict values $means] 0]
+  set arrival [::clock_arrival::at_vertex [lindex [$::phase_clock_pin vertices] 0] rise]
+  if {![dict exists $arrival clk]} {
+    error "grt: no clk arrival at [get_full_name $::phase_clock_pin]"
+  }
+  set time [lindex [dict values [dict get $arrival clk]] 0]
+  return [sta::time_sta_ui [expr {$time - $mean}]]
+}
 proc share_phase_window {parasitics} {
   set block [ord::get_db_block]
   set stage_delay 17.7
   for {set step 0} {$step < 4} {incr step} {
     set setup [phase_slack max]
     set hold [phase_slack min]
+    set offset [phase_offset]
     set shift [expr {int(round(($hold - $setup) / 2.0 / $stage_delay))}]
-    puts "grt: axi_clk_en_q setup [format %.1f $setup] ps, hold [format %.1f $hold] ps at SS"
+    set latest [expr {int(floor(($::phase_skew_bound - $offset) / $stage_delay))}]
+    set earliest [expr {int(ceil((-$::phase_skew_bound - $offset) / $stage_delay))}]
+    set shift [expr {min(max($shift, $earliest), $latest)}]
+    puts "grt: axi_clk_en_q setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, clock [format %+.1f $offset] ps from the mean at SS"
     if {$shift == 0} {
       break
     }

@@ -111,7 +111,7 @@ route-tile: grt-tile | $(TILE_ROUTE_AFTER)
 # violations at 30% of the first pass). Its route session read no guides
 # for the kept nets, so the edit session now writes them for it.
 eco-tile: route-tile
-	$(call stage,rt_tile,6_eco,$(TILE_DIR)/6_route.odb flow/common.tcl flow/eco.tcl flow/route_steps.tcl constraints/rt_tile.sdc constraints/rt_tile_func.sdc constraints/rt_tile_shift.sdc,$(TILE_DIR)/6_eco.odb,ROUTE_END_ITER=$(TILE_ROUTE_PASSES) $(OPENROAD_TILE_ROUTE) flow/eco.tcl)
+	$(call stage,rt_tile,6_eco,$(TILE_DIR)/6_route.odb flow/common.tcl flow/eco.tcl flow/spef_merge.py flow/route_steps.tcl constraints/rt_tile.sdc constraints/rt_tile_func.sdc constraints/rt_tile_shift.sdc,$(TILE_DIR)/6_eco.odb,ROUTE_END_ITER=$(TILE_ROUTE_PASSES) $(OPENROAD_TILE_ROUTE) flow/eco.tcl)
 
 # Route repair: the nets at the ECO route's markers are routed again
 repair-tile: eco-tile
@@ -178,7 +178,7 @@ route-array: grt-array
 	$(call stage,rt_array,6_route,$(ARRAY_DIR)/5_grt.odb flow/common.tcl flow/route.tcl,$(ARRAY_DIR)/6_route.odb,ROUTE_END_ITER=$(ARRAY_ROUTE_PASSES) $(OPENROAD_ARRAY) flow/route.tcl)
 
 eco-array: route-array
-	$(call stage,rt_array,6_eco,$(ARRAY_DIR)/6_route.odb $(TILE_VIEWS) flow/common.tcl flow/eco.tcl flow/route_steps.tcl constraints/rt_array.sdc constraints/rt_array_func.sdc constraints/rt_array_shift.sdc,$(ARRAY_DIR)/6_eco.odb,ROUTE_END_ITER=$(ARRAY_ROUTE_PASSES) $(OPENROAD_ARRAY) flow/eco.tcl)
+	$(call stage,rt_array,6_eco,$(ARRAY_DIR)/6_route.odb $(TILE_VIEWS) flow/common.tcl flow/eco.tcl flow/spef_merge.py flow/route_steps.tcl constraints/rt_array.sdc constraints/rt_array_func.sdc constraints/rt_array_shift.sdc,$(ARRAY_DIR)/6_eco.odb,ROUTE_END_ITER=$(ARRAY_ROUTE_PASSES) $(OPENROAD_ARRAY) flow/eco.tcl)
 
 # Route repair: the nets at the ECO route's markers are routed again
 repair-array: eco-array
