@@ -1037,5 +1037,21 @@ port budgets would count from a register nearest the mean of all loaded
 corners rather than from each corner's own mean. A session of FF or TT
 cannot see setup at SS, so its hold repair keeps 250 ps (FF) or 120 ps
 (TT) of setup slack at its own corner. That keeps its delay cells off the
-paths near their setup limit, but it is no bound on setup at SS, which the
-sign-off run checks.
+paths near their setup limit, but it is no bound on setup at SS. An SS
+session after the hold sessions therefore repairs slew and setup again with
+every hold cell kept, and a last FF session takes up the hold misses that
+this leaves.
+
+Each session times a net on its extracted network where the net's pins are
+those it had when it was extracted, and on the placement estimate where an
+earlier session changed them (``flow/spef_merge.py``); the timer's own
+SPEF reader drops the estimate of every net that the SPEF leaves out, so
+such nets had been timed with no wire at all. After the ECO's route the
+routed result is extracted again and timed: setup and slew at SS, hold at
+FF. On a miss, a second round edits that result on its own extraction and
+routes it again.
+
+Registers on port paths stay within 5% of the period (52.1 ps) of the
+mean clock arrival at every corner. The global-route stage, which shares
+the window of ``axi_clk_en_q`` between setup and hold by whole delay
+stages, keeps its clock within 46 ps of the mean at SS.

@@ -42,11 +42,13 @@ proc phase_slack {kind} {
 # Sign-off holds every register on a port path within 5% of the period
 # (52.1 ps) of the mean at every corner. Sharing the window alone left
 # axi_clk_en_q 56.6 ps ahead of the mean at SS, and also past the bound at
-# TT and FF (runs/rt_array_route_8.rst), so the shift is clipped to 40 ps
-# of the mean, which keeps 12 ps for the detailed route and the other
-# corners.
+# TT and FF (runs/rt_array_route_8.rst), so the shift is clipped to 46 ps
+# of the mean at SS, which keeps 6 ps for the detailed route; the offset
+# shrinks with the delays at TT and FF. At 40 ps a development run ended
+# 22.7 ps ahead of the mean with 4.2 ps of hold at SS, since a stage moved
+# the clock by about 18 ps, against 40.5 ps ahead and 23.0 ps of hold.
 set phase_clock_pin [get_pins -of_objects [get_cells {axi_clk_en_q*}] -filter "name == CLK"]
-set phase_skew_bound 40.0
+set phase_skew_bound 46.0
 proc phase_offset {} {
   lassign [::clock_arrival::measure clk] name pins means
   if {[dict size $means] != 1} {
