@@ -649,13 +649,13 @@ the current outline.
 Open misses
 -----------
 
-``rt_tile`` was signed off on its previous build: its whole sign-off run
-ended in ``SIGNOFF PASS`` (runs/rt_tile_route_7.rst). ``rt_array``, and so
-the design, is not signed off at this revision. The list below is the one
-in the sign-off pending list (``signoff/pending``) at the commit that this
-guide ships with. The top's figures come from its development builds on
-the current outline (runs/rt_array_route_7.rst), which did not survive;
-no whole sign-off run of the top on this outline has ended.
+``rt_tile`` is signed off: its whole sign-off run ended in ``SIGNOFF
+PASS`` (runs/rt_tile_signoff_4.rst). ``rt_array``, and so the design, is
+not signed off at this revision. The list below is the one in the sign-off
+pending list (``signoff/pending``) at the commit that this guide ships
+with. The top's figures come from its first whole sign-off run on the
+current outline (runs/rt_array_route_8.rst), which ended in ``SIGNOFF
+FAIL``.
 
 .. list-table::
    :header-rows: 1
@@ -663,14 +663,16 @@ no whole sign-off run of the top on this outline has ended.
    * - Item
      - Figure
    * - ``rt_array:slack``
-     - After the third routed ECO: setup -1.5 ps at SS on one endpoint, and -18.7 ps on ``ray_in_ready`` and six more outputs
+     - Setup -63.3 ps at SS on 10 endpoints (``node_rsp_data`` into the spine bus register), outputs -43.6 ps on 7 scan outputs, hold -5.6 ps at FF on 9 (``node_rsp_data`` into the response buffer)
    * - ``rt_array:electrical``
-     - Slew over 320 ps at SS on 10 pins, the worst 812 ps at an isolation clamp of ``u_tile4``, behind buffers that the ECO's setup repair removed; the repair now keeps them
+     - Slew over 320 ps at SS on 19 pins, the worst 462.6 ps, on ``node_rsp_data`` fan-out
+   * - ``rt_array:clocks``
+     - Port-register skew 56.6 ps against 52.1 ps on ``axi_clk_en_q``
    * - ``rt_array:record``
      - The figures recorded for the top are those of the previous outline
    * - ``idle_power``
-     - Idle at TT is 0.3% of full load for ``rt_tile`` and 15.7% for ``rt_array`` against 15% (3.688 of 23.463 mW, 2.230 mW of it the clock tree)
+     - Idle at TT is 0.3% of full load for ``rt_tile`` and 16.3% for ``rt_array`` against 15% (3.737 of 22.918 mW, 2.313 mW of it the clock tree)
    * - ``flat_timing``
-     - Func setup -40.4 ps at SS on the sixth development build, hold and shift met; the tile-boundary comparison fails, the flat slack up to 91.1 ps below the hierarchical. The tile's views take their check arcs at zero input transition and their clock-to-output from the latest path (runs/rt_tile_views_1.rst)
+     - Func setup -60.8 ps at SS and hold -10.5 ps at FF; the tile-boundary comparison fails on 146 of 2,208 port groups, by at most 29.1 ps (setup) and 34.5 ps (hold) against the 20 ps bound
 
 The array holds about 375,000 cells against the planned 239,000.
