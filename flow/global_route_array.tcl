@@ -65,15 +65,22 @@ proc phase_offset {} {
 proc share_phase_window {parasitics} {
   set block [ord::get_db_block]
   set stage_delay 17.7
+  set moved 0
   for {set step 0} {$step < 4} {incr step} {
     set setup [phase_slack max]
     set hold [phase_slack min]
     set offset [phase_offset]
+    # Each move measures the delay of a stage, which the clip then uses
+    if {$moved != 0} {
+      set stage_delay [expr {max(10.0, ($offset - $last_offset) / $moved)}]
+    }
+    set last_offset $offset
     set shift [expr {int(round(($hold - $setup) / 2.0 / $stage_delay))}]
     set latest [expr {int(floor(($::phase_skew_bound - $offset) / $stage_delay))}]
     set earliest [expr {int(ceil((-$::phase_skew_bound - $offset) / $stage_delay))}]
     set shift [expr {min(max($shift, $earliest), $latest)}]
     puts "grt: axi_clk_en_q setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, clock [format %+.1f $offset] ps from the mean at SS"
+    set moved $shift
     if {$shift == 0} {
       break
     }
