@@ -119,3 +119,4 @@ rt_tile_views_2 routed tile's table views: earliest search held the tile's early
 rt_array_route_8 second start: routed ECO (3131 s; route clean in its fourth attempt after three DRT-1231 stops),rt_array,6_eco,,,,,0 router violations,,,3cab58f RTL flow of dce5693
 rt_array_route_8 second start: power figures on the final databases (idle 16.3% of full load at TT; target failed),rt_array,power,,,,,n/a,,,3cab58f RTL flow of dce5693
 rt_array_route_8 second start: flat timing on the final databases (func setup -60.8 ps; hold -10.5 ps at FF; boundary gap up to 29.1 and 34.5 ps; failed),rt_array,flat,-0.0608,,-0.0105,,n/a,,,3cab58f RTL flow of dce5693
+rt_array_route_9 development tree and global route on the tile's early views: phase register share clipped at 40 ps (ended 28.5 ps ahead of the mean; setup -28.0 ps on the early views),rt_array,5_grt,-0.0280,-0.0375,0.0093,0,n/a,,,3cab58f RTL flow of 33f5297

@@ -1,0 +1,112 @@
+rt_array: the routed ECO's parasitics, and the phase register's skew
+==================================================================
+
+The top's first whole sign-off run on this outline (runs/rt_array_route_8.rst)
+failed on ``node_rsp_data`` paths that its routed ECO had rerouted (setup
+-63.3 ps at SS, hold -5.6 ps at FF, 19 pins over the slew limit), where
+the ECO's own sessions had read setup +5.1 ps and hold +4.2 ps, and on
+the port-register skew of ``axi_clk_en_q`` (56.6 ps against 52.1 ps).
+The build folder did not survive to the next session, so both causes were
+looked for in the scripts and in probes of their own.
+
+The ECO's parasitics
+--------------------
+
+Each ECO session read the placement estimate of every net and then the
+SPEF extracted from the routed database, on the understanding that the
+SPEF replaces the estimate only on the nets that it names. A probe on the
+tile's tree database (a SPEF naming the clock net alone, then
+``report_net`` on a signal net) showed otherwise:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics read
+     - Wire capacitance of net ``_38195_``
+     - Setup WNS at SS
+   * - placement estimate, then the SPEF
+     - 0.000 fF
+     - +56.1 ps
+   * - placement estimate alone
+     - 0.257 fF
+     - -2.2 ps
+
+OpenSTA's ``read_spef`` drops every estimate that its file does not
+replace. So each session timed the nets that earlier sessions had changed
+or added (hold cells, slew buffers and their nets) with no wire at all,
+and repaired them only where its own repair estimated them again. The
+ECO's SS session came first, so no session at SS ever timed the FF
+session's hold cells or the nets they drive on any wire.
+
+Changes (commits 33f5297, 386e571 and b8741f1):
+
+- ``flow/spef_merge.py`` writes one SPEF for each session: a net keeps its
+  extracted network where its pins are those it had when it was extracted,
+  and takes its placement estimate (``estimate_parasitics -placement
+  -spef_file``) otherwise. Extraction escapes dots in names and the
+  estimate does not, so nets are matched on their names without escapes.
+  On a routed ``gcd`` of the flow's own examples, with one net split by a
+  new buffer, the merge kept 430 extracted nets and estimated 2, the new
+  net read 0.060 fF of wire, and the file read without a warning.
+- An SS session after the hold sessions repairs slew and setup with every
+  hold cell kept, and a last FF session takes up the hold misses it
+  leaves.
+- After the route, the routed result is extracted and timed (setup and
+  slew at SS, hold at FF, functional mode). On a miss a second round edits
+  it on its own extraction and routes it again (``ECO_ROUNDS``, default 2).
+
+The phase register's skew
+-------------------------
+
+Sign-off holds every register on a port path within 5% of the period
+(52.1 ps) of the mean clock arrival at every corner. The global-route
+stage shares the window of ``axi_clk_en_q`` between setup and hold by
+moving its clock a whole delay stage at a time, and nothing bounded how
+far. The share now measures the register's clock against the mean
+arrival of ``clk`` (the same measure that sign-off's SDC helper uses) and
+clips the move to 46 ps of the mean at SS; each move measures the delay of
+a stage, and the clip uses that.
+
+A development run of the top's tree, balance, hold and global-route
+stages on the tile's early views (``/var/cache`` build of its own, 6
+threads, flow of commit 33f5297 with the clip at 40 ps) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - Clock against the mean at SS
+     - axi_clk_en_q setup / hold at SS
+   * - placement, before
+     - +13.3 ps
+     - +99.9 / -34.4 ps
+   * - placement, after three stages off
+     - -40.5 ps (over the clip by 0.5 ps)
+     - +49.7 / +23.0 ps
+   * - placement, one stage back
+     - -22.7 ps
+     - +66.1 / +4.2 ps
+   * - global route, before
+     - -10.2 ps
+     - +76.3 / -10.3 ps
+   * - global route, after
+     - -28.5 ps
+     - +59.1 / +9.3 ps
+
+The global route moved the register 12.5 ps against the mean, and a stage
+moved it about 18 ps. The clip was then widened to 46 ps (6 ps under the
+bound for the detailed route; the offset shrinks with the delays at TT and
+FF). The stage ended at setup -28.0 ps (TNS -37.5 ps) and hold +9.3 ps at
+SS on the early views, in 2,829 s; those views are not the routed tile's,
+so these figures decide nothing for sign-off.
+
+What this does not show
+-----------------------
+
+- Whether the merged parasitics and the second round close the top's
+  ``node_rsp_data`` misses: that needs a whole routed top on the final
+  views.
+- Hold of ``axi_clk_en_q`` at FF after the share: the share sees SS alone,
+  and a probe of the development database at FF on placement estimates
+  gave clock offsets 64 ps away from the global-route estimate's, so it
+  was not used.
