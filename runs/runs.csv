@@ -122,4 +122,4 @@ rt_array_route_8 second start: flat timing on the final databases (func setup -6
 rt_array_route_9 development tree and global route on the tile's early views: phase register share clipped at 40 ps (ended 28.5 ps ahead of the mean; setup -28.0 ps on the early views),rt_array,5_grt,-0.0280,-0.0375,0.0093,0,n/a,,,3cab58f RTL flow of 33f5297
 rt_tile_route_10 rebuilt from an empty build folder: detailed route (8436 s at 14 threads beside a development run),rt_tile,6_route,,,,,2 markers,,,107512f RTL flow of d9a55e6
 rt_tile_route_10 routed ECO with merged parasitics and the routed check (4227 s; 186 nets; check setup +14.5 ps and hold +3.3 ps; no second round),rt_tile,6_eco,0.0145,,0.0033,,0 router violations,,,107512f RTL flow of b8741f1
-rt_tile_route_10 make signoff: tile sign-off run on the rebuilt tile (SIGNOFF PASS; not recorded),rt_tile,signoff,0.014455,0.0,0.003306,,0,8341.7,43071,107512f RTL flow of b8741f1
+rt_tile_route_10 make signoff: tile sign-off run on the rebuilt tile (SIGNOFF PASS; not recorded),rt_tile,signoff,0.014455,0.0,0.003306,,0,8341.7,54175,107512f RTL flow of b8741f1
