@@ -15,65 +15,49 @@ run whose sign-off ended in `SIGNOFF FAIL`), drawn by flow/route_image.tcl
 with the tiles as their abstracts and scaled to 500 pixels.
 
 `rt_tile` is **signed off** on this revision's build: its whole `signoff`
-run in `make signoff` ended in `SIGNOFF PASS` (runs/rt_tile_signoff_4.rst,
-tile netlist of commit 107512f, flow of commit 845cc22). `rt_array`, and so
-the design, is **not signed off**. Every known miss is listed in
-`signoff/pending` with its figure and cause.
+run in `make signoff` from an empty build folder ended in `SIGNOFF PASS`
+(runs/rt_tile_route_10.rst, tile netlist of commit 107512f, flow of commit
+b8741f1), with the figures of its previous sign-off run
+(runs/rt_tile_signoff_4.rst). `rt_array`, and so the design, is **not
+signed off**. Every known miss is listed in `signoff/pending` with its
+figure and cause.
 
 ## State of this revision
 
 Figures in this section come from the runs named.
 
-- The make chain rebuilt the tile to sign-off on this machine, its ECO
-  by `make eco-tile` at 12 threads and the rest by `make signoff
-  NUM_CORES=15`: the padded detailed route of runs/rt_tile_route_8.rst (2
-  markers, 7,258 s at 14 threads), its routed ECO (93 hold cells, no
-  setup miss, 0 router violations in one route attempt of 61 minutes,
-  runs/rt_tile_route_9.rst), finish, GDS, views and a sign-off run that
-  ended in `SIGNOFF PASS` (runs/rt_tile_signoff_4.rst). The ECO's route
-  had stopped four times on DRT-1231 at SE pins of kept scan-enable nets;
-  it now unroutes every scan-enable net before it routes.
-- The tile's timing views are now tables over the clock and data pins'
-  transitions and the load, and each output carries its earliest
-  clock-to-output arc beside the latest (runs/rt_tile_views_2.rst). The
-  views of runs/rt_tile_views_1.rst took every check at zero transition
-  and the latest path only. The flat-timing hold bound is 20 ps, as the
-  specification derives it from the new views.
-- The top's first tree and global route on the signed-off tile failed on
-  congestion (GRT-0116) behind 5,508 hold cells and setup at -425.6 ps
-  (runs/rt_array_route_8.rst). With one corner loaded, the port budgets
-  count from the mean clock arrival as a number, and the hold and
-  global-route stages read the constraints before any wire estimate, so
-  the mean came out 180 ps at FF instead of 375 ps. With the estimate
-  first, the hold stage added 2,123 cells, and the global route met setup
-  (+0.4 ps) and hold (+12.2 ps) at SS without overflow, the first on this
-  outline to do so. The detailed route then ended with 7 markers in
-  1,788 s, and the routed ECO's edits took setup to +5.1 ps at SS and hold
-  to +4.2 ps at FF on their own sessions' timing. The ECO's route
-  ended clean in its fourth attempt, and the top's first whole sign-off
-  run on this outline ended in `SIGNOFF FAIL`: setup -63.3 ps at SS on 10
-  endpoints and hold -5.6 ps at FF on 9, all on `node_rsp_data` paths
-  that the ECO rerouted, 19 pins over the slew limit, and port-register
-  skew 56.6 ps against 52.1 ps on `axi_clk_en_q` alone; LVS, DRC, routing,
-  equivalence, gate-level runs, IR and the rest passed. The reset and
-  isolation runs on the final netlists passed, and the top's idle power
-  was 16.3% (runs/rt_array_route_8.rst).
-- `make signoff` now runs the tile's route, ECO and repair at 14 threads
-  once the top's early stages are done, and writes each corner's views in
-  a target of its own, side by side.
-- CI splits each level's checks into three sign-off runs and starts both
-  mutant runs at once: 1,268 s instead of 1,649 s at five cores, with the
-  same verdict on every mutant (runs/ci_1.rst). The full-width time on this
-  revision is not measured.
+- The top's first whole sign-off run on this outline (commit dce5693,
+  runs/rt_array_route_8.rst) ended in `SIGNOFF FAIL`: setup -63.3 ps at
+  SS and hold -5.6 ps at FF on `node_rsp_data` paths that the routed ECO
+  had rerouted, 19 pins over the slew limit, and port-register skew
+  56.6 ps against 52.1 ps on `axi_clk_en_q`; LVS, DRC, routing,
+  equivalence, gate-level runs, IR and the rest passed.
+- Cause of the first: each ECO session read the placement estimate and
+  then the extracted SPEF, and the timer's SPEF reader drops the estimate
+  of every net that the SPEF leaves out, so nets that an earlier session
+  had changed (hold cells and the nets they drive) were timed with no wire
+  (runs/rt_array_route_9.rst). The sessions now read one merged SPEF
+  (`flow/spef_merge.py`), setup and slew are repaired again at SS after
+  the hold sessions, and the routed result is extracted and checked, with
+  a second round on a miss. On the tile the check read setup +14.5 ps and
+  hold +3.3 ps at FF, the sign-off figures (runs/rt_tile_route_10.rst).
+- Cause of the second: the global-route stage shared the window of
+  `axi_clk_en_q` by moving its clock with no bound. The move is now
+  clipped to 46 ps of the mean clock arrival at SS.
+- `make signoff` from an empty build folder rebuilt the tile to sign-off
+  in about four hours (detailed route 8,436 s and ECO 4,227 s at 14
+  threads); the top's stages on the routed tile's views followed in the
+  same run (runs/rt_tile_route_10.rst).
 - `make handoff` gathers both levels' views, netlists, SPEF, SDC per mode,
   the UPF and the run reports with a manifest, and `doc/integration.rst` is
   the integrator's guide.
 
 ## Targets and measured results
 
-The tile's figures come from its whole sign-off run in `make signoff`,
-which ended in `SIGNOFF PASS` (runs/rt_tile_signoff_4.rst, tile netlist of
-commit 107512f, flow of commit 845cc22). The top's come from its
+The tile's figures come from its whole sign-off runs in `make signoff`,
+which ended in `SIGNOFF PASS` with the same figures (runs/rt_tile_signoff_4.rst,
+flow of commit 845cc22, and runs/rt_tile_route_10.rst, flow of commit
+b8741f1; tile netlist of commit 107512f). The top's come from its
 development builds on this outline (runs/rt_array_route_6.rst before any
 routed ECO, runs/rt_array_route_7.rst after them, top netlist of commit
 3cab58f), and the rest from the previous outline
@@ -108,7 +92,8 @@ Closed:
 - Constraints for every mode, the UPF, and the flow from synthesis to GDS,
   views and hand-off driven by make, with a routed ECO and a route repair
   stage in the chain.
-- rt_tile: signed off on this machine's build (runs/rt_tile_signoff_4.rst).
+- rt_tile: signed off on this machine's build from an empty build folder
+  (runs/rt_tile_route_10.rst).
 - The top's own testbench alone catches 93.3% of mutants and 75.0% in
   control logic, above the release bars of 85% and 70%, with a box-vector
   pass through all eight tiles and held node answers across a supply loss
@@ -123,8 +108,9 @@ Open, each with a row in `signoff/pending` where sign-off or a project
 script judges it:
 - rt_array: its first whole sign-off run on this outline (commit
   dce5693) failed on clocks (port skew of `axi_clk_en_q`) and left slack,
-  electrical and record open; a second routed ECO on the sign-off
-  parasitics is the next step (runs/rt_array_route_8.rst).
+  electrical and record open (runs/rt_array_route_8.rst). The ECO and
+  window-share changes of runs/rt_array_route_9.rst have not yet been
+  through a whole routed top and its sign-off run.
 - Flat timing on the final databases: func setup -60.8 ps at SS, hold
   -10.5 ps at FF. The tile-boundary comparison fails on 146 of 2,208 port
   groups by at most 29.1 ps (setup) and 34.5 ps (hold) against the 20 ps
@@ -134,10 +120,13 @@ script judges it:
   corner, taken at zero input transition with the latest clock-to-output
   only, and they hold 705 combinational arcs (from `rt_pwr_good` and
   `test_mode`) that the tile's table merge does not yet handle.
-- `make signoff` has not run end to end in one invocation. The tile's
-  route (about two hours) and ECO (one hour) come before the top's tree,
-  so the six-hour goal is not yet shown. Release 1.0 is not cut, since the
-  top does not pass sign-off.
+- `make signoff` has not run end to end in one invocation. From an empty
+  folder the tile's views were ready after about four hours, and the
+  top's tree, global route, detailed route, ECO and sign-off run took
+  about three and a quarter hours on the last outline
+  (runs/rt_array_route_8.rst), so the six-hour goal is missed by about an
+  hour and a quarter. Release 1.0 is not cut, since the top does not pass
+  sign-off.
 - Cell count about 375,000 against the planned 239,000.
 
 ## RTL freeze
