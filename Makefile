@@ -55,7 +55,7 @@ help:
 	@echo "make designs                    rewrite the RTL lists in designs/*.json"
 	@echo "make synth-tile | synth-array   synthesis of one level"
 	@echo "make vectors                    rewrite tests/cases from the model"
-	@echo "make model-test                 unit tests of the model"
+	@echo "make model-test                 unit tests of the model and the flow helpers"
 	@echo "make ci                         the CI suite"
 	@echo "make signoff                    rebuild every level and run sign-off"
 
@@ -114,7 +114,7 @@ vectors:
 	python3 model/write_cases.py
 
 model-test:
-	python3 -m pytest -q model/tests
+	python3 -m pytest -q model/tests flow/tests
 
 # Early constraint checks
 # The tile is judged on its placed database when there is one. The top is
@@ -160,7 +160,7 @@ CI_STEPS = \
   'checks-array|1-4|synth-tile|lock, design and bench of rt_array|signoff run -j $$cores signoff/rt_array.toml --only lock,design,bench --out $(BUILD)/ci/rt_array' \
   'coverage-tile|1-4|synth-tile|coverage of rt_tile|signoff run -j $$cores signoff/rt_tile.toml --only coverage --out $(BUILD)/ci/rt_tile.coverage' \
   'checks-tile|1-4|synth-tile|lock, design and bench of rt_tile|signoff run -j $$cores signoff/rt_tile.toml --only lock,design,bench --out $(BUILD)/ci/rt_tile' \
-  'model|1|synth-tile|model unit tests|$(MAKE) --no-print-directory model-test'
+  'model|1|synth-tile|model and flow unit tests|$(MAKE) --no-print-directory model-test'
 
 ci:
 	@[[ "$(NUM_CORES)" =~ ^[1-9][0-9]*$$ ]] || { echo "ci: NUM_CORES must be a positive count, not '$(NUM_CORES)'"; exit 1; }
