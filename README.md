@@ -162,7 +162,7 @@ the machine image does not carry. Only a `SIGNOFF PASS` from `signoff` counts as
 | `make scan-shift-tile`, `make scan-shift-array` | Shift a pattern through every chain of the routed netlists |
 | `make reset-run`, `make isolation-run` | The four-state reset and isolation runs in Icarus |
 | `make power-figures`, `make layout-figures`, `make flat-timing`, `make clock-report` | Idle and full-load power, SLVT share and utilization, flat timing across the hierarchy, and insertion delay and skew |
-| `make vectors`, `make model-test` | Rewrite `tests/cases/` from the model, and run its unit tests |
+| `make vectors`, `make model-test` | Rewrite `tests/cases/` from the model, and run the unit tests of the model and of the flow's SPEF merge |
 | `tb/run_bench.sh` | The rt_array testbench, all twelve runs |
 
 `build/` is a scratch folder. Each stage stores a hash of its inputs and
