@@ -110,3 +110,36 @@ What this does not show
   and a probe of the development database at FF on placement estimates
   gave clock offsets 64 ps away from the global-route estimate's, so it
   was not used.
+
+The top in the sign-off build
+-----------------------------
+
+The same ``make signoff`` run that rebuilt the tile (runs/rt_tile_route_10.rst)
+went on to the top's stages on the routed tile's views, with the flow of
+commit b8741f1 (tree 54 s, balance 102 s, hold 77 s, global route 3,241 s
+at 10 threads). The hold stage added 2,123 cells and 19 on the scan
+inputs, and the global route repaired slew with 3,416 buffers in 1,489
+nets, as in runs/rt_array_route_8.rst. The window share:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - Clock against the mean at SS
+     - axi_clk_en_q setup / hold at SS
+   * - placement, before
+     - +7.3 ps
+     - +95.2 / -27.2 ps
+   * - placement, after three stages off
+     - -46.0 ps
+     - +45.3 / +29.7 ps
+   * - global route, before
+     - -2.3 ps
+     - +84.5 / -17.2 ps
+   * - global route, after two stages off
+     - -38.2 ps
+     - +50.8 / +21.3 ps
+
+The global route moved the register 43.7 ps later against the mean, and
+each stage took about 18 ps. The stage ended at setup +0.4 ps (TNS 0) and
+hold +12.2 ps at SS, no overflow, as in the previous build.
