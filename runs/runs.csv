@@ -124,3 +124,4 @@ rt_tile_route_10 rebuilt from an empty build folder: detailed route (8436 s at 1
 rt_tile_route_10 routed ECO with merged parasitics and the routed check (4227 s; 186 nets; check setup +14.5 ps and hold +3.3 ps; no second round),rt_tile,6_eco,0.0145,,0.0033,,0 router violations,,,107512f RTL flow of b8741f1
 rt_tile_route_10 make signoff: tile sign-off run on the rebuilt tile (SIGNOFF PASS; not recorded),rt_tile,signoff,0.014455,0.0,0.003306,,0,8341.7,54175,107512f RTL flow of b8741f1
 rt_array_route_9 make signoff on the rebuilt tile: global route with the phase register clipped to 46 ps (ended 38.2 ps ahead of the mean; 3241 s),rt_array,5_grt,0.0004,0.0,0.0122,0,n/a,,,3cab58f RTL flow of b8741f1
+ci_2 .ci/run in a fresh clone with an empty HOME at 4 cores beside the top's global and detailed route: PASSED, 13 steps (mutants of rt_array 1573 s the longest; model and flow unit tests 24 s),both,ci,,,,,n/a,,,95910b7 (1907 s)

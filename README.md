@@ -48,6 +48,9 @@ Figures in this section come from the runs named.
   in about four hours (detailed route 8,436 s and ECO 4,227 s at 14
   threads); the top's stages on the routed tile's views followed in the
   same run (runs/rt_tile_route_10.rst).
+- `.ci/run` from a fresh clone with an empty HOME passed at commit 95910b7
+  in 1,907 s on four cores, beside the top's route (row ci_2 of
+  runs/runs.csv); the mutant runs of rt_array (1,573 s) set its length.
 - `make handoff` gathers both levels' views, netlists, SPEF, SDC per mode,
   the UPF and the run reports with a manifest, and `doc/integration.rst` is
   the integrator's guide.
