@@ -143,3 +143,38 @@ nets, as in runs/rt_array_route_8.rst. The window share:
 The global route moved the register 43.7 ps later against the mean, and
 each stage took about 18 ps. The stage ended at setup +0.4 ps (TNS 0) and
 hold +12.2 ps at SS, no overflow, as in the previous build.
+
+Idle clock power, a static probe
+--------------------------------
+
+On the development tree database (balanced, hold cells in), TT, placement
+estimates, every clock gate's enable held at 0 by case analysis and every
+input at zero activity, ``sta::instance_power`` of each cell on the clock
+network from ``clk`` gave, grouped by name:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Power
+   * - ``clock_feeder*``, ahead of the spine gates
+     - 48
+     - 0.601 mW
+   * - ``clock_delay*``, the branches' delay chains
+     - 1,845
+     - 0.408 mW
+   * - trees of the four free-register roots
+     - about 50
+     - about 0.5 mW
+   * - trunk, spine and row taps
+     - 6
+     - about 0.2 mW
+
+OpenSTA does not carry a closed gate into the clock activity of the tree
+below it, so the gated trees (the response buffer's entries, the bus
+register) still showed power here, and the delay chains' share is over
+the real idle figure; the feeders, the trunk and spine, and the free
+branches do run while the array idles. This probe decides nothing; the
+idle figure of the specification comes from ``make power-figures`` on
+simulated activity.
