@@ -178,3 +178,50 @@ the real idle figure; the feeders, the trunk and spine, and the free
 branches do run while the array idles. This probe decides nothing; the
 idle figure of the specification comes from ``make power-figures`` on
 simulated activity.
+
+Detailed route and the two ECO rounds
+-------------------------------------
+
+The detailed route took 1,987 s and left 2 markers. The routed ECO
+(4,394 s in all at 10 threads) ran both rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Round 1
+     - Round 2
+   * - SS session: slew buffers, setup after repair
+     - 38 nets, +5.0 ps
+     - 23 nets, +5.6 ps
+   * - FF session: hold
+     - +4.0 ps
+     - +4.1 ps
+   * - TT session
+     - one clock leaf of ``u_node_rsp_buf.g_entry[7]`` split (65.0 ps at TT)
+     - none
+   * - SS after the hold sessions: setup before repair, slew buffers, after
+     - -21.3 ps, 3 nets, +5.5 ps
+     - +1.8 ps, 0 nets, +5.6 ps
+   * - Nets touched, route
+     - 766; one attempt, 0 violations
+     - 152; one attempt, 0 violations
+   * - Routed result, extracted again: setup and slew at SS
+     - -36.4 ps; 59 pins over their limit
+     - -7.2 ps; 3 pins over their limit
+   * - hold at FF
+     - -2.1 ps (``ray_in_data`` into the dispatch's hold registers)
+     - +3.4 ps
+
+The SS session after the hold sessions read -21.3 ps in round 1, which
+the first SS session could not see. The round-1 result's worst setup path
+ran from ``node_rsp_data[433]`` through one HB4xp67 hold cell of the hold
+stage (``hold37359``, 312.9 ps at SS) to five response buffer registers,
+whose D pins saw 416.6 ps of slew and 65.4 ps of setup time; its
+registers' clock arrived 46 ps ahead of the mean. All 59 slew misses were
+such hold cells' outputs (17) and the register D pins they drive (42).
+The round-1 check first counted every input over 320 ps (308 pins, tile
+pins without a limit among them); it now counts the pins over their
+Liberty and constraint limits, as sign-off does (59 on the same database).
+
+Finish (112 s), GDS (22 s) and the three views (53 to 67 s) followed.
