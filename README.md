@@ -47,7 +47,13 @@ Figures in this section come from the runs named.
 - `make signoff` from an empty build folder rebuilt the tile to sign-off
   in about four hours (detailed route 8,436 s and ECO 4,227 s at 14
   threads); the top's stages on the routed tile's views followed in the
-  same run (runs/rt_tile_route_10.rst).
+  same run (runs/rt_tile_route_10.rst). The top's global route met setup
+  (+0.4 ps) and hold, with `axi_clk_en_q` 38.2 ps ahead of the mean; its
+  routed ECO needed both rounds (routed check: setup -36.4 ps and 59 slew
+  pins after the first, -7.2 ps and 3 after the second, hold +3.4 ps at
+  FF). Sign-off's timing groups alone (`signoff run --only timing`) then
+  read setup -7.2 ps on one endpoint at SS, hold and outputs met, and 3
+  pins over the slew limit (runs/rt_array_route_9.rst).
 - `.ci/run` from a fresh clone with an empty HOME passed at commit 95910b7
   in 1,907 s on four cores, beside the top's route (row ci_2 of
   runs/runs.csv); the mutant runs of rt_array (1,573 s) set its length.
@@ -70,8 +76,8 @@ derates, 31 ps setup and 8 ps hold uncertainty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 960 MHz (1.0417 ns) at SS | rt_tile +14.5 ps (sign-off, met); rt_array -63.3 ps on 10 endpoints and -43.6 ps on 7 outputs (first whole sign-off run on this outline, commit dce5693, runs/rt_array_route_8.rst); flat -40.4 ps (sixth development build) | runs/rt_tile_signoff_4.rst, runs/rt_array_route_7.rst |
-| Hold | no miss, 8 ps uncertainty | rt_tile +3.3 ps at FF (sign-off, met); rt_array -5.6 ps at FF on 9 endpoints (first whole sign-off run, runs/rt_array_route_8.rst); met at SS and FF in flat timing of the sixth development build | as above |
+| Clock | 960 MHz (1.0417 ns) at SS | rt_tile +14.5 ps (sign-off, met); rt_array -7.2 ps on 1 endpoint, outputs met (sign-off's timing groups alone, flow of commit b8741f1, runs/rt_array_route_9.rst); flat -60.8 ps on the previous build (runs/rt_array_route_8.rst) | runs/rt_tile_route_10.rst, runs/rt_array_route_9.rst |
+| Hold | no miss, 8 ps uncertainty | rt_tile +3.3 ps at FF (sign-off, met); rt_array met in every mode and corner (timing groups alone, runs/rt_array_route_9.rst); flat -10.5 ps at FF on the previous build | as above |
 | Tile utilization | at most 58%, routed | 57.0% routed (54.4% placed, 49.0% sized), 8,341.7 um2 of cells in 14,744.2 um2 of core, met | `make layout-figures` for the tile on this build, runs/rt_tile_signoff_4.rst |
 | Clock trees | insertion and skew per level | rt_tile 286.0 ps mean at SS, skew 95.4 ps, port registers 46.7 ps against 52.1 ps, clock-pin slew 39.4 ps; rt_array 611.5 ps mean at SS, skew 144.4 ps, port registers 56.6 ps against 52.1 ps (missed on `axi_clk_en_q`), clock-pin slew 53.2 ps (first whole sign-off run on this outline) | runs/rt_tile_signoff_4.rst, runs/rt_array_route_8.rst |
 | Node port throughput | at least 90 per 100 cycles | 97.7 | testbench `+test=workload` in the tile's sign-off run, runs/rt_tile_signoff_4.rst |
