@@ -115,11 +115,11 @@ Closed:
 
 Open, each with a row in `signoff/pending` where sign-off or a project
 script judges it:
-- rt_array: its first whole sign-off run on this outline (commit
-  dce5693) failed on clocks (port skew of `axi_clk_en_q`) and left slack,
-  electrical and record open (runs/rt_array_route_8.rst). The ECO and
-  window-share changes of runs/rt_array_route_9.rst have not yet been
-  through a whole routed top and its sign-off run.
+- rt_array: on the new build (flow of commit b8741f1,
+  runs/rt_array_route_9.rst) setup misses by 7.2 ps on one endpoint at SS
+  and 3 pins are over the slew limit; the clock checks, port-register skew
+  included, now pass. Its whole sign-off run was still running when this
+  revision was committed.
 - Flat timing on the final databases: func setup -60.8 ps at SS, hold
   -10.5 ps at FF. The tile-boundary comparison fails on 146 of 2,208 port
   groups by at most 29.1 ps (setup) and 34.5 ps (hold) against the 20 ps
