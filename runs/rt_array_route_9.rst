@@ -225,3 +225,30 @@ pins without a limit among them); it now counts the pins over their
 Liberty and constraint limits, as sign-off does (59 on the same database).
 
 Finish (112 s), GDS (22 s) and the three views (53 to 67 s) followed.
+
+Sign-off
+--------
+
+``signoff run -j 3 signoff/rt_array.toml --only timing`` in a folder of
+its own, beside the make run's whole sign-off run:
+
+::
+
+  OPEN  electrical   16 of 19 items passed
+        fail slew/func/SS: 3 pins over; worst _39266_/Y 0.3667 ns (at most 0.32), place26962/Y 0.3288 ns (at most 0.32)
+  OPEN  slack        43 of 45 items passed
+        fail setup/func/SS: -0.007163 ns (at least 0), node_clear_valid$_SDFF_PP0_/QN to u_node_rsp_dist.bus_data_q[83]$_DFF_P_/D; 1 of 36288 endpoints miss
+        fail setup/rt_off/SS: -0.007163 ns, the same endpoint; 1 of 26485 endpoints miss
+  PASS  parasitics, corners
+
+Hold, recovery, removal and outputs passed in every mode and corner. The
+routed check of the ECO's second round had read the same setup (-7.2 ps)
+and the same three slew pins. The make run's whole sign-off run
+(``signoff run -j 10``, started at 06:28) reported, by 07:03, every group
+above alike and: lock, placement, size, structure, design, grid,
+crossings, macros, coverage, bench, equiv, gatesim, power, rtl, lvs,
+routing, ir, exceptions, constrained, sdc and mutants PASS; clocks FAIL on
+its pending row alone ("nothing fails under the pending row
+rt_array:clocks: remove the row"), so port-register skew, `axi_clk_en_q`
+included, now passes, and the row was removed. DRC, levels, goals and
+record had not ended.
