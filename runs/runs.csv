@@ -127,3 +127,4 @@ rt_array_route_9 make signoff on the rebuilt tile: global route with the phase r
 ci_2 .ci/run in a fresh clone with an empty HOME at 4 cores beside the top's global and detailed route: PASSED, 13 steps (mutants of rt_array 1573 s the longest; model and flow unit tests 24 s),both,ci,,,,,n/a,,,95910b7 (1907 s)
 rt_array_route_9 make signoff: detailed route (1987 s; 2 markers),rt_array,6_route,,,,,2 markers,,,3cab58f RTL flow of b8741f1
 rt_array_route_9 make signoff: routed ECO in two rounds (4394 s); routed check after round 2: setup -7.2 ps and 3 slew pins at SS; hold +3.4 ps at FF,rt_array,6_eco,-0.0072,,0.0034,,0 router violations,,,3cab58f RTL flow of b8741f1
+rt_array_route_9 make signoff: sign-off timing groups alone on the new build (setup -7.2 ps on 1 endpoint; hold and outputs met; 3 slew pins; clock checks pass in the whole run),rt_array,signoff,-0.007163,,,,n/a,,,3cab58f RTL flow of b8741f1
