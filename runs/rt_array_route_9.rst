@@ -250,5 +250,15 @@ crossings, macros, coverage, bench, equiv, gatesim, power, rtl, lvs,
 routing, ir, exceptions, constrained, sdc and mutants PASS; clocks FAIL on
 its pending row alone ("nothing fails under the pending row
 rt_array:clocks: remove the row"), so port-register skew, `axi_clk_en_q`
-included, now passes, and the row was removed. DRC, levels, goals and
-record had not ended.
+included, now passes, and the row was removed. It ended at 07:19:
+
+::
+
+  SIGNOFF FAIL rt_array (not signed off): 26 passed; failed: clocks; open: slack, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+with DRC (2,969 s), levels and goals PASS. Figures: setup -7.2 ps at SS,
+hold +3.2 ps (shift at FF), port-register skew 44.3 ps against 52.1 ps,
+clock skew 128.0 ps, mean insertion 611.3 ps, clock-pin slew 53.4 ps,
+IR drop 1.58%, die 162,402 um2, cell area 10,317 um2, power 124.44 mW.
+``make power-figures`` then read idle 16.3% of full load at TT for the
+top, above 15%.

@@ -79,7 +79,7 @@ derates, 31 ps setup and 8 ps hold uncertainty.
 | Clock | 960 MHz (1.0417 ns) at SS | rt_tile +14.5 ps (sign-off, met); rt_array -7.2 ps on 1 endpoint, outputs met (sign-off's timing groups alone, flow of commit b8741f1, runs/rt_array_route_9.rst); flat -60.8 ps on the previous build (runs/rt_array_route_8.rst) | runs/rt_tile_route_10.rst, runs/rt_array_route_9.rst |
 | Hold | no miss, 8 ps uncertainty | rt_tile +3.3 ps at FF (sign-off, met); rt_array met in every mode and corner (timing groups alone, runs/rt_array_route_9.rst); flat -10.5 ps at FF on the previous build | as above |
 | Tile utilization | at most 58%, routed | 57.0% routed (54.4% placed, 49.0% sized), 8,341.7 um2 of cells in 14,744.2 um2 of core, met | `make layout-figures` for the tile on this build, runs/rt_tile_signoff_4.rst |
-| Clock trees | insertion and skew per level | rt_tile 286.0 ps mean at SS, skew 95.4 ps, port registers 46.7 ps against 52.1 ps, clock-pin slew 39.4 ps; rt_array 611.5 ps mean at SS, skew 144.4 ps, port registers 56.6 ps against 52.1 ps (missed on `axi_clk_en_q`), clock-pin slew 53.2 ps (first whole sign-off run on this outline) | runs/rt_tile_signoff_4.rst, runs/rt_array_route_8.rst |
+| Clock trees | insertion and skew per level | rt_tile 286.0 ps mean at SS, skew 95.4 ps, port registers 46.7 ps against 52.1 ps, clock-pin slew 39.4 ps; rt_array 611.3 ps mean at SS, skew 128.0 ps, port registers 44.3 ps against 52.1 ps (met), clock-pin slew 53.4 ps (whole sign-off run on the new build) | runs/rt_tile_signoff_4.rst, runs/rt_array_route_9.rst |
 | Node port throughput | at least 90 per 100 cycles | 97.7 | testbench `+test=workload` in the tile's sign-off run, runs/rt_tile_signoff_4.rst |
 | Node response to child-hit mask | at most 10 cycles, without contention | 10: 2 cycles from the port to the tile input register for 57 of 60 nodes (3 for the 3 that waited in the response buffer), then the tile's eight box-test stages of the interface's response timing | `tests/unit/run_array_dev.sh latency` on the RTL of commit 3cab58f, run at commit 25d73aa |
 | Static IR drop | 3% at 1.25 x peak (0.4% in the tile) | rt_tile 0.23%; rt_array 1.60% (first whole sign-off run on this outline) | runs/rt_tile_signoff_4.rst, runs/rt_array_route_8.rst |
@@ -118,8 +118,10 @@ script judges it:
 - rt_array: on the new build (flow of commit b8741f1,
   runs/rt_array_route_9.rst) setup misses by 7.2 ps on one endpoint at SS
   and 3 pins are over the slew limit; the clock checks, port-register skew
-  included, now pass. Its whole sign-off run was still running when this
-  revision was committed.
+  included, now pass (port skew 44.3 ps). Its whole sign-off run ended in
+  `SIGNOFF FAIL` on the stale `rt_array:clocks` pending row alone, since
+  removed, with slack, electrical and record open; DRC, LVS and the rest
+  passed.
 - Flat timing on the final databases: func setup -60.8 ps at SS, hold
   -10.5 ps at FF. The tile-boundary comparison fails on 146 of 2,208 port
   groups by at most 29.1 ps (setup) and 34.5 ps (hold) against the 20 ps
