@@ -262,3 +262,7 @@ clock skew 128.0 ps, mean insertion 611.3 ps, clock-pin slew 53.4 ps,
 IR drop 1.58%, die 162,402 um2, cell area 10,317 um2, power 124.44 mW.
 ``make power-figures`` then read idle 16.3% of full load at TT for the
 top, above 15%.
+
+doc/images/rt_array_route.png and doc/images/rt_tile_route.png were drawn
+again by flow/route_image.tcl from this build's final databases and scaled
+to 500 pixels.

@@ -7,12 +7,13 @@ node fetches to the cache, spreads node responses over one 512-bit spine bus,
 links the tiles to the triangle unit, returns results and holds the AXI4-Lite
 registers, power control and isolation. The target is ASAP7 at 960 MHz.
 
-![rt_tile signed off: routed after its routed ECO (runs/rt_tile_signoff_4.rst, tile netlist of commit 107512f, flow of commit 845cc22), signal wires on M2 to M5, made by flow/route_image.tcl on that final database and scaled to 500 pixels](doc/images/rt_tile_route.png)
+![rt_tile signed off: routed after its routed ECO (runs/rt_tile_route_10.rst, tile netlist of commit 107512f, flow of commit b8741f1), signal wires on M2 to M5, made by flow/route_image.tcl on that final database and scaled to 500 pixels](doc/images/rt_tile_route.png)
 
-doc/images/rt_array_route.png is the top's final database after its routed
-ECO in `make signoff` at commit dce5693 (runs/rt_array_route_8.rst, the
-run whose sign-off ended in `SIGNOFF FAIL`), drawn by flow/route_image.tcl
-with the tiles as their abstracts and scaled to 500 pixels.
+doc/images/rt_array_route.png is the top's final database after its
+two-round routed ECO in `make signoff` with the flow of commit b8741f1
+(runs/rt_array_route_9.rst, the run whose sign-off ended in `SIGNOFF
+FAIL`), drawn by flow/route_image.tcl with the tiles as their abstracts and
+scaled to 500 pixels.
 
 `rt_tile` is **signed off** on this revision's build: its whole `signoff`
 run in `make signoff` from an empty build folder ended in `SIGNOFF PASS`
