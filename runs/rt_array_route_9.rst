@@ -266,3 +266,9 @@ top, above 15%.
 doc/images/rt_array_route.png and doc/images/rt_tile_route.png were drawn
 again by flow/route_image.tcl from this build's final databases and scaled
 to 500 pixels.
+
+In the same make run on the final netlists: RESET RUN PASS, ISOLATION RUN
+PASS, the top's scan shift 416 of 416 chains (491 cycles, 807 s), and the
+layout figures of both levels PASS. Flat timing was running when the
+session ended and the clock report had not started; neither has a result
+on this build.

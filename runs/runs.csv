@@ -128,3 +128,5 @@ ci_2 .ci/run in a fresh clone with an empty HOME at 4 cores beside the top's glo
 rt_array_route_9 make signoff: detailed route (1987 s; 2 markers),rt_array,6_route,,,,,2 markers,,,3cab58f RTL flow of b8741f1
 rt_array_route_9 make signoff: routed ECO in two rounds (4394 s); routed check after round 2: setup -7.2 ps and 3 slew pins at SS; hold +3.4 ps at FF,rt_array,6_eco,-0.0072,,0.0034,,0 router violations,,,3cab58f RTL flow of b8741f1
 rt_array_route_9 make signoff: sign-off timing groups alone on the new build (setup -7.2 ps on 1 endpoint; hold and outputs met; 3 slew pins; clock checks pass in the whole run),rt_array,signoff,-0.007163,,,,n/a,,,3cab58f RTL flow of b8741f1
+rt_array_route_9 make signoff: whole sign-off run of the top (SIGNOFF FAIL: clocks on its stale pending row alone; slack -7.2 ps and 3 slew pins open; port skew 44.3 ps; DRC 2969 s),rt_array,signoff,-0.007163,,0.003212,,0,10316.7,,3cab58f RTL flow of b8741f1
+rt_array_route_9 make signoff: power figures on the final databases (idle 16.3% of full load at TT; failed),rt_array,power,,,,,n/a,,,3cab58f RTL flow of b8741f1
