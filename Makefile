@@ -156,6 +156,7 @@ CI_STEPS = \
   'views-tile|1|place-tile|rt_tile views for the top|$(MAKE) --no-print-directory views-tile NUM_CORES=$$cores' \
   'early-array|1-3|synth-array views-tile|early sign-off of rt_array|$(MAKE) --no-print-directory early-array NUM_CORES=$$cores' \
   'early-tile|1-3|place-tile|early sign-off of rt_tile|$(MAKE) --no-print-directory early-tile NUM_CORES=$$cores' \
+  'constraints-tile|1|place-tile|untimed endpoints of rt_tile in every mode|$(MAKE) --no-print-directory constraint-check-tile CHECK_STAGE=4_place NUM_CORES=$$cores' \
   'coverage-array|1-4|synth-tile|coverage of rt_array|signoff run -j $$cores signoff/rt_array.toml --only coverage --out $(BUILD)/ci/rt_array.coverage' \
   'checks-array|1-4|synth-tile|lock, design and bench of rt_array|signoff run -j $$cores signoff/rt_array.toml --only lock,design,bench --out $(BUILD)/ci/rt_array' \
   'coverage-tile|1-4|synth-tile|coverage of rt_tile|signoff run -j $$cores signoff/rt_tile.toml --only coverage --out $(BUILD)/ci/rt_tile.coverage' \
@@ -253,12 +254,12 @@ SIGNOFF_ARRAY_CORES ?= $(NUM_CORES)
 .PHONY: signoff-tile signoff-array signoff-array-run final-figures own-runs
 FIGURE_CORES ?= 5
 
-signoff-tile: handoff-tile
+signoff-tile: handoff-tile constraint-check-tile
 	signoff run -j $(SIGNOFF_TILE_CORES) signoff/rt_tile.toml
 
 # The top's run takes about 20 GB, so the figures follow it rather than
 # run beside it; they run whatever its verdict, which the status file keeps.
-signoff-array-run: handoff-array
+signoff-array-run: handoff-array constraint-check-array
 	@status=0; signoff run -j $(SIGNOFF_ARRAY_CORES) signoff/rt_array.toml || status=$$?; \
 	echo $$status > $(BUILD)/signoff_array.status
 

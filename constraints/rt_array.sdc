@@ -143,3 +143,10 @@ set_input_delay -clock clk 0 $async_inputs
 set_max_delay 1041.7 -ignore_clock_latency -from $async_inputs
 # The first synchroniser stage resolves whatever arrives, so no hold check.
 set_false_path -hold -from $async_inputs
+
+# Isolation from rt_pwr_good
+# The clamps close straight from the pin, because VDD_RT may leave its
+# range as rt_pwr_good falls. Half a period from the pin through the clamps
+# to every register behind them lets the first clk edge at least that long
+# after the fall take the clamped values.
+set_max_delay 520 -ignore_clock_latency -from [get_ports rt_pwr_good] -through [get_pins {u_iso_tile*/B}]

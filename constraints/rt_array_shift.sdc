@@ -1,10 +1,14 @@
 # rt_array scan shift mode
 
 # Hold scan and test on
-# scan_en and test_mode are high through the whole shift, so only the scan
-# path into every flop is timed, and every clock gate is open through its
-# test bypass.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en and test_mode are high through the whole shift. scan_en is held at
+# the scan flops' SE pins rather than at the port, because OpenSTA passes no
+# clock through a clock gate whose test enable is constant and would leave
+# the tiles and every register behind a gate untimed. The gates' SE pins and
+# the tiles' scan_en pins stay free and are timed from the port like the
+# other inputs.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
 set_case_analysis 1 [get_ports test_mode]
 
 # Hold the tiles powered

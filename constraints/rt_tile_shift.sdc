@@ -1,9 +1,13 @@
 # rt_tile scan shift mode
 
 # Hold scan shift on
-# scan_en is high through the whole shift, so only the scan path into every
-# flop is timed, and every clock gate is open through its test bypass.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is high through the whole shift. It is held at the scan flops' SE
+# pins rather than at the port, because OpenSTA passes no clock through a
+# clock gate whose test enable is constant and would leave every register
+# behind a gate untimed. The gates' SE pins stay free and are timed from the
+# port like the other inputs.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
 
 # Shift clock
 create_clock -name clk -period 10000 [get_ports clk]

@@ -394,18 +394,10 @@ proc read_mode {mode} {
 array set hold_setup_margin {SS 0 TT 120 FF 250}
 
 # Repair hold in one mode at one corner
-# With scan_en held at 1, OpenSTA passes no clock edge through a clock gate
-# whose test enable is constant, and every register behind a gate goes
-# untimed. In shift, scan_en is released for the repair, so that the chain
-# heads behind the gates are timed against the shift port budgets.
 proc repair_hold_session {mode corner margin} {
   set block [open_session $::work_db $corner]
   free_hold_cells
   read_mode $mode
-  if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    set_propagated_clock [all_clocks]
-  }
   reread_parasitics
   if {$mode ne "shift"} {
     mend_slew $corner

@@ -24,6 +24,7 @@ module rt_power_ctrl
   input  logic [TILES-1:0]  wake,
   input  logic              spine_busy,
   input  logic              holding,
+  input  logic              ray_ready,
 
   output logic [TILES-1:0]  iso_pass,
   output logic [TILES-1:0]  tile_rst_n,
@@ -105,7 +106,9 @@ module rt_power_ctrl
     end
   end
 
-  assign drain_done = (&idle_q) && (&count_zero) && !spine_busy;
+  // Wait also for a ray held in the dispatcher, and for one taken on this
+  // edge, since ray_in_ready is still high in the first cycle of DRAIN
+  assign drain_done = (&idle_q) && (&count_zero) && !spine_busy && !holding && !ray_ready;
 
   // Power sequence
   always_comb begin
@@ -245,8 +248,10 @@ module rt_power_ctrl
       end
     end
 
-    // In test mode the synchroniser carries scan data, so the pin itself decides
-    assign iso_pass[tile] = test_mode ? rt_pwr_good : !copy_q;
+    // Close the clamps straight from the pin, because VDD_RT may leave its
+    // range as rt_pwr_good falls, before the synchroniser has seen it. In test
+    // mode the synchroniser carries scan data, so the pin alone decides.
+    assign iso_pass[tile] = rt_pwr_good && (test_mode || !copy_q);
     assign tile_rst_n[tile] = !tile_reset_q[tile % ROWS + 1] && (!test_mode || rt_pwr_good);
   end
 

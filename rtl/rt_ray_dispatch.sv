@@ -64,9 +64,11 @@ module rt_ray_dispatch
   logic [RAY_BEAT_W-1:0] bus_data;
   logic [TILES-1:0] tile_valid_q;
 
-  // Hold new rays back while requests of reset tiles are still outstanding, so
-  // that no tag or slot is reused before its old answer is back
-  assign go = dispatch_en && dispatch_allowed && !orphans;
+  // Hold a taken ray back while requests of reset tiles are still outstanding,
+  // so that no tag or slot is reused before its old answer is back. DISPATCH_EN
+  // and the end of ON stop only the taking of rays, and a ray already taken
+  // goes on to its tile.
+  assign go = !orphans;
   assign accept = ray_in_valid && ready_q;
 
   // Holding register, freed by the last beat. A tile reset keeps a ray that has
@@ -152,7 +154,7 @@ module rt_ray_dispatch
 
   assign lock = hold_valid_q && !target_valid_q && go && pick_valid && !tile_reset;
 
-  // Give the slot back when dispatch stops before the first beat, so the tile can stop its clock
+  // Give the slot back when the orphan wait stops a ray before its first beat
   assign release_target = target_valid_q && beat_q == 2'd0 && !go;
 
   always_ff @(posedge clk) begin
@@ -167,11 +169,19 @@ module rt_ray_dispatch
 
   always_ff @(posedge clk) begin
     if (array_reset) begin
-      last_q <= TILE_W'(TILES - 1);
       target_q <= '0;
     end else if (lock) begin
-      last_q <= pick;
       target_q <= pick;
+    end
+  end
+
+  // Move the round robin on when the first beat goes out, so that a slot
+  // given back leaves it at the last tile served
+  always_ff @(posedge clk) begin
+    if (array_reset) begin
+      last_q <= TILE_W'(TILES - 1);
+    end else if (send) begin
+      last_q <= target_q;
     end
   end
 
