@@ -242,9 +242,10 @@ clocks with the tile reset held for 16 cycles (RESET), releases the reset,
 opens the isolation clamps one cycle later and allows dispatch (ON). Node
 credits are handed out and ``ray_in_ready`` can rise only from then on.
 
-Switch-off runs when software clears PWR_ON. The controller stops dispatch
-and waits in DRAIN until every tile is idle, every per-tile ray count is zero
-and no node, leaf or hit transfer is outstanding. The cache, the triangle unit
+Switch-off runs when software clears PWR_ON. The controller stops taking
+rays from ``ray_in`` and waits in DRAIN until the ray held in the dispatcher,
+if any, has gone to its tile, every tile is idle, every per-tile ray count is
+zero and no node, leaf or hit transfer is outstanding. The cache, the triangle unit
 and the result consumer must keep working through the drain, because the
 rays already taken finish normally. On the edge that ends DRAIN the clamps
 close, the tile reset is asserted and ``rt_pwr_req`` falls, and the tile
@@ -258,9 +259,11 @@ wins over a change of PWR_ON by the controller on the same edge.
 
 Each wait (WAIT_ON, DRAIN, WAIT_OFF) is limited to PWR_LIMIT cycles. If the
 synchronised ``rt_pwr_good`` falls in RESET, ON or DRAIN, the tiles are
-isolated and reset at once, the per-tile ray counts are cleared and the
-controller goes to OFF. The clamps close two ``clk`` edges after the edge on
-which the synchroniser's first stage samples the fall. Every ray taken without
+reset at once, the per-tile ray counts are cleared and the controller goes
+to OFF. The clamps do not wait for the synchroniser. They close as soon as
+the ``rt_pwr_good`` pin falls, and the path from the pin through the clamps
+is timed to 520 ps, so every ``clk`` edge at least 520 ps after the fall
+takes clamped values. Every ray taken without
 a result is lost, and software must send it again. Node and leaf
 requests already sent stay outstanding at the top, so the cache and the
 triangle unit must still answer each of them. Their answers are dropped and
@@ -309,10 +312,10 @@ switches the tiles on by itself. Because ``rst_n`` also drops
 ``rt_pwr_good`` is low, or for PWR_LIMIT cycles if the regulator keeps the
 supply up, and only then raises ``rt_pwr_req`` again.
 
-With ``test_mode`` high, ``rt_pwr_req`` is held high and the clamps follow
-the ``rt_pwr_good`` pin directly, because the synchroniser's flops carry scan
-data. The tiles stay isolated and in reset
-whenever ``rt_pwr_good`` is low, in test mode too.
+With ``test_mode`` high, ``rt_pwr_req`` is held high and the clamps and the
+tile reset follow the ``rt_pwr_good`` pin alone, because the synchroniser's
+flops carry scan data. The tiles stay isolated and in reset whenever
+``rt_pwr_good`` is low, in test mode too.
 
 Isolation and power intent
 --------------------------
@@ -477,9 +480,10 @@ Every flop has a synchronous reset or none. Keep ``clk`` and
      - The top
 
 While ``rst_n`` is asserted, and until the tiles are on and out of reset, no
-port accepts a transfer. ``ray_in_ready``, ``hit_ret_ready`` and the AXI
-ready signals are low, ``node_req_valid``, ``leaf_req_valid`` and
-``result_valid`` are low, and no node credit is handed out. The cache and the
+traversal port accepts a transfer. ``ray_in_ready`` and ``hit_ret_ready``
+are low, ``node_req_valid``, ``leaf_req_valid`` and ``result_valid`` are
+low, and no node credit is handed out. The AXI ports follow the rule in the
+interface's Resets section. The cache and the
 triangle unit must share ``rst_n`` with the array, drop their transfers in
 flight with it and send nothing until the array hands out credits or raises
 ready again. After ``rst_n`` the array returns its eight node credits, one

@@ -283,7 +283,9 @@ without waiting for ``ray_in_ready``, and must keep ``ray_in_valid`` high and
 ``ray_in_data`` unchanged until the transfer. A ray offered after a cycle with
 ``ray_in_valid`` low is taken one cycle later at the earliest. A ray that
 waits behind another is taken in the cycle in which the previous ray's last
-beat leaves the holding register.
+beat leaves the holding register. The array takes at most one ray every
+four cycles, and two cycles more when the chosen tile's clock must start
+first. DISPATCH_EN and the end of ON stop only the taking of rays. A ray already taken goes to its tile and finishes.
 
 Node responses
 --------------
@@ -303,8 +305,11 @@ credited and counted in the status register. Responses may return in any
 order. Node credits are handed out only while the tiles are on (ON or DRAIN).
 
 The tag is checked in cycle 0 and a response found unexpected is removed in
-cycle 1, from the bus register or from its buffer entry, so BAD_TAGS and
-NODES_IN count it one cycle after the port.
+cycle 1, from the bus register or from its buffer entry. BAD_TAGS counts a
+dropped response and NODES_IN a delivered one, one cycle after the port. A
+read taken on a ``clk_axi`` edge at least two ``clk`` edges after a
+response's port edge sees it in BAD_TAGS or NODES_IN, and one at least four
+``clk`` edges after it sees STATUS.BAD_TAG.
 
 When the tiles lose their supply, node and leaf requests already sent stay
 outstanding at the top. Their answers are dropped and credited without being
@@ -383,7 +388,7 @@ OKAY.
      - STATUS
      - RO, W1C
      - 0x0
-     - [2:0] power state (RO), [3] tiles on (RO), [4] array idle (RO), [8] BAD_TAG, [9] PWR_TIMEOUT, [10] PWR_LOST (W1C)
+     - [2:0] power state (RO). [3] tiles on (RO): 1 in ON and DRAIN. [4] array idle (RO): every ray taken from ``ray_in`` has left as a result or was lost at a supply loss. [8] BAD_TAG, [9] PWR_TIMEOUT, [10] PWR_LOST (W1C)
    * - 0x010
      - IRQ_EN
      - RW
@@ -403,7 +408,7 @@ OKAY.
      - PWR_LIMIT
      - RW
      - 0x0001_0000
-     - Time limit of each power wait, in ``clk`` cycles
+     - Time limit of each power wait, in ``clk`` cycles. A limit of 0 acts as 1. A new limit applies at once, also to a wait under way, which ends at once if it has already lasted that long
    * - 0x020
      - BAD_TAGS
      - RO
@@ -418,10 +423,12 @@ OKAY.
      - NODES_IN
      - RO
      - 0x0
-     - Node responses accepted, wrapping
+     - Node responses delivered to a tile, wrapping. A dropped response is not counted
 
-When hardware sets a W1C bit in the cycle that software clears it, the bit
-stays set. Software may change ROOT only while the array is idle, because a
+Bits outside the fields read as zero and ignore writes. When hardware sets
+a W1C bit in the cycle that software clears it, the bit stays set. A change
+from the ``clk`` logic (a STATUS set, the controller's change of PWR_ON)
+lands on the first ``clk_axi`` edge after it. Software may change ROOT only while the array is idle, because a
 ray takes the root at its first node request.
 
 AWREADY, WREADY and ARREADY come from registers. The write address and the
@@ -437,7 +444,10 @@ Resets
 Every flop has a synchronous reset or none. No flop has an asynchronous reset.
 ``rst_n`` must be held low for at least four ``clk`` cycles, so that a credit
 sent just before the array sees the reset cannot reach a partner that has
-already left it.
+already left it. A transfer can still take place on the fourth ``clk`` edge
+after ``rst_n`` falls. From the fifth edge no traversal port takes a transfer
+and no node credit is sent, and from the first ``clk_axi`` edge after that no
+AXI channel takes a transfer.
 ``s_axi_aresetn`` must be held low for at least eight ``clk`` cycles (four
 ``clk_axi`` cycles). The channel logic takes it on ``clk_axi`` edges, after
 its synchroniser, so a shorter pulse from power-up can leave the AXI ready and
@@ -517,7 +527,7 @@ CTRL.PWR_ON.
      - Reset released, isolation off, dispatch allowed
    * - 4
      - DRAIN
-     - Dispatch stopped, waiting until every tile is idle, every per-tile ray count is zero and no node, leaf or hit transfer is outstanding
+     - No ray taken from ``ray_in``, waiting until the ray held in the dispatcher has gone to its tile, every tile is idle, every per-tile ray count is zero and no node, leaf or hit transfer is outstanding
    * - 5
      - WAIT_OFF
      - Isolation on, tile reset, clocks stopped, ``rt_pwr_req`` low, waiting for the synchronised ``rt_pwr_good`` to fall
@@ -538,15 +548,20 @@ Each wait (WAIT_ON, DRAIN, WAIT_OFF) is limited to PWR_LIMIT cycles. On the
 limit the controller sets PWR_TIMEOUT and moves from WAIT_ON to OFF with
 PWR_ON cleared, from DRAIN back to ON with PWR_ON set, and from WAIT_OFF to
 OFF. If the synchronised ``rt_pwr_good`` falls in RESET, ON or DRAIN, the
-tiles are isolated and reset at once, PWR_LOST is set, PWR_ON is cleared,
+tiles are reset at once, PWR_LOST is set, PWR_ON is cleared,
 the per-tile ray counts are cleared and the controller goes to OFF. Every ray
 taken from ``ray_in`` without a result, including one still held in the
 dispatcher, is lost and software must send it again.
 
-Whenever the synchronised ``rt_pwr_good`` is low the tiles are isolated and
-in reset. With ``test_mode`` high, ``rt_pwr_req`` is held high and isolation
-is off, but the override above is then taken from the ``rt_pwr_good`` pin
-directly, because the synchroniser's flops carry scan data during shift.
+The isolation clamps close as soon as the ``rt_pwr_good`` pin falls, before
+the synchroniser has seen it, because VDD_RT may leave its range at that
+moment. The path from the pin through the clamps is timed to half a
+``clk`` period, so a ``clk`` edge at least 520 ps after the fall takes only
+clamped values. Whenever the synchronised ``rt_pwr_good`` is low the tiles
+are also in reset. With ``test_mode`` high, ``rt_pwr_req`` is held high and
+isolation is off, but the tile reset is then also taken from the
+``rt_pwr_good`` pin directly, because the synchroniser's flops carry scan
+data during shift.
 The tester must hold ``rt_pwr_good`` high through the shift, so that the tile
 chains reach their scan outputs, and the shift mode's constraints hold it
 there. Hold ``rst_n`` low for at least four ``clk`` cycles before you raise
@@ -584,12 +599,12 @@ below, or the order is free and a testbench must accept every order.
      - Both are traversed. Ray ids are returned unchanged and never compared
    * - AXI write and read of one register in one cycle
      - Both are taken. The read returns the value from before the write
-   * - Hardware set and software clear of a STATUS bit in one cycle
+   * - Hardware set and software clear of a STATUS bit on one ``clk_axi`` edge
      - The bit stays set
-   * - Software write of CTRL and a change of PWR_ON by the controller on one edge
+   * - Software write of CTRL and a change of PWR_ON by the controller on one ``clk_axi`` edge
      - The software write wins
    * - PWR_ON cleared while a ray is in flight
-     - Dispatch stops, the controller waits in DRAIN until every ray's result has left, then switches off
+     - No further ray is taken. The controller waits in DRAIN until the ray held in the dispatcher has gone to its tile and every ray's result has left, then switches off
    * - PWR_ON set again during DRAIN
      - The controller returns to ON and dispatch resumes
    * - PWR_ON set again after ``rt_pwr_req`` has dropped

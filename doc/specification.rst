@@ -34,7 +34,7 @@ Levels, clocks and modes
    * - ``rt_off``
      - ``rt_array`` only. VDD_RT is off and isolation is on, by case analysis on the isolation register
    * - ``shift``
-     - Scan shift at both levels, ``clk`` at 10 ns, ``scan_en`` and ``test_mode`` at 1
+     - Scan shift at both levels, ``clk`` at 10 ns, ``test_mode`` at 1 and the scan flops' SE pins at 1. ``scan_en`` itself stays free, because the timer passes no clock through a clock gate whose test enable is constant
    * - VDD, VDD_RT, VSS
      - Always-on top supply, the tiles' switched supply, and the shared ground
 
@@ -319,7 +319,7 @@ The slots of a tile form one group, which is in the inner phase or the leaf
 phase. In the inner phase a slot with a current node fetches and tests it.
 In the leaf phase a slot with a postponed leaf sends a leaf request for it
 and frees the entry once it is sent. A slot has at most one leaf request
-outstanding.
+outstanding. A slot's postponed leaves may be sent in either order.
 
 ``rt_phase_sched`` votes every cycle. A slot votes inner when it has inner
 work (a current node, a non-empty stack or a restart) and room in its leaf
@@ -338,7 +338,8 @@ t is less than the best t, or equal to it with a lower primitive id. A ray is
 done when it has no inner work, no postponed leaf and no leaf request
 outstanding. Its result then goes out and the slot is free for the next ray.
 A ray ended by the depth limit also waits for its outstanding leaf request,
-and returns the error status with a primitive id of zero.
+and returns the error status with a primitive id of zero. Leaves still
+postponed are dropped.
 
 Tile interface
 --------------
@@ -479,7 +480,7 @@ Spine units
    * - Unit
      - Function
    * - ``rt_ray_dispatch``
-     - Takes a ray from ``ray_in``, picks a tile that has a slot credit (round robin from the tile after the last one served) and sends the ray to it in two beats on the ray bus. Counts rays per tile (dispatched minus results returned)
+     - Takes a ray from ``ray_in``, picks a tile that has a slot credit (round robin from the tile after the last one served) and sends the ray to it in two beats on the ray bus. After ``rst_n`` the first ray goes to tile 0. Counts rays per tile (dispatched minus results returned)
    * - ``rt_node_req_arb``
      - Merges node requests row by row on their way north, adds the tile to the tag, records each outstanding tag and drives ``node_req``
    * - ``rt_node_rsp_buf``
@@ -504,7 +505,9 @@ round robin, into a registered, credit-based output, so that exactly one bus of
 each kind crosses any cut of the spine. Node requests merge from south to
 north and leave at the north edge. Leaf requests and results merge from north
 to south and leave near the south end, where they turn to the east and west
-edges. A ray counts against its tile until its result leaves the array.
+edges. A ray stays in its tile's ray count, which the drain and the tile
+clock gate use, until its result leaves the array. Its slot credit returns
+when the tile sends the result.
 
 Tile clocks
 ~~~~~~~~~~~
@@ -618,6 +621,17 @@ the testbench (``+test=workload``, cache latency 4 to 24 cycles) accepted
 87.6 node responses per 100 cycles at six slots and 97.5 at seven, against a
 target of 90. ``SLOTS`` is therefore 7, the value nearest 239,000 that meets
 the throughput target.
+
+The throughput figure is measured on the ``workload`` case of
+``tests/cases``: incoherent secondary rays with a tmin of 1e-3 in a
+clustered scene of 2,500 triangles inside a tiled room of 640 more, with a
+BVH of 824 nodes built by binned SAH. The testbench queues the first 240 rays
+of the case with no gaps on ``ray_in``. The cache answers each node request
+after 4 to 24 cycles and the triangle unit each leaf request after 2 to 10
+cycles, both drawn uniformly, and neither they nor the result consumer ever
+hold ready low. The window opens 200 cycles after every slot has taken a ray
+and lasts 2,000 cycles, and the figure is the number of cycles in it with
+``node_rsp_valid`` high at the port, per 100 cycles.
 
 .. list-table:: Cells by level, ``flow/synth.tcl``
    :header-rows: 1
