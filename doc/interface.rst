@@ -527,7 +527,7 @@ CTRL.PWR_ON.
      - Reset released, isolation off, dispatch allowed
    * - 4
      - DRAIN
-     - No ray taken from ``ray_in``, waiting until the ray held in the dispatcher has gone to its tile, every tile is idle, every per-tile ray count is zero and no node, leaf or hit transfer is outstanding
+     - No ray taken from ``ray_in`` after the first cycle, whose ``ray_in_ready`` was set in ON, waiting until the ray held in the dispatcher has gone to its tile, every tile is idle, every per-tile ray count is zero and no node, leaf or hit transfer is outstanding
    * - 5
      - WAIT_OFF
      - Isolation on, tile reset, clocks stopped, ``rt_pwr_req`` low, waiting for the synchronised ``rt_pwr_good`` to fall
@@ -604,7 +604,7 @@ below, or the order is free and a testbench must accept every order.
    * - Software write of CTRL and a change of PWR_ON by the controller on one ``clk_axi`` edge
      - The software write wins
    * - PWR_ON cleared while a ray is in flight
-     - No further ray is taken. The controller waits in DRAIN until the ray held in the dispatcher has gone to its tile and every ray's result has left, then switches off
+     - No ray is taken after the first cycle of DRAIN. The controller waits in DRAIN until the ray held in the dispatcher has gone to its tile and every ray's result has left, then switches off
    * - PWR_ON set again during DRAIN
      - The controller returns to ON and dispatch resumes
    * - PWR_ON set again after ``rt_pwr_req`` has dropped

@@ -35,6 +35,15 @@ module rt_array_tb;
   localparam int MAX_BOX = 16384;
   localparam logic [ADDR_W-1:0] BOX_ROOT = 40'hB4_96C3_A55A;
 
+  // Rays that end at the root, whose node has no valid child
+  localparam logic [ADDR_W-1:0] HOLLOW_ROOT = 40'h00_C3A5_0000;
+  localparam int HOLLOW_RAYS = 24;
+
+  // A lone ray that ends at the root is back about 45 cycles after it is taken: the tile clock's
+  // wake-up, the root fetch through a cache of at most 12 cycles, ten cycles to the child mask and the
+  // result merge. The limit leaves room for slower settings of the cache model.
+  localparam int LONE_RAY_CYCLES = 300;
+
   // STATUS bits
   localparam int BAD_TAG_BIT = 8;
   localparam int PWR_TIMEOUT_BIT = 9;
@@ -50,6 +59,7 @@ module rt_array_tb;
   int box_count;
   int box_repeat;
   longint watchdog_cycles;
+  string drain_part;
 
   // Clock, resets and the clk_axi phase
   logic clk;
@@ -109,6 +119,10 @@ module rt_array_tb;
   int box_vector_count;
   logic [31:0] box_leaf_first [MAX_RAYS][4];
   int unsigned box_random;
+
+  // Tile of the last node request at the port, and rt_pwr_req at the last falling edge
+  logic [TILE_W-1:0] request_tile;
+  bit request_before;
 
   // Throughput window
   longint window_start;
@@ -356,6 +370,31 @@ module rt_array_tb;
         window_no_credit++;
       end
     end
+  end
+
+  // Note the tile of each node request, which names the tile that a lone ray went to
+  initial request_tile = '0;
+
+  always @(posedge clk) begin
+    if (node_req_valid && node_req_ready) begin
+      request_tile <= node_req_data[47:45];
+    end
+  end
+
+  // Check that every ray taken has its result before rt_pwr_req falls
+  // A supply loss or rst_n also drops the request, and software sends the rays in the array again,
+  // so only a fall with rt_pwr_good high and out of reset counts.
+  initial request_before = 0;
+
+  always @(negedge clk) begin
+    automatic int taken;
+    if (checks_on && rst_n && !test_mode && rt_pwr_good && request_before && !rt_pwr_req) begin
+      taken = rays_in_flight();
+      if (taken > 0) begin
+        fail($sformatf("rt_pwr_req fell with %0d rays taken from ray_in and no result, %0d results so far", taken, results_seen));
+      end
+    end
+    request_before = rt_pwr_req;
   end
 
   // Register access
@@ -1104,6 +1143,9 @@ module rt_array_tb;
     queue_rays(240, 60);
     wait_all_done(20000, "power after power-up");
     check_quiet("power");
+
+    // Stop dispatch just after a ray is taken
+    check_drain_cases();
   endtask
 
   task automatic test_power_faults();
@@ -1366,6 +1408,245 @@ module rt_array_tb;
     queue_rays(128, 32);
     wait_all_done(8000, "power_faults after test mode");
     check_quiet("power_faults");
+  endtask
+
+  // A ray taken just before dispatch stops
+
+  // Build a case of rays that end at the root, whose node line is all zero
+  function automatic void build_hollow_case();
+    start_case("hollow", HOLLOW_ROOT);
+    ray_count = HOLLOW_RAYS;
+    hit_count = 0;
+    for (int ray = 0; ray < HOLLOW_RAYS; ray++) begin
+      ray_word[ray] = {16'(ray), 32'h4780_0000, 32'h0000_0000, {3{32'h3F80_0000}}, {3{32'h0000_0000}}};
+      hit_index[ray] = '0;
+      expected_result[ray] = {16'(ray), 2'b00, 32'h0, 14'h0};
+      ray_state[ray] = RAY_IDLE;
+      copies_open[ray] = 0;
+      copies_in_flight[ray] = 0;
+    end
+  endfunction
+
+  // Offer one ray to an idle array and have CTRL written so that the write is accepted offset
+  // cycles after the edge that takes the ray. The ray is taken two edges after it is first offered,
+  // and a write presented at an edge is accepted at the next clk_axi edge, so the phase of the offer
+  // and the edge at which the write starts set the offset.
+  task automatic take_then_write(input int ray, input int offset, input logic [31:0] value,
+                                 output longint ray_cycle, output longint write_cycle);
+    logic [1:0] response;
+    longint start;
+
+    ray_cycle = -1;
+    write_cycle = -1;
+    wait_phase(offset == 2);
+    queue_rays(ray, 1);
+    start = cycle;
+    while (!(ray_in_valid && ray_in_ready) && cycle - start < 100) begin
+      step(1);
+    end
+    if (!(ray_in_valid && ray_in_ready)) begin
+      fail($sformatf("ray %0d on offer to an idle array was not taken within 100 cycles", ray));
+      return;
+    end
+
+    // Start the write at the edge that takes the ray, or one edge later for an offset of 3
+    if (offset == 3) begin
+      step(1);
+    end
+    u_axi.write_request(REG_CTRL, value, 1);
+    write_cycle = u_axi.write_accept_cycle;
+    u_axi.write_response(response);
+    ray_cycle = last_ray_accept_cycle;
+    if (response != 2'b00) begin
+      fail($sformatf("write of %h to CTRL: response %b", value, response));
+    end
+    if (write_cycle - ray_cycle != offset) begin
+      fail($sformatf("bench: CTRL written %0d cycles after ray %0d was taken, not %0d", write_cycle - ray_cycle, ray, offset));
+    end
+  endtask
+
+  // Wait for rt_pwr_req to fall after PWR_ON was cleared, noting when a ray's result arrives
+  task automatic wait_request_low(input int ray, input string what, output longint result_cycle, output longint low_cycle);
+    longint start;
+    start = cycle;
+    result_cycle = ray_state[ray] == RAY_DONE ? cycle : -1;
+    while (rt_pwr_req && cycle - start < 2000) begin
+      @(negedge clk);
+      if (result_cycle < 0 && ray_state[ray] == RAY_DONE) begin
+        result_cycle = cycle;
+      end
+    end
+    low_cycle = cycle;
+    if (rt_pwr_req) begin
+      fail($sformatf("%s: rt_pwr_req still high 2000 cycles after PWR_ON was cleared", what));
+    end
+  endtask
+
+  // Check the registers once a switch-off has ended: OFF, array idle, no flag and every ray returned
+  task automatic check_switched_off(input string what);
+    logic [31:0] status;
+    logic [31:0] done_count;
+    int taken;
+
+    wait_power_state(POWER_OFF, 400, what);
+    read_status(status);
+    reg_read(REG_RAYS_DONE, done_count);
+    taken = rays_in_flight();
+    if ((status & 32'h0000_071F) != 32'h0000_0010 || done_count != 32'(results_seen) || taken != 0) begin
+      fail($sformatf("%s: STATUS %h and RAYS_DONE %0d in OFF with %0d rays taken and not returned, expected STATUS 010 and RAYS_DONE %0d",
+                     what, status, done_count, taken, results_seen + taken));
+    end
+  endtask
+
+  // Switch the tiles on again and let any ray still held finish
+  task automatic switch_on_again(input string what);
+    reg_write(REG_CTRL, 32'h3);
+    wait_tiles_on(what);
+    wait_all_done(4000, what);
+    check_quiet(what);
+  endtask
+
+  // Clear PWR_ON one to three cycles after a ray is taken, with every partner ready
+  task automatic drain_after_take(input int ray, input int offset);
+    string what;
+    longint ray_cycle;
+    longint write_cycle;
+    longint result_cycle;
+    longint low_cycle;
+
+    what = $sformatf("drain, PWR_ON cleared %0d cycles after ray %0d was taken", offset, ray);
+    take_then_write(ray, offset, 32'h1, ray_cycle, write_cycle);
+    wait_request_low(ray, what, result_cycle, low_cycle);
+    note($sformatf("%s: taken at cycle %0d, CTRL written at %0d, result at %0d, rt_pwr_req low at %0d",
+                   what, ray_cycle, write_cycle, result_cycle, low_cycle));
+    check_switched_off(what);
+    switch_on_again(what);
+  endtask
+
+  // Set DISPATCH_EN and clear PWR_ON in one write while a ray waits on ray_in. The ray may be taken in
+  // the first cycle of DRAIN, and must then have its result before rt_pwr_req falls.
+  task automatic drain_first_cycle(input int ray);
+    string what;
+    longint result_cycle;
+    longint low_cycle;
+
+    what = $sformatf("drain with ray %0d waiting as DISPATCH_EN is set", ray);
+    reg_write(REG_CTRL, 32'h2);
+    queue_rays(ray, 1);
+    step(20);
+    if (ray_state[ray] != RAY_QUEUED || !ray_in_valid) begin
+      fail($sformatf("%s: the ray was taken or not offered with DISPATCH_EN clear", what));
+    end
+    reg_write(REG_CTRL, 32'h1);
+    wait_request_low(ray, what, result_cycle, low_cycle);
+    if (ray_state[ray] == RAY_QUEUED) begin
+      note($sformatf("%s: the ray was left on ray_in, rt_pwr_req low at %0d", what, low_cycle));
+    end else begin
+      note($sformatf("%s: taken at cycle %0d, result at %0d, rt_pwr_req low at %0d",
+                     what, last_ray_accept_cycle, result_cycle, low_cycle));
+    end
+    check_switched_off(what);
+    switch_on_again(what);
+  endtask
+
+  // Clear DISPATCH_EN one to three cycles after a ray is taken. The ray must still go to the tile
+  // after the last one served and come back, and the next ray after DISPATCH_EN is set again must go
+  // to the tile after that.
+  task automatic dispatch_stop_after_take(input int ray, input int offset);
+    string what;
+    logic [31:0] status;
+    logic [31:0] done_count;
+    logic [TILE_W-1:0] served;
+    logic [TILE_W-1:0] ray_tile;
+    longint ray_cycle;
+    longint write_cycle;
+    longint requests_before;
+
+    what = $sformatf("DISPATCH_EN cleared %0d cycles after ray %0d was taken", offset, ray);
+    served = request_tile;
+    requests_before = node_requests;
+    take_then_write(ray, offset, 32'h2, ray_cycle, write_cycle);
+
+    // Wait a bounded time for the result with DISPATCH_EN still clear
+    while (ray_state[ray] != RAY_DONE && cycle - ray_cycle < LONE_RAY_CYCLES) begin
+      step(1);
+    end
+    step(8);
+    read_status(status);
+    if (ray_state[ray] != RAY_DONE) begin
+      fail($sformatf("%s: no result within %0d cycles, STATUS %h", what, LONE_RAY_CYCLES, status));
+    end else begin
+      reg_read(REG_RAYS_DONE, done_count);
+      if ((status & 32'h0000_071F) != 32'h0000_001B || done_count != 32'(results_seen)) begin
+        fail($sformatf("%s: STATUS %h and RAYS_DONE %0d once the result was out, expected STATUS 01B and RAYS_DONE %0d",
+                       what, status, done_count, results_seen));
+      end
+    end
+
+    // Set DISPATCH_EN again, and let the ray finish if it is still held
+    reg_write(REG_CTRL, 32'h3);
+    wait_all_done(2000, what);
+    ray_tile = request_tile;
+    if (node_requests != requests_before + 1 || ray_tile != served + 1'b1) begin
+      fail($sformatf("%s: the ray went to tile %0d with %0d node requests, expected one from tile %0d after tile %0d",
+                     what, ray_tile, node_requests - requests_before, served + 1'b1, served));
+    end
+
+    // Send the next ray with DISPATCH_EN set
+    queue_rays(ray + 1, 1);
+    wait_all_done(2000, what);
+    if (request_tile != ray_tile + 1'b1) begin
+      fail($sformatf("%s: the next ray went to tile %0d, expected tile %0d after tile %0d",
+                     what, request_tile, ray_tile + 1'b1, ray_tile));
+    end
+    note($sformatf("%s: taken at cycle %0d, CTRL written at %0d, sent to tile %0d, the next ray to tile %0d",
+                   what, ray_cycle, write_cycle, ray_tile, request_tile));
+    check_quiet(what);
+  endtask
+
+  // Run the three cases on lone rays, from an idle array with the tiles on
+  task automatic check_drain_cases();
+    int ray;
+
+    // Refuse a part that names no case, which would otherwise pass without a check
+    if (drain_part != "" && drain_part != "held" && drain_part != "first_cycle" && drain_part != "dispatch_en") begin
+      fail($sformatf("no drain case named %s", drain_part));
+      return;
+    end
+
+    build_hollow_case();
+    program_root();
+    note($sformatf("drain cases: %0d rays with root %h, which has no valid child", ray_count, root_line));
+
+    // Serve one ray first, so that the last tile served is known
+    queue_rays(0, 1);
+    wait_all_done(2000, "drain cases first ray");
+    note($sformatf("drain cases: first ray served by tile %0d", request_tile));
+    ray = 1;
+
+    if (drain_part == "" || drain_part == "held") begin
+      for (int offset = 1; offset <= 3; offset++) begin
+        drain_after_take(ray, offset);
+        ray++;
+      end
+    end
+    if (drain_part == "" || drain_part == "first_cycle") begin
+      drain_first_cycle(ray);
+      ray++;
+    end
+    if (drain_part == "" || drain_part == "dispatch_en") begin
+      for (int offset = 1; offset <= 3; offset++) begin
+        dispatch_stop_after_take(ray, offset);
+        ray += 2;
+      end
+    end
+  endtask
+
+  task automatic test_drain_held();
+    watchdog_cycles = 20000;
+    first_reset(0);
+    wait_tiles_on("drain_held");
+    check_drain_cases();
   endtask
 
   task automatic test_deep();
@@ -1744,6 +2025,8 @@ module rt_array_tb;
     box_repeat = 1;
     void'($value$plusargs("box_vectors=%s", box_file));
     void'($value$plusargs("box_repeat=%d", box_repeat));
+    drain_part = "";
+    void'($value$plusargs("drain_part=%s", drain_part));
     default_settings();
     checks_on = 0;
     lost_results_allowed = 0;
@@ -1768,6 +2051,7 @@ module rt_array_tb;
       "axi_reset": test_axi_reset();
       "power": test_power();
       "power_faults": test_power_faults();
+      "drain_held": test_drain_held();
       "deep": test_deep();
       "leafheavy": test_leafheavy();
       "backpressure": test_backpressure();

@@ -368,6 +368,19 @@ package rt_tb_pkg;
     return open;
   endfunction
 
+  // Count rays taken from ray_in and still without a result
+  function automatic int rays_in_flight();
+    int taken;
+    taken = 0;
+    for (int index = 0; index < ray_count; index++) begin
+      if (ray_state[index] == RAY_FLIGHT) begin
+        taken++;
+      end
+      taken += copies_in_flight[index];
+    end
+    return taken;
+  endfunction
+
   // Queue rays for the ray source
   function automatic void queue_rays(int first, int count);
     for (int index = first; index < first + count && index < ray_count; index++) begin

@@ -17,6 +17,7 @@ module rt_gate_regulator (
   int count;
   logic good;
   logic supply;
+  logic lost;
 
   initial begin
     on_delay = 10;
@@ -25,6 +26,7 @@ module rt_gate_regulator (
     count = 0;
     good = 1'b0;
     supply = 1'b0;
+    lost = 1'b0;
     rt_pwr_good = 1'b0;
     vdd_rt = 1'b0;
   end
@@ -32,7 +34,12 @@ module rt_gate_regulator (
   // Ramp the supply after the request, then report it good. The supply and
   // its good signal fall together when the request is dropped.
   always @(posedge clk) begin
-    if (rt_pwr_req === 1'b1 && !good) begin
+    if (lost) begin
+      count = 0;
+      if (rt_pwr_req !== 1'b1) begin
+        lost = 1'b0;
+      end
+    end else if (rt_pwr_req === 1'b1 && !good) begin
       count = count + 1;
       if (!supply && count >= on_delay) begin
         supply = 1'b1;
@@ -61,5 +68,28 @@ module rt_gate_regulator (
     vdd_rt = supply;
     rt_pwr_good <= good;
   end
+
+  // Note the time of each rising clk edge
+  realtime edge_time;
+
+  initial edge_time = 0.0;
+
+  always @(posedge clk) begin
+    edge_time = $realtime;
+  end
+
+  // Lose VDD_RT and rt_pwr_good together at the time of the call, and keep both low until
+  // rt_pwr_req has fallen
+  task lose_supply;
+    begin
+      lost = 1'b1;
+      good = 1'b0;
+      supply = 1'b0;
+      count = 0;
+      vdd_rt = 1'b0;
+      rt_pwr_good = 1'b0;
+      $display("[%0d] regulator: VDD_RT and rt_pwr_good lost %0.3f ns after the clk edge", cycle, $realtime - edge_time);
+    end
+  endtask
 
 endmodule

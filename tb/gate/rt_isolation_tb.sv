@@ -23,6 +23,7 @@ module rt_isolation_tb;
   int off_cycles;
   int rays_first;
   int rays_second;
+  int rays_lost;
   int cycle_limit;
 
   logic clk;
@@ -37,6 +38,14 @@ module rt_isolation_tb;
   int off_count;
   int tile_unknown [TILES];
   int phase_start;
+
+  // Supply loss in traffic, and what the ports pass from then on
+  logic loss_watch;
+  int loss_cycle;
+  int loss_node_requests;
+  int loss_leaf_requests;
+  int loss_results;
+  int loss_start;
 
   // Outputs
   logic node_req_valid;
@@ -213,7 +222,7 @@ module rt_isolation_tb;
   rt_gate_array_check u_check (
     .clk(clk),
     .check_on(checks_on),
-    .hold_known(checks_on && isolated),
+    .hold_known(checks_on && (isolated || loss_watch)),
     .node_req_valid(node_req_valid),
     .node_req_data(node_req_data),
     .node_rsp_credit(node_rsp_credit),
@@ -249,9 +258,10 @@ module rt_isolation_tb;
     end
   endtask
 
-  // Watch the always-on state and the clamp outputs while every tile is isolated
+  // Watch the always-on state and the clamp outputs while every tile is isolated, and from a
+  // supply loss on, before the clamps have closed
   always @(posedge clk) begin
-    watch_armed = checks_on && isolated;
+    watch_armed = checks_on && (isolated || loss_watch);
     if (checks_on && (^iso_pass) === 1'bx) begin
       fail("isolation control is unknown");
     end
@@ -295,6 +305,37 @@ module rt_isolation_tb;
       end
       if (dut.u_tile7.all_unknown) begin
         tile_unknown[7] = tile_unknown[7] + 1;
+      end
+    end
+  end
+
+  // Check what the ports pass from the supply loss on. Transfers already inside the top may
+  // still leave, but none may carry an unknown valid or data.
+  always @(posedge clk) begin
+    if (loss_watch) begin
+      if (node_req_valid !== 1'b0 && node_req_valid !== 1'b1) begin
+        fail("node_req_valid unknown after the supply loss");
+      end else if (node_req_valid === 1'b1 && (^node_req_data) === 1'bx) begin
+        fail("node request with unknown data after the supply loss");
+      end
+      if (leaf_req_valid !== 1'b0 && leaf_req_valid !== 1'b1) begin
+        fail("leaf_req_valid unknown after the supply loss");
+      end else if (leaf_req_valid === 1'b1 && (^leaf_req_data) === 1'bx) begin
+        fail("leaf request with unknown data after the supply loss");
+      end
+      if (result_valid !== 1'b0 && result_valid !== 1'b1) begin
+        fail("result_valid unknown after the supply loss");
+      end else if (result_valid === 1'b1 && (^result_data) === 1'bx) begin
+        fail("result with unknown data after the supply loss");
+      end
+      if (node_req_valid === 1'b1 && node_req_ready === 1'b1) begin
+        loss_node_requests = loss_node_requests + 1;
+      end
+      if (leaf_req_valid === 1'b1 && leaf_req_ready === 1'b1) begin
+        loss_leaf_requests = loss_leaf_requests + 1;
+      end
+      if (result_valid === 1'b1 && result_ready === 1'b1) begin
+        loss_results = loss_results + 1;
       end
     end
   end
@@ -396,6 +437,11 @@ module rt_isolation_tb;
   initial begin
     errors = 0;
     checks_on = 1'b0;
+    loss_watch = 1'b0;
+    loss_cycle = -1;
+    loss_node_requests = 0;
+    loss_leaf_requests = 0;
+    loss_results = 0;
     off_count = 0;
     next_ray = 0;
     ray_limit = 0;
@@ -420,11 +466,14 @@ module rt_isolation_tb;
     if (!$value$plusargs("rays_second=%d", rays_second)) begin
       rays_second = 16;
     end
+    if (!$value$plusargs("rays_lost=%d", rays_lost)) begin
+      rays_lost = 16;
+    end
     if (!$value$plusargs("cycle_limit=%d", cycle_limit)) begin
       cycle_limit = 20000;
     end
     load_case();
-    if (rays_first + rays_second > ray_count) begin
+    if (rays_first + rays_second + rays_lost > ray_count) begin
       fail("the case has fewer rays than asked for");
     end
 
@@ -479,6 +528,38 @@ module rt_isolation_tb;
     u_axi.read(ADDRESS_RAYS_DONE, read_data, response);
     $display("[%0d] on again: %0d results, RAYS_DONE %0d", cycle, results, read_data);
 
+    // Send more rays and lose the supply once a quarter of them are back
+    ray_limit = rays_first + rays_second + rays_lost;
+    loss_start = results;
+    phase_start = cycle;
+    while (results - loss_start < rays_lost / 4 && cycle - phase_start < cycle_limit) begin
+      @(posedge clk);
+    end
+    if (rt_pwr_req !== 1'b1 || isolated !== 1'b0 || results - loss_start >= rays_lost) begin
+      fail("the tiles were not on with rays in flight before the supply loss");
+    end
+    $display("[%0d] loss: %0d rays taken, %0d results, %0d node responses, %0d leaf requests",
+             cycle, next_ray, results, u_cache.responses, u_triangle.requests);
+
+    // Drop VDD_RT and rt_pwr_good 100 ps after a clk edge, and watch every always-on flop and
+    // every output from that instant
+    @(posedge clk);
+    #0.1;
+    u_regulator.lose_supply();
+    loss_watch = 1'b1;
+    loss_cycle = cycle;
+    wait_isolation(1'b1, 8);
+    $display("[%0d] loss: tiles isolated %0d edges after the supply fell", cycle, cycle - loss_cycle);
+
+    // Stay off, with the lost rays left without a result
+    repeat (100) @(posedge clk);
+    u_axi.read(ADDRESS_STATUS, read_data, response);
+    $display("[%0d] loss: STATUS %h, rt_pwr_req %b, %0d results since the loss", cycle, read_data, rt_pwr_req,
+             loss_results);
+    if ((read_data & 32'h0000_040F) !== 32'h0000_0400 || rt_pwr_req !== 1'b0) begin
+      fail("the array is not OFF with PWR_LOST and rt_pwr_req low after the supply loss");
+    end
+
     // Report
     errors = errors + u_check.errors + u_axi.errors + u_cache.errors + u_triangle.errors + went_unknown + mismatches;
     $display("[%0d] done", cycle);
@@ -490,11 +571,13 @@ module rt_isolation_tb;
         $display("ERROR: u_tile%0d did not show unknown outputs in every cycle with VDD_RT off", tile);
       end
     end
-    $display("  always-on state that went unknown while isolated: %0d", went_unknown);
+    $display("  always-on state that went unknown while isolated or after the supply loss: %0d", went_unknown);
     $display("  rays %0d, results %0d, mismatches %0d", next_ray, results, mismatches);
     $display("  node requests %0d, responses %0d, leaf requests %0d, hit returns %0d",
              u_cache.requests, u_cache.responses, u_triangle.requests, u_triangle.answers);
     $display("  cycles with data unknown behind a low valid: %0d", u_check.data_unknown);
+    $display("  after the supply loss: %0d node requests, %0d leaf requests, %0d results", loss_node_requests,
+             loss_leaf_requests, loss_results);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
