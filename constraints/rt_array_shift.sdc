@@ -7,8 +7,11 @@
 # the tiles and every register behind a gate untimed. The gates' SE pins and
 # the tiles' scan_en pins stay free and are timed from the port like the
 # other inputs.
+# A synthesized netlist, which the early checks read, has no scan flops yet.
 set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
-set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
+if {[llength $scan_flops] > 0} {
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
+}
 set_case_analysis 1 [get_ports test_mode]
 
 # Hold the tiles powered

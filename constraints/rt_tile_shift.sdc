@@ -6,8 +6,11 @@
 # clock gate whose test enable is constant and would leave every register
 # behind a gate untimed. The gates' SE pins stay free and are timed from the
 # port like the other inputs.
+# A synthesized netlist, which the early checks read, has no scan flops yet.
 set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
-set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
+if {[llength $scan_flops] > 0} {
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
+}
 
 # Shift clock
 create_clock -name clk -period 10000 [get_ports clk]

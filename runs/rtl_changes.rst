@@ -114,3 +114,21 @@ the report or failing test that called for it.
        its gate-level run of
        the top's development route passes every test (24 of 25 items, the
        25th being the pending row that this change settles).
+   * - ``rt_ray_dispatch``: the lock and send of a held ray wait only for
+       the orphan wait and the tile reset, and the round robin moves on at
+       the first beat. ``rt_power_ctrl``: DRAIN ends only with no ray held
+       and ``ray_in_ready`` low, and the isolation clamps close straight
+       from the ``rt_pwr_good`` pin in every mode
+     - The testbench's drain cases (``+test=drain_held``, also at the end
+       of ``+test=power``): a ray taken one or two cycles before PWR_ON was
+       cleared stayed in the holding register while the array switched off,
+       a ray taken in DRAIN's first cycle did the same, and a ray taken
+       before a DISPATCH_EN clear got no result until DISPATCH_EN was set
+       again, then went to the second tile after the last one served. The
+       isolation run with VDD_RT and ``rt_pwr_good`` lost together 100 ps
+       after a ``clk`` edge found the tiles isolated three edges after the
+       loss and 7,182 always-on flops unknown.
+     - The synthesized top is 30,501 cells (30,633 at commit 6cf1bcc). Both levels
+       were laid out again from synthesis (the tile's netlist is byte for
+       byte the same). The twelve bench runs and the isolation and reset
+       runs pass on the new RTL (runs/repairs_1.rst).
