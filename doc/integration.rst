@@ -262,8 +262,9 @@ synchronised ``rt_pwr_good`` falls in RESET, ON or DRAIN, the tiles are
 reset at once, the per-tile ray counts are cleared and the controller goes
 to OFF. The clamps do not wait for the synchroniser. They close as soon as
 the ``rt_pwr_good`` pin falls, and the path from the pin through the clamps
-is timed to 520 ps, so every ``clk`` edge at least 520 ps after the fall
-takes clamped values. Every ray taken without
+to the registers behind them is timed to one ``clk`` period (1041.7 ps at
+SS, without the clock's insertion delay), so every edge that reaches those
+registers one period or more after the fall takes clamped values. Every ray taken without
 a result is lost, and software must send it again. Node and leaf
 requests already sent stay outstanding at the top, so the cache and the
 triangle unit must still answer each of them. Their answers are dropped and

@@ -555,9 +555,9 @@ dispatcher, is lost and software must send it again.
 
 The isolation clamps close as soon as the ``rt_pwr_good`` pin falls, before
 the synchroniser has seen it, because VDD_RT may leave its range at that
-moment. The path from the pin through the clamps is timed to half a
-``clk`` period, so a ``clk`` edge at least 520 ps after the fall takes only
-clamped values. Whenever the synchronised ``rt_pwr_good`` is low the tiles
+moment. The path from the pin through the clamps to every register behind
+them is timed to one ``clk`` period, so a ``clk`` edge that reaches those
+registers one period or more after the fall takes only clamped values. Whenever the synchronised ``rt_pwr_good`` is low the tiles
 are also in reset. With ``test_mode`` high, ``rt_pwr_req`` is held high and
 isolation is off, but the tile reset is then also taken from the
 ``rt_pwr_good`` pin directly, because the synchroniser's flops carry scan

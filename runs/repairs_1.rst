@@ -60,8 +60,15 @@ Isolation three edges after a supply loss
 The clamp enable came from the synchronised ``rt_pwr_good`` through the
 isolation copy registers, three ``clk`` edges after the pin. Only test mode
 took it from the pin. It now comes from the pin in every mode, ANDed with
-the copy register, and the path from the pin through the clamps is bounded
-to 520 ps in the constraints. The four-state isolation run on the
+the copy register. The path from the pin through the clamps falls under the
+constraints' one-period bound on the asynchronous inputs. A first version
+bounded it to 520 ps on its own: on the top's placed database (early tile
+views, placement estimate) the worst path came to 668.6 ps, from the
+south-edge pin to the clamps of ``u_tile0`` and into
+``u_result_arb.u_chain.g_stage[0].u_merge.entries[18]``, 172.4 ps over,
+and through the scan-output clamps to ``scan_out[279]`` 207.5 ps over
+against the port budget. The pin's one net reaches 1,768 clamps along the
+whole spine, so the half-period bound was dropped before the layout. The four-state isolation run on the
 synthesized top, with VDD_RT and ``rt_pwr_good`` lost together 100 ps after
 a ``clk`` edge in traffic:
 
@@ -76,9 +83,9 @@ a ``clk`` edge in traffic:
 The run detects unknown values only. It cannot tell a spurious transfer of
 known values from a legitimate one, though no node request, leaf request or
 result left the array after the loss. The loss is tried at one moment, with
-the tiles as RTL behind the supply model. A ``clk`` edge less than 520 ps
-after the fall can still take a tile's outputs from the moment of the
-fall, and the integration guide says so.
+the tiles as RTL behind the supply model. A ``clk`` edge that reaches a
+register less than one period after the fall can still take a tile's
+outputs from the moment of the fall, and the integration guide says so.
 
 Shift timing stopped at every clock gate
 ----------------------------------------

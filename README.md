@@ -146,7 +146,7 @@ script judges it:
 The RTL is frozen at commit 18d40a6, the last RTL change (the top passed only
 40 of each tile's 44 scan inputs). From here on every RTL change names its
 reason (a report, a review finding or a failing test) in its commit message
-and in `runs/rtl_changes.rst`. Five have been made since: commit 8d639f9
+and in `runs/rtl_changes.rst`. Six have been made since: commit 8d639f9
 arms the reset-length check of `rt_reset_ctrl`; commits 7ab03fe and a4e9444
 arm the tile units' checks after four cycles of reset, which stopped the
 top's gate-level run; commit 971ebb3 drives the first merge stages'
@@ -155,7 +155,11 @@ different; commit 3cab58f takes the enables of the dispatch's and the
 node response path's clock gates from registers, which the top's setup
 miss at the dispatch gate called for; and commit 107512f keeps the tile
 units' checks off while `scan_en` is high, which the top's gate-level run
-stopped on during the bench's scan shift.
+stopped on during the bench's scan shift; and commit 92ba322 lets a ray
+already taken finish through DRAIN and a DISPATCH_EN clear, and closes the
+isolation clamps straight from `rt_pwr_good`, which the bench's drain cases
+and the isolation run's supply loss in traffic failed on
+(runs/repairs_1.rst).
 
 ## Using the repository
 
@@ -173,6 +177,7 @@ the machine image does not carry. Only a `SIGNOFF PASS` from `signoff` counts as
 | `make final-views-tile`, `make finish-array` | One level through routing, one checkpoint per stage in `build/LEVEL/` |
 | `make scan-shift-tile`, `make scan-shift-array` | Shift a pattern through every chain of the routed netlists |
 | `make reset-run`, `make isolation-run` | The four-state reset and isolation runs in Icarus |
+| `make constraint-check-tile`, `make constraint-check-array` | Unclocked registers and unconstrained endpoints of one level in func and shift; each level's sign-off waits for it |
 | `make power-figures`, `make layout-figures`, `make flat-timing`, `make clock-report` | Idle and full-load power, SLVT share and utilization, flat timing across the hierarchy, and insertion delay and skew |
 | `make vectors`, `make model-test` | Rewrite `tests/cases/` from the model, and run the unit tests of the model and of the flow's SPEF merge |
 | `tb/run_bench.sh` | The rt_array testbench, all twelve runs |
