@@ -130,3 +130,7 @@ rt_array_route_9 make signoff: routed ECO in two rounds (4394 s); routed check a
 rt_array_route_9 make signoff: sign-off timing groups alone on the new build (setup -7.2 ps on 1 endpoint; hold and outputs met; 3 slew pins; clock checks pass in the whole run),rt_array,signoff,-0.007163,,,,n/a,,,3cab58f RTL flow of b8741f1
 rt_array_route_9 make signoff: whole sign-off run of the top (SIGNOFF FAIL: clocks on its stale pending row alone; slack -7.2 ps and 3 slew pins open; port skew 44.3 ps; DRC 2969 s),rt_array,signoff,-0.007163,,0.003212,,0,10316.7,,3cab58f RTL flow of b8741f1
 rt_array_route_9 make signoff: power figures on the final databases (idle 16.3% of full load at TT; failed),rt_array,power,,,,,n/a,,,3cab58f RTL flow of b8741f1
+ci_3 .ci/run in a fresh clone with an empty HOME at 3 cores beside the tile's route: 13 of 14 steps passed (mutants of rt_array 29 of 30 and 17 of 20 and of rt_tile 27 of 30 and 17 of 20; coverage of rt_array 100% lines 99.5% branches by its own bench); early-array failed on a shift case analysis that matched nothing in the synthesized netlist; after the guard (060df87) early-array early-tile and constraints-tile passed,both,ci,,,,,n/a,,,ca908e1 (2701 s)
+repairs_1 untimed endpoints in shift on the placed tile: 10565 with the shift constraints of 6cf1bcc; 0 with the new ones,rt_tile,4_place,,,,,n/a,,,92ba322
+repairs_1 untimed endpoints in shift on the scan-swapped top: 27837 with the shift constraints of 6cf1bcc; 0 with the new ones,rt_array,3_scan,,,,,n/a,,,92ba322
+rt_tile_route_11 make signoff from an empty folder on the new RTL: tile detailed route (8992 s at 14 threads; 0 markers after the ninth pass),rt_tile,6_route,,,,,0,,,060df87
