@@ -1,0 +1,70 @@
+rt_tile laid out again for the repairs
+======================================
+
+The build folder was empty at the start, so the tile was rebuilt from
+synthesis for the repairs of runs/repairs_1.rst. The tile's RTL did not
+change, and its synthesized netlist is byte for byte that of
+runs/rt_tile_route_10.rst (43,071 cells). The stages up to the detailed
+route ran as ``make route-tile early-views-tile`` with 14 threads a stage,
+where ``make signoff`` gives them 11, so placement and routing differ from
+the previous build: a later ``make signoff`` from an empty folder, with 11
+threads, will not rebuild this tile exactly. The ECO and the stages after
+it ran in ``make signoff NUM_CORES=15``, which kept the earlier stages by
+their input hashes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Threads
+     - Wall time
+     - Result
+   * - Placement, stitching
+     - 14
+     - 425 s, 40 s
+     - setup -6.0 ps at SS on placement estimates, hold +38.3 ps, 52,022 cells, 54.4% placed; 35,926 um of chain wire
+   * - Tree
+     - 14
+     - 316 s
+     - setup +3.8 ps, hold +4.0 ps
+   * - Global route
+     - 14
+     - 485 s
+     - setup -0.9 ps, hold +5.9 ps
+   * - Detailed route
+     - 14
+     - 8,992 s
+     - 15,971 markers after the first pass, 362 after the fourth, 11 after the eighth, 0 after the ninth
+
+The route ran mostly alone; the top's placement (4 threads) and the CI
+run from a fresh clone (3 cores) overlapped parts of it.
+
+Routed ECO
+----------
+
+The edit sessions, on the merged parasitics of the routed tile, in round 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Result
+   * - SS, functional
+     - one net buffered for slew (8 loads over 300 ps), setup +8.7 ps, hold +8.4 ps
+   * - FF, functional
+     - 74 endpoints under the hold margin, 36 hold buffers, hold +4.4 ps
+   * - FF, shift (clock now through the gates)
+     - one endpoint, one hold buffer
+   * - SS, shift
+     - no hold miss
+   * - TT, functional
+     - hold +10.1 ps, one clock leaf split (5 of 9 sinks, 58.3 ps at TT)
+   * - SS after the hold sessions, FF last
+     - setup +8.7 ps, nothing to repair; hold +4.4 ps
+
+The edits touched 81 nets. The route unrouted them and the 369 scan-enable
+nets, and stopped after its second pass on DRT-1231 at
+``u_child_ring.entry[407]$_DFF_P_/D`` (a kept net's pin without an access
+point in its worker). That net went on the drop list and the route ran
+again from the start: 3,795 markers after the first pass, 35 after the
+fifth, 10 after the seventh.

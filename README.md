@@ -15,59 +15,56 @@ two-round routed ECO in `make signoff` with the flow of commit b8741f1
 FAIL`), drawn by flow/route_image.tcl with the tiles as their abstracts and
 scaled to 500 pixels.
 
-`rt_tile` is **signed off** on this revision's build: its whole `signoff`
-run in `make signoff` from an empty build folder ended in `SIGNOFF PASS`
-(runs/rt_tile_route_10.rst, tile netlist of commit 107512f, flow of commit
-b8741f1), with the figures of its previous sign-off run
-(runs/rt_tile_signoff_4.rst). `rt_array`, and so the design, is **not
-signed off**. Every known miss is listed in `signoff/pending` with its
-figure and cause.
+Neither level is signed off at this revision. Commit 92ba322 changed the
+top's RTL (a ray already taken now finishes through DRAIN and a
+DISPATCH_EN clear, and the isolation clamps close straight from
+`rt_pwr_good`) and the shift constraints of both levels, which until then
+left every register behind a clock gate untimed in shift
+(runs/repairs_1.rst). The tile's earlier `SIGNOFF PASS`
+(runs/rt_tile_route_10.rst) was judged on those weaker shift constraints,
+and the top's figures below come from the previous RTL. Both levels are
+being laid out again in one `make signoff` from an empty build folder.
+Every known miss is listed in `signoff/pending` with its figure and cause.
 
 ## State of this revision
 
 Figures in this section come from the runs named.
 
-- The top's first whole sign-off run on this outline (commit dce5693,
-  runs/rt_array_route_8.rst) ended in `SIGNOFF FAIL`: setup -63.3 ps at
-  SS and hold -5.6 ps at FF on `node_rsp_data` paths that the routed ECO
-  had rerouted, 19 pins over the slew limit, and port-register skew
-  56.6 ps against 52.1 ps on `axi_clk_en_q`; LVS, DRC, routing,
-  equivalence, gate-level runs, IR and the rest passed.
-- Cause of the first: each ECO session read the placement estimate and
-  then the extracted SPEF, and the timer's SPEF reader drops the estimate
-  of every net that the SPEF leaves out, so nets that an earlier session
-  had changed (hold cells and the nets they drive) were timed with no wire
-  (runs/rt_array_route_9.rst). The sessions now read one merged SPEF
-  (`flow/spef_merge.py`), setup and slew are repaired again at SS after
-  the hold sessions, and the routed result is extracted and checked, with
-  a second round on a miss. On the tile the check read setup +14.5 ps and
-  hold +3.3 ps at FF, the sign-off figures (runs/rt_tile_route_10.rst).
-- Cause of the second: the global-route stage shared the window of
-  `axi_clk_en_q` by moving its clock with no bound. The move is now
-  clipped to 46 ps of the mean clock arrival at SS.
-- `make signoff` from an empty build folder rebuilt the tile to sign-off
-  in about four hours (detailed route 8,436 s and ECO 4,227 s at 14
-  threads); the top's stages on the routed tile's views followed in the
-  same run (runs/rt_tile_route_10.rst). The top's global route met setup
-  (+0.4 ps) and hold, with `axi_clk_en_q` 38.2 ps ahead of the mean; its
-  routed ECO needed both rounds (routed check: setup -36.4 ps and 59 slew
-  pins after the first, -7.2 ps and 3 after the second, hold +3.4 ps at
-  FF). Sign-off's timing groups alone (`signoff run --only timing`) then
-  read setup -7.2 ps on one endpoint at SS, hold and outputs met, and 3
-  pins over the slew limit (runs/rt_array_route_9.rst).
-- `.ci/run` from a fresh clone with an empty HOME passed at commit 95910b7
-  in 1,907 s on four cores, beside the top's route (row ci_2 of
-  runs/runs.csv); the mutant runs of rt_array (1,573 s) set its length.
+- The RTL change and its tests: the bench's new drain cases and the
+  isolation run's supply loss in traffic fail on the RTL of commit 6cf1bcc
+  and pass on this revision, and all twelve bench runs pass
+  (runs/repairs_1.rst). The untimed-endpoint check
+  (`make constraint-check-tile`, `constraint-check-array`) finds 10,565
+  endpoints untimed in shift on the placed tile and 27,837 on the top with
+  the old shift constraints, and none with the new ones.
+- CI from a fresh clone with an empty HOME on three cores (commit
+  ca908e1, 2,701 s): 13 of 14 steps passed. The early check of the top
+  failed on a shift case analysis that matched nothing in the synthesized
+  netlist, and passed once the constraint was guarded (commit 060df87);
+  the mutant scores stayed at 29 of 30 and 17 of 20 (rt_array) and 27 of
+  30 and 17 of 20 (rt_tile).
+- The new build (runs/rt_tile_route_11.rst): the tile's netlist is byte
+  for byte that of the previous build; its detailed route took 8,992 s at
+  14 threads and ended with no marker after the ninth pass. The top was
+  placed on the tile's early views (setup -298.9 ps at SS on placement
+  estimates, on the `root_addr` paths to `u_tile0` and `u_tile4`, against
+  -57.7 ps on the previous RTL, runs/rt_array_route_10.rst).
+- The top's previous build (RTL of commit 3cab58f, flow of commit b8741f1,
+  runs/rt_array_route_9.rst) ended in `SIGNOFF FAIL` with setup -7.2 ps on
+  one endpoint at SS and 3 pins over the slew limit, hold met, port skew
+  44.3 ps, DRC and LVS passing.
 - `make handoff` gathers both levels' views, netlists, SPEF, SDC per mode,
   the UPF and the run reports with a manifest, and `doc/integration.rst` is
   the integrator's guide.
 
 ## Targets and measured results
 
-The tile's figures come from its whole sign-off runs in `make signoff`,
-which ended in `SIGNOFF PASS` with the same figures (runs/rt_tile_signoff_4.rst,
-flow of commit 845cc22, and runs/rt_tile_route_10.rst, flow of commit
-b8741f1; tile netlist of commit 107512f). The top's come from its
+The figures come from the build before this revision's RTL and shift
+constraints. The tile's come from its whole sign-off runs in `make signoff`,
+which ended in `SIGNOFF PASS` with the same figures on the old shift
+constraints (runs/rt_tile_signoff_4.rst, flow of commit 845cc22, and
+runs/rt_tile_route_10.rst, flow of commit b8741f1; tile netlist of commit
+107512f). The top's come from its
 development builds on this outline (runs/rt_array_route_6.rst before any
 routed ECO, runs/rt_array_route_7.rst after them, top netlist of commit
 3cab58f), and the rest from the previous outline
@@ -102,8 +99,6 @@ Closed:
 - Constraints for every mode, the UPF, and the flow from synthesis to GDS,
   views and hand-off driven by make, with a routed ECO and a route repair
   stage in the chain.
-- rt_tile: signed off on this machine's build from an empty build folder
-  (runs/rt_tile_route_10.rst).
 - The top's own testbench alone catches 93.3% of mutants and 75.0% in
   control logic, above the release bars of 85% and 70%, with a box-vector
   pass through all eight tiles and held node answers across a supply loss
@@ -116,7 +111,11 @@ Closed:
 
 Open, each with a row in `signoff/pending` where sign-off or a project
 script judges it:
-- rt_array: on the new build (flow of commit b8741f1,
+- Both levels on this revision's RTL and shift constraints: the layout in
+  `make signoff` had not reached sign-off when this README was written, so
+  neither level has a sign-off verdict on them, and the rows below are the
+  previous build's.
+- rt_array: on the previous build (flow of commit b8741f1,
   runs/rt_array_route_9.rst) setup misses by 7.2 ps on one endpoint at SS
   and 3 pins are over the slew limit; the clock checks, port-register skew
   included, now pass (port skew 44.3 ps). Its whole sign-off run ended in
@@ -132,8 +131,10 @@ script judges it:
   corner, taken at zero input transition with the latest clock-to-output
   only, and they hold 705 combinational arcs (from `rt_pwr_good` and
   `test_mode`) that the tile's table merge does not yet handle.
-- `make signoff` has not run end to end in one invocation. From an empty
-  folder the tile's views were ready after about four hours, and the
+- `make signoff` has not run end to end in one session. From an empty
+  folder the tile's views were ready after about four hours on the
+  previous build and later on this one (detailed route 8,992 s, and a
+  routed ECO whose route stopped once on DRT-1231 and ran again), and the
   top's tree, global route, detailed route, ECO and sign-off run took
   about three and a quarter hours on the last outline
   (runs/rt_array_route_8.rst), so the six-hour goal is missed by about an
