@@ -68,3 +68,25 @@ nets, and stopped after its second pass on DRT-1231 at
 point in its worker). That net went on the drop list and the route ran
 again from the start: 3,795 markers after the first pass, 35 after the
 fifth, 10 after the seventh.
+The second attempt ended with no marker after the eighth pass, and the
+routed result, extracted again, read setup +9.0 ps and no pin over its
+slew limit at SS and hold +2.7 ps at FF, so no second round ran. The stage
+took 9,069 s (148 minutes, two route attempts) against 4,227 s on the
+previous build, whose route ran once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Threads
+     - Wall time
+   * - Route repair, finish, GDS
+     - 14
+     - 0 s (no marker), 74 s, 7 s
+   * - Final views (three corners side by side)
+     - 11
+     - 175 to 186 s
+
+The untimed-endpoint check on the final database then passed in func and
+shift, and the tile's sign-off run started beside the top's tree and
+global route.

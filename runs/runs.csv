@@ -134,3 +134,5 @@ ci_3 .ci/run in a fresh clone with an empty HOME at 3 cores beside the tile's ro
 repairs_1 untimed endpoints in shift on the placed tile: 10565 with the shift constraints of 6cf1bcc; 0 with the new ones,rt_tile,4_place,,,,,n/a,,,92ba322
 repairs_1 untimed endpoints in shift on the scan-swapped top: 27837 with the shift constraints of 6cf1bcc; 0 with the new ones,rt_array,3_scan,,,,,n/a,,,92ba322
 rt_tile_route_11 make signoff from an empty folder on the new RTL: tile detailed route (8992 s at 14 threads; 0 markers after the ninth pass),rt_tile,6_route,,,,,0,,,060df87
+rt_tile_route_11 make signoff: routed ECO (9069 s; route stopped once on DRT-1231 and ran again; routed check setup +9.0 ps and no slew pin at SS; hold +2.7 ps at FF),rt_tile,6_eco,0.009,,0.0027,,0 router violations,,,06c2ca1
+rt_array_route_10 placement on the tile's early views (setup -298.9 ps on root_addr to u_tile0 and u_tile4; 265 congested gcells),rt_array,4_place,-0.2989,-9.8094,0.0226,,n/a,8250,37329,06c2ca1
