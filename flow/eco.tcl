@@ -109,6 +109,7 @@ if {![info exists ::env(ECO_STEP)]} {
     run_step extract
     run_step check SS
     run_step check FF
+    run_step check TT
     set checks [open $check_file]
     set misses [regexp -all -line {^\S+ \S+ miss$} [read $checks]]
     close $checks
@@ -497,8 +498,11 @@ if {$corner eq $::typical_corner} {
 # Relieve the clock leaves whose register pins are near the slew limit
 # The limit is 60 ps at TT. A leaf is relieved from 57 ps, so that the
 # wires of the ECO do not bring it back. It is upsized where the clock
-# buffer list has a larger size, and otherwise split: a copy of the leaf on
-# the same parent net takes the sinks furthest from it.
+# buffer list has a larger size, and otherwise split: the sinks are cut in
+# two at the widest gap along the axis over which they spread most, and a
+# copy of the leaf on the same parent net takes the group whose centre lies
+# further from it. Taking the sinks furthest from the leaf instead gave the copy sinks on
+# both sides of it, 33 um apart, and 74.6 ps of routed slew.
 # This comes after timing repair. A net whose pins change loses its
 # extracted parasitics in this session, and a split parent net would show
 # its whole branch early and call for hold cells it does not need.
@@ -552,11 +556,38 @@ foreach leaf [lsort [array names leaf_slew]] {
   foreach iterm [$output_net getITerms] {
     if {[$iterm isInputSignal]} {
       lassign [[$iterm getInst] getLocation] sink_x sink_y
-      set distance [expr {abs($sink_x - $origin_x) + abs($sink_y - $origin_y)}]
-      lappend sinks [list $distance $iterm]
+      lappend sinks [list $sink_x $sink_y $iterm]
     }
   }
-  set far [lrange [lsort -real -index 0 $sinks] [expr {[llength $sinks] / 2}] end]
+  if {[llength $sinks] < 2} {
+    puts "eco: clock leaf $leaf drives one register, left as it is at $leaf_slew($leaf) ps at TT"
+    continue
+  }
+  set xs [lsort -integer [lmap sink $sinks {lindex $sink 0}]]
+  set ys [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set ordered [lsort -integer -index $axis $sinks]
+  set cut 0
+  set widest -1
+  for {set index 1} {$index < [llength $ordered]} {incr index} {
+    set gap [expr {[lindex $ordered $index $axis] - [lindex $ordered [expr {$index - 1}] $axis]}]
+    if {$gap > $widest} {
+      set cut $index
+      set widest $gap
+    }
+  }
+  set halves [list [lrange $ordered 0 [expr {$cut - 1}]] [lrange $ordered $cut end]]
+  set far {}
+  set far_distance -1
+  foreach half $halves {
+    set centre_x [expr {[tcl::mathop::+ {*}[lmap sink $half {lindex $sink 0}]] / [llength $half]}]
+    set centre_y [expr {[tcl::mathop::+ {*}[lmap sink $half {lindex $sink 1}]] / [llength $half]}]
+    set distance [expr {abs($centre_x - $origin_x) + abs($centre_y - $origin_y)}]
+    if {$distance > $far_distance} {
+      set far $half
+      set far_distance $distance
+    }
+  }
   # The copy and its net take distinct names, since a netlist cannot give a
   # cell and a wire the same one, and an index that no earlier ECO used.
   set index 0
@@ -570,9 +601,8 @@ foreach leaf [lsort [array names leaf_slew]] {
   [$copy findITerm Y] connect $copy_net
   set x 0
   set y 0
-  foreach pair $far {
-    set iterm [lindex $pair 1]
-    lassign [[$iterm getInst] getLocation] sink_x sink_y
+  foreach sink $far {
+    lassign $sink sink_x sink_y iterm
     incr x $sink_x
     incr y $sink_y
     $iterm disconnect
@@ -613,6 +643,29 @@ if {$corner eq $::slow_corner} {
   puts $checks "setup_$corner $setup_ps [expr {$setup_ps < 0 ? "miss" : "met"}]"
   puts $checks "slew_$corner $over [expr {$over > 0 ? "miss" : "met"}]"
   puts "eco: routed result, setup [sta::format_time $setup 1] ps and $over pins over their slew limit at $corner"
+} elseif {$corner eq $::typical_corner} {
+  # Count the register clock pins over sign-off's 60 ps limit at TT. The
+  # TT session's leaf relief works on estimates, and a split leaf's routed
+  # wire once reached 74.6 ps (runs/rt_tile_route_11.rst).
+  set over 0
+  set worst 0.0
+  set typical [sta::find_scene $corner]
+  foreach pin [all_registers -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    foreach edge {rise fall} {
+      set slew [$vertex slew_scenes_string $edge $typical max 0 3]
+      if {![string is double -strict $slew]} {
+        error "eco: no TT slew on [get_full_name $pin]: $slew"
+      }
+      set worst [expr {max($worst, $slew)}]
+      if {$slew > 60.0} {
+        incr over
+        break
+      }
+    }
+  }
+  puts $checks "clock_slew_$corner $over [expr {$over > 0 ? "miss" : "met"}]"
+  puts "eco: routed result, $over register clock pins over 60 ps of slew at $corner, worst [format %.1f $worst] ps"
 } else {
   set hold [sta::worst_slack_cmd min]
   set hold_ps [sta::format_time $hold 1]
@@ -620,8 +673,10 @@ if {$corner eq $::slow_corner} {
   puts "eco: routed result, hold [sta::format_time $hold 1] ps at $corner"
 }
 close $checks
-report_checks -path_delay [expr {$corner eq $::slow_corner ? "max" : "min"}] -group_path_count 5 -digits 1 \
-  > [file join $report_dir eco_check_$corner.rpt]
+if {$corner ne $::typical_corner} {
+  report_checks -path_delay [expr {$corner eq $::slow_corner ? "max" : "min"}] -group_path_count 5 -digits 1 \
+    > [file join $report_dir eco_check_$corner.rpt]
+}
 exit
 }
 
