@@ -90,3 +90,51 @@ previous build, whose route ran once.
 The untimed-endpoint check on the final database then passed in func and
 shift, and the tile's sign-off run started beside the top's tree and
 global route.
+
+Sign-off
+--------
+
+``signoff run -j 5 signoff/rt_tile.toml`` in the same make run, beside the
+top's tree and global route (1,604 s to its mutants), ended in::
+
+  FAIL  clocks       8 of 10 items passed, 1232 s
+        fail slew/func/TT: 74.596 ps (at most 60), g_slot[3].u_slot.level[3]$_DFF_P_/CLK; 1 of 9733 pins over
+        fail slew/shift/TT: 74.596 ps (at most 60), g_slot[3].u_slot.level[3]$_DFF_P_/CLK; 1 of 9733 pins over
+  SIGNOFF FAIL rt_tile (not signed off): 27 passed; failed: clocks; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Previous build (runs/rt_tile_route_10.rst)
+     - This build
+   * - Setup, func, SS
+     - +14.5 ps
+     - +9.0 ps
+   * - Hold, func, FF
+     - +3.3 ps
+     - +2.7 ps
+   * - Hold, shift, SS / FF
+     - registers behind gates untimed
+     - +9.4 ps / met (clock through the gates)
+   * - Cell area, utilization
+     - 8,341.7 um2, 57.0%
+     - 8,340.6 um2, 57.0%
+   * - Power, IR drop
+     - 13.569 mW, 0.23%
+     - 13.568 mW, 0.23%
+   * - Clock-pin slew at TT
+     - met
+     - 74.6 ps on 1 pin (limit 60)
+
+The slew miss is on ``clock_split_net_0``, the net of the copy that the
+ECO's TT session made when it split the leaf
+``clkbuf_2_2__f_g_slot[3].u_slot.node_clk`` (58.3 ps on placement
+estimates in the session). The copy, a BUFx12 at (71.3, 43.9) um, took the
+five sinks furthest from the leaf: four flops of ``node_address`` 5 to 15
+um east of it and ``level[3]`` 33 um west. Commit 5123919 cuts the sinks at
+the widest gap along the axis of their largest spread and adds the TT
+clock-pin slew to the routed check. Run on a copy of this tile's routed
+database, the check read 1 pin at 74.6 ps, and the TT session moved
+``level[3]`` alone to a new copy beside it. The tile's ECO has not run
+again with it.

@@ -45,7 +45,13 @@ Figures in this section come from the runs named.
   30 and 17 of 20 (rt_tile).
 - The new build (runs/rt_tile_route_11.rst): the tile's netlist is byte
   for byte that of the previous build; its detailed route took 8,992 s at
-  14 threads and ended with no marker after the ninth pass. The top was
+  14 threads and ended with no marker after the ninth pass, and its routed
+  ECO 9,069 s. The tile's sign-off run ended in `SIGNOFF FAIL` on one
+  clock pin with 74.6 ps of slew at TT against 60 ps, on a clock leaf that
+  the ECO had split badly; every other group passed, with setup +9.0 ps
+  at SS, hold +2.7 ps at FF, and shift timed through the clock gates at
+  every corner. The split is mended in the flow (commit 5123919), and the
+  tile's ECO has not run again with it. The top was
   placed on the tile's early views (setup -298.9 ps at SS on placement
   estimates, on the `root_addr` paths to `u_tile0` and `u_tile4`, against
   -57.7 ps on the previous RTL, runs/rt_array_route_10.rst).
@@ -111,10 +117,11 @@ Closed:
 
 Open, each with a row in `signoff/pending` where sign-off or a project
 script judges it:
-- Both levels on this revision's RTL and shift constraints: the layout in
+- rt_tile on this revision: one clock pin at 74.6 ps of slew at TT
+  (`rt_tile:clocks`, runs/rt_tile_route_11.rst).
+- rt_array on this revision's RTL and shift constraints: its layout in
   `make signoff` had not reached sign-off when this README was written, so
-  neither level has a sign-off verdict on them, and the rows below are the
-  previous build's.
+  the top rows below are the previous build's.
 - rt_array: on the previous build (flow of commit b8741f1,
   runs/rt_array_route_9.rst) setup misses by 7.2 ps on one endpoint at SS
   and 3 pins are over the slew limit; the clock checks, port-register skew
