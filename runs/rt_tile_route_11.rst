@@ -116,7 +116,7 @@ top's tree and global route (1,604 s to its mutants), ended in::
      - +2.7 ps
    * - Hold, shift, SS / FF
      - registers behind gates untimed
-     - +9.4 ps / met (clock through the gates)
+     - +9.4 ps / +2.7 ps (clock through the gates)
    * - Cell area, utilization
      - 8,341.7 um2, 57.0%
      - 8,340.6 um2, 57.0%
