@@ -786,7 +786,6 @@ module rt_array
     .wake(wake),
     .spine_busy(spine_busy_q),
     .holding(holding),
-    .ray_ready(ray_in_ready),
     .iso_pass(iso_pass),
     .tile_rst_n(tile_rst_n),
     .tile_reset(tile_reset),

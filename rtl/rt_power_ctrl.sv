@@ -24,7 +24,6 @@ module rt_power_ctrl
   input  logic [TILES-1:0]  wake,
   input  logic              spine_busy,
   input  logic              holding,
-  input  logic              ray_ready,
 
   output logic [TILES-1:0]  iso_pass,
   output logic [TILES-1:0]  tile_rst_n,
@@ -72,6 +71,7 @@ module rt_power_ctrl
   logic running;
   logic pwr_req_q;
   logic allowed_q;
+  logic allowed_before_q;
   logic lost_q;
   logic clock_allowed;
   logic tiles_powered;
@@ -106,9 +106,11 @@ module rt_power_ctrl
     end
   end
 
-  // Wait also for a ray held in the dispatcher, and for one taken on this
-  // edge, since ray_in_ready is still high in the first cycle of DRAIN
-  assign drain_done = (&idle_q) && (&count_zero) && !spine_busy && !holding && !ray_ready;
+  // Wait also for a ray held in the dispatcher, and for one that can still be
+  // taken. ray_in_ready is registered from dispatch_allowed, so it can be high
+  // in the cycle after dispatch_allowed falls, which is the first of DRAIN.
+  // The copy here keeps the ray_in_ready register next to its port.
+  assign drain_done = (&idle_q) && (&count_zero) && !spine_busy && !holding && !allowed_before_q;
 
   // Power sequence
   always_comb begin
@@ -209,10 +211,12 @@ module rt_power_ctrl
     if (array_reset) begin
       pwr_req_q <= 1'b0;
       allowed_q <= 1'b0;
+      allowed_before_q <= 1'b0;
       lost_q <= 1'b0;
     end else begin
       pwr_req_q <= state_next == WAIT_ON || state_next == RESET || tiles_powered;
       allowed_q <= state_next == ON;
+      allowed_before_q <= allowed_q;
       lost_q <= lost_event;
     end
   end

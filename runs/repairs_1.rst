@@ -18,7 +18,7 @@ cycle. When the slot was given back before the first beat, the round robin
 kept the tile that had been picked and never served.
 
 The lock and send now wait only for the orphan wait and the tile reset,
-DRAIN ends only with no ray held and ``ray_in_ready`` low, and the round
+DRAIN ends only with no ray held and no ray that can still be taken, and the round
 robin moves on at the first beat. The bench's new cases, on the RTL of
 commit 6cf1bcc and on the mended RTL:
 
@@ -47,6 +47,14 @@ commit 6cf1bcc and on the mended RTL:
    * - ``+test=power`` with the new monitor
      - ``BENCH FAIL 10 errors``
      - Passes (8,311 cycles)
+
+The first form of the mend read ``ray_in_ready`` itself in the drain. The
+top's global route then missed setup by 67.7 ps at the ``ray_in_ready``
+port, whose register the new load had pulled toward the power controller
+(runs/rt_array_route_10.rst), so the drain now reads the controller's own
+copy of ``dispatch_allowed`` from the cycle before, from which
+``ray_in_ready`` is registered. The twelve runs and the drain cases at
+seeds 3 and 4 pass on that form too.
 
 The other eleven runs of ``tb/runs.txt`` pass on the mended RTL
 (``workload`` node_port_pct 97.7), and seeds 2 to 6 of ``power``,

@@ -37,3 +37,27 @@ at ``scan_out[279]`` against its port budget, so the bound was dropped for
 the one-period bound of the asynchronous inputs (runs/repairs_1.rst). On
 the final placement the path group met it with 127.1 ps to spare at
 ``scan_out[26]``.
+
+Tree and global route on the first form of the mend
+---------------------------------------------------
+
+The same ``make signoff`` ran the top's tree on the views of the tile of
+runs/rt_tile_route_11.rst (tree 54 s, balance 98 s, hold 67 s; tile
+registers at 543.8 ps mean at SS and 367.6 ps at FF, 1,670 delay cells,
+hold -15.0 ps before global route) and its global route (2,840 s at 10
+threads)::
+
+  grt: axi_clk_en_q setup 40.7 ps, hold 27.9 ps, clock -42.7 ps from the mean at SS
+  grt: setup WNS -67.7 ps, TNS -67.7 ps, hold WNS -9.8 ps at SS
+
+The last setup repair began from 9 endpoints at -109.5 ps and left one,
+the ``ray_in_ready`` output, at -67.7 ps. A probe on the global-route
+database (``estimate_parasitics -global_routing``, which reads longer than
+the stage's own estimate) gave -417.5 ps on that port: the register
+``ray_in_ready$_SDFF_PP0_`` at 646.0 ps of clock arrival, then an inverter
+and four BUFx16 wire buffers (74.4 and 94.9 ps on the longest wires) and
+231.8 ps in the output buffer's wire to the pin. The first form of the
+mend had given the drain this register as a load, and placement pulled it
+toward the power controller. The drain now reads a register of its own
+(runs/rtl_changes.rst), and the detailed route of this database was
+stopped.

@@ -132,3 +132,16 @@ the report or failing test that called for it.
        were laid out again from synthesis (the tile's netlist is byte for
        byte the same). The twelve bench runs and the isolation and reset
        runs pass on the new RTL (runs/repairs_1.rst).
+   * - ``rt_power_ctrl``: DRAIN waits for ``dispatch_allowed`` of the
+       cycle before, registered in the controller, instead of for
+       ``ray_in_ready``
+     - The top's global route on the first repair (runs/rt_array_route_10.rst)
+       missed setup by 67.7 ps at the ``ray_in_ready`` port: the ready
+       register, which the drain now read as well, was placed toward the
+       power controller and its port path crossed the spine on four wire
+       buffers (-417.5 ps in a probe on global-route estimates).
+       ``ray_in_ready`` is registered from ``dispatch_allowed``, so it can be
+       high only in a cycle after one with ``dispatch_allowed`` high, and the
+       controller's own copy of that register tells the drain the same.
+     - The synthesized top is 30,603 cells. The twelve bench runs, the drain
+       cases at two more seeds and the isolation run pass on it.
