@@ -154,7 +154,7 @@ script judges it:
 The RTL is frozen at commit 18d40a6, the last RTL change (the top passed only
 40 of each tile's 44 scan inputs). From here on every RTL change names its
 reason (a report, a review finding or a failing test) in its commit message
-and in `runs/rtl_changes.rst`. Six have been made since: commit 8d639f9
+and in `runs/rtl_changes.rst`. Seven have been made since: commit 8d639f9
 arms the reset-length check of `rt_reset_ctrl`; commits 7ab03fe and a4e9444
 arm the tile units' checks after four cycles of reset, which stopped the
 top's gate-level run; commit 971ebb3 drives the first merge stages'
@@ -167,7 +167,10 @@ stopped on during the bench's scan shift; and commit 92ba322 lets a ray
 already taken finish through DRAIN and a DISPATCH_EN clear, and closes the
 isolation clamps straight from `rt_pwr_good`, which the bench's drain cases
 and the isolation run's supply loss in traffic failed on
-(runs/repairs_1.rst).
+(runs/repairs_1.rst); and commit 741e5dc lets the drain read a copy of
+`dispatch_allowed` of its own instead of `ray_in_ready`, whose register
+the first form had pulled away from its port (setup -67.7 ps at the top's
+global route, runs/rt_array_route_10.rst).
 
 ## Using the repository
 
