@@ -137,3 +137,4 @@ rt_tile_route_11 make signoff from an empty folder on the new RTL: tile detailed
 rt_tile_route_11 make signoff: routed ECO (9069 s; route stopped once on DRT-1231 and ran again; routed check setup +9.0 ps and no slew pin at SS; hold +2.7 ps at FF),rt_tile,6_eco,0.009,,0.0027,,0 router violations,,,06c2ca1
 rt_array_route_10 placement on the tile's early views (setup -298.9 ps on root_addr to u_tile0 and u_tile4; 265 congested gcells),rt_array,4_place,-0.2989,-9.8094,0.0226,,n/a,8250,37329,06c2ca1
 rt_tile_route_11 make signoff: tile sign-off on the repaired RTL and shift constraints (SIGNOFF FAIL: clocks alone; clock-pin slew 74.6 ps at TT on 1 pin; setup +9.0 ps; hold +2.7 ps at FF; shift setup +3290 ps and hold +2.7 ps at FF; port skew 43.8 ps; skew 94.4 ps),rt_tile,signoff,0.00896,,0.002651,,0,8340.6,54162,06c2ca1
+ci_3 .ci/run in a fresh clone with an empty HOME at 4 cores beside the top's global route: PASSED 14 of 14 (mutants of rt_array 1588 s the longest),both,ci,,,,,n/a,,,0d1ac3a (2054 s)

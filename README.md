@@ -42,7 +42,9 @@ Figures in this section come from the runs named.
   failed on a shift case analysis that matched nothing in the synthesized
   netlist, and passed once the constraint was guarded (commit 060df87);
   the mutant scores stayed at 29 of 30 and 17 of 20 (rt_array) and 27 of
-  30 and 17 of 20 (rt_tile).
+  30 and 17 of 20 (rt_tile). At commit 0d1ac3a `.ci/run` from a fresh
+  clone passed all 14 steps in 2,054 s on four cores (row ci_3 of
+  runs/runs.csv).
 - The new build (runs/rt_tile_route_11.rst): the tile's netlist is byte
   for byte that of the previous build; its detailed route took 8,992 s at
   14 threads and ended with no marker after the ninth pass, and its routed
