@@ -61,3 +61,24 @@ mend had given the drain this register as a load, and placement pulled it
 toward the power controller. The drain now reads a register of its own
 (runs/rtl_changes.rst), and the detailed route of this database was
 stopped.
+
+Placement and global route on the second form
+---------------------------------------------
+
+On the RTL of commit 741e5dc (30,603 cells) the top was placed and
+stitched again (``make stitch-array``, 4 threads) and its tree, balance,
+hold and global-route scripts were run by hand on the views of the tile of
+runs/rt_tile_route_11.rst, at 10 threads, outside ``make`` so that no
+stamp records them (the tile's ECO stage is out of date with the flow of
+commit 5123919)::
+
+  rt_array place: setup_wns_ps -317.6   (root_addr of u_tile0 and u_tile4)
+  rt_array place: congested_gcells 0
+  grt: axi_clk_en_q setup 42.4 ps, hold 26.4 ps, clock -41.6 ps from the mean at SS
+  grt: setup WNS -72.1 ps, TNS -133.3 ps, hold WNS 8.5 ps at SS
+
+Tree 57 s, balance 102 s, hold 84 s, global route about 2,800 s. The last
+setup repair ended at +0.4 ps (its worst endpoint
+``node_clear_valid``), and the stage's closing timing after the
+``axi_clk_en_q`` window share read -72.1 ps. The failing endpoints were
+not read before the session ended, and no detailed route ran.

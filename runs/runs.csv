@@ -138,3 +138,5 @@ rt_tile_route_11 make signoff: routed ECO (9069 s; route stopped once on DRT-123
 rt_array_route_10 placement on the tile's early views (setup -298.9 ps on root_addr to u_tile0 and u_tile4; 265 congested gcells),rt_array,4_place,-0.2989,-9.8094,0.0226,,n/a,8250,37329,06c2ca1
 rt_tile_route_11 make signoff: tile sign-off on the repaired RTL and shift constraints (SIGNOFF FAIL: clocks alone; clock-pin slew 74.6 ps at TT on 1 pin; setup +9.0 ps; hold +2.7 ps at FF; shift setup +3290 ps and hold +2.7 ps at FF; port skew 43.8 ps; skew 94.4 ps),rt_tile,signoff,0.00896,,0.002651,,0,8340.6,54162,06c2ca1
 ci_3 .ci/run in a fresh clone with an empty HOME at 4 cores beside the top's global route: PASSED 14 of 14 (mutants of rt_array 1588 s the longest),both,ci,,,,,n/a,,,0d1ac3a (2054 s)
+rt_array_route_10 first form of the mend: global route (2840 s; setup -67.7 ps at the ray_in_ready port; hold -9.8 ps at SS); detailed route stopped,rt_array,5_grt,-0.0677,-0.0677,-0.0098,,n/a,,,06c2ca1
+rt_array_route_10 second form (741e5dc): placement -317.6 ps on root_addr and global route by hand (setup -72.1 ps TNS -133.3 ps; hold +8.5 ps at SS; endpoints not read),rt_array,5_grt,-0.0721,-0.1333,0.0085,,n/a,,,741e5dc

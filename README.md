@@ -53,10 +53,12 @@ Figures in this section come from the runs named.
   the ECO had split badly; every other group passed, with setup +9.0 ps
   at SS, hold +2.7 ps at FF, and shift timed through the clock gates at
   every corner. The split is mended in the flow (commit 5123919), and the
-  tile's ECO has not run again with it. The top was
-  placed on the tile's early views (setup -298.9 ps at SS on placement
-  estimates, on the `root_addr` paths to `u_tile0` and `u_tile4`, against
-  -57.7 ps on the previous RTL, runs/rt_array_route_10.rst).
+  tile's ECO has not run again with it. The top on
+  the first form of the mend reached global route at -67.7 ps on the
+  `ray_in_ready` port, which commit 741e5dc addresses. On that commit the top's
+  global route read setup -72.1 ps (TNS -133.3 ps) and hold +8.5 ps at SS,
+  endpoints not yet read, and no detailed route ran
+  (runs/rt_array_route_10.rst).
 - The top's previous build (RTL of commit 3cab58f, flow of commit b8741f1,
   runs/rt_array_route_9.rst) ended in `SIGNOFF FAIL` with setup -7.2 ps on
   one endpoint at SS and 3 pins over the slew limit, hold met, port skew
