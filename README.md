@@ -7,9 +7,10 @@ node fetches to the cache, spreads node responses over one 512-bit spine bus,
 links the tiles to the triangle unit, returns results and holds the AXI4-Lite
 registers, power control and isolation. The target is ASAP7 at 960 MHz.
 
-![rt_tile signed off: routed after its routed ECO (runs/rt_tile_route_10.rst, tile netlist of commit 107512f, flow of commit b8741f1), signal wires on M2 to M5, made by flow/route_image.tcl on that final database and scaled to 500 pixels](doc/images/rt_tile_route.png)
+![rt_tile routed after its routed ECO on this revision's build (runs/rt_tile_route_11.rst, whose sign-off failed on one clock pin), signal wires on M2 to M5, made by flow/route_image.tcl on that final database and scaled to 500 pixels](doc/images/rt_tile_route.png)
 
-doc/images/rt_array_route.png is the top's final database after its
+doc/images/rt_array_route.png is the last routed top database, from the
+previous RTL (commit 3cab58f): the final database after its
 two-round routed ECO in `make signoff` with the flow of commit b8741f1
 (runs/rt_array_route_9.rst, the run whose sign-off ended in `SIGNOFF
 FAIL`), drawn by flow/route_image.tcl with the tiles as their abstracts and
