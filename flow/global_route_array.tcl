@@ -242,19 +242,47 @@ global_route -end_incremental -congestion_report_file $congestion_report
 # The top met setup after repair and then missed by 88.5 ps once the repair
 # cells were legalized and their nets routed again, with node response
 # nets of up to 128 fF whose far loads saw over 900 ps of slew.
+# One round repairs slew and setup (and, if asked, hold at SS) with every
+# hold-stage cell kept, legalizes, and routes the changed nets.
+proc repair_on_routes {hold} {
+  global_route -start_incremental
+  repair_design -slew_margin 15 -cap_margin 15
+  set hold_stage_cells [kept_hold_cells]
+  set_dont_touch $hold_stage_cells
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+  unset_dont_touch $hold_stage_cells
+  if {$hold} {
+    repair_timing -hold -hold_margin 8 -repair_tns 100
+  }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::congestion_report
+}
 estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design -slew_margin 15 -cap_margin 15
-set hold_stage_cells [kept_hold_cells]
-set_dont_touch $hold_stage_cells
-repair_timing -setup -setup_margin 0 -repair_tns 100
-unset_dont_touch $hold_stage_cells
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_report
+repair_on_routes 0
 
 # Share the window of axi_clk_en_q on the final global route
 estimate_parasitics -global_routing
 share_phase_window global_routing
+
+# Close on the final routes
+# Each repair above timed the nets that it changed on its own estimate, and
+# the incremental route that followed it routed them for real. On the
+# repaired RTL (runs/rt_array_route_10.rst) the last repair ended at +0.4 ps and
+# the stage then reported -72.1 ps on the final routes: node response nets
+# into the spine bus register, driven by an AND3x1 through 18.3 fF at
+# 294 ps of slew, and a tile's scan output through weak buffers. Up to three
+# rounds repair slew, setup and (at SS) hold again on the routes as they
+# now stand, and route the changed nets, until setup is met.
+for {set round 1} {$round <= 3} {incr round} {
+  set wns [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  puts "grt: closing round $round on setup [sta::format_time $wns 1] ps, hold [sta::format_time $hold 1] ps at SS"
+  if {$wns >= 0 && $hold >= 0} {
+    break
+  }
+  repair_on_routes 1
+  estimate_parasitics -global_routing
+}
 
 # Repair antennas with diodes
 repair_antennas -iterations 5 -ratio_margin 20
