@@ -140,3 +140,5 @@ rt_tile_route_11 make signoff: tile sign-off on the repaired RTL and shift const
 ci_3 .ci/run in a fresh clone with an empty HOME at 4 cores beside the top's global route: PASSED 14 of 14 (mutants of rt_array 1588 s the longest),both,ci,,,,,n/a,,,0d1ac3a (2054 s)
 rt_array_route_10 first form of the mend: global route (2840 s; setup -67.7 ps at the ray_in_ready port; hold -9.8 ps at SS); detailed route stopped,rt_array,5_grt,-0.0677,-0.0677,-0.0098,,n/a,,,06c2ca1
 rt_array_route_10 second form (741e5dc): placement -317.6 ps on root_addr and global route by hand (setup -72.1 ps TNS -133.3 ps; hold +8.5 ps at SS; endpoints not read),rt_array,5_grt,-0.0721,-0.1333,0.0085,,n/a,,,741e5dc
+rt_tile_route_12 make final-views-tile: routed ECO again with the mended clock-leaf split (5432 s; one route attempt; routed check setup +9.1 ps and no slew pin at SS; hold +3.9 ps at FF; clock-pin slew 43.4 ps at TT),rt_tile,6_eco,0.0091,,0.0039,,0 router violations,,,5123919
+rt_tile_route_12 make signoff then signoff run again without the stale pending row: SIGNOFF PASS (setup +9.1 ps; hold +3.9 ps at FF; shift hold +9.7 ps SS / +3.9 ps FF; clock-pin slew 43.4 ps; port skew 43.8 ps; skew 93.8 ps; 13.568 mW; IR 0.23%),rt_tile,signoff,0.00907,,0.003869,,0,8340.7,54163,8b88e27
