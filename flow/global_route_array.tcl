@@ -280,6 +280,10 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$wns >= 0 && $hold >= 0} {
     break
   }
+  # The window share edits the clock through the database, so the estimate
+  # is built again from the placement first (EST-0104 otherwise).
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
   repair_on_routes 1
   estimate_parasitics -global_routing
 }
