@@ -1,0 +1,78 @@
+rt_array: the repaired RTL in make signoff
+==========================================
+
+The top's RTL of commit 741e5dc (30,603 cells), placed and stitched as in
+runs/rt_array_route_10.rst (``rt_array place: setup_wns_ps -317.6``, no
+congested gcell; those stages were kept by their input hashes), on the
+views of the signed-off tile of runs/rt_tile_route_12.rst.
+
+The global route's closing timing
+---------------------------------
+
+The hand-run global route of runs/rt_array_route_10.rst had ended at -72.1
+ps after its last setup repair had read +0.4 ps. Its report
+(``reports/grt_paths.rpt`` of that database) gave four failing endpoints
+in the ``clk`` group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Slack
+     - What the path shows
+   * - ``node_rsp_data[221]`` to ``u_node_rsp_dist.bus_data_q[221]``
+     - -72.1 ps
+     - an AND3x1 driving 18.3 fF at 294.6 ps of slew (143 ps of delay); on placement estimates the same net was 9.1 fF
+   * - ``node_rsp_data[357]`` to ``u_node_rsp_dist.bus_data_q[357]``
+     - -38.6 ps
+     - 181.7 ps from a BUFx16f through a long wire into an INVx1
+   * - ``u_tile4`` to ``scan_out[195]``
+     - -20.0 ps
+     - four small place buffers in a row, 153 and 127 ps of slew, then the clamp
+   * - ``node_rsp_tag[6]`` to ``u_node_rsp_dist.g_same[0].same_q``
+     - -2.6 ps
+     -
+
+Every repair of the stage times its edits on its own estimate, and the
+incremental route after it (and after the ``axi_clk_en_q`` window share)
+routes them for real, so nothing timed the last routes. Commit 8b88e27
+adds up to three closing rounds at the end of the stage (slew, setup with
+the hold-stage cells kept, hold at SS, legalization, incremental route)
+until setup and hold at SS are met. The first run of it in ``make
+signoff`` stopped on EST-0104 (inconsistent parasitics state) at the first
+round, since the window share edits the clock through the database;
+commit 840e390 builds the estimate again from the placement before each
+round. A probe that routed the old database again at 2 threads to try the
+rounds outside the flow had not finished its global route after an hour
+and was stopped by its time-out.
+
+``make signoff NUM_CORES=15`` (10 threads for the top's stages):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+     - Result
+   * - Tree, balance, hold
+     - 47 s, 81 s, 64 s
+     - 1,629 delay cells; tile registers at 545.0 ps (SS) and 368.9 ps (FF); 2,318 hold cells and 25 on the scan inputs; hold -15.0 ps in the stage's report
+   * - Global route
+     - 2,329 s
+     - no overflow; 3,338 slew buffers in 1,473 nets; 1,731 delay cells after the balance on the route; 161 hold cells at SS
+
+The stage's own lines::
+
+  grt: axi_clk_en_q setup 43.6 ps, hold 24.1 ps, clock -39.8 ps from the mean at SS
+  grt: closing round 1 on setup -121.2 ps, hold -7.2 ps at SS
+  grt: closing round 2 on setup -60.2 ps, hold -2.4 ps at SS
+  grt: closing round 3 on setup 0.2 ps, hold -2.4 ps at SS
+  grt: setup WNS 0.2 ps, TNS 0.0 ps, hold WNS -2.4 ps at SS
+
+Every setup repair in the rounds ended at +0.157 ps on its own estimate,
+and the routes after them read -121.2 ps, then -60.2 ps, then +0.2 ps:
+each round repaired what the last route had shown, on fewer nets (17 slew
+buffers and 14 setup endpoints in round 1, 5 and 1 in round 2). The hold
+repair at SS left ``entry_data[3351]`` at -2.4 ps in every round
+(RSZ-0064, the repair found no move within the margin); the routed ECO
+repairs hold on extracted wires.
