@@ -7,7 +7,7 @@ node fetches to the cache, spreads node responses over one 512-bit spine bus,
 links the tiles to the triangle unit, returns results and holds the AXI4-Lite
 registers, power control and isolation. The target is ASAP7 at 960 MHz.
 
-![rt_tile routed after its routed ECO on this revision's build (runs/rt_tile_route_11.rst, whose sign-off failed on one clock pin), signal wires on M2 to M5, made by flow/route_image.tcl on that final database and scaled to 500 pixels](doc/images/rt_tile_route.png)
+![rt_tile routed after its routed ECO on this revision's build (runs/rt_tile_route_12.rst, SIGNOFF PASS), signal wires on M2 to M5, made by flow/route_image.tcl on that final database and scaled to 500 pixels](doc/images/rt_tile_route.png)
 
 doc/images/rt_array_route.png is the last routed top database, from the
 previous RTL (commit 3cab58f): the final database after its
@@ -16,16 +16,18 @@ two-round routed ECO in `make signoff` with the flow of commit b8741f1
 FAIL`), drawn by flow/route_image.tcl with the tiles as their abstracts and
 scaled to 500 pixels.
 
-Neither level is signed off at this revision. Commit 92ba322 changed the
-top's RTL (a ray already taken now finishes through DRAIN and a
-DISPATCH_EN clear, and the isolation clamps close straight from
-`rt_pwr_good`) and the shift constraints of both levels, which until then
-left every register behind a clock gate untimed in shift
-(runs/repairs_1.rst). The tile's earlier `SIGNOFF PASS`
-(runs/rt_tile_route_10.rst) was judged on those weaker shift constraints,
-and the top's figures below come from the previous RTL. Both levels are
-being laid out again in one `make signoff` from an empty build folder.
-Every known miss is listed in `signoff/pending` with its figure and cause.
+`rt_tile` is signed off at this revision: `signoff run signoff/rt_tile.toml`
+ended in `SIGNOFF PASS` on the repaired RTL and shift constraints, inside
+`make signoff` (runs/rt_tile_route_12.rst, flow of commit 840e390, tile
+netlist of commit 107512f). The top, `rt_array`, is not signed off at this
+revision. Commit 92ba322 changed the top's RTL (a ray already taken now
+finishes through DRAIN and a DISPATCH_EN clear, and the isolation clamps
+close straight from `rt_pwr_good`) and the shift constraints of both
+levels, which until then left every register behind a clock gate untimed
+in shift (runs/repairs_1.rst). The top is being laid out again in that
+`make signoff` run, and its figures below come from the previous RTL
+unless a row says otherwise. Every known miss is listed in
+`signoff/pending` with its figure and cause.
 
 ## State of this revision
 
@@ -46,20 +48,23 @@ Figures in this section come from the runs named.
   30 and 17 of 20 (rt_tile). At commit 0d1ac3a `.ci/run` from a fresh
   clone passed all 14 steps in 2,054 s on four cores (row ci_3 of
   runs/runs.csv).
-- The new build (runs/rt_tile_route_11.rst): the tile's netlist is byte
-  for byte that of the previous build; its detailed route took 8,992 s at
-  14 threads and ended with no marker after the ninth pass, and its routed
-  ECO 9,069 s. The tile's sign-off run ended in `SIGNOFF FAIL` on one
-  clock pin with 74.6 ps of slew at TT against 60 ps, on a clock leaf that
-  the ECO had split badly; every other group passed, with setup +9.0 ps
-  at SS, hold +2.7 ps at FF, and shift timed through the clock gates at
-  every corner. The split is mended in the flow (commit 5123919), and the
-  tile's ECO has not run again with it. The top on
-  the first form of the mend reached global route at -67.7 ps on the
-  `ray_in_ready` port, which commit 741e5dc addresses. On that commit the top's
-  global route read setup -72.1 ps (TNS -133.3 ps) and hold +8.5 ps at SS,
-  endpoints not yet read, and no detailed route ran
-  (runs/rt_array_route_10.rst).
+- The tile on this revision (runs/rt_tile_route_11.rst, then
+  runs/rt_tile_route_12.rst): the netlist is byte for byte that of the
+  previous build; its detailed route took 8,992 s at 14 threads. The first
+  routed ECO split a clock leaf badly and sign-off failed on one clock pin
+  (74.6 ps of slew at TT against 60 ps); with the split mended (commit
+  5123919) the ECO ran again (5,432 s) and sign-off ended in `SIGNOFF
+  PASS`: setup +9.1 ps at SS, hold +3.9 ps at FF, shift hold +9.7 ps at SS
+  and +3.9 ps at FF with the clock through the gates, clock-pin slew
+  43.4 ps at TT.
+- The top on this revision (runs/rt_array_route_10.rst,
+  runs/rt_array_route_11.rst): the first form of the mend reached global
+  route at -67.7 ps on the `ray_in_ready` port, which commit 741e5dc
+  addresses. The global route then read -72.1 ps, which its last repair
+  had not seen; with closing rounds on the final routes (commits 8b88e27,
+  840e390) it read setup +0.2 ps and hold -2.4 ps at SS in `make signoff`,
+  whose detailed route, ECO and sign-off of the top were still running
+  when this README was written.
 - The top's previous build (RTL of commit 3cab58f, flow of commit b8741f1,
   runs/rt_array_route_9.rst) ended in `SIGNOFF FAIL` with setup -7.2 ps on
   one endpoint at SS and 3 pins over the slew limit, hold met, port skew
@@ -70,32 +75,30 @@ Figures in this section come from the runs named.
 
 ## Targets and measured results
 
-The figures come from the build before this revision's RTL and shift
-constraints. The tile's come from its whole sign-off runs in `make signoff`,
-which ended in `SIGNOFF PASS` with the same figures on the old shift
-constraints (runs/rt_tile_signoff_4.rst, flow of commit 845cc22, and
-runs/rt_tile_route_10.rst, flow of commit b8741f1; tile netlist of commit
-107512f). The top's come from its
+The tile's figures come from its `SIGNOFF PASS` run on this revision
+(runs/rt_tile_route_12.rst) unless a row names another run. The top's come
+from the build before this revision's RTL and shift constraints: its
 development builds on this outline (runs/rt_array_route_6.rst before any
 routed ECO, runs/rt_array_route_7.rst after them, top netlist of commit
-3cab58f), and the rest from the previous outline
-(runs/rt_array_route_2.rst). Those top databases do not exist now.
+3cab58f), its last sign-off run (runs/rt_array_route_9.rst), and the rest
+from the previous outline (runs/rt_array_route_2.rst). Those top databases
+do not exist now.
 Timing is sign-off's: extracted parasitics, each corner on its own, 5%
 derates, 31 ps setup and 8 ps hold uncertainty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 960 MHz (1.0417 ns) at SS | rt_tile +14.5 ps (sign-off, met); rt_array -7.2 ps on 1 endpoint, outputs met (sign-off's timing groups alone, flow of commit b8741f1, runs/rt_array_route_9.rst); flat -60.8 ps on the previous build (runs/rt_array_route_8.rst) | runs/rt_tile_route_10.rst, runs/rt_array_route_9.rst |
-| Hold | no miss, 8 ps uncertainty | rt_tile +3.3 ps at FF (sign-off, met); rt_array met in every mode and corner (timing groups alone, runs/rt_array_route_9.rst); flat -10.5 ps at FF on the previous build | as above |
-| Tile utilization | at most 58%, routed | 57.0% routed (54.4% placed, 49.0% sized), 8,341.7 um2 of cells in 14,744.2 um2 of core, met | `make layout-figures` for the tile on this build, runs/rt_tile_signoff_4.rst |
-| Clock trees | insertion and skew per level | rt_tile 286.0 ps mean at SS, skew 95.4 ps, port registers 46.7 ps against 52.1 ps, clock-pin slew 39.4 ps; rt_array 611.3 ps mean at SS, skew 128.0 ps, port registers 44.3 ps against 52.1 ps (met), clock-pin slew 53.4 ps (whole sign-off run on the new build) | runs/rt_tile_signoff_4.rst, runs/rt_array_route_9.rst |
-| Node port throughput | at least 90 per 100 cycles | 97.7 | testbench `+test=workload` in the tile's sign-off run, runs/rt_tile_signoff_4.rst |
+| Clock | 960 MHz (1.0417 ns) at SS | rt_tile +9.1 ps (sign-off, met); rt_array -7.2 ps on 1 endpoint, outputs met (sign-off's timing groups alone, flow of commit b8741f1, runs/rt_array_route_9.rst); flat -60.8 ps on the previous build (runs/rt_array_route_8.rst) | runs/rt_tile_route_12.rst, runs/rt_array_route_9.rst |
+| Hold | no miss, 8 ps uncertainty | rt_tile +3.9 ps at FF, shift +3.9 ps at FF with the clock through the gates (sign-off, met); rt_array met in every mode and corner (timing groups alone, runs/rt_array_route_9.rst); flat -10.5 ps at FF on the previous build | as above |
+| Tile utilization | at most 58%, routed | 57.0% routed (54.4% placed, 49.0% sized), 8,340.7 um2 of cells in 14,744.2 um2 of core, met | sign-off, runs/rt_tile_route_12.rst |
+| Clock trees | insertion and skew per level | rt_tile 285.2 ps mean at SS, skew 93.8 ps, port registers 43.8 ps against 52.1 ps, clock-pin slew 43.4 ps at TT; rt_array 611.3 ps mean at SS, skew 128.0 ps, port registers 44.3 ps against 52.1 ps (met), clock-pin slew 53.4 ps (whole sign-off run on the new build) | runs/rt_tile_route_12.rst, runs/rt_array_route_9.rst |
+| Node port throughput | at least 90 per 100 cycles | 97.7 | testbench `+test=workload` in the tile's sign-off run, runs/rt_tile_route_12.rst |
 | Node response to child-hit mask | at most 10 cycles, without contention | 10: 2 cycles from the port to the tile input register for 57 of 60 nodes (3 for the 3 that waited in the response buffer), then the tile's eight box-test stages of the interface's response timing | `tests/unit/run_array_dev.sh latency` on the RTL of commit 3cab58f, run at commit 25d73aa |
-| Static IR drop | 3% at 1.25 x peak (0.4% in the tile) | rt_tile 0.23%; rt_array 1.60% (first whole sign-off run on this outline) | runs/rt_tile_signoff_4.rst, runs/rt_array_route_8.rst |
-| SLVT share | at most 32% | rt_tile 8.8% routed; rt_array 2.0% (previous outline) | `make layout-figures` for the tile on this build, runs/rt_array_route_2.rst |
+| Static IR drop | 3% at 1.25 x peak (0.4% in the tile) | rt_tile 0.23%; rt_array 1.60% (first whole sign-off run on this outline) | runs/rt_tile_route_12.rst, runs/rt_array_route_8.rst |
+| SLVT share | at most 32% | rt_tile 8.8% routed; rt_array 2.0% (previous outline) | `make layout-figures` for the tile on the previous build (runs/rt_tile_signoff_4.rst), runs/rt_array_route_2.rst |
 | Idle power | at most 15% of full load at TT | rt_tile 0.3%; rt_array 16.3% (missed) | `make power-figures` on the final databases, runs/rt_array_route_8.rst |
 | Coverage | 90% of lines and branches | rt_tile 100% and 100% (99.1% of branches by the tile's own bench alone), rt_array 100% and 99.8% | runs/rt_tile_route_7.rst, runs/checks_3.rst |
-| Mutants | 26 of 30, 14 of 20 in control | rt_tile 27 and 17, rt_array 29 and 17 | runs/rt_tile_signoff_4.rst, runs/rtl_changes.rst |
+| Mutants | 26 of 30, 14 of 20 in control | rt_tile 27 and 17, rt_array 29 and 17 | runs/rt_tile_route_12.rst, runs/rtl_changes.rst |
 | Cells | about 239,000 | 374,846 synthesized | "Size" in the specification |
 
 ## What is closed and what is open
@@ -122,8 +125,6 @@ Closed:
 
 Open, each with a row in `signoff/pending` where sign-off or a project
 script judges it:
-- rt_tile on this revision: one clock pin at 74.6 ps of slew at TT
-  (`rt_tile:clocks`, runs/rt_tile_route_11.rst).
 - rt_array on this revision's RTL and shift constraints: its layout in
   `make signoff` had not reached sign-off when this README was written, so
   the top rows below are the previous build's.
