@@ -58,6 +58,11 @@ global_connect
 detailed_placement
 puts "cts: $port_buffers scan inputs buffered at their pins"
 
+# Build the scan enable tree again as a tree of clusters
+source [file join $::project_dir flow scan_enable_tree.tcl]
+scan_enable_tree::build scan_en
+detailed_placement
+
 # Estimate clock wires on M5
 set_wire_rc -clock -layer M5
 set_routing_layers \

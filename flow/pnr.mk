@@ -165,7 +165,7 @@ final-views-tile: final-views-tile-SS final-views-tile-TT final-views-tile-FF
 
 # rt_array, on the routed tile's views
 cts-array: stitch-array final-views-tile
-	$(call stage,rt_array,5_cts_tree,$(ARRAY_DIR)/4_stitch.odb $(TILE_VIEWS) flow/common.tcl flow/cts_array.tcl flow/scan_reorder_array.tcl constraints/rt_array.sdc,$(ARRAY_DIR)/5_cts_tree.odb $(ARRAY_DIR)/scan_chains_placed.txt,$(OPENROAD_ARRAY) flow/cts_array.tcl)
+	$(call stage,rt_array,5_cts_tree,$(ARRAY_DIR)/4_stitch.odb $(TILE_VIEWS) flow/common.tcl flow/cts_array.tcl flow/scan_enable_tree.tcl flow/scan_reorder_array.tcl constraints/rt_array.sdc,$(ARRAY_DIR)/5_cts_tree.odb $(ARRAY_DIR)/scan_chains_placed.txt,$(OPENROAD_ARRAY) flow/cts_array.tcl)
 	$(call stage,rt_array,5_cts_balanced,$(ARRAY_DIR)/5_cts_tree.odb $(TILE_VIEWS) flow/common.tcl flow/balance_array.tcl flow/clock_balance.tcl constraints/rt_array.sdc constraints/rt_array_func.sdc,$(ARRAY_DIR)/5_cts_balanced.odb,$(OPENROAD_ARRAY) flow/balance_array.tcl)
 	$(call stage,rt_array,5_cts,$(ARRAY_DIR)/5_cts_balanced.odb $(TILE_VIEWS) flow/common.tcl flow/hold_array.tcl constraints/rt_array.sdc constraints/rt_array_func.sdc,$(ARRAY_DIR)/5_cts.odb,$(OPENROAD_ARRAY) flow/hold_array.tcl)
 	@sed 's/^/rt_array cts: /' $(ARRAY_DIR)/reports/cts_summary.rpt
