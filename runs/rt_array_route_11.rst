@@ -76,3 +76,55 @@ buffers and 14 setup endpoints in round 1, 5 and 1 in round 2). The hold
 repair at SS left ``entry_data[3351]`` at -2.4 ps in every round
 (RSZ-0064, the repair found no move within the margin); the routed ECO
 repairs hold on extracted wires.
+
+Detailed route and the shift sessions of the ECO
+------------------------------------------------
+
+The detailed route of that global route took 1,288 s at 10 threads and
+ended with no violation. The routed ECO's first round then read, on the
+merged parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Result
+   * - SS, functional
+     - 48 nets buffered for slew, 205 setup endpoints repaired to +5.2 ps, 39 hold buffers, hold -13.5 ps
+   * - FF, functional
+     - 448 hold endpoints, 250 hold buffers, hold +4.0 ps
+   * - FF, shift
+     - setup -760.1 ps, hold +3.9 ps
+   * - SS, shift
+     - 14 hold endpoints, 5 hold buffers; setup -4,293.5 ps
+   * - SS after the hold sessions
+     - setup -156.0 ps, repaired to +5.2 ps (31 endpoints)
+
+The ECO repairs hold alone in shift, and a shift setup miss of 4.3 ns
+would have failed sign-off whatever the rest. A probe of the routed
+database (``6_route.odb``, shift constraints, SS, placement estimates, 2
+threads) showed the cause: ``scan_en`` runs from its port buffer through a
+chain of more than a hundred ``load_slew*`` and ``wire*`` BUFx16f in
+series, each with 13 to 36 loads, to the clock gates' SE pins, which the
+shift constraints now time from the port (the flops' SE pins are held by
+case analysis). Placement's ``repair_design`` had buffered the net along
+its Steiner tree; in the functional modes ``scan_en`` is a constant and no
+setup repair saw the chain, and until commit 92ba322 the shift
+constraints held the gates' SE pins too. The tile's own enable net is not
+affected: its shift setup is +3,293 ps at SS.
+
+Commit e26b7ba takes every buffer below the port out in the top's tree
+stage (``flow/scan_enable_tree.tcl``) and builds the enable again as a
+tree of clusters: recursive bisection of the sink locations, 24 sinks to a
+BUFx6f leaf and 12 inputs to a BUFx12f node, each buffer at its group's
+centre moved clear of the tiles, the root beside the port. On the
+stitched database (scratch session, 3 threads, ``repair_design`` after
+it as in the stage, placement estimates, shift at SS)::
+
+  scan enable tree: 553 buffers taken out, 15116 sinks, buffers by level from the sinks: 630, 53, 5, 1
+
+and the worst enable path took about 560 ps from the port to the gate
+``u_hit_route.u_port_cg.u_icg`` (five buffers, two of them repeaters
+that ``repair_design`` added on the root's wire). The ECO in progress was
+stopped in its detailed route and ``make signoff`` started again; the
+tree stage and every top stage after it ran again.
