@@ -128,3 +128,38 @@ and the worst enable path took about 560 ps from the port to the gate
 that ``repair_design`` added on the root's wire). The ECO in progress was
 stopped in its detailed route and ``make signoff`` started again; the
 tree stage and every top stage after it ran again.
+
+The top again, with the enable tree
+-----------------------------------
+
+``make signoff NUM_CORES=15`` at commit e26b7ba kept the tile and the
+top's placement and stitching by their hashes, ran the tile's sign-off
+again beside the top (``SIGNOFF PASS``, as in runs/rt_tile_route_12.rst)
+and the top's stages from the tree on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+     - Result
+   * - Tree, balance, hold
+     - 45 s, 82 s, 68 s
+     - enable tree of 689 buffers in four levels for 15,116 sinks; 1,630 delay cells; 2,275 hold cells and 27 on the scan inputs
+   * - Global route
+     - 2,745 s
+     - no overflow; 3,391 slew buffers in 1,482 nets; 134 hold cells at SS
+
+::
+
+  grt: axi_clk_en_q setup 48.7 ps, hold 17.2 ps, clock -34.1 ps from the mean at SS
+  grt: closing round 1 on setup -23.8 ps, hold 8.3 ps at SS
+  grt: closing round 2 on setup -118.7 ps, hold -29.5 ps at SS
+  grt: closing round 3 on setup 0.1 ps, hold 8.3 ps at SS
+  grt: setup WNS 0.1 ps, TNS 0.0 ps, hold WNS 8.3 ps at SS
+
+The rounds did not close monotonically here: the route after round 1
+read -118.7 ps, worse than the -23.8 ps that round 1 had repaired, and the
+third round met setup. Three rounds are the limit, so a build whose third
+route misses would go to the detailed route with that miss and leave it
+to the routed ECO.

@@ -143,3 +143,4 @@ rt_array_route_10 second form (741e5dc): placement -317.6 ps on root_addr and gl
 rt_tile_route_12 make final-views-tile: routed ECO again with the mended clock-leaf split (5432 s; one route attempt; routed check setup +9.1 ps and no slew pin at SS; hold +3.9 ps at FF; clock-pin slew 43.4 ps at TT),rt_tile,6_eco,0.0091,,0.0039,,0 router violations,,,5123919
 rt_tile_route_12 make signoff then signoff run again without the stale pending row: SIGNOFF PASS (setup +9.1 ps; hold +3.9 ps at FF; shift hold +9.7 ps SS / +3.9 ps FF; clock-pin slew 43.4 ps; port skew 43.8 ps; skew 93.8 ps; 13.568 mW; IR 0.23%),rt_tile,signoff,0.00907,,0.003869,,0,8340.7,54163,8b88e27
 rt_array_route_11 make signoff: global route with closing rounds (2329 s; -121.2 then -60.2 then +0.2 ps on the routes; hold -2.4 ps at SS on entry_data[3351]; no overflow),rt_array,5_grt,0.0002,0.0,-0.0024,0,n/a,,,840e390
+rt_array_route_11 make signoff with the scan enable tree: global route (2745 s; closing rounds -23.8 then -118.7 then +0.1 ps; hold +8.3 ps at SS; no overflow),rt_array,5_grt,0.0001,0.0,0.0083,0,n/a,,,e26b7ba
