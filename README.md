@@ -61,10 +61,16 @@ Figures in this section come from the runs named.
   runs/rt_array_route_11.rst): the first form of the mend reached global
   route at -67.7 ps on the `ray_in_ready` port, which commit 741e5dc
   addresses. The global route then read -72.1 ps, which its last repair
-  had not seen; with closing rounds on the final routes (commits 8b88e27,
-  840e390) it read setup +0.2 ps and hold -2.4 ps at SS in `make signoff`,
-  whose detailed route, ECO and sign-off of the top were still running
-  when this README was written.
+  had not seen; closing rounds on the final routes (commits 8b88e27,
+  840e390) met setup there. The routed ECO's shift sessions then read
+  setup -4,293.5 ps at SS: placement had buffered `scan_en` into a chain
+  of over a hundred buffers in series, which the shift constraints now time
+  to the clock gates' SE pins. The tree stage now builds the enable as a
+  tree of clusters (commit e26b7ba, about 560 ps from the port on
+  placement estimates), and the top was laid out again from its tree:
+  global route setup +0.1 ps and hold +8.3 ps at SS. Its detailed route,
+  ECO and sign-off were running in `make signoff` when this README was
+  written.
 - The top's previous build (RTL of commit 3cab58f, flow of commit b8741f1,
   runs/rt_array_route_9.rst) ended in `SIGNOFF FAIL` with setup -7.2 ps on
   one endpoint at SS and 3 pins over the slew limit, hold met, port skew
