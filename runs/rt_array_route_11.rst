@@ -163,3 +163,7 @@ read -118.7 ps, worse than the -23.8 ps that round 1 had repaired, and the
 third round met setup. Three rounds are the limit, so a build whose third
 route misses would go to the detailed route with that miss and leave it
 to the routed ECO.
+
+The detailed route took 1,851 s at 10 threads (5,224 violations after the
+first optimization pass, 201 after the third, none at the end), and the
+routed ECO followed in the same run.
