@@ -167,3 +167,26 @@ to the routed ECO.
 The detailed route took 1,851 s at 10 threads (5,224 violations after the
 first optimization pass, 201 after the third, none at the end), and the
 routed ECO followed in the same run.
+
+The routed ECO's first round, in the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Result
+   * - FF, shift
+     - setup +805.7 ps, hold +3.9 ps
+   * - SS, shift
+     - setup +683.4 ps, hold +0.2 ps
+   * - TT, functional
+     - hold +3.9 ps; one clock leaf split (7 of 8 sinks to the copy, 58.9 ps at TT)
+   * - SS after the hold sessions
+     - setup -140.2 ps; 6 nets buffered for slew; setup repair ended at -4.0 ps
+   * - FF last
+     - hold +4.0 ps
+
+The edits touched 1,830 nets. The route stopped on DRT-1231 at
+``entry_data[2171]$_DFF_P_/SI``, whose net went on the drop list, and ran
+again. The ECO's routed check, its second round if the check misses, and
+the top's sign-off had not ended when this record was written.

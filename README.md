@@ -68,9 +68,13 @@ Figures in this section come from the runs named.
   to the clock gates' SE pins. The tree stage now builds the enable as a
   tree of clusters (commit e26b7ba, about 560 ps from the port on
   placement estimates), and the top was laid out again from its tree:
-  global route setup +0.1 ps and hold +8.3 ps at SS. Its detailed route,
-  ECO and sign-off were running in `make signoff` when this README was
-  written.
+  global route setup +0.1 ps and hold +8.3 ps at SS, detailed route with
+  no violation in 1,851 s. In the routed ECO's first round the shift
+  sessions read setup +683.4 ps at SS and +805.7 ps at FF, and setup at SS
+  after the hold sessions -140.2 ps, repaired to -4.0 ps on the session's
+  parasitics; its route stopped once on DRT-1231 and ran again. The ECO
+  and the top's sign-off were still running in `make signoff` when this
+  README was written, so the top has no sign-off figure on this revision.
 - The top's previous build (RTL of commit 3cab58f, flow of commit b8741f1,
   runs/rt_array_route_9.rst) ended in `SIGNOFF FAIL` with setup -7.2 ps on
   one endpoint at SS and 3 pins over the slew limit, hold met, port skew
