@@ -188,5 +188,17 @@ The routed ECO's first round, in the same run:
 
 The edits touched 1,830 nets. The route stopped on DRT-1231 at
 ``entry_data[2171]$_DFF_P_/SI``, whose net went on the drop list, and ran
-again. The ECO's routed check, its second round if the check misses, and
-the top's sign-off had not ended when this record was written.
+again, with no violation at its end. The routed result, extracted again::
+
+  eco: routed result, setup -82.0 ps and 44 pins over their slew limit at SS
+  eco: routed result, hold -27.9 ps at FF
+
+The worst setup paths are again ``node_rsp_data`` into the spine bus
+register ``u_node_rsp_dist.bus_data_q`` (-82.0 ps at bit 305, -51.2 ps at
+bit 278) and ``bus_valid_q`` to the same register (-66.5 ps), and the
+slew misses are hold cells of the response buffer's ``entry_data``
+inputs and the D pins they drive (416.2 ps at ``entry_data[824]``, against
+320 ps), the same places as in runs/rt_array_route_8.rst: the node
+response nets feed both the response buffer, whose inputs need hold cells
+at FF, and the bus register, whose setup is short at SS. The check missed,
+so the ECO's second round started on its own extraction.
