@@ -202,3 +202,20 @@ inputs and the D pins they drive (416.2 ps at ``entry_data[824]``, against
 response nets feed both the response buffer, whose inputs need hold cells
 at FF, and the bus register, whose setup is short at SS. The check missed,
 so the ECO's second round started on its own extraction.
+
+The worst path shows why (``reports/eco_check_SS.rpt`` of the round)::
+
+  1138.7 1138.7 v input external delay
+   138.4 1285.5 v hold38300/Y (HB4xp67_ASAP7_75t_R)
+    70.0 1355.5 v hold37320/Y (BUFx2_ASAP7_75t_R)
+    45.1 1400.6 v wire22365/Y (BUFx12_ASAP7_75t_SL)
+   ...
+         1595.5   data arrival time at bus_data_q[305]/D, required 1513.5
+
+Two hold cells (208 ps at SS) sit on the stem of the port net, ahead of
+the split between the response buffer's ``entry_data`` register, whose
+hold at FF they serve, and the bus register, whose setup they spend. The
+SS session keeps every hold cell, so setup repair could not take them off
+the bus register's path. A fix that this session did not try: give each
+``node_rsp_data`` net one branch to each destination before hold repair,
+so that the hold cells land on the response buffer's branch alone.
