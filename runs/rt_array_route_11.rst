@@ -219,3 +219,29 @@ SS session keeps every hold cell, so setup repair could not take them off
 the bus register's path. A fix that this session did not try: give each
 ``node_rsp_data`` net one branch to each destination before hold repair,
 so that the hold cells land on the response buffer's branch alone.
+
+Round 2, on the round's own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Result
+   * - SS, functional
+     - 19 nets buffered for slew, setup repaired to +5.4 ps, hold -6.3 ps
+   * - FF, functional
+     - hold -25.3 ps after repair
+   * - FF, shift / SS, shift
+     - setup +807.4 ps / +685.5 ps, hold +2.9 ps / +8.3 ps
+   * - TT, functional
+     - setup -5.2 ps, hold +5.7 ps
+   * - SS after the hold sessions
+     - setup -200.1 ps; 18 nets buffered for slew; setup repair ended at -39.8 ps
+   * - FF last
+     - hold +3.0 ps
+
+Each round's hold cells at FF took back what its setup repair at SS had
+won, on the same node response nets, so the second round ended further
+from setup than the first. The routed ECO cannot close these paths while
+hold cells sit on the shared stems; the branch split above is the change
+that the next layout of the top needs.
