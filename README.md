@@ -72,9 +72,15 @@ Figures in this section come from the runs named.
   no violation in 1,851 s. In the routed ECO's first round the shift
   sessions read setup +683.4 ps at SS and +805.7 ps at FF, and setup at SS
   after the hold sessions -140.2 ps, repaired to -4.0 ps on the session's
-  parasitics; its route stopped once on DRT-1231 and ran again. The ECO
-  and the top's sign-off were still running in `make signoff` when this
-  README was written, so the top has no sign-off figure on this revision.
+  parasitics; its route stopped once on DRT-1231 and ran again. Its routed
+  check read setup -82.0 ps with 44 pins over the slew limit at SS and
+  hold -27.9 ps at FF, and its second round ended its session repair at
+  -39.8 ps. The misses sit on the node response port nets, where hold
+  cells for the response buffer at FF stand on the stem shared with the
+  spine bus register, whose setup at SS they spend; the next layout of the
+  top needs those nets split by destination ahead of hold repair. The
+  top's sign-off did not run on this revision, so it has no sign-off
+  figure here.
 - The top's previous build (RTL of commit 3cab58f, flow of commit b8741f1,
   runs/rt_array_route_9.rst) ended in `SIGNOFF FAIL` with setup -7.2 ps on
   one endpoint at SS and 3 pins over the slew limit, hold met, port skew
@@ -135,9 +141,11 @@ Closed:
 
 Open, each with a row in `signoff/pending` where sign-off or a project
 script judges it:
-- rt_array on this revision's RTL and shift constraints: its layout in
-  `make signoff` had not reached sign-off when this README was written, so
-  the top rows below are the previous build's.
+- rt_array on this revision's RTL and shift constraints: no sign-off run;
+  its routed ECO missed setup at SS (-82.0 ps routed, first round) on the
+  node response nets, whose hold cells stand on the stems shared with the
+  spine bus register (runs/rt_array_route_11.rst). The top rows below are
+  the previous build's.
 - rt_array: on the previous build (flow of commit b8741f1,
   runs/rt_array_route_9.rst) setup misses by 7.2 ps on one endpoint at SS
   and 3 pins are over the slew limit; the clock checks, port-register skew
