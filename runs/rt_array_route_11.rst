@@ -245,3 +245,18 @@ won, on the same node response nets, so the second round ended further
 from setup than the first. The routed ECO cannot close these paths while
 hold cells sit on the shared stems; the branch split above is the change
 that the next layout of the top needs.
+
+The second round's routed result::
+
+  eco: routed result, setup -137.1 ps and 277 pins over their slew limit at SS
+  eco: routed result, hold -18.8 ps at FF
+  eco: routed result, 0 register clock pins over 60 ps of slew at TT, worst 40.6 ps
+  eco: round 2 routed, 3 of the checks missed
+
+The worst setup path now ends at the response buffer itself
+(``node_rsp_data[416]`` to ``entry_data[3488]``, -137.1 ps), and the worst
+slew is 606.6 ps at that register's D pin behind the hold cell
+``hold38360`` (limit 320 ps). The stage ends after two rounds
+(``ECO_ROUNDS``), so ``make signoff`` went on to the route repair, finish
+and sign-off on this database, which the session's end stopped; the top
+has no sign-off run on this revision.

@@ -144,3 +144,6 @@ rt_tile_route_12 make final-views-tile: routed ECO again with the mended clock-l
 rt_tile_route_12 make signoff then signoff run again without the stale pending row: SIGNOFF PASS (setup +9.1 ps; hold +3.9 ps at FF; shift hold +9.7 ps SS / +3.9 ps FF; clock-pin slew 43.4 ps; port skew 43.8 ps; skew 93.8 ps; 13.568 mW; IR 0.23%),rt_tile,signoff,0.00907,,0.003869,,0,8340.7,54163,8b88e27
 rt_array_route_11 make signoff: global route with closing rounds (2329 s; -121.2 then -60.2 then +0.2 ps on the routes; hold -2.4 ps at SS on entry_data[3351]; no overflow),rt_array,5_grt,0.0002,0.0,-0.0024,0,n/a,,,840e390
 rt_array_route_11 make signoff with the scan enable tree: global route (2745 s; closing rounds -23.8 then -118.7 then +0.1 ps; hold +8.3 ps at SS; no overflow),rt_array,5_grt,0.0001,0.0,0.0083,0,n/a,,,e26b7ba
+rt_array_route_11 make signoff with the scan enable tree: detailed route (1851 s; 0 violations),rt_array,6_route,,,,,0 router violations,,,e26b7ba
+rt_array_route_11 routed ECO round 1 routed check (setup -82.0 ps and 44 slew pins at SS on the node response nets; hold -27.9 ps at FF; shift setup +683.4 ps at SS),rt_array,6_eco,-0.082,,-0.0279,,0 router violations,,,e26b7ba
+rt_array_route_11 routed ECO round 2 routed check (setup -137.1 ps and 277 slew pins at SS; worst slew 606.6 ps behind a hold cell of entry_data; hold -18.8 ps at FF),rt_array,6_eco,-0.1371,,-0.0188,,,,,e26b7ba

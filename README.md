@@ -74,8 +74,8 @@ Figures in this section come from the runs named.
   after the hold sessions -140.2 ps, repaired to -4.0 ps on the session's
   parasitics; its route stopped once on DRT-1231 and ran again. Its routed
   check read setup -82.0 ps with 44 pins over the slew limit at SS and
-  hold -27.9 ps at FF, and its second round ended its session repair at
-  -39.8 ps. The misses sit on the node response port nets, where hold
+  hold -27.9 ps at FF, and its second round read -137.1 ps with 277 pins
+  over the slew limit (606.6 ps behind a hold cell) and hold -18.8 ps. The misses sit on the node response port nets, where hold
   cells for the response buffer at FF stand on the stem shared with the
   spine bus register, whose setup at SS they spend; the next layout of the
   top needs those nets split by destination ahead of hold repair. The
