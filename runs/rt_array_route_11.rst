@@ -257,6 +257,20 @@ The worst setup path now ends at the response buffer itself
 (``node_rsp_data[416]`` to ``entry_data[3488]``, -137.1 ps), and the worst
 slew is 606.6 ps at that register's D pin behind the hold cell
 ``hold38360`` (limit 320 ps). The stage ends after two rounds
-(``ECO_ROUNDS``), so ``make signoff`` went on to the route repair, finish
-and sign-off on this database, which the session's end stopped; the top
-has no sign-off run on this revision.
+(``ECO_ROUNDS``), so ``make signoff`` went on with this database: route
+repair (1 s, no marker), finish (97 s), GDS (20 s) and the three views
+(65 to 77 s). On its final netlist and database, in the same run:
+
+- the untimed-endpoint check: every register clocked and every endpoint
+  timed in func and shift;
+- the reset run (``RESET RUN PASS``: rt_tile in 8 s, rt_array in 60 s,
+  0 cycles with data unknown behind a low valid);
+- the isolation run with the supply loss in traffic (``ISOLATION RUN
+  PASS``: tiles isolated 0 edges after the supply fell, 0 always-on state
+  unknown, 104 rays, 92 results, 0 mismatches, nothing sent after the
+  loss).
+
+These two runs check function on the gate netlist with zero delay; they
+say nothing of its timing. The top's scan shift (416 chains) and its
+sign-off run had started and were stopped before their results, to end
+the session between runs; the top has no sign-off run on this revision.

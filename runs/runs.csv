@@ -147,3 +147,4 @@ rt_array_route_11 make signoff with the scan enable tree: global route (2745 s; 
 rt_array_route_11 make signoff with the scan enable tree: detailed route (1851 s; 0 violations),rt_array,6_route,,,,,0 router violations,,,e26b7ba
 rt_array_route_11 routed ECO round 1 routed check (setup -82.0 ps and 44 slew pins at SS on the node response nets; hold -27.9 ps at FF; shift setup +683.4 ps at SS),rt_array,6_eco,-0.082,,-0.0279,,0 router violations,,,e26b7ba
 rt_array_route_11 routed ECO round 2 routed check (setup -137.1 ps and 277 slew pins at SS; worst slew 606.6 ps behind a hold cell of entry_data; hold -18.8 ps at FF),rt_array,6_eco,-0.1371,,-0.0188,,,,,e26b7ba
+rt_array_route_11 make signoff on the second-round ECO database: reset run PASS and isolation run PASS on the final netlist; untimed-endpoint check passed in func and shift; scan shift and sign-off stopped before their results,rt_array,own-runs,,,,,,,,e26b7ba

@@ -78,9 +78,11 @@ Figures in this section come from the runs named.
   over the slew limit (606.6 ps behind a hold cell) and hold -18.8 ps. The misses sit on the node response port nets, where hold
   cells for the response buffer at FF stand on the stem shared with the
   spine bus register, whose setup at SS they spend; the next layout of the
-  top needs those nets split by destination ahead of hold repair. The
-  top's sign-off did not run on this revision, so it has no sign-off
-  figure here.
+  top needs those nets split by destination ahead of hold repair. On that
+  ECO's final netlist the untimed-endpoint check, the reset run and the
+  isolation run with the supply loss in traffic passed; the top's scan
+  shift and sign-off were stopped before their results, so the top has no
+  sign-off figure on this revision.
 - The top's previous build (RTL of commit 3cab58f, flow of commit b8741f1,
   runs/rt_array_route_9.rst) ended in `SIGNOFF FAIL` with setup -7.2 ps on
   one endpoint at SS and 3 pins over the slew limit, hold met, port skew
