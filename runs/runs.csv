@@ -148,3 +148,6 @@ rt_array_route_11 make signoff with the scan enable tree: detailed route (1851 s
 rt_array_route_11 routed ECO round 1 routed check (setup -82.0 ps and 44 slew pins at SS on the node response nets; hold -27.9 ps at FF; shift setup +683.4 ps at SS),rt_array,6_eco,-0.082,,-0.0279,,0 router violations,,,e26b7ba
 rt_array_route_11 routed ECO round 2 routed check (setup -137.1 ps and 277 slew pins at SS; worst slew 606.6 ps behind a hold cell of entry_data; hold -18.8 ps at FF),rt_array,6_eco,-0.1371,,-0.0188,,,,,e26b7ba
 rt_array_route_11 make signoff on the second-round ECO database: reset run PASS and isolation run PASS on the final netlist; untimed-endpoint check passed in func and shift; scan shift and sign-off stopped before their results,rt_array,own-runs,,,,,,,,e26b7ba
+rt_tile_route_12 make signoff: first tile sign-off after the second ECO (SIGNOFF FAIL on the stale pending row rt_tile:clocks alone; every check passed),rt_tile,signoff,0.00907,,0.003869,,0,8340.7,54163,8b88e27
+rt_array_route_11 make signoff: global route with the first form of the closing rounds stopped on EST-0104 at round 1 (setup -121.2 ps and hold -7.2 ps at SS on the final routes),rt_array,5_grt,-0.1212,,-0.0072,,n/a,,,8b88e27
+rt_array_route_11 make signoff before the enable tree: detailed route (1288 s; 0 violations) and routed ECO round 1 sessions (shift setup -4293.5 ps at SS and -760.1 ps at FF from the scan_en buffer chain); ECO stopped in its route,rt_array,6_eco,-4.2935,,,,,,,840e390

@@ -9,11 +9,11 @@ registers, power control and isolation. The target is ASAP7 at 960 MHz.
 
 ![rt_tile routed after its routed ECO on this revision's build (runs/rt_tile_route_12.rst, SIGNOFF PASS), signal wires on M2 to M5, made by flow/route_image.tcl on that final database and scaled to 500 pixels](doc/images/rt_tile_route.png)
 
-doc/images/rt_array_route.png is the last routed top database, from the
-previous RTL (commit 3cab58f): the final database after its
-two-round routed ECO in `make signoff` with the flow of commit b8741f1
-(runs/rt_array_route_9.rst, the run whose sign-off ended in `SIGNOFF
-FAIL`), drawn by flow/route_image.tcl with the tiles as their abstracts and
+doc/images/rt_array_route.png is the last routed top database: this
+revision's final database after the second round of its routed ECO in
+`make signoff` at commit e26b7ba (runs/rt_array_route_11.rst), which
+misses setup and slew at SS and hold at FF and has no sign-off run,
+drawn by flow/route_image.tcl with the tiles as their abstracts and
 scaled to 500 pixels.
 
 `rt_tile` is signed off at this revision: `signoff run signoff/rt_tile.toml`
