@@ -17,16 +17,18 @@ drawn by flow/route_image.tcl with the tiles as their abstracts and
 scaled to 500 pixels.
 
 `rt_tile` is signed off at this revision: `signoff run signoff/rt_tile.toml`
-ended in `SIGNOFF PASS` on the repaired RTL and shift constraints, inside
-`make signoff` (runs/rt_tile_route_12.rst, flow of commit 840e390, tile
-netlist of commit 107512f). The top, `rt_array`, is not signed off at this
+ended in `SIGNOFF PASS` on the repaired RTL and shift constraints, run
+alone at commit 8b88e27 and again inside `make signoff` at commit e26b7ba
+with the same database (runs/rt_tile_route_12.rst, tile netlist of commit
+107512f). The top, `rt_array`, is not signed off at this
 revision. Commit 92ba322 changed the top's RTL (a ray already taken now
 finishes through DRAIN and a DISPATCH_EN clear, and the isolation clamps
 close straight from `rt_pwr_good`) and the shift constraints of both
 levels, which until then left every register behind a clock gate untimed
-in shift (runs/repairs_1.rst). The top is being laid out again in that
-`make signoff` run, and its figures below come from the previous RTL
-unless a row says otherwise. Every known miss is listed in
+in shift (runs/repairs_1.rst). The top was laid out again in that
+`make signoff` run and its routed ECO missed timing
+(runs/rt_array_route_11.rst), so no sign-off ran on it; its figures below
+come from the previous RTL unless a row says otherwise. Every known miss is listed in
 `signoff/pending` with its figure and cause.
 
 ## State of this revision
