@@ -139,10 +139,10 @@ set async_inputs [get_ports {rst_n s_axi_aresetn rt_pwr_good}]
 set_input_delay -clock clk 0 $async_inputs
 # rst_n, s_axi_aresetn and rt_pwr_good may change at any time and enter
 # through two-flop synchronisers, so the wire to the first stage is bounded
-# by one core period instead of a budget. The bound also covers the path
-# from rt_pwr_good through the isolation clamps, which close straight from
-# the pin, so a register behind a clamp takes the clamped value on every
-# clk edge that reaches it one period or more after the fall.
+# by one core period instead of a budget. With test_mode low the isolation
+# clamps close from the synchronised rt_pwr_good, so the synchroniser's
+# first stage is the pin's only load in timing, which the flow's constraint
+# check holds.
 set_max_delay 1041.7 -ignore_clock_latency -from $async_inputs
 # The first synchroniser stage resolves whatever arrives, so no hold check.
 set_false_path -hold -from $async_inputs

@@ -229,8 +229,8 @@ synchroniser. The regulator must:
 - raise ``rt_pwr_good`` once VDD_RT is in its operating range after
   ``rt_pwr_req`` rises,
 - keep VDD_RT up while ``rt_pwr_req`` is high,
-- lower ``rt_pwr_good`` after ``rt_pwr_req`` falls, and no later than VDD_RT
-  leaves its operating range,
+- lower ``rt_pwr_good`` after ``rt_pwr_req`` falls, and at least 4.2 ns
+  before VDD_RT leaves its operating range,
 - answer each request within PWR_LIMIT ``clk`` cycles.
 
 PWR_LIMIT resets to 65,536 cycles (about 68.3 us at 960 MHz), and software
@@ -260,12 +260,15 @@ wins over a change of PWR_ON by the controller on the same edge.
 Each wait (WAIT_ON, DRAIN, WAIT_OFF) is limited to PWR_LIMIT cycles. If the
 synchronised ``rt_pwr_good`` falls in RESET, ON or DRAIN, the tiles are
 reset at once, the per-tile ray counts are cleared and the controller goes
-to OFF. The clamps do not wait for the synchroniser. They close as soon as
-the ``rt_pwr_good`` pin falls, and the path from the pin through the clamps
-to the registers behind them is timed to one ``clk`` period (1041.7 ps at
-SS, without the clock's insertion delay), so every edge that reaches those
-registers one period or more after the fall takes clamped values. Every ray taken without
-a result is lost, and software must send it again. Node and leaf
+to OFF. The clamps close on a ``clk`` edge, from the synchronised
+``rt_pwr_good``, so that every register behind them takes a tile transfer
+whole or not at all. The time for which the regulator keeps VDD_RT in
+range after ``rt_pwr_good`` falls is four ``clk`` periods at 960 MHz: up to one
+until the edge on which the synchroniser's first stage samples the fall,
+one for its second stage, one for the isolation register and one for the
+path from that register through the clamps to the registers behind them,
+on whose edge the last values from the tile are taken. Every ray taken
+without a result is lost, and software must send it again. Node and leaf
 requests already sent stay outstanding at the top, so the cache and the
 triangle unit must still answer each of them. Their answers are dropped and
 credited, and dispatch waits until every one is back.
@@ -315,8 +318,10 @@ supply up, and only then raises ``rt_pwr_req`` again.
 
 With ``test_mode`` high, ``rt_pwr_req`` is held high and the clamps and the
 tile reset follow the ``rt_pwr_good`` pin alone, because the synchroniser's
-flops carry scan data. The tiles stay isolated and in reset whenever
-``rt_pwr_good`` is low, in test mode too.
+flops carry scan data. The tiles stay isolated and in reset while
+``rt_pwr_good`` is low: in functional mode from the second ``clk`` edge
+after the one on which the synchroniser's first stage samples the fall, and
+in test mode at once.
 
 Isolation and power intent
 --------------------------

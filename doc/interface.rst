@@ -553,11 +553,12 @@ the per-tile ray counts are cleared and the controller goes to OFF. Every ray
 taken from ``ray_in`` without a result, including one still held in the
 dispatcher, is lost and software must send it again.
 
-The isolation clamps close as soon as the ``rt_pwr_good`` pin falls, before
-the synchroniser has seen it, because VDD_RT may leave its range at that
-moment. The path from the pin through the clamps to every register behind
-them is timed to one ``clk`` period, so a ``clk`` edge that reaches those
-registers one period or more after the fall takes only clamped values. Whenever the synchronised ``rt_pwr_good`` is low the tiles
+The isolation clamps close on a ``clk`` edge, from the synchronised
+``rt_pwr_good`` through the isolation register, so that each register
+behind them takes a tile transfer whole or not at all. The regulator must
+therefore keep VDD_RT in its operating range for a stated time after
+``rt_pwr_good`` falls, which the Protea-RTT integration guide gives in its
+Power sequence. Whenever the synchronised ``rt_pwr_good`` is low the tiles
 are also in reset. With ``test_mode`` high, ``rt_pwr_req`` is held high and
 isolation is off, but the tile reset is then also taken from the
 ``rt_pwr_good`` pin directly, because the synchroniser's flops carry scan

@@ -53,6 +53,38 @@ puts $report "$::level $stage, mode $mode, corner $::slow_corner"
 puts $report $text
 close $report
 
+# rt_pwr_good enters the top's functional mode at the synchroniser alone
+# The pin may fall at any moment between clk edges. A register that takes
+# it, or takes a clamp that it closes, can see the fall on an edge of its
+# own and take one tile transfer half clamped, so in this mode the clamps
+# close from the synchronised copy. Every path from the pin must end at
+# the synchroniser's first stage.
+set stray_ends {}
+if {$::level eq "rt_array" && $mode eq "func"} {
+  set first_stage {u_power_ctrl.u_sync_good.first_stage$_DFF_P_/D}
+  set ends {}
+  foreach path_end [find_timing_paths -from [get_ports rt_pwr_good] -path_delay max \
+                      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend ends [get_full_name [[$path_end path] pin]]
+  }
+  set ends [lsort -unique $ends]
+  set stray_ends [lsearch -all -inline -exact -not $ends $first_stage]
+  set report [open [file join $report_dir constraint_check_$mode.rpt] a]
+  puts $report "rt_pwr_good ends: [llength $ends]"
+  foreach end $ends {
+    puts $report "  $end"
+  }
+  close $report
+  if {$first_stage ni $ends} {
+    puts "constraint check: $::level $mode: rt_pwr_good does not reach $first_stage"
+    exit 1
+  }
+  puts "constraint check: $::level $mode: rt_pwr_good reaches [llength $ends] endpoints, [llength $stray_ends] of them past the synchroniser's first stage"
+  foreach end [lrange $stray_ends 0 9] {
+    puts "constraint check: $::level $mode: rt_pwr_good reaches $end"
+  }
+}
+
 # Fail on any line, and show the first names
 set names [lsearch -all -inline [split $text "\n"] "  *"]
 set counts [regexp -all -inline {There (?:are|is) [0-9]+ [a-z/ ]+} $text]
@@ -61,6 +93,9 @@ if {[string trim $text] ne ""} {
   foreach name [lrange $names 0 9] {
     puts "constraint check: $::level $mode: [string trim $name]"
   }
+  exit 1
+}
+if {[llength $stray_ends] > 0} {
   exit 1
 }
 puts "constraint check: $::level $mode: every register clocked and every endpoint timed"

@@ -30,6 +30,72 @@ $phase_port_net setDoNotTouch 1
 $phase_driver setDoNotTouch 1
 puts "hold: [$phase_driver getName] and its nets kept free of hold cells"
 
+# Split the data input stems by destination
+# Each data input port drives one port buffer, and where that buffer feeds
+# both registers and logic, the registers (the response buffer's entries,
+# behind node_rsp_data) need hold delay at FF while the logic (the bypass
+# into the spine bus register) is short of setup at SS. Hold repair puts its
+# delay on the first driver along the path that has a failing load, which
+# is the port itself, so the delay sat on the stem that both share, and
+# each routed ECO round's hold repair at FF undid its setup repair at SS
+# (runs/rt_array_route_11.rst). The port nets are kept from every repair,
+# and a buffer at the registers' centre drives the registers alone, so
+# that hold delay lands on the register branch.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set data_inputs {}
+set kept_stems 0
+set split_stems 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || ![regexp {^(node_|ray_in_|result_|leaf_req_|hit_ret_)} $name]} {
+    continue
+  }
+  lappend data_inputs $name
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set stem [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$stem getMaster] getName]]} {
+    continue
+  }
+  $net setDoNotTouch 1
+  incr kept_stems
+  set registers {}
+  set others 0
+  set x 0
+  set y 0
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [$stem getName]/Y]] -filter "direction == input"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
+      lassign [$iterm getAvgXY] ok load_x load_y
+      incr x $load_x
+      incr y $load_y
+      lappend registers $pin
+    } else {
+      incr others
+    }
+  }
+  if {[llength $registers] == 0 || $others == 0} {
+    continue
+  }
+  regsub -all {[^A-Za-z0-9_]} $name _ suffix
+  set count [llength $registers]
+  insert_buffer -buffer_cell $::buffer_cell -net [get_nets -of_objects [get_pins [$stem getName]/Y]] \
+    -load_pins $registers -location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]] \
+    -buffer_name stem_split_$suffix -net_name stem_split_$suffix
+  incr split_stems
+}
+puts "hold: [llength $data_inputs] data inputs, $kept_stems port nets kept from repair, $split_stems stems split at their registers"
+if {$kept_stems == 0} {
+  error "hold: no data input drives a single port buffer"
+}
+
 # Repair hold in the functional mode
 # The scan flops check hold on SI whatever scan_en is, so this mode holds
 # every scan hop too, though a hop between branches passes a lock-up latch.
@@ -46,10 +112,25 @@ estimate_parasitics -placement
 read_sdc [file join $::project_dir constraints ${::level}_func.sdc]
 read_sdc [file join $::project_dir constraints $::level.sdc]
 set_propagated_clock [all_clocks]
+# The response buffer's entries take node_rsp_data with 60 ps more hold
+# margin. On the routed top their clock came out 45 ps later against the
+# mean arrival than on this stage's estimate, and the wire from the port
+# 26 ps faster, so that they missed hold by up to 27.9 ps at FF where this
+# stage had seen 51 ps of slack (runs/rt_array_route_11.rst). Delay added
+# here is legalized with the placement, while the routed ECO must fit its
+# cells between the entries' 4,096 registers. The setup slack of these
+# paths at SS is about 400 ps. The budget comes back before the report.
+set response_inputs [get_ports node_rsp_data*]
+set response_guard 60
+if {![string is double -strict $::budget_origin(clk)]} {
+  error "hold: the port budgets do not count from the mean arrival as a number"
+}
+set_input_delay -clock clk -min [expr {$::budget_origin(clk) - $response_guard}] $response_inputs
 estimate_parasitics -placement
 set cells_before [llength [[ord::get_db_block] getInsts]]
 repair_timing -hold -hold_margin 14 -repair_tns 100 -max_buffer_percent 40
 puts "hold: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] hold cells added"
+set_input_delay -clock clk -min $::budget_origin(clk) $response_inputs
 
 # Repair hold on the scan inputs
 # The functional modes hold scan_in at 0, so the paths from the scan inputs

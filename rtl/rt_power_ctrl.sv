@@ -252,10 +252,12 @@ module rt_power_ctrl
       end
     end
 
-    // Close the clamps straight from the pin, because VDD_RT may leave its
-    // range as rt_pwr_good falls, before the synchroniser has seen it. In test
-    // mode the synchroniser carries scan data, so the pin alone decides.
-    assign iso_pass[tile] = rt_pwr_good && (test_mode || !copy_q);
+    // The clamps close on a clk edge, from the synchronised rt_pwr_good through
+    // the isolation register, so that every register behind them takes a tile
+    // transfer whole or not at all. The regulator keeps VDD_RT in range long
+    // enough for that (Protea-RTT integration guide, Power sequence). In test
+    // mode the synchroniser carries scan data, so the pin itself decides.
+    assign iso_pass[tile] = test_mode ? rt_pwr_good : !copy_q;
     assign tile_rst_n[tile] = !tile_reset_q[tile % ROWS + 1] && (!test_mode || rt_pwr_good);
   end
 
