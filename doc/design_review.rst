@@ -46,7 +46,7 @@ reset run on the netlists added P1 and P2.
    * - R6
      - A regulator that never raised or dropped ``rt_pwr_good`` hung the power controller, and ``test_mode`` released isolation over a supply still ramping.
      - medium
-     - Time limits on every wait with PWR_TIMEOUT and ``irq``, an on request cancels an off, tiles isolated and in reset whenever ``rt_pwr_good`` is low.
+     - Time limits on every wait with PWR_TIMEOUT and ``irq``, an on request cancels an off, tiles isolated and in reset while the synchronised ``rt_pwr_good`` is low, and while the pin is low in ``test_mode``.
      - ``+test=power_faults``
    * - R7
      - A ray sent to an idle tile in the two cycles before dispatch stopped was not yet visible on its ``idle`` output, so the tiles were switched off with the ray inside.

@@ -26,6 +26,8 @@ def parse_arguments():
     parser.add_argument("--rays-again", type=int, default=8, help="rays after the second power-up")
     parser.add_argument("--rays-lost", type=int, default=16,
                         help="rays sent before VDD_RT is lost in traffic, a quarter of them returned first")
+    parser.add_argument("--supply-hold", type=float, default=4.2,
+                        help="time from the rt_pwr_good fall to the VDD_RT loss in traffic, ns")
     parser.add_argument("--off-cycles", type=int, default=200, help="cycles with VDD_RT off before the first power-up")
     parser.add_argument("--out", default=os.path.join(build, "isolation_run"), help="folder for models, builds and logs")
     parser.add_argument("--timeout", type=int, default=600, help="limit of each step, s")
@@ -129,12 +131,16 @@ def main():
         raise RunError(f"case {arguments.case} is larger than the bench holds")
     if arguments.rays + arguments.rays_again + arguments.rays_lost > ray_count:
         raise RunError(f"case {arguments.case} has {ray_count} rays, fewer than the run sends")
+    if arguments.supply_hold < 0:
+        raise RunError("--supply-hold must not be negative")
     if arguments.rays_lost < 4:
         raise RunError("--rays-lost must be at least 4, so that rays are in flight when the supply falls")
     plusargs += [f"+rays_first={arguments.rays}", f"+rays_second={arguments.rays_again}",
-                 f"+rays_lost={arguments.rays_lost}", f"+off_cycles={arguments.off_cycles}"]
+                 f"+rays_lost={arguments.rays_lost}", f"+off_cycles={arguments.off_cycles}",
+                 f"+supply_hold_ps={round(arguments.supply_hold * 1000)}"]
     say(TAG, f"case {arguments.case}: {node_count} nodes, {ray_count} rays, {arguments.rays} + "
-             f"{arguments.rays_again} sent, then {arguments.rays_lost} with VDD_RT lost in traffic")
+             f"{arguments.rays_again} sent, then {arguments.rays_lost} with VDD_RT lost in traffic "
+             f"{arguments.supply_hold:.3f} ns after rt_pwr_good")
 
     # Build the tile core on the switched supply
     # The top is always the netlist. Each tile is a model on the bench's VDD_RT

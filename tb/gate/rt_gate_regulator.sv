@@ -14,31 +14,42 @@ module rt_gate_regulator (
   int good_delay;
   int off_delay;
 
+  // Time from the fall of rt_pwr_good to the loss of VDD_RT, ns
+  real supply_hold;
+
   int count;
   logic good;
   logic supply;
   logic lost;
+  logic falling;
+  logic dropping;
+  event good_lost;
 
   initial begin
     on_delay = 10;
     good_delay = 4;
     off_delay = 4;
+    supply_hold = 4.2;
     count = 0;
     good = 1'b0;
     supply = 1'b0;
     lost = 1'b0;
+    falling = 1'b0;
+    dropping = 1'b0;
     rt_pwr_good = 1'b0;
     vdd_rt = 1'b0;
   end
 
-  // Ramp the supply after the request, then report it good. The supply and
-  // its good signal fall together when the request is dropped.
+  // Ramp the supply after the request, then report it good. Once the request
+  // is dropped, lower rt_pwr_good and let VDD_RT follow supply_hold later.
   always @(posedge clk) begin
     if (lost) begin
       count = 0;
-      if (rt_pwr_req !== 1'b1) begin
+      if (rt_pwr_req !== 1'b1 && !supply) begin
         lost = 1'b0;
       end
+    end else if (falling) begin
+      count = 0;
     end else if (rt_pwr_req === 1'b1 && !good) begin
       count = count + 1;
       if (!supply && count >= on_delay) begin
@@ -54,19 +65,22 @@ module rt_gate_regulator (
       count = count + 1;
       if (count >= off_delay) begin
         good = 1'b0;
-        supply = 1'b0;
+        falling = 1'b1;
         count = 0;
-        $display("[%0d] regulator: VDD_RT off and rt_pwr_good low", cycle);
       end
     end else begin
       count = 0;
     end
   end
 
-  // Change the supply and the answer mid-cycle, since both are asynchronous to clk
+  // Change the answer mid-cycle, since it is asynchronous to clk
   always @(negedge clk) begin
     vdd_rt = supply;
     rt_pwr_good <= good;
+    if (falling && !dropping) begin
+      $display("[%0d] regulator: rt_pwr_good low, VDD_RT to follow in %0.3f ns", cycle, supply_hold);
+      -> good_lost;
+    end
   end
 
   // Note the time of each rising clk edge
@@ -78,18 +92,29 @@ module rt_gate_regulator (
     edge_time = $realtime;
   end
 
-  // Lose VDD_RT and rt_pwr_good together at the time of the call, and keep both low until
-  // rt_pwr_req has fallen
+  // Lower rt_pwr_good at the time of the call and lose VDD_RT supply_hold later, then keep
+  // both low until rt_pwr_req has fallen
   task lose_supply;
     begin
       lost = 1'b1;
       good = 1'b0;
-      supply = 1'b0;
+      falling = 1'b1;
       count = 0;
-      vdd_rt = 1'b0;
       rt_pwr_good = 1'b0;
-      $display("[%0d] regulator: VDD_RT and rt_pwr_good lost %0.3f ns after the clk edge", cycle, $realtime - edge_time);
+      $display("[%0d] regulator: rt_pwr_good lost %0.3f ns after the clk edge, VDD_RT to follow in %0.3f ns",
+               cycle, $realtime - edge_time, supply_hold);
+      -> good_lost;
     end
   endtask
+
+  always @(good_lost) begin
+    dropping = 1'b1;
+    #(supply_hold);
+    supply = 1'b0;
+    falling = 1'b0;
+    dropping = 1'b0;
+    vdd_rt = 1'b0;
+    $display("[%0d] regulator: VDD_RT off %0.3f ns after the clk edge", cycle, $realtime - edge_time);
+  end
 
 endmodule

@@ -24,6 +24,7 @@ module rt_isolation_tb;
   int rays_first;
   int rays_second;
   int rays_lost;
+  int supply_hold_ps;
   int cycle_limit;
 
   logic clk;
@@ -46,6 +47,17 @@ module rt_isolation_tb;
   int loss_leaf_requests;
   int loss_results;
   int loss_start;
+  int loss_whole;
+  int loss_broken;
+  int fall_tile;
+  logic [63:0] fall_result;
+
+  // Results as the tiles send them
+  logic [TILES-1:0] tile_result_valid;
+  logic [TILES*64-1:0] tile_result_data;
+  logic [63:0] sent_word;
+  logic [63:0] tile_sent [MAX_RAYS];
+  logic tile_sent_seen [MAX_RAYS];
 
   // Outputs
   logic node_req_valid;
@@ -249,7 +261,14 @@ module rt_isolation_tb;
 
   assign isolated = iso_pass === {TILES{1'b0}};
 
-  task fail(input [8*96-1:0] message);
+  assign tile_result_valid = {dut.u_tile7.result_valid, dut.u_tile6.result_valid, dut.u_tile5.result_valid,
+                              dut.u_tile4.result_valid, dut.u_tile3.result_valid, dut.u_tile2.result_valid,
+                              dut.u_tile1.result_valid, dut.u_tile0.result_valid};
+  assign tile_result_data = {dut.u_tile7.result_data, dut.u_tile6.result_data, dut.u_tile5.result_data,
+                             dut.u_tile4.result_data, dut.u_tile3.result_data, dut.u_tile2.result_data,
+                             dut.u_tile1.result_data, dut.u_tile0.result_data};
+
+  task automatic fail(input [8*96-1:0] message);
     begin
       errors = errors + 1;
       if (errors <= 20) begin
@@ -336,6 +355,35 @@ module rt_isolation_tb;
       end
       if (result_valid === 1'b1 && result_ready === 1'b1) begin
         loss_results = loss_results + 1;
+      end
+    end
+  end
+
+  // Note each result that a powered tile sends, by its ray
+  always @(negedge clk) begin
+    for (int tile = 0; tile < TILES; tile++) begin
+      sent_word = tile_result_data[tile*64 +: 64];
+      if (vdd_rt === 1'b1 && tile_result_valid[tile] === 1'b1 && (^sent_word) !== 1'bx
+          && sent_word[63:48] < MAX_RAYS) begin
+        tile_sent[sent_word[63:48]] = sent_word;
+        tile_sent_seen[sent_word[63:48]] = 1'b1;
+      end
+    end
+  end
+
+  // Check that every result the port shows after the rt_pwr_good fall is one that a tile sent,
+  // with no bit clamped on the way. A clamp closing in the middle of a transfer would zero part
+  // of it.
+  always @(posedge clk) begin
+    if (loss_watch && result_valid !== 1'b0) begin
+      if ((^result_data) !== 1'bx && result_data[63:48] < MAX_RAYS && tile_sent_seen[result_data[63:48]] === 1'b1
+          && tile_sent[result_data[63:48]] === result_data) begin
+        if (result_valid === 1'b1 && result_ready === 1'b1) begin
+          loss_whole = loss_whole + 1;
+        end
+      end else begin
+        loss_broken = loss_broken + 1;
+        fail("result after the rt_pwr_good fall is not one that a tile sent");
       end
     end
   end
@@ -442,6 +490,9 @@ module rt_isolation_tb;
     loss_node_requests = 0;
     loss_leaf_requests = 0;
     loss_results = 0;
+    loss_whole = 0;
+    loss_broken = 0;
+    fall_tile = -1;
     off_count = 0;
     next_ray = 0;
     ray_limit = 0;
@@ -456,6 +507,7 @@ module rt_isolation_tb;
     end
     for (int ray = 0; ray < MAX_RAYS; ray++) begin
       done[ray] = 1'b0;
+      tile_sent_seen[ray] = 1'b0;
     end
     if (!$value$plusargs("off_cycles=%d", off_cycles)) begin
       off_cycles = 200;
@@ -469,6 +521,9 @@ module rt_isolation_tb;
     if (!$value$plusargs("rays_lost=%d", rays_lost)) begin
       rays_lost = 16;
     end
+    if (!$value$plusargs("supply_hold_ps=%d", supply_hold_ps)) begin
+      supply_hold_ps = 4200;
+    end
     if (!$value$plusargs("cycle_limit=%d", cycle_limit)) begin
       cycle_limit = 20000;
     end
@@ -479,6 +534,7 @@ module rt_isolation_tb;
 
     // Reset with VDD_RT off, then keep it off for a while after rt_pwr_req
     u_regulator.on_delay = off_cycles;
+    u_regulator.supply_hold = supply_hold_ps / 1000.0;
     rst_n = 1'b0;
     s_axi_aresetn = 1'b0;
     $display("[%0d] reset: every flop unknown, VDD_RT off", cycle);
@@ -535,27 +591,52 @@ module rt_isolation_tb;
     while (results - loss_start < rays_lost / 4 && cycle - phase_start < cycle_limit) begin
       @(posedge clk);
     end
+
+    // Find a cycle in which a tile of the south row sends a result, 100 ps after its clk edge.
+    // That row feeds the result port directly, so its result can still leave before the tile
+    // reset empties the merge chain. A fall this early in the cycle leaves the most time until
+    // the edge that samples it.
+    phase_start = cycle;
+    while (fall_tile < 0 && cycle - phase_start < 2000) begin
+      @(posedge clk);
+      #0.1;
+      for (int tile = TILES / 2 - 1; tile < TILES; tile += TILES / 2) begin
+        if (tile_result_valid[tile] === 1'b1) begin
+          fall_tile = tile;
+        end
+      end
+    end
     if (rt_pwr_req !== 1'b1 || isolated !== 1'b0 || results - loss_start >= rays_lost) begin
       fail("the tiles were not on with rays in flight before the supply loss");
     end
     $display("[%0d] loss: %0d rays taken, %0d results, %0d node responses, %0d leaf requests",
              cycle, next_ray, results, u_cache.responses, u_triangle.requests);
 
-    // Drop VDD_RT and rt_pwr_good 100 ps after a clk edge, and watch every always-on flop and
-    // every output from that instant
-    @(posedge clk);
-    #0.1;
+    // Lower rt_pwr_good in that cycle and let the regulator drop VDD_RT later. Watch every
+    // always-on flop and every output from the fall on.
+    if (fall_tile < 0 || tile_result_valid[fall_tile] !== 1'b1 || vdd_rt !== 1'b1) begin
+      fail("no south-row tile sends a result in the cycle in which rt_pwr_good falls");
+    end else begin
+      fall_result = tile_result_data[fall_tile*64 +: 64];
+      $display("[%0d] loss: u_tile%0d sends the result of ray %0d as rt_pwr_good falls", cycle, fall_tile,
+               fall_result[63:48]);
+    end
     u_regulator.lose_supply();
     loss_watch = 1'b1;
     loss_cycle = cycle;
     wait_isolation(1'b1, 8);
-    $display("[%0d] loss: tiles isolated %0d edges after the supply fell", cycle, cycle - loss_cycle);
+    $display("[%0d] loss: tiles isolated %0d edges after rt_pwr_good fell, VDD_RT %b", cycle, cycle - loss_cycle,
+             vdd_rt);
 
     // Stay off, with the lost rays left without a result
     repeat (100) @(posedge clk);
     u_axi.read(ADDRESS_STATUS, read_data, response);
     $display("[%0d] loss: STATUS %h, rt_pwr_req %b, %0d results since the loss", cycle, read_data, rt_pwr_req,
              loss_results);
+    if (fall_tile >= 0) begin
+      $display("[%0d] loss: the result of ray %0d from u_tile%0d %0s", cycle, fall_result[63:48], fall_tile,
+               done[fall_result[63:48]] ? "left the port" : "was dropped in the top");
+    end
     if ((read_data & 32'h0000_040F) !== 32'h0000_0400 || rt_pwr_req !== 1'b0) begin
       fail("the array is not OFF with PWR_LOST and rt_pwr_req low after the supply loss");
     end
@@ -576,8 +657,10 @@ module rt_isolation_tb;
     $display("  node requests %0d, responses %0d, leaf requests %0d, hit returns %0d",
              u_cache.requests, u_cache.responses, u_triangle.requests, u_triangle.answers);
     $display("  cycles with data unknown behind a low valid: %0d", u_check.data_unknown);
-    $display("  after the supply loss: %0d node requests, %0d leaf requests, %0d results", loss_node_requests,
+    $display("  after the rt_pwr_good fall: %0d node requests, %0d leaf requests, %0d results", loss_node_requests,
              loss_leaf_requests, loss_results);
+    $display("  VDD_RT off %0d ps after rt_pwr_good: %0d whole results out, %0d cycles with a result no tile sent",
+             supply_hold_ps, loss_whole, loss_broken);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
