@@ -39,10 +39,14 @@ puts "hold: [$phase_driver getName] and its nets kept free of hold cells"
 # is the port itself, so the delay sat on the stem that both share, and
 # each routed ECO round's hold repair at FF undid its setup repair at SS
 # (runs/rt_array_route_11.rst). The port nets are kept from every repair,
-# and a buffer at the registers' centre drives the registers alone, so
-# that hold delay lands on the register branch.
+# and a hold delay cell at the registers' centre drives the registers
+# alone, so that hold delay lands on the register branch. A plain buffer
+# there left most branches to hold repair, and the two cells on each of
+# the 411 branches overflowed the global route in the spine channel
+# around the response buffer (total overflow 250, runs/rt_array_route_12.rst).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set split_cell HB4xp67_ASAP7_75t_R
 set data_inputs {}
 set kept_stems 0
 set split_stems 0
@@ -86,7 +90,7 @@ foreach bterm [$block getBTerms] {
   }
   regsub -all {[^A-Za-z0-9_]} $name _ suffix
   set count [llength $registers]
-  insert_buffer -buffer_cell $::buffer_cell -net [get_nets -of_objects [get_pins [$stem getName]/Y]] \
+  insert_buffer -buffer_cell $split_cell -net [get_nets -of_objects [get_pins [$stem getName]/Y]] \
     -load_pins $registers -location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]] \
     -buffer_name stem_split_$suffix -net_name stem_split_$suffix
   incr split_stems

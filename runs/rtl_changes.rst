@@ -145,3 +145,23 @@ the report or failing test that called for it.
        controller's own copy of that register tells the drain the same.
      - The synthesized top is 30,603 cells. The twelve bench runs, the drain
        cases at two more seeds and the isolation run pass on it.
+   * - ``rt_power_ctrl``: in functional mode the isolation clamps close
+       from the isolation register, which follows the synchronised
+       ``rt_pwr_good``; in test mode the pin still decides
+     - With the clamps closed straight from the pin between ``clk`` edges,
+       a register behind a clamp could see the fall on an edge of its own,
+       so one tile transfer could be taken half clamped. With 300 ps
+       from the clamp to the merge queue on ``result_valid``, 150 ps on
+       the data bits and ``rt_pwr_good`` falling 850 ps after the edge on
+       which tile 3 raised a result, the queue takes the valid bit
+       unclamped and the data already clamped, and a zero result leaves
+       the port in ON and is counted as returned. No gate-delay simulation
+       of the case was run here. The untimed-endpoint check on the previous top's final database
+       found ``rt_pwr_good`` reaching 5,530 endpoints in the functional
+       mode, 5,529 of them past the synchroniser's first stage.
+     - The synthesized top is 30,609 cells. The twelve bench runs pass
+       (``signoff run --only lock,design,bench``), and the isolation run
+       with VDD_RT lost 4.2 ns after ``rt_pwr_good`` and a result in the
+       fall's cycle passes; with VDD_RT lost at the fall or one period
+       after it the run fails on a result that no tile sent
+       (runs/rt_array_route_12.rst).
