@@ -150,7 +150,12 @@ share_phase_window placement
 set_routing_layers \
   -signal $::min_routing_layer-$::max_routing_layer \
   -clock $::min_clock_routing_layer-$::max_routing_layer
-set_global_routing_layer_adjustment $::min_routing_layer-$::max_routing_layer 0.25
+# A quarter of each layer held back left the spine channel beside the
+# response buffer at the router's limit: the first route of the split
+# node response stems needed 18 extra iterations to clear its overflow,
+# and the incremental route after the first closing repair ended in
+# GRT-0116 (runs/rt_array_route_12.rst). A fifth is held back.
+set_global_routing_layer_adjustment $::min_routing_layer-$::max_routing_layer 0.20
 
 # Read the constraints, so that the router knows the clock nets
 set ::clock_tree_built 1

@@ -1,0 +1,112 @@
+rt_array: clamps on a clk edge and the node response stems split
+==================================================================
+
+The top's RTL of commit 192306f (30,609 cells) with the isolation clamps
+closed from the isolation register in functional mode, laid out again
+from placement on the views of the signed-off tile of
+runs/rt_tile_route_12.rst, whose stages were all kept by their hashes.
+
+The clamps and the regulator contract
+-------------------------------------
+
+The untimed-endpoint check now follows every path from ``rt_pwr_good`` in
+the top's functional mode and fails unless each ends at the synchroniser's
+first stage. Run by hand on the final database of the previous layout
+(runs/rt_array_route_11.rst, clamps straight from the pin)::
+
+  constraint check: rt_array func: rt_pwr_good reaches 5530 endpoints, 5529 of them past the synchroniser's first stage
+  constraint check: rt_array func: rt_pwr_good reaches _38862_/B
+  constraint check: rt_array func: rt_pwr_good reaches scan_out[0]
+
+The isolation run's regulator now drops VDD_RT a set time after
+``rt_pwr_good`` falls (4.2 ns by default), and the supply loss is timed
+100 ps after an edge on which ``u_tile3`` or ``u_tile7`` raises
+``result_valid``. On the synthesized top of commit 192306f::
+
+  [5891] loss: u_tile3 sends the result of ray 88 as rt_pwr_good falls
+  [5894] loss: tiles isolated 3 edges after rt_pwr_good fell, VDD_RT 1
+  [5999] loss: the result of ray 88 from u_tile3 left the port
+    VDD_RT off 4200 ps after rt_pwr_good: 1 whole results out, 0 cycles with a result no tile sent
+  ISOLATION RUN PASS
+
+With ``--supply-hold 0`` the same run fails (two cycles with a result that
+no tile sent, 7,200 always-on flops unknown), and with one clock period
+(``--supply-hold 1.041667``) it fails too (one such cycle, 4,828 flops
+unknown). ``signoff run --only lock,design,bench`` on the top passed all
+15 bench items on the new RTL.
+
+The node response stems
+-----------------------
+
+The previous layout's routed ECO missed setup at SS on ``node_rsp_data``
+into the spine bus register and hold at FF on the same ports into the
+response buffer's ``entry_data``. A probe of its ECO database showed the
+hold cells ``hold37320`` (BUFx2) and ``hold38300`` (BUFx4) on the port
+net of ``node_rsp_data[305]``, ahead of the port buffer that feeds both
+the eight entries and the bypass into the bus register. OpenROAD's hold
+repair walks the failing path from its start and buffers the first driver
+that has a failing load and enough setup slack in the session's corner;
+that driver is the port, and the FF session sees far more setup slack than
+SS.
+
+The entries miss hold on the routed top by more than this stage's estimate
+allowed for. For ``node_rsp_data[304]``, at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Entry clock
+     - Mean arrival (port hold budget)
+     - Data from the port
+     - Hold slack
+   * - Previous tree stage, placement estimate
+     - 407.9 ps
+     - 368.1 ps
+     - 102.8 ps
+     - +51.3 ps
+   * - Previous routed ECO, extracted
+     - 499.3 ps
+     - 414.5 ps
+     - 77.3 ps
+     - -18.8 ps
+
+The hold stage (``flow/hold_array.tcl``) therefore keeps every data input
+port net from repair, puts a delay cell at the centre of the registers of
+each stem that feeds registers and logic, and repairs ``node_rsp_data``
+with 60 ps more hold margin. Trials on the previous tree database (scratch,
+3 and 4 threads, same stage otherwise):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register branch
+     - Extra margin
+     - Hold cells added
+   * - BUFx2
+     - none
+     - 2,244
+   * - BUFx2
+     - 60 ps
+     - 2,750
+   * - HB2xp67
+     - 60 ps
+     - 2,528
+   * - HB3xp67
+     - 60 ps
+     - 2,408
+   * - HB4xp67
+     - 60 ps
+     - 2,365
+
+The first ``make signoff`` (commit ee84a50, BUFx2 branch) split 411 stems
+and added 2,646 hold cells; its global route ended in GRT-0116 after 50
+extra iterations, with total overflow 250 (M3 125, M5 61, M7 40), 231
+gcells in a band at y 470 to 480 um across the spine channel (x 90 to
+155 um) beside the response buffer, most of them on spine bus nets to the
+tiles. Commit c512e6f starts each branch at an HB4xp67: 411 stems split,
+2,254 hold cells and 25 on the scan inputs, hold -3.6 ps at FF in the
+stage's report. Its global route reached no overflow after 18 extra
+iterations. A second global route of the same database with 20% instead
+of 25% layer derating ran beside it as a fallback and was stopped once
+the first had no overflow.
