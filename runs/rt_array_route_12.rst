@@ -107,6 +107,23 @@ gcells in a band at y 470 to 480 um across the spine channel (x 90 to
 tiles. Commit c512e6f starts each branch at an HB4xp67: 411 stems split,
 2,254 hold cells and 25 on the scan inputs, hold -3.6 ps at FF in the
 stage's report. Its global route reached no overflow after 18 extra
-iterations. A second global route of the same database with 20% instead
-of 25% layer derating ran beside it as a fallback and was stopped once
-the first had no overflow.
+iterations, but the incremental route after the first closing repair
+(setup -47.0 ps at SS) ended in GRT-0116. A second global route of the
+same database with 20% instead of 25% layer derating had run beside it as
+a fallback, and had reached no overflow at 39.2% usage (41.4% at 25%)
+when it was stopped. Commit fc26646 holds back a fifth of each layer.
+
+``make signoff NUM_CORES=15`` at commit fc26646 kept the tree stages and
+ran the global route again (2,046 s at 10 threads; first route 8 min 55 s
+with 19 extra iterations, no overflow)::
+
+  grt: 1738 delay cells after the balance on the global route
+  grt: 2280 of 2280 hold stage cells kept through setup repair
+  grt: 0 hold cells added at SS
+  grt: closing round 1 on setup -9.9 ps, hold 13.3 ps at SS
+  grt: closing round 2 on setup -0.7 ps, hold 13.3 ps at SS
+  grt: closing round 3 on setup 0.1 ps, hold 13.3 ps at SS
+  grt: setup WNS 0.1 ps, TNS 0.0 ps, hold WNS 13.3 ps at SS
+
+The closing rounds converged this time, and hold at SS was met in the
+stage with no hold cell added at SS (134 on the previous layout).

@@ -9,35 +9,58 @@ registers, power control and isolation. The target is ASAP7 at 960 MHz.
 
 ![rt_tile routed after its routed ECO on this revision's build (runs/rt_tile_route_12.rst, SIGNOFF PASS), signal wires on M2 to M5, made by flow/route_image.tcl on that final database and scaled to 500 pixels](doc/images/rt_tile_route.png)
 
-doc/images/rt_array_route.png is the last routed top database: this
-revision's final database after the second round of its routed ECO in
-`make signoff` at commit e26b7ba (runs/rt_array_route_11.rst), which
-misses setup and slew at SS and hold at FF and has no sign-off run,
-drawn by flow/route_image.tcl with the tiles as their abstracts and
-scaled to 500 pixels.
+doc/images/rt_array_route.png is the top's previous layout: the final
+database after the second round of its routed ECO in `make signoff` at
+commit e26b7ba (runs/rt_array_route_11.rst), which misses setup and slew
+at SS and hold at FF, drawn by flow/route_image.tcl with the tiles as
+their abstracts and scaled to 500 pixels.
 
 `rt_tile` is signed off at this revision: `signoff run signoff/rt_tile.toml`
-ended in `SIGNOFF PASS` on the repaired RTL and shift constraints, run
-alone at commit 8b88e27 and again inside `make signoff` at commit e26b7ba
-with the same database (runs/rt_tile_route_12.rst, tile netlist of commit
-107512f). The top, `rt_array`, is not signed off at this
-revision. Commit 92ba322 changed the top's RTL (a ray already taken now
-finishes through DRAIN and a DISPATCH_EN clear, and the isolation clamps
-close straight from `rt_pwr_good`) and the shift constraints of both
-levels, which until then left every register behind a clock gate untimed
-in shift (runs/repairs_1.rst). The top was laid out again in that
-`make signoff` run and its routed ECO missed timing
-(runs/rt_array_route_11.rst), so no sign-off ran on it; its figures below
-come from the previous RTL unless a row says otherwise. Every known miss is listed in
-`signoff/pending` with its figure and cause.
+ended in `SIGNOFF PASS` on the repaired RTL and shift constraints, alone at
+commit 8b88e27 and inside `make signoff` at commits e26b7ba, 192306f,
+c512e6f and fc26646 with the same database (runs/rt_tile_route_12.rst,
+tile netlist of commit 107512f, byte for byte the same since). The top,
+`rt_array`, is not signed off at this revision. Commit 92ba322 changed the
+top's RTL (a ray already taken finishes through DRAIN and a DISPATCH_EN
+clear) and the shift constraints of both levels, and commit 192306f closes
+the isolation clamps on a `clk` edge from the synchronised `rt_pwr_good`
+in functional mode, with the regulator keeping VDD_RT in range for 4.2 ns
+after `rt_pwr_good` falls (Protea-RTT integration guide, Power sequence).
+The top is being laid out again on that RTL (runs/rt_array_route_12.rst);
+its figures below come from the previous RTL unless a row says otherwise.
+Every known miss is listed in `signoff/pending` with its figure and cause.
 
 ## State of this revision
 
 Figures in this section come from the runs named.
 
-- The RTL change and its tests: the bench's new drain cases and the
-  isolation run's supply loss in traffic fail on the RTL of commit 6cf1bcc
-  and pass on this revision, and all twelve bench runs pass
+- The clamp change and its checks (runs/rt_array_route_12.rst): the
+  untimed-endpoint check now fails unless every path from `rt_pwr_good`
+  in the top's functional mode ends at the synchroniser's first stage; on
+  the previous layout's final database it found 5,529 endpoints past it.
+  The isolation run drops VDD_RT 4.2 ns after `rt_pwr_good` falls, with a
+  tile's result in the cycle of the fall, and requires every result after
+  the fall to be one that a tile sent; it passes on the synthesized top of
+  commit 192306f and fails with VDD_RT dropped at the fall or one period
+  after it. The bench's 15 items pass on the new RTL.
+- The top's node response stems (runs/rt_array_route_12.rst): the
+  previous layout's misses came from hold cells that the hold repair put
+  on the port net of each `node_rsp_data` bit, ahead of the port buffer
+  that feeds both the response buffer's entries (short of hold at FF) and
+  the bypass into the spine bus register (short of setup at SS). The top's
+  hold stage now keeps the data input port nets from repair, starts the
+  entries' branch of each such stem at an HB4xp67 delay cell (411 stems),
+  and repairs `node_rsp_data` with 60 ps more hold margin, since the
+  routed entries' clock came out 45 ps later against the mean arrival than
+  the estimate. The global route then holds back a fifth of each layer
+  instead of a quarter (the spine channel beside the response buffer
+  overflowed once and stopped an incremental route once), and in `make
+  signoff` at commit fc26646 it ended at setup +0.1 ps and hold +13.3 ps
+  at SS with no overflow. The detailed route, routed ECO and the top's
+  sign-off of that run follow.
+- The held-ray repair and its tests: the bench's new drain cases fail on
+  the RTL of commit 6cf1bcc and pass on this revision, and all twelve
+  bench runs pass
   (runs/repairs_1.rst). The untimed-endpoint check
   (`make constraint-check-tile`, `constraint-check-array`) finds 10,565
   endpoints untimed in shift on the placed tile and 27,837 on the top with
@@ -59,32 +82,14 @@ Figures in this section come from the runs named.
   PASS`: setup +9.1 ps at SS, hold +3.9 ps at FF, shift hold +9.7 ps at SS
   and +3.9 ps at FF with the clock through the gates, clock-pin slew
   43.4 ps at TT.
-- The top on this revision (runs/rt_array_route_10.rst,
-  runs/rt_array_route_11.rst): the first form of the mend reached global
-  route at -67.7 ps on the `ray_in_ready` port, which commit 741e5dc
-  addresses. The global route then read -72.1 ps, which its last repair
-  had not seen; closing rounds on the final routes (commits 8b88e27,
-  840e390) met setup there. The routed ECO's shift sessions then read
-  setup -4,293.5 ps at SS: placement had buffered `scan_en` into a chain
-  of over a hundred buffers in series, which the shift constraints now time
-  to the clock gates' SE pins. The tree stage now builds the enable as a
-  tree of clusters (commit e26b7ba, about 560 ps from the port on
-  placement estimates), and the top was laid out again from its tree:
-  global route setup +0.1 ps and hold +8.3 ps at SS, detailed route with
-  no violation in 1,851 s. In the routed ECO's first round the shift
-  sessions read setup +683.4 ps at SS and +805.7 ps at FF, and setup at SS
-  after the hold sessions -140.2 ps, repaired to -4.0 ps on the session's
-  parasitics; its route stopped once on DRT-1231 and ran again. Its routed
-  check read setup -82.0 ps with 44 pins over the slew limit at SS and
-  hold -27.9 ps at FF, and its second round read -137.1 ps with 277 pins
-  over the slew limit (606.6 ps behind a hold cell) and hold -18.8 ps. The misses sit on the node response port nets, where hold
-  cells for the response buffer at FF stand on the stem shared with the
-  spine bus register, whose setup at SS they spend; the next layout of the
-  top needs those nets split by destination ahead of hold repair. On that
-  ECO's final netlist the untimed-endpoint check, the reset run and the
-  isolation run with the supply loss in traffic passed; the top's scan
-  shift and sign-off were stopped before their results, so the top has no
-  sign-off figure on this revision.
+- The top's previous layout, on the RTL of commit 741e5dc
+  (runs/rt_array_route_10.rst, runs/rt_array_route_11.rst): with the
+  global route's closing rounds and the scan enable built as a tree of
+  clusters in the tree stage (commit e26b7ba; placement had buffered
+  `scan_en` into a chain of over a hundred buffers, -4,293.5 ps of shift
+  setup at SS), its routed ECO read setup -82.0 ps and then -137.1 ps at
+  SS with 277 pins over the slew limit, and hold -18.8 ps at FF, all on
+  the node response stems above. It had no sign-off run.
 - The top's previous build (RTL of commit 3cab58f, flow of commit b8741f1,
   runs/rt_array_route_9.rst) ended in `SIGNOFF FAIL` with setup -7.2 ps on
   one endpoint at SS and 3 pins over the slew limit, hold met, port skew
@@ -145,11 +150,10 @@ Closed:
 
 Open, each with a row in `signoff/pending` where sign-off or a project
 script judges it:
-- rt_array on this revision's RTL and shift constraints: no sign-off run;
-  its routed ECO missed setup at SS (-82.0 ps routed, first round) on the
-  node response nets, whose hold cells stand on the stems shared with the
-  spine bus register (runs/rt_array_route_11.rst). The top rows below are
-  the previous build's.
+- rt_array on this revision: laid out again in `make signoff` at commit
+  fc26646 with the clamp change and the split node response stems
+  (runs/rt_array_route_12.rst); until that run's sign-off the top rows
+  below are the previous build's.
 - rt_array: on the previous build (flow of commit b8741f1,
   runs/rt_array_route_9.rst) setup misses by 7.2 ps on one endpoint at SS
   and 3 pins are over the slew limit; the clock checks, port-register skew
@@ -176,13 +180,21 @@ script judges it:
   hour and a quarter. Release 1.0 is not cut, since the top does not pass
   sign-off.
 - Cell count about 375,000 against the planned 239,000.
+- Weaknesses of the project's own runs: the isolation run simulates with
+  no gate delays, so it cannot show a clamp closing partway through a
+  transfer, and the clamp path's timing rests on the constraint check and
+  static timing; it ends in OFF and never switches the tiles on again
+  after the supply loss. The gate-level benches `rt_gate_array_check`,
+  `rt_gate_cache`, `rt_gate_triangle` and `rt_tile_reset_tb` can print
+  one failing check's message for another when two fail in the same
+  cycle (their error counts are right).
 
 ## RTL freeze
 
 The RTL is frozen at commit 18d40a6, the last RTL change (the top passed only
 40 of each tile's 44 scan inputs). From here on every RTL change names its
 reason (a report, a review finding or a failing test) in its commit message
-and in `runs/rtl_changes.rst`. Seven have been made since: commit 8d639f9
+and in `runs/rtl_changes.rst`. Nine have been made since: commit 8d639f9
 arms the reset-length check of `rt_reset_ctrl`; commits 7ab03fe and a4e9444
 arm the tile units' checks after four cycles of reset, which stopped the
 top's gate-level run; commit 971ebb3 drives the first merge stages'
@@ -198,7 +210,10 @@ and the isolation run's supply loss in traffic failed on
 (runs/repairs_1.rst); and commit 741e5dc lets the drain read a copy of
 `dispatch_allowed` of its own instead of `ray_in_ready`, whose register
 the first form had pulled away from its port (setup -67.7 ps at the top's
-global route, runs/rt_array_route_10.rst).
+global route, runs/rt_array_route_10.rst); and commit 192306f closes the
+isolation clamps on a `clk` edge from the synchronised `rt_pwr_good` again
+in functional mode, since clamps closed from the pin between edges could
+let one tile transfer be taken half clamped (runs/rt_array_route_12.rst).
 
 ## Using the repository
 
