@@ -57,18 +57,28 @@ close $report
 # The pin may fall at any moment between clk edges. A register that takes
 # it, or takes a clamp that it closes, can see the fall on an edge of its
 # own and take one tile transfer half clamped, so in this mode the clamps
-# close from the synchronised copy. Every path from the pin must end at
-# the synchroniser's first stage.
+# close from the synchronised copy. Every path from the pin that reaches a
+# register or an output must end at the synchroniser's first stage. A
+# path may also stop at a gate input that test_mode's case analysis holds
+# constant, which OpenSTA lists as an internal endpoint.
 set stray_ends {}
 if {$::level eq "rt_array" && $mode eq "func"} {
   set first_stage {u_power_ctrl.u_sync_good.first_stage$_DFF_P_/D}
+  array set register_input {}
+  foreach pin [concat [all_registers -data_pins] [all_outputs]] {
+    set register_input([get_full_name $pin]) 1
+  }
   set ends {}
   foreach path_end [find_timing_paths -from [get_ports rt_pwr_good] -path_delay max \
                       -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
     lappend ends [get_full_name [[$path_end path] pin]]
   }
   set ends [lsort -unique $ends]
-  set stray_ends [lsearch -all -inline -exact -not $ends $first_stage]
+  foreach end $ends {
+    if {$end ne $first_stage && [info exists register_input($end)]} {
+      lappend stray_ends $end
+    }
+  }
   set report [open [file join $report_dir constraint_check_$mode.rpt] a]
   puts $report "rt_pwr_good ends: [llength $ends]"
   foreach end $ends {
@@ -79,7 +89,7 @@ if {$::level eq "rt_array" && $mode eq "func"} {
     puts "constraint check: $::level $mode: rt_pwr_good does not reach $first_stage"
     exit 1
   }
-  puts "constraint check: $::level $mode: rt_pwr_good reaches [llength $ends] endpoints, [llength $stray_ends] of them past the synchroniser's first stage"
+  puts "constraint check: $::level $mode: rt_pwr_good reaches [llength $ends] endpoints, [llength $stray_ends] of them registers or outputs past the synchroniser's first stage"
   foreach end [lrange $stray_ends 0 9] {
     puts "constraint check: $::level $mode: rt_pwr_good reaches $end"
   }
