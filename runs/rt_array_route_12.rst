@@ -127,3 +127,82 @@ with 19 extra iterations, no overflow)::
 
 The closing rounds converged this time, and hold at SS was met in the
 stage with no hold cell added at SS (134 on the previous layout).
+
+Detailed route and routed ECO
+-----------------------------
+
+The detailed route took 1,701 s at 10 threads and ended its 20 passes
+with 4 violations, all shorts of ``tile_out[410]`` at a pin of
+``u_tile1`` (M4 to M6); the ECO's route took that net up again with the
+nets at the markers. The routed ECO (4,643 s, two rounds) in the same
+run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Round 1
+     - Round 2
+   * - SS, functional edit
+     - 44 nets buffered for slew; setup +5.1 ps, hold +7.4 ps
+     - setup +5.1 ps, hold +12.9 ps
+   * - FF, functional
+     - 129 hold endpoints, 134 hold buffers; hold +4.0 ps
+     - 6 hold endpoints, 6 hold buffers; hold +4.1 ps
+   * - FF and SS, shift
+     - setup +831.4 ps and +734.3 ps, hold +3.7 ps and +14.9 ps
+     - setup +828.4 ps and +730.2 ps, hold +4.1 ps and +12.9 ps
+   * - TT, functional
+     - hold +12.6 ps; one clock leaf split (1 of 10 sinks, 61.4 ps)
+     - hold +11.4 ps
+   * - SS after the hold sessions
+     - setup -93.1 ps, repaired to +5.0 ps
+     - setup -7.3 ps, repaired to +5.1 ps
+   * - Nets routed again
+     - 839 (42 min; DRT-1231 once at ``entry_data[1592]$_DFF_P_/D``, its net dropped)
+     - 88 (73 min with the extraction)
+
+The routed result, extracted again::
+
+  round 1:
+  eco: routed result, setup -39.7 ps and 43 pins over their slew limit at SS
+  eco: routed result, hold -2.9 ps at FF
+  eco: routed result, 0 register clock pins over 60 ps of slew at TT, worst 43.1 ps
+  round 2:
+  eco: routed result, setup 0.3 ps and 2 pins over their slew limit at SS
+  eco: routed result, hold -12.2 ps at FF
+  eco: routed result, 0 register clock pins over 60 ps of slew at TT, worst 43.1 ps
+
+After round 1 the worst setup path ran from ``node_clear_valid`` to the
+gate of ``u_node_rsp_dist.u_bus_cg`` and the slew misses were the B inputs
+of ``u_iso_tile1``'s clamps (up to 365.4 ps); no ``node_rsp_data`` path
+was among the five worst. After round 2 the slew misses are two place
+buffers' outputs (325.9 ps and 324.4 ps), and the hold miss is
+``hit_ret_data[14]`` through its port buffer into
+``u_hit_route.port_data_q[14]`` (-12.2 ps; the round's FF session had read
++4.1 ps as its worst). Against the previous layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed ECO check
+     - Previous layout (commit e26b7ba)
+     - This layout (commit fc26646)
+   * - Setup at SS, round 1 / round 2
+     - -82.0 ps / -137.1 ps
+     - -39.7 ps / +0.3 ps
+   * - Pins over the slew limit at SS
+     - 44 / 277
+     - 43 / 2
+   * - Hold at FF
+     - -27.9 ps / -18.8 ps
+     - -2.9 ps / -12.2 ps
+
+On the final netlist of that run: the untimed-endpoint check passed in
+shift and, with the form of commit cbc3236, in func (``rt_pwr_good``
+reaches its first stage and the OR gate of the tile reset's test-mode
+override, which the case analysis holds at 1); the first form had failed
+the run's func check on that OR gate's input, so ``make signoff`` did not
+start the top's sign-off. The reset run and the isolation run passed (one
+result left whole after the fall), and the top's scan shift moved 416 of
+416 chains 491 cycles correctly.

@@ -56,8 +56,15 @@ Figures in this section come from the runs named.
   instead of a quarter (the spine channel beside the response buffer
   overflowed once and stopped an incremental route once), and in `make
   signoff` at commit fc26646 it ended at setup +0.1 ps and hold +13.3 ps
-  at SS with no overflow. The detailed route, routed ECO and the top's
-  sign-off of that run follow.
+  at SS with no overflow. Its routed ECO's own check, on the second
+  round, read setup +0.3 ps and 2 pins over the slew limit (worst
+  325.9 ps) at SS and hold -12.2 ps at FF on one port path
+  (`hit_ret_data[14]`), against -137.1 ps, 277 pins and -18.8 ps on the
+  previous layout. On its final netlist the untimed-endpoint check, the
+  reset run, the isolation run and the top's scan shift (416 of 416
+  chains) passed. The top's sign-off on that database was started from
+  commit cbc3236; until its result is recorded the top has no sign-off
+  figure on this revision.
 - The held-ray repair and its tests: the bench's new drain cases fail on
   the RTL of commit 6cf1bcc and pass on this revision, and all twelve
   bench runs pass
@@ -152,8 +159,10 @@ Open, each with a row in `signoff/pending` where sign-off or a project
 script judges it:
 - rt_array on this revision: laid out again in `make signoff` at commit
   fc26646 with the clamp change and the split node response stems
-  (runs/rt_array_route_12.rst); until that run's sign-off the top rows
-  below are the previous build's.
+  (runs/rt_array_route_12.rst). Its routed ECO misses hold at FF by
+  12.2 ps on one port path and has 2 pins over the slew limit at SS (ECO
+  check); no sign-off figure yet, so the top rows below are the previous
+  build's.
 - rt_array: on the previous build (flow of commit b8741f1,
   runs/rt_array_route_9.rst) setup misses by 7.2 ps on one endpoint at SS
   and 3 pins are over the slew limit; the clock checks, port-register skew
