@@ -259,7 +259,8 @@ signoff-tile: handoff-tile constraint-check-tile
 
 # The top's run takes about 20 GB, so the figures follow it rather than
 # run beside it; they run whatever its verdict, which the status file keeps.
-signoff-array-run: handoff-array constraint-check-array
+# Its levels check reads the tile's own run, which must have ended first.
+signoff-array-run: handoff-array constraint-check-array signoff-tile
 	@status=0; signoff run -j $(SIGNOFF_ARRAY_CORES) signoff/rt_array.toml || status=$$?; \
 	echo $$status > $(BUILD)/signoff_array.status
 

@@ -206,3 +206,59 @@ the run's func check on that OR gate's input, so ``make signoff`` did not
 start the top's sign-off. The reset run and the isolation run passed (one
 result left whole after the fall), and the top's scan shift moved 416 of
 416 chains 491 cycles correctly.
+
+Sign-off
+--------
+
+``make signoff`` at commit cbc3236 kept every stage by its hashes, ran the
+untimed-endpoint check (passed in func and shift) and both sign-off runs.
+The tile ended in ``SIGNOFF PASS`` again. The top::
+
+  SIGNOFF FAIL rt_array (not signed off): 25 passed; failed: clocks, levels; open: slack, electrical, record
+  hold/func/FF fail -0.012192 ns (at least 0), hit_ret_data[14] to u_hit_route.port_data_q[14]$_DFF_P_/D; 1 of 36286 endpoints miss
+  hold/shift/FF fail -0.01248 ns (at least 0), hit_ret_data[14] to u_hit_route.port_data_q[14]$_DFF_P_/D; 1 of 36972 endpoints miss
+  port_skew/func/SS/clk fail 0.052604 ns (at most 0.052084), axi_clk_en_q$_DFF_P_/CLK at 0.5545, mean 0.6071; 1 of 5492 port registers over
+  slew/func/SS fail 2 pins over; worst place27452/Y 0.3259 ns (at most 0.32), place27408/Y 0.3244 ns (at most 0.32)
+  levels: rt_tile fail no run of its own has judged this GDS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Previous sign-off (commit b8741f1, runs/rt_array_route_9.rst)
+     - This revision
+   * - Setup, worst at SS
+     - -7.2 ps on 1 endpoint
+     - +0.3 ps (func and rt_off); shift +730.1 ps
+   * - Hold, worst
+     - met
+     - -12.5 ps at FF on 1 endpoint (shift; func -12.2 ps, TT -5.2 ps); SS met (+3.6 ps)
+   * - Pins over the slew limit at SS
+     - 3, worst 366.7 ps
+     - 2, worst 325.9 ps
+   * - Port-register skew at SS
+     - 44.3 ps
+     - 53.7 ps (rt_off), 52.6 ps (func), against 52.1 ps
+   * - Clock skew, latency, clock-pin slew
+     -
+     - 147.7 ps, 608.2 ps, 43.1 ps
+   * - IR drop, DRC, LVS
+     - 1.60%, passed, passed
+     - 1.63%, 0 violations, passed
+   * - Cells placed, cell area, power
+     - 10,317 um2, 124.44 mW
+     - 49,396, 10,328.7 um2, 15.97 mW (sign-off's activity)
+
+The levels check failed because the tile's own sign-off ran beside the
+top's in this ``make signoff``: the top's run started three minutes after
+the tile's had emptied its folder. ``signoff run --only levels`` on the
+top after the tile's run had ended passed (1 of 1). The Makefile now makes
+the top's sign-off wait for the tile's.
+
+The hold miss is one port path (port, port buffer, register); its register
+is clocked 33.8 ps after the mean arrival at FF. ``axi_clk_en_q`` ended
+30.9 ps ahead of the mean on the global route and 52.6 ps ahead in
+sign-off. Neither was repaired in this session.
+
+``make power-figures`` on the final databases: rt_array idle 3.742 mW of
+23.189 mW at TT (16.1%, against 15%), rt_tile 0.3%.

@@ -151,3 +151,9 @@ rt_array_route_11 make signoff on the second-round ECO database: reset run PASS 
 rt_tile_route_12 make signoff: first tile sign-off after the second ECO (SIGNOFF FAIL on the stale pending row rt_tile:clocks alone; every check passed),rt_tile,signoff,0.00907,,0.003869,,0,8340.7,54163,8b88e27
 rt_array_route_11 make signoff: global route with the first form of the closing rounds stopped on EST-0104 at round 1 (setup -121.2 ps and hold -7.2 ps at SS on the final routes),rt_array,5_grt,-0.1212,,-0.0072,,n/a,,,8b88e27
 rt_array_route_11 make signoff before the enable tree: detailed route (1288 s; 0 violations) and routed ECO round 1 sessions (shift setup -4293.5 ps at SS and -760.1 ps at FF from the scan_en buffer chain); ECO stopped in its route,rt_array,6_eco,-4.2935,,,,,,,840e390
+rt_array_route_12 make signoff: global route with the BUFx2 branch stopped on GRT-0116 (total overflow 250 in the spine channel),rt_array,5_grt,,,,250,,,,ee84a50
+rt_array_route_12 make signoff: global route with the HB4xp67 branch; incremental route after closing round 1 stopped on GRT-0116,rt_array,5_grt,-0.0470,,0.0091,n/a,,,,c512e6f
+rt_array_route_12 make signoff: global route with a fifth of each layer held back (closing rounds -9.9/-0.7/+0.1 ps),rt_array,5_grt,0.0001,0.0,0.0133,0,,,,fc26646
+rt_array_route_12 make signoff: routed ECO round 2 routed check (setup +0.3 ps and 2 slew pins at SS; hold -12.2 ps at FF),rt_array,6_eco,0.0003,,-0.0122,,0,,,fc26646
+rt_array_route_12 make signoff: top sign-off (SIGNOFF FAIL; failed clocks (port skew 52.6 ps) and levels (tile run beside it); open slack (hold -12.5 ps at FF on 1 endpoint) electrical (2 slew pins) record),rt_array,signoff,0.00032,,-0.01248,,0,10328.7,49396,cbc3236
+rt_tile_route_12 make signoff at cbc3236: tile sign-off SIGNOFF PASS,rt_tile,signoff,0.00907,,0.003869,,0,8340.7,54163,cbc3236

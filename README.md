@@ -9,16 +9,15 @@ registers, power control and isolation. The target is ASAP7 at 960 MHz.
 
 ![rt_tile routed after its routed ECO on this revision's build (runs/rt_tile_route_12.rst, SIGNOFF PASS), signal wires on M2 to M5, made by flow/route_image.tcl on that final database and scaled to 500 pixels](doc/images/rt_tile_route.png)
 
-doc/images/rt_array_route.png is the top's previous layout: the final
-database after the second round of its routed ECO in `make signoff` at
-commit e26b7ba (runs/rt_array_route_11.rst), which misses setup and slew
-at SS and hold at FF, drawn by flow/route_image.tcl with the tiles as
-their abstracts and scaled to 500 pixels.
+doc/images/rt_array_route.png is the top's final database of this
+revision, from `make signoff` at commit fc26646 (runs/rt_array_route_12.rst),
+drawn by flow/route_image.tcl with the tiles as their abstracts and scaled
+to 500 pixels.
 
 `rt_tile` is signed off at this revision: `signoff run signoff/rt_tile.toml`
 ended in `SIGNOFF PASS` on the repaired RTL and shift constraints, alone at
 commit 8b88e27 and inside `make signoff` at commits e26b7ba, 192306f,
-c512e6f and fc26646 with the same database (runs/rt_tile_route_12.rst,
+c512e6f, fc26646 and cbc3236 with the same database (runs/rt_tile_route_12.rst,
 tile netlist of commit 107512f, byte for byte the same since). The top,
 `rt_array`, is not signed off at this revision. Commit 92ba322 changed the
 top's RTL (a ray already taken finishes through DRAIN and a DISPATCH_EN
@@ -26,8 +25,13 @@ clear) and the shift constraints of both levels, and commit 192306f closes
 the isolation clamps on a `clk` edge from the synchronised `rt_pwr_good`
 in functional mode, with the regulator keeping VDD_RT in range for 4.2 ns
 after `rt_pwr_good` falls (Protea-RTT integration guide, Power sequence).
-The top is being laid out again on that RTL (runs/rt_array_route_12.rst);
-its figures below come from the previous RTL unless a row says otherwise.
+The top was laid out again on that RTL in `make signoff` at commit fc26646
+and its sign-off ran at commit cbc3236 (runs/rt_array_route_12.rst): it
+ended in `SIGNOFF FAIL` with setup met (+0.3 ps at SS), hold 12.5 ps short
+at FF on one port path, 2 pins over the slew limit (worst 325.9 ps), the
+port-register skew of `axi_clk_en_q` 1.6 ps over its 52.1 ps bound, and
+the levels check run while the tile's own run was still going (it passes
+on its own).
 Every known miss is listed in `signoff/pending` with its figure and cause.
 
 ## State of this revision
@@ -62,9 +66,12 @@ Figures in this section come from the runs named.
   (`hit_ret_data[14]`), against -137.1 ps, 277 pins and -18.8 ps on the
   previous layout. On its final netlist the untimed-endpoint check, the
   reset run, the isolation run and the top's scan shift (416 of 416
-  chains) passed. The top's sign-off on that database was started from
-  commit cbc3236; until its result is recorded the top has no sign-off
-  figure on this revision.
+  chains) passed. The top's sign-off on that database (commit cbc3236)
+  met setup in every mode (+0.3 ps at SS), missed hold by 12.5 ps at FF
+  on that one path (met at SS, +3.6 ps), had 2 pins over the slew limit
+  and port-register skew of 53.7 ps against 52.1 ps on `axi_clk_en_q`;
+  DRC (0 violations), LVS, IR drop (1.63%), equivalence, the gate-level
+  bench and the rest passed. Its idle power is 16.1% of full load at TT.
 - The held-ray repair and its tests: the bench's new drain cases fail on
   the RTL of commit 6cf1bcc and pass on this revision, and all twelve
   bench runs pass
@@ -108,27 +115,26 @@ Figures in this section come from the runs named.
 ## Targets and measured results
 
 The tile's figures come from its `SIGNOFF PASS` run on this revision
-(runs/rt_tile_route_12.rst) unless a row names another run. The top's come
-from the build before this revision's RTL and shift constraints: its
-development builds on this outline (runs/rt_array_route_6.rst before any
-routed ECO, runs/rt_array_route_7.rst after them, top netlist of commit
-3cab58f), its last sign-off run (runs/rt_array_route_9.rst), and the rest
-from the previous outline (runs/rt_array_route_2.rst). Those top databases
-do not exist now.
+(runs/rt_tile_route_12.rst) unless a row names another run. The top's
+timing, clock, IR and idle-power figures come from its sign-off and
+figures in `make signoff` at commit cbc3236 on this revision
+(runs/rt_array_route_12.rst, `SIGNOFF FAIL`); rows that name an older run
+(runs/rt_array_route_2.rst, runs/rt_array_route_8.rst) come from builds
+whose databases do not exist now.
 Timing is sign-off's: extracted parasitics, each corner on its own, 5%
 derates, 31 ps setup and 8 ps hold uncertainty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 960 MHz (1.0417 ns) at SS | rt_tile +9.1 ps (sign-off, met); rt_array -7.2 ps on 1 endpoint, outputs met (sign-off's timing groups alone, flow of commit b8741f1, runs/rt_array_route_9.rst); flat -60.8 ps on the previous build (runs/rt_array_route_8.rst) | runs/rt_tile_route_12.rst, runs/rt_array_route_9.rst |
-| Hold | no miss, 8 ps uncertainty | rt_tile +3.9 ps at FF, shift +3.9 ps at FF with the clock through the gates (sign-off, met); rt_array met in every mode and corner (timing groups alone, runs/rt_array_route_9.rst); flat -10.5 ps at FF on the previous build | as above |
+| Clock | 960 MHz (1.0417 ns) at SS | rt_tile +9.1 ps (sign-off, met); rt_array +0.3 ps at SS in every mode (sign-off at commit cbc3236, met); flat -60.8 ps on an older build (runs/rt_array_route_8.rst), not run on this revision | runs/rt_tile_route_12.rst, runs/rt_array_route_12.rst |
+| Hold | no miss, 8 ps uncertainty | rt_tile +3.9 ps at FF, shift +3.9 ps at FF with the clock through the gates (sign-off, met); rt_array -12.5 ps at FF on 1 endpoint in shift, -12.2 ps in func, +3.6 ps at SS (sign-off at commit cbc3236, missed) | as above |
 | Tile utilization | at most 58%, routed | 57.0% routed (54.4% placed, 49.0% sized), 8,340.7 um2 of cells in 14,744.2 um2 of core, met | sign-off, runs/rt_tile_route_12.rst |
-| Clock trees | insertion and skew per level | rt_tile 285.2 ps mean at SS, skew 93.8 ps, port registers 43.8 ps against 52.1 ps, clock-pin slew 43.4 ps at TT; rt_array 611.3 ps mean at SS, skew 128.0 ps, port registers 44.3 ps against 52.1 ps (met), clock-pin slew 53.4 ps (whole sign-off run on the new build) | runs/rt_tile_route_12.rst, runs/rt_array_route_9.rst |
+| Clock trees | insertion and skew per level | rt_tile 285.2 ps mean at SS, skew 93.8 ps, port registers 43.8 ps against 52.1 ps, clock-pin slew 43.4 ps at TT; rt_array 608.2 ps mean at SS, skew 147.7 ps, port registers 53.7 ps against 52.1 ps (missed, on `axi_clk_en_q` alone), clock-pin slew 43.1 ps | runs/rt_tile_route_12.rst, runs/rt_array_route_12.rst |
 | Node port throughput | at least 90 per 100 cycles | 97.7 | testbench `+test=workload` in the tile's sign-off run, runs/rt_tile_route_12.rst |
 | Node response to child-hit mask | at most 10 cycles, without contention | 10: 2 cycles from the port to the tile input register for 57 of 60 nodes (3 for the 3 that waited in the response buffer), then the tile's eight box-test stages of the interface's response timing | `tests/unit/run_array_dev.sh latency` on the RTL of commit 3cab58f, run at commit 25d73aa |
-| Static IR drop | 3% at 1.25 x peak (0.4% in the tile) | rt_tile 0.23%; rt_array 1.60% (first whole sign-off run on this outline) | runs/rt_tile_route_12.rst, runs/rt_array_route_8.rst |
+| Static IR drop | 3% at 1.25 x peak (0.4% in the tile) | rt_tile 0.23%; rt_array 1.63% | runs/rt_tile_route_12.rst, runs/rt_array_route_12.rst |
 | SLVT share | at most 32% | rt_tile 8.8% routed; rt_array 2.0% (previous outline) | `make layout-figures` for the tile on the previous build (runs/rt_tile_signoff_4.rst), runs/rt_array_route_2.rst |
-| Idle power | at most 15% of full load at TT | rt_tile 0.3%; rt_array 16.3% (missed) | `make power-figures` on the final databases, runs/rt_array_route_8.rst |
+| Idle power | at most 15% of full load at TT | rt_tile 0.3%; rt_array 16.1% (missed) | `make power-figures` on the final databases of `make signoff` at commit cbc3236, runs/rt_array_route_12.rst |
 | Coverage | 90% of lines and branches | rt_tile 100% and 100% (99.1% of branches by the tile's own bench alone), rt_array 100% and 99.8% | runs/rt_tile_route_7.rst, runs/checks_3.rst |
 | Mutants | 26 of 30, 14 of 20 in control | rt_tile 27 and 17, rt_array 29 and 17 | runs/rt_tile_route_12.rst, runs/rtl_changes.rst |
 | Cells | about 239,000 | 374,846 synthesized | "Size" in the specification |
@@ -157,24 +163,25 @@ Closed:
 
 Open, each with a row in `signoff/pending` where sign-off or a project
 script judges it:
-- rt_array on this revision: laid out again in `make signoff` at commit
-  fc26646 with the clamp change and the split node response stems
-  (runs/rt_array_route_12.rst). Its routed ECO misses hold at FF by
-  12.2 ps on one port path and has 2 pins over the slew limit at SS (ECO
-  check); no sign-off figure yet, so the top rows below are the previous
-  build's.
-- rt_array: on the previous build (flow of commit b8741f1,
-  runs/rt_array_route_9.rst) setup misses by 7.2 ps on one endpoint at SS
-  and 3 pins are over the slew limit; the clock checks, port-register skew
-  included, now pass (port skew 44.3 ps). Its whole sign-off run ended in
-  `SIGNOFF FAIL` on the stale `rt_array:clocks` pending row alone, since
-  removed, with slack, electrical and record open; DRC, LVS and the rest
-  passed.
-- Flat timing on the final databases: func setup -60.8 ps at SS, hold
-  -10.5 ps at FF. The tile-boundary comparison fails on 146 of 2,208 port
+- rt_array on this revision (sign-off at commit cbc3236,
+  runs/rt_array_route_12.rst): hold -12.5 ps at FF on `hit_ret_data[14]`
+  into `u_hit_route.port_data_q[14]` (one endpoint, all three modes), 2
+  pins over the slew limit at SS (worst 325.9 ps), and port-register skew
+  53.7 ps against 52.1 ps on `axi_clk_en_q`, whose clock the global route
+  moves to share its setup and hold window and which the detailed route
+  and ECO moved a further 21.7 ps. A third repair of these on the routed
+  database was not tried in this revision. The levels check failed only
+  because the tile's sign-off ran beside the top's; the Makefile now
+  orders them.
+- The top's recorded figures in `runs/signoff.csv` are still the previous
+  outline's (the `record` row); this revision's sign-off ran without
+  `--record`.
+- Flat timing on an older build's final databases (commit dce5693): func
+  setup -60.8 ps at SS, hold -10.5 ps at FF; on this revision it was
+  running in `make signoff` when these figures were written. The tile-boundary comparison fails on 146 of 2,208 port
   groups by at most 29.1 ps (setup) and 34.5 ps (hold) against the 20 ps
   bound, down from 91.1 ps with the old views (runs/rt_array_route_8.rst).
-- Idle power of the top: 16.3% against 15% on the final databases.
+- Idle power of the top: 16.1% against 15% on this revision's final databases.
 - The top's own Liberty views for the hand-off are still one model a
   corner, taken at zero input transition with the latest clock-to-output
   only, and they hold 705 combinational arcs (from `rt_pwr_good` and
