@@ -262,3 +262,11 @@ sign-off. Neither was repaired in this session.
 
 ``make power-figures`` on the final databases: rt_array idle 3.742 mW of
 23.189 mW at TT (16.1%, against 15%), rt_tile 0.3%.
+
+The figures that follow the top's sign-off in ``make signoff`` ran on the
+same databases: ``make flat-timing`` (func setup +0.3 ps at SS, hold
+-0.9 ps at SS and -14.1 ps at FF; 223 of 2,208 tile port groups past the
+20 ps bound of the boundary comparison, worst 50.6 ps) failed as a
+figure, ``make clock-report`` passed (clk at FF 439.8 ps mean, 103.1 ps
+of spread over 92,891 registers), and ``make layout-figures`` passed at
+both levels.

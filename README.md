@@ -126,7 +126,7 @@ derates, 31 ps setup and 8 ps hold uncertainty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 960 MHz (1.0417 ns) at SS | rt_tile +9.1 ps (sign-off, met); rt_array +0.3 ps at SS in every mode (sign-off at commit cbc3236, met); flat -60.8 ps on an older build (runs/rt_array_route_8.rst), not run on this revision | runs/rt_tile_route_12.rst, runs/rt_array_route_12.rst |
+| Clock | 960 MHz (1.0417 ns) at SS | rt_tile +9.1 ps (sign-off, met); rt_array +0.3 ps at SS in every mode (sign-off at commit cbc3236, met); flat +0.3 ps at SS, hold flat -0.9 ps at SS and -14.1 ps at FF | runs/rt_tile_route_12.rst, runs/rt_array_route_12.rst |
 | Hold | no miss, 8 ps uncertainty | rt_tile +3.9 ps at FF, shift +3.9 ps at FF with the clock through the gates (sign-off, met); rt_array -12.5 ps at FF on 1 endpoint in shift, -12.2 ps in func, +3.6 ps at SS (sign-off at commit cbc3236, missed) | as above |
 | Tile utilization | at most 58%, routed | 57.0% routed (54.4% placed, 49.0% sized), 8,340.7 um2 of cells in 14,744.2 um2 of core, met | sign-off, runs/rt_tile_route_12.rst |
 | Clock trees | insertion and skew per level | rt_tile 285.2 ps mean at SS, skew 93.8 ps, port registers 43.8 ps against 52.1 ps, clock-pin slew 43.4 ps at TT; rt_array 608.2 ps mean at SS, skew 147.7 ps, port registers 53.7 ps against 52.1 ps (missed, on `axi_clk_en_q` alone), clock-pin slew 43.1 ps | runs/rt_tile_route_12.rst, runs/rt_array_route_12.rst |
@@ -176,11 +176,11 @@ script judges it:
 - The top's recorded figures in `runs/signoff.csv` are still the previous
   outline's (the `record` row); this revision's sign-off ran without
   `--record`.
-- Flat timing on an older build's final databases (commit dce5693): func
-  setup -60.8 ps at SS, hold -10.5 ps at FF; on this revision it was
-  running in `make signoff` when these figures were written. The tile-boundary comparison fails on 146 of 2,208 port
-  groups by at most 29.1 ps (setup) and 34.5 ps (hold) against the 20 ps
-  bound, down from 91.1 ps with the old views (runs/rt_array_route_8.rst).
+- Flat timing on this revision's final databases (`make signoff` at
+  commit cbc3236, runs/rt_array_route_12.rst): func setup +0.3 ps at SS,
+  hold -0.9 ps at SS and -14.1 ps at FF. The tile-boundary comparison
+  fails on 223 of 2,208 port groups, by at most 50.6 ps (setup, `scan_in`
+  in shift) and 36.4 ps (hold) against the 20 ps bound.
 - Idle power of the top: 16.1% against 15% on this revision's final databases.
 - The top's own Liberty views for the hand-off are still one model a
   corner, taken at zero input transition with the latest clock-to-output
