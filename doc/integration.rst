@@ -26,14 +26,14 @@ Outline
    :width: 40%
 
    ``rt_array`` placed on the current outline on the early abstract of the
-   rebuilt tile (run record "rt_array global route on the rebuilt tile's
-   early views"), with the placement density over the spine
+   tile (run record "rt_array: clamps on a clk edge and the node response
+   stems split"), with the placement density over the spine
 
 The figures below are those of the current floorplan, which run 3 of
 ``rt_array`` produced. The origin is the south-west corner of the die, x runs
-east and y runs north. No LEF or Liberty view of ``rt_array`` exists yet,
-because the top has not been routed on this outline, so the outline and pins
-below are those that the floorplan and pin scripts place.
+east and y runs north. The outline and pins below are those that the
+floorplan and pin scripts place, and ``make handoff`` gathers the routed
+top's LEF and Liberty views.
 
 .. list-table::
    :header-rows: 1

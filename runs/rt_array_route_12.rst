@@ -270,3 +270,8 @@ same databases: ``make flat-timing`` (func setup +0.3 ps at SS, hold
 figure, ``make clock-report`` passed (clk at FF 439.8 ps mean, 103.1 ps
 of spread over 92,891 registers), and ``make layout-figures`` passed at
 both levels.
+
+doc/images/rt_array_route.png is drawn from this run's final database and
+doc/images/rt_array_place.png from its placement (``make
+route-image-array``, ``make image-array``, scaled to 500 pixels); the
+tile's pictures are unchanged, since its databases are.

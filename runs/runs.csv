@@ -157,3 +157,16 @@ rt_array_route_12 make signoff: global route with a fifth of each layer held bac
 rt_array_route_12 make signoff: routed ECO round 2 routed check (setup +0.3 ps and 2 slew pins at SS; hold -12.2 ps at FF),rt_array,6_eco,0.0003,,-0.0122,,0,,,fc26646
 rt_array_route_12 make signoff: top sign-off (SIGNOFF FAIL; failed clocks (port skew 52.6 ps) and levels (tile run beside it); open slack (hold -12.5 ps at FF on 1 endpoint) electrical (2 slew pins) record),rt_array,signoff,0.00032,,-0.01248,,0,10328.7,49396,cbc3236
 rt_tile_route_12 make signoff at cbc3236: tile sign-off SIGNOFF PASS,rt_tile,signoff,0.00907,,0.003869,,0,8340.7,54163,cbc3236
+rt_array_route_12 constraint check (func) on the previous layout's final database with the first form of the rt_pwr_good check: fail (5529 endpoints past the first stage),rt_array,constraint_check,,,,,,,,192306f
+rt_array_route_12 signoff run --only lock;design;bench on the new RTL: 15 of 15 bench items passed,rt_array,bench,,,,,,,,192306f
+rt_array_route_12 isolation run on the synthesized top: PASS with VDD_RT 4.2 ns after rt_pwr_good; FAIL with 0 ns and with one period (check seen to fail),rt_array,isolation_run,,,,,,,,ee84a50
+rt_array_route_12 hold-stage trials on the previous tree database (scratch; BUFx2/HB2/HB3/HB4 branch; 2244 to 2750 hold cells),rt_array,5_cts,,,,,,,,192306f
+rt_tile_route_12 make signoff at 192306f and at c512e6f: tile sign-off SIGNOFF PASS both times,rt_tile,signoff,0.00907,,0.003869,,0,8340.7,54163,c512e6f
+rt_array_route_12 fallback global route with 20% derating beside the c512e6f run (scratch; no overflow at 39.2% usage; stopped),rt_array,5_grt,,,,0,,,,c512e6f
+rt_array_route_12 make signoff: detailed route (1701 s; 4 violations at one u_tile1 pin; taken up by the ECO),rt_array,6_route,,,,,4,,,fc26646
+rt_array_route_12 make signoff: routed ECO round 1 routed check (setup -39.7 ps and 43 slew pins at SS; hold -2.9 ps at FF),rt_array,6_eco,-0.0397,,-0.0029,,,,,fc26646
+rt_array_route_12 make signoff: untimed-endpoint check on the final database; shift passed; func failed on the first form of the rt_pwr_good check (one constant-held OR input) so the top's sign-off did not start,rt_array,constraint_check,,,,,,,,fc26646
+rt_array_route_12 make signoff on the final netlist: reset run PASS; isolation run PASS (one result left whole after the fall); top scan shift 416 of 416 chains PASS,rt_array,own-runs,,,,,,,,fc26646
+rt_array_route_12 constraint check by hand with the second form: final database pass (0 registers or outputs past the first stage); previous layout's ECO database fail (5256),rt_array,constraint_check,,,,,,,,cbc3236
+rt_array_route_12 signoff run --only levels on the top after the tile's run had ended: PASS,rt_array,signoff,,,,,,,,cbc3236
+rt_array_route_12 make signoff figures: power figures FAIL (idle 16.1% at TT); flat timing FAIL (func setup +0.3 ps; hold -14.1 ps at FF; 223 boundary groups past 20 ps); clock report PASS; layout figures PASS,rt_array,figures,0.0003,,-0.0141,,,,,cbc3236

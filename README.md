@@ -46,7 +46,8 @@ Figures in this section come from the runs named.
   tile's result in the cycle of the fall, and requires every result after
   the fall to be one that a tile sent; it passes on the synthesized top of
   commit 192306f and fails with VDD_RT dropped at the fall or one period
-  after it. The bench's 15 items pass on the new RTL.
+  after it. The bench's 15 items pass on the new RTL (`signoff run --only
+  lock,design,bench` at commit 192306f).
 - The top's node response stems (runs/rt_array_route_12.rst): the
   previous layout's misses came from hold cells that the hold repair put
   on the port net of each `node_rsp_data` bit, ahead of the port buffer
