@@ -61,6 +61,44 @@ file mkdir $report_dir
 # (runs/rt_array_route_8.rst). Where the check finds a miss, a second round
 # edits the first round's routed result on its own extraction. ECO_ROUNDS
 # sets the number of rounds (default 2).
+#
+# A level can add steps and checks of its own (flow/eco_array.tcl).
+set edit_steps {{edit SS} {hold FF} {shift FF} {shift SS} {hold TT} {setup SS} {hold FF}}
+set check_steps {{check SS} {check FF} {check TT}}
+set rounds 2
+set hold_margin 4
+set late_hold_margin 4
+if {$::level eq "rt_array"} {
+  source [file join [file dirname [info script]] eco_array.tcl]
+}
+if {[info exists ::env(ECO_ROUNDS)]} {
+  set rounds $::env(ECO_ROUNDS)
+}
+
+# Start a round's drop list from the pins that stopped earlier builds
+# A build folder keeps its drop lists, but an empty one would spend a
+# first route attempt to find each pin again. The database may hold a
+# name with its brackets escaped, so both forms go on the list.
+proc seed_drop_list {drop_list round} {
+  set seeds [open [file join $::project_dir flow eco_drop_pins.txt]]
+  set list [open $drop_list w]
+  foreach line [split [read $seeds] \n] {
+    if {[string match #* $line] || [llength $line] != 3} {
+      continue
+    }
+    lassign $line level seed_round pin
+    if {$level eq $::level && $seed_round == $round} {
+      puts $list $pin
+      set escaped [string map {[ \\[ ] \\]} $pin]
+      if {$escaped ne $pin} {
+        puts $list $escaped
+      }
+    }
+  }
+  close $list
+  close $seeds
+}
+
 if {![info exists ::env(ECO_STEP)]} {
   proc run_step {step {corner ""}} {
     set ::env(ECO_STEP) $step
@@ -68,22 +106,14 @@ if {![info exists ::env(ECO_STEP)]} {
     exec openroad -no_init -no_splash -threads $::num_cores -exit [info script] >@ stdout 2>@ stderr
   }
   set start [clock seconds]
-  set rounds 2
-  if {[info exists ::env(ECO_ROUNDS)]} {
-    set rounds $::env(ECO_ROUNDS)
-  }
   file delete -force $eco_db $check_file
   for {set round 1} {$round <= $rounds} {incr round} {
     set ::env(ECO_ROUND) $round
     puts "eco: round $round"
     run_step extract
-    run_step edit SS
-    run_step hold FF
-    run_step shift FF
-    run_step shift SS
-    run_step hold TT
-    run_step setup SS
-    run_step hold FF
+    foreach step $edit_steps {
+      run_step {*}$step
+    }
     run_step place
 
     # Route, unrouting a kept net that stops the router
@@ -94,7 +124,7 @@ if {![info exists ::env(ECO_STEP)]} {
     # list stays in the build folder, so that a later run skips the failed try.
     set drop_list [file join $::build_dir eco_dropped_pins_round$round.txt]
     if {![file exists $drop_list]} {
-      close [open $drop_list w]
+      seed_drop_list $drop_list $round
     }
     set attempts [route_until_access {run_step route} $route_log $drop_list eco]
     set summary [open $summary_file a]
@@ -107,9 +137,9 @@ if {![info exists ::env(ECO_STEP)]} {
     # Time the routed result on its own extraction
     set ::env(ECO_ROUND) [expr {$round + 1}]
     run_step extract
-    run_step check SS
-    run_step check FF
-    run_step check TT
+    foreach step $check_steps {
+      run_step {*}$step
+    }
     set checks [open $check_file]
     set misses [regexp -all -line {^\S+ \S+ miss$} [read $checks]]
     close $checks
@@ -156,12 +186,14 @@ if {$::env(ECO_STEP) eq "route"} {
   set pins [split [string trim [read $list]] \n]
   close $list
   set dropped 0
+  set found 0
   foreach pin $pins {
     set iterm [$block findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       puts "eco: $pin of the drop list is not in the design"
       continue
     }
+    incr found
     set wire [[$iterm getNet] getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -175,7 +207,7 @@ if {$::env(ECO_STEP) eq "route"} {
   # row (D and SI pins of registers beside new hold cells), and each attempt
   # costs a first pass. With every wire gone the router routes the whole
   # block from the edit session's guides, about as long as its first route.
-  if {[llength $pins] >= 3} {
+  if {$found >= 3} {
     set all_dropped 0
     foreach net [$block getNets] {
       if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -183,7 +215,7 @@ if {$::env(ECO_STEP) eq "route"} {
         incr all_dropped
       }
     }
-    puts "eco: [llength $pins] pins on the drop list, so every net is unrouted ($all_dropped)"
+    puts "eco: $found pins of the drop list in the design, so every net is unrouted ($all_dropped)"
   }
 
   # Unroute the scan-enable nets
@@ -491,7 +523,7 @@ exit
 # Repair hold at a fast or typical corner in the functional mode
 if {$::env(ECO_STEP) eq "hold"} {
 set corner $::env(ECO_CORNER)
-set block [repair_hold_session func $corner 4]
+set block [repair_hold_session func $corner [expr {$eco_round > 1 ? $late_hold_margin : $hold_margin}]]
 set summary [open $summary_file a]
 if {$corner eq $::typical_corner} {
 
@@ -710,6 +742,12 @@ if {$::env(ECO_STEP) eq "shift"} {
 repair_hold_session shift $::env(ECO_CORNER) 3
 write_db $work_db
 exit
+}
+
+# Run a step that the level adds
+if {[info procs eco_step_$::env(ECO_STEP)] ne ""} {
+  eco_step_$::env(ECO_STEP) $::env(ECO_CORNER)
+  exit
 }
 
 # Legalize the edits and route them globally

@@ -1,6 +1,7 @@
 # Top global route and setup repair, at the slow corner alone
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] clock_phase.tcl]
 set_thread_count $::num_cores
 
 # Load the slow corner only
@@ -30,7 +31,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set block [ord::get_db_block]
 set phase_d [get_pins -of_objects [get_cells {axi_clk_en_q*}] -filter "direction == input && name == D"]
-set phase_stages 0
 proc phase_slack {kind} {
   set path [lindex [find_timing_paths -from [get_ports s_axi_clk_en] -to $::phase_d -path_delay $kind] 0]
   if {$path eq ""} {
@@ -38,7 +38,7 @@ proc phase_slack {kind} {
   }
   return [get_property $path slack]
 }
-# The register's clock against the mean arrival of clk, in ps at SS
+# Bound of the register's clock against the mean arrival of clk at SS
 # Sign-off holds every register on a port path within 5% of the period
 # (52.1 ps) of the mean at every corner. Sharing the window alone left
 # axi_clk_en_q 56.6 ps ahead of the mean at SS, and also past the bound at
@@ -47,23 +47,8 @@ proc phase_slack {kind} {
 # shrinks with the delays at TT and FF. At 40 ps a development run ended
 # 22.7 ps ahead of the mean with 4.2 ps of hold at SS, since a stage moved
 # the clock by about 18 ps, against 40.5 ps ahead and 23.0 ps of hold.
-set phase_clock_pin [get_pins -of_objects [get_cells {axi_clk_en_q*}] -filter "name == CLK"]
 set phase_skew_bound 46.0
-proc phase_offset {} {
-  lassign [::clock_arrival::measure clk] name pins means
-  if {[dict size $means] != 1} {
-    error "grt: expected one corner's mean arrival of clk, found [dict size $means]"
-  }
-  set mean [lindex [dict values $means] 0]
-  set arrival [::clock_arrival::at_vertex [lindex [$::phase_clock_pin vertices] 0] rise]
-  if {![dict exists $arrival clk]} {
-    error "grt: no clk arrival at [get_full_name $::phase_clock_pin]"
-  }
-  set time [lindex [dict values [dict get $arrival clk]] 0]
-  return [sta::time_sta_ui [expr {$time - $mean}]]
-}
 proc share_phase_window {parasitics} {
-  set block [ord::get_db_block]
   set stage_delay 17.7
   set moved 0
   for {set step 0} {$step < 4} {incr step} {
@@ -85,58 +70,11 @@ proc share_phase_window {parasitics} {
       break
     }
 
-    # Find the last stage of the chain and the register's clock pin
-    set last [$block findInst clock_phase_root]
-    while 1 {
-      set loads {}
-      foreach iterm [[[$last findITerm Y] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-          lappend loads $iterm
-        }
-      }
-      set next [[lindex $loads 0] getInst]
-      if {[llength $loads] != 1 || ![string match clock_*delay_* [$next getName]]} {
-        break
-      }
-      set last $next
-    }
-    set register_pin [lindex $loads 0]
-
     # Add stages next to the register, or take the last ones off
     if {$parasitics eq "global_routing"} {
       global_route -start_incremental
     }
-    for {set count 0} {$count < abs($shift)} {incr count} {
-      if {$shift > 0} {
-        set name clock_phase_delay_[incr ::phase_stages]
-        while {[$block findInst $name] ne "NULL"} {
-          set name clock_phase_delay_[incr ::phase_stages]
-        }
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
-        set net [odb::dbNet_create $block ${name}_clk]
-        $net setSigType CLOCK
-        set driver_net [$register_pin getNet]
-        [$buffer findITerm A] connect $driver_net
-        [$buffer findITerm Y] connect $net
-        $register_pin disconnect
-        $register_pin connect $net
-        $buffer setLocation {*}[[$register_pin getInst] getLocation]
-        $buffer setPlacementStatus PLACED
-      } elseif {[string match clock_*delay_* [$last getName]]} {
-        set input_net [[$last findITerm A] getNet]
-        set output_net [[$last findITerm Y] getNet]
-        $register_pin disconnect
-        foreach iterm [$input_net getITerms] {
-          if {[$iterm isOutputSignal]} {
-            set above [$iterm getInst]
-          }
-        }
-        odb::dbInst_destroy $last
-        odb::dbNet_destroy $output_net
-        $register_pin connect $input_net
-        set last $above
-      }
-    }
+    move_phase $shift
     detailed_placement
     if {$parasitics eq "global_routing"} {
       global_route -end_incremental

@@ -111,7 +111,7 @@ route-tile: grt-tile | $(TILE_ROUTE_AFTER)
 # violations at 30% of the first pass). Its route session read no guides
 # for the kept nets, so the edit session now writes them for it.
 eco-tile: route-tile
-	$(call stage,rt_tile,6_eco,$(TILE_DIR)/6_route.odb flow/common.tcl flow/eco.tcl flow/spef_merge.py flow/route_steps.tcl constraints/rt_tile.sdc constraints/rt_tile_func.sdc constraints/rt_tile_shift.sdc,$(TILE_DIR)/6_eco.odb,ROUTE_END_ITER=$(TILE_ROUTE_PASSES) $(OPENROAD_TILE_ROUTE) flow/eco.tcl)
+	$(call stage,rt_tile,6_eco,$(TILE_DIR)/6_route.odb flow/common.tcl flow/eco.tcl flow/eco_drop_pins.txt flow/spef_merge.py flow/route_steps.tcl constraints/rt_tile.sdc constraints/rt_tile_func.sdc constraints/rt_tile_shift.sdc,$(TILE_DIR)/6_eco.odb,ROUTE_END_ITER=$(TILE_ROUTE_PASSES) $(OPENROAD_TILE_ROUTE) flow/eco.tcl)
 
 # Route repair: the nets at the ECO route's markers are routed again
 repair-tile: eco-tile
@@ -171,14 +171,14 @@ cts-array: stitch-array final-views-tile
 	@sed 's/^/rt_array cts: /' $(ARRAY_DIR)/reports/cts_summary.rpt
 
 grt-array: cts-array
-	$(call stage,rt_array,5_grt,$(ARRAY_DIR)/5_cts.odb $(TILE_VIEWS) flow/common.tcl flow/global_route_array.tcl flow/clock_balance.tcl constraints/rt_array.sdc constraints/rt_array_func.sdc,$(ARRAY_DIR)/5_grt.odb,$(OPENROAD_ARRAY) flow/global_route_array.tcl)
+	$(call stage,rt_array,5_grt,$(ARRAY_DIR)/5_cts.odb $(TILE_VIEWS) flow/common.tcl flow/global_route_array.tcl flow/clock_phase.tcl flow/clock_balance.tcl constraints/rt_array.sdc constraints/rt_array_func.sdc,$(ARRAY_DIR)/5_grt.odb,$(OPENROAD_ARRAY) flow/global_route_array.tcl)
 	@sed 's/^/rt_array grt: /' $(ARRAY_DIR)/reports/grt_summary.rpt
 
 route-array: grt-array
 	$(call stage,rt_array,6_route,$(ARRAY_DIR)/5_grt.odb flow/common.tcl flow/route.tcl,$(ARRAY_DIR)/6_route.odb,ROUTE_END_ITER=$(ARRAY_ROUTE_PASSES) $(OPENROAD_ARRAY) flow/route.tcl)
 
 eco-array: route-array
-	$(call stage,rt_array,6_eco,$(ARRAY_DIR)/6_route.odb $(TILE_VIEWS) flow/common.tcl flow/eco.tcl flow/spef_merge.py flow/route_steps.tcl constraints/rt_array.sdc constraints/rt_array_func.sdc constraints/rt_array_shift.sdc,$(ARRAY_DIR)/6_eco.odb,ROUTE_END_ITER=$(ARRAY_ROUTE_PASSES) $(OPENROAD_ARRAY) flow/eco.tcl)
+	$(call stage,rt_array,6_eco,$(ARRAY_DIR)/6_route.odb $(TILE_VIEWS) flow/common.tcl flow/eco.tcl flow/eco_array.tcl flow/clock_phase.tcl flow/eco_drop_pins.txt flow/spef_merge.py flow/route_steps.tcl constraints/rt_array.sdc constraints/rt_array_func.sdc constraints/rt_array_shift.sdc,$(ARRAY_DIR)/6_eco.odb,ROUTE_END_ITER=$(ARRAY_ROUTE_PASSES) $(OPENROAD_ARRAY) flow/eco.tcl)
 
 # Route repair: the nets at the ECO route's markers are routed again
 repair-array: eco-array
