@@ -29,8 +29,8 @@ Outline
    tile (run record "rt_array: clamps on a clk edge and the node response
    stems split"), with the placement density over the spine
 
-The figures below are those of the current floorplan, which run 3 of
-``rt_array`` produced. The origin is the south-west corner of the die, x runs
+The figures below are those of the current outline, on which the top's
+current layout stands. The origin is the south-west corner of the die, x runs
 east and y runs north. The outline and pins below are those that the
 floorplan and pin scripts place, and ``make handoff`` gathers the routed
 top's LEF and Liberty views.
@@ -211,12 +211,17 @@ The static IR-drop target is 3% per rail at 1.25 times peak power, which is
 2.4% at the peak workload. Of that, 2.0% is allowed in ``rt_array`` from the
 bumps to the tile pins and 0.4% inside ``rt_tile``, because the drops of the
 two levels add. The budget starts at the bumps, so the drop in your package
-and board comes on top of it. Sign-off measured 1.31% on VDD, 1.28% on VDD_RT
-and 0.77% on VSS in run 2 of ``rt_array``, and 0.27% inside the tile in
-sign-off run 1 of ``rt_tile``, both on the previous outline (a tile of
-93.312 x 138.240 um). Run 2 of ``rt_array`` gave 113.1 mW for the whole array
-on the sign-off workload at TT. No IR-drop or power figure exists yet on the
-current outline.
+and board comes on top of it. On the current layout, sign-off measured a
+static drop of 1.63% on the worst rail of ``rt_array`` and 0.23% inside the
+tile (run records "rt_array: clamps on a clk edge and the node response
+stems split" and "rt_tile: the routed ECO again, with the mended clock-leaf
+split"). The top's run gave 15.97 mW at TT, about the power of the top's
+own cells, while the previous layout on this outline read 124.44 mW with
+each tile counted at its own run's power and a drop of 1.58% (run record
+"rt_array: the routed ECO's parasitics, and the phase register's skew").
+The tile's own sign-off run had not finished when the top's read it, so the
+tiles' power was most likely left out, and the 1.63% may understate the
+drops on VDD_RT and VSS.
 
 Power sequence
 --------------
@@ -360,9 +365,11 @@ to an always-on supply, VDD_RT to the regulator's switched output and VSS to
 ground, and needs no isolation on the array's outputs.
 
 The four-state isolation run, in which every tile output is unknown and no
-top output or always-on flop may go unknown, passed on the routed netlist of
-run 2 of ``rt_array`` (previous outline). It has not been run on the current
-outline.
+top output or always-on flop may go unknown, passed on the final netlist of
+the top's current layout. Its regulator drops VDD_RT 4.2 ns after
+``rt_pwr_good`` falls, with a tile result in the cycle of the fall, and every
+result that left the array after the fall was one that a tile had sent
+whole.
 
 Clocks
 ------
@@ -390,11 +397,11 @@ The port budgets count from the mean clock arrival at the array's registers,
 not from the ``clk`` pin. Give the partner registers of every interface the
 same insertion delay as that mean, at each corner.
 
-No routed figure exists on the current outline. The top has run only to
-global route, on early views of the tile, so the figures in the middle column
-will move when the routed tile's views replace them. The routed figures in
-the last column come from the previous outline. The budgets are the
-specification's, except where the table names the sign-off limit.
+The figures below come from the top's sign-off, which counts only the top's
+own registers, and from the flat clock report on its current layout (run record "rt_array: clamps on a clk edge and the node
+response stems split"). The budgets are the specification's, except where
+the table names the sign-off limit. The port-register skew against its limit
+is listed under "Open misses".
 
 .. list-table:: Clock insertion and skew seen from ``clk``
    :header-rows: 1
@@ -402,58 +409,30 @@ specification's, except where the table names the sign-off limit.
    * - Figure
      - Corner
      - Budget
-     - Run 3 of ``rt_array``, global route, current outline
-     - Run 2 of ``rt_array``, routed, previous outline
-   * - Port to tile clock pins
-     - SS
-     - 300 ps, 10 ps skew
-     - Not reported
-     - Not reported
-   * - Port to tile clock pins
-     - FF
-     - 220 ps, 10 ps skew
-     - Not reported
-     - Not reported
-   * - Port to tile registers, mean
-     - SS
-     - 300 ps to the pins, then 268 ps mean in the tile
-     - 551.5 ps
-     - 628.9 ps over the registers of both levels (514.6 to 833.6 ps)
-   * - Port to tile registers, mean
-     - FF
-     - 220 ps to the pins, then 173 ps mean in the tile
-     - 378.2 ps
-     - Not taken
-   * - Spine branch means
-     - SS
-     - Within 20 ps of the tile registers, 30 ps spread
-     - 542.0 to 570.3 ps
-     - Not taken
-   * - Spine branch means
-     - FF
-     - Within 25 ps of the tile registers, 30 ps spread
-     - 357.8 to 386.1 ps
-     - Not taken
-   * - Port registers against the mean arrival
-     - SS
-     - 52.1 ps, the sign-off limit
-     - Not taken
-     - 56.7 ps on 31 of 5,536 port registers
-   * - ``clk_axi`` registers, spread
-     - SS
-     - None stated
-     - Not taken
-     - 4.7 ps
+     - Current layout, routed
    * - Mean arrival from which the port budgets count
      - SS
      - None stated
-     - 630.7 ps
-     - Not reported
+     - 607.1 ps
+   * - Top registers, mean arrival and skew
+     - SS
+     - Spine branch means within 20 ps of the tile registers
+     - 608.2 ps, 147.7 ps of skew
+   * - Registers of both levels, mean arrival and spread
+     - FF
+     - 220 ps to the tile pins, then 173 ps mean in the tile
+     - 439.8 ps, 103.1 ps of spread over 92,891 registers
+   * - Port registers against the mean arrival
+     - SS
+     - 52.1 ps, the sign-off limit
+     - See "Open misses"
+   * - Slew at register clock pins
+     - TT
+     - 60 ps, the sign-off limit
+     - 43.1 ps worst
 
-The setup and hold window of ``s_axi_clk_en`` into ``axi_clk_en_q`` was
-negative at SS while its budget counted from a reference register on the
-other spine (-13.8 ps on the top's first route); counted from the mean
-arrival as a number it is about +70 ps there (runs/rt_array_route_7.rst).
+The runs on this layout did not report the insertion at the tile clock pins,
+the spine branch means or the spread of the ``clk_axi`` registers.
 
 Resets
 ------
@@ -632,8 +611,7 @@ included.
 The scan flop (SDFHx1) has only an inverted output, so a chain of odd length
 delivers its input inverted. The exact length of each chain is in the chain
 list that stitching writes with the layout. The lengths above are those of
-the Protea-RTT specification, section Test, and the top's were produced by
-run 3 of ``rt_array``.
+the Protea-RTT specification, section Test.
 
 .. list-table:: Scan shift
    :header-rows: 1
@@ -652,37 +630,20 @@ run 3 of ``rt_array``.
 The longest chain holds 235 flops, so one load takes 2.35 us at 100 MHz. The
 constraints hold three modes (functional, functional with VDD_RT off, and
 shift), and no separate capture mode is constrained at this revision. A shift
-simulation passed through all 416 chains of the routed netlists of run 2 of
-``rt_array`` (previous outline), 491 shift cycles. It has not been run on
-the current outline.
+simulation passed through all 416 chains of the final netlists of the
+current layout, 491 shift cycles.
 
 Open misses
 -----------
 
-``rt_tile`` is signed off: its whole sign-off run ended in ``SIGNOFF
-PASS`` (runs/rt_tile_signoff_4.rst). ``rt_array``, and so the design, is
-not signed off at this revision. The list below is the one in the sign-off
-pending list (``signoff/pending``) at the commit that this guide ships
-with. The top's figures come from its first whole sign-off run on the
-current outline (runs/rt_array_route_8.rst), which ended in ``SIGNOFF
-FAIL``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Figure
-   * - ``rt_array:slack``
-     - Setup -63.3 ps at SS on 10 endpoints (``node_rsp_data`` into the spine bus register), outputs -43.6 ps on 7 scan outputs, hold -5.6 ps at FF on 9 (``node_rsp_data`` into the response buffer)
-   * - ``rt_array:electrical``
-     - Slew over 320 ps at SS on 19 pins, the worst 462.6 ps, on ``node_rsp_data`` fan-out
-   * - ``rt_array:clocks``
-     - Port-register skew 56.6 ps against 52.1 ps on ``axi_clk_en_q``
-   * - ``rt_array:record``
-     - The figures recorded for the top are those of the previous outline
-   * - ``idle_power``
-     - Idle at TT is 0.3% of full load for ``rt_tile`` and 16.3% for ``rt_array`` against 15% (3.737 of 22.918 mW, 2.313 mW of it the clock tree)
-   * - ``flat_timing``
-     - Func setup -60.8 ps at SS and hold -10.5 ps at FF; the tile-boundary comparison fails on 146 of 2,208 port groups, by at most 29.1 ps (setup) and 34.5 ps (hold) against the 20 ps bound
+``rt_tile`` is signed off: its whole sign-off run on the current layout
+ended in ``SIGNOFF PASS`` (run record "rt_tile: the routed ECO again, with
+the mended clock-leaf split"). ``rt_array``, and so the design, is not
+signed off at this revision. Each miss that remains is listed with its
+figure and cause in the sign-off pending list (``signoff/pending``) that
+ships with this guide, under the names ``rt_array:slack`` (timing),
+``rt_array:electrical`` (slew), ``rt_array:clocks`` (port-register skew),
+``rt_array:record`` (the recorded figures), ``idle_power`` and
+``flat_timing``.
 
 The array holds about 375,000 cells against the planned 239,000.

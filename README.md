@@ -133,7 +133,7 @@ derates, 31 ps setup and 8 ps hold uncertainty.
 | Clock trees | insertion and skew per level | rt_tile 285.2 ps mean at SS, skew 93.8 ps, port registers 43.8 ps against 52.1 ps, clock-pin slew 43.4 ps at TT; rt_array 608.2 ps mean at SS, skew 147.7 ps, port registers 53.7 ps against 52.1 ps (missed, on `axi_clk_en_q` alone), clock-pin slew 43.1 ps | runs/rt_tile_route_12.rst, runs/rt_array_route_12.rst |
 | Node port throughput | at least 90 per 100 cycles | 97.7 | testbench `+test=workload` in the tile's sign-off run, runs/rt_tile_route_12.rst |
 | Node response to child-hit mask | at most 10 cycles, without contention | 10: 2 cycles from the port to the tile input register for 57 of 60 nodes (3 for the 3 that waited in the response buffer), then the tile's eight box-test stages of the interface's response timing | `tests/unit/run_array_dev.sh latency` on the RTL of commit 3cab58f, run at commit 25d73aa |
-| Static IR drop | 3% at 1.25 x peak (0.4% in the tile) | rt_tile 0.23%; rt_array 1.63% | runs/rt_tile_route_12.rst, runs/rt_array_route_12.rst |
+| Static IR drop | 3% at 1.25 x peak (0.4% in the tile) | rt_tile 0.23%; rt_array 1.63%, at a power that most likely left the tiles out (see the open list) | runs/rt_tile_route_12.rst, runs/rt_array_route_12.rst |
 | SLVT share | at most 32% | rt_tile 8.8% routed; rt_array 2.0% (previous outline) | `make layout-figures` for the tile on the previous build (runs/rt_tile_signoff_4.rst), runs/rt_array_route_2.rst |
 | Idle power | at most 15% of full load at TT | rt_tile 0.3%; rt_array 16.1% (missed) | `make power-figures` on the final databases of `make signoff` at commit cbc3236, runs/rt_array_route_12.rst |
 | Coverage | 90% of lines and branches | rt_tile 100% and 100% (99.1% of branches by the tile's own bench alone), rt_array 100% and 99.8% | runs/rt_tile_route_7.rst, runs/checks_3.rst |
@@ -197,6 +197,14 @@ script judges it:
   hour and a quarter. Release 1.0 is not cut, since the top does not pass
   sign-off.
 - Cell count about 375,000 against the planned 239,000.
+- The top's sign-off at commit cbc3236 gave 15.97 mW at TT, about the
+  power of the top's own cells, where the previous layout's run read
+  124.44 mW with the tiles at their own runs' power
+  (runs/rt_array_route_9.rst). The tile's sign-off had not finished when
+  the top's run read it, so the tiles' power was most likely left out of
+  that figure and of its IR drop (1.63%), whose VDD_RT and VSS drops may
+  then be too low. The next top sign-off, which now waits for the tile's,
+  gives the figure again.
 - Weaknesses of the project's own runs: the isolation run simulates with
   no gate delays, so it cannot show a clamp closing partway through a
   transfer, and the clamp path's timing rests on the constraint check and
