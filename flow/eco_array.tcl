@@ -41,7 +41,7 @@ proc phase_slack {kind direction} {
   if {[llength $paths] == 0} {
     error "eco: no $kind path $direction of axi_clk_en_q"
   }
-  return [sta::time_sta_ui [get_property [lindex $paths 0] slack]]
+  return [get_property [lindex $paths 0] slack]
 }
 
 # Move the clock of axi_clk_en_q by whole stages at its register
