@@ -170,3 +170,11 @@ rt_array_route_12 make signoff on the final netlist: reset run PASS; isolation r
 rt_array_route_12 constraint check by hand with the second form: final database pass (0 registers or outputs past the first stage); previous layout's ECO database fail (5256),rt_array,constraint_check,,,,,,,,cbc3236
 rt_array_route_12 signoff run --only levels on the top after the tile's run had ended: PASS,rt_array,signoff,,,,,,,,cbc3236
 rt_array_route_12 make signoff figures: power figures FAIL (idle 16.1% at TT); flat timing FAIL (func setup +0.3 ps; hold -14.1 ps at FF; 223 boundary groups past 20 ps); clock report PASS; layout figures PASS,rt_array,figures,0.0003,,-0.0141,,,,,cbc3236
+rt_array_route_13 scratch: ECO phase step on a copy of the top's tree database (early views; estimated parasitics): clock -122.6 ps moved by 5 stages to -35.2 ps; 2 taken off: -69.9 ps (miss); first form had read slack in the wrong unit,rt_array,6_eco,,,,,,,,75153c9
+rt_tile_route_13 make signoff from an empty folder: placement (422 s; setup -6.0 ps; hold +38.3 ps),rt_tile,4_place,-0.006,-0.0077,0.0383,0,,8025,52022,75153c9
+rt_tile_route_13 make signoff from an empty folder: global route (457 s),rt_tile,5_grt,-0.0009,-0.0009,0.0059,0,,,,75153c9
+rt_tile_route_13 make signoff from an empty folder: detailed route (8144 s; 20689 markers after pass 1; 0 after pass 10),rt_tile,6_route,,,,,0,,,75153c9
+rt_tile_route_13 make signoff from an empty folder: routed ECO (4847 s; seeded drop list; one route attempt; setup +9.1 ps; hold +3.9 ps),rt_tile,6_eco,0.0091,,0.0039,,0,,,75153c9
+rt_tile_route_13 make signoff: signoff run -j 5 signoff/rt_tile.toml SIGNOFF PASS (28 passed),rt_tile,signoff,0.00907,,0.003869,,0,8340.7,54163,640e3f8
+rt_array_route_13 make signoff from an empty folder: global route (setup +0.1 ps; hold +13.3 ps at SS; no overflow; the figures of rt_array_route_12),rt_array,5_grt,0.0001,0.0,0.0133,0,,,,640e3f8
+rt_array_route_13 make signoff from an empty folder: detailed route (1997 s beside the tile sign-off; 4 violations; as rt_array_route_12),rt_array,6_route,,,,,4,,,640e3f8

@@ -1,0 +1,134 @@
+rt_array: both levels rebuilt from an empty folder, with the top's ECO steps
+===========================================================================
+
+The build folder was empty at the start of this run, so ``make signoff
+NUM_CORES=15`` rebuilt both levels from synthesis, at commit 75153c9 for
+the tile's stages and the top's early stages and commit 640e3f8 for the
+top's stages from the tree on (both RTLs are those of
+runs/rt_array_route_12.rst).
+
+Changes to the routed ECO
+-------------------------
+
+``flow/eco.tcl`` starts each round's drop list from
+``flow/eco_drop_pins.txt``, the pins on which each level's ECO route
+stopped with DRT-1231 on earlier builds, so that an empty folder does not
+spend a first route attempt finding them again. The database holds those
+names with their brackets escaped, and the list takes both forms::
+
+  eco: u_child_ring.entry[407]$_DFF_P_/D of the drop list is not in the design
+  eco: 1 nets of the drop list unrouted
+
+The top's ECO takes its steps from ``flow/eco_array.tcl``: up to three
+rounds, 8 ps of hold margin in the hold sessions after the first round,
+a step after the SS edit that moves ``axi_clk_en_q``'s clock back by
+whole stages when it lies more than 40 ps from the mean at SS and setup
+allows it, an SS hold session after that step, and routed checks of hold
+in shift at FF and of that register's clock (a miss past 46 ps). The
+chain code of ``axi_clk_en_q`` moved to ``flow/clock_phase.tcl``, shared
+with the global route.
+
+Before the run reached the top's ECO, the step and its checks were run on
+a scratch copy of the top's tree database (early tile views, one thread,
+estimated parasitics standing in for the extraction). The first form
+converted path slack to ps a second time, and was mended (commit
+640e3f8)::
+
+  eco: axi_clk_en_q clock -122.6 ps from the mean at SS, setup -62.9 ps in and 736.0 ps out
+  eco: axi_clk_en_q clock moved by 5 stages of about 17.7 ps
+  eco: routed result, axi_clk_en_q clock -35.2 ps from the mean at SS
+  phase_SS -35.2 met
+
+Two stages taken off again read -69.9 ps and a ``miss``. The global
+route's window share printed the same two lines with the old and the new
+form of the chain code on that database.
+
+rt_tile
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Threads
+     - Wall time
+     - Result
+   * - Placement, stitching
+     - 11
+     - 422 s, 37 s
+     - setup -6.0 ps at SS on placement estimates, hold +38.3 ps, 52,022 cells; 35,926 um of chain wire
+   * - Tree, global route
+     - 11
+     - 303 s, 457 s
+     - setup +3.8 ps; setup -0.9 ps, hold +5.9 ps
+   * - Detailed route
+     - 14
+     - 8,144 s
+     - 20,689 markers after the first pass, 379 after the fourth, 11 after the seventh, 0 after the tenth
+   * - Routed ECO, one round
+     - 14
+     - 4,847 s
+     - the seeded pin's net unrouted, one route attempt, 0 markers
+   * - Finish, GDS, views
+     - 14, 11
+     - 60 s, 7 s, about 190 s for each corner
+
+The placement, tree and global route read the same figures as
+runs/rt_tile_route_11.rst, and the detailed route's marker counts differ
+from that build's. The ECO's edits were those of runs/rt_tile_route_12.rst
+(one net buffered for slew, the leaf ``clkbuf_2_2__f_g_slot\[3\].u_slot.node_clk``
+split with 1 of 9 sinks at 58.291 ps at TT, setup +8.7 ps after the hold
+sessions), and its routed result read::
+
+  eco: routed result, setup 9.1 ps and 0 pins over their slew limit at SS
+  eco: routed result, hold 3.9 ps at FF
+  eco: routed result, 0 register clock pins over 60 ps of slew at TT, worst 43.4 ps
+  eco: round 1 routed, 0 of the checks missed
+
+The tile's scan shift (44 of 44 chains, 478 cycles) and untimed-endpoint
+check passed, and its sign-off (5 threads, beside the top's tree and
+global route) ended in::
+
+  SIGNOFF PASS rt_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+with setup +9.07 ps at SS, hold +3.87 ps at FF (func and shift), shift
+setup +3,293 ps, clock-pin slew 43.36 ps, port-register skew 43.8 ps,
+54,163 cells placed, 8,340.7 um2 of cells, 57.0% utilization, 13.568 mW
+at TT, 0.23% of static drop and 322,758 um of wire, the figures of
+runs/rt_tile_route_12.rst; its record check passed on them (20 of 20).
+From an empty folder the tile's views were ready about 4 hours and
+5 minutes after the start.
+
+rt_array
+--------
+
+The top's stages up to the detailed route gave the figures of
+runs/rt_array_route_12.rst:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Threads
+     - Wall time
+     - Result
+   * - Placement, stitching (early tile views)
+     - 4
+     - 299 s, 46 s
+     - 89,345 um of chain wire
+   * - Tree, balance, hold
+     - 10
+     - 53 s, 95 s, 72 s
+     - 411 stems split, 2,254 hold cells and 25 on the scan inputs, hold -3.6 ps in the stage's report
+   * - Global route
+     - 10
+     - 2,157 s
+     - setup +0.1 ps, hold +13.3 ps at SS, no overflow; ``axi_clk_en_q`` -30.9 ps from the mean
+   * - Detailed route
+     - 10
+     - 1,997 s (beside the tile's sign-off)
+     - 28,771 markers after the first pass, 4 after the last
+
+The routed ECO with the new steps started at once. It had not ended when
+the records of this run were committed; what it and the stages after it
+read is added below when they end.

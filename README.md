@@ -18,7 +18,9 @@ to 500 pixels.
 ended in `SIGNOFF PASS` on the repaired RTL and shift constraints, alone at
 commit 8b88e27 and inside `make signoff` at commits e26b7ba, 192306f,
 c512e6f, fc26646 and cbc3236 with the same database (runs/rt_tile_route_12.rst,
-tile netlist of commit 107512f, byte for byte the same since). The top,
+tile netlist of commit 107512f, byte for byte the same since). Rebuilt from
+an empty folder in `make signoff` at commit 640e3f8, it read the same
+figures and ended in `SIGNOFF PASS` again (runs/rt_array_route_13.rst). The top,
 `rt_array`, is not signed off at this revision. Commit 92ba322 changed the
 top's RTL (a ray already taken finishes through DRAIN and a DISPATCH_EN
 clear) and the shift constraints of both levels, and commit 192306f closes
@@ -31,12 +33,31 @@ ended in `SIGNOFF FAIL` with setup met (+0.3 ps at SS), hold 12.5 ps short
 at FF on one port path, 2 pins over the slew limit (worst 325.9 ps), the
 port-register skew of `axi_clk_en_q` 1.6 ps over its 52.1 ps bound, and
 the levels check run while the tile's own run was still going (it passes
-on its own).
+on its own). The top's routed ECO has since been given steps aimed at
+these misses (`flow/eco_array.tcl`): a third round, 8 ps of hold margin
+after the first, and a step that moves `axi_clk_en_q`'s clock back toward
+the mean. The rebuild at commit 640e3f8 repeated the top's tree and global
+route figures; its routed ECO with the new steps had not ended when this
+revision was committed, so the figures of the sign-off at commit cbc3236
+stand (runs/rt_array_route_13.rst).
 Every known miss is listed in `signoff/pending` with its figure and cause.
 
 ## State of this revision
 
 Figures in this section come from the runs named.
+
+- The rebuild from an empty folder (runs/rt_array_route_13.rst,
+  `make signoff NUM_CORES=15`, commits 75153c9 and 640e3f8): the routed
+  ECO now starts each round's drop list from `flow/eco_drop_pins.txt`, so
+  the tile's ECO routed once (4,847 s) instead of stopping on DRT-1231
+  first; the tile's views were ready 4 hours 5 minutes after the start,
+  and its sign-off passed with the figures of runs/rt_tile_route_12.rst.
+  The top's tree stages and global route gave the figures of
+  runs/rt_array_route_12.rst (setup +0.1 ps and hold +13.3 ps at SS, no
+  overflow). The top's new ECO step for `axi_clk_en_q` and its routed
+  checks were run on a scratch copy of the top's tree database, where
+  they moved the clock from -122.6 ps to -35.2 ps of the mean; they have
+  not yet run on the routed top.
 
 - The clamp change and its checks (runs/rt_array_route_12.rst): the
   untimed-endpoint check now fails unless every path from `rt_pwr_good`
@@ -188,13 +209,12 @@ script judges it:
   only, and they hold 705 combinational arcs (from `rt_pwr_good` and
   `test_mode`) that the tile's table merge does not yet handle.
 - `make signoff` has not run end to end in one session. From an empty
-  folder the tile's views were ready after about four hours on the
-  previous build and later on this one (detailed route 8,992 s, and a
-  routed ECO whose route stopped once on DRT-1231 and ran again), and the
-  top's tree, global route, detailed route, ECO and sign-off run took
-  about three and a quarter hours on the last outline
-  (runs/rt_array_route_8.rst), so the six-hour goal is missed by about an
-  hour and a quarter. Release 1.0 is not cut, since the top does not pass
+  folder the tile's views were ready after 4 hours 5 minutes
+  (runs/rt_array_route_13.rst: detailed route 8,144 s, routed ECO
+  4,847 s), and the top's tree and global route took 40 minutes more; its
+  detailed route took 1,701 s and its two-round ECO 4,643 s on
+  runs/rt_array_route_12.rst, and a third round or the sign-off run
+  (about 45 minutes) puts the whole past six hours. Release 1.0 is not cut, since the top does not pass
   sign-off.
 - Cell count about 375,000 against the planned 239,000.
 - The top's sign-off at commit cbc3236 gave 15.97 mW at TT, about the
