@@ -129,6 +129,32 @@ runs/rt_array_route_12.rst:
      - 1,997 s (beside the tile's sign-off)
      - 28,771 markers after the first pass, 4 after the last
 
-The routed ECO with the new steps started at once. It had not ended when
-the records of this run were committed; what it and the stages after it
-read is added below when they end.
+The routed ECO with the new steps started at once. Its first round::
+
+  eco: 44 nets buffered for slew at SS
+  eco: axi_clk_en_q clock -51.2 ps from the mean at SS, setup 9.9 ps in and 536.1 ps out
+  eco: axi_clk_en_q clock moved by 1 stages of about 17.7 ps
+  eco: clock leaf clkbuf_2_1__f_u_node_req_arb.u_chain.g_stage\[1\].u_merge.out_clk split, 1 of 10 sinks to clock_split_0, 61.44 ps at TT
+  eco: setup WNS -93.1 ps at SS after the hold sessions
+  eco: 841 nets touched, 841 nets without wires before detailed route
+  eco: entry_data[1592]$_DFF_P_/D of the drop list is not in the design
+  eco: 1 nets of the drop list unrouted
+
+The detailed route had moved ``axi_clk_en_q`` from -30.9 ps to -51.2 ps of
+the mean, and the new step took it back one stage. The route ran once
+(38 minutes for the round, against 42 with the failed attempt on
+runs/rt_array_route_12.rst), and the routed result read::
+
+  eco: routed result, setup -39.6 ps and 43 pins over their slew limit at SS
+  eco: routed result, hold -3.2 ps at FF
+  eco: routed result, 0 register clock pins over 60 ps of slew at TT, worst 43.1 ps
+  eco: routed result, shift hold -3.5 ps at FF
+  eco: routed result, axi_clk_en_q clock -35.6 ps from the mean at SS
+  eco: round 1 routed, 4 of the checks missed
+
+Setup, slew and hold are those of the first round on
+runs/rt_array_route_12.rst (-39.7 ps, 43 pins, -2.9 ps), and
+``axi_clk_en_q`` now stands 35.6 ps ahead of the mean, inside sign-off's
+52.1 ps. The worst hold paths at FF run from ``hit_ret_data`` bits through
+their port buffers into ``u_hit_route.port_data_q``, the family of the
+last sign-off's miss. The second round started at once.
