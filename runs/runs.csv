@@ -179,3 +179,4 @@ rt_tile_route_13 make signoff: signoff run -j 5 signoff/rt_tile.toml SIGNOFF PAS
 rt_array_route_13 make signoff from an empty folder: global route (setup +0.1 ps; hold +13.3 ps at SS; no overflow; the figures of rt_array_route_12),rt_array,5_grt,0.0001,0.0,0.0133,0,,,,640e3f8
 rt_array_route_13 make signoff from an empty folder: detailed route (1997 s beside the tile sign-off; 4 violations; as rt_array_route_12),rt_array,6_route,,,,,4,,,640e3f8
 rt_array_route_13 make signoff: routed ECO round 1 routed check (setup -39.6 ps and 43 slew pins at SS; hold -3.2 ps at FF; shift hold -3.5 ps at FF; axi_clk_en_q -35.6 ps from the mean after the new step moved it one stage from -51.2 ps),rt_array,6_eco,-0.0396,,-0.0032,,0,,,640e3f8
+rt_array_route_13 make signoff: routed ECO round 2 routed check (setup -14.2 ps and 2 slew pins at SS; hold -6.9 ps at FF; shift hold -7.1 ps at FF; axi_clk_en_q -35.7 ps from the mean; 297 nets touched with 8 ps of hold margin),rt_array,6_eco,-0.0142,,-0.0069,,0,,,640e3f8

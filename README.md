@@ -36,10 +36,14 @@ the levels check run while the tile's own run was still going (it passes
 on its own). The top's routed ECO has since been given steps aimed at
 these misses (`flow/eco_array.tcl`): a third round, 8 ps of hold margin
 after the first, and a step that moves `axi_clk_en_q`'s clock back toward
-the mean. The rebuild at commit 640e3f8 repeated the top's tree and global
-route figures; its routed ECO with the new steps had not ended when this
-revision was committed, so the figures of the sign-off at commit cbc3236
-stand (runs/rt_array_route_13.rst).
+the mean. The rebuild at commit 640e3f8 repeated the top's tree, global
+route and detailed route. In its routed ECO the new step moved
+`axi_clk_en_q` from 51.2 ps to 35.6 ps ahead of the mean, but the second
+round's routed check read setup -14.2 ps, the same 2 slew pins and hold
+-6.9 ps at FF (again a `hit_ret_data` port path); a third round was
+running when this revision was committed, and the top has no sign-off on
+this layout, so the figures of the sign-off at commit cbc3236 stand in
+`signoff/pending` (runs/rt_array_route_13.rst).
 Every known miss is listed in `signoff/pending` with its figure and cause.
 
 ## State of this revision
@@ -56,8 +60,12 @@ Figures in this section come from the runs named.
   runs/rt_array_route_12.rst (setup +0.1 ps and hold +13.3 ps at SS, no
   overflow). The top's new ECO step for `axi_clk_en_q` and its routed
   checks were run on a scratch copy of the top's tree database, where
-  they moved the clock from -122.6 ps to -35.2 ps of the mean; they have
-  not yet run on the routed top.
+  they moved the clock from -122.6 ps to -35.2 ps of the mean. On the
+  routed top the step moved it from -51.2 ps to -35.6 ps; the ECO's second
+  round read setup -14.2 ps, 2 slew pins (the drivers `place27452` and
+  `place27408`, which the ECO's slew mend does not reach) and hold
+  -6.9 ps at FF, where the routed `hit_ret_data` paths came out 15 ps
+  below the FF session's figure despite 8 ps of margin.
 
 - The clamp change and its checks (runs/rt_array_route_12.rst): the
   untimed-endpoint check now fails unless every path from `rt_pwr_good`
