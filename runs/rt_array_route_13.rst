@@ -158,3 +158,52 @@ runs/rt_array_route_12.rst (-39.7 ps, 43 pins, -2.9 ps), and
 52.1 ps. The worst hold paths at FF run from ``hit_ret_data`` bits through
 their port buffers into ``u_hit_route.port_data_q``, the family of the
 last sign-off's miss. The second round started at once.
+
+Second round, on the first round's extraction: the SS edit read setup
++6.0 ps and hold +13.0 ps, the new step left ``axi_clk_en_q`` where it
+was (-35.6 ps, setup 24.2 ps in and 518.2 ps out), hold at FF was
+repaired to +8.1 ps (8 ps margin), shift hold to +5.5 ps at FF and
++14.9 ps at SS, and the SS session after the hold sessions went from
+-26.6 ps to +6.0 ps. The edits touched 297 nets (88 on the second round of
+runs/rt_array_route_12.rst, with 4 ps of margin). The routed result::
+
+  eco: routed result, setup -14.2 ps and 2 pins over their slew limit at SS
+  eco: routed result, hold -6.9 ps at FF
+  eco: routed result, 0 register clock pins over 60 ps of slew at TT, worst 43.1 ps
+  eco: routed result, shift hold -7.1 ps at FF
+  eco: routed result, axi_clk_en_q clock -35.7 ps from the mean at SS
+  eco: round 2 routed, 4 of the checks missed
+
+The two slew pins are the outputs of ``place27452`` (326.2 ps) and
+``place27408`` (324.4 ps), the same two as after the second round of
+runs/rt_array_route_12.rst. The ECO's slew mend buffers input pins over
+300 ps and leaves the tiles' pins alone, and its ``repair_design`` has not
+taken up these two drivers in either build, so another round does not
+reach them; why ``repair_design`` passes them was not read. The worst hold
+path at FF is again a ``hit_ret_data`` bit into ``u_hit_route.port_data_q``
+(bit 55), which the round's FF session had left at +8.1 ps or more: on
+this family of paths the routed result came out 15 ps below the session's
+figure in this round and 16 ps in the second round of
+runs/rt_array_route_12.rst, so the larger margin did not cover it. The
+third round started at once (82 nets touched).
+
+A probe session (FF alone, the second round's routed database and its own
+extraction, run by hand) shows that path without any hold cell::
+
+  414.7  input external delay (the mean arrival at FF)
+  420.6  hit_ret_data[55] (in)
+  442.1  input28952/Y (BUFx2_ASAP7_75t_R)
+  450.5  u_hit_route.port_data_q[55]$_DFF_P_/D
+  447.3  its clock pin, through clock_feeder29, u_hit_route.u_port_cg and
+         the chain clock_delay_18 to clock_delay_22
+  457.4  required (8.0 ps uncertainty, 2.1 ps hold time); slack -6.9 ps
+
+Since the FF session ended with every endpoint at +8.1 ps or more and put
+no cell on this path, it must have timed the path at least 15 ps better
+than this extraction: its mean arrival, the register's clock or the two
+data nets differed from the routed ones. The probe did not reach which,
+and the session's own reports of the path were not kept.
+
+The third round's route was in its first pass when the session that ran
+this build ended, so the ECO, the finish, the top's sign-off and the
+figures have no result on this layout.
