@@ -26,8 +26,8 @@ Outline
    :width: 40%
 
    ``rt_array`` placed on the current outline on the early abstract of the
-   tile (run record "rt_array: clamps on a clk edge and the node response
-   stems split"), with the placement density over the spine
+   tile (run record "rt_array: both levels rebuilt from an empty folder,
+   with the top's ECO steps"), with the placement density over the spine
 
 The figures below are those of the current outline, on which the top's
 current layout stands. The origin is the south-west corner of the die, x runs

@@ -204,6 +204,50 @@ than this extraction: its mean arrival, the register's clock or the two
 data nets differed from the routed ones. The probe did not reach which,
 and the session's own reports of the path were not kept.
 
-The third round's route was in its first pass when the session that ran
-this build ended, so the ECO, the finish, the top's sign-off and the
-figures have no result on this layout.
+The third round (82 nets touched) routed to::
+
+  eco: routed result, setup 6.0 ps and 2 pins over their slew limit at SS
+  eco: routed result, hold -5.4 ps at FF
+  eco: routed result, 0 register clock pins over 60 ps of slew at TT, worst 43.1 ps
+  eco: routed result, shift hold -5.7 ps at FF
+  eco: routed result, axi_clk_en_q clock -35.6 ps from the mean at SS
+  eco: round 3 routed, 3 of the checks missed
+
+The route repair found no marker, and the finish (96 s) and GDS (19 s)
+ran. The finish stage's own report, with SS and FF loaded in one session,
+read setup -100.2 ps and hold -126.5 ps; with both corners loaded the
+clock latencies mix the corners, and the ECO's one-corner checks above are
+the figures of this layout. The top's views, the reset run and the scan
+shift were running when the session ended; the top's sign-off and the
+figures did not run, so this layout has no sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed ECO check
+     - runs/rt_array_route_12.rst, round 2
+     - This run, round 3
+   * - Setup at SS
+     - +0.3 ps
+     - +6.0 ps
+   * - Pins over the slew limit at SS
+     - 2 (``place27452``, ``place27408``)
+     - the same 2
+   * - Hold at FF, func / shift
+     - -12.2 ps / not checked
+     - -5.4 ps / -5.7 ps
+   * - ``axi_clk_en_q`` against the mean at SS
+     - not checked (52.6 ps ahead in sign-off)
+     - 35.6 ps ahead
+
+doc/images/rt_array_route.png and doc/images/rt_array_place.png were drawn
+from this run's final and placed databases, and doc/images/rt_tile_route.png
+from the rebuilt tile's final database (flow/route_image.tcl and
+flow/place_image.tcl, by hand with their build folders pointed at those
+databases, scaled to 500 pixels).
+
+After the build, ``make route-image-tile`` started the tile's ECO stage
+again (why its input hash differed was not read) and was stopped; the stage
+deletes ``6_eco.odb`` when it starts, so the tile's ECO database is gone,
+while its repair, final and GDS databases stand. The next ``make`` reruns
+the tile's ECO.

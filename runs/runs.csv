@@ -171,12 +171,16 @@ rt_array_route_12 constraint check by hand with the second form: final database 
 rt_array_route_12 signoff run --only levels on the top after the tile's run had ended: PASS,rt_array,signoff,,,,,,,,cbc3236
 rt_array_route_12 make signoff figures: power figures FAIL (idle 16.1% at TT); flat timing FAIL (func setup +0.3 ps; hold -14.1 ps at FF; 223 boundary groups past 20 ps); clock report PASS; layout figures PASS,rt_array,figures,0.0003,,-0.0141,,,,,cbc3236
 rt_array_route_13 scratch: ECO phase step on a copy of the top's tree database (early views; estimated parasitics): clock -122.6 ps moved by 5 stages to -35.2 ps; 2 taken off: -69.9 ps (miss); first form had read slack in the wrong unit,rt_array,6_eco,,,,,,,,75153c9
-rt_tile_route_13 make signoff from an empty folder: placement (422 s; setup -6.0 ps; hold +38.3 ps),rt_tile,4_place,-0.006,-0.0077,0.0383,0,,8025,52022,75153c9
-rt_tile_route_13 make signoff from an empty folder: global route (457 s),rt_tile,5_grt,-0.0009,-0.0009,0.0059,0,,,,75153c9
-rt_tile_route_13 make signoff from an empty folder: detailed route (8144 s; 20689 markers after pass 1; 0 after pass 10),rt_tile,6_route,,,,,0,,,75153c9
-rt_tile_route_13 make signoff from an empty folder: routed ECO (4847 s; seeded drop list; one route attempt; setup +9.1 ps; hold +3.9 ps),rt_tile,6_eco,0.0091,,0.0039,,0,,,75153c9
-rt_tile_route_13 make signoff: signoff run -j 5 signoff/rt_tile.toml SIGNOFF PASS (28 passed),rt_tile,signoff,0.00907,,0.003869,,0,8340.7,54163,640e3f8
+rt_array_route_13 make signoff from an empty folder: placement (422 s; setup -6.0 ps; hold +38.3 ps),rt_tile,4_place,-0.006,-0.0077,0.0383,0,,8025,52022,75153c9
+rt_array_route_13 make signoff from an empty folder: global route (457 s),rt_tile,5_grt,-0.0009,-0.0009,0.0059,0,,,,75153c9
+rt_array_route_13 make signoff from an empty folder: detailed route (8144 s; 20689 markers after pass 1; 0 after pass 10),rt_tile,6_route,,,,,0,,,75153c9
+rt_array_route_13 make signoff from an empty folder: routed ECO (4847 s; seeded drop list; one route attempt; setup +9.1 ps; hold +3.9 ps),rt_tile,6_eco,0.0091,,0.0039,,0,,,75153c9
+rt_array_route_13 make signoff: signoff run -j 5 signoff/rt_tile.toml SIGNOFF PASS (28 passed),rt_tile,signoff,0.00907,,0.003869,,0,8340.7,54163,640e3f8
 rt_array_route_13 make signoff from an empty folder: global route (setup +0.1 ps; hold +13.3 ps at SS; no overflow; the figures of rt_array_route_12),rt_array,5_grt,0.0001,0.0,0.0133,0,,,,640e3f8
 rt_array_route_13 make signoff from an empty folder: detailed route (1997 s beside the tile sign-off; 4 violations; as rt_array_route_12),rt_array,6_route,,,,,4,,,640e3f8
 rt_array_route_13 make signoff: routed ECO round 1 routed check (setup -39.6 ps and 43 slew pins at SS; hold -3.2 ps at FF; shift hold -3.5 ps at FF; axi_clk_en_q -35.6 ps from the mean after the new step moved it one stage from -51.2 ps),rt_array,6_eco,-0.0396,,-0.0032,,0,,,640e3f8
 rt_array_route_13 make signoff: routed ECO round 2 routed check (setup -14.2 ps and 2 slew pins at SS; hold -6.9 ps at FF; shift hold -7.1 ps at FF; axi_clk_en_q -35.7 ps from the mean; 297 nets touched with 8 ps of hold margin),rt_array,6_eco,-0.0142,,-0.0069,,0,,,640e3f8
+rt_array_route_13 scratch: global route window share on the scratch tree database with the old and the new form of the chain code: the same two lines (-104.6 ps then -32.4 ps); stopped after the share,rt_array,5_grt,,,,,,,,640e3f8
+rt_array_route_13 probe by hand on the ECO round 2 routed database at FF: hit_ret_data[55] path has no hold cell; data 35.8 ps and clock 32.6 ps after the mean; slack -6.9 ps,rt_array,6_eco,,,-0.0069,,,,,640e3f8
+rt_array_route_13 make signoff: routed ECO round 3 routed check (setup +6.0 ps and 2 slew pins at SS; hold -5.4 ps at FF; shift hold -5.7 ps at FF; axi_clk_en_q -35.6 ps),rt_array,6_eco,0.006,,-0.0054,,0,,,640e3f8
+rt_array_route_13 make route-image-tile by hand after the build: make ran the tile's ECO stage again (reason not read) and was stopped; the stage deletes 6_eco.odb at its start so the tile's ECO database is gone while its final databases stand,rt_tile,6_eco,,,,,,,,ca52724

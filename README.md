@@ -7,12 +7,13 @@ node fetches to the cache, spreads node responses over one 512-bit spine bus,
 links the tiles to the triangle unit, returns results and holds the AXI4-Lite
 registers, power control and isolation. The target is ASAP7 at 960 MHz.
 
-![rt_tile routed after its routed ECO on this revision's build (runs/rt_tile_route_12.rst, SIGNOFF PASS), signal wires on M2 to M5, made by flow/route_image.tcl on that final database and scaled to 500 pixels](doc/images/rt_tile_route.png)
+![rt_tile routed after its routed ECO on this revision's build rebuilt from an empty folder (runs/rt_array_route_13.rst, SIGNOFF PASS), signal wires on M2 to M5, made by flow/route_image.tcl on that final database and scaled to 500 pixels](doc/images/rt_tile_route.png)
 
-doc/images/rt_array_route.png is the top's final database of this
-revision, from `make signoff` at commit fc26646 (runs/rt_array_route_12.rst),
-drawn by flow/route_image.tcl with the tiles as their abstracts and scaled
-to 500 pixels.
+doc/images/rt_array_route.png is the top's final database from the
+rebuild at commit 640e3f8 (runs/rt_array_route_13.rst, three ECO rounds, no
+sign-off yet), and doc/images/rt_array_place.png its placement, drawn by
+flow/route_image.tcl and flow/place_image.tcl with the tiles as their
+abstracts and scaled to 500 pixels.
 
 `rt_tile` is signed off at this revision: `signoff run signoff/rt_tile.toml`
 ended in `SIGNOFF PASS` on the repaired RTL and shift constraints, alone at
@@ -40,9 +41,10 @@ the mean. The rebuild at commit 640e3f8 repeated the top's tree, global
 route and detailed route. In its routed ECO the new step moved
 `axi_clk_en_q` from 51.2 ps to 35.6 ps ahead of the mean, but the second
 round's routed check read setup -14.2 ps, the same 2 slew pins and hold
--6.9 ps at FF (again a `hit_ret_data` port path); a third round was
-running when this revision was committed, and the top has no sign-off on
-this layout, so the figures of the sign-off at commit cbc3236 stand in
+-6.9 ps at FF (again a `hit_ret_data` port path), and the third round's
+setup +6.0 ps, the same 2 slew pins and hold -5.4 ps at FF (shift
+-5.7 ps). The layout was finished to GDS, but the top has no sign-off on
+it, so the figures of the sign-off at commit cbc3236 stand in
 `signoff/pending` (runs/rt_array_route_13.rst).
 Every known miss is listed in `signoff/pending` with its figure and cause.
 
@@ -65,7 +67,13 @@ Figures in this section come from the runs named.
   round read setup -14.2 ps, 2 slew pins (the drivers `place27452` and
   `place27408`, which the ECO's slew mend does not reach) and hold
   -6.9 ps at FF, where the routed `hit_ret_data` paths came out 15 ps
-  below the FF session's figure despite 8 ps of margin.
+  below the FF session's figure despite 8 ps of margin. The third round
+  read setup +6.0 ps, the same 2 slew pins and hold -5.4 ps at FF, and
+  the layout was finished to GDS; its views, own runs, sign-off and
+  figures did not run. After the build, a `make route-image-tile` reran
+  and was stopped in the tile's ECO stage, which deleted the tile's
+  `6_eco.odb`; its final databases stand, and the next `make` reruns
+  that stage.
 
 - The clamp change and its checks (runs/rt_array_route_12.rst): the
   untimed-endpoint check now fails unless every path from `rt_pwr_good`
