@@ -14,8 +14,177 @@ set rounds 3
 set late_hold_margin 8
 
 # Steps of a round and checks of its routed result
-set edit_steps {{edit SS} {phase SS} {hold SS} {hold FF} {shift FF} {shift SS} {hold TT} {setup SS} {hold FF}}
+set edit_steps {{edit SS} {phase SS} {hold SS} {hold FF} {port_hold FF} {shift FF} {shift SS} {hold TT} {setup SS} {drivers SS} {hold FF} {port_hold FF}}
 set check_steps {{check SS} {check FF} {check TT} {shift_check FF} {phase_check SS}}
+
+# Hold margin of the input ports at FF
+# The ECO's detailed route keeps the untouched nets' wires in its first
+# passes but may route them again later. The nets from the hit_ret_data
+# port buffers to u_hit_route.port_data_q run about 100 um, and their
+# routed delay moved between rounds: in the third round of
+# runs/rt_array_route_13.rst the FF session timed hit_ret_data[17] at
+# +11.0 ps with net28909 at 20.4 fF (31.9 ps) on the second round's
+# extraction, and the route left that untouched net at 12.3 fF (15.4 ps),
+# so the path read -5.4 ps. The same family came out 15 to 16 ps below the
+# session's figure in the second rounds of that run and of
+# runs/rt_array_route_12.rst. After each FF hold session a session of its
+# own therefore times the input ports on clk with their minimum input delay
+# 12 ps below the mean arrival, on top of the round's hold margin;
+# sign-off's constraints are not changed.
+# repair_timing -hold, given the lowered input delays, took the worst port
+# paths up to +4.5 ps and then undid all but one of its 80 buffers
+# (RSZ-0064) on the third round's database, so the port paths get delay
+# cells of their own: each pass puts one in front of every register or
+# tile input that is still short of the margin, where that input's setup
+# slack at the session's corner leaves room for it.
+set port_hold_margin 12.0
+set port_hold_cell HB1xp67_ASAP7_75t_R
+set port_hold_passes 4
+
+# Input ports whose budgets count from the mean arrival of clk
+# s_axi_clk_en is left out: its one register's window is shared by the
+# phase step.
+proc port_hold_inputs {} {
+  return [get_ports {node_* ray_in_* result_* leaf_req_* hit_ret_*} -filter "direction == input"]
+}
+
+# Put delay cells on the port paths short of the margin
+# This runs in a session of its own after a hold session: repair_timing
+# leaves estimated parasitics on the nets that it tried and gave up, and
+# on the third round's database a hold session that inserted no cell left
+# u_result_arb's entries[621] at -11.6 ps where the extraction reads
+# +5.5 ps.
+proc eco_step_port_hold {corner} {
+  set margin [expr {$::eco_round > 1 ? $::late_hold_margin : $::hold_margin}]
+  set block [open_session $::work_db $corner]
+  read_mode func
+  reread_parasitics
+  set ports [port_hold_inputs]
+  set minimum [expr {$::budget_origin(clk) - $::port_hold_margin}]
+  set_input_delay -clock clk -min $minimum $ports
+  puts "eco: [llength $ports] input ports timed for hold from [format %.1f $minimum] ps at $corner, [format %.1f $::port_hold_margin] ps before the mean"
+  # Every register data input and tile input is looked at; the lowered
+  # input delays reach only the port paths, and an input short of the
+  # round's margin on any path takes a cell too.
+  set endpoints [all_registers -data_pins]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+        lappend endpoints $pin
+      }
+    }
+  }
+  set inserted 0
+  set dbu [$block getDbUnitsPerMicron]
+  array unset cells_at
+  for {set pass 1} {$pass <= $::port_hold_passes} {incr pass} {
+    set short {}
+    set worst ""
+    foreach pin $endpoints {
+      set slack [get_property $pin slack_min]
+      if {![string is double -strict $slack]} {
+        error "eco: no hold slack on [get_full_name $pin]: $slack"
+      }
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+      if {$slack >= $margin} {
+        continue
+      }
+      set name [get_full_name $pin]
+      set setup [get_property $pin slack_max]
+      if {![string is double -strict $setup] || $setup < $::hold_setup_margin($corner) + 2 * ($margin - $slack)} {
+        puts "eco: port path to $name at [format %.1f $slack] ps left, setup slack $setup ps at $corner"
+        continue
+      }
+      lappend short $pin
+    }
+    puts "eco: port hold pass $pass, worst [format %.1f $worst] ps with the port margin over [llength $endpoints] inputs, [llength $short] of them short of $margin ps"
+    if {[llength $short] == 0} {
+      break
+    }
+    foreach pin $short {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+      set index 0
+      while {[$block findInst hold_port_$index] ne "NULL" || [$block findNet hold_port_net_$index] ne "NULL"} {
+        incr index
+      }
+      insert_buffer -buffer_cell $::port_hold_cell -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $pin] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name hold_port_$index -net_name hold_port_net_$index
+      incr inserted
+    }
+  }
+  puts "eco: $inserted port hold cells at $corner"
+  set summary [open $::summary_file a]
+  puts $summary "port_hold_cells_$corner $inserted"
+  close $summary
+  report_worst_slack -max -digits 1
+  write_db $::work_db
+}
+
+# Upsize the drivers whose output slew nears the limit
+# mend_slew buffers input pins, and repair_design judges a net by its own
+# wire estimate: on the layouts of runs/rt_array_route_12.rst and
+# runs/rt_array_route_13.rst two BUFx2 place buffers drove about 48 fF of
+# routed wire to a pair of tile pins at 324 to 326 ps of slew at SS, against
+# the 320 ps limit, through every round; the ECO's SS session read the
+# worst at 316.1 ps where sign-off's read 325.9 ps. A driver whose output is
+# over 290 ps on the session's parasitics takes the smallest size of its cell
+# with at least twice its drive that the platform does not bar.
+set driver_slew_bound 290.0
+proc larger_cell {master} {
+  if {![regexp {^(.+)x([0-9]+)(f?)_(ASAP7_75t_[A-Z]+)$} $master -> base drive fast suffix]} {
+    return ""
+  }
+  set best ""
+  set best_drive 0
+  foreach cell [get_lib_cells -quiet */${base}x*_$suffix] {
+    set name [get_name $cell]
+    if {![regexp "^${base}x(\[0-9\]+)f?_$suffix\$" $name -> size]} {
+      continue
+    }
+    set barred 0
+    foreach pattern $::dont_use_cells {
+      if {[string match $pattern $name]} {
+        set barred 1
+      }
+    }
+    if {!$barred && $size >= 2 * $drive && ($best eq "" || $size < $best_drive)} {
+      set best $name
+      set best_drive $size
+    }
+  }
+  return $best
+}
+proc eco_step_drivers {corner} {
+  open_session $::work_db $corner
+  read_mode func
+  reread_parasitics
+  set upsized 0
+  foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $::driver_slew_bound} {
+      continue
+    }
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set larger [larger_cell $master]
+    if {$larger eq ""} {
+      puts "eco: [get_full_name $pin] at [format %.1f $slew] ps, no larger $master"
+      continue
+    }
+    replace_cell [get_cells [$inst getName]] $larger
+    puts "eco: [get_full_name $pin] at [format %.1f $slew] ps, $master upsized to $larger"
+    incr upsized
+  }
+  puts "eco: $upsized drivers upsized for slew at $corner"
+  report_worst_slack -max -digits 1
+  write_db $::work_db
+}
 
 # Keep axi_clk_en_q's clock near the mean arrival
 # The global route shares this register's window of setup and hold by
