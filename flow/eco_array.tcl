@@ -8,9 +8,14 @@ source [file join [file dirname [info script]] clock_phase.tcl]
 # hold -12.2 ps at FF on a port path that its FF session had read at
 # +4.1 ps, and two place buffers over the slew limit that its SS sessions
 # had not seen; the first round's route had moved the worst hold path by
-# 7 ps. A third round takes up what the second one's route leaves, and the
-# hold sessions after the first round keep 8 ps of margin.
-set rounds 3
+# 7 ps. The hold sessions after the first round keep 8 ps of margin.
+# With the port-hold and driver steps below, the second round of
+# runs/rt_array_route_14.rst met hold, shift hold, slew and the clock
+# checks and missed setup by 5.6 ps at SS; the third round's SS edit then
+# stopped OpenROAD with signal 11 inside repair_timing's pin swap
+# (SwapPinsMove, in GlobalRouter::addDirtyNet) before it changed the
+# database. The top's ECO ends after two rounds.
+set rounds 2
 set late_hold_margin 8
 
 # Steps of a round and checks of its routed result
