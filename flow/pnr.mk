@@ -90,7 +90,7 @@ check-floorplan-array: place-array
 # Each level runs the same stage scripts. The tree reads the stitched
 # database that flow/scan.mk writes.
 .PHONY: cts-tile grt-tile route-tile eco-tile repair-tile finish-tile gds-tile final-views-tile
-.PHONY: cts-array grt-array route-array eco-array repair-array finish-array gds-array
+.PHONY: cts-array grt-array route-array eco-array repair-array vt-array finish-array gds-array
 .PHONY: route-image-tile route-image-array
 
 cts-tile: stitch-tile
@@ -185,8 +185,13 @@ repair-array: eco-array
 	$(call stage,rt_array,6_repair,$(ARRAY_DIR)/6_eco.odb flow/common.tcl flow/route_repair.tcl flow/route_steps.tcl,$(ARRAY_DIR)/6_repair.odb,ROUTE_END_ITER=$(ARRAY_ROUTE_PASSES) $(OPENROAD_ARRAY) flow/route_repair.tcl)
 	@sed 's/^/rt_array repair: /' $(ARRAY_DIR)/reports/repair_summary.rpt
 
-finish-array: repair-array
-	$(call stage,rt_array,6_finish,$(ARRAY_DIR)/6_repair.odb flow/common.tcl flow/finish.tcl,$(ARRAY_DIR)/final.odb $(ARRAY_DIR)/final.v $(ARRAY_DIR)/final.spef $(ARRAY_DIR)/final.def,FINISH_INPUT=6_repair $(OPENROAD_ARRAY) flow/finish.tcl)
+# Setup by threshold swap on the routed top (no route)
+vt-array: repair-array
+	$(call stage,rt_array,6_vt,$(ARRAY_DIR)/6_repair.odb $(TILE_VIEWS) flow/common.tcl flow/vt_swap_array.tcl constraints/rt_array.sdc constraints/rt_array_func.sdc constraints/rt_array_shift.sdc,$(ARRAY_DIR)/6_vt.odb,$(OPENROAD_ARRAY) flow/vt_swap_array.tcl)
+	@sed 's/^/rt_array vt: /' $(ARRAY_DIR)/reports/vt_summary.rpt
+
+finish-array: vt-array
+	$(call stage,rt_array,6_finish,$(ARRAY_DIR)/6_vt.odb flow/common.tcl flow/finish.tcl,$(ARRAY_DIR)/final.odb $(ARRAY_DIR)/final.v $(ARRAY_DIR)/final.spef $(ARRAY_DIR)/final.def,FINISH_INPUT=6_vt $(OPENROAD_ARRAY) flow/finish.tcl)
 	@sed 's/^/rt_array final: /' $(ARRAY_DIR)/reports/final_summary.rpt
 
 gds-array: finish-array gds-tile
