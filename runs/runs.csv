@@ -102,14 +102,14 @@ ci_1 run 1 before the split at five cores (27 min 29 s; 8 of 9 passed and the mo
 ci_1 run 2 checks split by check at five cores (21 min 8 s; PASSED 13 of 13),both,ci,,,,,n/a,,,b6ee310 with the CI change
 rt_tile_route_8 rebuild from an empty folder on a new machine (reproduces rt_tile_route_6 up to the route),rt_tile,6_route,,,,0,21 router markers,,,107512f RTL flow of 8f4a9f2
 rt_tile_route_8 route with padding beside the tree's cells (7258 s at 14 threads),rt_tile,6_route,,,,0,2 router markers,,,107512f RTL flow working tree of 10f3592
-rt_tile_views_1 views against the netlist on the tree database (derates, uncertainty, input and clock transition, earliest clock to output),rt_tile,views,,,,,n/a,,,107512f RTL flow of 8f4a9f2
+"rt_tile_views_1 views against the netlist on the tree database (derates, uncertainty, input and clock transition, earliest clock to output)",rt_tile,views,,,,,n/a,,,107512f RTL flow of 8f4a9f2
 rt_tile_route_8 routed ECO of the reproduced route (stopped in its first session for the padded route),rt_tile,6_eco,,,,,n/a,,,107512f RTL flow of 8f4a9f2
 rt_tile_route_8 routed ECO of the padded route: 93 hold buffers; route stopped twice on DRT-1231 and the third attempt was stopped at the end of the session,rt_tile,6_eco,,,,,n/a,,,107512f RTL flow of 11cb4de
 rt_tile_route_8 make signoff from an empty folder: figure targets failed at once on missing final files (fixed),both,signoff,,,,,n/a,,,8f4a9f2
 checks_3 drain run probe with the old count and the array's tag count printed (seeds 2 5 10 11 at the time-out with 11 outstanding),rt_array,bench,,,,,n/a,,,b6ee310
 rt_tile_route_9 routed ECO of the padded route with every scan-enable net rerouted: 93 hold buffers; route in one attempt (61 min at 12 threads; slack from the finish report),rt_tile,6_eco,0.0145,0.0,0.0003,,0 router violations,,,107512f RTL flow of 845cc22
 rt_tile_signoff_4 make signoff: tile sign-off run on the rebuilt tile (SIGNOFF PASS; not recorded),rt_tile,signoff,0.014455,0.0,0.003306,,0,8341.7,54175,107512f RTL flow of 845cc22
-rt_array_mutants_1 main testbench alone against the release mutant bars: 22/30 and 13/20 before, 28/30 and 15/20 after the box-vector pass and held node answers,rt_array,mutants,,,,,n/a,,,3cab58f RTL bench of the working tree on 4426a34
+"rt_array_mutants_1 main testbench alone against the release mutant bars: 22/30 and 13/20 before, 28/30 and 15/20 after the box-vector pass and held node answers",rt_array,mutants,,,,,n/a,,,3cab58f RTL bench of the working tree on 4426a34
 rt_array_route_8 make signoff: top tree and global route on the signed-off tile; constraints read before the wire estimate (mean 180 ps at FF for 375); 5508 hold cells; setup -425.6 ps after repair; GRT-0116 congestion,rt_array,5_grt,-0.4256,,,congested,n/a,,,3cab58f RTL flow of 845cc22
 rt_array_route_8 second start: constraints read after the wire estimate; 2123 hold cells; no overflow,rt_array,5_grt,0.0004,0.0,0.0122,0,n/a,,,3cab58f RTL flow of dce5693
 rt_array_route_8 second start: detailed route (1788 s at 10 threads),rt_array,6_route,,,,,7 router markers,,,3cab58f RTL flow of dce5693
@@ -124,7 +124,7 @@ rt_tile_route_10 rebuilt from an empty build folder: detailed route (8436 s at 1
 rt_tile_route_10 routed ECO with merged parasitics and the routed check (4227 s; 186 nets; check setup +14.5 ps and hold +3.3 ps; no second round),rt_tile,6_eco,0.0145,,0.0033,,0 router violations,,,107512f RTL flow of b8741f1
 rt_tile_route_10 make signoff: tile sign-off run on the rebuilt tile (SIGNOFF PASS; not recorded),rt_tile,signoff,0.014455,0.0,0.003306,,0,8341.7,54175,107512f RTL flow of b8741f1
 rt_array_route_9 make signoff on the rebuilt tile: global route with the phase register clipped to 46 ps (ended 38.2 ps ahead of the mean; 3241 s),rt_array,5_grt,0.0004,0.0,0.0122,0,n/a,,,3cab58f RTL flow of b8741f1
-ci_2 .ci/run in a fresh clone with an empty HOME at 4 cores beside the top's global and detailed route: PASSED, 13 steps (mutants of rt_array 1573 s the longest; model and flow unit tests 24 s),both,ci,,,,,n/a,,,95910b7 (1907 s)
+"ci_2 .ci/run in a fresh clone with an empty HOME at 4 cores beside the top's global and detailed route: PASSED, 13 steps (mutants of rt_array 1573 s the longest; model and flow unit tests 24 s)",both,ci,,,,,n/a,,,95910b7 (1907 s)
 rt_array_route_9 make signoff: detailed route (1987 s; 2 markers),rt_array,6_route,,,,,2 markers,,,3cab58f RTL flow of b8741f1
 rt_array_route_9 make signoff: routed ECO in two rounds (4394 s); routed check after round 2: setup -7.2 ps and 3 slew pins at SS; hold +3.4 ps at FF,rt_array,6_eco,-0.0072,,0.0034,,0 router violations,,,3cab58f RTL flow of b8741f1
 rt_array_route_9 make signoff: sign-off timing groups alone on the new build (setup -7.2 ps on 1 endpoint; hold and outputs met; 3 slew pins; clock checks pass in the whole run),rt_array,signoff,-0.007163,,,,n/a,,,3cab58f RTL flow of b8741f1
@@ -184,3 +184,12 @@ rt_array_route_13 scratch: global route window share on the scratch tree databas
 rt_array_route_13 probe by hand on the ECO round 2 routed database at FF: hit_ret_data[55] path has no hold cell; data 35.8 ps and clock 32.6 ps after the mean; slack -6.9 ps,rt_array,6_eco,,,-0.0069,,,,,640e3f8
 rt_array_route_13 make signoff: routed ECO round 3 routed check (setup +6.0 ps and 2 slew pins at SS; hold -5.4 ps at FF; shift hold -5.7 ps at FF; axi_clk_en_q -35.6 ps),rt_array,6_eco,0.006,,-0.0054,,0,,,640e3f8
 rt_array_route_13 make route-image-tile by hand after the build: make ran the tile's ECO stage again (reason not read) and was stopped; the stage deletes 6_eco.odb at its start so the tile's ECO database is gone while its final databases stand,rt_tile,6_eco,,,,,,,,ca52724
+rt_array_route_14 probe by hand: the third round's last FF session redone on the second round's re-extraction and the third round's edited database: hit_ret_data[17] +11.0 ps with net28909 at 21.0 fF against -5.4 ps and 12.9 fF routed; mean and register clock equal to 0.1 ps,rt_array,6_eco,,,0.011,,,,,01befe0
+rt_array_route_14 scratch: port_hold step on the third round's routed database (build of runs/rt_array_route_13.rst): 108 delay cells in one pass; worst +8.1 ps with the 12 ps port margin; repair_timing -hold with the same margin had undone all but 1 of 80 buffers,rt_array,6_eco,,,0.0081,,,,,af844c9
+rt_array_route_14 scratch: drivers step on the same database: 6 drivers upsized (BUFx2 to BUFx4; INVx2 to INVx4),rt_array,6_eco,,,,,,,,af844c9
+rt_array_route_14 make signoff-tile on the build of runs/rt_array_route_13.rst (tile ECO database restored from its repair copy): SIGNOFF PASS (28 passed),rt_tile,signoff,0.00907,,0.003869,,0,,,af844c9
+rt_array_route_14 make handoff-array: routed ECO round 1 routed check (setup -36.4 ps and 2 slew pins at SS; hold -6.0 ps at FF; shift hold -6.2 ps; axi_clk_en_q -34.6 ps; 1060 nets touched; 97 port hold cells; 14 drivers upsized),rt_array,6_eco,-0.0364,,-0.006,,0,,,af844c9
+rt_array_route_14 make handoff-array: routed ECO round 2 routed check (setup -5.6 ps and 0 slew pins at SS; hold +5.4 ps at FF; shift hold +5.4 ps; axi_clk_en_q -34.0 ps; 354 nets touched; 59 port hold cells),rt_array,6_eco,-0.0056,,0.0054,,0,,,af844c9
+rt_array_route_14 make handoff-array: routed ECO round 3 stopped at its SS edit with signal 11 in repair_timing's pin swap before changing the database; stage failed; rounds set to 2 and its stamp written by hand,rt_array,6_eco,,,,,,,,74b065c
+rt_array_route_14 signoff run on the two-round ECO layout (stopped at 1477 s after routing because the next stage's finish rewrote its inputs): electrical 0 pins over the slew limit; setup -5.6 ps at SS on 4 endpoints and -2.7 ps on scan_out[177]; hold met in every mode and corner; bench equiv gatesim coverage power passed,rt_array,signoff,-0.0056,-0.0109,,,n/a,,,74b065c
+rt_array_route_14 make vt-array: 12 regular-threshold cells swapped for their low-threshold twins on the setup paths at SS; setup +3.3 ps at SS; hold +5.4 ps at FF in func and shift,rt_array,6_vt,0.0033,,0.0054,,n/a,,,8971029

@@ -1,23 +1,23 @@
 name,figure,value
-rt_array,bench_cycles,8185
+rt_array,bench_cycles,7497
 rt_array,bench_idle_from_ns,301.1
 rt_array,bench_idle_to_ns,2385.1
-rt_array,bench_node_port_pct,97.5
-rt_array,bench_window_from_ns,542.9
-rt_array,bench_window_to_ns,2626.9
-rt_array,cell_area_um2,9730.49
-rt_array,core_area_um2,138055
-rt_array,die_area_um2,138568
+rt_array,bench_node_port_pct,97.7
+rt_array,bench_window_from_ns,543.9
+rt_array,bench_window_to_ns,2627.9
+rt_array,cell_area_um2,10345.6
+rt_array,core_area_um2,161855
+rt_array,die_area_um2,162402
 rt_array,excepted_endpoints,20
-rt_array,exceptions,12
-rt_array,hold_slack_ns,-0.075734
+rt_array,exceptions,14
+rt_array,hold_slack_ns,0.005448
 rt_array,max_delays_ns,1.0417
 rt_array,period_ns,1.04167
-rt_array,power_mw,113.074
-rt_array,setup_slack_ns,-0.058625
-rt_array,synth_cells,30398
-rt_array,timed_endpoints,100866
-rt_array,wire_length_um,1.25696e+06
+rt_array,power_mw,124.513
+rt_array,setup_slack_ns,0.002443
+rt_array,synth_cells,30601
+rt_array,timed_endpoints,101237
+rt_array,wire_length_um,1.36503e+06
 rt_tile,bench_cycles,7497
 rt_tile,bench_idle_from_ns,301.1
 rt_tile,bench_idle_to_ns,2385.1
