@@ -11,8 +11,9 @@ One clock, ``clk``, enters on the west edge. The AXI4-Lite registers run on
 ``clk_axi`` at half that rate, which the array makes from ``clk`` and the
 phase input ``s_axi_clk_en``.
 
-The design is not signed off at this revision. The misses that remain are
-listed under "Open misses" at the end of this guide.
+Both levels are signed off at this revision. Two project figures that
+stay open, idle power and the flat tile-boundary comparison, are listed
+under "Open misses" at the end of this guide.
 
 Port formats, the register map and the full power-state table are given in
 the Protea-RTT interface, sections Data formats, Registers and Power. How the
@@ -212,16 +213,11 @@ The static IR-drop target is 3% per rail at 1.25 times peak power, which is
 bumps to the tile pins and 0.4% inside ``rt_tile``, because the drops of the
 two levels add. The budget starts at the bumps, so the drop in your package
 and board comes on top of it. On the current layout, sign-off measured a
-static drop of 1.63% on the worst rail of ``rt_array`` and 0.23% inside the
-tile (run records "rt_array: clamps on a clk edge and the node response
-stems split" and "rt_tile: the routed ECO again, with the mended clock-leaf
-split"). The top's run gave 15.97 mW at TT, about the power of the top's
-own cells, while the previous layout on this outline read 124.44 mW with
-each tile counted at its own run's power and a drop of 1.58% (run record
-"rt_array: the routed ECO's parasitics, and the phase register's skew").
-The tile's own sign-off run had not finished when the top's read it, so the
-tiles' power was most likely left out, and the 1.63% may understate the
-drops on VDD_RT and VSS.
+static drop of 1.56% on the worst rail of ``rt_array`` (VSS; VDD_RT 1.41%,
+VDD 1.38%) at 124.51 mW, 108.54 mW of it in the tiles at their views'
+power, and 0.23% inside the tile (run records "rt_array: the routed ECO
+with port-hold and driver steps, and the top's sign-off" and "rt_tile: the
+routed ECO again, with the mended clock-leaf split").
 
 Power sequence
 --------------
@@ -398,10 +394,10 @@ not from the ``clk`` pin. Give the partner registers of every interface the
 same insertion delay as that mean, at each corner.
 
 The figures below come from the top's sign-off, which counts only the top's
-own registers, and from the flat clock report on its current layout (run record "rt_array: clamps on a clk edge and the node
-response stems split"). The budgets are the specification's, except where
-the table names the sign-off limit. The port-register skew against its limit
-is listed under "Open misses".
+own registers, and from the flat clock report on its current layout (run
+record "rt_array: the routed ECO with port-hold and driver steps, and the
+top's sign-off"). The budgets are the specification's, except where the
+table names the sign-off limit.
 
 .. list-table:: Clock insertion and skew seen from ``clk``
    :header-rows: 1
@@ -413,19 +409,19 @@ is listed under "Open misses".
    * - Mean arrival from which the port budgets count
      - SS
      - None stated
-     - 607.1 ps
+     - 606.3 ps
    * - Top registers, mean arrival and skew
      - SS
      - Spine branch means within 20 ps of the tile registers
-     - 608.2 ps, 147.7 ps of skew
+     - 607.2 ps, 130.0 ps of skew
    * - Registers of both levels, mean arrival and spread
      - FF
      - 220 ps to the tile pins, then 173 ps mean in the tile
-     - 439.8 ps, 103.1 ps of spread over 92,891 registers
+     - 439.6 ps, 102.3 ps of spread over 92,891 registers
    * - Port registers against the mean arrival
      - SS
      - 52.1 ps, the sign-off limit
-     - See "Open misses"
+     - 35.5 ps"
    * - Slew at register clock pins
      - TT
      - 60 ps, the sign-off limit
@@ -636,14 +632,15 @@ current layout, 491 shift cycles.
 Open misses
 -----------
 
-``rt_tile`` is signed off: its whole sign-off run on the current layout
-ended in ``SIGNOFF PASS`` (run record "rt_tile: the routed ECO again, with
-the mended clock-leaf split"). ``rt_array``, and so the design, is not
-signed off at this revision. Each miss that remains is listed with its
-figure and cause in the sign-off pending list (``signoff/pending``) that
-ships with this guide, under the names ``rt_array:slack`` (timing),
-``rt_array:electrical`` (slew), ``rt_array:clocks`` (port-register skew),
-``rt_array:record`` (the recorded figures), ``idle_power`` and
-``flat_timing``.
+Both levels are signed off: the whole sign-off runs of ``rt_tile`` and
+``rt_array`` on the current layout ended in ``SIGNOFF PASS`` (run records
+"rt_tile: the routed ECO again, with the mended clock-leaf split" and
+"rt_array: the routed ECO with port-hold and driver steps, and the top's
+sign-off"). Two project figures stay open, each listed with its figure and
+cause in the sign-off pending list (``signoff/pending``) that ships with
+this guide: ``idle_power`` (the array idles at 16.1% of its full-load
+power at TT, against 15%) and ``flat_timing`` (flat timing meets setup and
+hold in every mode, but 240 of 2,208 tile port groups read more than 20 ps
+worse flat than through the tile's views).
 
 The array holds about 375,000 cells against the planned 239,000.

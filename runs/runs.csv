@@ -193,3 +193,11 @@ rt_array_route_14 make handoff-array: routed ECO round 2 routed check (setup -5.
 rt_array_route_14 make handoff-array: routed ECO round 3 stopped at its SS edit with signal 11 in repair_timing's pin swap before changing the database; stage failed; rounds set to 2 and its stamp written by hand,rt_array,6_eco,,,,,,,,74b065c
 rt_array_route_14 signoff run on the two-round ECO layout (stopped at 1477 s after routing because the next stage's finish rewrote its inputs): electrical 0 pins over the slew limit; setup -5.6 ps at SS on 4 endpoints and -2.7 ps on scan_out[177]; hold met in every mode and corner; bench equiv gatesim coverage power passed,rt_array,signoff,-0.0056,-0.0109,,,n/a,,,74b065c
 rt_array_route_14 make vt-array: 12 regular-threshold cells swapped for their low-threshold twins on the setup paths at SS; setup +3.3 ps at SS; hold +5.4 ps at FF in func and shift,rt_array,6_vt,0.0033,,0.0054,,n/a,,,8971029
+rt_array_route_14 make own-runs and scan-shift-array on the threshold-swapped netlist: reset run PASS; isolation run PASS; scan shift 416 of 416 chains PASS,rt_array,own,,,,,n/a,,,8971029
+rt_array_route_14 make power-figures: rt_array idle 3.740 of 23.193 mW at TT (16.1% against 15%; fails); rt_tile 0.3%,rt_array,figures,,,,,n/a,,,8971029
+rt_array_route_14 make layout-figures: rt_array 49621 cells; 1.2% SLVT; 82.1% utilization; rt_tile 8.8% SLVT; 57.0%,rt_array,figures,,,,,n/a,10345.6,49621,8971029
+rt_array_route_14 make clock-report: PASS; clk at FF 439.6 ps mean and 102.3 ps spread over 92891 registers,rt_array,figures,,,,,n/a,,,8971029
+rt_array_route_14 make flat-timing: every mode met flat (func setup +4.5 ps at SS; hold +3.9 ps at FF); tile-boundary comparison fails on 240 of 2208 groups (worst 51.2 ps setup; 36.3 ps hold),rt_array,figures,0.0045,0,0.0039,,n/a,,,8971029
+rt_array_route_14 signoff run --record on the threshold-swapped layout: every check passed; record failed only on its stale pending row; figures written to runs/signoff.csv,rt_array,signoff,0.002443,0,0.005448,,0,10345.6,49621,8971029
+rt_array_route_14 signoff run on the same files with the record row taken out of signoff/pending: SIGNOFF PASS (30 passed; 2729 s),rt_array,signoff,0.002443,0,0.005448,,0,10345.6,49621,540d50a
+rt_array_route_14 make handoff: 33 files in the manifest; results from both PASS runs and the own runs,both,handoff,,,,,n/a,,,540d50a

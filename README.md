@@ -9,11 +9,12 @@ registers, power control and isolation. The target is ASAP7 at 960 MHz.
 
 ![rt_tile routed after its routed ECO on this revision's build rebuilt from an empty folder (runs/rt_array_route_13.rst, SIGNOFF PASS), signal wires on M2 to M5, made by flow/route_image.tcl on that final database and scaled to 500 pixels](doc/images/rt_tile_route.png)
 
-doc/images/rt_array_route.png is the top's final database from the
-rebuild at commit 640e3f8 (runs/rt_array_route_13.rst, three ECO rounds, no
-sign-off yet), and doc/images/rt_array_place.png its placement, drawn by
-flow/route_image.tcl and flow/place_image.tcl with the tiles as their
-abstracts and scaled to 500 pixels.
+doc/images/rt_array_route.png is the top's final database of
+runs/rt_array_route_14.rst (two ECO rounds and the threshold swap, commit
+8971029, the layout that the top's sign-off below read), and
+doc/images/rt_array_place.png its placement (runs/rt_array_route_13.rst),
+drawn by flow/route_image.tcl and flow/place_image.tcl with the tiles as
+their abstracts and scaled to 500 pixels.
 
 `rt_tile` is signed off at this revision: `signoff run signoff/rt_tile.toml`
 ended in `SIGNOFF PASS` on the repaired RTL and shift constraints, alone at
@@ -21,60 +22,59 @@ commit 8b88e27 and inside `make signoff` at commits e26b7ba, 192306f,
 c512e6f, fc26646 and cbc3236 with the same database (runs/rt_tile_route_12.rst,
 tile netlist of commit 107512f, byte for byte the same since). Rebuilt from
 an empty folder in `make signoff` at commit 640e3f8, it read the same
-figures and ended in `SIGNOFF PASS` again (runs/rt_array_route_13.rst). The top,
-`rt_array`, is not signed off at this revision. Commit 92ba322 changed the
-top's RTL (a ray already taken finishes through DRAIN and a DISPATCH_EN
-clear) and the shift constraints of both levels, and commit 192306f closes
-the isolation clamps on a `clk` edge from the synchronised `rt_pwr_good`
-in functional mode, with the regulator keeping VDD_RT in range for 4.2 ns
-after `rt_pwr_good` falls (Protea-RTT integration guide, Power sequence).
-The top was laid out again on that RTL in `make signoff` at commit fc26646
-and its sign-off ran at commit cbc3236 (runs/rt_array_route_12.rst): it
-ended in `SIGNOFF FAIL` with setup met (+0.3 ps at SS), hold 12.5 ps short
-at FF on one port path, 2 pins over the slew limit (worst 325.9 ps), the
-port-register skew of `axi_clk_en_q` 1.6 ps over its 52.1 ps bound, and
-the levels check run while the tile's own run was still going (it passes
-on its own). The top's routed ECO has since been given steps aimed at
-these misses (`flow/eco_array.tcl`): a third round, 8 ps of hold margin
-after the first, and a step that moves `axi_clk_en_q`'s clock back toward
-the mean. The rebuild at commit 640e3f8 repeated the top's tree, global
-route and detailed route. In its routed ECO the new step moved
-`axi_clk_en_q` from 51.2 ps to 35.6 ps ahead of the mean, but the second
-round's routed check read setup -14.2 ps, the same 2 slew pins and hold
--6.9 ps at FF (again a `hit_ret_data` port path), and the third round's
-setup +6.0 ps, the same 2 slew pins and hold -5.4 ps at FF (shift
--5.7 ps). The layout was finished to GDS, but the top has no sign-off on
-it, so the figures of the sign-off at commit cbc3236 stand in
-`signoff/pending` (runs/rt_array_route_13.rst).
+figures and ended in `SIGNOFF PASS` again (runs/rt_array_route_13.rst), and
+once more on that build at commit af844c9 (runs/rt_array_route_14.rst).
+Commit 92ba322 changed the top's RTL (a ray already taken finishes through
+DRAIN and a DISPATCH_EN clear) and the shift constraints of both levels,
+and commit 192306f closes the isolation clamps on a `clk` edge from the
+synchronised `rt_pwr_good` in functional mode, with the regulator keeping
+VDD_RT in range for 4.2 ns after `rt_pwr_good` falls (Protea-RTT
+integration guide, Power sequence). The top was laid out again on that
+RTL (tree, global and detailed route of runs/rt_array_route_12.rst,
+repeated in the rebuild of runs/rt_array_route_13.rst), and its routed ECO,
+with a port-hold step, a driver-upsizing step and two rounds, and a
+threshold-swap stage gave the layout of runs/rt_array_route_14.rst.
+`signoff run signoff/rt_array.toml` on that layout ended in `SIGNOFF
+PASS` (30 checks passed, 2,729 s, at commit 540d50a, whose flow and
+layout are those of commit 8971029): setup +2.4 ps at SS, hold +5.4 ps at FF in every mode
+including shift with the clock through the gates, no pin over the slew
+limit, port-register skew 35.5 ps against 52.1 ps, IR drop 1.56% at
+124.51 mW, DRC with no violation, LVS, equivalence, the gate-level bench
+and the record check of the figures written by the run before it. Both
+levels are signed off. Idle power (16.1% against 15%) and the flat
+tile-boundary comparison stay open as project figures.
 Every known miss is listed in `signoff/pending` with its figure and cause.
 
 ## State of this revision
 
 Figures in this section come from the runs named.
 
-- The rebuild from an empty folder (runs/rt_array_route_13.rst,
-  `make signoff NUM_CORES=15`, commits 75153c9 and 640e3f8): the routed
-  ECO now starts each round's drop list from `flow/eco_drop_pins.txt`, so
-  the tile's ECO routed once (4,847 s) instead of stopping on DRT-1231
-  first; the tile's views were ready 4 hours 5 minutes after the start,
-  and its sign-off passed with the figures of runs/rt_tile_route_12.rst.
-  The top's tree stages and global route gave the figures of
-  runs/rt_array_route_12.rst (setup +0.1 ps and hold +13.3 ps at SS, no
-  overflow). The top's new ECO step for `axi_clk_en_q` and its routed
-  checks were run on a scratch copy of the top's tree database, where
-  they moved the clock from -122.6 ps to -35.2 ps of the mean. On the
-  routed top the step moved it from -51.2 ps to -35.6 ps; the ECO's second
-  round read setup -14.2 ps, 2 slew pins (the drivers `place27452` and
-  `place27408`, which the ECO's slew mend does not reach) and hold
-  -6.9 ps at FF, where the routed `hit_ret_data` paths came out 15 ps
-  below the FF session's figure despite 8 ps of margin. The third round
-  read setup +6.0 ps, the same 2 slew pins and hold -5.4 ps at FF, and
-  the layout was finished to GDS; its views, own runs, sign-off and
-  figures did not run. After the build, a `make route-image-tile` reran
-  and was stopped in the tile's ECO stage, which deleted the tile's
-  `6_eco.odb`; its final databases stand, and the next `make` reruns
-  that stage.
-
+- The top's routed ECO and sign-off on this revision
+  (runs/rt_array_route_14.rst, commits af844c9, 74b065c and 8971029), on
+  the tree, global and detailed route of the rebuild from an empty folder
+  (runs/rt_array_route_13.rst, `make signoff NUM_CORES=15` at commits
+  75153c9 and 640e3f8). A probe of the rebuild's last ECO round showed
+  why its routed port paths missed hold at FF: the mean arrival and the
+  register's clock agreed with the ECO's FF session to 0.1 ps, but the
+  ECO's route had taken up the untouched 109 um net from the
+  `hit_ret_data[17]` port buffer to its register again, from 20.4 fF to
+  12.3 fF, 16 ps faster. The top's ECO now follows each FF hold session
+  with one that puts delay cells on the inputs still short of the round's
+  hold margin when the clk input ports count their minimum delay from
+  12 ps before the mean, and upsizes drivers whose output slew is over
+  290 ps at SS (the two BUFx2 place buffers that the slew mend never
+  reached). Its second round met hold (+5.4 ps at FF, shift +5.4 ps),
+  slew and the clock checks, with setup -5.6 ps at SS; the third round's
+  SS edit stopped OpenROAD with signal 11 in `repair_timing`'s pin swap
+  before it changed the database, so the top's ECO now ends after two
+  rounds. A new stage swaps regular-threshold cells on the setup paths
+  still short at SS for their low-threshold twins, which share the layout
+  (12 cells, setup +3.3 ps at SS, hold unchanged at FF). The top's
+  sign-off on that layout first failed only on the stale pending row of
+  its record check, whose figures that run wrote (`--record`), and with
+  the row taken out ended in `SIGNOFF PASS`. The reset run, the isolation
+  run and the top's scan shift (416 of 416 chains) passed on its netlist,
+  and flat timing met setup and hold in every mode (+4.5 ps and +3.9 ps).
 - The clamp change and its checks (runs/rt_array_route_12.rst): the
   untimed-endpoint check now fails unless every path from `rt_pwr_good`
   in the top's functional mode ends at the synchroniser's first stage; on
@@ -153,10 +153,11 @@ Figures in this section come from the runs named.
 ## Targets and measured results
 
 The tile's figures come from its `SIGNOFF PASS` run on this revision
-(runs/rt_tile_route_12.rst) unless a row names another run. The top's
-timing, clock, IR and idle-power figures come from its sign-off and
-figures in `make signoff` at commit cbc3236 on this revision
-(runs/rt_array_route_12.rst, `SIGNOFF FAIL`); rows that name an older run
+(runs/rt_tile_route_12.rst, repeated on the rebuild in
+runs/rt_array_route_14.rst) unless a row names another run. The top's
+timing, clock, IR and power figures come from its sign-off at commit
+8971029 and the figure runs on the same final databases
+(runs/rt_array_route_14.rst); rows that name an older run
 (runs/rt_array_route_2.rst, runs/rt_array_route_8.rst) come from builds
 whose databases do not exist now.
 Timing is sign-off's: extracted parasitics, each corner on its own, 5%
@@ -164,17 +165,17 @@ derates, 31 ps setup and 8 ps hold uncertainty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 960 MHz (1.0417 ns) at SS | rt_tile +9.1 ps (sign-off, met); rt_array +0.3 ps at SS in every mode (sign-off at commit cbc3236, met); flat +0.3 ps at SS, hold flat -0.9 ps at SS and -14.1 ps at FF | runs/rt_tile_route_12.rst, runs/rt_array_route_12.rst |
-| Hold | no miss, 8 ps uncertainty | rt_tile +3.9 ps at FF, shift +3.9 ps at FF with the clock through the gates (sign-off, met); rt_array -12.5 ps at FF on 1 endpoint in shift, -12.2 ps in func, +3.6 ps at SS (sign-off at commit cbc3236, missed) | as above |
+| Clock | 960 MHz (1.0417 ns) at SS | rt_tile +9.1 ps (sign-off, met); rt_array +2.4 ps at SS (rt_off; func +3.3 ps, shift +730.0 ps) (sign-off, met); flat +4.5 ps at SS in func (`make flat-timing`) | runs/rt_tile_route_12.rst, runs/rt_array_route_14.rst |
+| Hold | no miss, 8 ps uncertainty | rt_tile +3.9 ps at FF, shift +3.9 ps at FF with the clock through the gates (sign-off, met); rt_array +5.4 ps at FF in every mode, +13.9 ps at SS, +16.8 ps at TT (sign-off, met); flat +3.9 ps at FF, +13.8 ps at SS | as above |
 | Tile utilization | at most 58%, routed | 57.0% routed (54.4% placed, 49.0% sized), 8,340.7 um2 of cells in 14,744.2 um2 of core, met | sign-off, runs/rt_tile_route_12.rst |
-| Clock trees | insertion and skew per level | rt_tile 285.2 ps mean at SS, skew 93.8 ps, port registers 43.8 ps against 52.1 ps, clock-pin slew 43.4 ps at TT; rt_array 608.2 ps mean at SS, skew 147.7 ps, port registers 53.7 ps against 52.1 ps (missed, on `axi_clk_en_q` alone), clock-pin slew 43.1 ps | runs/rt_tile_route_12.rst, runs/rt_array_route_12.rst |
+| Clock trees | insertion and skew per level | rt_tile 285.2 ps mean at SS, skew 93.8 ps, port registers 43.8 ps against 52.1 ps, clock-pin slew 43.4 ps at TT; rt_array 607.2 ps mean at SS, skew 130.0 ps, port registers 35.5 ps against 52.1 ps, clock-pin slew 43.1 ps at TT (sign-off, met) | runs/rt_tile_route_12.rst, runs/rt_array_route_14.rst |
 | Node port throughput | at least 90 per 100 cycles | 97.7 | testbench `+test=workload` in the tile's sign-off run, runs/rt_tile_route_12.rst |
 | Node response to child-hit mask | at most 10 cycles, without contention | 10: 2 cycles from the port to the tile input register for 57 of 60 nodes (3 for the 3 that waited in the response buffer), then the tile's eight box-test stages of the interface's response timing | `tests/unit/run_array_dev.sh latency` on the RTL of commit 3cab58f, run at commit 25d73aa |
-| Static IR drop | 3% at 1.25 x peak (0.4% in the tile) | rt_tile 0.23%; rt_array 1.63%, at a power that most likely left the tiles out (see the open list) | runs/rt_tile_route_12.rst, runs/rt_array_route_12.rst |
-| SLVT share | at most 32% | rt_tile 8.8% routed; rt_array 2.0% (previous outline) | `make layout-figures` for the tile on the previous build (runs/rt_tile_signoff_4.rst), runs/rt_array_route_2.rst |
-| Idle power | at most 15% of full load at TT | rt_tile 0.3%; rt_array 16.1% (missed) | `make power-figures` on the final databases of `make signoff` at commit cbc3236, runs/rt_array_route_12.rst |
+| Static IR drop | 3% at 1.25 x peak (0.4% in the tile) | rt_tile 0.23%; rt_array 1.56% on VSS (VDD_RT 1.41%, VDD 1.38%) at 124.51 mW with the tiles at their views' power | runs/rt_tile_route_12.rst, runs/rt_array_route_14.rst |
+| SLVT share | at most 32% | rt_tile 8.8% routed; rt_array 1.2% routed | `make layout-figures` on the final databases, runs/rt_array_route_14.rst |
+| Idle power | at most 15% of full load at TT | rt_tile 0.3%; rt_array 16.1% (missed) | `make power-figures` on the final databases, runs/rt_array_route_14.rst |
 | Coverage | 90% of lines and branches | rt_tile 100% and 100% (99.1% of branches by the tile's own bench alone), rt_array 100% and 99.8% | runs/rt_tile_route_7.rst, runs/checks_3.rst |
-| Mutants | 26 of 30, 14 of 20 in control | rt_tile 27 and 17, rt_array 29 and 17 | runs/rt_tile_route_12.rst, runs/rtl_changes.rst |
+| Mutants | 26 of 30, 14 of 20 in control | rt_tile 27 and 17; rt_array 29 and 17 (96.7% and 85.0% in the top's sign-off run) | runs/rt_tile_route_12.rst, runs/rtl_changes.rst, runs/rt_array_route_14.rst |
 | Cells | about 239,000 | 374,846 synthesized | "Size" in the specification |
 
 ## What is closed and what is open
@@ -187,13 +188,16 @@ Closed:
   the root requests that the cache model holds back, so it drops the
   supply with six requests outstanding at every seed (runs/checks_3.rst).
 - Constraints for every mode, the UPF, and the flow from synthesis to GDS,
-  views and hand-off driven by make, with a routed ECO and a route repair
-  stage in the chain.
+  views and hand-off driven by make, with a routed ECO, a route repair
+  and a threshold-swap stage in the chain.
 - The top's own testbench alone catches 93.3% of mutants and 75.0% in
   control logic, above the release bars of 85% and 70%, with a box-vector
   pass through all eight tiles and held node answers across a supply loss
-  (runs/rt_array_mutants_1.rst). Gate-level runs of the new checks come
-  with the top's next sign-off run.
+  (runs/rt_array_mutants_1.rst). Its gate-level runs passed in the top's
+  sign-off (24 of 24, runs/rt_array_route_14.rst).
+- Sign-off of both levels: `rt_tile` (runs/rt_tile_route_12.rst, again in
+  runs/rt_array_route_14.rst) and `rt_array` (runs/rt_array_route_14.rst)
+  end in `SIGNOFF PASS`, shift setup and hold at SS and FF included.
 - The project's own scripts, each seen to fail on a bad input: floorplan and
   scan checks, scan shift, reset and isolation runs, power and layout
   figures, flat timing with the tile-boundary comparison, clock report,
@@ -201,46 +205,33 @@ Closed:
 
 Open, each with a row in `signoff/pending` where sign-off or a project
 script judges it:
-- rt_array on this revision (sign-off at commit cbc3236,
-  runs/rt_array_route_12.rst): hold -12.5 ps at FF on `hit_ret_data[14]`
-  into `u_hit_route.port_data_q[14]` (one endpoint, all three modes), 2
-  pins over the slew limit at SS (worst 325.9 ps), and port-register skew
-  53.7 ps against 52.1 ps on `axi_clk_en_q`, whose clock the global route
-  moves to share its setup and hold window and which the detailed route
-  and ECO moved a further 21.7 ps. A third repair of these on the routed
-  database was not tried in this revision. The levels check failed only
-  because the tile's sign-off ran beside the top's; the Makefile now
-  orders them.
-- The top's recorded figures in `runs/signoff.csv` are still the previous
-  outline's (the `record` row); this revision's sign-off ran without
-  `--record`.
-- Flat timing on this revision's final databases (`make signoff` at
-  commit cbc3236, runs/rt_array_route_12.rst): func setup +0.3 ps at SS,
-  hold -0.9 ps at SS and -14.1 ps at FF. The tile-boundary comparison
-  fails on 223 of 2,208 port groups, by at most 50.6 ps (setup, `scan_in`
-  in shift) and 36.4 ps (hold) against the 20 ps bound.
-- Idle power of the top: 16.1% against 15% on this revision's final databases.
+- Flat timing on the final databases (runs/rt_array_route_14.rst): every
+  mode meets setup and hold flat (func setup +4.5 ps at SS, hold +3.9 ps
+  at FF), but the tile-boundary comparison fails on 240 of 2,208 port
+  groups, by at most 51.2 ps (setup, `scan_in` in shift) and 36.3 ps
+  (hold, `result_valid` of `u_tile6`) against the 20 ps bound.
+- Idle power of the top: 16.1% against 15% on the final databases
+  (runs/rt_array_route_14.rst).
 - The top's own Liberty views for the hand-off are still one model a
   corner, taken at zero input transition with the latest clock-to-output
   only, and they hold 705 combinational arcs (from `rt_pwr_good` and
   `test_mode`) that the tile's table merge does not yet handle.
-- `make signoff` has not run end to end in one session. From an empty
-  folder the tile's views were ready after 4 hours 5 minutes
-  (runs/rt_array_route_13.rst: detailed route 8,144 s, routed ECO
-  4,847 s), and the top's tree and global route took 40 minutes more; its
-  detailed route took 1,701 s and its two-round ECO 4,643 s on
-  runs/rt_array_route_12.rst, and a third round or the sign-off run
-  (about 45 minutes) puts the whole past six hours. Release 1.0 is not cut, since the top does not pass
-  sign-off.
+- `make signoff` has not run end to end in one session, and not with the
+  top's present ECO (two rounds, port-hold and driver steps) and
+  threshold-swap stage from an empty folder. From an empty folder the
+  tile's views were ready after 4 hours 5 minutes
+  (runs/rt_array_route_13.rst), the top's tree and global route took 40
+  minutes more and its detailed route 1,997 s; the two-round ECO took
+  1 hour 46 minutes and the top's sign-off 48 minutes in
+  runs/rt_array_route_14.rst, so the whole runs past six hours. In that
+  run the top's ECO stage failed in its third round (OpenROAD stopped with
+  signal 11 in `repair_timing`'s pin swap, before the round changed the
+  database); its second round's database was taken as the stage's result
+  under a stamp written by hand, after `flow/eco_array.tcl` was set to two
+  rounds. That a fresh two-round run gives the same database rests on the
+  ECO repeating itself at a fixed thread count, which the tile's rebuild
+  showed and the top's has not. Release 1.0 is not cut.
 - Cell count about 375,000 against the planned 239,000.
-- The top's sign-off at commit cbc3236 gave 15.97 mW at TT, about the
-  power of the top's own cells, where the previous layout's run read
-  124.44 mW with the tiles at their own runs' power
-  (runs/rt_array_route_9.rst). The tile's sign-off had not finished when
-  the top's run read it, so the tiles' power was most likely left out of
-  that figure and of its IR drop (1.63%), whose VDD_RT and VSS drops may
-  then be too low. The next top sign-off, which now waits for the tile's,
-  gives the figure again.
 - Weaknesses of the project's own runs: the isolation run simulates with
   no gate delays, so it cannot show a clamp closing partway through a
   transfer, and the clamp path's timing rests on the constraint check and
@@ -248,7 +239,13 @@ script judges it:
   after the supply loss. The gate-level benches `rt_gate_array_check`,
   `rt_gate_cache`, `rt_gate_triangle` and `rt_tile_reset_tb` can print
   one failing check's message for another when two fail in the same
-  cycle (their error counts are right).
+  cycle (their error counts are right). The top ECO's port-hold margin
+  (12 ps on top of the round's) is sized from the drops seen when its
+  route took up untouched port nets again (15 to 22 ps below the
+  session's figure); a larger drop would show only in the routed check
+  and sign-off, and why the router takes those nets up was not read. The
+  threshold-swap stage's hold guard has not been seen to fail on a bad
+  input.
 
 ## RTL freeze
 
