@@ -192,7 +192,15 @@ misses. Its run (3 threads)::
   vt: hold 5.4 ps at FF in func after the swap
   vt: hold 5.4 ps at FF in shift after the swap
 
-The finish (145 s), the GDS and the top's views then ran again.
+The finish (145 s), the GDS and the top's views then ran again. The
+stage's hold guard was run once by hand on a bad input, the second round's
+routed database of runs/rt_array_route_13.rst with its own extraction,
+in place of the swapped database::
+
+  vt: hold -6.9 ps at FF in func after the swap
+  Error: vt_swap_array.tcl, 145 vt: the swap leaves hold at -6.9 ps at FF in func
+
+and it failed and deleted its output, as it should.
 
 Sign-off
 --------

@@ -201,3 +201,4 @@ rt_array_route_14 make flat-timing: every mode met flat (func setup +4.5 ps at S
 rt_array_route_14 signoff run --record on the threshold-swapped layout: every check passed; record failed only on its stale pending row; figures written to runs/signoff.csv,rt_array,signoff,0.002443,0,0.005448,,0,10345.6,49621,8971029
 rt_array_route_14 signoff run on the same files with the record row taken out of signoff/pending: SIGNOFF PASS (30 passed; 2729 s),rt_array,signoff,0.002443,0,0.005448,,0,10345.6,49621,540d50a
 rt_array_route_14 make handoff: 33 files in the manifest; results from both PASS runs and the own runs,both,handoff,,,,,n/a,,,540d50a
+rt_array_route_14 vt-array hold guard by hand on a bad input (the route_13 build's round-2 routed database and its extraction): hold -6.9 ps at FF in func; the step failed and deleted its output,rt_array,6_vt,,,-0.0069,,n/a,,,4395eff

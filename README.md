@@ -201,7 +201,7 @@ Closed:
 - The project's own scripts, each seen to fail on a bad input: floorplan and
   scan checks, scan shift, reset and isolation runs, power and layout
   figures, flat timing with the tile-boundary comparison, clock report,
-  hand-off manifest.
+  hand-off manifest, and the threshold-swap stage's hold guard.
 
 Open, each with a row in `signoff/pending` where sign-off or a project
 script judges it:
@@ -243,9 +243,7 @@ script judges it:
   (12 ps on top of the round's) is sized from the drops seen when its
   route took up untouched port nets again (15 to 22 ps below the
   session's figure); a larger drop would show only in the routed check
-  and sign-off, and why the router takes those nets up was not read. The
-  threshold-swap stage's hold guard has not been seen to fail on a bad
-  input.
+  and sign-off, and why the router takes those nets up was not read.
 
 ## RTL freeze
 
