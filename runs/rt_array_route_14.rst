@@ -87,6 +87,21 @@ Changes
   third round's database it upsized 6 drivers (BUFx2 to BUFx4, INVx2 to
   INVx4).
 
+Three scratch forms of the port-hold step came before the one above, all
+on copies of the rebuild's final and ECO databases: ``repair_timing
+-hold`` with the lowered input delays (it inserted 80 buffers, undid all
+but one and read -11.6 ps at ``entries[621]``), then the path search run
+after ``repair_timing`` in the same session (OpenROAD stopped with signal
+11 in ``Properties::getProperty`` on a path end), then a fan-out search
+from the ports (``all_fanout`` is not a command in this OpenROAD). The step
+now runs in a session of its own and looks at every register and tile
+input.
+
+Before the ECO, ``make signoff-array-run`` was started for a sign-off of
+the rebuild's layout; the top's global route ran again (see above) and the
+make was stopped by hand before the ECO stage, so that the new steps could
+be tried first. That layout got no sign-off.
+
 Routed ECO
 ----------
 
@@ -293,6 +308,10 @@ UPF and the results of both ``SIGNOFF PASS`` runs and the own runs (33
 files in its manifest, made in a working tree of commit 540d50a with these
 documents not yet committed).
 
-doc/images/rt_array_route.png was drawn from this run's final database
-(``flow/route_image.tcl`` by hand with its build folder pointed at it,
-scaled to 500 pixels).
+doc/images/rt_array_route.png was drawn from this run's final database,
+the threshold-swapped one that sign-off read (``flow/route_image.tcl`` by
+hand with its build folder pointed at it, scaled to 500 pixels); the swap
+changes no shape, and the picture equals, pixel for pixel, one drawn from
+the two-round database. doc/images/rt_tile_route.png and
+doc/images/rt_array_place.png stand: the tile's final database and the
+top's placement are those of runs/rt_array_route_13.rst, unchanged.

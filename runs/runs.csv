@@ -202,3 +202,9 @@ rt_array_route_14 signoff run --record on the threshold-swapped layout: every ch
 rt_array_route_14 signoff run on the same files with the record row taken out of signoff/pending: SIGNOFF PASS (30 passed; 2729 s),rt_array,signoff,0.002443,0,0.005448,,0,10345.6,49621,540d50a
 rt_array_route_14 make handoff: 33 files in the manifest; results from both PASS runs and the own runs,both,handoff,,,,,n/a,,,540d50a
 rt_array_route_14 vt-array hold guard by hand on a bad input (the route_13 build's round-2 routed database and its extraction): hold -6.9 ps at FF in func; the step failed and deleted its output,rt_array,6_vt,,,-0.0069,,n/a,,,4395eff
+rt_array_route_14 probe by hand on the route_13 final database at SS: place27452 and place27408 are BUFx2 driving about 47 fF to two tile pins at 325.9 and 324.4 ps output slew,rt_array,6_eco,,,,,n/a,,,01befe0
+rt_array_route_14 make signoff-array-run started then stopped by hand: the top's 5_grt stage reran (input hash differed; reason not read) and gave a byte-identical 5_grt.odb; make was stopped before the ECO so that the new ECO steps could be tried first,rt_array,5_grt,0.0001,0,0.0133,0,n/a,,,01befe0
+rt_array_route_14 scratch try 1 of the port_hold step (repair_timing -hold with the lowered input delays) on the route_13 final and ECO databases: 80 buffers undone to 1 (RSZ-0064); worst -11.6 ps at entries[621] where the extraction reads +5.5 ps; rejected,rt_array,6_eco,,,-0.0116,,n/a,,,af844c9 working tree
+rt_array_route_14 scratch try 2 of the port_hold step (find_timing_paths after repair_timing in the same session): OpenROAD signal 11 in Properties::getProperty(PathEnd); rejected,rt_array,6_eco,,,,,n/a,,,af844c9 working tree
+rt_array_route_14 scratch try 3 of the port_hold step: all_fanout is not a command in this OpenROAD; rejected for all register and tile inputs,rt_array,6_eco,,,,,n/a,,,af844c9 working tree
+rt_array_route_14 route picture redrawn by hand from the final (threshold-swapped) database; pixel-identical to the one drawn from the two-round database,rt_array,image,,,,,n/a,,,a9b819e
